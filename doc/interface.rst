@@ -3,7 +3,7 @@ Gorizia-TBC interface
 
 This document gives every port of the three levels and every register, with
 the outcome wherever two requests can meet on one address or resource. The
-function behind them is in the specification (``doc/plan.rst``).
+function behind them is in the specification.
 
 Top-level ports
 ---------------
@@ -82,7 +82,7 @@ resource during the core reset all complete with SLVERR and no effect. A
 read with SLVERR returns 0.
 
 Core resources (the depth table, the extraction table, ``STATUS``, the
-counters and ``STATUS_CLEAR``) are reached through a request held for whole
+counters and ``CLEAR``) are reached through a request held for whole
 ``clk_axi`` periods, so such an access takes a few cycles more than one to
 ``ID`` or ``CTRL``.
 
@@ -97,10 +97,8 @@ address         name     access fields                                          
 0x0008          STATUS   RO     [0] running (busy), [1] alignment error,        0
                                 [2] done count wrapped, [3] a capture was
                                 requested since the core reset
-0x000C          STATUS_  W1C    [1] writing 1 clears the alignment error        --
-                CLEAR
-0x0010          SPECTRUM RO     [13:0] B of the current or last capture         0
-                _BITS
+0x000C          CLEAR    W1C    [1] writing 1 clears the alignment error        --
+0x0010          LENGTH   RO     [13:0] B of the current or last capture         0
 0x0014          DONE     RO     slice 0's count of completed spectra            0
 0x0018          MISSING  RO     missing beats sent since the core reset         0
 0x001C          TRIGGERS RO     triggers accepted since the core reset          0

@@ -9,20 +9,20 @@ and spectra back out as 16-bit samples. It is built in ASAP7 at 1.0 GHz as
 four copies of one hardened ring-buffer slice (``tbc_slice``) and one
 hardened extractor (``tbc_extract``) under the top level ``tbc_top``.
 
-The ports and registers are specified in the interface document
-(``doc/interface.rst``). This document gives the function, the formats, the
+The ports and registers are specified in the interface document. This
+document gives the function, the formats, the
 pipeline, clocks and resets, the floorplan and the derived sizes.
 
 Levels and units
 ----------------
 
-========== ======================= ====== ===============
-level      instances               macros cell estimate
-========== ======================= ====== ===============
-tbc_top    the top itself          0      10,000
-tbc_slice  u_slice0 to u_slice3    12     21,000 each
-tbc_extract u_extract              1      22,000 at 4 lanes
-========== ======================= ====== ===============
+=========== ======================= ====== =================
+level       instances               macros cell estimate
+=========== ======================= ====== =================
+tbc_top     the top itself          0      10,000
+tbc_slice   u_slice0 to u_slice3    12     21,000 each
+tbc_extract u_extract               1      22,000 at 4 lanes
+=========== ======================= ====== =================
 
 Slice ``n`` serves stream ``n``, which carries inputs 4n to 4n+3. Its units,
 in data order, are the ingest stage, the power estimator, the scale selector,
@@ -235,8 +235,8 @@ once, so all unread beats of triggers of an earlier capture go out as missing
 from then on. The slices start writing at least 128 cycles later, after every
 issued read has returned.
 
-Example: ``B = 8192`` gives ``N = 31``. With ``D = 100`` a beat of spectrum 69
-is read and one of spectrum 68 is missing (``102 - 68 = 34 > 31``).
+Example: ``B = 8192`` gives ``N = 31``. With ``D = 100`` a beat of spectrum 71
+is read and one of spectrum 70 is missing (``102 - 70 = 32 > 31``).
 
 Pipeline and latencies
 ----------------------
@@ -273,12 +273,13 @@ multiply, computed while the previous entry is read.
 Clocks and resets
 -----------------
 
-======== =============================== =========================== ===========================
-clock    source                          period                      used by
-======== =============================== =========================== ===========================
-clk      port ``clk``                    1.0 ns (func), 10 ns (shift) everything but the AXI4-Lite slave
-clk_axi  the divider's clock gate        2.0 ns (func)               AXI4-Lite slave and register file
-======== =============================== =========================== ===========================
+======== ============================= ================ ===========================================
+clock    source                        period           used by
+======== ============================= ================ ===========================================
+clk      port ``clk``                  1.0 ns in func,  everything but the AXI4-Lite slave
+                                       10 ns in shift
+clk_axi  the divider's clock gate      2.0 ns in func   AXI4-Lite slave and register file
+======== ============================= ================ ===========================================
 
 The divider is a toggle register on ``clk`` that enables an integrated clock
 gate on every other cycle, so every rising edge of ``clk_axi`` is a rising
@@ -374,3 +375,300 @@ Clock gates sit at the roots of the ingest, packer, read, extractor and
 skid buffer register groups. Each is enabled by the group's valid signals
 or the core reset, and opened by ``scan_en``. An idle design (ingest stalled,
 no trigger) therefore clocks little beyond the trunks.
+
+Floorplan
+---------
+
+The die is about 380 x 476 um. The four slices stand in one column along the
+west edge, ``u_slice0`` at the north, with 12 um channels between them.
+``u_slice0`` and ``u_slice1`` are placed R0, and ``u_slice2`` and ``u_slice3``
+are mirrored about the x axis (MX), so the port corners of ``u_slice1`` and
+``u_slice2`` face each other across the middle channel. ``u_extract`` stands
+in the east column, 12 um from the slices and centred on that channel. For the
+estimated outlines the partitions sit as follows, with the origin at the
+south-west corner of the die.
+
+=========== =========== ================= ==========
+instance    orientation lower left (um)   size (um)
+=========== =========== ================= ==========
+u_slice0    R0          10, 361           290 x 105
+u_slice1    R0          10, 244           290 x 105
+u_slice2    MX          10, 127           290 x 105
+u_slice3    MX          10, 10            290 x 105
+u_extract   R0          312, 168          55 x 140
+=========== =========== ================= ==========
+
+Across, the die holds a 10 um strip for the ingest skid buffers and the stream
+pins, a 290 um slice, a 12 um channel, the 55 um extractor and a 10 um pin
+ring, which is 377 um and leaves 3 um to spare. Down, it holds four 105 um
+slices, three 12 um channels and a 10 um ring at each end, which is 476 um.
+The ingest skid buffers sit in the west strip, each next to its own slice,
+with the stream pins in lane order from north to south. The AXI4-Lite slave,
+the register file, the divider and the reset synchronizers sit north of the
+extractor under the ``s_axil_`` pins, the trigger skid buffer south of it over
+the ``trig_`` pins, and the output skid buffer at the east edge by the
+``out_`` pins. The ring along the north, east and south edges carries the scan
+and test pins.
+
+Slice
+~~~~~
+
+In its own frame a slice is about 290 x 105 um. Its twelve macros stand in one
+row along the north edge: the two accumulator files at the west end by the
+power estimator, the eight ring banks, and the two scale memories at the east
+end by the read port. The logic band runs along the south edge, from the
+ingest port at the south end of the west edge to the request, return and
+status ports at the south end of the east edge. The clock pin is on the east
+edge.
+
+Every signal pin of these macros is on M4 at its west edge, so each macro has
+a pin channel on its west side in which the wires turn south on M3 and M5 to
+the logic band. The kit's technology LEF gives a pitch of 36 nm on M2 and M3,
+48 nm on M4 and M5 and 64 nm on M6 and M7. M3 and M5 together offer 1/0.036 +
+1/0.048 = 48.6 vertical tracks per um, or 34 at 70% use. A bank's 267 signal
+pins therefore need 7.9 um, and we give every macro a 9 um channel to leave
+room for the keep-out at the macro edge. The accumulator files (210 pins,
+6.2 um) and the scale memories (139 pins, 4.1 um) need less, and their spare
+width is left to placement. The row is 2 x 8.36 + 10 x 16.72 = 183.9 um of
+macros and 12 x 9 = 108 um of channels, 292 um in all, which sets the slice
+width of about 290 um.
+
+The macros of a slice cover 8 x 1,404.5 + 2 x 702.2 + 2 x 280.9 = 13,202 um2.
+A 290 x 105 um outline is 30,450 um2, which at 54% holds 16,443 um2, so it
+leaves 3,241 um2 for 21,000 cells. That is 0.15 um2 a cell, a usual average
+for ASAP7 logic with many registers (a scan register is 0.36 um2, a two-input
+gate 0.06 to 0.09 um2). The banks are 84 um tall, so the logic band is 21 um
+high and 6,090 um2, and the cells fill it to about 53% before they use any pin
+channel.
+
+Extractor
+~~~~~~~~~
+
+The extractor is about 55 x 140 um. Its outline of 7,700 um2 at 55% holds
+4,235 um2, of which 702 um2 is the table, leaving 3,533 um2 for 22,000 cells
+(0.16 um2 a cell). The returns of ``u_slice1`` and ``u_slice2`` come in on its
+west edge, those of ``u_slice0`` on its north edge and those of ``u_slice3``
+on its south edge. The table stands by its north edge, the trigger comes in on
+its south edge and the output leaves on its east edge. Its height of 140 um
+spans the port corners of both middle slices and leaves the north and south
+edges free for the outer two.
+
+Buses
+~~~~~
+
+Each slice exchanges 201 signals with the extractor: a 145-bit return
+(``rt_valid``, 128 data bits and 16 scale bits), a 23-bit request
+(``rq_valid``, 11 address, 8 channel and 3 block bits) and 33 status bits. No
+bus runs along a channel, because a 12 um channel cannot carry them. M2, M4
+and M6 give 12/0.036 + 12/0.048 + 12/0.064 = 333 + 250 + 187 = 770 horizontal
+tracks in 12 um, or about 540 at 70% use, while the returns and requests of
+four slices alone are 4 x (145 + 23) = 672 wires.
+
+The buses of ``u_slice1`` and ``u_slice2`` only cross the 12 um gap to the
+extractor, straight across on horizontal tracks. M4 and M6 give 25.5 usable
+tracks per um of edge, so the 402 wires of both slices take about 16 um of the
+extractor's 140 um west edge, and each slice's 201 take 8 um of its 21 um
+logic band edge. The buses of ``u_slice0`` and ``u_slice3`` leave their port
+corners eastward, cross the same gap above and below the extractor, and run
+about 60 to 120 um down and up the east column to its north and south edges.
+The column is top-level area, 58 um wide, where M5 and M7 alone give about
+1,480 usable vertical tracks against 201 wires. The congestion of the east
+column and of the channels is to be read from the global route map of
+``tbc_top``.
+
+Outlines
+~~~~~~~~
+
+Outlines are rectangles. A slice's core is its synthesized cell area plus
+13,202 um2 of macros, divided by 0.54. The extractor's core is its synthesized
+cell area plus 702 um2, divided by 0.55. Utilization counts cells and macros
+over the core. A slice keeps the width of its macro row, and the height takes
+the rest. Both outlines are fixed at RTL freeze.
+
+Clock tree
+----------
+
+The top's tree starts at the ``clk`` pin on the north edge of the east column
+and runs down a spine in that column on M7, which crosses over the extractor.
+Branches leave the spine for the clock pins of the partitions, which are all
+on or next to the column, and run west along the channels and the end rings to
+the ingest registers in the west strip. The spine is about 380 um long down to
+the clock pin of ``u_slice3``, and a branch to the west strip adds up to
+300 um. The spine's delay to that lowest slice pin sets how much of the 600 ps
+the slices' own trees may take, and the branch to the ingest registers of
+``u_slice3`` is the longest path of the top's own registers.
+
+Each partition's tree is built first and its insertion delay from its clock
+pin is measured. The top then builds its branch to each pin for 600 ps minus
+that delay, and its own registers for 600 ps. For example, if the slice's tree
+measures 280 ps, the top delivers the edge at every slice pin at 320 ps. The
+four slices are one hardened block with one insertion delay, so the edge must
+arrive at the same time at all four pins, and the branches of ``u_slice0`` and
+``u_slice1``, which are nearer the root, are padded to match ``u_slice3``.
+
+The targets are 600 ps of insertion for ``clk`` and 100 ps of skew over the
+sinks of each clock across all levels. ``clk_axi`` leaves the divider's clock
+gate north of the extractor and reaches only the AXI4-Lite slave and the
+register file nearby. Its target of 710 ps allows 110 ps for the gate and its
+driver. That offset stays in the timing of the paths between the two domains.
+A path from ``clk`` into the AXI domain must be at least 110 ps plus the 10 ps
+hold uncertainty long, so hold buffers are expected there. A path from the AXI
+domain into the core loses the same 110 ps of its 1 ns.
+
+Every SRAM clock pin is a leaf behind the gate of its group, and the macros
+are balanced with the registers around them. With ingest stalled and no
+trigger, only the spine, the branches and each partition's path to its gates
+still toggle. The gates sit at the roots of their groups to keep that common
+part short, because at idle the tree alone comes close to the 15% limit.
+
+Power grid
+----------
+
+Each partition keeps its grid within M6. The standard-cell rails feed up to
+straps on M5 and M6, the macros (power pins on M4) get M5 straps over them,
+and the partition's power pins are its M6 straps. The top carries its grid on
+M7, M8 and M9, with M7 crossing the partitions and connecting to their M6
+straps. It is fed from an assumed bump array with a bump of each rail every
+50 um on M9, which is about 380 x 476 / 2,500 = 72 bumps per rail.
+
+The static drop limit of 3% is split between the levels, because their drops
+add. At 0.7 V the top may drop 2% (14 mV) from a bump to a partition's M6
+pins, and each partition 1% (7 mV) from there to any cell or macro pin.
+
+Each SRAM is taken at 1.5 mW, so the 49 macros draw 73.5 mW, which is 105 mA
+on each rail at 0.7 V. A slice's 12 macros draw 18 mW (25.7 mA) and the
+extractor's table 1.5 mW (2.1 mA). Averaged over the die the macros take
+1.5 mA per bump. Over a slice's macro row (290 x 84 um, about ten bump sites)
+the density is higher, at about 2.6 mA per bump, so the rows of macros are
+where the top's M8 and M9 straps and the slices' M5 straps are checked first.
+The cells add their own current, which comes from the activity of the workload
+run. The SRAM figures rest on an assumed power and typical-only models, so
+every drop figure here is an estimate.
+
+Scan
+----
+
+Scan is full. Chains hold at most 250 registers and stay inside one level.
+They are stitched by location after placement, with a lockup latch wherever a
+chain passes between registers on different clocks (``clk`` and ``clk_axi`` in
+the top). A chain never ends on the first stage of a synchronizer, so that no
+scan output is driven by a register that samples an asynchronous pin.
+
+Each partition has 16 chains and the top 8, which gives the 88 scan ports of
+the top. At 250 registers a chain, a partition can hold 4,000 scan registers
+and the top 2,000. The counts below are estimated from the registers that this
+specification names, before synthesis.
+
+=========== ====== ======== ========= ==================================================
+level       chains capacity estimate  largest groups
+=========== ====== ======== ========= ==================================================
+tbc_slice   16     4,000    2,500     depth table copy 512, staging word and write queue
+                                      534, read port 312
+tbc_extract 16     4,000    4,000     output FIFO 2,080 (16 x 130), return registers 580
+tbc_top     8      2,000    1,900     ingest skid buffers 528, depth table copy 512,
+                                      output skid buffer 262
+=========== ====== ======== ========= ==================================================
+
+The slice has room. The extractor and the top are at their capacity in this
+estimate, so the chains are counted again on the first synthesized netlist. If
+a level has more scan registers than its chains hold, it gets more chains, and
+the scan ports of the top grow with them. A load of the longest chain takes
+250 x 10 ns = 2.5 us in ``shift``.
+
+Sizes and margins
+-----------------
+
+The sizes below follow from the pipeline, the write rates and the ring, and
+they are the figures that verification checks against.
+
+========================= ================================ ======================================
+quantity                  bound or need                    value
+========================= ================================ ======================================
+read round trip           at most 11 cycles                9 cycles
+output FIFO               12 beats (14 at 11 cycles)       16 beats
+bank write queue          2 words                          2 words
+ring span N, B = 8,192    raw capacity 32 spectra          31 (29 complete spectra readable)
+ring span N, B = 512      raw capacity 512 spectra         511 (the scale window limits)
+scale window              8 blocks of 32 spectra           222 to 253 complete spectra readable
+window margin             a few tens of cycles of delay    one spectrum (256 cycles)
+========================= ================================ ======================================
+
+Round trip
+~~~~~~~~~~
+
+The pipeline of section Pipeline and latencies takes 9 cycles from the
+extractor's request register to its output register, against the bound of 11.
+The two spare cycles are kept for registers that timing may need, for example
+on the longer routes of ``u_slice0`` and ``u_slice3``. Every slice must keep
+the same latency, so such a register goes into all four paths.
+
+Output FIFO
+~~~~~~~~~~~
+
+A place in the FIFO is reserved when the request register loads (cycle 0) and
+filled at cycle 9. The beat can leave at the ``o_`` interface at cycle 10 at
+the earliest. The extractor registers ``o_ready`` at its port, so it sees the
+transfer at cycle 11, and the freed place can be reserved again at cycle 12.
+Each beat therefore holds a place for 12 cycles, and one issue per cycle needs
+12 places, or 14 if both spare registers are used. The top's output skid
+buffer drives ``o_ready`` from a register, which stays high while
+``out_tready`` is high, so it adds nothing to this loop. With 16 places two
+are spare. When ``out_tready`` falls no beat is lost, because no request is
+issued without a place. The FIFO fills and issue stops until places free up.
+
+Write queues
+~~~~~~~~~~~~
+
+A record has at most 32 bits (four inputs at 4 bits per component) and ingest
+brings one beat a cycle, so a 128-bit word fills at most once in four cycles.
+The packer also writes at the end of every spectrum, and a word that fills on
+the last beat of a spectrum is written once. So at most two words enter the
+bank write queue in any four cycles. The extractor turns over the four slices,
+so each slice sees at most one read in four cycles, and reads have priority.
+In the worst case two words arrive in consecutive cycles and a read holds the
+bank in the second, so both wait and then drain in the next two cycles, before
+another read can come. Two words are exactly enough. The scale memories are
+written once per four channels in the first spectrum of a block, alternating
+between the two memories, so each sees at most one write in eight cycles and
+its one-word queue is enough.
+
+Ring span
+~~~~~~~~~
+
+The ring holds ``N = floor((2^18 - 128) / B)`` spectra with one word to spare,
+the word that the packer rewrites as it fills. For ``B`` = 8,192 that is
+floor(262,016 / 8,192) = 31, against a raw capacity of 32. A spectrum ``s`` is
+read while ``D + 2 - s <= N`` and it is complete while ``s <= D - 1``, so
+``N - 2`` = 29 complete spectra (7.4 us) can be read behind the reported
+count. For example, with ``D`` = 100 spectra 71 to 99 are read, spectrum 70 is
+missing (102 - 70 = 32 > 31), and 100 and 101 wait.
+
+For ``B`` = 512 the ring holds 511 spectra (131 us), but the scales hold only
+eight blocks, so the scale window sets the limit. The ring starts to limit the
+window only when ``N`` falls below 255, that is for ``B`` above 1,024 bits.
+
+Scale window
+~~~~~~~~~~~~
+
+The scale memories hold eight blocks of 32 spectra, 256 spectra or 65.5 us. A
+block's slot is overwritten from the first beat of the block eight later, so
+rule 5 of section The window check keeps ``(s >> 5) >= ((D + 2) >> 5) - 7``.
+With ``D + 2 = 32q + r``, the oldest readable spectrum is ``32q - 224``, and
+the complete spectra from there to ``D - 1`` number ``222 + r``. Between 222
+and 253 complete spectra (57 to 65 us) are therefore readable, depending on
+where ``D + 2`` falls in its block.
+
+Window margin
+~~~~~~~~~~~~~
+
+When a slice reports ``D``, spectra up to ``D - 1`` are complete and its
+ingest is in spectrum ``D``, or at most a few cycles into ``D + 1``, because
+the last word of a spectrum lands a few cycles after the next one has begun.
+The count then passes the slice's status register and the extractor's port
+register, the check and the issue take a few cycles, and the bank is read two
+cycles after the request. All of that is a few tens of cycles, well inside the
+256 cycles of one spectrum. So while a read that passed the check is in
+flight, the writer stays below ring address ``(D + 2) * B`` and has not begun
+any block after block ``(D + 2) >> 5``. Rules 4 and 5 therefore count from
+``D + 2``. Each slice's own count is used, so a slice that runs up to 64 beats
+ahead of another is checked against its own write head.

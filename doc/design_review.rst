@@ -1,0 +1,172 @@
+Design review
+=============
+
+Before design work started, the plan was reviewed against the requirements by
+working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. Each row below is a fault shown with such a case.
+Rows R1 to R8 came out of that review, and rows R9 to R13 were found later by
+reading the plan. The specification and the interface specification already
+carry every fix, and the fix column says where.
+
+The table was made by reading the plan, and the last column names the
+testbench or flow run that is meant to show each case. The status of each run
+is kept in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - Channels 0 to 254 at 4 bits and channel 255 at 0 give B = 8,160. When
+       capture stops after spectrum 9, channels 253 and 254 stay in the
+       half-full staging word, which was never written, and a read of them
+       returned old bank contents as valid samples.
+     - high
+     - The packer also writes its staging word at the end of every spectrum
+       and when capture stops, through a two-word queue. A spectrum is
+       complete only once the word with its last bit is in its bank
+       (specification, sections Completion and status, Pipeline and
+       latencies).
+     - ``test=window``, ``test=review``
+   * - R2
+     - Capture stops after spectrum 999 while a trigger covers spectra 974 to
+       1005. The extractor waited for spectrum 1000 for ever, so
+       ``out_tlast`` never came and ``trig_tready`` stayed low. A trigger with
+       count 10 and offset -15 read spectrum -5 from a slot not written in
+       this capture.
+     - high
+     - A trigger belongs to one capture. A spectrum before the capture start,
+       or not complete once the capture has stopped or restarted, is missing
+       and goes out as zero samples with ``out_tuser`` set (specification,
+       section The window check).
+     - ``test=window``
+   * - R3
+     - An AXI reset alone at channel 40 of a spectrum put the depth table back
+       to its defaults while capture ran on, so channels 40 to 255 were packed
+       at default depths and the packer ran past the spectrum's end over
+       spectra still reported readable. A quick stop, depth write and start
+       did the same.
+     - high
+     - The depth table and the initial scale live in the core and are fixed
+       while a capture is busy. A depth write then ends with SLVERR,
+       ``STATUS.running`` shows the busy state, and a start waits until the
+       previous capture has stopped (specification, sections Capture control,
+       What each reset does, and interface specification, section Where
+       requests meet).
+     - ``test=resets``, ``test=registers``
+   * - R4
+     - ``out_tready`` falls for eight cycles while up to ten returns are in
+       flight. The slices cannot stall and only eight places could hold them,
+       so at least two beats were lost unflagged.
+     - medium
+     - A 16-beat output FIFO in the extractor, and a request is issued only
+       when a place for its return is reserved (specification, sections
+       Pipeline and latencies, Sizes and margins).
+     - ``test=backpressure``, ``test=workload``
+   * - R5
+     - With the divider's toggle on the core reset and a reset value of 0,
+       ``clk_axi`` stopped during a core reset, and an AXI read hung instead
+       of ending with SLVERR. With a reset value of 1 it ran at 1 GHz into
+       logic timed for 2 ns. During an AXI reset with 0, no divided edge came,
+       so the register file never reset.
+     - medium
+     - The toggle takes only the AXI reset, synchronized on ``clk``, and the
+       divider's gate is held open while that reset is asserted. A core reset
+       alone leaves the divider running (specification, section Clocks and
+       resets).
+     - ``test=resets``
+   * - R6
+     - At depth 1 a two's complement code is -1 or 0, so inputs of +40 and -40
+       came back as 0 and -1/g, a rectified signal with an offset. At depth 2
+       positive peaks clipped 6 dB below negative ones.
+     - high
+     - Mid-rise codes. A code v stands for v + 1/2, the requantizer takes
+       floor(x * g) and saturates it, and the extractor outputs
+       (2v + 1) / (2g) (specification, section Requantization and
+       reconstruction).
+     - ``test=depths``
+   * - R7
+     - One sample with I = Q = 46 gives 4,232, which overflows a 12-bit
+       accumulator, and a full-scale block reaches 2^20. Shifting the squares
+       down to fit read every channel below about -33 dBFS as zero, so the
+       lowest scales were never picked.
+     - medium
+     - A 12-bit floating-point accumulator with a 4-bit exponent and an 8-bit
+       mantissa (specification, sections Power estimate and scale,
+       Accumulator files).
+     - ``test=review``
+   * - R8
+     - In a 2 x 2 array with the extractor at the east end of the channel
+       between the rows, that 12 um channel had to carry the buses of all
+       four slices and the streams of two. The returns and requests alone are
+       672 wires, where M2, M4 and M6 give about 540 usable tracks.
+     - high
+     - A column of four slices along the west edge with the extractor in the
+       east column. Two slices reach it across one 12 um gap and the other two
+       through top-level area with every layer free, and no bus runs along a
+       channel (specification, section Floorplan).
+     - global route of ``tbc_top`` with the congestion of the east column and
+       the channels read from the map (planned, not run yet)
+   * - R9
+     - ``axil_rst_n`` is released close to a ``clk`` edge, so the synchronizer
+       catches the release on one edge or on the next, and ``clk_axi`` rises
+       on even ``clk`` edges after one reset and on odd edges after another.
+       A master with its own divider was then one ``clk`` cycle out, and its
+       paths had 1 ns where 2 ns were timed.
+     - medium
+     - The top drives ``axi_phase``, registered on ``clk`` and 1 in every
+       ``clk`` cycle that ends with a ``clk_axi`` edge, and the master aligns
+       its clock to it (specification, section Clocks and resets, and
+       interface specification, section Top-level ports).
+     - ``test=resets``
+   * - R10
+     - With B = 8,192 the ring holds exactly 32 spectra, so spectrum 101 is
+       written over spectrum 69. A check against a single count D = 100
+       passed spectrum 69 while the slice could already be writing the first
+       words of spectrum 101, because its count was a few cycles old. A slice
+       up to 64 beats ahead of slice 0 overwrote its words earlier still, and
+       block scales were read from a slot already reused.
+     - high
+     - The extractor takes each slice's own count, and rules 4 and 5 count
+       from D + 2. That is one spectrum beyond the newest one the slice can be
+       writing, which covers the reporting delay and the round trip
+       (specification, sections The window check, Sizes and margins).
+     - ``test=window``
+   * - R11
+     - A trigger for spectra 500 to 520 of a capture with B = 8,192 waits in
+       the queue while software stops and restarts capture with B = 512. It
+       was then served with the new B against the new ring's counts, and data
+       of the new capture went out as valid samples of the old trigger.
+     - high
+     - Captures are numbered by an 8-bit epoch that changes at every capture
+       request, and every beat of a trigger from another epoch is missing
+       (specification, sections The window check, Capture control).
+     - ``test=window``
+   * - R12
+     - Software sets ``CTRL.capture`` and then writes a depth word while the
+       capture control sums the depth table into B or waits for channel 128 of
+       stream 0. The slices then pack with a table that B no longer matches,
+       and every later ring address is wrong.
+     - high
+     - The capture is busy from the capture request (``STATUS.running`` is 1),
+       and a depth write while it is busy ends with SLVERR and no effect
+       (specification, section Capture control, and interface specification,
+       sections AXI4-Lite, Where requests meet).
+     - ``test=registers``
+   * - R13
+     - The extractor's clock gate was enabled only by its valid signals. A
+       core reset while no trigger was pending gave its registers no edge, so
+       the FIFO pointers and the reservation count kept their old values and
+       ``out_tvalid`` could rise after reset with stale data.
+     - high
+     - The core reset is ORed into the enable of every core clock gate, and
+       the minimum reset length of 8 ``clk`` cycles counts the edge that
+       opens the gate (specification, sections Clocks and resets, Minimum
+       reset lengths, Clock gating).
+     - ``test=resets``

@@ -1,0 +1,148 @@
+Gorizia-TBC integration notes
+=============================
+
+Gorizia-TBC is a hard block that sits behind the channelizer of one station
+processor. It takes the four 64-bit channelizer streams of 16 inputs on its
+west side, a trigger stream on its south side, and sends extracted samples on
+a 128-bit stream on its east side. Software reaches its registers through an
+AXI4-Lite slave on the north side. Every port, register and corner case is in
+the interface specification, and these notes cover what the chip team has to
+arrange around the block.
+
+Clocks
+------
+
+The block takes one clock, ``clk`` at 1 GHz (100 MHz in ``shift``), on its
+north edge. The AXI4-Lite slave runs on ``clk_axi``, which the block makes
+itself by gating every other edge of ``clk``, so every ``clk_axi`` edge is a
+``clk`` edge. Inside the block the clock reaches its registers about 600 ps
+after the pin, and ``clk_axi`` about 710 ps after it. The chip's tree should
+deliver its own edge to the registers that talk to the block at the same
+time, as for any hard block with its own insertion delay.
+
+The AXI4-Lite master must run on the same phase as ``clk_axi``, and it cannot
+know that phase by counting edges. When ``axil_rst_n`` is released close to a
+``clk`` edge, the synchronizer catches the release on that edge or the next,
+so ``clk_axi`` may rise on the even or the odd ``clk`` edges. The block
+therefore drives ``axi_phase`` from a register on ``clk``. It is 1 in exactly
+the ``clk`` cycles that end with a rising edge of ``clk_axi``, and 1 in every
+cycle while the AXI reset is asserted. The master can use it in either of two
+ways:
+
+* clock its AXI4-Lite registers from ``clk`` with ``axi_phase`` as their
+  enable, or
+* make its own 500 MHz clock with an integrated clock gate on ``clk`` enabled
+  by ``axi_phase``, which is how the block makes ``clk_axi``.
+
+Because ``axi_phase`` is 1 in every cycle of the AXI reset, the master's
+AXI4-Lite logic sees 1 GHz edges during that reset. It must be held in reset by
+the same ``axil_rst_n`` to avoid running logic timed for 2 ns at 1 ns.
+
+In ``shift`` mode ``test_mode`` and ``scan_en`` are 1 and every gate is open.
+In ``func`` mode both must be held at 0.
+
+Resets
+------
+
+``rst_n`` resets the core and ``axil_rst_n`` the AXI4-Lite slave and its
+register file. Both are active low and may be asserted and released at any
+time relative to ``clk``, because each passes a two-register synchronizer
+inside. Every register then takes its reset synchronously, so ``clk`` must run
+while either reset is asserted. Each reset must be held for at least 8 cycles
+of ``clk`` (8 ns in ``func``, 80 ns in ``shift``), alone or together with the
+other. The block accepts a transfer in the first cycle after a reset ends.
+
+=========== ==================================================================
+reset       effect
+=========== ==================================================================
+rst_n       Stream readys and ``out_tvalid`` are 0, and AXI4-Lite accesses to
+            core resources end with SLVERR. The depth table returns to 4 bits
+            on every channel, and the epoch and all counts return to 0. The
+            ring, scale and table memories keep their contents. If
+            ``CTRL.capture`` is still 1, a new capture is requested when the
+            reset ends.
+axil_rst_n  The AXI4-Lite readys are 0 and the register file returns to its
+            defaults, so capture stops at its next stop point. The core keeps
+            its state, and an access to a core resource in flight may or may
+            not complete.
+=========== ==================================================================
+
+Port budgets
+------------
+
+Each budget applies to both directions of its interface and counts from the
+mean clock arrival at the block's port registers. For an input it is the time
+that the chip's logic may take after the clock edge, and for an output it is
+the time that the chip's logic needs before the next edge. A 400 ps budget on
+the west side therefore leaves 600 ps inside the block.
+
+===== ====================== ======= ======
+side  ports                  clock   budget
+===== ====================== ======= ======
+west  ``ch0_`` to ``ch3_``   clk     400 ps
+south ``trig_``              clk     500 ps
+east  ``out_``               clk     450 ps
+north ``s_axil_``            clk_axi 800 ps
+===== ====================== ======= ======
+
+``clk``, ``rst_n``, ``axil_rst_n`` and ``axi_phase`` are also on the north
+side, and ``axi_phase`` comes straight from a register on ``clk``. The test
+and scan ports are on the south side and are used only in ``shift`` at
+100 MHz.
+
+Streams
+-------
+
+Stream ``n`` carries inputs 4n to 4n+3, and its pins follow the
+channelizer's lane order from north to south, ``ch0_`` at the north next to
+``u_slice0`` and ``ch3_`` at the south. Input ``k`` of a stream sits in
+``chN_tdata[16k+15:16k]``, I in the low byte and Q in the high byte, both two's
+complement. ``chN_tuser`` is 1 on channel 0, and channels follow 0 to 255.
+``chN_tready`` is 1 whenever the core is out of reset, so the channelizer is
+never stalled. The four streams must be in step within 64 beats, or the
+slices do not start on the same spectrum. A start of spectrum at the wrong
+channel sets the alignment error in ``STATUS``.
+
+A trigger beat carries the spectrum count in ``trig_tdata[31:0]`` and the
+table page in ``[33:32]``, and the other bits must be 0. The count is in
+spectra since capture start, the same count that ``DONE`` shows.
+
+The output sends, for each table entry and each spectrum, one beat per slice
+in slice order. Lane ``j`` of the beat from slice ``n`` is input 4n+j, I in
+``out_tdata[32j+15:32j]`` and Q in ``[32j+31:32j+16]``, in units of 1/128 of
+an input step. ``out_tuser`` marks a missing record sent as zero samples, and
+``out_tlast`` the last beat of a trigger. ``out_tready`` may fall in any cycle.
+
+Before a trigger
+----------------
+
+Every access is a full 32-bit word (``wstrb`` of ``4'hf``), and an access
+that the block refuses ends with SLVERR. Software sets the block up in this
+order.
+
+1. Write the depth table (``DEPTH``) while ``STATUS.running`` is 0. A depth
+   write while a capture is busy ends with SLVERR and no effect.
+2. Write the extraction table, ``TABLE_LO`` and then ``TABLE_HI`` for each
+   entry, since the high write commits both words. The depth and prefix of
+   every entry must match the depth table, because the extractor takes them as
+   written. Software computes the prefixes with the rule of the specification
+   (section Depths, records and the spectrum length). For example, with
+   channels 0 and 1 at 4 bits, channel 2 at 1 bit, channel 3 at 2 bits and the
+   rest at 0, the entry for channel 3 has depth code 2 and prefix 80. An entry
+   of length 0 ends a page. A page should not be rewritten while a trigger on
+   it may be pending.
+3. Write ``CTRL`` with the capture bit and the initial scale together, for
+   example 0x81. The initial scale is used only for the first block of 32
+   spectra, and later blocks pick their own. For a signal with an RMS of
+   ``r`` input steps per component, the right index is the one with the
+   largest gain ``g`` at or below 2/r. The default, index 8 (g = 0.5), suits
+   r = 4, and each index step is 3 dB.
+4. Wait for ``DONE`` to pass the spectra that a trigger needs, or send the
+   trigger at once and let it wait. A trigger on spectra that are not complete
+   waits while the capture runs, and the triggers queued behind it wait too.
+
+``LENGTH`` shows the spectrum length B that the capture uses. Spectra
+older than the window go out as missing. At B = 8,192 the window covers 29
+complete spectra (7.4 us) behind the count. At any B it covers at most 222 to
+253 complete spectra, depending on the position within a block, because the
+scale memories hold eight blocks of 32 spectra.

@@ -346,8 +346,9 @@ capture has stopped, then
 1. increments the epoch, latches the initial scale and clears every slice's
    count (the capture is now busy, ``STATUS.running`` is 1, and depth writes
    are refused),
-2. sums the depth table into ``B`` and divides ``2^18 - 128`` by it (about
-   300 cycles),
+2. sums the depth table into ``B`` and divides ``2^18 - 128`` by it (272
+   cycles), while new triggers are held in the top's skid buffer so that no
+   trigger of the new epoch meets the old ``B``,
 3. waits until stream 0 is 128 beats past a start of spectrum (its channel
    counter is 128), and
 4. tells every slice to start at its own next start of spectrum.

@@ -133,10 +133,10 @@ read and write of one bank in one cycle              read first. The write waits
 read and write of one scale memory in one cycle      read first. The write waits in its one-word queue.
 read of a word that the write queue still holds      the bank's old contents, which is only ever a word whose
                                                      bits for completed spectra are already in the bank
-table write against the table walk                   the walker reads each entry once, about when the
-                                                     previous entry starts. A write that lands before that
-                                                     read is used. For the entry after the current one the
-                                                     order is free.
+table write against the table walk                   the walker reads each entry once, up to four entries
+                                                     ahead of the one being sent. A write that lands before
+                                                     that read is used. For the four entries after the
+                                                     current one the order is free.
 depth write while the capture is busy                SLVERR, no effect
 depth write while no capture is busy                 takes effect at once in the top and all slices
 trigger on a spectrum that is not complete yet       the trigger waits there while the capture runs
@@ -222,7 +222,7 @@ cfg_table_req      in  1     table access request, held until ack
 cfg_table_write    in  1     1 for a write
 cfg_table_addr     in  8     entry
 cfg_table_wdata    in  64    entry to write
-cfg_table_ack      out 1     one-cycle pulse: access done
+cfg_table_ack      out 1     one-cycle pulse: access done (req must fall before the next)
 cfg_table_rdata    out 64    entry read, valid with ack
 stN_done           in  32    slice N's count
 stN_wrapped        in  1     slice N's wrap bit

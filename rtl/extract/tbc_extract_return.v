@@ -1,0 +1,94 @@
+// Return registers and record select
+module tbc_extract_return (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    input  wire [511:0] rt_data,
+    input  wire [63:0]  rt_scale,
+
+    // beat description at cycle 4
+    input  wire         flight_valid,
+    input  wire         flight_zero,
+    input  wire         flight_user,
+    input  wire         flight_last,
+    input  wire [1:0]   flight_slice,
+    input  wire [1:0]   flight_depth,
+    input  wire [6:3]   flight_offset,
+
+    // record at cycle 6
+    output reg          record_valid,
+    output reg  [31:0]  record,
+    output reg  [15:0]  record_scale,
+    output reg  [1:0]   record_depth,
+    output reg          record_zero,
+    output reg          record_user,
+    output reg          record_last,
+
+    output wire         busy
+);
+
+    // return registers, cycle 5, data only
+    reg [511:0] returned;
+    reg [63:0]  returned_scale;
+
+    always @(posedge clk) begin
+        returned <= rt_data;
+        returned_scale <= rt_scale;
+    end
+
+    reg        beat_valid;
+    reg        beat_zero;
+    reg        beat_user;
+    reg        beat_last;
+    reg [1:0]  beat_slice;
+    reg [1:0]  beat_depth;
+    reg [6:3]  beat_offset;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            beat_valid <= 1'b0;
+        else
+            beat_valid <= flight_valid;
+    end
+
+    // beat fields, valid with beat_valid
+    always @(posedge clk) begin
+        beat_zero <= flight_zero;
+        beat_user <= flight_user;
+        beat_last <= flight_last;
+        beat_slice <= flight_slice;
+        beat_depth <= flight_depth;
+        beat_offset <= flight_offset;
+    end
+
+    // A record is aligned to its own size, so byte 0 of it can sit at any
+    // byte of the word, byte 1 only after an even byte and bytes 2 and 3
+    // only after a multiple of four bytes.
+    wire [127:0] word = returned[{beat_slice, 7'd0} +: 128];
+    wire [7:0]   byte0 = word[{beat_offset[6:3], 3'd0} +: 8];
+    wire [7:0]   byte1 = word[{beat_offset[6:4], 1'b1, 3'd0} +: 8];
+    wire [7:0]   byte2 = word[{beat_offset[6:5], 2'b10, 3'd0} +: 8];
+    wire [7:0]   byte3 = word[{beat_offset[6:5], 2'b11, 3'd0} +: 8];
+
+    // record register, cycle 6, fields valid from record_valid on
+    always @(posedge clk) begin
+        if (!rst_n)
+            record_valid <= 1'b0;
+        else
+            record_valid <= beat_valid;
+    end
+
+    always @(posedge clk) begin
+        if (beat_valid) begin
+            record <= {byte3, byte2, byte1, byte0};
+            record_scale <= returned_scale[{beat_slice, 4'd0} +: 16];
+            record_depth <= beat_depth;
+            record_zero <= beat_zero;
+            record_user <= beat_user;
+            record_last <= beat_last;
+        end
+    end
+
+    assign busy = beat_valid | record_valid;
+
+endmodule

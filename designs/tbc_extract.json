@@ -62,7 +62,9 @@
     "plusargs": [
       "+test=workload",
       "+test=depths",
+      "+test=scales",
       "+test=window",
+      "+test=blocks",
       "+test=backpressure",
       "+test=registers",
       "+test=resets",

@@ -1,0 +1,1985 @@
+// Gorizia-TBC top-level testbench
+`timescale 1ns / 1ps
+
+module tbc_tb;
+  import tbc_model_pkg::*;
+  import tbc_stimulus::*;
+
+  // Unpack lanes of the extractor as planned. The lane rate divides by it.
+  localparam int LANES = 4;
+
+  // Cycles of a trigger's latency outside the read round trip: trigger skid
+  // buffer and queue, table read and address unit ahead of the request
+  // register, output FIFO and skid buffer behind the output register. No
+  // document gives this count yet. We use the measured 22-cycle latency less
+  // the 9-cycle round trip of the specification, so until the count is
+  // documented the figure only shows a change of the latency.
+  localparam int TRIGGER_PATH_CYCLES = 13;
+
+  localparam int RESET_CYCLES = 8;
+  localparam int RESET_REACH_CYCLES = 7;
+  localparam int CAPTURE_SETTLE_CYCLES = STEP2_CYCLES_MAX + 200;
+
+  localparam bit [15:0] ADDR_ID = 16'h0000;
+  localparam bit [15:0] ADDR_CTRL = 16'h0004;
+  localparam bit [15:0] ADDR_STATUS = 16'h0008;
+  localparam bit [15:0] ADDR_STATUS_CLEAR = 16'h000c;
+  localparam bit [15:0] ADDR_SPECTRUM_BITS = 16'h0010;
+  localparam bit [15:0] ADDR_DONE = 16'h0014;
+  localparam bit [15:0] ADDR_MISSING = 16'h0018;
+  localparam bit [15:0] ADDR_TRIGGERS = 16'h001c;
+  localparam bit [15:0] ADDR_EPOCH = 16'h0020;
+  localparam bit [15:0] ADDR_DEPTH = 16'h0100;
+  localparam bit [15:0] ADDR_TABLE = 16'h0800;
+  localparam bit [31:0] ID_VALUE = 32'h5442_4331;
+
+  localparam int RESP_OKAY = 0;
+  localparam int RESP_SLVERR = 2;
+  localparam int RESP_EITHER = 4;
+  localparam int RESP_ABORTED = -1;
+
+  localparam longint FOREVER = 64'h3fff_ffff_ffff_ffff;
+
+  // Ports
+
+  logic clk;
+  logic rst_n;
+  logic axil_rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [87:0] scan_in;
+  wire [87:0] scan_out;
+  logic [3:0] ch_tvalid;
+  wire [3:0] ch_tready;
+  logic [63:0] ch_tdata[4];
+  logic [3:0] ch_tuser;
+  logic trig_tvalid;
+  wire trig_tready;
+  logic [63:0] trig_tdata;
+  wire out_tvalid;
+  logic out_tready;
+  wire [127:0] out_tdata;
+  wire out_tlast;
+  wire out_tuser;
+  wire axi_phase;
+  logic s_axil_awvalid;
+  wire s_axil_awready;
+  logic [15:0] s_axil_awaddr;
+  logic s_axil_wvalid;
+  wire s_axil_wready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0] s_axil_wstrb;
+  wire s_axil_bvalid;
+  logic s_axil_bready;
+  wire [1:0] s_axil_bresp;
+  logic s_axil_arvalid;
+  wire s_axil_arready;
+  logic [15:0] s_axil_araddr;
+  wire s_axil_rvalid;
+  logic s_axil_rready;
+  wire [31:0] s_axil_rdata;
+  wire [1:0] s_axil_rresp;
+
+  tbc_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .axil_rst_n(axil_rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .ch0_tvalid(ch_tvalid[0]),
+    .ch0_tready(ch_tready[0]),
+    .ch0_tdata(ch_tdata[0]),
+    .ch0_tuser(ch_tuser[0]),
+    .ch1_tvalid(ch_tvalid[1]),
+    .ch1_tready(ch_tready[1]),
+    .ch1_tdata(ch_tdata[1]),
+    .ch1_tuser(ch_tuser[1]),
+    .ch2_tvalid(ch_tvalid[2]),
+    .ch2_tready(ch_tready[2]),
+    .ch2_tdata(ch_tdata[2]),
+    .ch2_tuser(ch_tuser[2]),
+    .ch3_tvalid(ch_tvalid[3]),
+    .ch3_tready(ch_tready[3]),
+    .ch3_tdata(ch_tdata[3]),
+    .ch3_tuser(ch_tuser[3]),
+    .trig_tvalid(trig_tvalid),
+    .trig_tready(trig_tready),
+    .trig_tdata(trig_tdata),
+    .out_tvalid(out_tvalid),
+    .out_tready(out_tready),
+    .out_tdata(out_tdata),
+    .out_tlast(out_tlast),
+    .out_tuser(out_tuser),
+    .axi_phase(axi_phase),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp)
+  );
+
+  // Run control
+
+  string test_name;
+  int unsigned seed;
+  bit verbose;
+  real period_ns;
+  longint cycle;
+  longint watchdog_cycles;
+  bit finished;
+  tbc_model m;
+  int unsigned rng;
+
+  task automatic fail(input string why);
+    if (!finished) begin
+      finished = 1;
+      $display("BENCH FAIL %s (test %s, cycle %0d)", why, test_name, cycle);
+      $error("%s", why);
+      $finish;
+    end
+  endtask
+
+  function automatic int unsigned random32();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 17);
+    rng = rng ^ (rng << 5);
+    return rng;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % 32'(limit));
+  endfunction
+
+  task automatic wait_cycles(input longint n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  initial begin
+    clk = 0;
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Stimulus state
+
+  signal_t signal_of[256];
+  int unsigned signal_seed;
+  longint beat_next[4];
+  longint beat_limit[4];
+  longint beat_taken[4];
+  longint beat_on_bus[4];
+  bit beat_accepted[4];
+  longint trigger_last_accept;
+  bit [63:0] trigger_queue[$];
+  bit trigger_accepted;
+  int ready_mode;          // 0 high, 1 random, 2 low, 3 bursts
+  int ready_percent;
+  int burst_left;
+
+  // Reset state as driven
+  bit core_reset_on;
+  longint core_reset_from;
+  longint core_reset_to;
+  bit axi_reset_on;
+  longint axi_reset_from;
+  longint axi_reset_to;
+
+  // AXI master state, set by the monitor on AXI edges
+  bit aw_done;
+  bit w_done;
+  bit b_done;
+  bit ar_done;
+  bit r_done;
+  longint aw_at;
+  longint ar_at;
+  longint b_at;
+  longint r_at;
+  bit [1:0] b_resp;
+  bit [1:0] r_resp;
+  bit [31:0] r_data;
+  bit axi_abort;
+  bit axi_phase_before;
+  bit [31:0] table_stage;
+  int ready_chance;
+
+  // Output monitor state
+  bit out_waiting;
+  longint out_valid_since;
+  bit [127:0] out_held_data;
+  bit out_held_last;
+  bit out_held_user;
+  longint beats_seen;
+  longint missing_seen;
+  int last_trigger_seen;
+  longint trigger_first_at;
+
+  // Figures
+  bit measure_lanes;
+  longint lane_beats;
+  longint lane_cycles;
+  longint lane_trigger_beats;
+  bit statistics_on;
+  real stat_sum[4][2];
+  real stat_square[4][2];
+  longint stat_count[4][2];
+
+  // Stimulus
+
+  function automatic bit [63:0] make_beat(int n, longint index);
+    int channel;
+    longint spectrum;
+    channel = int'(index % 256);
+    spectrum = index / 256;
+    return beat_data(signal_of[channel], signal_seed, n, spectrum, channel);
+  endfunction
+
+  always @(negedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      if (!(ch_tvalid[n] && !beat_accepted[n])) begin
+        beat_accepted[n] = 0;
+        if (beat_next[n] < beat_limit[n]) begin
+          ch_tvalid[n] = 1;
+          ch_tdata[n] = make_beat(n, beat_next[n]);
+          ch_tuser[n] = (beat_next[n] % 256 == 0);
+          beat_on_bus[n] = beat_next[n];
+          beat_next[n]++;
+        end else begin
+          ch_tvalid[n] = 0;
+        end
+      end
+    end
+
+    if (!(trig_tvalid && !trigger_accepted)) begin
+      trigger_accepted = 0;
+      if (trigger_queue.size() > 0) begin
+        trig_tvalid = 1;
+        trig_tdata = trigger_queue.pop_front();
+      end else begin
+        trig_tvalid = 0;
+      end
+    end
+
+    case (ready_mode)
+      0: out_tready = 1;
+      1: out_tready = (random_below(100) < ready_percent);
+      2: out_tready = 0;
+      default: begin
+        if (burst_left == 0) begin
+          out_tready = !out_tready;
+          burst_left = out_tready ? 1 + random_below(24) : 1 + random_below(40);
+        end
+        burst_left--;
+      end
+    endcase
+  end
+
+  // Monitor: every port is sampled on the rising edge of clk
+
+  always @(posedge clk) begin
+    string why;
+    beat_expect_t expected;
+    bit ok;
+    cycle++;
+    if (cycle > watchdog_cycles) fail("watchdog expired");
+
+    m.tick(cycle);
+
+    for (int n = 0; n < 4; n++) begin
+      if (ch_tvalid[n] && ch_tready[n]) begin
+        m.ingest(n, ch_tdata[n], ch_tuser[n], cycle);
+        beat_taken[n] = beat_on_bus[n] + 1;
+        beat_accepted[n] = 1;
+      end
+    end
+
+    if (trig_tvalid && trig_tready) begin
+      m.trigger(trig_tdata, cycle);
+      trigger_accepted = 1;
+      trigger_last_accept = cycle;
+    end
+
+    if (core_reset_on && cycle >= core_reset_from + RESET_REACH_CYCLES) begin
+      if (ch_tready != 4'b0000 || trig_tready || out_tvalid) fail("stream handshake open in core reset");
+    end
+    if (!core_reset_on && cycle > core_reset_to + 4 * RESET_REACH_CYCLES && ch_tready != 4'b1111)
+      fail("chN_tready low out of reset");
+
+    if (out_tvalid && !core_reset_on) begin
+      if (!out_waiting) out_valid_since = cycle;
+      else if (out_tdata != out_held_data || out_tlast != out_held_last || out_tuser != out_held_user)
+        fail("output beat changed while out_tready was low");
+      if (out_tready) begin
+        ok = m.check_beat(out_tdata, out_tlast, out_tuser, out_valid_since, cycle, why, expected);
+        if (!ok && m.problem != "") fail({"model: ", m.problem});
+        if (!ok) begin
+          $display("  beat %0d: trigger %0d entry %0d channel %0d spectrum %0d slice %0d",
+                   beats_seen, expected.trigger_id, expected.entry, expected.channel,
+                   $signed(expected.spectrum), expected.slice);
+          $display("  issue window %0d..%0d, count %0d..%0d, read %0d missing %0d", expected.issue_lo,
+                   expected.issue_hi, expected.done_lo, expected.done_hi, expected.can_read,
+                   expected.can_miss);
+          fail(why);
+        end
+        beats_seen++;
+        if (out_tuser) missing_seen++;
+        account_beat(expected);
+        out_waiting = 0;
+      end else begin
+        out_waiting = 1;
+        out_held_data = out_tdata;
+        out_held_last = out_tlast;
+        out_held_user = out_tuser;
+      end
+    end else begin
+      if (out_waiting && !core_reset_on) fail("out_tvalid fell without a handshake");
+      out_waiting = 0;
+    end
+
+    if (axi_reset_on && cycle >= axi_reset_from + RESET_REACH_CYCLES && !axi_phase)
+      fail("axi_phase low in AXI reset");
+    if (!axi_reset_on && cycle > axi_reset_to + 4 * RESET_REACH_CYCLES && axi_phase == axi_phase_before)
+      fail("axi_phase does not alternate");
+    axi_phase_before = axi_phase;
+    if (axi_phase && !axi_reset_on) begin
+      if (s_axil_awvalid && s_axil_wvalid && (s_axil_awready != s_axil_wready))
+        fail("write address and data not taken in one cycle");
+      if (s_axil_awvalid && s_axil_awready) begin
+        aw_done = 1;
+        aw_at = cycle;
+      end
+      if (s_axil_wvalid && s_axil_wready) begin
+        w_done = 1;
+        if (s_axil_awaddr == ADDR_CTRL && s_axil_wstrb == 4'hf && s_axil_awvalid && s_axil_awready)
+          m.ctrl_write(s_axil_wdata, cycle);
+      end
+      if (s_axil_bvalid && s_axil_bready) begin
+        b_done = 1;
+        b_at = cycle;
+        b_resp = s_axil_bresp;
+      end
+      if (s_axil_arvalid && s_axil_arready) begin
+        ar_done = 1;
+        ar_at = cycle;
+      end
+      if (s_axil_rvalid && s_axil_rready) begin
+        r_done = 1;
+        r_at = cycle;
+        r_resp = s_axil_rresp;
+        r_data = s_axil_rdata;
+      end
+    end
+    if (axi_reset_on && cycle >= axi_reset_from + RESET_REACH_CYCLES) begin
+      if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)
+        fail("AXI handshake open in AXI reset");
+    end
+
+    if (m.problem != "") fail({"model: ", m.problem});
+  end
+
+  // Figures and statistics from each checked beat
+  function automatic void account_beat(beat_expect_t x);
+    if (x.trigger_id != last_trigger_seen) begin
+      last_trigger_seen = x.trigger_id;
+      trigger_first_at = out_valid_since;
+      lane_trigger_beats = 0;
+    end
+    lane_trigger_beats++;
+    if (x.last && measure_lanes) begin
+      lane_beats += lane_trigger_beats;
+      lane_cycles += cycle - trigger_first_at + 1;
+    end
+    if (statistics_on && !out_tuser && !x.zero_entry) begin
+      int group;
+      group = (signal_of[x.channel] == SIGNAL_SINE && x.channel % 2 == 0) ? 0 : 1;
+      for (int k = 0; k < 8; k++) begin
+        real v;
+        v = real'($signed(out_tdata[16 * k +: 16]));
+        stat_sum[x.code][group] += v;
+        stat_square[x.code][group] += v * v;
+        stat_count[x.code][group]++;
+      end
+    end
+  endfunction
+
+  // AXI4-Lite master on the divided clock: it acts in the clk cycles that
+  // axi_phase marks, so each step below ends on one rising edge of clk_axi.
+  // One process serves every access, so the checks exist once in the code.
+
+  localparam int AXI_WRITE = 1;
+  localparam int AXI_READ = 2;
+  localparam int WANT_PREDICT = 8;
+  localparam int WANT_ANY = 9;
+
+  int axi_kind;
+  bit [15:0] axi_addr;
+  bit [31:0] axi_wdata;
+  bit [3:0] axi_strb;
+  int axi_want;
+  bit axi_quiet;
+  bit axi_busy;
+  int axi_wresp;
+  int axi_rresp;
+  bit [31:0] axi_rdata;
+  longint axi_aw_at;
+  longint axi_ar_at;
+  longint axi_r_at;
+
+  task automatic axi_step();
+    @(negedge clk);
+    while (!axi_phase) @(negedge clk);
+  endtask
+
+  function automatic bit ready_now();
+    return random_below(100) < ready_chance;
+  endfunction
+
+  task automatic axi_idle();
+    s_axil_awvalid = 0;
+    s_axil_wvalid = 0;
+    s_axil_bready = 0;
+    s_axil_arvalid = 0;
+    s_axil_rready = 0;
+  endtask
+
+  always begin : axi_master
+    int guard;
+    bit write_open;
+    bit read_open;
+    int want;
+    wait (axi_busy);
+    axi_wresp = RESP_ABORTED;
+    axi_rresp = RESP_ABORTED;
+    axi_rdata = 0;
+    axi_aw_at = 0;
+    axi_ar_at = 0;
+    axi_r_at = 0;
+    write_open = (axi_kind & AXI_WRITE) != 0;
+    read_open = (axi_kind & AXI_READ) != 0;
+    axi_step();
+    if (!axi_abort) begin
+      aw_done = 0;
+      w_done = 0;
+      b_done = 0;
+      ar_done = 0;
+      r_done = 0;
+      if (write_open) begin
+        s_axil_awaddr = axi_addr;
+        s_axil_wdata = axi_wdata;
+        s_axil_wstrb = axi_strb;
+        s_axil_awvalid = 1;
+        s_axil_wvalid = 1;
+        s_axil_bready = ready_now();
+      end
+      if (read_open) begin
+        s_axil_araddr = axi_addr;
+        s_axil_arvalid = 1;
+        s_axil_rready = ready_now();
+      end
+      guard = 0;
+      while ((write_open || read_open) && !axi_abort) begin
+        axi_step();
+        if (axi_abort) break;
+        if (aw_done) s_axil_awvalid = 0;
+        if (w_done) s_axil_wvalid = 0;
+        if (ar_done) s_axil_arvalid = 0;
+        if (write_open && b_done) begin
+          write_open = 0;
+          s_axil_bready = 0;
+          axi_wresp = b_resp;
+          axi_aw_at = aw_at;
+        end else if (write_open) begin
+          s_axil_bready = ready_now();
+        end
+        if (read_open && r_done) begin
+          read_open = 0;
+          s_axil_rready = 0;
+          axi_rresp = r_resp;
+          axi_rdata = r_data;
+          axi_ar_at = ar_at;
+          axi_r_at = r_at;
+        end else if (read_open) begin
+          s_axil_rready = ready_now();
+        end
+        if (++guard > 4000) fail($sformatf("AXI access to %h got no response", axi_addr));
+      end
+      if (axi_abort) axi_idle();
+    end
+
+    if (verbose)
+      $display("%0d: AXI kind %0d at %h data %h strobes %h: write %0d read %0d data %h, read %0d to %0d",
+               cycle, axi_kind, axi_addr, axi_wdata, axi_strb, axi_wresp, axi_rresp, axi_rdata, axi_ar_at,
+               axi_r_at);
+
+    // responses and values against the specification
+    if (axi_want != WANT_ANY && (axi_kind & AXI_WRITE) != 0 && axi_wresp != RESP_ABORTED) begin
+      want = (axi_want == WANT_PREDICT) ? predict_write(axi_addr, axi_strb, axi_aw_at, cycle) : axi_want;
+      if (want != RESP_EITHER && axi_wresp != want)
+        fail($sformatf("write of %h to %h with strobes %h gave response %0d, expected %0d", axi_wdata,
+                       axi_addr, axi_strb, axi_wresp, want));
+      if (axi_wresp == RESP_OKAY && axi_strb == 4'hf) write_effect(axi_addr, axi_wdata);
+    end
+    if (axi_want != WANT_ANY && (axi_kind & AXI_READ) != 0 && axi_rresp != RESP_ABORTED) begin
+      want = (axi_want == WANT_PREDICT) ? predict_read(axi_addr, axi_ar_at, axi_r_at) : axi_want;
+      if (want != RESP_EITHER && axi_rresp != want)
+        fail($sformatf("read of %h gave response %0d, expected %0d", axi_addr, axi_rresp, want));
+      if (axi_rresp == RESP_SLVERR && axi_rdata != 0)
+        fail($sformatf("read of %h with SLVERR returned %h", axi_addr, axi_rdata));
+      if (axi_rresp == RESP_OKAY) check_value(axi_addr, axi_rdata, axi_ar_at, axi_r_at, axi_quiet);
+    end
+    axi_busy = 0;
+  end
+
+  task automatic axi_access(input int kind, input bit [15:0] addr, input bit [31:0] data,
+                            input bit [3:0] strb, input int want, input bit quiet);
+    while (axi_busy) @(negedge clk);
+    axi_kind = kind;
+    axi_addr = addr;
+    axi_wdata = data;
+    axi_strb = strb;
+    axi_want = want;
+    axi_quiet = quiet;
+    axi_busy = 1;
+    wait (!axi_busy);
+  endtask
+
+  // Register map and expected responses
+
+  function automatic bit is_table(bit [15:0] addr);
+    return addr >= ADDR_TABLE && addr < ADDR_TABLE + 16'h0800;
+  endfunction
+
+  function automatic bit is_depth(bit [15:0] addr);
+    return addr >= ADDR_DEPTH && addr < ADDR_DEPTH + 16'h0040;
+  endfunction
+
+  function automatic bit is_mapped(bit [15:0] addr);
+    return addr <= ADDR_EPOCH || is_depth(addr) || is_table(addr);
+  endfunction
+
+  function automatic bit is_core(bit [15:0] addr);
+    return is_mapped(addr) && addr != ADDR_ID && addr != ADDR_CTRL;
+  endfunction
+
+  function automatic bit is_read_only(bit [15:0] addr);
+    return addr == ADDR_ID || addr == ADDR_STATUS || (addr >= ADDR_SPECTRUM_BITS && addr <= ADDR_EPOCH);
+  endfunction
+
+  // 0 out of reset, 1 in reset, 2 either, for a core access between lo and hi
+  function automatic int core_reset_state(longint lo, longint hi);
+    longint settle;
+    settle = core_reset_to + RESET_REACH_CYCLES;
+    if (core_reset_on) begin
+      if (lo >= core_reset_from + RESET_REACH_CYCLES) return 1;
+      return 2;
+    end
+    if (core_reset_from == 0) return 0;
+    if (hi < core_reset_from || lo > settle) return 0;
+    if (lo >= core_reset_from + RESET_REACH_CYCLES && hi <= core_reset_to) return 1;
+    return 2;
+  endfunction
+
+  function automatic int merge_resp(int a, int b);
+    if (a == b) return a;
+    return RESP_EITHER;
+  endfunction
+
+  function automatic int predict_write(bit [15:0] addr, bit [3:0] strb, longint lo, longint hi);
+    int in_reset;
+    int result;
+    if (strb != 4'hf || !is_mapped(addr) || is_read_only(addr)) return RESP_SLVERR;
+    if (!is_core(addr) || (is_table(addr) && addr[2] == 0)) return RESP_OKAY;
+    in_reset = core_reset_state(lo, hi);
+    result = (in_reset == 1) ? RESP_SLVERR : RESP_OKAY;
+    if (in_reset == 2) result = RESP_EITHER;
+    if (is_depth(addr) && in_reset != 1) begin
+      int busy;
+      busy = m.busy_state(lo, hi);
+      if (busy == 1) result = RESP_SLVERR;
+      if (busy == 2) result = merge_resp(result, RESP_SLVERR);
+    end
+    return result;
+  endfunction
+
+  function automatic int predict_read(bit [15:0] addr, longint lo, longint hi);
+    int in_reset;
+    if (!is_mapped(addr) || addr == ADDR_STATUS_CLEAR) return RESP_SLVERR;
+    if (!is_core(addr)) return RESP_OKAY;
+    in_reset = core_reset_state(lo, hi);
+    if (in_reset == 1) return RESP_SLVERR;
+    if (in_reset == 2) return RESP_EITHER;
+    return RESP_OKAY;
+  endfunction
+
+  // Apply a completed write to the model
+  function automatic void write_effect(bit [15:0] addr, bit [31:0] data);
+    if (addr == ADDR_STATUS_CLEAR && data[1]) m.clear_align_error();
+    if (is_depth(addr)) m.depth_write((addr - ADDR_DEPTH) / 4, data);
+    if (is_table(addr)) begin
+      if (addr[2] == 0) table_stage = data;
+      else m.table_write((addr - ADDR_TABLE) / 8, {data, table_stage});
+    end
+  endfunction
+
+  // Check a read value against the model where the value is certain
+  task automatic check_value(input bit [15:0] addr, input bit [31:0] data, input longint lo,
+                             input longint hi, input bit quiet);
+    int low;
+    int high;
+    int busy;
+    if (addr == ADDR_ID) begin
+      if (data != ID_VALUE) fail($sformatf("ID reads %h", data));
+    end else if (addr == ADDR_CTRL) begin
+      if ((data & 32'hf1) != {24'h0, 4'(m.ctrl_scale), 3'b000, m.ctrl_capture})
+        fail($sformatf("CTRL reads %h, expected capture %0d scale %0d", data, m.ctrl_capture,
+                       m.ctrl_scale));
+    end else if (addr == ADDR_STATUS) begin
+      busy = m.busy_state(lo, hi);
+      if (busy != 2 && data[0] != busy[0]) fail($sformatf("STATUS.running %0d, expected %0d", data[0], busy));
+      if (data[1] != m.align_error) fail($sformatf("STATUS alignment error %0d, expected %0d", data[1], m.align_error));
+      if (data[2]) fail("STATUS shows a wrapped count");
+      m.epoch_range(lo, hi, low, high);
+      if (low == high && data[3] != (low != 0)) fail($sformatf("STATUS requested bit %0d", data[3]));
+    end else if (addr == ADDR_SPECTRUM_BITS) begin
+      m.bits_range(lo, hi, low, high);
+      if (data != 32'(low) && data != 32'(high))
+        fail($sformatf("SPECTRUM_BITS reads %0d, expected %0d or %0d", data, low, high));
+    end else if (addr == ADDR_DONE) begin
+      m.done_range(0, lo, hi, low, high);
+      if (data < 32'(low) || data > 32'(high))
+        fail($sformatf("DONE reads %0d, expected %0d to %0d", data, low, high));
+    end else if (addr == ADDR_EPOCH) begin
+      m.epoch_range(lo, hi, low, high);
+      if (data < 32'(low) || data > 32'(high))
+        fail($sformatf("EPOCH reads %0d, expected %0d to %0d", data, low, high));
+    end else if (addr == ADDR_MISSING) begin
+      if (quiet && data != 32'(missing_seen_since_reset()))
+        fail($sformatf("MISSING reads %0d, expected %0d", data, missing_seen_since_reset()));
+    end else if (addr == ADDR_TRIGGERS) begin
+      if (quiet && data != 32'(m.triggers_accepted))
+        fail($sformatf("TRIGGERS reads %0d, expected %0d", data, m.triggers_accepted));
+    end else if (is_depth(addr)) begin
+      bit [31:0] want;
+      for (int i = 0; i < 16; i++) want[2 * i +: 2] = 2'(m.depth_table.code[16 * ((addr - ADDR_DEPTH) / 4) + i]);
+      if (data != want) fail($sformatf("DEPTH at %h reads %h, expected %h", addr, data, want));
+    end else if (is_table(addr)) begin
+      int index;
+      index = (addr - ADDR_TABLE) / 8;
+      if (m.table_written[index] && data != (addr[2] ? m.table_entry[index][63:32] : m.table_entry[index][31:0]))
+        fail($sformatf("table word at %h reads %h, expected %h", addr, data,
+                       addr[2] ? m.table_entry[index][63:32] : m.table_entry[index][31:0]));
+    end
+  endtask
+
+  function automatic longint missing_seen_since_reset();
+    return m.missing_beats;
+  endfunction
+
+  // Register access with the response checked against the specification
+  task automatic reg_write(input bit [15:0] addr, input bit [31:0] data, input bit [3:0] strb = 4'hf);
+    axi_access(AXI_WRITE, addr, data, strb, WANT_PREDICT, 0);
+  endtask
+
+  task automatic reg_read(input bit [15:0] addr, output bit [31:0] data, input bit quiet = 0);
+    axi_access(AXI_READ, addr, 0, 4'hf, WANT_PREDICT, quiet);
+    data = axi_rdata;
+  endtask
+
+  task automatic reg_check(input bit [15:0] addr, input bit quiet = 0);
+    axi_access(AXI_READ, addr, 0, 4'hf, WANT_PREDICT, quiet);
+  endtask
+
+  task automatic expect_write(input bit [15:0] addr, input bit [31:0] data, input bit [3:0] strb,
+                              input int want);
+    axi_access(AXI_WRITE, addr, data, strb, want, 0);
+    if (axi_wresp == RESP_ABORTED) fail($sformatf("write to %h lost", addr));
+  endtask
+
+  task automatic expect_read(input bit [15:0] addr, input int want);
+    axi_access(AXI_READ, addr, 0, 4'hf, want, 0);
+    if (axi_rresp == RESP_ABORTED) fail($sformatf("read of %h lost", addr));
+  endtask
+
+  // a write and a read of one address waiting together
+  task automatic write_and_read(input bit [15:0] addr, input bit [31:0] data, output bit [31:0] read);
+    axi_access(AXI_WRITE | AXI_READ, addr, data, 4'hf, WANT_PREDICT, 0);
+    read = axi_rdata;
+  endtask
+
+  // unchecked access, for resets in mid-transfer
+  task automatic raw_write(input bit [15:0] addr, input bit [31:0] data, output int resp);
+    axi_access(AXI_WRITE, addr, data, 4'hf, WANT_ANY, 0);
+    resp = axi_wresp;
+  endtask
+
+  task automatic raw_read(input bit [15:0] addr, output bit [31:0] data, output int resp);
+    axi_access(AXI_READ, addr, 0, 4'hf, WANT_ANY, 0);
+    data = axi_rdata;
+    resp = axi_rresp;
+  endtask
+
+  // Configuration helpers
+
+  task automatic set_ctrl(input bit capture, input int scale);
+    reg_write(ADDR_CTRL, {24'h0, 4'(scale), 3'b000, capture});
+  endtask
+
+  task automatic set_depths(input int code[256]);
+    for (int k = 0; k < 16; k++) begin
+      bit [31:0] word;
+      for (int i = 0; i < 16; i++) word[2 * i +: 2] = 2'(code[16 * k + i]);
+      expect_write(ADDR_DEPTH + 16'(4 * k), word, 4'hf, RESP_OKAY);
+    end
+  endtask
+
+  function automatic bit [63:0] entry_word(int channel, int code, int offset, int length, int prefix);
+    bit [63:0] e;
+    e = '0;
+    e[7:0] = 8'(channel);
+    e[9:8] = 2'(code);
+    e[31:16] = 16'(offset);
+    e[47:32] = 16'(length);
+    e[60:48] = 13'(prefix);
+    return e;
+  endfunction
+
+  task automatic write_entry_raw(input int index, input bit [63:0] e);
+    expect_write(ADDR_TABLE + 16'(8 * index), e[31:0], 4'hf, RESP_OKAY);
+    expect_write(ADDR_TABLE + 16'(8 * index + 4), e[63:32], 4'hf, RESP_OKAY);
+  endtask
+
+  // Entry for a channel as laid out by the current depth table
+  task automatic write_entry(input int page, input int i, input int channel, input int offset,
+                             input int length);
+    write_entry_raw(64 * page + i, entry_word(channel, m.depth_table.code[channel], offset, length,
+                                              m.depth_table.prefix[channel]));
+  endtask
+
+  task automatic end_page(input int page, input int i);
+    if (i < 64) write_entry_raw(64 * page + i, '0);
+  endtask
+
+  // Streams
+
+  function automatic longint beat_position();
+    return beat_next[0];
+  endfunction
+
+  // first beat index at the given channel that is not yet presented on stream 0
+  function automatic longint next_at_channel(int channel);
+    longint base;
+    base = (beat_next[0] / 256) * 256 + channel;
+    if (base < beat_next[0]) base += 256;
+    return base;
+  endfunction
+
+  task automatic ingest_stop_at(input longint index);
+    for (int n = 0; n < 4; n++) beat_limit[n] = index;
+    for (int n = 0; n < 4; n++) begin
+      int guard;
+      guard = 0;
+      while (beat_taken[n] < index) begin
+        @(negedge clk);
+        if (++guard > 1000000) fail("ingest stall point not reached");
+      end
+    end
+  endtask
+
+  task automatic ingest_run(input int skew = 0);
+    beat_limit[0] = FOREVER;
+    for (int n = 1; n < 4; n++) begin
+      if (skew > 0) wait_cycles(random_below(skew + 1));
+      beat_limit[n] = FOREVER;
+    end
+  endtask
+
+  task automatic wait_stream_channel(input int lo, input int hi);
+    while (beat_next[0] % 256 < lo || beat_next[0] % 256 > hi) @(negedge clk);
+  endtask
+
+  // Capture control
+
+  // Start a capture: the streams wait at channel 64 while the control sums
+  // the depth table, so that the first spectrum is certain.
+  task automatic start_capture(input int scale);
+    tbc_capture c;
+    ingest_stop_at(next_at_channel(64));
+    set_ctrl(1, scale);
+    wait_cycles(CAPTURE_SETTLE_CYCLES);
+    ingest_run();
+    c = m.current();
+    while (c.state[0] != 1 || c.state[1] != 1 || c.state[2] != 1 || c.state[3] != 1) begin
+      @(negedge clk);
+      if (m.current() != c) return;
+    end
+  endtask
+
+  // Stop at the end of the spectrum under way on stream 0
+  task automatic stop_capture(input bit wait_end = 1);
+    if (beat_limit[0] != FOREVER) fail("stop_capture needs running streams");
+    wait_stream_channel(4, 24);
+    set_ctrl(0, m.ctrl_scale);
+    if (wait_end) wait_capture_end();
+  endtask
+
+  task automatic wait_capture_end();
+    tbc_capture c;
+    int guard;
+    c = m.current();
+    guard = 0;
+    while (c != null && !(c.ended && cycle > c.end_hi)) begin
+      @(negedge clk);
+      if (++guard > 200000) fail("capture did not end");
+    end
+  endtask
+
+  function automatic int done_now();
+    tbc_capture c;
+    c = m.current();
+    if (c == null) return 0;
+    return c.done_at[0].size();
+  endfunction
+
+  task automatic wait_done(input int count);
+    int guard;
+    guard = 0;
+    while (done_now() < count) begin
+      @(negedge clk);
+      if (++guard > 2000000) fail("spectra did not complete");
+    end
+  endtask
+
+  // wait until the count of every slice is settled
+  task automatic settle_done();
+    wait_cycles(DONE_LATENCY_MAX + 2);
+  endtask
+
+  // Triggers
+
+  task automatic send_trigger(input int count, input int page);
+    trigger_queue.push_back({30'h0, 2'(page), 32'(count)});
+  endtask
+
+  task automatic wait_drain(input longint limit = 200000);
+    longint guard;
+    guard = 0;
+    while (trigger_queue.size() > 0 || trig_tvalid || m.pending.size() > 0) begin
+      @(negedge clk);
+      if (++guard > limit) fail($sformatf("output did not drain, %0d beats outstanding", m.beats_pending()));
+    end
+    wait_cycles(8);
+  endtask
+
+  // no output for a while, with beats still expected
+  task automatic expect_output_stalled(input int cycles);
+    longint seen;
+    seen = beats_seen;
+    wait_cycles(cycles);
+    if (beats_seen != seen) fail("output continued where the trigger must wait");
+  endtask
+
+  task automatic check_counters();
+    wait_drain();
+    wait_cycles(16);
+    reg_check(ADDR_MISSING, 1);
+    reg_check(ADDR_TRIGGERS, 1);
+    reg_check(ADDR_EPOCH);
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_DONE);
+    reg_check(ADDR_SPECTRUM_BITS);
+  endtask
+
+  // Resets
+
+  task automatic core_reset_begin();
+    core_reset_on = 1;
+    core_reset_from = cycle;
+    rst_n = 0;
+  endtask
+
+  task automatic core_reset_end();
+    rst_n = 1;
+    core_reset_on = 0;
+    core_reset_to = cycle;
+    m.core_reset(cycle);
+    out_waiting = 0;
+  endtask
+
+  task automatic axi_reset_begin();
+    axi_abort = 1;
+    axi_idle();
+    axil_rst_n = 0;
+    axi_reset_on = 1;
+    axi_reset_from = cycle;
+    m.axi_reset(cycle);
+  endtask
+
+  task automatic axi_reset_end();
+    axil_rst_n = 1;
+    axi_reset_on = 0;
+    axi_reset_to = cycle;
+    axi_abort = 0;
+  endtask
+
+  task automatic core_reset(input int cycles = RESET_CYCLES);
+    @(negedge clk);
+    core_reset_begin();
+    wait_cycles(cycles);
+    core_reset_end();
+  endtask
+
+  task automatic axi_reset(input int cycles = RESET_CYCLES);
+    @(negedge clk);
+    axi_reset_begin();
+    wait_cycles(cycles);
+    axi_reset_end();
+  endtask
+
+  task automatic both_reset(input int cycles = RESET_CYCLES);
+    @(negedge clk);
+    core_reset_begin();
+    axi_reset_begin();
+    wait_cycles(cycles);
+    core_reset_end();
+    axi_reset_end();
+  endtask
+
+  // Depth tables
+
+  function automatic void fill_codes(output int code[256], input int kind);
+    for (int c = 0; c < 256; c++) begin
+      case (kind)
+        0: code[c] = 3;
+        1: code[c] = 1;
+        2: code[c] = 2;
+        3: code[c] = 0;
+        4: code[c] = random_below(4);
+        5: code[c] = (c == 7) ? 1 : (c == 200) ? 2 : 0;
+        6: code[c] = (c < 16) ? 3 : 0;
+        7: code[c] = (c == 255) ? 0 : 3;
+        8: code[c] = (c >> 1) % 4;
+        default: begin
+          // workload: 4, 4, 2, 4, 1, 4, 0, 4
+          int pattern[8];
+          pattern = '{3, 3, 2, 3, 1, 3, 0, 3};
+          code[c] = pattern[c % 8];
+        end
+      endcase
+    end
+  endfunction
+
+  // Tests
+
+  // Traffic helpers
+
+  // pages of random entries over channels that hold samples
+  task automatic random_pages(input int entries, input int length_min, input int length_span);
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < entries; i++)
+        write_entry(p, i, random_below(256), 0, length_min + random_below(length_span + 1));
+      end_page(p, entries);
+    end
+  endtask
+
+  task automatic feed_triggers(input longint cycles, input int back, input int spread);
+    longint end_at;
+    end_at = cycle + cycles;
+    while (cycle < end_at) begin
+      if (trigger_queue.size() == 0 && !trig_tvalid)
+        send_trigger(done_now() - back + random_below(spread + 1), random_below(4));
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic freeze_streams();
+    for (int n = 0; n < 4; n++) beat_limit[n] = beat_next[n];
+  endtask
+
+  // Workload: sustained full rate, then idle
+
+  task automatic test_workload();
+    int code[256];
+    longint taken_from[4];
+    longint full_from;
+    longint full_to;
+    longint idle_from;
+    longint idle_to;
+    real full_start_ns;
+    real full_end_ns;
+    real idle_start_ns;
+    real idle_end_ns;
+    longint latency;
+    longint seen;
+    real ingest_rate;
+    real lane_rate;
+    int page;
+
+    watchdog_cycles = 120000;
+    fill_codes(code, 9);
+    set_depths(code);
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 16; i++) write_entry(p, i, (64 * p + 4 * i + i % 4) % 256, 0, 8);
+      end_page(p, 16);
+    end
+    ingest_run();
+    wait_cycles(300);
+    start_capture(8);
+    wait_done(24);
+
+    // round trip into an idle extractor with out_tready high
+    wait_drain();
+    wait_cycles(20);
+    seen = beats_seen;
+    send_trigger(done_now() - 20, 0);
+    while (beats_seen == seen) @(negedge clk);
+    latency = out_valid_since - trigger_last_accept;
+    wait_drain();
+
+    // full load
+    full_from = cycle;
+    full_start_ns = $realtime;
+    for (int n = 0; n < 4; n++) taken_from[n] = beat_taken[n];
+    measure_lanes = 1;
+    page = 0;
+    while (cycle < full_from + 8192) begin
+      if (trigger_queue.size() == 0) begin
+        send_trigger(done_now() - 20, page % 4);
+        page++;
+      end
+      @(negedge clk);
+    end
+    full_to = cycle;
+    full_end_ns = $realtime;
+    ingest_rate = 0.0;
+    for (int n = 0; n < 4; n++) ingest_rate += real'(beat_taken[n] - taken_from[n]);
+    ingest_rate = ingest_rate / (4.0 * real'(full_to - full_from));
+    wait_drain();
+    measure_lanes = 0;
+    lane_rate = 0.0;
+    if (lane_cycles > 0) lane_rate = real'(lane_beats) * 4.0 / (real'(LANES) * real'(lane_cycles));
+
+    // idle: ingest stalled, no trigger, clocks running
+    freeze_streams();
+    wait_cycles(200);
+    idle_from = cycle;
+    idle_start_ns = $realtime;
+    wait_cycles(4096);
+    idle_to = cycle;
+    idle_end_ns = $realtime;
+    check_counters();
+
+    $display("workload: %0d triggers, %0d beats over %0d cycles of full load", page, lane_beats,
+             full_to - full_from);
+    $display("FIGURE ingest_rate %0.4f", ingest_rate);
+    $display("FIGURE lane_rate %0.4f", lane_rate);
+    $display("workload: trigger to first beat %0d cycles, %0d of them outside the round trip", latency,
+             TRIGGER_PATH_CYCLES);
+    $display("FIGURE round_trip_cycles %0d", latency - TRIGGER_PATH_CYCLES);
+    $display("FIGURE full_start_ns %0.3f", full_start_ns);
+    $display("FIGURE full_end_ns %0.3f", full_end_ns);
+    $display("FIGURE idle_start_ns %0.3f", idle_start_ns);
+    $display("FIGURE idle_end_ns %0.3f", idle_end_ns);
+    if (ingest_rate < 1.0) fail("ingest below one beat per cycle");
+    if (idle_to - idle_from < 4096) fail("idle window too short");
+  endtask
+
+  // Every depth, padding, and a zero spectrum length
+
+  task automatic test_depths();
+    int kinds[6];
+    int code[256];
+    int channels[$];
+    int d;
+    watchdog_cycles = 160000;
+    kinds = '{4, 0, 1, 2, 5, 3};
+    ingest_run();
+    foreach (kinds[i]) begin
+      if (m.current() != null && !m.current().ended) stop_capture();
+      fill_codes(code, kinds[i]);
+      set_depths(code);
+      channels.delete();
+      case (kinds[i])
+        4: begin
+          for (int c = 0; c < 21; c++) channels.push_back(c);
+          for (int c = 118; c < 139; c++) channels.push_back(c);
+          for (int c = 235; c < 256; c++) channels.push_back(c);
+        end
+        5: channels = '{6, 7, 8, 199, 200, 201};
+        // a full page: the walk ends after entry 63
+        default: for (int j = 0; j < 64; j++) channels.push_back((4 * j + j % 4) % 256);
+      endcase
+      foreach (channels[j]) write_entry(0, j, channels[j], 0, 2);
+      end_page(0, channels.size());
+      start_capture(4 + random_below(9));
+      wait_done(4);
+      send_trigger(1, 0);
+      d = done_now();
+      send_trigger(d + 1, 0);
+      wait_drain();
+      check_counters();
+      $display("depths: table %0d, B %0d, N %0d, %0d beats read so far", kinds[i],
+               m.current().layout.spectrum_bits, m.current().layout.ring, m.read_beats);
+    end
+  endtask
+
+  // Scale selection at fixed levels, and mean of sine and noise at each depth
+
+  task automatic test_scales();
+    int code[256];
+    int count;
+    int want;
+    int levels[3];
+    bit used[16];
+    int distinct;
+    watchdog_cycles = 100000;
+    levels = '{0, 12, 15};
+    for (int c = 0; c < 256; c++)
+      signal_of[c] = (c < 48) ? SIGNAL_BLOCKS : (c < 144) ? SIGNAL_SINE : SIGNAL_LEVELS;
+    fill_codes(code, 8);
+    set_depths(code);
+    count = 0;
+    for (int c = 0; c < 48; c++) if (code[c] != 0) write_entry(0, count++, c, 31, 3);
+    end_page(0, count);
+    count = 0;
+    for (int c = 48; c < 144 && count < 24; c++) if (code[c] != 0) write_entry(1, count++, c, 0, 32);
+    end_page(1, count);
+    count = 0;
+    for (int c = 144; c < 256 && count < 48; c++) if (code[c] != 0) write_entry(2, count++, c, 32, 4);
+    end_page(2, count);
+
+    ingest_run();
+    start_capture(6);
+    wait_done(37);
+    ingest_stop_at(next_at_channel(100));
+    settle_done();
+    statistics_on = 1;
+    send_trigger(0, 0);
+    send_trigger(0, 1);
+    send_trigger(0, 2);
+    wait_drain();
+    statistics_on = 0;
+
+    // full scale picks 0, -40 dBFS picks 12 and silence 15
+    for (int n = 0; n < 4; n++)
+      for (int c = 0; c < 48; c++)
+        for (int k = 0; k < 4; k++) begin
+          want = levels[(c + k + n) % 3];
+          if (m.used_scale(n, c, k) != want)
+            fail($sformatf("slice %0d channel %0d input %0d uses scale %0d in block 1, expected %0d", n, c,
+                           k, m.used_scale(n, c, k), want));
+        end
+
+    // outputs of symmetric inputs average to zero at every depth
+    for (int d = 1; d < 4; d++)
+      for (int g = 0; g < 2; g++) begin
+        real mean;
+        real rms;
+        if (stat_count[d][g] == 0) fail($sformatf("no samples at depth code %0d", d));
+        mean = stat_sum[d][g] / real'(stat_count[d][g]);
+        rms = $sqrt(stat_square[d][g] / real'(stat_count[d][g]));
+        $display("scales: depth code %0d %s: mean %0.2f, rms %0.2f over %0d samples", d,
+                 (g == 0) ? "sine " : "noise", mean, rms, stat_count[d][g]);
+        if ((mean < 0 ? -mean : mean) > 0.1 * rms) fail($sformatf("output mean %0.2f not near zero", mean));
+      end
+
+    foreach (used[k]) used[k] = 0;
+    for (int n = 0; n < 4; n++)
+      for (int c = 144; c < 256; c++)
+        for (int k = 0; k < 4; k++) used[m.used_scale(n, c, k)] = 1;
+    distinct = 0;
+    foreach (used[k]) distinct += used[k];
+    $display("scales: %0d of 16 scale indices picked on the level channels", distinct);
+    if (distinct < 14) fail("level channels pick too few scale indices");
+    ingest_run();
+    check_counters();
+  endtask
+
+  // Window rules, one at a time, with ingest held so the counts are exact
+
+  task automatic test_window();
+    int d;
+    int code[256];
+    longint seen;
+    watchdog_cycles = 120000;
+    // the depth table keeps its reset value: 4 bits, B 8192, N 31
+    write_entry(0, 0, 5, 0, 3);
+    end_page(0, 1);
+    write_entry(1, 0, 9, -3, 6);
+    end_page(1, 1);
+    for (int i = 0; i < 4; i++) write_entry(2, i, 17 + 16 * i, 0, 8);
+    end_page(2, 4);
+
+    // rule 1 with epoch 0
+    send_trigger(0, 0);
+    wait_drain();
+    if (missing_seen != 12) fail("trigger before any capture not sent as missing");
+
+    ingest_run();
+    wait_cycles(300);
+    start_capture(8);
+    wait_done(6);
+    ingest_stop_at(next_at_channel(100));
+    settle_done();
+
+    // rule 3 before the capture start, then spectra 0 to 3
+    send_trigger(1, 1);
+    wait_drain();
+
+    // rule 2: the spectrum under way waits while the capture runs
+    d = done_now();
+    seen = beats_seen;
+    send_trigger(d - 1, 0);
+    while (beats_seen < seen + 4) @(negedge clk);
+    expect_output_stalled(600);
+    ingest_run();
+    wait_drain();
+
+    // rule 4 at the edge of the ring
+    wait_done(40);
+    ingest_stop_at(next_at_channel(100));
+    settle_done();
+    d = done_now();
+    seen = missing_seen;
+    send_trigger(d - 30, 0);
+    wait_drain();
+    if (missing_seen != seen + 4) fail("ring edge: expected exactly one spectrum missing");
+
+    // after a stop every later spectrum is missing
+    ingest_run();
+    stop_capture();
+    d = done_now();
+    seen = missing_seen;
+    send_trigger(d - 1, 0);
+    wait_drain();
+    if (missing_seen != seen + 8) fail("after the stop: expected two spectra missing");
+    check_counters();
+
+    // restart while a trigger is held by the output: the new ring holds the
+    // same spectrum numbers, and every beat issued after the request is missing
+    ready_mode = 2;
+    send_trigger(d - 28, 2);
+    wait_cycles(200);
+    for (int c = 0; c < 256; c++) code[c] = (c < 199) ? 3 : 0;
+    set_depths(code);
+    start_capture(8);
+    wait_done(d - 18);
+    ready_mode = 0;
+    wait_drain();
+    check_counters();
+
+    // rule 4 again where B does not divide the ring: B 6368, N 41
+    write_entry(3, 0, 150, 0, 3);
+    end_page(3, 1);
+    wait_done(44);
+    ingest_stop_at(next_at_channel(100));
+    settle_done();
+    d = done_now();
+    seen = missing_seen;
+    send_trigger(d - 40, 3);
+    wait_drain();
+    if (missing_seen != seen + 4) fail("ring edge at B 6368: expected exactly one spectrum missing");
+    ingest_run();
+  endtask
+
+  // Block rule: B 512 and N 511, so the scales run out long before the ring
+
+  task automatic test_blocks();
+    int code[256];
+    int d;
+    longint seen;
+    watchdog_cycles = 140000;
+    fill_codes(code, 6);
+    set_depths(code);
+    write_entry(0, 0, 3, 0, 4);
+    end_page(0, 1);
+    for (int i = 0; i < 8; i++) write_entry(1, i, 2 * i + 1, 0, 16);
+    end_page(1, 8);
+    ingest_run();
+    wait_cycles(300);
+    start_capture(9);
+    ready_mode = 1;
+    ready_percent = 70;
+    while (done_now() < 258) begin
+      if (trigger_queue.size() == 0 && !trig_tvalid && m.pending.size() == 0 && done_now() > 20)
+        send_trigger(done_now() - 18, 1);
+      wait_cycles(32);
+    end
+    ready_mode = 0;
+    ingest_stop_at(next_at_channel(100));
+    wait_drain();
+    settle_done();
+    d = done_now();
+    if (d < 254 || d > 285) fail("block rule: count outside the planned range");
+    seen = missing_seen;
+    send_trigger(30, 0);
+    wait_drain();
+    if (missing_seen != seen + 8) fail("block rule: expected spectra 30 and 31 missing");
+    seen = missing_seen;
+    send_trigger(0, 0);
+    wait_drain();
+    if (missing_seen != seen + 16) fail("block rule: expected spectra 0 to 3 missing");
+    seen = beats_seen;
+    send_trigger(d - 1, 0);
+    while (beats_seen < seen + 4) @(negedge clk);
+    expect_output_stalled(400);
+    ingest_run();
+    wait_drain();
+    check_counters();
+  endtask
+
+  // Output back pressure during long entries
+
+  task automatic test_backpressure();
+    int code[256];
+    watchdog_cycles = 100000;
+    fill_codes(code, 4);
+    set_depths(code);
+    random_pages(6, 12, 12);
+    ingest_run(8);
+    start_capture(4 + random_below(8));
+    wait_done(30);
+    for (int phase = 0; phase < 6; phase++) begin
+      case ((phase + seed) % 4)
+        0: begin
+          ready_mode = 1;
+          ready_percent = 50;
+        end
+        1: ready_mode = 3;
+        2: begin
+          ready_mode = 1;
+          ready_percent = 90;
+        end
+        default: begin
+          ready_mode = 1;
+          ready_percent = 20;
+        end
+      endcase
+      feed_triggers(1500, 24, 8);
+    end
+    ready_mode = 0;
+    wait_drain();
+    check_counters();
+    $display("backpressure: %0d beats read, %0d missing, %0d zero", m.read_beats, m.missing_beats,
+             m.zero_beats);
+  endtask
+
+  // Register access and every error response
+
+  task automatic test_registers();
+    bit [31:0] data;
+    bit [31:0] word;
+    int code[256];
+    bit [15:0] read_only[7];
+    bit [15:0] unmapped[9];
+    watchdog_cycles = 100000;
+    ready_chance = 60;
+    read_only = '{ADDR_ID, ADDR_STATUS, ADDR_SPECTRUM_BITS, ADDR_DONE, ADDR_MISSING, ADDR_TRIGGERS,
+                  ADDR_EPOCH};
+    unmapped = '{16'h0024, 16'h0040, 16'h00fc, 16'h0140, 16'h0400, 16'h07fc, 16'h1000, 16'h8000,
+                 16'hfffc};
+
+    expect_read(ADDR_ID, RESP_OKAY);
+    expect_read(ADDR_CTRL, RESP_OKAY);
+    set_ctrl(0, 5);
+    reg_check(ADDR_CTRL);
+    expect_write(ADDR_CTRL, 32'h0000_0031, 4'h1, RESP_SLVERR);
+    expect_write(ADDR_CTRL, 32'h0000_00f1, 4'h0, RESP_SLVERR);
+    expect_write(ADDR_CTRL, 32'h0000_00f1, 4'he, RESP_SLVERR);
+    reg_check(ADDR_CTRL);
+    foreach (read_only[i]) begin
+      expect_write(read_only[i], 32'hffff_ffff, 4'hf, RESP_SLVERR);
+      reg_check(read_only[i], 1);
+    end
+    foreach (unmapped[i]) begin
+      expect_write(unmapped[i], 32'h1234_5678, 4'hf, RESP_SLVERR);
+      expect_read(unmapped[i], RESP_SLVERR);
+    end
+    check_counters();
+
+    // depth table
+    fill_codes(code, 4);
+    set_depths(code);
+    for (int k = 0; k < 16; k++) reg_check(ADDR_DEPTH + 16'(4 * k));
+    expect_write(ADDR_DEPTH + 8, 32'h0, 4'h3, RESP_SLVERR);
+    reg_check(ADDR_DEPTH + 8);
+
+    // table staging: a high word pairs with the last low word written
+    expect_write(ADDR_TABLE + 8 * 10, 32'h1111_0a0a, 4'hf, RESP_OKAY);
+    expect_write(ADDR_TABLE + 8 * 11, 32'h2222_0b0b, 4'hf, RESP_OKAY);
+    expect_write(ADDR_TABLE + 8 * 10 + 4, 32'h0033_0001, 4'hf, RESP_OKAY);
+    expect_write(ADDR_TABLE + 8 * 12 + 4, 32'h0044_0002, 4'hf, RESP_OKAY);
+    expect_write(ADDR_TABLE + 8 * 13, 32'h5555_0d0d, 4'h7, RESP_SLVERR);
+    expect_write(ADDR_TABLE + 8 * 13 + 4, 32'h0066_0003, 4'hf, RESP_OKAY);
+    expect_write(ADDR_TABLE + 8 * 14 + 4, 32'h0077_0004, 4'h3, RESP_SLVERR);
+    for (int i = 10; i < 14; i++) begin
+      if (m.table_written[i]) begin
+        reg_check(ADDR_TABLE + 16'(8 * i));
+        reg_check(ADDR_TABLE + 16'(8 * i + 4));
+      end
+    end
+    if (m.table_entry[10] != 64'h0033_0001_2222_0b0b || m.table_entry[13] != 64'h0066_0003_2222_0b0b)
+      fail("bench staging mirror");
+
+    // a read and a write waiting together: the write goes first
+    write_and_read(ADDR_CTRL, 32'h0000_0090, data);
+    if (data[7:4] != 4'h9) fail($sformatf("read beside a write of CTRL returned %h", data));
+    word = 32'h9c6a_53f0;
+    write_and_read(ADDR_DEPTH + 12, word, data);
+    if (data != word) fail($sformatf("read beside a write of DEPTH returned %h", data));
+
+    // sticky alignment error and its clear
+    ingest_run();
+    wait_cycles(600);
+    ingest_stop_at(next_at_channel(100));
+    beat_next[2] += 10;
+    ingest_run();
+    wait_cycles(600);
+    ingest_stop_at(next_at_channel(100));
+    if (!m.align_error) fail("bench: no alignment error made");
+    reg_check(ADDR_STATUS);
+    reg_write(ADDR_STATUS_CLEAR, 32'h0000_0001);
+    reg_check(ADDR_STATUS);
+    reg_write(ADDR_STATUS_CLEAR, 32'h0000_0002);
+    reg_check(ADDR_STATUS);
+    if (m.align_error) fail("bench: alignment error not cleared");
+
+    // depth writes are refused from the capture request on
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 8; i++) write_entry(p, i, 8 * i + p, 0, 4);
+      end_page(p, 8);
+    end
+    ingest_stop_at(next_at_channel(64));
+    set_ctrl(1, 7);
+    wait_cycles(30);
+    expect_write(ADDR_DEPTH, 32'h0, 4'hf, RESP_SLVERR);
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_DEPTH);
+    reg_check(ADDR_EPOCH);
+    wait_cycles(CAPTURE_SETTLE_CYCLES);
+    ingest_run();
+    wait_done(6);
+    expect_write(ADDR_DEPTH + 4, 32'h0, 4'hf, RESP_SLVERR);
+    reg_check(ADDR_DEPTH + 4);
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_DONE);
+    reg_check(ADDR_SPECTRUM_BITS);
+    send_trigger(1, 0);
+    send_trigger(2, 1);
+    send_trigger(done_now(), 2);
+    check_counters();
+
+    // a page that starts with length 0 sends nothing, and is still counted
+    end_page(3, 0);
+    send_trigger(2, 3);
+    send_trigger(3, 0);
+    check_counters();
+    stop_capture();
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_DONE);
+    expect_write(ADDR_DEPTH + 4, 32'hffff_ffff, 4'hf, RESP_OKAY);
+    reg_check(ADDR_DEPTH + 4);
+
+    // core resources during a core reset; the AXI domain keeps working
+    set_ctrl(0, 3);
+    @(negedge clk);
+    core_reset_begin();
+    wait_cycles(RESET_REACH_CYCLES + 2);
+    foreach (read_only[i]) if (read_only[i] != ADDR_ID) expect_read(read_only[i], RESP_SLVERR);
+    expect_read(ADDR_DEPTH + 20, RESP_SLVERR);
+    expect_read(ADDR_TABLE + 8 * 3, RESP_SLVERR);
+    expect_read(ADDR_TABLE + 8 * 3 + 4, RESP_SLVERR);
+    expect_write(ADDR_DEPTH + 20, 32'h0, 4'hf, RESP_SLVERR);
+    expect_write(ADDR_TABLE + 8 * 3 + 4, 32'h0, 4'hf, RESP_SLVERR);
+    expect_write(ADDR_STATUS_CLEAR, 32'h2, 4'hf, RESP_SLVERR);
+    expect_read(ADDR_ID, RESP_OKAY);
+    expect_read(ADDR_CTRL, RESP_OKAY);
+    set_ctrl(0, 11);
+    reg_check(ADDR_CTRL);
+    core_reset_end();
+    wait_cycles(16);
+    for (int k = 0; k < 16; k++) reg_check(ADDR_DEPTH + 16'(4 * k));
+    check_counters();
+  endtask
+
+  // Resets: random start, each alone in mid-traffic, both, and at every
+  // cycle of a transfer between the clocks
+
+  task automatic transfer_resets();
+    int resp;
+    bit [31:0] data;
+    bit [31:0] word;
+    longint at;
+    longint from;
+    longint to;
+    int epoch_before;
+    bit [31:0] depth_before;
+    for (int kind = 0; kind < 3; kind++)
+      for (int op = 0; op < 3; op++)
+        for (int k = 0; k < 20; k++) begin
+          int index;
+          index = (k + 5 * op) % 16;
+          word = random32();
+          epoch_before = m.epoch;
+          for (int i = 0; i < 16; i++) depth_before[2 * i +: 2] = 2'(m.depth_table.code[16 * index + i]);
+          resp = RESP_ABORTED;
+          fork
+            begin
+              case (op)
+                0: raw_write(ADDR_DEPTH + 16'(4 * index), word, resp);
+                1: raw_read(ADDR_EPOCH, data, resp);
+                default: raw_write(ADDR_CTRL, 32'h0000_0051, resp);
+              endcase
+            end
+            begin
+              @(negedge clk);
+              while (!(s_axil_awvalid || s_axil_arvalid)) @(negedge clk);
+              wait_cycles(k);
+              if (kind != 1) core_reset_begin();
+              if (kind != 0) axi_reset_begin();
+              wait_cycles(RESET_CYCLES);
+              if (kind != 1) core_reset_end();
+              if (kind != 0) axi_reset_end();
+            end
+          join
+
+          // an access in the first cycle after the reset ends
+          if (kind == 0) reg_check(ADDR_EPOCH);
+          else reg_check(ADDR_CTRL);
+
+          if (kind == 0 && resp == RESP_ABORTED) fail("access lost in a core reset");
+          if (kind == 0 && op == 1 && resp == RESP_OKAY && data > 32'(epoch_before + 1))
+            fail("EPOCH read across a core reset");
+          wait_cycles(40);
+
+          // state after the reset
+          if (op == 0) begin
+            bit [31:0] base;
+            int write_resp;
+            write_resp = resp;
+            base = (kind == 1) ? depth_before : 32'hffff_ffff;
+            raw_read(ADDR_DEPTH + 16'(4 * index), data, resp);
+            if (resp != RESP_OKAY) fail("DEPTH read after a reset");
+            if (data == word && data != base) begin
+              if (write_resp == RESP_SLVERR) fail("DEPTH write with SLVERR took effect");
+              m.depth_write(index, word);
+            end else if (data != base) begin
+              fail($sformatf("DEPTH after a reset in a write reads %h, neither %h nor %h", data, base,
+                             word));
+            end
+          end
+          if (op == 2 && kind == 1) begin
+            wait_capture_end();
+            raw_read(ADDR_EPOCH, data, resp);
+            if (resp != RESP_OKAY) fail("EPOCH read after an AXI reset");
+            if (data == 32'(m.epoch - 1) && m.epoch == epoch_before + 1) m.drop_last_request();
+          end
+          if (op == 2 && kind == 0) begin
+            // CTRL kept its capture bit, so the core requests a capture again
+            wait_cycles(40);
+            reg_check(ADDR_EPOCH);
+            set_ctrl(0, 5);
+            wait_capture_end();
+          end
+          for (int i = 0; i < 16; i++) reg_check(ADDR_DEPTH + 16'(4 * i));
+          reg_check(ADDR_EPOCH);
+          reg_check(ADDR_STATUS);
+          reg_check(ADDR_CTRL);
+          if (m.ctrl_capture) begin
+            set_ctrl(0, 5);
+            wait_capture_end();
+          end
+        end
+  endtask
+
+  task automatic test_resets();
+    int code[256];
+    int resp;
+    bit [31:0] data;
+    longint from;
+    longint to;
+    watchdog_cycles = 300000;
+    ready_chance = 70;
+
+    // random start state, then both resets together at the minimum length
+    fill_codes(code, 4);
+    set_depths(code);
+    random_pages(4, 2, 10);
+    ingest_run(8);
+    start_capture(random_below(16));
+    ready_mode = 3;
+    wait_done(8);
+    feed_triggers(500 + random_below(2000), 6, 4);
+    trigger_queue.delete();
+    @(negedge clk);
+    core_reset_begin();
+    axi_reset_begin();
+    wait_cycles(RESET_CYCLES);
+    send_trigger(0, 1);
+    core_reset_end();
+    axi_reset_end();
+    reg_check(ADDR_EPOCH);
+    ready_mode = 0;
+    wait_drain();
+    wait_cycles(600);
+    reg_check(ADDR_CTRL);
+    for (int k = 0; k < 16; k++) reg_check(ADDR_DEPTH + 16'(4 * k));
+    check_counters();
+    if (m.align_error) reg_write(ADDR_STATUS_CLEAR, 32'h2);
+    $display("resets: random start done at cycle %0d", cycle);
+
+    // core reset alone in mid-traffic, with the capture bit still set
+    set_depths(code);
+    random_pages(4, 2, 10);
+    start_capture(random_below(16));
+    wait_done(6);
+    ready_mode = 3;
+    feed_triggers(600, 6, 4);
+    while (trig_tvalid || trigger_queue.size() > 0) @(negedge clk);
+    if (random_below(2) == 0) wait_stream_channel(20, 70);
+    else wait_stream_channel(170, 220);
+    core_reset_begin();
+    freeze_streams();
+    wait_cycles(RESET_CYCLES);
+    core_reset_end();
+    reg_check(ADDR_EPOCH);
+    ready_mode = 0;
+    wait_drain();
+    wait_cycles(CAPTURE_SETTLE_CYCLES);
+    ingest_run();
+    wait_done(6);
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_EPOCH);
+    reg_check(ADDR_DONE);
+    reg_check(ADDR_SPECTRUM_BITS);
+    if (m.align_error) reg_write(ADDR_STATUS_CLEAR, 32'h2);
+    random_pages(4, 2, 10);
+    feed_triggers(1500, 6, 4);
+    check_counters();
+    $display("resets: core reset in traffic done at cycle %0d", cycle);
+
+    // AXI reset alone in mid-traffic, at each divider phase
+    for (int phase = 0; phase < 2; phase++) begin
+      if (!m.ctrl_capture) start_capture(random_below(16));
+      wait_done(done_now() + 3);
+      ready_mode = 1;
+      ready_percent = 60;
+      send_trigger(done_now() - 6, random_below(4));
+      wait_stream_channel(8, 30);
+      while (axi_phase != phase[0]) @(negedge clk);
+      axi_reset_begin();
+      wait_cycles(RESET_CYCLES);
+      axi_reset_end();
+      reg_check(ADDR_CTRL);
+      feed_triggers(400, 6, 4);
+      wait_capture_end();
+      ready_mode = 0;
+      check_counters();
+    end
+    $display("resets: AXI resets in traffic done at cycle %0d", cycle);
+
+    // both together in mid-traffic; a trigger waits at the port as they end
+    start_capture(random_below(16));
+    wait_done(done_now() + 4);
+    ready_mode = 3;
+    send_trigger(done_now() - 4, 0);
+    wait_cycles(100);
+    @(negedge clk);
+    core_reset_begin();
+    axi_reset_begin();
+    wait_cycles(RESET_CYCLES);
+    send_trigger(7, 2);
+    core_reset_end();
+    axi_reset_end();
+    reg_check(ADDR_EPOCH);
+    ready_mode = 0;
+    wait_drain();
+    wait_cycles(600);
+    check_counters();
+    if (m.align_error) reg_write(ADDR_STATUS_CLEAR, 32'h2);
+    $display("resets: both in traffic done at cycle %0d", cycle);
+
+    // each cycle of a transfer between clk and clk_axi, streams held
+    ingest_stop_at(next_at_channel(64));
+    ready_chance = 100;
+    transfer_resets();
+    $display("resets: transfers done at cycle %0d", cycle);
+
+    // core reset with traffic stalled clears every register
+    ingest_stop_at(next_at_channel(0));
+    wait_cycles(100);
+    core_reset();
+    wait_cycles(20);
+    for (int k = 0; k < 16; k++) reg_check(ADDR_DEPTH + 16'(4 * k));
+    check_counters();
+    set_depths(code);
+    random_pages(4, 2, 10);
+    start_capture(random_below(16));
+    wait_done(5);
+    feed_triggers(1000, 5, 4);
+    check_counters();
+    stop_capture();
+    reg_check(ADDR_STATUS);
+  endtask
+
+  // Design review cases R1 to R5 (R4 is also the backpressure test, R6 and
+  // R7 the scales test)
+
+  task automatic test_review();
+    int code[256];
+    int d;
+    longint seen;
+    watchdog_cycles = 160000;
+
+    // R1: capture stops after a spectrum that ends mid-word
+    fill_codes(code, 7);
+    set_depths(code);
+    write_entry(0, 0, 253, 0, 1);
+    write_entry(0, 1, 254, 0, 1);
+    write_entry(0, 2, 255, 0, 1);
+    write_entry(0, 3, 0, 0, 1);
+    end_page(0, 4);
+    ingest_run();
+    wait_cycles(300);
+    start_capture(8);
+    wait_done(9);
+    stop_capture();
+    d = done_now();
+    send_trigger(d - 1, 0);
+    wait_drain();
+
+    // R1: the newest spectrum, with depth-0 channels after it, read as it completes
+    for (int c = 0; c < 256; c++) code[c] = (c < 199) ? 3 : 0;
+    set_depths(code);
+    write_entry(1, 0, 197, 0, 1);
+    write_entry(1, 1, 198, 0, 1);
+    write_entry(1, 2, 199, 0, 1);
+    end_page(1, 3);
+    write_entry(2, 0, 10, -25, 32);
+    end_page(2, 1);
+    write_entry(3, 0, 20, 0, 10);
+    end_page(3, 1);
+    start_capture(8);
+    wait_done(4);
+    for (int i = 0; i < 4; i++) begin
+      send_trigger(done_now(), 1);
+      wait_drain();
+    end
+
+    // R2: the capture stops while a trigger waits on later spectra
+    wait_done(30);
+    d = done_now();
+    seen = beats_seen;
+    send_trigger(d, 2);
+    while (beats_seen < seen + 100) @(negedge clk);
+    stop_capture();
+    wait_drain();
+
+    // R2: restart while a trigger is held; the new ring holds its spectra
+    d = done_now();
+    ready_mode = 2;
+    send_trigger(d - 28, 3);
+    wait_cycles(200);
+    start_capture(8);
+    wait_done(d - 16);
+    ready_mode = 0;
+    wait_drain();
+
+    // R2: count 10 and offset -15 reach before the capture start
+    write_entry(3, 0, 12, -15, 10);
+    end_page(3, 1);
+    seen = missing_seen;
+    send_trigger(10, 3);
+    wait_drain();
+    if (missing_seen != seen + 20) fail("R2: spectra -5 to -1 not all missing");
+    check_counters();
+
+    // R3: AXI reset in mid-spectrum during the capture
+    wait_stream_channel(36, 44);
+    axi_reset();
+    reg_check(ADDR_CTRL);
+    wait_capture_end();
+    d = done_now();
+    send_trigger(d - 1, 1);
+    for (int k = 0; k < 16; k++) reg_check(ADDR_DEPTH + 16'(4 * k));
+    check_counters();
+
+    // R3: depth write and restart during the closing spectrum
+    start_capture(7);
+    wait_done(5);
+    wait_stream_channel(4, 24);
+    set_ctrl(0, 7);
+    expect_write(ADDR_DEPTH, 32'h0, 4'hf, RESP_SLVERR);
+    set_ctrl(1, 7);
+    ingest_stop_at((beat_next[0] / 256 + 1) * 256 + 64);
+    wait_cycles(CAPTURE_SETTLE_CYCLES);
+    ingest_run();
+    wait_done(4);
+    reg_check(ADDR_DEPTH);
+    reg_check(ADDR_STATUS);
+    send_trigger(1, 1);
+    send_trigger(done_now(), 1);
+    check_counters();
+    stop_capture();
+
+    // R5: core reset alone during an AXI read
+    @(negedge clk);
+    core_reset_begin();
+    reg_check(ADDR_DONE);
+    while (cycle < core_reset_from + RESET_REACH_CYCLES) @(negedge clk);
+    expect_read(ADDR_ID, RESP_OKAY);
+    expect_read(ADDR_DONE, RESP_SLVERR);
+    expect_read(ADDR_MISSING, RESP_SLVERR);
+    core_reset_end();
+    reg_check(ADDR_EPOCH);
+    wait_cycles(20);
+    check_counters();
+
+    // R5: AXI reset alone at each divider phase, then an access at once
+    for (int phase = 0; phase < 2; phase++) begin
+      while (axi_phase != phase[0]) @(negedge clk);
+      axi_reset_begin();
+      wait_cycles(RESET_CYCLES);
+      axi_reset_end();
+      reg_write(ADDR_CTRL, 32'h0000_00a0);
+      reg_check(ADDR_CTRL);
+      reg_check(ADDR_EPOCH);
+    end
+  endtask
+
+  // Start-up and selection
+
+  initial begin
+    string name;
+    int errors;
+    finished = 0;
+    cycle = 0;
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    rng = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
+    if (rng == 0) rng = 1;
+    signal_seed = seed * 7919;
+    watchdog_cycles = 400000;
+    m = new();
+    errors = tbc_model_self_check();
+    if (errors != 0) fail("reference model self-check");
+
+    for (int c = 0; c < 256; c++) signal_of[c] = SIGNAL_RANDOM;
+    for (int n = 0; n < 4; n++) begin
+      beat_next[n] = 0;
+      beat_limit[n] = 0;
+      beat_taken[n] = 0;
+      beat_on_bus[n] = 0;
+      beat_accepted[n] = 0;
+      ch_tvalid[n] = 0;
+      ch_tdata[n] = '0;
+      ch_tuser[n] = 0;
+    end
+    trig_tvalid = 0;
+    trig_tdata = '0;
+    trigger_accepted = 0;
+    trigger_last_accept = 0;
+    out_tready = 1;
+    ready_mode = 0;
+    ready_percent = 100;
+    burst_left = 0;
+    ready_chance = 100;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    axi_abort = 0;
+    axi_busy = 0;
+    axi_idle();
+    s_axil_awaddr = 0;
+    s_axil_araddr = 0;
+    s_axil_wdata = 0;
+    s_axil_wstrb = 4'hf;
+    out_waiting = 0;
+    beats_seen = 0;
+    missing_seen = 0;
+    last_trigger_seen = 0;
+    measure_lanes = 0;
+    lane_beats = 0;
+    lane_cycles = 0;
+    statistics_on = 0;
+    for (int d = 0; d < 4; d++)
+      for (int g = 0; g < 2; g++) begin
+        stat_sum[d][g] = 0.0;
+        stat_square[d][g] = 0.0;
+        stat_count[d][g] = 0;
+      end
+    lane_trigger_beats = 0;
+    trigger_first_at = 0;
+    axi_phase_before = 0;
+    table_stage = 0;
+    aw_done = 0;
+    w_done = 0;
+    b_done = 0;
+    ar_done = 0;
+    r_done = 0;
+    core_reset_from = 0;
+    core_reset_to = 0;
+    axi_reset_from = 0;
+    axi_reset_to = 0;
+
+    // Both resets at their minimum length from power-up. The design's own
+    // assertions wait until the reset has reached every register, since the
+    // start state may be random.
+    $assertoff;
+    rst_n = 0;
+    axil_rst_n = 0;
+    core_reset_on = 1;
+    axi_reset_on = 1;
+    wait_cycles(RESET_CYCLES);
+    rst_n = 1;
+    axil_rst_n = 1;
+    core_reset_on = 0;
+    axi_reset_on = 0;
+    core_reset_to = cycle;
+    axi_reset_to = cycle;
+    m.core_reset(cycle);
+    wait_cycles(4);
+    $asserton;
+
+    case (test_name)
+      "workload": test_workload();
+      "depths": test_depths();
+      "scales": test_scales();
+      "window": test_window();
+      "blocks": test_blocks();
+      "backpressure": test_backpressure();
+      "registers": test_registers();
+      "resets": test_resets();
+      "review": test_review();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    wait_drain();
+    if (m.beats_pending() != 0) fail("beats outstanding at the end");
+    $display("checked %0d beats (%0d read, %0d missing, %0d zero; %0d could go either way) of %0d triggers in %0d cycles",
+             m.read_beats + m.all_missing + m.zero_beats, m.read_beats, m.all_missing, m.zero_beats,
+             m.either_beats, m.next_trigger_id - 1, cycle);
+    if (!finished) begin
+      finished = 1;
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule

@@ -109,12 +109,13 @@ module tbc_extract #(
     wire fifo_released;
     wire beat_valid;
     wire table_enable;
+    reg  trigger_accepted;
 
     // The trigger and table request ports open the control gate directly,
     // because the registers that take them sit behind it.
     tbc_clock_gate u_gate_control (
         .clk         (clk),
-        .enable      (!rst_n | trg_valid | cfg_table_req | walker_busy | address_busy | window_busy),
+        .enable      (!rst_n | trg_valid | trigger_accepted | cfg_table_req | walker_busy | address_busy | window_busy),
         .test_enable (test_enable),
         .gated_clk   (control_clk)
     );
@@ -161,10 +162,19 @@ module tbc_extract #(
         .head_pop   (head_pop)
     );
 
+    // the count takes the acceptance one cycle late, away from the port
+
+    always @(posedge control_clk) begin
+        if (!rst_n)
+            trigger_accepted <= 1'b0;
+        else
+            trigger_accepted <= queue_accepted;
+    end
+
     tbc_extract_counter u_trigger_counter (
         .clk         (control_clk),
         .rst_n       (rst_n),
-        .event_pulse (queue_accepted),
+        .event_pulse (trigger_accepted),
         .value       (st_triggers)
     );
 

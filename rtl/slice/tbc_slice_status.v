@@ -15,13 +15,17 @@ module tbc_slice_status (
 );
 
     reg arm_request;
+    reg done_pulse;
 
-    // port register
+    // port register, and the completion pulse registered ahead of the count
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n) begin
             arm_request <= 1'b0;
-        else
+            done_pulse <= 1'b0;
+        end else begin
             arm_request <= cfg_arm;
+            done_pulse <= spectrum_done;
+        end
     end
 
     // done count, wrapping, with a sticky wrap bit
@@ -32,7 +36,7 @@ module tbc_slice_status (
         end else if (arm_request) begin
             st_done <= 32'd0;
             st_wrapped <= 1'b0;
-        end else if (spectrum_done) begin
+        end else if (done_pulse) begin
             st_done <= st_done + 32'd1;
             if (st_done == 32'hffff_ffff)
                 st_wrapped <= 1'b1;
@@ -44,7 +48,7 @@ module tbc_slice_status (
         if (!rst_n)
             st_running <= 1'b0;
         else
-            st_running <= capture_active || end_pending;
+            st_running <= capture_active || end_pending || done_pulse;
     end
 
 endmodule

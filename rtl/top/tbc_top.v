@@ -523,21 +523,30 @@ module tbc_top (
     );
 
     // Triggers are held back while the spectrum length runs and for two
-    // cycles after, so that no trigger of the new epoch meets the old B.
+    // cycles after, so that no trigger of the new epoch meets the old B. The
+    // hold is a register, so the extractor sees the epoch one cycle late too:
+    // a trigger taken in the cycle of a capture request is then tagged with
+    // the old epoch and goes out as missing.
     reg length_run_d1;
     reg length_run_d2;
+    reg trigger_pass_q;
+    reg [7:0] extract_epoch;
 
     always @(posedge clk) begin
         if (!core_reset_n) begin
             length_run_d1 <= 1'b0;
             length_run_d2 <= 1'b0;
+            trigger_pass_q <= 1'b0;
+            extract_epoch <= 8'd0;
         end else begin
             length_run_d1 <= length_run;
             length_run_d2 <= length_run_d1;
+            trigger_pass_q <= !(length_run | length_run_d1 | length_run_d2);
+            extract_epoch <= epoch;
         end
     end
 
-    assign trigger_pass = !(length_run | length_run_d1 | length_run_d2);
+    assign trigger_pass = trigger_pass_q;
 
     tbc_skid_buffer #(.WIDTH(130), .RESET_WIDTH(2)) u_output (
         .clk         (clk),
@@ -562,7 +571,7 @@ module tbc_top (
         .trg_valid         (trigger_valid & trigger_pass),
         .trg_ready         (trigger_ready),
         .trg_data          (trigger_data),
-        .cfg_epoch         (epoch),
+        .cfg_epoch         (extract_epoch),
         .cfg_running       (busy),
         .cfg_spectrum_bits (spectrum_bits),
         .cfg_ring_spectra  (ring_spectra),

@@ -58,16 +58,19 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=depths",
+      "+test=depths +seed=1",
+      "+test=depths +seed=2",
       "+test=scales",
       "+test=window",
       "+test=blocks",
-      "+test=backpressure",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
       "+test=registers",
-      "+test=resets",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2 +verilator+rand+reset+2",
       "+test=review"
     ],
     "timescale": "1ns/1ps"

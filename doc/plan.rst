@@ -254,7 +254,10 @@ cycle stage
 9     extractor output register (FIFO write)
 ===== ========================================
 
-The round trip is 9 cycles against the bound of 11. Every slice has the same
+The round trip is 9 cycles against the bound of 11. An idle design takes 22
+cycles from a trigger's acceptance at ``trig_`` to its first output beat at
+``out_``: the round trip and 13 cycles of skid buffers, trigger queue, table
+read, address unit, window check and output register. Every slice has the same
 latency, so returns arrive in issue order. The extractor issues a beat only
 when it has reserved a place in its output FIFO, whose 16 beats cover the
 round trip and the registered ready from the top. With ``out_tready`` high the

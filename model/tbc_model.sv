@@ -884,7 +884,7 @@ package tbc_model_pkg;
           for (int d = d_stop; d <= d_hi; d++)
             add_outcome(x, decide(s, 32'(d), 1'b0, 1'b0, c.layout.ring));
         end
-        if (x.can_read) x.data = read_data(c, g.slice, s, ch, g.code[g.entry]);
+        if (x.can_read) x.data = read_data(c, g.slice, s, ch);
       end
       return x;
     endfunction
@@ -894,11 +894,10 @@ package tbc_model_pkg;
       if (d == DEC_MISSING) x.can_miss = 1;
     endfunction
 
-    function bit [127:0] read_data(tbc_capture c, int n, bit [31:0] s, int ch, int code);
+    function bit [127:0] read_data(tbc_capture c, int n, bit [31:0] s, int ch);
       bit [127:0] data;
       int slot;
       int bslot;
-      int bits;
       int bank;
       int unsigned packed_codes;
       bit [15:0] used;
@@ -916,7 +915,6 @@ package tbc_model_pkg;
       end
       packed_codes = codes[bank][n][slot][ch];
       used = scales[bank][n][bslot][ch];
-      bits = depth_bits(code);
       for (int k = 0; k < 4; k++) begin
         int v_i;
         int v_q;

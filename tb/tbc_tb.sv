@@ -207,7 +207,6 @@ module tbc_tb;
   bit r_done;
   longint aw_at;
   longint ar_at;
-  longint b_at;
   longint r_at;
   bit [1:0] b_resp;
   bit [1:0] r_resp;
@@ -369,7 +368,6 @@ module tbc_tb;
       end
       if (s_axil_bvalid && s_axil_bready) begin
         b_done = 1;
-        b_at = cycle;
         b_resp = s_axil_bresp;
       end
       if (s_axil_arvalid && s_axil_arready) begin
@@ -403,9 +401,9 @@ module tbc_tb;
       lane_beats += lane_trigger_beats;
       lane_cycles += cycle - trigger_first_at + 1;
     end
-    if (statistics_on && !out_tuser && !x.zero_entry) begin
+    if (statistics_on && !out_tuser && !x.zero_entry && signal_of[x.channel] == SIGNAL_SINE) begin
       int group;
-      group = (signal_of[x.channel] == SIGNAL_SINE && x.channel % 2 == 0) ? 0 : 1;
+      group = x.channel % 2;
       for (int k = 0; k < 8; k++) begin
         real v;
         v = real'($signed(out_tdata[16 * k +: 16]));
@@ -667,8 +665,8 @@ module tbc_tb;
       if (data < 32'(low) || data > 32'(high))
         fail($sformatf("EPOCH reads %0d, expected %0d to %0d", data, low, high));
     end else if (addr == ADDR_MISSING) begin
-      if (quiet && data != 32'(missing_seen_since_reset()))
-        fail($sformatf("MISSING reads %0d, expected %0d", data, missing_seen_since_reset()));
+      if (quiet && data != 32'(m.missing_beats))
+        fail($sformatf("MISSING reads %0d, expected %0d", data, m.missing_beats));
     end else if (addr == ADDR_TRIGGERS) begin
       if (quiet && data != 32'(m.triggers_accepted))
         fail($sformatf("TRIGGERS reads %0d, expected %0d", data, m.triggers_accepted));
@@ -684,10 +682,6 @@ module tbc_tb;
                        addr[2] ? m.table_entry[index][63:32] : m.table_entry[index][31:0]));
     end
   endtask
-
-  function automatic longint missing_seen_since_reset();
-    return m.missing_beats;
-  endfunction
 
   // Register access with the response checked against the specification
   task automatic reg_write(input bit [15:0] addr, input bit [31:0] data, input bit [3:0] strb = 4'hf);
@@ -732,7 +726,7 @@ module tbc_tb;
     resp = axi_rresp;
   endtask
 
-  // Configuration helpers
+  // Configuration
 
   task automatic set_ctrl(input bit capture, input int scale);
     reg_write(ADDR_CTRL, {24'h0, 4'(scale), 3'b000, capture});
@@ -984,7 +978,7 @@ module tbc_tb;
 
   // Tests
 
-  // Traffic helpers
+  // Traffic
 
   // pages of random entries over channels that hold samples
   task automatic random_pages(input int entries, input int length_min, input int length_span);
@@ -1522,9 +1516,6 @@ module tbc_tb;
     int resp;
     bit [31:0] data;
     bit [31:0] word;
-    longint at;
-    longint from;
-    longint to;
     int epoch_before;
     bit [31:0] depth_before;
     for (int kind = 0; kind < 3; kind++)
@@ -1607,10 +1598,6 @@ module tbc_tb;
 
   task automatic test_resets();
     int code[256];
-    int resp;
-    bit [31:0] data;
-    longint from;
-    longint to;
     watchdog_cycles = 300000;
     ready_chance = 70;
 
@@ -1863,7 +1850,6 @@ module tbc_tb;
   // Start-up and selection
 
   initial begin
-    string name;
     int errors;
     finished = 0;
     cycle = 0;

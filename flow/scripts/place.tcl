@@ -1,0 +1,164 @@
+# Placement: scan flops, global placement, scan chains, repair, legalization
+
+source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
+
+read_db $build/3_pdn.odb
+utl::teeStringBegin
+read_sdc $project/flow/constraints/$level.func.sdc
+if {[regexp {WARNING STA-\d+[^\n]*} [utl::teeStringEnd] message]} {
+    error "the constraints do not read cleanly: $message"
+}
+# The platform gives M8 and M9 no resistance, so they take the values of
+# the extraction rules.
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set stop [expr {[info exists ::env(PLACE_STOP)] ? $::env(PLACE_STOP) : "detailed"}]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Scan flops
+# Every DFFHQN becomes the SDFH of its size and threshold, under its own
+# name. SE and SI stay open until the chains are stitched after global
+# placement: with scan_en on 4,000 loads, the timing-driven placer would
+# keep a buffer chain on it.
+set flops {}
+foreach inst [$block getInsts] {
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} {
+        lappend flops [list [$inst getName] [$db findMaster SDFHx${size}_ASAP7_75t_$vt]]
+    }
+}
+foreach flop $flops {
+    lassign $flop name master
+    set inst [$block findInst $name]
+    set nets {}
+    foreach pin {CLK D QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $master $name]
+    dict for {pin net} $nets {
+        [$inst findITerm $pin] connect $net
+    }
+}
+puts "scan flops: [llength $flops]"
+
+# Global placement
+global_placement -timing_driven -density $place_density
+
+# Scan chains
+# Every SE goes to scan_en. Flops are dealt out to the chains in vertical
+# bands, west to east, and each chain runs through its band from south to
+# north. A chain must not end on a synchronizer's first stage.
+set scan_en [[$block findBTerm scan_en] getNet]
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        [$inst findITerm SE] connect $scan_en
+        lassign [$inst getLocation] x y
+        lappend scan_flops [list $inst $x $y]
+    }
+}
+set flop_count [llength $scan_flops]
+set chain_length [expr {int(ceil(double($flop_count) / $scan_chains))}]
+if {$chain_length > $max_chain_length} {
+    puts "Warning: $flop_count scan flops need chains of $chain_length, over $max_chain_length"
+}
+set scan_flops [lsort -integer -index 1 $scan_flops]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set members [lsort -integer -index 2 [lrange $scan_flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]]
+    if {[llength $members] == 0} continue
+    if {[regexp {sync.*stage1} [[lindex $members end 0] getName]] && [llength $members] > 1} {
+        set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+    }
+
+    set port_index [expr {$first_scan_chain + $chain}]
+    set previous [[$block findBTerm "scan_in\[$port_index\]"] getNet]
+    foreach member $members {
+        set inst [lindex $member 0]
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+
+    # The port's tie cell goes, and the port joins the last flop's output.
+    set port [$block findBTerm "scan_out\[$port_index\]"]
+    set tie_net [$port getNet]
+    $port disconnect
+    foreach iterm [$tie_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $tie_net
+    $port connect $previous
+}
+puts "scan chains: $scan_chains of up to $chain_length flops"
+
+# Constraint coverage
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints
+set unconstrained [string trim [utl::teeStringEnd]]
+if {$unconstrained ne ""} {
+    error "unconstrained endpoints:\n$unconstrained"
+}
+
+if {$stop eq "global"} {
+    write_db $build/3_3_global.odb
+    exit
+}
+
+# Repair and legalization
+estimate_parasitics -placement
+buffer_ports
+repair_design -buffer_gain 4.0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# Timing at the slow corner, functional mode
+estimate_parasitics -placement
+set reports $build/reports
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/place_setup.txt
+report_checks -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+
+set summary [open $reports/timing_summary.txt w]
+puts $summary [format "%-12s %-10s %10s %10s %10s" level stage "WNS (ps)" "TNS (ps)" "hold (ps)"]
+puts $summary [format "%-12s %-10s %10.1f %10.1f %10.1f" $level place \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $summary
+
+# Long paths: the worst path of each register group, with its logic depth
+set groups {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
+    set startpoint [get_full_name [get_property $path_end startpoint]]
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    regsub -all {\[\d+\]} "[lindex [split $startpoint /] 0] [lindex [split $endpoint /] 0]" {[*]} group
+    if {[dict exists $groups $group]} continue
+    set depth 0
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+            incr depth
+        }
+    }
+    if {![get_property [get_property $path_end startpoint] is_port]} {
+        incr depth -1
+    }
+    dict set groups $group [format "%8.1f %6d  %-50s %s" [get_property $path_end slack] $depth $startpoint $endpoint]
+}
+set paths [open $reports/place_long_paths.txt w]
+puts $paths [format "%8s %6s  %-50s %s" "slack" "depth" "startpoint" "endpoint"]
+foreach line [lrange [dict values $groups] 0 39] {
+    puts $paths $line
+}
+close $paths
+
+report_design_area
+write_db $build/4_place.odb

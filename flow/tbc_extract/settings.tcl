@@ -1,0 +1,28 @@
+# tbc_extract implementation settings
+
+# Floorplan
+set utilization 0.55
+set core_margin 1.08
+set core_height 140.0
+set pin_channel 9.0
+set macro_halo 2.0
+set macro_orientation R0
+
+# Pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5}
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+
+# Power grid
+set grid_top_layer M6
+
+# Placement
+set place_density 0.65
+
+# Scan
+set first_scan_chain 0
+set scan_chains 16
+set max_chain_length 250

@@ -1,0 +1,30 @@
+# tbc_top implementation settings
+
+# Floorplan
+set core_margin 1.08
+set partitions {tbc_slice tbc_extract}
+set partition_channel 12.0
+set scan_ring 10.0
+set ingest_strip 10.0
+set output_strip 10.0
+set partition_halo 2.0
+
+# Pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Power grid
+set grid_top_layer M9
+set bump_pitch 50.0
+
+# Placement
+set place_density 0.60
+
+# Scan
+set first_scan_chain 80
+set scan_chains 8
+set max_chain_length 250

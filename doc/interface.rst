@@ -19,8 +19,8 @@ rst_n                 in  1     north core reset, asynchronous, active low
 axil_rst_n            in  1     north AXI reset, asynchronous, active low
 test_mode             in  1     south 1 in shift mode: every clock gate open
 scan_en               in  1     south scan shift enable
-scan_in               in  88    south scan chain inputs
-scan_out              out 88    south scan chain outputs
+scan_in               in  92    south scan chain inputs
+scan_out              out 92    south scan chain outputs
 chN_tvalid            in  1     west  stream N beat valid (N = 0 to 3)
 chN_tready            out 1     west  stream N ready
 chN_tdata             in  64    west  four complex samples
@@ -54,8 +54,10 @@ s_axil_rresp          out 2     north OKAY (0) or SLVERR (2)
 ===================== === ===== ===== =================================================
 
 Scan chains 0 to 15 belong to ``u_slice0``, 16 to 31 to ``u_slice1``, 32 to 47
-to ``u_slice2``, 48 to 63 to ``u_slice3``, 64 to 79 to ``u_extract`` and 80 to
-87 to the top's own registers. Until chains are inserted ``scan_out`` is 0.
+to ``u_slice2``, 48 to 63 to ``u_slice3``, 64 to 83 to ``u_extract`` and 84 to
+91 to the top's own registers. The extractor has 20 chains because its
+registers do not fit in 16 chains of at most 250. Until chains are inserted
+``scan_out`` is 0.
 
 Stream rules
 ~~~~~~~~~~~~
@@ -202,6 +204,13 @@ tbc_extract
 Ports ``rqN_`` and ``rtN_`` exist for N = 0 to 3, as do ``stN_done`` and
 ``stN_wrapped``.
 
+The output handshake uses the registered ``o_ready``: a beat is transferred
+in every cycle in which ``o_valid`` is 1 and ``o_ready`` was 1 in the cycle
+before. The receiver must therefore take one more beat after it lowers
+``o_ready``. On the trigger side a beat is taken when ``trg_valid`` and
+``trg_ready`` are both 1, as usual, and ``trg_ready`` counts the beat held in
+the port register as a queue entry.
+
 ================== === ===== =====================================================
 port               dir width meaning
 ================== === ===== =====================================================
@@ -209,8 +218,8 @@ clk                in  1     core clock
 rst_n              in  1     synchronous reset, active low
 test_mode          in  1     holds the extractor's clock gates open
 scan_en            in  1     scan shift enable
-scan_in            in  16    scan chain inputs
-scan_out           out 16    scan chain outputs
+scan_in            in  20    scan chain inputs
+scan_out           out 20    scan chain outputs
 trg_valid          in  1     trigger valid
 trg_ready          out 1     trigger queue has room
 trg_data           in  34    [31:0] spectrum count, [33:32] page
@@ -234,7 +243,7 @@ rtN_valid          in  1     return from slice N
 rtN_data           in  128   ring word
 rtN_scale          in  16    scale indices
 o_valid            out 1     output beat valid
-o_ready            in  1     output ready
+o_ready            in  1     output ready, registered before use
 o_data             out 128   output beat
 o_last             out 1     last beat of a trigger
 o_user             out 1     missing record

@@ -254,10 +254,11 @@ cycle stage
 9     extractor output register (FIFO write)
 ===== ========================================
 
-The round trip is 9 cycles against the bound of 11. An idle design takes 22
+The round trip is 9 cycles against the bound of 11. An idle design takes 23
 cycles from a trigger's acceptance at ``trig_`` to its first output beat at
-``out_``: the round trip and 13 cycles of skid buffers, trigger queue, table
-read, address unit, window check and output register. Every slice has the same
+``out_``: the round trip and 14 cycles of skid buffers, the extractor's port
+register, trigger queue, table read, address unit, window check and output
+register. Every slice has the same
 latency, so returns arrive in issue order. The extractor issues a beat only
 when it has reserved a place in its output FIFO, whose 16 beats cover the
 round trip and the registered ready from the top. With ``out_tready`` high the
@@ -307,15 +308,21 @@ reset.
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-The core reset passes the synchronizer (2 cycles, plus 1 for an edge that
-falls near the sampling edge), the top's distribution register (1) and the
-partitions' input register (1), and then needs one open edge at the clock gate
-latch (1) and one edge at every register (1). That is 7 cycles. The AXI
-reset passes the same synchronizer (3) and the divider's gate (1), and the
-register file then needs one edge (1), and the handshake to the core must be
-seen idle by the core for one ``axi_phase`` period (2): 7 cycles. Both minimum
-lengths are therefore set to **8 cycles of clk** (8 ns in func mode), and
-both are tested at exactly that length.
+The core reset reaches its last register at most 8 cycles after the port
+falls: the synchronizer (2 cycles, plus 1 for an edge that falls near the
+sampling edge), the top's two distribution registers (2), the partitions'
+input register (1), the clock gate's latch (1) and one edge at the register
+(1). The delay does not shorten the pulse. The pulse loses at most one cycle
+in the synchronizer, and a gated register then needs one cycle for its gate to
+open and one edge with the reset applied, so 3 cycles would clear every
+register. The AXI reset passes the same synchronizer (3 cycles) and the
+divider's gate (1), the register file then needs one edge (1), and the
+handshake to the core must be seen idle by the core for one ``axi_phase``
+period (2), which needs 7 cycles.
+
+Both minimum lengths are set to **8 cycles of clk** (8 ns in func mode), the
+longer of the two needs with one cycle to spare, and both are tested at
+exactly that length.
 
 What each reset does
 ~~~~~~~~~~~~~~~~~~~~

@@ -14,7 +14,7 @@ module tbc_tb;
   // document gives this count yet. We use the measured 22-cycle latency less
   // the 9-cycle round trip of the specification, so until the count is
   // documented the figure only shows a change of the latency.
-  localparam int TRIGGER_PATH_CYCLES = 13;
+  localparam int TRIGGER_PATH_CYCLES = 14;
 
   localparam int RESET_CYCLES = 8;
   localparam int RESET_REACH_CYCLES = 7;
@@ -47,8 +47,8 @@ module tbc_tb;
   logic axil_rst_n;
   logic test_mode;
   logic scan_en;
-  logic [87:0] scan_in;
-  wire [87:0] scan_out;
+  logic [91:0] scan_in;
+  wire [91:0] scan_out;
   logic [3:0] ch_tvalid;
   wire [3:0] ch_tready;
   logic [63:0] ch_tdata[4];
@@ -834,8 +834,9 @@ module tbc_tb;
     tbc_capture c;
     int guard;
     c = m.current();
+    if (c == null) return;
     guard = 0;
-    while (c != null && !(c.ended && cycle > c.end_hi)) begin
+    while (!(c.ended && cycle > c.end_hi)) begin
       @(negedge clk);
       if (++guard > 200000) fail("capture did not end");
     end
@@ -1487,6 +1488,34 @@ module tbc_tb;
     expect_write(ADDR_DEPTH + 4, 32'hffff_ffff, 4'hf, RESP_OKAY);
     reg_check(ADDR_DEPTH + 4);
 
+    // Requests abandoned before the start still count, first after the
+    // length is known and then at once, until the epoch passes 255 and
+    // skips 0. Triggers of the capture at epoch 1 are then read.
+    wait_capture_end();
+    ingest_stop_at(next_at_channel(64));
+    set_ctrl(1, 6);
+    wait_cycles(CAPTURE_SETTLE_CYCLES);
+    set_ctrl(0, 6);
+    wait_capture_end();
+    reg_check(ADDR_EPOCH);
+    reg_check(ADDR_STATUS);
+    while (m.epoch != 255) begin
+      set_ctrl(1, 6);
+      set_ctrl(0, 6);
+      wait_capture_end();
+    end
+    reg_check(ADDR_EPOCH);
+    for (int i = 0; i < 4; i++) write_entry(0, i, 40 * i + 3, 0, 2);
+    end_page(0, 4);
+    start_capture(6);
+    reg_check(ADDR_EPOCH);
+    if (m.epoch != 1) fail("bench: epoch did not wrap to 1");
+    wait_done(3);
+    send_trigger(1, 0);
+    send_trigger(done_now(), 0);
+    check_counters();
+    stop_capture();
+
     // core resources during a core reset; the AXI domain keeps working
     set_ctrl(0, 3);
     @(negedge clk);
@@ -1519,10 +1548,12 @@ module tbc_tb;
     int epoch_before;
     bit [31:0] depth_before;
     for (int kind = 0; kind < 3; kind++)
-      for (int op = 0; op < 3; op++)
+      for (int op = 0; op < 4; op++)
         for (int k = 0; k < 20; k++) begin
           int index;
+          int entry;
           index = (k + 5 * op) % 16;
+          entry = 64 * (k % 4) + k % 5;
           word = random32();
           epoch_before = m.epoch;
           for (int i = 0; i < 16; i++) depth_before[2 * i +: 2] = 2'(m.depth_table.code[16 * index + i]);
@@ -1532,7 +1563,8 @@ module tbc_tb;
               case (op)
                 0: raw_write(ADDR_DEPTH + 16'(4 * index), word, resp);
                 1: raw_read(ADDR_EPOCH, data, resp);
-                default: raw_write(ADDR_CTRL, 32'h0000_0051, resp);
+                2: raw_write(ADDR_CTRL, 32'h0000_0051, resp);
+                default: raw_read(ADDR_TABLE + 16'(8 * entry + 4), data, resp);
               endcase
             end
             begin
@@ -1547,13 +1579,18 @@ module tbc_tb;
             end
           join
 
-          // an access in the first cycle after the reset ends
+          // An access in the first cycle after the reset ends. After a table
+          // read cut by an AXI reset, the next table read must get its own entry.
           if (kind == 0) reg_check(ADDR_EPOCH);
+          else if (op == 3) reg_check(ADDR_TABLE + 16'(8 * (64 * ((k + 1) % 4) + (k + 2) % 5)));
           else reg_check(ADDR_CTRL);
 
           if (kind == 0 && resp == RESP_ABORTED) fail("access lost in a core reset");
           if (kind == 0 && op == 1 && resp == RESP_OKAY && data > 32'(epoch_before + 1))
             fail("EPOCH read across a core reset");
+          if (op == 3 && resp == RESP_OKAY && data != m.table_entry[entry][63:32])
+            fail($sformatf("table read across a reset returned %h, expected %h", data,
+                           m.table_entry[entry][63:32]));
           wait_cycles(40);
 
           // state after the reset
@@ -1804,19 +1841,24 @@ module tbc_tb;
     for (int k = 0; k < 16; k++) reg_check(ADDR_DEPTH + 16'(4 * k));
     check_counters();
 
-    // R3: depth write and restart during the closing spectrum
+    // R3: depth write and restart during the closing spectrum. The restart
+    // asks for another initial scale while the old capture still drains, so
+    // the first block of the new ring must use the scale latched after the
+    // drain, not the one of the old capture.
     start_capture(7);
     wait_done(5);
     wait_stream_channel(4, 24);
     set_ctrl(0, 7);
     expect_write(ADDR_DEPTH, 32'h0, 4'hf, RESP_SLVERR);
-    set_ctrl(1, 7);
+    if (m.current().ended) fail("bench: restart comes after the drain");
+    set_ctrl(1, 2);
     ingest_stop_at((beat_next[0] / 256 + 1) * 256 + 64);
     wait_cycles(CAPTURE_SETTLE_CYCLES);
     ingest_run();
     wait_done(4);
     reg_check(ADDR_DEPTH);
     reg_check(ADDR_STATUS);
+    reg_check(ADDR_CTRL);
     send_trigger(1, 1);
     send_trigger(done_now(), 1);
     check_counters();

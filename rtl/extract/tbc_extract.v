@@ -14,9 +14,9 @@ module tbc_extract #(
     input  wire         test_mode,
     input  wire         scan_en,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [15:0]  scan_in,
+    input  wire [19:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [15:0]  scan_out,
+    output wire [19:0]  scan_out,
 
     input  wire         trg_valid,
     output wire         trg_ready,
@@ -86,9 +86,28 @@ module tbc_extract #(
     localparam FIFO_DEPTH = 16;
 
     // Chains are inserted after synthesis.
-    assign scan_out = 16'd0;
+    assign scan_out = 20'd0;
 
     wire test_enable = scan_en | test_mode;
+
+    // Port register of the reset. It carries the reset itself, so it takes
+    // none.
+    reg reset_n;
+
+    always @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
+    // Port register of the output ready. The FIFO pops on this copy, so the
+    // top's output buffer takes one more beat after it drops o_ready.
+    reg output_ready;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            output_ready <= 1'b0;
+        else
+            output_ready <= o_ready;
+    end
 
     // clock gates
     wire control_clk;
@@ -109,34 +128,33 @@ module tbc_extract #(
     wire fifo_released;
     wire beat_valid;
     wire table_enable;
-    reg  trigger_accepted;
 
-    // The trigger and table request ports open the control gate directly,
-    // because the registers that take them sit behind it.
+    // The table request port opens the control gate directly, because the
+    // registers that take it sit behind it.
     tbc_clock_gate u_gate_control (
         .clk         (clk),
-        .enable      (!rst_n | trg_valid | trigger_accepted | cfg_table_req | walker_busy | address_busy | window_busy),
+        .enable      (!reset_n | queue_accepted | cfg_table_req | walker_busy | address_busy | window_busy),
         .test_enable (test_enable),
         .gated_clk   (control_clk)
     );
 
     tbc_clock_gate u_gate_issue (
         .clk         (clk),
-        .enable      (!rst_n | issue_busy | return_busy | unpack_busy | fifo_released),
+        .enable      (!reset_n | issue_busy | return_busy | unpack_busy | fifo_released),
         .test_enable (test_enable),
         .gated_clk   (issue_clk)
     );
 
     tbc_clock_gate u_gate_fifo (
         .clk         (clk),
-        .enable      (!rst_n | beat_valid | fifo_busy),
+        .enable      (!reset_n | beat_valid | fifo_busy),
         .test_enable (test_enable),
         .gated_clk   (fifo_clk)
     );
 
     tbc_clock_gate u_gate_table (
         .clk         (clk),
-        .enable      (!rst_n | table_enable),
+        .enable      (!reset_n | table_enable),
         .test_enable (test_enable),
         .gated_clk   (table_clk)
     );
@@ -148,8 +166,9 @@ module tbc_extract #(
     wire        head_pop;
 
     tbc_extract_trigger_queue u_trigger_queue (
-        .clk        (control_clk),
-        .rst_n      (rst_n),
+        .clk        (clk),
+        .queue_clk  (control_clk),
+        .rst_n      (reset_n),
         .trg_valid  (trg_valid),
         .trg_ready  (trg_ready),
         .trg_data   (trg_data),
@@ -162,19 +181,10 @@ module tbc_extract #(
         .head_pop   (head_pop)
     );
 
-    // the count takes the acceptance one cycle late, away from the port
-
-    always @(posedge control_clk) begin
-        if (!rst_n)
-            trigger_accepted <= 1'b0;
-        else
-            trigger_accepted <= queue_accepted;
-    end
-
     tbc_extract_counter u_trigger_counter (
         .clk         (control_clk),
-        .rst_n       (rst_n),
-        .event_pulse (trigger_accepted),
+        .rst_n       (reset_n),
+        .event_pulse (queue_accepted),
         .value       (st_triggers)
     );
 
@@ -195,7 +205,7 @@ module tbc_extract #(
 
     tbc_extract_walker u_walker (
         .clk             (control_clk),
-        .rst_n           (rst_n),
+        .rst_n           (reset_n),
         .head_valid      (queue_valid),
         .head_page       (head_page),
         .head_pop        (head_pop),
@@ -237,6 +247,7 @@ module tbc_extract #(
     wire [31:0] sequence_spectrum;
     wire [17:3] sequence_addr;
     wire [1:0]  sequence_slice;
+    wire [1:0]  sequence_slice_next;
     wire [7:0]  sequence_channel;
     wire [1:0]  sequence_depth;
     wire [7:0]  sequence_epoch;
@@ -246,7 +257,7 @@ module tbc_extract #(
         .SPACING (SPACING)
     ) u_address (
         .clk               (control_clk),
-        .rst_n             (rst_n),
+        .rst_n             (reset_n),
         .cfg_spectrum_bits (cfg_spectrum_bits),
         .entry_valid       (entry_valid),
         .entry_token       (entry_token),
@@ -264,6 +275,7 @@ module tbc_extract #(
         .beat_spectrum     (sequence_spectrum),
         .beat_addr         (sequence_addr),
         .beat_slice        (sequence_slice),
+        .beat_slice_next   (sequence_slice_next),
         .beat_channel      (sequence_channel),
         .beat_depth        (sequence_depth),
         .beat_epoch        (sequence_epoch),
@@ -284,7 +296,7 @@ module tbc_extract #(
 
     tbc_extract_window u_window (
         .clk              (control_clk),
-        .rst_n            (rst_n),
+        .rst_n            (reset_n),
         .st_done          ({st3_done, st2_done, st1_done, st0_done}),
         .st_wrapped       ({st3_wrapped, st2_wrapped, st1_wrapped, st0_wrapped}),
         .cfg_ring_spectra (cfg_ring_spectra),
@@ -295,6 +307,7 @@ module tbc_extract #(
         .beat_spectrum    (sequence_spectrum),
         .beat_addr        (sequence_addr),
         .beat_slice       (sequence_slice),
+        .beat_slice_next  (sequence_slice_next),
         .beat_channel     (sequence_channel),
         .beat_depth       (sequence_depth),
         .beat_epoch       (sequence_epoch),
@@ -329,7 +342,7 @@ module tbc_extract #(
         .FIFO_DEPTH (FIFO_DEPTH)
     ) u_issue (
         .clk           (issue_clk),
-        .rst_n         (rst_n),
+        .rst_n         (reset_n),
         .head_valid    (head_valid),
         .head_wait     (head_wait),
         .head_missing  (head_missing),
@@ -372,7 +385,7 @@ module tbc_extract #(
 
     tbc_extract_return u_return (
         .clk           (issue_clk),
-        .rst_n         (rst_n),
+        .rst_n         (reset_n),
         .rt_data       ({rt3_data, rt2_data, rt1_data, rt0_data}),
         .rt_scale      ({rt3_scale, rt2_scale, rt1_scale, rt0_scale}),
         .flight_valid  (flight_valid),
@@ -402,7 +415,7 @@ module tbc_extract #(
         .LANES (LANES)
     ) u_unpack (
         .clk          (issue_clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_n),
         .record_valid (record_valid),
         .record       (record),
         .record_scale (record_scale),
@@ -423,13 +436,13 @@ module tbc_extract #(
 
     tbc_extract_fifo u_fifo (
         .clk          (fifo_clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_n),
         .write        (beat_valid),
         .write_data   (beat_data),
         .write_user   (beat_user),
         .write_last   (beat_last),
         .o_valid      (o_valid),
-        .o_ready      (o_ready),
+        .o_ready      (output_ready),
         .o_data       (o_data),
         .o_last       (o_last),
         .o_user       (o_user),
@@ -440,7 +453,7 @@ module tbc_extract #(
 
     tbc_extract_counter u_missing_counter (
         .clk         (fifo_clk),
-        .rst_n       (rst_n),
+        .rst_n       (reset_n),
         .event_pulse (missing_sent),
         .value       (st_missing)
     );
@@ -462,15 +475,15 @@ module tbc_extract #(
     always @(posedge clk) begin
         request_history <= {request_history[11:0], rq_valid};
         issued_history <= {issued_history[ROUND_TRIP-3:0], request_issued};
-        released_history <= {released_history[ROUND_TRIP-3:0], rst_n};
+        released_history <= {released_history[ROUND_TRIP-3:0], reset_n};
     end
 
     always @(posedge clk) begin
         assert (LANES >= 2 && LANES <= 4);
         assert (ROUND_TRIP <= 11);
-        if (rst_n && (&released_history[3:0]))
+        if (reset_n && (&released_history[3:0]))
             assert ({rt3_valid, rt2_valid, rt1_valid, rt0_valid} == request_history[15:12]);
-        if (rst_n && (&released_history))
+        if (reset_n && (&released_history))
             assert (read_written == issued_history[ROUND_TRIP-2]);
     end
 

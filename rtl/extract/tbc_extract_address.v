@@ -7,7 +7,9 @@
 // while the current one is read. The sequencer steps through the spectra of
 // an entry and the four slices of each spectrum, with one 18-bit add of B per
 // spectrum. The last beat of a trigger is known from the entry's own end flag
-// (entry 63) or from the end token queued behind it.
+// (entry 63) or from the end token queued behind it. The next spectrum count
+// is incremented ahead in two registered halves, since it is needed only
+// after all four slices of the current spectrum.
 module tbc_extract_address #(
     parameter SPACING = 1
 ) (
@@ -34,6 +36,7 @@ module tbc_extract_address #(
     output wire [31:0] beat_spectrum,
     output wire [17:3] beat_addr,
     output wire [1:0]  beat_slice,
+    output wire [1:0]  beat_slice_next,
     output wire [7:0]  beat_channel,
     output wire [1:0]  beat_depth,
     output wire [7:0]  beat_epoch,
@@ -197,6 +200,24 @@ module tbc_extract_address #(
             slots[write_ptr] <= finished;
     end
 
+    // The window check selects its slice count one cycle ahead with the next
+    // slice number.
+    wire [1:0] slice_next = !advance ? current_slice
+                          : take_entry ? 2'd0
+                          : emit ? current_slice + 2'd1
+                          : current_slice;
+
+    // next spectrum, low half and then high half
+    reg [15:0] next_spectrum_low;
+    reg        spectrum_low_carry;
+    reg [15:0] next_spectrum_high;
+
+    always @(posedge clk) begin
+        next_spectrum_low <= current_spectrum[15:0] + 16'd1;
+        spectrum_low_carry <= &current_spectrum[15:0];
+        next_spectrum_high <= current_spectrum[31:16] + {15'd0, spectrum_low_carry};
+    end
+
     // sequencer
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -223,11 +244,9 @@ module tbc_extract_address #(
                 current_epoch <= candidate[7:0];
                 current_final <= candidate[SINGLE];
                 current_end <= candidate[FINISH];
-                current_slice <= 2'd0;
             end else if (emit) begin
-                current_slice <= current_slice + 2'd1;
                 if (current_slice == 2'd3) begin
-                    current_spectrum <= current_spectrum + 32'd1;
+                    current_spectrum <= {next_spectrum_high, next_spectrum_low};
                     current_addr <= current_addr + {4'd0, spectrum_bits};
                     current_remaining <= current_remaining - 16'd1;
                     current_final <= (current_remaining == 16'd2);
@@ -236,15 +255,36 @@ module tbc_extract_address #(
         end
     end
 
+    always @(posedge clk) begin
+        current_slice <= slice_next;
+    end
+
     assign beat_valid = emit;
     assign beat_spectrum = current_spectrum;
     assign beat_addr = current_addr[17:3];
     assign beat_slice = current_slice;
+    assign beat_slice_next = slice_next;
     assign beat_channel = current_channel;
     assign beat_depth = current_depth;
     assign beat_epoch = current_epoch;
     assign beat_last = last_spectrum_beat & (current_end | head[TOKEN]);
 
     assign busy = add_valid | product_valid | head_valid | current_valid;
+
+    // assertions
+    reg [1:0] load_history;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            load_history <= 2'b11;
+        else
+            load_history <= {load_history[0], advance & (take_entry | (emit & current_slice == 2'd3))};
+    end
+
+    // The precomputed spectrum needs two cycles after each load.
+    always @(posedge clk) begin
+        if (rst_n && advance && !take_entry && emit && current_slice == 2'd3)
+            assert (load_history == 2'b00);
+    end
 
 endmodule

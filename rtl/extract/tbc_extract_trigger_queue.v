@@ -1,13 +1,20 @@
-// Two-entry trigger queue, each trigger tagged with the epoch at acceptance
+// Trigger port register and two-entry trigger queue, each trigger tagged
+// with the epoch at acceptance
+//
+// The port register and the ready run on the free clock so that they follow
+// the port in every cycle. The ready counts the beat in the port register
+// as a queue entry, so at most two triggers are held at any time and the
+// queue behind it never overflows.
 module tbc_extract_trigger_queue (
     input  wire        clk,
+    input  wire        queue_clk,
     input  wire        rst_n,
 
     input  wire        trg_valid,
     output reg         trg_ready,
     input  wire [33:0] trg_data,
     input  wire [7:0]  cfg_epoch,
-    output wire        accepted,
+    output reg         accepted,
 
     output wire        head_valid,
     output wire [31:0] head_count,
@@ -16,39 +23,60 @@ module tbc_extract_trigger_queue (
     input  wire        head_pop
 );
 
+    localparam ENTRIES = 2;
+
     reg [1:0]  fill;
+    reg [41:0] port_beat;
     reg [41:0] slot0;
     reg [41:0] slot1;
 
-    wire [41:0] incoming = {cfg_epoch, trg_data};
-    wire [1:0]  fill_next = fill + {1'b0, accepted} - {1'b0, head_pop};
+    wire       take = trg_valid & trg_ready;
+    wire [1:0] fill_next = fill + {1'b0, accepted} - {1'b0, head_pop};
 
-    assign accepted = trg_valid & trg_ready;
-
-    // occupancy and ready
+    // port register and ready
     always @(posedge clk) begin
         if (!rst_n) begin
-            fill <= 2'd0;
+            accepted <= 1'b0;
             trg_ready <= 1'b0;
         end else begin
-            fill <= fill_next;
-            trg_ready <= (fill_next != 2'd2);
+            accepted <= take;
+            trg_ready <= ({1'b0, fill_next} + {2'd0, take}) < ENTRIES;
         end
     end
 
-    // slots, data only
+    // port data, read only behind accepted
     always @(posedge clk) begin
+        if (take)
+            port_beat <= {cfg_epoch, trg_data};
+    end
+
+    // occupancy
+    always @(posedge queue_clk) begin
+        if (!rst_n)
+            fill <= 2'd0;
+        else
+            fill <= fill_next;
+    end
+
+    // slots, data only
+    always @(posedge queue_clk) begin
         if (head_pop && fill == 2'd2)
             slot0 <= slot1;
         else if (accepted && (fill == 2'd0 || head_pop))
-            slot0 <= incoming;
+            slot0 <= port_beat;
         if (accepted && fill == 2'd1 && !head_pop)
-            slot1 <= incoming;
+            slot1 <= port_beat;
     end
 
     assign head_valid = (fill != 2'd0);
     assign head_count = slot0[31:0];
     assign head_page = slot0[33:32];
     assign head_epoch = slot0[41:34];
+
+    // assertions
+    always @(posedge clk) begin
+        if (rst_n)
+            assert ({1'b0, fill} + {2'd0, accepted} <= ENTRIES);
+    end
 
 endmodule

@@ -1,11 +1,13 @@
 // Window check of each beat against the slices' completed-spectrum counts
 //
-// The first stage subtracts the beat's spectrum s from the count D of its
-// slice, and the second turns D - s into the rules of the window check, so
-// each 32-bit comparison has a cycle of its own. A beat waits at the head
-// while its spectrum is not complete and the capture is running. While the
-// pipeline is held, both stages check their beats again every cycle, so a
-// decision is never more than two cycles old. Depth-0 beats are never held.
+// The count of each beat's slice is selected into a register of its own one
+// cycle ahead, the first stage subtracts the beat's spectrum s from that
+// count D, and the second turns D - s into the rules of the window check, so
+// the select, the subtract and the compare each have a cycle. A beat waits at
+// the head while its spectrum is not complete and the capture is running.
+// While the pipeline is held, both stages check their beats again every
+// cycle, so a decision is never more than three cycles old. Depth-0 beats
+// are never held.
 module tbc_extract_window (
     input  wire         clk,
     input  wire         rst_n,
@@ -22,6 +24,7 @@ module tbc_extract_window (
     input  wire [31:0]  beat_spectrum,
     input  wire [17:3]  beat_addr,
     input  wire [1:0]   beat_slice,
+    input  wire [1:0]   beat_slice_next,
     input  wire [7:0]   beat_channel,
     input  wire [1:0]   beat_depth,
     input  wire [7:0]   beat_epoch,
@@ -74,15 +77,17 @@ module tbc_extract_window (
     // status inputs, refreshed every cycle of the group
     reg [127:0] done;
     reg [3:0]   wrapped;
+    reg [3:0]   wrapped_late;
     reg [12:0]  ring_spectra;
     reg [12:0]  limit;
     reg [7:0]   epoch;
     reg         running;
-    reg [1:0]   running_late;
+    reg [2:0]   running_late;
 
     always @(posedge clk) begin
         done <= st_done;
         wrapped <= st_wrapped;
+        wrapped_late <= wrapped;
         ring_spectra <= cfg_ring_spectra;
         limit <= ring_spectra - 13'd1;
         epoch <= cfg_epoch;
@@ -93,15 +98,21 @@ module tbc_extract_window (
     always @(posedge clk) begin
         if (!rst_n) begin
             running <= 1'b0;
-            running_late <= 2'b00;
+            running_late <= 3'b000;
         end else begin
             running <= cfg_running;
-            running_late <= {running_late[0], running};
+            running_late <= {running_late[1:0], running};
         end
     end
 
+    // count of the beat's slice, selected a cycle ahead
+    reg [31:0] beat_count;
+
+    always @(posedge clk) begin
+        beat_count <= done[{beat_slice_next, 5'd0} +: 32];
+    end
+
     // first stage: difference, fields valid with check_valid
-    wire [31:0] beat_count = done[{beat_slice, 5'd0} +: 32];
     wire [32:0] beat_difference = {1'b0, beat_count} - {1'b0, beat_spectrum};
 
     reg         check_valid;
@@ -128,7 +139,13 @@ module tbc_extract_window (
 
     // A beat held in this stage is checked again every cycle against the
     // current counts, so it never reaches the head with an old difference.
-    wire [31:0] own_count = done[{check_slice, 5'd0} +: 32];
+    wire [1:0] check_slice_next = advance ? beat_slice : check_slice;
+    reg [31:0] own_count;
+
+    always @(posedge clk) begin
+        own_count <= done[{check_slice_next, 5'd0} +: 32];
+    end
+
     wire [32:0] own_difference = {1'b0, own_count} - {1'b0, check_spectrum};
 
     always @(posedge clk) begin
@@ -137,7 +154,7 @@ module tbc_extract_window (
             check_ahead <= beat_difference[32];
             check_low_borrow <= (beat_count[4:0] < beat_spectrum[4:0]);
             check_count_carry <= (beat_count[4:1] == 4'b1111);
-            check_wrapped <= wrapped[beat_slice];
+            check_wrapped <= wrapped_late[beat_slice];
             check_epoch_bad <= (beat_epoch == 8'd0) | (beat_epoch != epoch);
             check_spectrum <= beat_spectrum;
             check_addr <= beat_addr;
@@ -151,7 +168,7 @@ module tbc_extract_window (
             check_ahead <= own_difference[32];
             check_low_borrow <= (own_count[4:0] < check_spectrum[4:0]);
             check_count_carry <= (own_count[4:1] == 4'b1111);
-            check_wrapped <= wrapped[check_slice];
+            check_wrapped <= wrapped_late[check_slice];
             check_epoch_bad <= (check_epoch == 8'd0) | (check_epoch != epoch);
         end
     end
@@ -171,7 +188,13 @@ module tbc_extract_window (
     reg         head_waits;
     reg         advanced;
 
-    wire [31:0] head_count = done[{head_slice, 5'd0} +: 32];
+    wire [1:0] head_slice_next = advance ? check_slice : head_slice;
+    reg [31:0] head_count;
+
+    always @(posedge clk) begin
+        head_count <= done[{head_slice_next, 5'd0} +: 32];
+    end
+
     wire [32:0] head_difference = {1'b0, head_count} - {1'b0, head_spectrum};
 
     reg [31:0]  again_difference;
@@ -186,7 +209,7 @@ module tbc_extract_window (
         again_ahead <= head_difference[32];
         again_low_borrow <= (head_count[4:0] < head_spectrum[4:0]);
         again_count_carry <= (head_count[4:1] == 4'b1111);
-        again_wrapped <= wrapped[head_slice];
+        again_wrapped <= wrapped_late[head_slice];
         again_epoch_bad <= (head_epoch == 8'd0) | (head_epoch != epoch);
     end
 
@@ -230,7 +253,7 @@ module tbc_extract_window (
         end
     end
 
-    assign head_wait = head_valid & head_waits & running_late[1];
+    assign head_wait = head_valid & head_waits & running_late[2];
     assign head_zero = (head_depth == 2'd0);
     assign head_block = head_spectrum[7:5];
 

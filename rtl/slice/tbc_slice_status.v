@@ -1,4 +1,10 @@
 // Completed-spectrum count and capture status of the slice
+//
+// The next count is worked out ahead in two registered stages, the low half
+// and then the high half with its carry and the wrap bit, and loaded on the
+// completion pulse. Completions are at least 256 cycles apart, so both stages
+// have settled long before the next pulse, and st_done never shows a partial
+// value.
 module tbc_slice_status (
     input  wire        clk,
     input  wire        rst_n,
@@ -14,6 +20,8 @@ module tbc_slice_status (
     output reg         st_running
 );
 
+    localparam PRECOMPUTE_CYCLES = 2;
+
     reg arm_request;
     reg done_pulse;
 
@@ -28,6 +36,34 @@ module tbc_slice_status (
         end
     end
 
+    // next count, low half
+    reg [15:0] next_low;
+    reg        low_carry;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            next_low <= 16'd1;
+            low_carry <= 1'b0;
+        end else begin
+            next_low <= st_done[15:0] + 16'd1;
+            low_carry <= &st_done[15:0];
+        end
+    end
+
+    // next count, high half and wrap
+    reg [15:0] next_high;
+    reg        next_wrap;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            next_high <= 16'd0;
+            next_wrap <= 1'b0;
+        end else begin
+            next_high <= st_done[31:16] + {15'd0, low_carry};
+            next_wrap <= low_carry & (&st_done[31:16]);
+        end
+    end
+
     // done count, wrapping, with a sticky wrap bit
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -37,8 +73,8 @@ module tbc_slice_status (
             st_done <= 32'd0;
             st_wrapped <= 1'b0;
         end else if (done_pulse) begin
-            st_done <= st_done + 32'd1;
-            if (st_done == 32'hffff_ffff)
+            st_done <= {next_high, next_low};
+            if (next_wrap)
                 st_wrapped <= 1'b1;
         end
     end
@@ -49,6 +85,23 @@ module tbc_slice_status (
             st_running <= 1'b0;
         else
             st_running <= capture_active || end_pending || done_pulse;
+    end
+
+    // assertions
+    reg [PRECOMPUTE_CYCLES-1:0] change_history;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            change_history <= {PRECOMPUTE_CYCLES{1'b0}};
+        else
+            change_history <= {change_history[PRECOMPUTE_CYCLES-2:0], arm_request | done_pulse};
+    end
+
+    // The precomputed value is right only once the count has held for
+    // PRECOMPUTE_CYCLES cycles. The reset values already agree.
+    always @(posedge clk) begin
+        if (rst_n && done_pulse)
+            assert (change_history == {PRECOMPUTE_CYCLES{1'b0}});
     end
 
 endmodule

@@ -11,9 +11,9 @@ module tbc_top (
     input  wire          test_mode,
     input  wire          scan_en,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [87:0]   scan_in,
+    input  wire [91:0]   scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [87:0]   scan_out,
+    output wire [91:0]   scan_out,
     input  wire          ch0_tvalid,
     output wire          ch0_tready,
     input  wire [63:0]   ch0_tdata,
@@ -81,10 +81,27 @@ module tbc_top (
         .sync_out (axi_reset_n)
     );
 
-    // Distribution register of the core reset. It carries the reset itself,
-    // so it takes none.
+    // Distribution registers of the core reset, a common one and then a copy
+    // for each unit or partition, placed by its unit. They carry the reset
+    // itself, so they take none.
+    reg       control_reset_n;
+    reg [3:0] ingest_reset_n;
+    reg [3:0] slice_reset_n;
+    reg       trigger_reset_n;
+    reg       output_reset_n;
+    reg       extract_reset_n;
+
     always @(posedge clk) begin
         core_reset_n <= core_reset_sync_n;
+    end
+
+    always @(posedge clk) begin
+        control_reset_n <= core_reset_n;
+        ingest_reset_n <= {4{core_reset_n}};
+        slice_reset_n <= {4{core_reset_n}};
+        trigger_reset_n <= core_reset_n;
+        output_reset_n <= core_reset_n;
+        extract_reset_n <= core_reset_n;
     end
 
     // AXI4-Lite clock
@@ -161,7 +178,7 @@ module tbc_top (
         .capture        (capture),
         .initial_scale  (initial_scale),
         .table_low      (table_low),
-        .core_reset_n   (core_reset_n),
+        .core_reset_n   (control_reset_n),
         .core_request   (core_request),
         .core_ack       (core_ack),
         .core_error     (core_error),
@@ -210,7 +227,7 @@ module tbc_top (
 
     tbc_core_registers u_core_registers (
         .clk           (clk),
-        .rst_n         (core_reset_n),
+        .rst_n         (control_reset_n),
         .test_enable   (test_enable),
         .sample_enable (edge_enable),
         .core_request  (core_request),
@@ -258,7 +275,7 @@ module tbc_top (
 
     tbc_skid_buffer #(.WIDTH(65)) u_ingest0 (
         .clk         (clk),
-        .rst_n       (core_reset_n),
+        .rst_n       (ingest_reset_n[0]),
         .test_enable (test_enable),
         .in_valid    (ch0_tvalid),
         .in_ready    (ch0_tready),
@@ -270,7 +287,7 @@ module tbc_top (
 
     tbc_skid_buffer #(.WIDTH(65)) u_ingest1 (
         .clk         (clk),
-        .rst_n       (core_reset_n),
+        .rst_n       (ingest_reset_n[1]),
         .test_enable (test_enable),
         .in_valid    (ch1_tvalid),
         .in_ready    (ch1_tready),
@@ -282,7 +299,7 @@ module tbc_top (
 
     tbc_skid_buffer #(.WIDTH(65)) u_ingest2 (
         .clk         (clk),
-        .rst_n       (core_reset_n),
+        .rst_n       (ingest_reset_n[2]),
         .test_enable (test_enable),
         .in_valid    (ch2_tvalid),
         .in_ready    (ch2_tready),
@@ -294,7 +311,7 @@ module tbc_top (
 
     tbc_skid_buffer #(.WIDTH(65)) u_ingest3 (
         .clk         (clk),
-        .rst_n       (core_reset_n),
+        .rst_n       (ingest_reset_n[3]),
         .test_enable (test_enable),
         .in_valid    (ch3_tvalid),
         .in_ready    (ch3_tready),
@@ -314,7 +331,7 @@ module tbc_top (
 
     tbc_capture_control u_capture_control (
         .clk           (clk),
-        .rst_n         (core_reset_n),
+        .rst_n         (control_reset_n),
         .capture       (capture),
         .initial_scale (initial_scale),
         .stream_beat   (ingest0_valid & ingest0_ready),
@@ -332,7 +349,7 @@ module tbc_top (
 
     tbc_spectrum_length u_spectrum_length (
         .clk           (clk),
-        .rst_n         (core_reset_n),
+        .rst_n         (control_reset_n),
         .test_enable   (test_enable),
         .run           (length_run),
         .depth_table   (depth_table),
@@ -373,7 +390,7 @@ module tbc_top (
 
     tbc_slice u_slice0 (
         .clk             (clk),
-        .rst_n           (core_reset_n),
+        .rst_n           (slice_reset_n[0]),
         .test_mode       (test_mode),
         .scan_en         (scan_en),
         .scan_in         (scan_in[15:0]),
@@ -405,7 +422,7 @@ module tbc_top (
 
     tbc_slice u_slice1 (
         .clk             (clk),
-        .rst_n           (core_reset_n),
+        .rst_n           (slice_reset_n[1]),
         .test_mode       (test_mode),
         .scan_en         (scan_en),
         .scan_in         (scan_in[31:16]),
@@ -437,7 +454,7 @@ module tbc_top (
 
     tbc_slice u_slice2 (
         .clk             (clk),
-        .rst_n           (core_reset_n),
+        .rst_n           (slice_reset_n[2]),
         .test_mode       (test_mode),
         .scan_en         (scan_en),
         .scan_in         (scan_in[47:32]),
@@ -469,7 +486,7 @@ module tbc_top (
 
     tbc_slice u_slice3 (
         .clk             (clk),
-        .rst_n           (core_reset_n),
+        .rst_n           (slice_reset_n[3]),
         .test_mode       (test_mode),
         .scan_en         (scan_en),
         .scan_in         (scan_in[63:48]),
@@ -512,7 +529,7 @@ module tbc_top (
 
     tbc_skid_buffer #(.WIDTH(34)) u_trigger (
         .clk         (clk),
-        .rst_n       (core_reset_n),
+        .rst_n       (trigger_reset_n),
         .test_enable (test_enable),
         .in_valid    (trig_tvalid),
         .in_ready    (trig_tready),
@@ -533,7 +550,7 @@ module tbc_top (
     reg [7:0] extract_epoch;
 
     always @(posedge clk) begin
-        if (!core_reset_n) begin
+        if (!trigger_reset_n) begin
             length_run_d1 <= 1'b0;
             length_run_d2 <= 1'b0;
             trigger_pass_q <= 1'b0;
@@ -548,9 +565,9 @@ module tbc_top (
 
     assign trigger_pass = trigger_pass_q;
 
-    tbc_skid_buffer #(.WIDTH(130), .RESET_WIDTH(2)) u_output (
+    tbc_skid_buffer #(.WIDTH(130), .RESET_WIDTH(2), .READY_LATENCY(1)) u_output (
         .clk         (clk),
-        .rst_n       (core_reset_n),
+        .rst_n       (output_reset_n),
         .test_enable (test_enable),
         .in_valid    (result_valid),
         .in_ready    (result_ready),
@@ -563,11 +580,11 @@ module tbc_top (
     // extractor
     tbc_extract u_extract (
         .clk               (clk),
-        .rst_n             (core_reset_n),
+        .rst_n             (extract_reset_n),
         .test_mode         (test_mode),
         .scan_en           (scan_en),
-        .scan_in           (scan_in[79:64]),
-        .scan_out          (scan_out[79:64]),
+        .scan_in           (scan_in[83:64]),
+        .scan_out          (scan_out[83:64]),
         .trg_valid         (trigger_valid & trigger_pass),
         .trg_ready         (trigger_ready),
         .trg_data          (trigger_data),
@@ -627,6 +644,6 @@ module tbc_top (
     );
 
     // Scan chains of the top are inserted after synthesis.
-    assign scan_out[87:80] = 8'd0;
+    assign scan_out[91:84] = 8'd0;
 
 endmodule

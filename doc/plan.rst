@@ -120,7 +120,9 @@ aims at an RMS of about 2 per component after the gain. The selector compares
 ``P`` with the constants ``T(k) = floor(2^32 / G(k)^2)``.
 
 The first block after capture start uses the initial scale that the control
-register held when capture was requested. Every later block uses the scale
+register holds when the capture control takes it, in step 1 of the start
+(section Capture control). A change of the initial scale while an earlier
+capture still drains therefore reaches the new capture. Every later block uses the scale
 picked from the previous block's power.
 
 Requantization and reconstruction

@@ -159,6 +159,7 @@ package tbc_model_pkg;
     bit ended;
     longint end_lo, end_hi;
     bit killed;
+    int bank;                 // record bank, -1 until the first slice starts
 
     int state[4];             // 0 waiting, 1 capturing, 2 finished
     int spectrum[4];          // spectrum in progress
@@ -180,6 +181,7 @@ package tbc_model_pkg;
       stop_known = 0;
       ended = 0;
       killed = 0;
+      bank = -1;
       end_lo = NEVER;
       end_hi = NEVER;
       for (int n = 0; n < 4; n++) begin
@@ -253,6 +255,7 @@ package tbc_model_pkg;
     bit align_error;
     int epoch;
     int next_capture_id;
+    int next_bank;
     int next_trigger_id;
     tbc_capture captures[$];
     tbc_capture last_capture;
@@ -270,7 +273,9 @@ package tbc_model_pkg;
     longint mark_spectrum[$];
 
     // slice contents
-    // two banks, so that a capture's records outlive the start of the next
+    // Two banks, taken in turn by the captures that start, so that a
+    // capture's records outlive the start of the next. Abandoned captures
+    // take none.
     int unsigned codes[2][4][CODE_SLOTS][256];
     int code_capture[2][4][CODE_SLOTS];
     int code_spectrum[2][4][CODE_SLOTS];
@@ -318,6 +323,7 @@ package tbc_model_pkg;
       all_missing = 0;
       either_beats = 0;
       next_capture_id = 1;
+      next_bank = 0;
       next_trigger_id = 1;
       last_capture = null;
       problem = "";
@@ -634,7 +640,8 @@ package tbc_model_pkg;
         end
       end
 
-      foreach (captures[i]) begin
+      // only the newest capture and the one before it can still take beats
+      for (int i = (captures.size() > 2) ? captures.size() - 2 : 0; i < captures.size(); i++) begin
         c = captures[i];
         if (!c.ended && !c.abandoned && !c.killed) slice_beat(c, n, ch, data, t);
       end
@@ -649,6 +656,10 @@ package tbc_model_pkg;
               c.state[n] = 1;
               c.spectrum[n] = 0;
               c.first_input[n] = input_spectrum[n];
+              if (c.bank < 0) begin
+                c.bank = next_bank;
+                next_bank = 1 - next_bank;
+              end
             end else if (t >= c.fire_lo - CONTROL_SKEW) begin
               note($sformatf("slice %0d start of spectrum at cycle %0d is too close to the start", n, t));
             end
@@ -719,7 +730,7 @@ package tbc_model_pkg;
         used[4 * k +: 4] = 4'(cur_scale[n][ch][k]);
       end
       slot = s % CODE_SLOTS;
-      bank = c.id % 2;
+      bank = c.bank;
       if (ch == 0) begin
         code_capture[bank][n][slot] = c.id;
         code_spectrum[bank][n][slot] = s;
@@ -904,8 +915,8 @@ package tbc_model_pkg;
       data = '0;
       slot = int'(s % CODE_SLOTS);
       bslot = int'((s >> 5) % SCALE_SLOTS);
-      bank = c.id % 2;
-      if (code_capture[bank][n][slot] != c.id || code_spectrum[bank][n][slot] != int'(s)) begin
+      bank = c.bank;
+      if (bank < 0 || code_capture[bank][n][slot] != c.id || code_spectrum[bank][n][slot] != int'(s)) begin
         note($sformatf("no record of spectrum %0d of slice %0d", s, n));
         return data;
       end

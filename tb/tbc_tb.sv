@@ -1380,7 +1380,7 @@ module tbc_tb;
     int code[256];
     bit [15:0] read_only[7];
     bit [15:0] unmapped[9];
-    watchdog_cycles = 100000;
+    watchdog_cycles = 800000;
     ready_chance = 60;
     read_only = '{ADDR_ID, ADDR_STATUS, ADDR_SPECTRUM_BITS, ADDR_DONE, ADDR_MISSING, ADDR_TRIGGERS,
                   ADDR_EPOCH};
@@ -1488,34 +1488,6 @@ module tbc_tb;
     expect_write(ADDR_DEPTH + 4, 32'hffff_ffff, 4'hf, RESP_OKAY);
     reg_check(ADDR_DEPTH + 4);
 
-    // Requests abandoned before the start still count, first after the
-    // length is known and then at once, until the epoch passes 255 and
-    // skips 0. Triggers of the capture at epoch 1 are then read.
-    wait_capture_end();
-    ingest_stop_at(next_at_channel(64));
-    set_ctrl(1, 6);
-    wait_cycles(CAPTURE_SETTLE_CYCLES);
-    set_ctrl(0, 6);
-    wait_capture_end();
-    reg_check(ADDR_EPOCH);
-    reg_check(ADDR_STATUS);
-    while (m.epoch != 255) begin
-      set_ctrl(1, 6);
-      set_ctrl(0, 6);
-      wait_capture_end();
-    end
-    reg_check(ADDR_EPOCH);
-    for (int i = 0; i < 4; i++) write_entry(0, i, 40 * i + 3, 0, 2);
-    end_page(0, 4);
-    start_capture(6);
-    reg_check(ADDR_EPOCH);
-    if (m.epoch != 1) fail("bench: epoch did not wrap to 1");
-    wait_done(3);
-    send_trigger(1, 0);
-    send_trigger(done_now(), 0);
-    check_counters();
-    stop_capture();
-
     // core resources during a core reset; the AXI domain keeps working
     set_ctrl(0, 3);
     @(negedge clk);
@@ -1536,6 +1508,64 @@ module tbc_tb;
     wait_cycles(16);
     for (int k = 0; k < 16; k++) reg_check(ADDR_DEPTH + 16'(4 * k));
     check_counters();
+
+    epoch_sweep();
+    long_count();
+  endtask
+
+  // Epoch bits. From epoch 0 after a core reset, a trigger is held at the
+  // output across 2^b capture requests, so that its epoch differs from the
+  // current one in bit b alone. Its last beats issue only once the new ring
+  // holds their spectrum, and they must go out as missing. Requests that are
+  // abandoned before the start count too, the first of them after the length
+  // is known. The sweep ends at epoch 255.
+  task automatic epoch_sweep();
+    for (int i = 0; i < 9; i++) write_entry(0, i, 16 * i + 5, 0, 1);
+    end_page(0, 9);
+    for (int b = 0; b < 8; b++) begin
+      ready_mode = 2;
+      send_trigger(0, 0);
+      while (trig_tvalid || trigger_queue.size() > 0) @(negedge clk);
+      wait_cycles(100);
+      if (m.ctrl_capture) stop_capture();
+      ingest_stop_at(next_at_channel(64));
+      for (int r = 1; r < (1 << b); r++) begin
+        set_ctrl(1, 6);
+        if (b == 1) wait_cycles(CAPTURE_SETTLE_CYCLES);
+        set_ctrl(0, 6);
+        wait_capture_end();
+      end
+      start_capture(6);
+      wait_done(2);
+      ready_mode = 0;
+      wait_drain();
+    end
+    reg_check(ADDR_EPOCH);
+    if (m.epoch != 255) fail("bench: epoch sweep did not end at 255");
+    stop_capture();
+  endtask
+
+  // A capture at B = 32 that runs past 2,048 spectra, read through DONE and
+  // triggers. Its request takes the epoch from 255 to 1.
+  task automatic long_count();
+    int code[256];
+    fill_codes(code, 5);
+    set_depths(code);
+    write_entry(1, 0, 7, 0, 2);
+    write_entry(1, 1, 200, 0, 2);
+    end_page(1, 2);
+    start_capture(9);
+    if (m.epoch != 1) fail("bench: epoch did not skip 0");
+    reg_check(ADDR_EPOCH);
+    wait_done(3);
+    send_trigger(1, 1);
+    for (int k = 1; k <= 4; k++) begin
+      wait_done(512 * k + 8);
+      reg_check(ADDR_DONE);
+    end
+    send_trigger(done_now() - 4, 1);
+    check_counters();
+    stop_capture();
   endtask
 
   // Resets: random start, each alone in mid-traffic, both, and at every

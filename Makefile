@@ -4,6 +4,7 @@
 #                          place, abstract, image; slice, extract, top)
 #   make flow              every level through placement
 #   make ci-flow           the slice through global placement, with checks
+#   make ci                the checks of every landing, in parallel
 
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
@@ -81,6 +82,9 @@ build/%/place.stamp: build/%/3_pdn.odb flow/scripts/place.tcl $(LOAD_SCRIPTS) \
 build/%/4_place.odb: build/%/place.stamp
 	LEVEL=$* $(OPENROAD) -log build/$*/logs/place.log flow/scripts/place.tcl
 
+build/%/3_3_global.odb: build/%/place.stamp
+	LEVEL=$* PLACE_STOP=global $(OPENROAD) -log build/$*/logs/global_place.log flow/scripts/place.tcl
+
 # Abstract of a placed partition: LEF, and Liberty at each corner in a
 # session of its own
 build/%/abstract.stamp: build/%/4_place.odb flow/scripts/abstract.tcl $(LOAD_SCRIPTS) \
@@ -135,7 +139,7 @@ image-top: build/tbc_top/4_place.png
 flow: place-slice place-extract place-top image-slice image-extract image-top
 
 # Floorplan and scan targets
-CHECK = LEVEL=$(1) $(OPENROAD) -log build/$(1)/logs/check_floorplan.log flow/checks/check_floorplan.tcl
+CHECK = LEVEL=$(1) $(OPENROAD) -log build/$(1)/logs/$(or $(2),check_floorplan).log flow/checks/check_floorplan.tcl
 
 .PHONY: check-slice check-extract check-top
 check-slice: build/tbc_slice/4_place.odb
@@ -146,16 +150,83 @@ check-top: build/tbc_top/4_place.odb
 	$(call CHECK,tbc_top)
 
 # The check must reject a settings file with a wrong value
+BAD_SETTINGS = ! SETTINGS=tests/cases/slice_settings_wrong_layer.tcl PLACED=build/tbc_slice/3_3_global.odb \
+	    $(call CHECK,tbc_slice,check_bad_settings) > build/tbc_slice/logs/check_bad_settings.txt \
+	&& grep "FAIL  top routing layer setting M7, target M6" build/tbc_slice/logs/check_bad_settings.txt
+
 .PHONY: check-detects-bad-settings
-check-detects-bad-settings: build/tbc_slice/4_place.odb
-	! SETTINGS=tests/cases/slice_settings_wrong_layer.tcl $(call CHECK,tbc_slice) > build/tbc_slice/logs/check_bad_settings.txt
-	grep "FAIL  top routing layer setting M7, target M6" build/tbc_slice/logs/check_bad_settings.txt
+check-detects-bad-settings: build/tbc_slice/3_3_global.odb
+	$(BAD_SETTINGS)
 
 # CI: the slice through global placement
+CI_FLOW_CHECK = PLACED=build/tbc_slice/3_3_global.odb $(call CHECK,tbc_slice,check_global)
+
 .PHONY: ci-flow
-ci-flow: build/tbc_slice/3_pdn.odb
-	LEVEL=tbc_slice PLACE_STOP=global $(OPENROAD) -log build/tbc_slice/logs/ci_place.log flow/scripts/place.tcl
-	PLACED=build/tbc_slice/3_3_global.odb $(call CHECK,tbc_slice)
+ci-flow: build/tbc_slice/3_3_global.odb
+	$(CI_FLOW_CHECK)
+
+# Checks of every landing
+# Each part runs with its own log and result under build/ci, and make runs
+# them in parallel, with the builds that they need in its log. The parts
+# run the commands of ci-flow and the checks themselves, since a nested
+# make would rewrite the content stamps beside this one. A part that
+# fails, or whose inputs fail to build, doesn't stop the others and counts
+# as failed. The slice is judged early on the database of ci-flow, the
+# extractor on its placed database and the top on its synthesized netlist,
+# which needs both partitions placed for their abstracts.
+CI = build/ci
+SIGNOFF = signoff run -j 4
+CI_CHECKS = lock,design,bench,mutants
+CI_PARTS = signoff-slice signoff-extract signoff-top flow-slice bad-settings \
+           early-slice early-extract early-top check-extract
+
+define ci_part
+	@mkdir -p $(CI)
+	@start=$$(date +%s); \
+	if { $(2); } > $(CI)/$(1).log 2>&1; then result=pass; else result=FAIL; fi; \
+	printf "%-5s %-16s %4d s  %s\n" $$result $(1) $$(( $$(date +%s) - start )) "$$(tail -1 $(CI)/$(1).log)" > $(CI)/$(1).result
+endef
+
+$(CI)/signoff-%.result: FORCE
+	$(call ci_part,signoff-$*,$(SIGNOFF) signoff/tbc_$*.toml --only $(CI_CHECKS) --out $(CI)/signoff-$*)
+
+$(CI)/flow-slice.result: build/tbc_slice/3_3_global.odb
+	$(call ci_part,flow-slice,$(CI_FLOW_CHECK))
+
+$(CI)/bad-settings.result: build/tbc_slice/3_3_global.odb
+	$(call ci_part,bad-settings,$(BAD_SETTINGS))
+
+$(CI)/early-slice.result: build/tbc_slice/3_3_global.odb
+	$(call ci_part,early-slice,$(SIGNOFF) signoff/tbc_slice.toml --early $< --out $(CI)/early-slice)
+
+$(CI)/early-extract.result: build/tbc_extract/4_place.odb
+	$(call ci_part,early-extract,$(SIGNOFF) signoff/tbc_extract.toml --early $< --out $(CI)/early-extract)
+
+$(CI)/check-extract.result: build/tbc_extract/4_place.odb
+	$(call ci_part,check-extract,$(call CHECK,tbc_extract))
+
+$(CI)/early-top.result: build/tbc_top/1_synth.v
+	$(call ci_part,early-top,$(SIGNOFF) signoff/tbc_top.toml --early $< --out $(CI)/early-top)
+
+.PHONY: ci
+ci:
+	@rm -rf $(CI)
+	@mkdir -p $(CI)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_PARTS)) $(CI_PARTS:%=$(CI)/%.result) > $(CI)/make.log 2>&1; \
+	passed=0; failed=0; \
+	for part in $(CI_PARTS); do \
+	    if [ -f $(CI)/$$part.result ]; then \
+	        cat $(CI)/$$part.result; \
+	    else \
+	        printf "%-5s %-16s inputs failed to build, see %s\n" FAIL $$part $(CI)/make.log; \
+	    fi; \
+	    if grep -qs "^pass " $(CI)/$$part.result; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then grep -E "^make.*\*\*\*" $(CI)/make.log | tail -10; fi; \
+	echo "ci took $$(( $$(date +%s) - start )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # Cell counts, outlines and placement timing of every level
 .PHONY: summary

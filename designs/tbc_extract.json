@@ -34,6 +34,8 @@
   "bench": {
     "top": "tbc_tb",
     "files": [
+      "model/macros/fakeram_256x128.v",
+      "model/macros/fakeregfile_128x64.v",
       "rtl/slice/tbc_slice.v",
       "rtl/slice/tbc_slice_depth_table.v",
       "rtl/slice/tbc_slice_ingest.v",

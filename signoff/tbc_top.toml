@@ -7,6 +7,48 @@ synth = "build/tbc_top/1_synth.v"
 odb = "build/tbc_top/6_final.odb"
 gds = "build/tbc_top/6_final.gds"
 
+# Every port is driven and loaded as in the constraints
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Shift mode leaves the tester 4 ns at every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Divider phase to the AXI4-Lite master
+[[timing.port]]
+name = "axi_phase"
+modes = ["func"]
+output_ns = [0.0, 0.700]
+
+# Test controls are static in functional operation
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.650]
+
+# Chain ends are timed in shift mode, and get most of the core period
+# inside in functional mode
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.200]
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/tbc_top.func.sdc"]
@@ -29,15 +71,15 @@ model = ["model/macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "tbc_slice"
-lef = "build/tbc_slice/abstract.lef"
+lef = "build/tbc_slice/tbc_slice.lef"
 gds = "build/tbc_slice/6_final.gds"
-lib = { slow = "build/tbc_slice/abstract_slow.lib", fast = "build/tbc_slice/abstract_fast.lib" }
+lib = { slow = "build/tbc_slice/tbc_slice_slow.lib", typical = "build/tbc_slice/tbc_slice_typ.lib", fast = "build/tbc_slice/tbc_slice_fast.lib" }
 
 [[macro]]
 name = "tbc_extract"
-lef = "build/tbc_extract/abstract.lef"
+lef = "build/tbc_extract/tbc_extract.lef"
 gds = "build/tbc_extract/6_final.gds"
-lib = { slow = "build/tbc_extract/abstract_slow.lib", fast = "build/tbc_extract/abstract_fast.lib" }
+lib = { slow = "build/tbc_extract/tbc_extract_slow.lib", typical = "build/tbc_extract/tbc_extract_typ.lib", fast = "build/tbc_extract/tbc_extract_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -184,6 +184,20 @@ tapcell -distance 25 \
     -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $halo -halo_width_y $halo
 
+# Pin channels
+# Soft blockages keep the global placer out of each memory's pin channel,
+# from the foot of its keep-out to the north edge, so that the logic forms
+# its band and the channels keep their tracks for the pins' wires. The
+# repair and hold buffers that the pins need may still be put there.
+foreach inst $macros {
+    if {![string match fake* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set channel_right [um [$box xMin]]
+    set channel_left [expr {max($core_left, $channel_right - $pin_channel)}]
+    set channel_bottom [expr {[um [$box yMin]] - $halo}]
+    create_blockage -soft -region [list $channel_left $channel_bottom $channel_right $core_top]
+}
+
 # Pins
 # Each bus is one group in bit order, and every group of a side shares its
 # region.

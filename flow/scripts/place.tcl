@@ -63,6 +63,23 @@ foreach inst [$block getInsts] {
         lappend scan_flops [list $inst $x $y]
     }
 }
+
+# The level's own chains are the scan inputs that reach no partition, in
+# the order of their indices.
+set chain_ports {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+        lappend chain_ports $index
+    }
+}
+set chain_ports [lsort -integer $chain_ports]
+set scan_chains [llength $chain_ports]
+if {$scan_chains == 0} {
+    error "no scan input is free for the level's own chains"
+}
+
 set flop_count [llength $scan_flops]
 set chain_length [expr {int(ceil(double($flop_count) / $scan_chains))}]
 if {$chain_length > $max_chain_length} {
@@ -76,7 +93,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
     }
 
-    set port_index [expr {$first_scan_chain + $chain}]
+    set port_index [lindex $chain_ports $chain]
     set previous [[$block findBTerm "scan_in\[$port_index\]"] getNet]
     foreach member $members {
         set inst [lindex $member 0]
@@ -110,9 +127,18 @@ if {$stop eq "global"} {
 }
 
 # Repair and legalization
+# Setup only, at the slow corner with the constraints' derates and
+# uncertainty. Hold waits for the clock tree.
 estimate_parasitics -placement
 buffer_ports
 repair_design -buffer_gain 4.0
+repair_timing -setup -skip_last_gasp
+detailed_placement
+
+# Legalization moves cells off their repaired positions, so the worst
+# paths are repaired once more and the moved cells legalized again.
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -127,11 +153,20 @@ report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -di
 report_checks -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/place_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
 
+# Utilization: placed cells and macros over the core
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set placed_area [expr {$placed_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set core [$block getCoreArea]
+set utilization_placed [expr {100.0 * $placed_area / ([ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]])}]
+
 set summary [open $reports/timing_summary.txt w]
-puts $summary [format "%-12s %-10s %10s %10s %10s" level stage "WNS (ps)" "TNS (ps)" "hold (ps)"]
-puts $summary [format "%-12s %-10s %10.1f %10.1f %10.1f" $level place \
+puts $summary [format "%-12s %-10s %10s %10s %10s %10s" level stage "WNS (ps)" "TNS (ps)" "hold (ps)" "util (%)"]
+puts $summary [format "%-12s %-10s %10.1f %10.1f %10.1f %10.1f" $level place \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] $utilization_placed]
 close $summary
 
 # Long paths: the worst path of each register group, with its logic depth

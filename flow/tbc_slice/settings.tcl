@@ -27,6 +27,4 @@ set grid_top_layer M6
 set place_density 0.60
 
 # Scan
-set first_scan_chain 0
-set scan_chains 16
 set max_chain_length 250

@@ -25,6 +25,4 @@ set bump_pitch 50.0
 set place_density 0.60
 
 # Scan
-set first_scan_chain 80
-set scan_chains 8
 set max_chain_length 250

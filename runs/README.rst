@@ -1,0 +1,28 @@
+Runs
+====
+
+One row per run that decided something. Placement figures are at SS
+(0.63 V, 100 C) in func mode with 5% OCV, 30 ps setup uncertainty and ideal
+clocks. Hold is the worst hold slack at the same corner before any hold
+repair. There is no routed run yet, so overflow and DRC count are not
+measured (--). Area is the synthesized cell area in um2, macros and partitions excluded.
+The commit is that of the RTL, then of the flow where they differ.
+
+=== =========== =============== ============= ======== ======== ========= ======== === =====
+run level       commit          stage reached WNS (ps) TNS (ps) hold (ps) overflow DRC area
+=== =========== =============== ============= ======== ======== ========= ======== === =====
+r1  tbc_slice   3427e80         placement     -246.7   -1,044.5 +9.4      --       --  2,357
+r1  tbc_extract 3427e80         placement     -255.9   -7,210.0 +9.6      --       --  3,159
+r1  tbc_top     3427e80         placement     -61.6    -1,153.1 +21.8     --       --  1,316
+r2  tbc_slice   4c9ce6d/d6a4b90 placement     +47.6    0        +8.3      --       --  2,384
+r2  tbc_extract 4c9ce6d/d6a4b90 placement     +9.2     0        +9.2      --       --  3,251
+r2  tbc_top     4c9ce6d/d6a4b90 placement     +9.1     0        +40.6     --       --  1,409
+=== =========== =============== ============= ======== ======== ========= ======== === =====
+
+Records:
+
+* ``r1.rst``: first placement of every level, the cell count and the choice
+  of LANES.
+* ``r2.rst``: placement after the RTL fixes, the channel blockages and timing
+  repair.
+* ``bench.rst``: the testbench and mutant runs of ``signoff``.

@@ -12,7 +12,8 @@ export FLOW_HOME
 export PROJECT_DIR := $(CURDIR)
 
 OPENROAD = openroad -threads 4 -no_init -exit
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+# ORFS runs its own steps one at a time: two of them share mem.json
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # A clean checkout has no build folder

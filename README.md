@@ -24,22 +24,25 @@ figures come from `signoff run --only bench` on `tbc_top`.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| ingest rate | 1 beat/cycle per stream | 1.0 | bench, see runs/bench.rst | met |
-| lane rate | 1 sample/lane/cycle | 1.0 | bench, see runs/bench.rst | met |
-| read round trip | at most 11 cycles | 9 | bench, see runs/bench.rst | met |
-| mutants caught | 26 of 30, 14 of 20 | see runs/bench.rst | bench, see runs/bench.rst | see there |
-| slice setup at placement | WNS no worse than -50 ps | see runs/r2.rst | r2 | see there |
-| extractor setup at placement | WNS no worse than -50 ps | see runs/r2.rst | r2 | see there |
-| top setup at placement | WNS no worse than -50 ps | see runs/r2.rst | r2 | see there |
-| cells, whole design | about 116,000 | see runs/r2.rst | r2 | see there |
-| slice starting utilization | 54% | see runs/r2.rst | r2 | see there |
-| extractor starting utilization | 55% | see runs/r2.rst | r2 | see there |
-| SLVT share per level | at most 32% | see runs/r2.rst | r2 | see there |
-| channels between partitions | at most 12 um | 12 um (floorplan script) | r2 | met |
+| ingest rate | 1 beat/cycle per stream | 1.0 | bench (runs/bench.rst), 596b14f | met |
+| lane rate | 1 sample/lane/cycle | 1.0 | bench, 596b14f | met |
+| read round trip | at most 11 cycles | 9 | bench, 596b14f | met |
+| mutants, tbc_top | 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | bench, 596b14f | met |
+| mutants, tbc_slice | 26 of 30 and 14 of 20 | 24 of 30 | bench, 596b14f | open |
+| mutants, tbc_extract | 26 of 30 and 14 of 20 | 25 of 30 | bench, 596b14f | open |
+| coverage (lines, branches) | 90% from RTL freeze | 99.2%, 99.0% | bench, 596b14f | met, not yet in CI |
+| slice setup at placement, SS | WNS no worse than -50 ps | +47.6 ps | r2, 4c9ce6d/d6a4b90 | met |
+| extractor setup at placement, SS | WNS no worse than -50 ps | +9.2 ps | r2, 4c9ce6d/d6a4b90 | met |
+| top setup at placement, SS | WNS no worse than -50 ps | +9.1 ps | r2, 4c9ce6d/d6a4b90 | met |
+| cells, whole design | about 116,000 | 109,635 at LANES = 4 | r2, 4c9ce6d | LANES at its largest |
+| slice starting utilization | 54% | 53.88% | r2, d6a4b90 | met |
+| extractor starting utilization | 55% | 54.99% | r2, d6a4b90 | met |
+| SLVT share per level | at most 32% | 12.2%, 8.5%, 10.0% (synthesis) | r2, 4c9ce6d | met at synthesis |
+| channels between partitions | at most 12 um | 12 um | r2, d6a4b90 | met |
+| scan chains | at most 250 flops | 215, 246, 247 (slice, extractor, top) | r2, d6a4b90 | stitched, no shift simulated |
 | insertion delay, skew | 600 ps (710 ps), 100 ps | not measured, no clock tree yet | none | open |
 | static IR drop | 3% per rail (2% top, 1% each partition) | not measured | none | open |
 | idle standard-cell power | at most 15% of full load | not measured | none | open |
-| scan chains | at most 250 flops, full scan | flops swapped at placement, chains not yet stitched | r2 | open |
 | hold at FF, shift mode, routing, DRC, LVS | clean | not run | none | open |
 
 What is open is listed with its reason in `signoff/pending`, and each run

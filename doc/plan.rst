@@ -567,26 +567,25 @@ chain passes between registers on different clocks (``clk`` and ``clk_axi`` in
 the top). A chain never ends on the first stage of a synchronizer, so that no
 scan output is driven by a register that samples an asynchronous pin.
 
-Each partition has 16 chains and the top 8, which gives the 88 scan ports of
-the top. At 250 registers a chain, a partition can hold 4,000 scan registers
-and the top 2,000. The counts below are estimated from the registers that this
-specification names, before synthesis.
+The slice has 16 chains, the extractor 20 and the top 8, which gives the 92
+scan ports of the top. We first planned 16 for the extractor from an estimate
+of 4,000 registers, but its first synthesis gave 4,688, more than 16 chains
+of 250 hold. The counts below are those of the placement in run r2.
 
 =========== ====== ======== ========= ==================================================
-level       chains capacity estimate  largest groups
+level       chains capacity scan regs longest chain and largest groups
 =========== ====== ======== ========= ==================================================
-tbc_slice   16     4,000    2,500     depth table copy 512, staging word and write queue
-                                      534, read port 312
-tbc_extract 16     4,000    4,000     output FIFO 2,080 (16 x 130), return registers 580
-tbc_top     8      2,000    1,900     ingest skid buffers 528, depth table copy 512,
-                                      output skid buffer 262
+tbc_slice   16     4,000    3,426     215; depth table copy 512, staging word and write
+                                      queue 534, read port 312
+tbc_extract 20     5,000    4,915     246; output FIFO 2,080 (16 x 130), return
+                                      registers 580
+tbc_top     8      2,000    1,972     247; ingest skid buffers 528, depth table copy
+                                      512, output skid buffer 262
 =========== ====== ======== ========= ==================================================
 
-The slice has room. The extractor and the top are at their capacity in this
-estimate, so the chains are counted again on the first synthesized netlist. If
-a level has more scan registers than its chains hold, it gets more chains, and
-the scan ports of the top grow with them. A load of the longest chain takes
-250 x 10 ns = 2.5 us in ``shift``.
+A load of the longest chain takes 250 x 10 ns = 2.5 us in ``shift``. The
+lockup latches between the top's ``clk`` and ``clk_axi`` registers are not
+inserted yet.
 
 Sizes and margins
 -----------------

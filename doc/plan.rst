@@ -350,7 +350,10 @@ Capture control
 Capture is off after reset. Slices then accept and drop beats (``tready`` 1)
 and track the channel number from ``tuser``. A ``tuser`` at a beat whose
 channel number is not 0 sets the sticky alignment error and restarts the
-count from 0.
+count from 0. During a capture it also ends the current spectrum early: that
+spectrum still counts as complete and the ring still advances by ``B``, and
+the records of the channels it did not receive hold whatever the ring held
+before. The first ``tuser`` after a core reset only sets the count.
 
 When ``CTRL.capture`` rises, the capture control waits until any earlier
 capture has stopped, then

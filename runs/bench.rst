@@ -23,21 +23,38 @@ assertion holds the 9-cycle round trip from its request register.
 Mutants
 -------
 
-========================== ========= ============ ===============
+========================== ========= ============ =====================
 run                        main draw control draw verdict
-========================== ========= ============ ===============
+========================== ========= ============ =====================
 tbc_top, bench 870dc80     25 of 30  passed       fail (needs 26)
 tbc_top, bench 596b14f     26 of 30  16 of 20     pass
 tbc_slice, bench 596b14f   24 of 30  passed       fail (needs 26)
 tbc_extract, bench 596b14f 25 of 30  passed       fail (needs 26)
-========================== ========= ============ ===============
+tbc_top, final bench       26 of 30  16 of 20     pass
+tbc_slice, final bench     24 of 30  18 of 20     fail (needs 26), open
+tbc_extract, final bench   27 of 30  19 of 20     pass
+========================== ========= ============ =====================
 
 The first top run left survivors in the capture control's initial scale and
 epoch and in the slice's done count. The bench then gained a restart that
 changes the initial scale while the previous capture drains, a sweep that
 holds a trigger across 2^b capture requests for every epoch bit, and a
 capture past 2,048 spectra with the done count read every 512 spectra. That
-caught three of them.
+caught three of them. For the partitions the final bench adds a trigger of
+65,792 missing beats before any capture (the missing count past its carry
+boundaries), a trigger that waits across the stop of a capture, rule 5 at the
+edge with the done count carrying into the next block while beats sit in the
+window stages, and back-to-back reads of one scale memory across the first
+spectrum of a block. The final bench is the one committed with this record.
+
+The slice's six survivors: two only open a clock gate more often (power
+only); one is the done count's carry into its upper half, which needs 65,536
+spectra (16.8 million cycles); one reloads a queued scale-memory address with
+the same value; one rewrites the staged word with unchanged data; and one
+drops the busy status two cycles early at the final stop, still after the
+last word is in its bank. The control draw's survivors show only after an
+alignment restart during a capture, whose ring contents the specification now
+defines but the model does not yet cover.
 
 Survivors that no test can show, with the reason:
 

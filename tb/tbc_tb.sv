@@ -1209,7 +1209,7 @@ module tbc_tb;
     int d;
     int code[256];
     longint seen;
-    watchdog_cycles = 120000;
+    watchdog_cycles = 200000;
     // the depth table keeps its reset value: 4 bits, B 8192, N 31
     write_entry(0, 0, 5, 0, 3);
     end_page(0, 1);
@@ -1222,6 +1222,14 @@ module tbc_tb;
     send_trigger(0, 0);
     wait_drain();
     if (missing_seen != 12) fail("trigger before any capture not sent as missing");
+
+    // rule 1 over long entries, which carries the missing count past 2^16
+    for (int i = 0; i < 4; i++) write_entry(3, i, 40 + i, 0, 4112);
+    end_page(3, 4);
+    send_trigger(0, 3);
+    wait_drain();
+    if (missing_seen != 12 + 65792) fail("long trigger before any capture not sent as missing");
+    reg_check(ADDR_MISSING, 1);
 
     ingest_run();
     wait_cycles(300);
@@ -1253,9 +1261,19 @@ module tbc_tb;
     wait_drain();
     if (missing_seen != seen + 4) fail("ring edge: expected exactly one spectrum missing");
 
-    // after a stop every later spectrum is missing
+    // A trigger waits across the stop. Its beats of the last spectrum are
+    // read, and the later ones go out as missing once every slice has stopped.
     ingest_run();
+    wait_stream_channel(40, 60);
+    d = done_now();
+    seen = missing_seen;
+    send_trigger(d + 1, 0);
     stop_capture();
+    wait_drain();
+    if (done_now() != d + 2) fail("stop: capture did not end with the spectrum under way");
+    if (missing_seen != seen + 8) fail("stop during a trigger: expected two spectra missing");
+
+    // after a stop every later spectrum is missing
     d = done_now();
     seen = missing_seen;
     send_trigger(d - 1, 0);
@@ -1295,8 +1313,14 @@ module tbc_tb;
   task automatic test_blocks();
     int code[256];
     int d;
+    int target;
+    int boundary;
+    int memory0_channels[4] = '{1, 3, 9, 11};
     longint seen;
-    watchdog_cycles = 140000;
+    watchdog_cycles = 160000;
+    // Neighbouring channels get scales several steps apart, so a scale word
+    // with a lane from the wrong channel shows in the output.
+    for (int c = 0; c < 256; c++) signal_of[c] = SIGNAL_LEVELS;
     fill_codes(code, 6);
     set_depths(code);
     write_entry(0, 0, 3, 0, 4);
@@ -1332,6 +1356,42 @@ module tbc_tb;
     while (beats_seen < seen + 4) @(negedge clk);
     expect_output_stalled(400);
     ingest_run();
+    wait_drain();
+    check_counters();
+
+    // Rule 5 where D + 2 carries into the next block (D mod 32 = 30). Slow
+    // output holds the beats in both window stages, so their decisions are
+    // also taken from the re-check of a held beat.
+    target = done_now() + 4;
+    target += (62 - target % 32) % 32;
+    wait_done(target);
+    ingest_stop_at(next_at_channel(100));
+    settle_done();
+    d = done_now();
+    if (d != target) fail("block edge: count not at the planned value");
+    boundary = 32 * ((d + 2) / 32 - 7);
+    for (int i = 0; i < 8; i++) write_entry(2, i, 2 * i, -4, 8);
+    end_page(2, 8);
+    ready_mode = 1;
+    ready_percent = 30;
+    seen = missing_seen;
+    send_trigger(boundary, 2);
+    wait_drain();
+    ready_mode = 0;
+    if (missing_seen != seen + 128) fail("block edge: expected the four spectra before the edge missing");
+    ingest_run();
+    check_counters();
+
+    // The first spectrum of a block is ingested while reads of channels in
+    // scale memory 0 run back to back, so the slices read in turn meet its
+    // scale writes with reads in every phase. The new block is then read back.
+    foreach (memory0_channels[i]) write_entry(3, i, memory0_channels[i], -60, 40);
+    end_page(3, 4);
+    target = 32 * ((done_now() + 4) / 32 + 1);
+    wait_done(target - 2);
+    send_trigger(target - 2, 3);
+    wait_done(target + 3);
+    send_trigger(target, 0);
     wait_drain();
     check_counters();
   endtask

@@ -9,7 +9,7 @@ partitions are tested where they stand, through the top's bench, and each
 level draws its own mutants from its own RTL.
 
 Figures of the workload run (``signoff`` on tbc_top, RTL 4c9ce6d, bench
-596b14f)::
+596b14f; unchanged with the bench of 1e1530a)::
 
     bench_ingest_rate=1 bench_lane_rate=1 bench_round_trip_cycles=9
     bench_full_start_ns=10883 bench_full_end_ns=19075
@@ -30,9 +30,9 @@ tbc_top, bench 870dc80     25 of 30  passed       fail (needs 26)
 tbc_top, bench 596b14f     26 of 30  16 of 20     pass
 tbc_slice, bench 596b14f   24 of 30  passed       fail (needs 26)
 tbc_extract, bench 596b14f 25 of 30  passed       fail (needs 26)
-tbc_top, final bench       26 of 30  16 of 20     pass
-tbc_slice, final bench     24 of 30  18 of 20     fail (needs 26), open
-tbc_extract, final bench   27 of 30  19 of 20     pass
+tbc_top, bench 1e1530a     26 of 30  16 of 20     pass
+tbc_slice, bench 1e1530a   24 of 30  18 of 20     fail (needs 26), open
+tbc_extract, bench 1e1530a 27 of 30  19 of 20     pass
 ========================== ========= ============ =====================
 
 The first top run left survivors in the capture control's initial scale and
@@ -45,7 +45,7 @@ caught three of them. For the partitions the final bench adds a trigger of
 boundaries), a trigger that waits across the stop of a capture, rule 5 at the
 edge with the done count carrying into the next block while beats sit in the
 window stages, and back-to-back reads of one scale memory across the first
-spectrum of a block. The final bench is the one committed with this record.
+spectrum of a block. The final bench is that of commit 1e1530a.
 
 The slice's six survivors: two only open a clock gate more often (power
 only); one is the done count's carry into its upper half, which needs 65,536

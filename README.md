@@ -24,12 +24,12 @@ figures come from `signoff run --only bench` on `tbc_top`.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| ingest rate | 1 beat/cycle per stream | 1.0 | bench (runs/bench.rst), 596b14f | met |
-| lane rate | 1 sample/lane/cycle | 1.0 | bench, 596b14f | met |
-| read round trip | at most 11 cycles | 9 | bench, 596b14f | met |
-| mutants, tbc_top | 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | bench, 596b14f | met |
-| mutants, tbc_slice | 26 of 30 and 14 of 20 | 24 of 30, 18 of 20 | bench (runs/bench.rst), final bench | open |
-| mutants, tbc_extract | 26 of 30 and 14 of 20 | 27 of 30, 19 of 20 | bench, final bench | met |
+| ingest rate | 1 beat/cycle per stream | 1.0 | bench (runs/bench.rst), 1e1530a | met |
+| lane rate | 1 sample/lane/cycle | 1.0 | bench, 1e1530a | met |
+| read round trip | at most 11 cycles | 9 | bench, 1e1530a | met |
+| mutants, tbc_top | 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | bench, 1e1530a | met |
+| mutants, tbc_slice | 26 of 30 and 14 of 20 | 24 of 30, 18 of 20 | bench (runs/bench.rst), 1e1530a | open |
+| mutants, tbc_extract | 26 of 30 and 14 of 20 | 27 of 30, 19 of 20 | bench, 1e1530a | met |
 | coverage (lines, branches) | 90% from RTL freeze | 99.2%, 99.0% | bench, 596b14f | met, not yet in CI |
 | slice setup at placement, SS | WNS no worse than -50 ps | +47.6 ps | r2, 4c9ce6d/d6a4b90 | met |
 | extractor setup at placement, SS | WNS no worse than -50 ps | +9.2 ps | r2, 4c9ce6d/d6a4b90 | met |

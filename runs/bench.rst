@@ -76,6 +76,12 @@ the done count's wrap bit (2^32 spectra), the default arms of three state
 machines, and a new core request while the core still answers the previous
 one.
 
+The func-mode constraints give the paths from ``scan_en`` and ``test_mode``
+ten cycles. Every bench run checks that neither input changes within ten
+cycles of its last change. The check was seen to fail on a scratch copy of
+the bench that toggles ``scan_en`` every five cycles ("BENCH FAIL scan_en or
+test_mode changed within ten cycles of its last change").
+
 A known difference between the model and the specification is left open:
 the model takes the initial scale written together with the capture bit,
 while the specification and the RTL take it when the capture control starts,

@@ -153,6 +153,24 @@ module tbc_tb;
     end
   endtask
 
+  // Test controls
+  // The func-mode constraints give paths from scan_en and test_mode ten
+  // cycles, so every run checks that neither changes within ten cycles of
+  // its last change.
+  logic [1:0] test_controls_last;
+  int unsigned test_controls_stable = 10;
+
+  always @(posedge clk) begin
+    if ({scan_en, test_mode} !== test_controls_last) begin
+      if (test_controls_stable < 10)
+        fail("scan_en or test_mode changed within ten cycles of its last change");
+      test_controls_stable <= 0;
+    end else if (test_controls_stable < 10) begin
+      test_controls_stable <= test_controls_stable + 1;
+    end
+    test_controls_last <= {scan_en, test_mode};
+  end
+
   function automatic int unsigned random32();
     rng = rng ^ (rng << 13);
     rng = rng ^ (rng >> 17);

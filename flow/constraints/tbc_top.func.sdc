@@ -92,7 +92,8 @@ set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 
 # Both are static in functional operation, and the tester changes them only
 # between shift and capture, at least a shift period (10 ns) before the next
-# edge, so their paths get ten cycles of the capturing clock.
+# edge, so their paths get ten cycles of the capturing clock. Every bench
+# run checks that neither input changes within ten cycles of its last change.
 set_multicycle_path 10 -setup -end -from [get_ports {scan_en test_mode}]
 # The hold check of those paths stays at the launch edge.
 set_multicycle_path 9 -hold -end -from [get_ports {scan_en test_mode}]

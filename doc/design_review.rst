@@ -10,8 +10,9 @@ reading the plan. The specification and the interface specification already
 carry every fix, and the fix column says where.
 
 The table was made by reading the plan, and the last column names the
-testbench or flow run that is meant to show each case. The status of each run
-is kept in runs/.
+testbench or flow run that shows each case. Every testbench run named here
+passes on the current RTL (runs/bench.rst). The global route of R8 has not
+been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +91,7 @@ is kept in runs/.
        floor(x * g) and saturates it, and the extractor outputs
        (2v + 1) / (2g) (specification, section Requantization and
        reconstruction).
-     - ``test=depths``
+     - ``test=scales``
    * - R7
      - One sample with I = Q = 46 gives 4,232, which overflows a 12-bit
        accumulator, and a full-scale block reaches 2^20. Shifting the squares
@@ -100,7 +101,7 @@ is kept in runs/.
      - A 12-bit floating-point accumulator with a 4-bit exponent and an 8-bit
        mantissa (specification, sections Power estimate and scale,
        Accumulator files).
-     - ``test=review``
+     - ``test=scales``
    * - R8
      - In a 2 x 2 array with the extractor at the east end of the channel
        between the rows, that 12 um channel had to carry the buses of all

@@ -26,3 +26,6 @@ Records:
 * ``r2.rst``: placement after the RTL fixes, the channel blockages and timing
   repair.
 * ``bench.rst``: the testbench and mutant runs of ``signoff``.
+
+The picture ``tbc_top_placed.png`` is the top of run r2, reduced for the
+README.

@@ -10,7 +10,7 @@ back out as 16-bit I and Q on a 128-bit AXI4-Stream. It is built in ASAP7 at
 macros each) and one hardened extractor (`tbc_extract`, 1 macro) under the top
 level `tbc_top`, with an AXI4-Lite register file on a divided 500 MHz clock.
 
-![tbc_top placed, with the four slices in the west column and the extractor in the east column](runs/r2/tbc_top_place_small.png)
+![tbc_top placed, with the four slices in the west column and the extractor in the east column](runs/tbc_top_placed.png)
 
 The design is at its trial netlist: every level is synthesized at full size
 and placed on its designed floorplan. Clock trees, routing, GDS and the full

@@ -12,6 +12,9 @@ export FLOW_HOME
 export PROJECT_DIR := $(CURDIR)
 
 OPENROAD = openroad -threads 4 -no_init -exit
+# Detailed routing's result depends on its thread count, which stays fixed
+ROUTE_THREADS = 6
+MULTI_CORNER = CORNERS="SS FF"
 # ORFS runs its own steps one at a time: two of them share mem.json
 ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -41,11 +44,14 @@ SYNTH_SETTINGS = flow/synthesis.mk flow/$$*/config.mk flow/constraints/$$*.func.
 
 SYNTH_INPUTS_tbc_slice = $(SLICE_RTL) $(COMMON_RTL)
 SYNTH_INPUTS_tbc_extract = $(EXTRACT_RTL) $(COMMON_RTL)
-SYNTH_INPUTS_tbc_top = $(TOP_RTL) $(COMMON_RTL) $(VIEWS_tbc_top)
+SYNTH_INPUTS_tbc_top = $(TOP_RTL) $(COMMON_RTL) $(PLACED_VIEWS_tbc_top)
 
-# The top places the partitions by their abstracts
-VIEWS_tbc_top = build/tbc_slice/tbc_slice.lef build/tbc_slice/tbc_slice_slow.lib \
-                build/tbc_extract/tbc_extract.lef build/tbc_extract/tbc_extract_slow.lib
+# The top is synthesized against its partitions' placed abstracts, and laid
+# out against their final ones
+PLACED_VIEWS_tbc_top = build/tbc_slice/place/tbc_slice.lef build/tbc_slice/place/tbc_slice_slow.lib \
+                       build/tbc_extract/place/tbc_extract.lef build/tbc_extract/place/tbc_extract_slow.lib
+VIEWS_tbc_top = $(foreach level,tbc_slice tbc_extract,build/$(level)/$(level).lef \
+                  $(foreach view,slow typ fast,build/$(level)/$(level)_$(view).lib))
 
 LOAD_SCRIPTS = flow/scripts/libraries.tcl flow/$$*/settings.tcl
 
@@ -86,23 +92,80 @@ build/%/4_place.odb: build/%/place.stamp
 build/%/3_3_global.odb: build/%/place.stamp
 	LEVEL=$* PLACE_STOP=global $(OPENROAD) -log build/$*/logs/global_place.log flow/scripts/place.tcl
 
-# Abstract of a placed partition: LEF, and Liberty at each corner in a
-# session of its own
-build/%/abstract.stamp: build/%/4_place.odb flow/scripts/abstract.tcl $(LOAD_SCRIPTS) \
+# Clock tree, routing and finish (own stages)
+build/%/cts.stamp: build/%/4_place.odb flow/scripts/cts.tcl $(LOAD_SCRIPTS) \
+                   flow/constraints/%.func.sdc FORCE
+	$(stamp)
+
+build/%/5_cts.odb: build/%/cts.stamp
+	LEVEL=$* $(MULTI_CORNER) $(OPENROAD) -log build/$*/logs/cts.log flow/scripts/cts.tcl
+
+build/%/route.stamp: build/%/5_cts.odb flow/scripts/route.tcl $(LOAD_SCRIPTS) \
+                     flow/constraints/%.func.sdc FORCE
+	$(stamp)
+
+build/%/5_3_route.odb: build/%/route.stamp
+	LEVEL=$* $(MULTI_CORNER) THREADS=$(ROUTE_THREADS) $(OPENROAD) -log build/$*/logs/route.log flow/scripts/route.tcl
+
+build/%/5_2_global_repaired.odb: build/%/route.stamp
+	LEVEL=$* $(MULTI_CORNER) ROUTE_STOP=global $(OPENROAD) -log build/$*/logs/global_route.log flow/scripts/route.tcl
+
+build/%/final.stamp: build/%/5_3_route.odb flow/scripts/final.tcl $(LOAD_SCRIPTS) \
+                     flow/constraints/%.func.sdc FORCE
+	$(stamp)
+
+build/%/6_final.odb build/%/6_final.def build/%/6_final.v build/%/6_final.spef: build/%/final.stamp
+	LEVEL=$* $(MULTI_CORNER) $(OPENROAD) -log build/$*/logs/final.log flow/scripts/final.tcl
+
+# GDS: the routed DEF streamed with the cells' layouts, and the partitions'
+# own GDS at the top. The memories have no layout.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+PARTITION_GDS_tbc_top = build/tbc_slice/6_final.gds build/tbc_extract/6_final.gds
+PARTITION_LEFS_tbc_top = build/tbc_slice/tbc_slice.lef build/tbc_extract/tbc_extract.lef
+
+build/%/gds.stamp: build/%/6_final.def $$(PARTITION_GDS_$$*) $$(PARTITION_LEFS_$$*) FORCE
+	$(stamp)
+
+build/%/6_final.gds: build/%/gds.stamp
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output build/$*/klayout.lyt --lef-files $(CELL_LEFS) $(PARTITION_LEFS_$*) --reference-dir build/$*
+	GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=$* -rd in_def=build/$*/6_final.def \
+	    -rd in_files="$(CELL_GDS) $(PARTITION_GDS_$*)" -rd seal_file="" -rd out_file=$@ \
+	    -rd tech_file=build/$*/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > build/$*/logs/gds.log 2>&1 || { tail -20 build/$*/logs/gds.log; exit 1; }
+
+# Abstracts of a partition: LEF, and Liberty at each corner in a session
+# of its own. The placed ones serve the top's synthesis.
+ABSTRACT = for corner in SS TT FF; do \
+	    LEVEL=$(1) CORNER=$$corner ABSTRACT_STAGE=$(2) $(OPENROAD) -log build/$(1)/logs/abstract_$(2)_$$corner.log flow/scripts/abstract.tcl || exit 1; \
+	done
+
+build/%/place_abstract.stamp: build/%/4_place.odb flow/scripts/abstract.tcl $(LOAD_SCRIPTS) \
+                              flow/constraints/%.func.sdc FORCE
+	$(stamp)
+
+build/tbc_slice/place/tbc_slice.lef build/tbc_slice/place/tbc_slice_slow.lib &: build/tbc_slice/place_abstract.stamp
+	$(call ABSTRACT,tbc_slice,place)
+
+build/tbc_extract/place/tbc_extract.lef build/tbc_extract/place/tbc_extract_slow.lib &: build/tbc_extract/place_abstract.stamp
+	$(call ABSTRACT,tbc_extract,place)
+
+build/%/abstract.stamp: build/%/6_final.odb build/%/6_final.spef flow/scripts/abstract.tcl $(LOAD_SCRIPTS) \
                         flow/constraints/%.func.sdc FORCE
 	$(stamp)
 
-ABSTRACT = for corner in SS TT FF; do \
-	    LEVEL=$(1) CORNER=$$corner $(OPENROAD) -log build/$(1)/logs/abstract_$$corner.log flow/scripts/abstract.tcl || exit 1; \
-	done
-
 build/tbc_slice/tbc_slice.lef build/tbc_slice/tbc_slice_slow.lib \
 build/tbc_slice/tbc_slice_typ.lib build/tbc_slice/tbc_slice_fast.lib &: build/tbc_slice/abstract.stamp
-	$(call ABSTRACT,tbc_slice)
+	$(call ABSTRACT,tbc_slice,final)
 
 build/tbc_extract/tbc_extract.lef build/tbc_extract/tbc_extract_slow.lib \
 build/tbc_extract/tbc_extract_typ.lib build/tbc_extract/tbc_extract_fast.lib &: build/tbc_extract/abstract.stamp
-	$(call ABSTRACT,tbc_extract)
+	$(call ABSTRACT,tbc_extract,final)
 
 # Layout picture
 build/%/image.stamp: build/%/4_place.odb flow/scripts/image.tcl flow/scripts/image.py FORCE
@@ -113,31 +176,34 @@ build/%/4_place.png: build/%/image.stamp
 	klayout -zz -r flow/scripts/image.py -rd outlines=build/$*/4_place.outlines -rd png=$@
 
 # Targets by stage and level
-.PHONY: synth-slice floorplan-slice pdn-slice place-slice abstract-slice image-slice
-synth-slice: build/tbc_slice/1_synth.v
-floorplan-slice: build/tbc_slice/2_floorplan.odb
-pdn-slice: build/tbc_slice/3_pdn.odb
-place-slice: build/tbc_slice/4_place.odb
+STAGES = synth floorplan pdn place cts route final gds image
+STAGE_FILE_synth = 1_synth.v
+STAGE_FILE_floorplan = 2_floorplan.odb
+STAGE_FILE_pdn = 3_pdn.odb
+STAGE_FILE_place = 4_place.odb
+STAGE_FILE_cts = 5_cts.odb
+STAGE_FILE_global = 5_2_global_repaired.odb
+STAGE_FILE_route = 5_3_route.odb
+STAGE_FILE_final = 6_final.odb
+STAGE_FILE_gds = 6_final.gds
+STAGE_FILE_image = 4_place.png
+define stage_targets
+.PHONY: $(addsuffix -$(1),$(STAGES) global)
+$(foreach stage,$(STAGES) global,$(stage)-$(1): build/tbc_$(1)/$(STAGE_FILE_$(stage))
+)
+endef
+$(foreach level,slice extract top,$(eval $(call stage_targets,$(level))))
+
+.PHONY: abstract-slice abstract-extract
 abstract-slice: build/tbc_slice/tbc_slice.lef
-image-slice: build/tbc_slice/4_place.png
-
-.PHONY: synth-extract floorplan-extract pdn-extract place-extract abstract-extract image-extract
-synth-extract: build/tbc_extract/1_synth.v
-floorplan-extract: build/tbc_extract/2_floorplan.odb
-pdn-extract: build/tbc_extract/3_pdn.odb
-place-extract: build/tbc_extract/4_place.odb
 abstract-extract: build/tbc_extract/tbc_extract.lef
-image-extract: build/tbc_extract/4_place.png
-
-.PHONY: synth-top floorplan-top pdn-top place-top image-top
-synth-top: build/tbc_top/1_synth.v
-floorplan-top: build/tbc_top/2_floorplan.odb
-pdn-top: build/tbc_top/3_pdn.odb
-place-top: build/tbc_top/4_place.odb
-image-top: build/tbc_top/4_place.png
 
 .PHONY: flow
 flow: place-slice place-extract place-top image-slice image-extract image-top
+
+# Every level to GDS, partitions first
+.PHONY: layout
+layout: gds-slice gds-extract abstract-slice abstract-extract gds-top
 
 # Floorplan and scan targets
 CHECK = LEVEL=$(1) $(OPENROAD) -log build/$(1)/logs/$(or $(2),check_floorplan).log flow/checks/check_floorplan.tcl
@@ -159,6 +225,60 @@ BAD_SETTINGS = ! SETTINGS=tests/cases/slice_settings_wrong_layer.tcl PLACED=buil
 check-detects-bad-settings: build/tbc_slice/3_3_global.odb
 	$(BAD_SETTINGS)
 
+# Own checks of the targets that signoff does not measure
+# Each writes its log under build/checks and fails with a FAIL line. The
+# bad-input targets show that each check fails on a case from tests/cases.
+CHECKS = build/checks
+$(shell mkdir -p $(CHECKS))
+
+.PHONY: check-scan check-slvt check-utilization check-channels check-ir-split
+check-scan: $(foreach level,tbc_slice tbc_extract tbc_top,build/$(level)/6_final.v)
+	for level in tbc_slice tbc_extract tbc_top; do \
+	    LEVEL=$$level $(OPENROAD) -log $(CHECKS)/scan_$$level.log tb/scan/scan_shift.tcl > /dev/null || exit 1; \
+	    grep -E "^(PASS|FAIL)  $$level scan shift" $(CHECKS)/scan_$$level.log; \
+	done
+
+check-slvt: $(foreach level,tbc_slice tbc_extract tbc_top,build/$(level)/6_final.odb)
+	for level in tbc_slice tbc_extract tbc_top; do \
+	    LEVEL=$$level $(OPENROAD) -log $(CHECKS)/slvt_$$level.log flow/checks/slvt_share.tcl > /dev/null || { grep FAIL $(CHECKS)/slvt_$$level.log; exit 1; }; \
+	    grep -E "^(PASS|FAIL)" $(CHECKS)/slvt_$$level.log; \
+	done
+
+check-utilization: build/tbc_slice/2_floorplan.odb build/tbc_extract/2_floorplan.odb build/tbc_top/2_floorplan.odb
+	for level in tbc_slice tbc_extract tbc_top; do \
+	    LEVEL=$$level $(OPENROAD) -log $(CHECKS)/utilization_$$level.log flow/checks/utilization.tcl > /dev/null || { grep FAIL $(CHECKS)/utilization_$$level.log; exit 1; }; \
+	    grep -E "^(PASS|FAIL)" $(CHECKS)/utilization_$$level.log; \
+	done
+
+check-channels: build/tbc_top/6_final.odb
+	$(OPENROAD) -log $(CHECKS)/channels.log flow/checks/channels.tcl > /dev/null || { grep FAIL $(CHECKS)/channels.log; exit 1; }
+	grep -E "^(PASS|FAIL)" $(CHECKS)/channels.log
+
+check-ir-split:
+	$(PYTHON) flow/checks/ir_split.py build/signoff/tbc_top/report.json build/signoff/tbc_slice/report.json \
+	    build/signoff/tbc_extract/report.json | tee $(CHECKS)/ir_split.log
+
+# The same checks on bad inputs: each must fail, with its own FAIL line
+define must_fail
+	@echo "bad input: $(1)"
+	@if { $(2); } > $(CHECKS)/bad_$(1).log 2>&1; then echo "FAIL  $(1): the check passed a bad input"; exit 1; fi
+	@grep -q -E "$(3)" $(CHECKS)/bad_$(1).log || { echo "FAIL  $(1): no failure line matching '$(3)'"; tail -5 $(CHECKS)/bad_$(1).log; exit 1; }
+	@echo "pass  $(1) fails as it should: $$(grep -m1 -E '$(3)' $(CHECKS)/bad_$(1).log)"
+endef
+
+.PHONY: check-bad-inputs
+check-bad-inputs: build/tbc_slice/2_floorplan.odb build/tbc_slice/4_place.odb build/checks/tbc_slice.place.v
+	$(call must_fail,slvt,LEVEL=tbc_slice DATABASE=tests/cases/slvt_share_over.def $(OPENROAD) flow/checks/slvt_share.tcl,^FAIL  tbc_slice: SLVT)
+	$(call must_fail,utilization,LEVEL=tbc_slice NETLIST=tests/cases/utilization_slice_without_logic.v $(OPENROAD) flow/checks/utilization.tcl,^FAIL  tbc_slice starting utilization)
+	$(call must_fail,channels,DATABASE=tests/cases/channels_wide_and_abutted.def $(OPENROAD) flow/checks/channels.tcl,^FAIL )
+	$(call must_fail,ir_split,$(PYTHON) flow/checks/ir_split.py tests/cases/ir_report_top_over.json tests/cases/ir_report_slice.json tests/cases/ir_report_extract.json,^FAIL )
+	$(call must_fail,scan_input,LEVEL=tbc_slice NETLIST=build/checks/%.place.v EDIT=tests/cases/scan_open_scan_input.sed $(OPENROAD) tb/scan/scan_shift.tcl,FAIL  chain [0-9]* is broken after)
+	$(call must_fail,scan_enable,LEVEL=tbc_slice NETLIST=build/checks/%.place.v EDIT=tests/cases/scan_open_scan_enable.sed $(OPENROAD) tb/scan/scan_shift.tcl,FAIL  chain [0-9]* cycle [0-9]* bit [0-9]*: expected)
+
+# The scan bad inputs run on the placed slice's netlist
+build/checks/tbc_slice.place.v: build/tbc_slice/4_place.odb flow/scripts/netlist.tcl
+	LEVEL=tbc_slice DATABASE=$< NETLIST_OUT=$@ $(OPENROAD) -log $(CHECKS)/netlist.log flow/scripts/netlist.tcl
+
 # CI: the slice through global placement
 CI_FLOW_CHECK = PLACED=build/tbc_slice/3_3_global.odb $(call CHECK,tbc_slice,check_global)
 
@@ -178,7 +298,7 @@ ci-flow: build/tbc_slice/3_3_global.odb
 CI = build/ci
 SIGNOFF = signoff run -j 4
 CI_CHECKS = lock,design,bench,mutants
-CI_PARTS = signoff-slice signoff-extract signoff-top flow-slice bad-settings \
+CI_PARTS = signoff-slice signoff-extract signoff-top flow-slice bad-settings bad-inputs \
            early-slice early-extract early-top check-extract
 
 define ci_part
@@ -196,6 +316,9 @@ $(CI)/flow-slice.result: build/tbc_slice/3_3_global.odb
 
 $(CI)/bad-settings.result: build/tbc_slice/3_3_global.odb
 	$(call ci_part,bad-settings,$(BAD_SETTINGS))
+
+$(CI)/bad-inputs.result: build/tbc_slice/2_floorplan.odb build/tbc_slice/4_place.odb build/checks/tbc_slice.place.v
+	$(call ci_part,bad-inputs,$(MAKE) --no-print-directory check-bad-inputs)
 
 $(CI)/early-slice.result: build/tbc_slice/3_3_global.odb
 	$(call ci_part,early-slice,$(SIGNOFF) signoff/tbc_slice.toml --early $< --out $(CI)/early-slice)

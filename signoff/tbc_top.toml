@@ -91,3 +91,8 @@ reason = "scan flops and chains are put in after synthesis"
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch in the one scan chain that runs from clk_axi flops to clk flops"

@@ -1,35 +1,51 @@
-# Abstract of a placed partition: its LEF, and its Liberty at one corner
+# Abstract of a partition: its LEF, and its Liberty at one corner
+#
+# The placed abstract (ABSTRACT_STAGE=place) serves the top's synthesis,
+# the final one (ABSTRACT_STAGE=final) the top's layout and sign-off.
 
 source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
 
-read_db $build/4_place.odb
+set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "final"}]
+set views [dict get {place place final .} $stage]
+file mkdir $build/$views
 
 # The views are written without port drivers, since write_timing_model
 # would count the clock port's driver into every arc.
 set constraints [open $project/flow/constraints/$level.func.sdc]
 regsub -all -line {^set_driving_cell .*$} [read $constraints] {} text
 close $constraints
-set abstract_constraints [open $build/abstract.sdc w]
+set abstract_constraints [open $build/$views/abstract.sdc w]
 puts $abstract_constraints $text
 close $abstract_constraints
-read_sdc $build/abstract.sdc
-
-source $platform/setRC.tcl
-estimate_parasitics -placement
 
 set view [dict get {SS slow TT typ FF fast} $corner]
-write_timing_model -library_name ${level}_$view -cell_name $level $build/${level}_$view.lib
+if {$stage eq "place"} {
+    read_db $build/4_place.odb
+    read_sdc $build/$views/abstract.sdc
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    read_db $build/6_final.odb
+    set ::clock_tree_built 1
+    read_sdc $build/$views/abstract.sdc
+    set_propagated_clock [all_clocks]
+    read_spef $build/6_final.spef
+}
+write_timing_model -library_name ${level}_$view -cell_name $level $build/$views/${level}_$view.lib
 
-# The placed partition has no clock tree yet, but the model still gives the
-# unbuffered clock nets' delay as its insertion delay, which the top then
-# takes off every clock-to-output arc. The view drops it.
-set library [open $build/${level}_$view.lib]
-set text [read $library]
-close $library
-regsub -all {\n *timing\(\) \{\n *timing_sense : positive_unate;\n *timing_type : (?:min|max)_clock_tree_path;\n *cell_rise\(scalar\) \{\n *values\("[^"]*"\);\n *\}\n *cell_fall\(scalar\) \{\n *values\("[^"]*"\);\n *\}\n *\}} $text {} text
-set library [open $build/${level}_$view.lib w]
-puts -nonewline $library $text
-close $library
+if {$stage eq "place"} {
+    # The placed partition has no clock tree yet, but the model still gives
+    # the unbuffered clock nets' delay as its insertion delay, which the top
+    # then takes off every clock-to-output arc. The view drops it.
+    set library [open $build/$views/${level}_$view.lib]
+    set text [read $library]
+    close $library
+    regsub -all {\n *timing\(\) \{\n *timing_sense : positive_unate;\n *timing_type : (?:min|max)_clock_tree_path;\n *cell_rise\(scalar\) \{\n *values\("[^"]*"\);\n *\}\n *cell_fall\(scalar\) \{\n *values\("[^"]*"\);\n *\}\n *\}} $text {} text
+    set library [open $build/$views/${level}_$view.lib w]
+    puts -nonewline $library $text
+    close $library
+}
+
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $build/$level.lef
+    write_abstract_lef -bloat_occupied_layers $build/$views/$level.lef
 }

@@ -138,19 +138,23 @@ switch $level {
         # Slices in a column along the west edge, u_slice0 at the north.
         # u_slice2 and u_slice3 are mirrored, so the port corners of
         # u_slice1 and u_slice2 meet at the channel between them.
+        # place_macro moves a partition by up to one track to put its pins on
+        # tracks, so the channels are planned 0.1 um narrower to stay within
+        # their width after that.
+        set placed_channel [expr {$partition_channel - 0.1}]
         set slice_x $ingest_strip
         set y [expr {$die_height - $scan_ring}]
         foreach index {0 1 2 3} inst $slices orientation {R0 R0 MX MX} {
             set y [expr {$y - $slice_height}]
             set slice_y($index) $y
             place_macro -macro_name [$inst getName] -location [list $slice_x $y] -orientation $orientation
-            set y [expr {$y - $partition_channel}]
+            set y [expr {$y - $placed_channel}]
         }
 
         # The extractor is centred on the channel between u_slice1 and
         # u_slice2, one channel east of the slices.
-        set channel_middle [expr {$slice_y(1) - $partition_channel / 2.0}]
-        set extract_x [expr {$slice_x + $slice_width + $partition_channel}]
+        set channel_middle [expr {$slice_y(1) - $placed_channel / 2.0}]
+        set extract_x [expr {$slice_x + $slice_width + $placed_channel}]
         set extract_y [expr {$channel_middle - $extract_height / 2.0}]
         place_macro -macro_name [$extract_inst getName] -location [list $extract_x $extract_y] -orientation R0
     }

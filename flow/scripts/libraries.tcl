@@ -14,26 +14,48 @@ foreach vt {L R SL} {
 foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
     read_lef $platform/lef/$macro.lef
 }
-
-# Standard cells first, so that the session's units are ps and fF
-suppress_message STA 1212
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-foreach vt {LVT RVT SLVT} {
-    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_{211120,220122,220123}.lib*]] {
-        read_liberty $lib
+if {[info exists partitions]} {
+    foreach partition $partitions {
+        read_lef $project/build/$partition/$partition.lef
     }
 }
 
-# The memories have a typical view only
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
-    read_liberty $platform/lib/NLDM/$macro.lib
+# Standard cells first, so that the session's units are ps and fF. CORNERS
+# (SS FF) loads several corners at once for repair: setup is then repaired
+# at the slow corner and hold at both.
+suppress_message STA 1212
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
 }
 
-# Partition abstracts
-if {[info exists partitions]} {
-    set view [dict get {SS slow TT typ FF fast} $corner]
-    foreach partition $partitions {
-        read_lef $project/build/$partition/$partition.lef
-        read_liberty $project/build/$partition/${partition}_$view.lib
+proc read_corner_liberty {corner file} {
+    global corners
+    if {[llength $corners] > 1} {
+        read_liberty -corner $corner $file
+    } else {
+        read_liberty $file
+    }
+}
+
+foreach lib_corner $corners {
+    foreach vt {LVT RVT SLVT} {
+        foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${lib_corner}_nldm_{211120,220122,220123}.lib*]] {
+            read_corner_liberty $lib_corner $lib
+        }
+    }
+
+    # The memories have a typical view only
+    foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
+        read_corner_liberty $lib_corner $platform/lib/NLDM/$macro.lib
+    }
+
+    # Partition abstracts
+    if {[info exists partitions]} {
+        set view [dict get {SS slow TT typ FF fast} $lib_corner]
+        foreach partition $partitions {
+            read_corner_liberty $lib_corner $project/build/$partition/${partition}_$view.lib
+        }
     }
 }

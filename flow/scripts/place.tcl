@@ -55,12 +55,42 @@ global_placement -timing_driven -density $place_density
 # bands, west to east, and each chain runs through its band from south to
 # north. A chain must not end on a synchronizer's first stage.
 set scan_en [[$block findBTerm scan_en] getNet]
+
+# Clock domain of a flop: the clock gates and buffers that its clock pin
+# passes on the way to the clock port, read up to the first register group
+# gate of the divider (clk_axi) or the port (clk).
+proc clock_domain {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return clk
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master] && [string match *divider* [$driver getName]]} {
+            return clk_axi
+        }
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            error "clock of [$flop getName] comes from $master"
+        }
+    }
+}
+
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         [$inst findITerm SE] connect $scan_en
         lassign [$inst getLocation] x y
-        lappend scan_flops [list $inst $x $y]
+        lappend scan_flops [list $inst $x $y [clock_domain $inst]]
     }
 }
 
@@ -85,9 +115,17 @@ set chain_length [expr {int(ceil(double($flop_count) / $scan_chains))}]
 if {$chain_length > $max_chain_length} {
     puts "Warning: $flop_count scan flops need chains of $chain_length, over $max_chain_length"
 }
+
+# The clk_axi flops come first, so that at most one chain holds both
+# clocks. That chain runs through its clk_axi flops before its clk flops,
+# with a lockup latch between them.
 set scan_flops [lsort -integer -index 1 $scan_flops]
+set scan_flops [concat [lsearch -all -inline -index 3 $scan_flops clk_axi] [lsearch -all -inline -index 3 $scan_flops clk]]
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+set lockups 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set members [lsort -integer -index 2 [lrange $scan_flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]]
+    set members [lrange $scan_flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+    set members [lsort -decreasing -index 3 [lsort -integer -index 2 $members]]
     if {[llength $members] == 0} continue
     if {[regexp {sync.*stage1} [[lindex $members end 0] getName]] && [llength $members] > 1} {
         set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
@@ -95,10 +133,27 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
     set port_index [lindex $chain_ports $chain]
     set previous [[$block findBTerm "scan_in\[$port_index\]"] getNet]
+    set previous_domain ""
+    set previous_clock ""
     foreach member $members {
-        set inst [lindex $member 0]
+        lassign $member inst x y domain
+        # The latch is open while the clk_axi flop before it holds its
+        # output, so the clk flop after it takes that value on the next
+        # edge whatever the skew between the two clocks.
+        if {$previous_domain ne "" && $domain ne $previous_domain} {
+            set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
+            $lockup setLocation $x $y
+            $lockup setPlacementStatus PLACED
+            [$lockup findITerm CLK] connect $previous_clock
+            [$lockup findITerm D] connect $previous
+            set previous [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+            [$lockup findITerm Q] connect $previous
+            incr lockups
+        }
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
+        set previous_domain $domain
+        set previous_clock [[$inst findITerm CLK] getNet]
     }
 
     # The port's tie cell goes, and the port joins the last flop's output.
@@ -111,7 +166,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     odb::dbNet_destroy $tie_net
     $port connect $previous
 }
-puts "scan chains: $scan_chains of up to $chain_length flops"
+puts "scan chains: $scan_chains of up to $chain_length flops, $lockups lockup latches"
 
 # Constraint coverage
 utl::teeStringBegin

@@ -15,6 +15,9 @@ set pin_layers_vertical {M5}
 # Routing
 set min_routing_layer M2
 set max_routing_layer M6
+# The return buses enter at the north and south edges, 144 pins each in
+# 53 um, where the stock derating left one track short per gcell.
+set routing_adjustment 0.15
 
 # Power grid
 set grid_top_layer M6

@@ -19,6 +19,10 @@ set east_pin_span 55.0
 # Routing
 set min_routing_layer M2
 set max_routing_layer M6
+# Every macro pin's net runs through the logic band under the macro row,
+# where the stock derating of 0.25 left global routing short of tracks
+# after 40 rounds of overflow removal. 0.15 routes it without overflow.
+set routing_adjustment 0.15
 
 # Power grid
 set grid_top_layer M6

@@ -12,7 +12,7 @@ include $(PROJECT_DIR)/flow/synthesis.mk
 
 # The partitions are black boxes, defined by the Liberty of their placed
 # abstracts
-export ADDITIONAL_LEFS = $(PROJECT_DIR)/build/tbc_slice/tbc_slice.lef \
-                         $(PROJECT_DIR)/build/tbc_extract/tbc_extract.lef
-export ADDITIONAL_LIBS = $(PROJECT_DIR)/build/tbc_slice/tbc_slice_slow.lib \
-                         $(PROJECT_DIR)/build/tbc_extract/tbc_extract_slow.lib
+export ADDITIONAL_LEFS = $(PROJECT_DIR)/build/tbc_slice/place/tbc_slice.lef \
+                         $(PROJECT_DIR)/build/tbc_extract/place/tbc_extract.lef
+export ADDITIONAL_LIBS = $(PROJECT_DIR)/build/tbc_slice/place/tbc_slice_slow.lib \
+                         $(PROJECT_DIR)/build/tbc_extract/place/tbc_extract_slow.lib

@@ -16,6 +16,7 @@ set pin_layers_vertical {M5 M7}
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
+set routing_adjustment 0.25
 
 # Power grid
 set grid_top_layer M9

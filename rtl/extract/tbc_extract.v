@@ -129,11 +129,22 @@ module tbc_extract #(
     wire beat_valid;
     wire table_enable;
 
-    // The table request port opens the control gate directly, because the
-    // registers that take it sit behind it.
+    // Port register of the table request. It opens the control gate, so it
+    // runs on the free clock: a gate sits near the root of the tree and can't
+    // take its enable straight from a port within the port budget. Table
+    // accesses take one cycle more for it.
+    reg table_request;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            table_request <= 1'b0;
+        else
+            table_request <= cfg_table_req;
+    end
+
     tbc_clock_gate u_gate_control (
         .clk         (clk),
-        .enable      (!reset_n | queue_accepted | cfg_table_req | walker_busy | address_busy | window_busy),
+        .enable      (!reset_n | queue_accepted | table_request | walker_busy | address_busy | window_busy),
         .test_enable (test_enable),
         .gated_clk   (control_clk)
     );
@@ -223,7 +234,7 @@ module tbc_extract #(
         .table_addr      (table_addr),
         .table_wdata     (table_wdata),
         .table_rdata     (table_rdata),
-        .cfg_table_req   (cfg_table_req),
+        .cfg_table_req   (table_request),
         .cfg_table_write (cfg_table_write),
         .cfg_table_addr  (cfg_table_addr),
         .cfg_table_wdata (cfg_table_wdata),

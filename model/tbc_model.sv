@@ -168,12 +168,12 @@ package tbc_model_pkg;
     longint slice_end_lo[4];
     longint slice_end_hi[4];
 
-    function new(int number, int capture_epoch, tbc_layout current, int scale);
+    function new(int number, int capture_epoch, tbc_layout current);
       id = number;
       epoch = capture_epoch;
       layout = new();
       layout.copy_from(current);
-      init_scale = scale;
+      init_scale = -1;
       req_known = 0;
       fire_known = 0;
       fall_seen = 0;
@@ -232,6 +232,7 @@ package tbc_model_pkg;
     bit can_miss;
     bit zero_entry;
     bit [127:0] data;
+    bit data_unknown;
     bit last;
     int trigger_id;
     int entry;
@@ -252,6 +253,8 @@ package tbc_model_pkg;
     bit table_written[256];
     bit ctrl_capture;
     int ctrl_scale;
+    longint scale_written_at[$];
+    int scale_written[$];
     bit align_error;
     int epoch;
     int next_capture_id;
@@ -279,12 +282,18 @@ package tbc_model_pkg;
     int unsigned codes[2][4][CODE_SLOTS][256];
     int code_capture[2][4][CODE_SLOTS];
     int code_spectrum[2][4][CODE_SLOTS];
+    // Records of channels that a spectrum cut short did not receive, and
+    // scale words whose four channels did not all arrive in the first
+    // spectrum of the block, hold old contents and are not checked.
+    int code_received[2][4][CODE_SLOTS];
     bit [15:0] scales[2][4][SCALE_SLOTS][256];
+    bit scale_group_written[2][4][SCALE_SLOTS][64];
     int scale_capture[2][4][SCALE_SLOTS];
     int scale_block[2][4][SCALE_SLOTS];
+    // accumulator file words: accumulators and the scale field
     int acc[4][256][4];
-    int cur_scale[4][256][4];
-    int next_scale[4][256][4];
+    int file_scale[4][256][4];
+    int last_used[4][256][4];
 
     // read-out
     tbc_trigger pending[$];
@@ -295,6 +304,7 @@ package tbc_model_pkg;
     longint read_beats;
     longint all_missing;
     longint either_beats;
+    longint unchecked_beats;
     longint zero_beats;
 
     string problem;
@@ -318,10 +328,13 @@ package tbc_model_pkg;
         end
       ctrl_capture = 0;
       ctrl_scale = 8;
+      scale_written_at.push_back(0);
+      scale_written.push_back(8);
       read_beats = 0;
       zero_beats = 0;
       all_missing = 0;
       either_beats = 0;
+      unchecked_beats = 0;
       next_capture_id = 1;
       next_bank = 0;
       next_trigger_id = 1;
@@ -368,7 +381,7 @@ package tbc_model_pkg;
 
     // The AXI domain goes into reset at cycle t
     function void axi_reset(longint t);
-      ctrl_scale = 8;
+      set_scale(8, t);
       if (ctrl_capture) begin
         ctrl_capture = 0;
         fall(t, t + CONTROL_SKEW);
@@ -379,7 +392,7 @@ package tbc_model_pkg;
     function void ctrl_write(bit [31:0] value, longint t);
       bit capture;
       capture = value[0];
-      ctrl_scale = value[7:4];
+      set_scale(value[7:4], t);
       if (capture && !ctrl_capture) begin
         ctrl_capture = 1;
         ask(t, t + CONTROL_SKEW);
@@ -389,10 +402,38 @@ package tbc_model_pkg;
       end
     endfunction
 
+    function void set_scale(int scale, longint t);
+      ctrl_scale = scale;
+      scale_written_at.push_back(t);
+      scale_written.push_back(scale);
+      while (scale_written_at.size() > 64) begin
+        void'(scale_written_at.pop_front());
+        void'(scale_written.pop_front());
+      end
+    endfunction
+
+    // Step 1 copies the initial scale that CTRL holds at that time. A write
+    // that lands with the capture bit counts, and any other change inside
+    // the window of step 1 leaves the copy uncertain.
+    function void latch_scale(tbc_capture c);
+      longint from;
+      from = (c.req_lo == c.ask_lo) ? c.ask_lo : c.req_lo - CONTROL_SKEW;
+      c.init_scale = -1;
+      foreach (scale_written_at[i]) begin
+        if (scale_written_at[i] <= from) begin
+          c.init_scale = scale_written[i];
+        end else if (scale_written_at[i] <= c.req_hi && scale_written[i] != c.init_scale) begin
+          note($sformatf("initial scale written at cycle %0d, inside step 1 of capture %0d (%0d..%0d)",
+                         scale_written_at[i], c.id, c.req_lo, c.req_hi));
+        end
+      end
+      if (c.init_scale < 0) note($sformatf("initial scale of capture %0d is older than the kept writes", c.id));
+    endfunction
+
     function void ask(longint lo, longint hi);
       tbc_capture c;
       // epoch 0 stands for no capture, so the count wraps to 1
-      c = new(next_capture_id, (epoch == 255) ? 1 : epoch + 1, depth_table, ctrl_scale);
+      c = new(next_capture_id, (epoch == 255) ? 1 : epoch + 1, depth_table);
       next_capture_id++;
       c.ask_lo = lo;
       c.ask_hi = hi;
@@ -412,6 +453,7 @@ package tbc_model_pkg;
           c.req_known = 1;
           c.req_lo = c.ask_lo;
           c.req_hi = c.ask_hi;
+          latch_scale(c);
         end else begin
           note("capture bit fell while the request waited for the earlier capture");
           return;
@@ -540,6 +582,7 @@ package tbc_model_pkg;
             if (earlier.end_hi + 2 > c.req_hi) c.req_hi = earlier.end_hi + 2;
           end
           c.req_known = 1;
+          latch_scale(c);
         end
       end
 
@@ -617,10 +660,12 @@ package tbc_model_pkg;
     // A beat accepted on stream n at cycle t
     function void ingest(int n, bit [63:0] data, bit user, longint t);
       int ch;
+      bit cut;
       tbc_capture c;
       if (!locked[n] && !user) return;
       ch = count[n];
-      if (user && ch != 0 && locked[n]) align_error = 1;
+      cut = user && ch != 0 && locked[n];
+      if (cut) align_error = 1;
       if (user) ch = 0;
       locked[n] = 1;
       count[n] = (ch + 1) & 255;
@@ -643,12 +688,14 @@ package tbc_model_pkg;
       // only the newest capture and the one before it can still take beats
       for (int i = (captures.size() > 2) ? captures.size() - 2 : 0; i < captures.size(); i++) begin
         c = captures[i];
-        if (!c.ended && !c.abandoned && !c.killed) slice_beat(c, n, ch, data, t);
+        if (!c.ended && !c.abandoned && !c.killed) slice_beat(c, n, ch, cut, data, t);
       end
     endfunction
 
-    // One beat of stream n as the slice sees it for capture c
-    function void slice_beat(tbc_capture c, int n, int ch, bit [63:0] data, longint t);
+    // One beat of stream n as the slice sees it for capture c. A start of
+    // spectrum at the wrong channel first ends the spectrum under way.
+    function void slice_beat(tbc_capture c, int n, int ch, bit cut, bit [63:0] data, longint t);
+      if (cut && c.state[n] == 1) end_spectrum(c, n, t);
       if (ch == 0) begin
         if (c.state[n] == 0) begin
           if (c.fire_known) begin
@@ -674,15 +721,17 @@ package tbc_model_pkg;
 
       if (c.state[n] == 1) begin
         capture_beat(c, n, ch, data);
-        if (ch == 255) begin
-          c.done_at[n].push_back(t);
-          if (c.stop_known && t > c.stop_hi + CONTROL_SKEW) finish_slice(c, n, t);
-          else if (c.stop_known && t >= c.stop_lo - CONTROL_SKEW)
-            note($sformatf("slice %0d end of spectrum at cycle %0d is too close to the stop", n, t));
-          else if (c.fall_seen && !c.stop_known && earliest_mark(c.fall_lo) + CONTROL_SKEW < t)
-            note($sformatf("slice %0d end of spectrum at cycle %0d before the stop is known", n, t));
-        end
+        if (ch == 255) end_spectrum(c, n, t);
       end
+    endfunction
+
+    function void end_spectrum(tbc_capture c, int n, longint t);
+      c.done_at[n].push_back(t);
+      if (c.stop_known && t > c.stop_hi + CONTROL_SKEW) finish_slice(c, n, t);
+      else if (c.stop_known && t >= c.stop_lo - CONTROL_SKEW)
+        note($sformatf("slice %0d end of spectrum at cycle %0d is too close to the stop", n, t));
+      else if (c.fall_seen && !c.stop_known && earliest_mark(c.fall_lo) + CONTROL_SKEW < t)
+        note($sformatf("slice %0d end of spectrum at cycle %0d before the stop is known", n, t));
     endfunction
 
     function void finish_slice(tbc_capture c, int n, longint t);
@@ -710,6 +759,7 @@ package tbc_model_pkg;
       int slot;
       int bslot;
       int bank;
+      int scale;
       s = c.spectrum[n];
       block = s >> 5;
       first = (s % 32 == 0);
@@ -721,13 +771,17 @@ package tbc_model_pkg;
         int power;
         x_i = int'($signed(data[16 * k +: 8]));
         x_q = int'($signed(data[16 * k + 8 +: 8]));
-        if (first) cur_scale[n][ch][k] = (block == 0) ? c.init_scale : next_scale[n][ch][k];
+        // The first block takes the initial scale, every later one the
+        // scale field of the channel's file word, which the last spectrum
+        // of a block sets to the picked index.
+        scale = (block == 0) ? c.init_scale : file_scale[n][ch][k];
         power = x_i * x_i + x_q * x_q;
         acc[n][ch][k] = acc_update(acc[n][ch][k], power, first);
-        if (s % 32 == 31) next_scale[n][ch][k] = pick_scale(acc_value(acc[n][ch][k]));
-        packed_codes[8 * k +: 4] = 4'(requantize(x_i, cur_scale[n][ch][k], bits));
-        packed_codes[8 * k + 4 +: 4] = 4'(requantize(x_q, cur_scale[n][ch][k], bits));
-        used[4 * k +: 4] = 4'(cur_scale[n][ch][k]);
+        file_scale[n][ch][k] = (s % 32 == 31) ? pick_scale(acc_value(acc[n][ch][k])) : scale;
+        last_used[n][ch][k] = scale;
+        packed_codes[8 * k +: 4] = 4'(requantize(x_i, scale, bits));
+        packed_codes[8 * k + 4 +: 4] = 4'(requantize(x_q, scale, bits));
+        used[4 * k +: 4] = 4'(scale);
       end
       slot = s % CODE_SLOTS;
       bank = c.bank;
@@ -736,21 +790,26 @@ package tbc_model_pkg;
         code_spectrum[bank][n][slot] = s;
       end
       codes[bank][n][slot][ch] = packed_codes;
+      code_received[bank][n][slot] = ch + 1;
       bslot = block % SCALE_SLOTS;
-      if (first && ch == 0) begin
-        scale_capture[bank][n][bslot] = c.id;
-        scale_block[bank][n][bslot] = block;
+      if (first) begin
+        if (ch == 0) begin
+          scale_capture[bank][n][bslot] = c.id;
+          scale_block[bank][n][bslot] = block;
+          for (int i = 0; i < 64; i++) scale_group_written[bank][n][bslot][i] = 0;
+        end
+        scales[bank][n][bslot][ch] = used;
+        if (ch % 4 == 3) scale_group_written[bank][n][bslot][ch / 4] = 1;
       end
-      scales[bank][n][bslot][ch] = used;
     endfunction
 
     // scale index picked for the next block (for checks against hand values)
     function int picked_scale(int n, int ch, int k);
-      return next_scale[n][ch][k];
+      return file_scale[n][ch][k];
     endfunction
 
     function int used_scale(int n, int ch, int k);
-      return cur_scale[n][ch][k];
+      return last_used[n][ch][k];
     endfunction
 
     // Trigger side
@@ -895,7 +954,7 @@ package tbc_model_pkg;
           for (int d = d_stop; d <= d_hi; d++)
             add_outcome(x, decide(s, 32'(d), 1'b0, 1'b0, c.layout.ring));
         end
-        if (x.can_read) x.data = read_data(c, g.slice, s, ch);
+        if (x.can_read) x.data = read_data(c, g.slice, s, ch, x.data_unknown);
       end
       return x;
     endfunction
@@ -905,7 +964,7 @@ package tbc_model_pkg;
       if (d == DEC_MISSING) x.can_miss = 1;
     endfunction
 
-    function bit [127:0] read_data(tbc_capture c, int n, bit [31:0] s, int ch);
+    function bit [127:0] read_data(tbc_capture c, int n, bit [31:0] s, int ch, output bit unknown);
       bit [127:0] data;
       int slot;
       int bslot;
@@ -913,6 +972,7 @@ package tbc_model_pkg;
       int unsigned packed_codes;
       bit [15:0] used;
       data = '0;
+      unknown = 0;
       slot = int'(s % CODE_SLOTS);
       bslot = int'((s >> 5) % SCALE_SLOTS);
       bank = c.bank;
@@ -922,6 +982,10 @@ package tbc_model_pkg;
       end
       if (scale_capture[bank][n][bslot] != c.id || scale_block[bank][n][bslot] != int'(s >> 5)) begin
         note($sformatf("no scales of block %0d of slice %0d", s >> 5, n));
+        return data;
+      end
+      if (ch >= code_received[bank][n][slot] || !scale_group_written[bank][n][bslot][ch / 4]) begin
+        unknown = 1;
         return data;
       end
       packed_codes = codes[bank][n][slot][ch];
@@ -972,12 +1036,13 @@ package tbc_model_pkg;
           ok = 0;
           why = x.can_miss ? "beat read where the record must be missing"
                            : "beat issued while its spectrum was still incomplete";
-        end else if (data != x.data) begin
+        end else if (!x.data_unknown && data != x.data) begin
           ok = 0;
           why = $sformatf("data %h, expected %h", data, x.data);
         end
       end
       if (x.can_read && x.can_miss) either_beats++;
+      if (!user && !x.zero_entry && x.data_unknown) unchecked_beats++;
       if (user) begin
         missing_beats++;
         all_missing++;

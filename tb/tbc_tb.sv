@@ -202,6 +202,11 @@ module tbc_tb;
   longint beat_taken[4];
   longint beat_on_bus[4];
   bit beat_accepted[4];
+  int user_period = 256;   // beats from one tuser to the next
+  int gap_max;             // idle cycles after a beat, 0 for full rate
+  int gap_left;
+  longint skip_from = -1;  // every stream jumps from this beat to skip_to
+  longint skip_to;
   longint trigger_last_accept;
   bit [63:0] trigger_queue[$];
   bit trigger_accepted;
@@ -265,21 +270,30 @@ module tbc_tb;
     return beat_data(signal_of[channel], signal_seed, n, spectrum, channel);
   endfunction
 
+  // The four streams pause together, so they stay in step.
   always @(negedge clk) begin
+    bit pause;
+    bit sent;
+    pause = gap_left > 0;
+    if (pause) gap_left--;
+    sent = 0;
     for (int n = 0; n < 4; n++) begin
       if (!(ch_tvalid[n] && !beat_accepted[n])) begin
         beat_accepted[n] = 0;
-        if (beat_next[n] < beat_limit[n]) begin
+        if (beat_next[n] == skip_from) beat_next[n] = skip_to;
+        if (!pause && beat_next[n] < beat_limit[n]) begin
           ch_tvalid[n] = 1;
           ch_tdata[n] = make_beat(n, beat_next[n]);
-          ch_tuser[n] = (beat_next[n] % 256 == 0);
+          ch_tuser[n] = (beat_next[n] % user_period == 0);
           beat_on_bus[n] = beat_next[n];
           beat_next[n]++;
+          sent = 1;
         end else begin
           ch_tvalid[n] = 0;
         end
       end
     end
+    if (sent && gap_max > 0) gap_left = random_below(gap_max + 1);
 
     if (!(trig_tvalid && !trigger_accepted)) begin
       trigger_accepted = 0;
@@ -1122,6 +1136,9 @@ module tbc_tb;
     ingest_run();
     foreach (kinds[i]) begin
       if (m.current() != null && !m.current().ended) stop_capture();
+      // The random table is captured from streams with idle cycles between
+      // beats, so that many beats pass the slice's pipeline alone.
+      gap_max = (kinds[i] == 4) ? 7 : 0;
       fill_codes(code, kinds[i]);
       set_depths(code);
       channels.delete();
@@ -1147,6 +1164,7 @@ module tbc_tb;
       $display("depths: table %0d, B %0d, N %0d, %0d beats read so far", kinds[i],
                m.current().layout.spectrum_bits, m.current().layout.ring, m.read_beats);
     end
+    gap_max = 0;
   endtask
 
   // Scale selection at fixed levels, and mean of sine and noise at each depth
@@ -1173,9 +1191,16 @@ module tbc_tb;
     count = 0;
     for (int c = 144; c < 256 && count < 48; c++) if (code[c] != 0) write_entry(2, count++, c, 32, 4);
     end_page(2, count);
+    for (int j = 0; j < 32; j++) write_entry(3, j, 8 * j + 3, -26, 5);
+    end_page(3, 32);
 
+    // Reads of scale memory 0 run back to back while the first spectrum of
+    // block 1 is ingested, so in one slice or another every scale word of
+    // that memory meets a read in the cycle after it is queued.
     ingest_run();
     start_capture(6);
+    wait_done(31);
+    send_trigger(done_now(), 3);
     wait_done(37);
     ingest_stop_at(next_at_channel(100));
     settle_done();
@@ -1219,6 +1244,24 @@ module tbc_tb;
     if (distinct < 14) fail("level channels pick too few scale indices");
     ingest_run();
     check_counters();
+
+    // The streams start spectrum 65 right after channel 11 of spectrum 64,
+    // the first of block 2, while reads of scale memory 0 run back to back.
+    // The word of channels 8 to 11 is then queued behind a read as the count
+    // restarts, and it must still go to its own address. Channels 2 and 3 of
+    // the block are read back.
+    wait_done(63);
+    send_trigger(done_now(), 3);
+    wait_stream_channel(32, 200);
+    skip_from = next_at_channel(12);
+    skip_to = skip_from + 244;
+    wait_done(68);
+    skip_from = -1;
+    for (int j = 0; j < 4; j++) write_entry(0, j, (j < 2) ? 2 + j : 8 + j, 0, 2);
+    end_page(0, 4);
+    send_trigger(65, 0);
+    check_counters();
+    reg_write(ADDR_STATUS_CLEAR, 32'h0000_0002);
   endtask
 
   // Window rules, one at a time, with ingest held so the counts are exact
@@ -1324,6 +1367,22 @@ module tbc_tb;
     wait_drain();
     if (missing_seen != seen + 4) fail("ring edge at B 6368: expected exactly one spectrum missing");
     ingest_run();
+
+    // Stream 2 skips ten beats in mid-spectrum. Slice 2 cuts that spectrum
+    // short at channel 246, counts it complete and places the next one B
+    // further on, ten beats ahead of the other slices from then on.
+    for (int i = 0; i < 3; i++) write_entry(1, i, 100 + 49 * i, 0, 4);
+    end_page(1, 3);
+    wait_stream_channel(90, 100);
+    d = done_now();
+    beat_next[2] += 10;
+    wait_done(d + 3);
+    send_trigger(d - 1, 1);
+    wait_drain();
+    if (!m.align_error) fail("bench: stream 2 did not restart its count");
+    reg_check(ADDR_STATUS);
+    reg_write(ADDR_STATUS_CLEAR, 32'h0000_0002);
+    check_counters();
   endtask
 
   // Block rule: B 512 and N 511, so the scales run out long before the ring
@@ -1623,10 +1682,14 @@ module tbc_tb;
     stop_capture();
   endtask
 
-  // A capture at B = 32 that runs past 2,048 spectra, read through DONE and
-  // triggers. Its request takes the epoch from 255 to 1.
+  // A capture at B = 32 whose count passes 2^16, read through DONE and
+  // triggers. Its request takes the epoch from 255 to 1. For most of it
+  // every stream starts a spectrum on every third beat, which cuts the one
+  // under way short. The slices count each as complete, so the count moves
+  // once in three cycles instead of once in 256.
   task automatic long_count();
     int code[256];
+    int target;
     fill_codes(code, 5);
     set_depths(code);
     write_entry(1, 0, 7, 0, 2);
@@ -1637,13 +1700,26 @@ module tbc_tb;
     reg_check(ADDR_EPOCH);
     wait_done(3);
     send_trigger(1, 1);
+    wait_drain();
+
+    user_period = 3;
     for (int k = 1; k <= 4; k++) begin
       wait_done(512 * k + 8);
       reg_check(ADDR_DONE);
     end
+    wait_done(65536 - 8);
+    reg_check(ADDR_DONE);
+    wait_done(65536 + 8);
+    reg_check(ADDR_DONE);
+    user_period = 256;
+
+    // whole spectra again, read in the next block, whose first spectrum is whole
+    target = 32 * (done_now() / 32 + 1) + 6;
+    wait_done(target);
     send_trigger(done_now() - 4, 1);
     check_counters();
     stop_capture();
+    reg_write(ADDR_STATUS_CLEAR, 32'h0000_0002);
   endtask
 
   // Resets: random start, each alone in mid-traffic, both, and at every
@@ -1950,9 +2026,10 @@ module tbc_tb;
     check_counters();
 
     // R3: depth write and restart during the closing spectrum. The restart
-    // asks for another initial scale while the old capture still drains, so
-    // the first block of the new ring must use the scale latched after the
-    // drain, not the one of the old capture.
+    // asks for another initial scale while the old capture still drains, and
+    // the scale is written once more before the drain ends. The first block
+    // of the new ring must use the scale that CTRL holds at step 1 of the
+    // start, after the drain.
     start_capture(7);
     wait_done(5);
     wait_stream_channel(4, 24);
@@ -1960,6 +2037,8 @@ module tbc_tb;
     expect_write(ADDR_DEPTH, 32'h0, 4'hf, RESP_SLVERR);
     if (m.current().ended) fail("bench: restart comes after the drain");
     set_ctrl(1, 2);
+    set_ctrl(1, 12);
+    if (m.current().req_known) fail("bench: second scale write comes after the drain");
     ingest_stop_at((beat_next[0] / 256 + 1) * 256 + 64);
     wait_cycles(CAPTURE_SETTLE_CYCLES);
     ingest_run();
@@ -2027,6 +2106,9 @@ module tbc_tb;
       ch_tdata[n] = '0;
       ch_tuser[n] = 0;
     end
+    user_period = 256;
+    gap_max = 0;
+    gap_left = 0;
     trig_tvalid = 0;
     trig_tdata = '0;
     trigger_accepted = 0;
@@ -2108,9 +2190,9 @@ module tbc_tb;
 
     wait_drain();
     if (m.beats_pending() != 0) fail("beats outstanding at the end");
-    $display("checked %0d beats (%0d read, %0d missing, %0d zero; %0d could go either way) of %0d triggers in %0d cycles",
+    $display("checked %0d beats (%0d read, %0d missing, %0d zero; %0d could go either way, %0d read from old ring contents) of %0d triggers in %0d cycles",
              m.read_beats + m.all_missing + m.zero_beats, m.read_beats, m.all_missing, m.zero_beats,
-             m.either_beats, m.next_trigger_id - 1, cycle);
+             m.either_beats, m.unchecked_beats, m.next_trigger_id - 1, cycle);
     if (!finished) begin
       finished = 1;
       $display("BENCH PASS");

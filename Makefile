@@ -258,6 +258,13 @@ check-ir-split:
 	$(PYTHON) flow/checks/ir_split.py build/signoff/tbc_top/report.json build/signoff/tbc_slice/report.json \
 	    build/signoff/tbc_extract/report.json | tee $(CHECKS)/ir_split.log
 
+FINAL_VIEWS = $(foreach level,tbc_slice tbc_extract tbc_top,build/$(level)/6_final.v build/$(level)/6_final.spef)
+
+# Flat timing in both modes at SS and FF, and the clock tree's insertion
+# and skew over every register of every level
+check-flat: $(FINAL_VIEWS)
+	flow/checks/flat_checks.sh build/flat | tee $(CHECKS)/flat.log
+
 # The same checks on bad inputs: each must fail, with its own FAIL line
 define must_fail
 	@echo "bad input: $(1)"
@@ -275,9 +282,50 @@ check-bad-inputs: build/tbc_slice/2_floorplan.odb build/tbc_slice/4_place.odb bu
 	$(call must_fail,scan_input,LEVEL=tbc_slice NETLIST=build/checks/%.place.v EDIT=tests/cases/scan_open_scan_input.sed $(OPENROAD) tb/scan/scan_shift.tcl,FAIL  chain [0-9]* is broken after)
 	$(call must_fail,scan_enable,LEVEL=tbc_slice NETLIST=build/checks/%.place.v EDIT=tests/cases/scan_open_scan_enable.sed $(OPENROAD) tb/scan/scan_shift.tcl,FAIL  chain [0-9]* cycle [0-9]* bit [0-9]*: expected)
 
+STA = sta -no_init -no_splash -threads 4 -exit
+FLAT_BAD = REPORTS=build/flat/bad CORNER=SS MODE=func
+
+.PHONY: check-bad-inputs-layout
+check-bad-inputs-layout: $(FINAL_VIEWS)
+	$(call must_fail,flat_period,$(FLAT_BAD) EXTRA_CONSTRAINTS=tests/cases/flat_tight_period.sdc $(STA) flow/checks/flat_timing.tcl,^FAIL  setup WNS)
+	$(call must_fail,flat_stopped_gate,$(FLAT_BAD) EXTRA_CONSTRAINTS=tests/cases/flat_stopped_gate.sdc $(STA) flow/checks/flat_timing.tcl,^FAIL  unconstrained endpoints)
+	$(call must_fail,clock_stopped_gate,$(FLAT_BAD) EXTRA_CONSTRAINTS=tests/cases/flat_stopped_gate.sdc $(STA) flow/checks/clock_tree.tcl,^FAIL  sinks reached by no clock)
+	$(call must_fail,clock_small_target,$(FLAT_BAD) EXTRA_CONSTRAINTS=tests/cases/clock_tree_small_target.tcl $(STA) flow/checks/clock_tree.tcl,^FAIL  clk insertion .*target at most 100 ps)
+	$(call must_fail,flat_partial_spef,$(FLAT_BAD) SPEF_tbc_top=tests/cases/flat_partial.spef $(STA) flow/checks/flat_timing.tcl,^FAIL  loaded drivers without parasitics)
+	$(call must_fail,flat_missing_spef,$(FLAT_BAD) SPEF_tbc_slice=build/flat/absent.spef $(STA) flow/checks/flat_timing.tcl,^FAIL  flat_timing func_ss: missing)
+
 # The scan bad inputs run on the placed slice's netlist
 build/checks/tbc_slice.place.v: build/tbc_slice/4_place.odb flow/scripts/netlist.tcl
 	LEVEL=tbc_slice DATABASE=$< NETLIST_OUT=$@ $(OPENROAD) -log $(CHECKS)/netlist.log flow/scripts/netlist.tcl
+
+# Sign-off of every level
+# Layout to GDS, the signoff command on each partition and then the top
+# (whose check levels reads the partitions' runs in build/signoff), then
+# the own checks. It takes hours, so it runs outside CI. Every part runs
+# whatever failed before it, and the summary lists what failed.
+SIGNOFF_OUT = build/signoff
+OWN_CHECKS = check-scan check-slvt check-utilization check-channels check-ir-split check-flat \
+             check-bad-inputs-layout
+
+$(SIGNOFF_OUT)/%.verdict: FORCE
+	@mkdir -p $(SIGNOFF_OUT)
+	-signoff run -j 4 signoff/$*.toml --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1
+	@tail -1 $(SIGNOFF_OUT)/$*.log | tee $@
+
+.PHONY: signoff
+signoff:
+	-$(MAKE) --no-print-directory layout
+	-$(MAKE) --no-print-directory -j 2 $(SIGNOFF_OUT)/tbc_slice.verdict $(SIGNOFF_OUT)/tbc_extract.verdict
+	-$(MAKE) --no-print-directory $(SIGNOFF_OUT)/tbc_top.verdict
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.txt 2>&1 || failed="$$failed $$check"; \
+	    grep -h -E "^(PASS|FAIL)" $(CHECKS)/$$check.txt; \
+	done; \
+	cat $(SIGNOFF_OUT)/*.verdict; \
+	passed=$$(grep -l "SIGNOFF PASS" $(SIGNOFF_OUT)/tbc_*.verdict | wc -l); \
+	echo "signoff PASS at $$passed of 3 levels; own checks failed:$${failed:- none}"; \
+	[ $$passed -eq 3 ] && [ -z "$$failed" ]
 
 # CI: the slice through global placement
 CI_FLOW_CHECK = PLACED=build/tbc_slice/3_3_global.odb $(call CHECK,tbc_slice,check_global)

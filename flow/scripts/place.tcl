@@ -186,7 +186,16 @@ if {$stop eq "global"} {
 # uncertainty. Hold waits for the clock tree.
 estimate_parasitics -placement
 buffer_ports
-repair_design -buffer_gain 4.0
+# Gain buffering added a fifth to the extractor's cell area, which then
+# failed detailed routing, so a level can turn it off (place_buffer_gain 0).
+if {![info exists place_buffer_gain]} {
+    set place_buffer_gain 4.0
+}
+if {$place_buffer_gain > 0} {
+    repair_design -buffer_gain $place_buffer_gain
+} else {
+    repair_design
+}
 repair_timing -setup -skip_last_gasp
 detailed_placement
 

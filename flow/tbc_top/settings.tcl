@@ -23,6 +23,7 @@ set grid_top_layer M9
 set bump_pitch 50.0
 
 # Placement
+set place_buffer_gain 0
 set place_density 0.60
 
 # Scan

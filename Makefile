@@ -110,12 +110,15 @@ build/%/5_3_route.odb: build/%/route.stamp
 build/%/5_2_global_repaired.odb: build/%/route.stamp
 	LEVEL=$* $(MULTI_CORNER) ROUTE_STOP=global $(OPENROAD) -log build/$*/logs/global_route.log flow/scripts/route.tcl
 
-build/%/final.stamp: build/%/5_3_route.odb flow/scripts/final.tcl $(LOAD_SCRIPTS) \
+build/%/final.stamp: build/%/5_3_route.odb flow/scripts/final.tcl flow/scripts/timing.tcl $(LOAD_SCRIPTS) \
                      flow/constraints/%.func.sdc FORCE
 	$(stamp)
 
 build/%/6_final.odb build/%/6_final.def build/%/6_final.v build/%/6_final.spef: build/%/final.stamp
-	LEVEL=$* $(MULTI_CORNER) $(OPENROAD) -log build/$*/logs/final.log flow/scripts/final.tcl
+	LEVEL=$* $(OPENROAD) -log build/$*/logs/final.log flow/scripts/final.tcl
+	for corner in SS FF; do \
+	    LEVEL=$* CORNER=$$corner $(OPENROAD) -log build/$*/logs/timing_$$corner.log flow/scripts/timing.tcl || exit 1; \
+	done
 
 # GDS: the routed DEF streamed with the cells' layouts, and the partitions'
 # own GDS at the top. The memories have no layout.
@@ -265,6 +268,15 @@ FINAL_VIEWS = $(foreach level,tbc_slice tbc_extract tbc_top,build/$(level)/6_fin
 check-flat: $(FINAL_VIEWS)
 	flow/checks/flat_checks.sh build/flat | tee $(CHECKS)/flat.log
 
+# No control output unknown after reset, in a four-state RTL run
+.PHONY: check-reset-x check-idle-power
+check-reset-x:
+	BUILD_DIR=$(CHECKS)/reset_x tb/reset_x/run.sh | tee $(CHECKS)/reset_x.log
+
+# Idle standard-cell power against full load, over the workload's windows
+check-idle-power: $(FINAL_VIEWS)
+	BUILD_DIR=build/power flow/checks/idle_power.sh | tee $(CHECKS)/idle_power.log
+
 # The same checks on bad inputs: each must fail, with its own FAIL line
 define must_fail
 	@echo "bad input: $(1)"
@@ -278,6 +290,7 @@ check-bad-inputs: build/tbc_slice/2_floorplan.odb build/tbc_slice/4_place.odb bu
 	$(call must_fail,slvt,LEVEL=tbc_slice DATABASE=tests/cases/slvt_share_over.def $(OPENROAD) flow/checks/slvt_share.tcl,^FAIL  tbc_slice: SLVT)
 	$(call must_fail,utilization,LEVEL=tbc_slice NETLIST=tests/cases/utilization_slice_without_logic.v $(OPENROAD) flow/checks/utilization.tcl,^FAIL  tbc_slice starting utilization)
 	$(call must_fail,channels,DATABASE=tests/cases/channels_wide_and_abutted.def $(OPENROAD) flow/checks/channels.tcl,^FAIL )
+	$(call must_fail,reset_x,BUILD_DIR=$(CHECKS)/reset_x_bad tb/reset_x/run.sh --replace tests/cases/tbc_clock_divider_no_reset.v,FAIL axi_phase is x)
 	$(call must_fail,ir_split,$(PYTHON) flow/checks/ir_split.py tests/cases/ir_report_top_over.json tests/cases/ir_report_slice.json tests/cases/ir_report_extract.json,^FAIL )
 	$(call must_fail,scan_input,LEVEL=tbc_slice NETLIST=build/checks/%.place.v EDIT=tests/cases/scan_open_scan_input.sed $(OPENROAD) tb/scan/scan_shift.tcl,FAIL  chain [0-9]* is broken after)
 	$(call must_fail,scan_enable,LEVEL=tbc_slice NETLIST=build/checks/%.place.v EDIT=tests/cases/scan_open_scan_enable.sed $(OPENROAD) tb/scan/scan_shift.tcl,FAIL  chain [0-9]* cycle [0-9]* bit [0-9]*: expected)
@@ -287,6 +300,7 @@ FLAT_BAD = REPORTS=build/flat/bad CORNER=SS MODE=func
 
 .PHONY: check-bad-inputs-layout
 check-bad-inputs-layout: $(FINAL_VIEWS)
+	$(call must_fail,idle_power,BUILD_DIR=build/power/bad flow/checks/idle_power.sh --windows tests/cases/idle_power_windows_full_load.txt,IDLE_POWER FAIL idle power above the limit)
 	$(call must_fail,flat_period,$(FLAT_BAD) EXTRA_CONSTRAINTS=tests/cases/flat_tight_period.sdc $(STA) flow/checks/flat_timing.tcl,^FAIL  setup WNS)
 	$(call must_fail,flat_stopped_gate,$(FLAT_BAD) EXTRA_CONSTRAINTS=tests/cases/flat_stopped_gate.sdc $(STA) flow/checks/flat_timing.tcl,^FAIL  unconstrained endpoints)
 	$(call must_fail,clock_stopped_gate,$(FLAT_BAD) EXTRA_CONSTRAINTS=tests/cases/flat_stopped_gate.sdc $(STA) flow/checks/clock_tree.tcl,^FAIL  sinks reached by no clock)
@@ -304,8 +318,8 @@ build/checks/tbc_slice.place.v: build/tbc_slice/4_place.odb flow/scripts/netlist
 # the own checks. It takes hours, so it runs outside CI. Every part runs
 # whatever failed before it, and the summary lists what failed.
 SIGNOFF_OUT = build/signoff
-OWN_CHECKS = check-scan check-slvt check-utilization check-channels check-ir-split check-flat \
-             check-bad-inputs-layout
+OWN_CHECKS = check-reset-x check-scan check-slvt check-utilization check-channels check-ir-split \
+             check-flat check-idle-power check-bad-inputs-layout
 
 $(SIGNOFF_OUT)/%.verdict: FORCE
 	@mkdir -p $(SIGNOFF_OUT)
@@ -345,8 +359,8 @@ ci-flow: build/tbc_slice/3_3_global.odb
 # which needs both partitions placed for their abstracts.
 CI = build/ci
 SIGNOFF = signoff run -j 4
-CI_CHECKS = lock,design,bench,mutants
-CI_PARTS = signoff-slice signoff-extract signoff-top flow-slice bad-settings bad-inputs \
+CI_CHECKS = lock,design,bench,coverage,mutants
+CI_PARTS = signoff-slice signoff-extract signoff-top flow-slice bad-settings bad-inputs reset-x \
            early-slice early-extract early-top check-extract
 
 define ci_part
@@ -364,6 +378,9 @@ $(CI)/flow-slice.result: build/tbc_slice/3_3_global.odb
 
 $(CI)/bad-settings.result: build/tbc_slice/3_3_global.odb
 	$(call ci_part,bad-settings,$(BAD_SETTINGS))
+
+$(CI)/reset-x.result: FORCE
+	$(call ci_part,reset-x,$(MAKE) --no-print-directory check-reset-x)
 
 $(CI)/bad-inputs.result: build/tbc_slice/2_floorplan.odb build/tbc_slice/4_place.odb build/checks/tbc_slice.place.v
 	$(call ci_part,bad-inputs,$(MAKE) --no-print-directory check-bad-inputs)

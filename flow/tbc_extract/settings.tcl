@@ -12,6 +12,11 @@ set macro_orientation R0
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
 
+# Clock tree
+# About 2,000 port registers of the returns and done counts need hold
+# buffers at FF, more than the repair's default of a fifth of the cells.
+set hold_buffer_percent 40
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M6

@@ -285,11 +285,13 @@ define must_fail
 	@echo "pass  $(1) fails as it should: $$(grep -m1 -E '$(3)' $(CHECKS)/bad_$(1).log)"
 endef
 
+PLACED_LEFS = build/tbc_slice/place/tbc_slice.lef build/tbc_extract/place/tbc_extract.lef
+
 .PHONY: check-bad-inputs
-check-bad-inputs: build/tbc_slice/2_floorplan.odb build/tbc_slice/4_place.odb build/checks/tbc_slice.place.v
+check-bad-inputs: build/tbc_slice/2_floorplan.odb build/tbc_slice/4_place.odb build/checks/tbc_slice.place.v $(PLACED_LEFS)
 	$(call must_fail,slvt,LEVEL=tbc_slice DATABASE=tests/cases/slvt_share_over.def $(OPENROAD) flow/checks/slvt_share.tcl,^FAIL  tbc_slice: SLVT)
 	$(call must_fail,utilization,LEVEL=tbc_slice NETLIST=tests/cases/utilization_slice_without_logic.v $(OPENROAD) flow/checks/utilization.tcl,^FAIL  tbc_slice starting utilization)
-	$(call must_fail,channels,DATABASE=tests/cases/channels_wide_and_abutted.def $(OPENROAD) flow/checks/channels.tcl,^FAIL )
+	$(call must_fail,channels,DATABASE=tests/cases/channels_wide_and_abutted.def PARTITION_LEFS="$(PLACED_LEFS)" $(OPENROAD) flow/checks/channels.tcl,^FAIL )
 	$(call must_fail,reset_x,BUILD_DIR=$(CHECKS)/reset_x_bad tb/reset_x/run.sh --replace tests/cases/tbc_clock_divider_no_reset.v,FAIL axi_phase is x)
 	$(call must_fail,ir_split,$(PYTHON) flow/checks/ir_split.py tests/cases/ir_report_top_over.json tests/cases/ir_report_slice.json tests/cases/ir_report_extract.json,^FAIL )
 	$(call must_fail,scan_input,LEVEL=tbc_slice NETLIST=build/checks/%.place.v EDIT=tests/cases/scan_open_scan_input.sed $(OPENROAD) tb/scan/scan_shift.tcl,FAIL  chain [0-9]* is broken after)
@@ -382,7 +384,7 @@ $(CI)/bad-settings.result: build/tbc_slice/3_3_global.odb
 $(CI)/reset-x.result: FORCE
 	$(call ci_part,reset-x,$(MAKE) --no-print-directory check-reset-x)
 
-$(CI)/bad-inputs.result: build/tbc_slice/2_floorplan.odb build/tbc_slice/4_place.odb build/checks/tbc_slice.place.v
+$(CI)/bad-inputs.result: build/tbc_slice/2_floorplan.odb build/tbc_slice/4_place.odb build/checks/tbc_slice.place.v $(PLACED_LEFS)
 	$(call ci_part,bad-inputs,$(MAKE) --no-print-directory check-bad-inputs)
 
 $(CI)/early-slice.result: build/tbc_slice/3_3_global.odb

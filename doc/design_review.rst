@@ -5,8 +5,9 @@ Before design work started, the plan was reviewed against the requirements by
 working concrete cases through it: area and pin counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. Each row below is a fault shown with such a case.
-Rows R1 to R8 came out of that review, and rows R9 to R13 were found later by
-reading the plan. The specification and the interface specification already
+Rows R1 to R8 came out of that review, rows R9 to R13 were found later by
+reading the plan, and row R14 by a testbench run that cut spectra shorter
+than any earlier run. The specification and the interface specification already
 carry every fix, and the fix column says where.
 
 The table was made by reading the plan, and the last column names the
@@ -171,3 +172,15 @@ been run yet.
        opens the gate (specification, sections Clocks and resets, Minimum
        reset lengths, Clock gating).
      - ``test=resets``
+   * - R14
+     - During a capture, ``tuser`` on every second beat of a stream ends a
+       spectrum at every second beat. Each cut spectrum is complete, so the
+       slice's status unit sees completions two cycles apart, against the
+       three that it and the packer's two-word write queue are sized for,
+       and the slice's own assertion on its status unit fails.
+     - low
+     - No RTL change. The specification now requires starts of spectrum at
+       least three beats apart, and a closer pair is outside it (section
+       Capture control).
+     - ``test=registers`` cuts spectra down to three beats; the closer case
+       was run once on a scratch copy of the bench and fails as described

@@ -355,6 +355,12 @@ spectrum still counts as complete and the ring still advances by ``B``, and
 the records of the channels it did not receive hold whatever the ring held
 before. The first ``tuser`` after a core reset only sets the count.
 
+Starts of spectrum must be at least three beats apart. A slice completes at
+most one spectrum in three cycles, because its status unit and its bank
+write queue are sized for full spectra, and two starts of spectrum one or
+two beats apart during a capture are outside the specification. Nothing
+checks this at the ports.
+
 When ``CTRL.capture`` rises, the capture control waits until any earlier
 capture has stopped, then
 
@@ -586,9 +592,23 @@ tbc_top     8      2,000    1,972     247; ingest skid buffers 528, depth table 
                                       512, output skid buffer 262
 =========== ====== ======== ========= ==================================================
 
-A load of the longest chain takes 250 x 10 ns = 2.5 us in ``shift``. The
-lockup latches between the top's ``clk`` and ``clk_axi`` registers are not
-inserted yet.
+A load of the longest chain takes 250 x 10 ns = 2.5 us in ``shift``.
+
+The top's 173 ``clk_axi`` registers all sit in the AXI4-Lite slave and the
+register file. Its 1,799 ``clk`` registers need all eight chains, so the
+``clk_axi`` registers cannot have a chain of their own. They go first in the
+order of the top's chains, which puts all of them into the first chain, and
+that chain runs through them before its ``clk`` registers. One lockup latch
+(``DLLx1``, open while its clock is low) on ``clk_axi`` sits where the chain
+changes clock, so the next ``clk`` register takes the value of the last
+``clk_axi`` register on the following edge whatever the skew between them.
+
+The scan shift check (``tb/scan``) traces every chain of a level's netlist
+from its scan input to its scan output, and then shifts a random pattern
+through all of them at once in Icarus, with both test controls high and the
+clock at 10 ns. It fails on a broken, forked or joined chain, a chain over
+250 registers, a change of clock without a lockup latch, and any wrong or
+unknown bit at a scan output.
 
 Sizes and margins
 -----------------

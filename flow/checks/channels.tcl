@@ -10,8 +10,15 @@ if {![file exists $database]} {
     exit 1
 }
 if {[file extension $database] eq ".def"} {
-    set ::env(LEVEL) $level
-    source $project/flow/scripts/libraries.tcl
+    # A DEF needs the technology and the partitions' LEFs: the final
+    # abstracts, or those named in PARTITION_LEFS.
+    set platform $::env(FLOW_HOME)/platforms/asap7
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    set partition_lefs [expr {[info exists ::env(PARTITION_LEFS)] ? $::env(PARTITION_LEFS) : \
+        "$project/build/tbc_slice/tbc_slice.lef $project/build/tbc_extract/tbc_extract.lef"}]
+    foreach lef $partition_lefs {
+        read_lef $lef
+    }
     set reader read_def
 } else {
     set reader read_db

@@ -1,18 +1,25 @@
 # Cell count of the synthesized netlist
+#
+# It reads the synthesis database, which holds every cell and partition
+# master, so the top can be counted before its partitions' final views exist.
 
-source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
+set project $::env(PROJECT_DIR)
+set level $::env(LEVEL)
+set build $project/build/$level
+read_db $build/orfs/results/asap7/$level/base/1_synth.odb
 
-read_verilog $build/1_synth.v
-link_design $level
-
-set cells [get_cells *]
+set cells [[ord::get_db_block] getInsts]
 set macros 0
-set registers [llength [all_registers -cells]]
+set registers 0
 set slvt 0
 foreach cell $cells {
-    set name [get_property $cell ref_name]
-    if {[[[ord::get_db] findMaster $name] isBlock]} {
+    set master [$cell getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
         incr macros
+    }
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $name]} {
+        incr registers
     }
     if {[string match *_ASAP7_75t_SL $name]} {
         incr slvt

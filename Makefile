@@ -178,6 +178,11 @@ build/%/4_place.png: build/%/image.stamp
 	LEVEL=$* $(OPENROAD) -log build/$*/logs/image.log flow/scripts/image.tcl
 	klayout -zz -r flow/scripts/image.py -rd outlines=build/$*/4_place.outlines -rd png=$@
 
+# Picture of the final layout
+build/%/6_final.png: build/%/6_final.odb flow/scripts/image.tcl flow/scripts/image.py
+	LEVEL=$* STAGE=6_final $(OPENROAD) -log build/$*/logs/image_final.log flow/scripts/image.tcl
+	klayout -zz -r flow/scripts/image.py -rd outlines=build/$*/6_final.outlines -rd png=$@
+
 # Targets by stage and level
 STAGES = synth floorplan pdn place cts route final gds image
 STAGE_FILE_synth = 1_synth.v

@@ -1,6 +1,8 @@
 # Gorizia-TBC top level: implementation files
 include = "signoff/tbc_top.limits.toml"
 design = "designs/tbc_top.json"
+# The top's DRC and LVS read both partitions' layouts as well
+patience = 3
 
 [files]
 synth = "build/tbc_top/1_synth.v"

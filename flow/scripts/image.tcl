@@ -1,10 +1,11 @@
-# Outlines of the placed level for its picture: die, macros, cells and pins
+# Outlines of a level for its picture: die, macros, cells and pins
 
 set build $::env(PROJECT_DIR)/build/$::env(LEVEL)
-read_db $build/4_place.odb
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "4_place"}]
+read_db $build/$stage.odb
 set block [ord::get_db_block]
 
-set outlines [open $build/4_place.outlines w]
+set outlines [open $build/$stage.outlines w]
 set die [$block getDieArea]
 puts $outlines "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
@@ -14,7 +15,7 @@ foreach inst [$block getInsts] {
         set kind macro
     } elseif {[$master isSequential]} {
         set kind register
-    } elseif {[string match TAPCELL* [$master getName]]} {
+    } elseif {[regexp {^(TAPCELL|FILLER)} [$master getName]]} {
         continue
     } else {
         set kind cell

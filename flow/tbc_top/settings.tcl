@@ -13,6 +13,11 @@ set partition_halo 2.0
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 
+# Clock tree
+# The ports of five partitions need hold buffers at FF, which can take more
+# than the repair's default of a fifth of the top's cells.
+set hold_buffer_percent 40
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7

@@ -249,18 +249,18 @@ check-scan: $(foreach level,tbc_slice tbc_extract tbc_top,build/$(level)/6_final
 check-slvt: $(foreach level,tbc_slice tbc_extract tbc_top,build/$(level)/6_final.odb)
 	for level in tbc_slice tbc_extract tbc_top; do \
 	    LEVEL=$$level $(OPENROAD) -log $(CHECKS)/slvt_$$level.log flow/checks/slvt_share.tcl > /dev/null || { grep FAIL $(CHECKS)/slvt_$$level.log; exit 1; }; \
-	    grep -E "^(PASS|FAIL)" $(CHECKS)/slvt_$$level.log; \
+	    grep -i -E "^(pass|fail)" $(CHECKS)/slvt_$$level.log; \
 	done
 
 check-utilization: build/tbc_slice/2_floorplan.odb build/tbc_extract/2_floorplan.odb build/tbc_top/2_floorplan.odb
 	for level in tbc_slice tbc_extract tbc_top; do \
 	    LEVEL=$$level $(OPENROAD) -log $(CHECKS)/utilization_$$level.log flow/checks/utilization.tcl > /dev/null || { grep FAIL $(CHECKS)/utilization_$$level.log; exit 1; }; \
-	    grep -E "^(PASS|FAIL)" $(CHECKS)/utilization_$$level.log; \
+	    grep -i -E "^(pass|fail)" $(CHECKS)/utilization_$$level.log; \
 	done
 
 check-channels: build/tbc_top/6_final.odb
 	$(OPENROAD) -log $(CHECKS)/channels.log flow/checks/channels.tcl > /dev/null || { grep FAIL $(CHECKS)/channels.log; exit 1; }
-	grep -E "^(PASS|FAIL)" $(CHECKS)/channels.log
+	grep -i -E "^(pass|fail)" $(CHECKS)/channels.log
 
 check-ir-split:
 	$(PYTHON) flow/checks/ir_split.py build/signoff/tbc_top/report.json build/signoff/tbc_slice/report.json \
@@ -341,7 +341,7 @@ signoff:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.txt 2>&1 || failed="$$failed $$check"; \
-	    grep -h -E "^(PASS|FAIL)" $(CHECKS)/$$check.txt; \
+	    grep -h -i -E "^(pass|fail)" $(CHECKS)/$$check.txt; \
 	done; \
 	cat $(SIGNOFF_OUT)/*.verdict; \
 	passed=$$(grep -l "SIGNOFF PASS" $(SIGNOFF_OUT)/tbc_*.verdict | wc -l); \

@@ -505,7 +505,33 @@ Outlines are rectangles. A slice's core is its synthesized cell area plus
 13,202 um2 of macros, divided by 0.54. The extractor's core is its synthesized
 cell area plus 702 um2, divided by 0.55. Utilization counts cells and macros
 over the core. A slice keeps the width of its macro row, and the height takes
-the rest. Both outlines are fixed at RTL freeze.
+the rest. The extractor keeps a core height of 140 um, and the width takes
+the rest. The core sits 1.08 um inside the die on every side.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit bf4693b, whose last change gave the extractor's
+table request a port register (the clock gate it opens can't take its enable
+straight from a port). A later RTL change needs a reason from a report, a
+review or a failing test. The outlines below follow from the synthesis of
+that RTL and are fixed with it.
+
+=========== ====================== =========== ===================== =====================
+level       die (um)               die (um2)   core (um)             start utilization
+=========== ====================== =========== ===================== =====================
+tbc_slice   294.084 x 101.250      29,776      291.924 x 99.090      53.88% (target 54%)
+tbc_extract 53.406 x 142.290       7,599       51.246 x 140.130      54.98% (target 55%)
+tbc_top     379.512 x 461.160      175,016     377.352 x 459.000     partitions and channels
+=========== ====================== =========== ===================== =====================
+
+For example, the slice's synthesized cells take 2,384 um2 and its macros
+13,202 um2, so its core needs 15,586 / 0.54 = 28,863 um2. The macro row with
+its pin channels sets the core's width at 291.9 um, so its height is 98.9 um,
+rounded up to 367 rows of 0.27 um (99.09 um). The top holds the column of
+four slices with three 12 um channels, the 10 um rings at the north and
+south ends, and across it the 10 um ingest strip, a slice, a channel, the
+extractor and the 10 um east strip.
 
 Clock tree
 ----------

@@ -103,3 +103,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["rt0_valid", "rt1_valid", "rt2_valid", "rt3_valid"]
+reason = "only the round-trip assertion reads them: the return registers follow the fixed round trip from the issue record, and the assertion checks that each slice's valid comes exactly then"

@@ -22,6 +22,19 @@ set_routing_layers -clock M4-$max_routing_layer
 # register tree and get no tree of their own. At the top, the partitions'
 # clock pins carry their own insertion delay in their views, and the tree
 # reaches them that much earlier.
+# A generated clock that exists while the tree is built gets a latency
+# balance of its own on top of its master's: at the top, the clk_axi
+# registers came out 800 ps after the clk registers. A level that sets
+# generated_clocks_after_tree builds the tree for the master alone, and the
+# constraints read after the tree make the generated clocks again.
+if {[info exists generated_clocks_after_tree] && $generated_clocks_after_tree} {
+    foreach clock [all_clocks] {
+        if {[get_property $clock is_generated]} {
+            delete_generated_clock $clock
+        }
+    }
+}
+
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -root_buf BUFx16f_ASAP7_75t_L \
@@ -48,7 +61,10 @@ report_clock_latency >> $reports/cts_clock.txt
 # few ps worse than alone. Hold comes last, so that no later setup pass
 # takes its buffers out again.
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp -setup_margin 10
+if {![info exists repair_options]} {
+    set repair_options {}
+}
+repair_timing -setup -skip_last_gasp -setup_margin 10 {*}$repair_options
 detailed_placement
 estimate_parasitics -placement
 if {![info exists hold_buffer_percent]} {

@@ -30,7 +30,10 @@ write_db $build/5_1_global_route.odb
 # are repaired once more before detailed routing.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 5
+if {![info exists repair_options]} {
+    set repair_options {}
+}
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 5 {*}$repair_options
 if {![info exists hold_buffer_percent]} {
     set hold_buffer_percent 20
 }

@@ -14,6 +14,10 @@ set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 
 # Clock tree
+# clk_axi is made again after the tree, so that its registers are balanced
+# with the rest of clk's, and no repair clones the divider's clock gate.
+set generated_clocks_after_tree 1
+set repair_options {-skip_gate_cloning}
 # The ports of five partitions need hold buffers at FF, which can take more
 # than the repair's default of a fifth of the top's cells.
 set hold_buffer_percent 40

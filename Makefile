@@ -14,7 +14,6 @@ export PROJECT_DIR := $(CURDIR)
 OPENROAD = openroad -threads 4 -no_init -exit
 # Detailed routing's result depends on its thread count, which stays fixed
 ROUTE_THREADS = 6
-MULTI_CORNER = CORNERS="SS FF"
 # ORFS runs its own steps one at a time: two of them share mem.json
 ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -55,6 +54,9 @@ VIEWS_tbc_top = $(foreach level,tbc_slice tbc_extract,build/$(level)/$(level).le
 
 LOAD_SCRIPTS = flow/scripts/libraries.tcl flow/$$*/settings.tcl
 
+# Final netlist and parasitics of every level
+FINAL_VIEWS = $(foreach level,tbc_slice tbc_extract tbc_top,build/$(level)/6_final.v build/$(level)/6_final.spef)
+
 # Synthesis (ORFS)
 build/%/synth.stamp: $$(SYNTH_INPUTS_$$*) $(SYNTH_SETTINGS) FORCE
 	$(stamp)
@@ -93,22 +95,29 @@ build/%/3_3_global.odb: build/%/place.stamp
 	LEVEL=$* PLACE_STOP=global $(OPENROAD) -log build/$*/logs/global_place.log flow/scripts/place.tcl
 
 # Clock tree, routing and finish (own stages)
-build/%/cts.stamp: build/%/4_place.odb flow/scripts/cts.tcl $(LOAD_SCRIPTS) \
+build/%/cts.stamp: build/%/4_place.odb flow/scripts/cts.tcl flow/scripts/hold.tcl $(LOAD_SCRIPTS) \
                    flow/constraints/%.func.sdc FORCE
 	$(stamp)
 
+# The top repairs with one corner a session: with both loaded, clk_axi
+# takes the slow corner's latency up to its divider at the fast corner too.
+REPAIR_CORNERS_tbc_top = SS
+HOLD_CORNER_tbc_top = FF
+REPAIR_CORNERS = CORNERS="$(or $(REPAIR_CORNERS_$*),SS FF)"
+
 build/%/5_cts.odb: build/%/cts.stamp
-	LEVEL=$* $(MULTI_CORNER) $(OPENROAD) -log build/$*/logs/cts.log flow/scripts/cts.tcl
+	LEVEL=$* $(REPAIR_CORNERS) $(OPENROAD) -log build/$*/logs/cts.log flow/scripts/cts.tcl
+	$(if $(HOLD_CORNER_$*),LEVEL=$* CORNER=$(HOLD_CORNER_$*) $(OPENROAD) -log build/$*/logs/hold.log flow/scripts/hold.tcl)
 
 build/%/route.stamp: build/%/5_cts.odb flow/scripts/route.tcl $(LOAD_SCRIPTS) \
                      flow/constraints/%.func.sdc FORCE
 	$(stamp)
 
 build/%/5_3_route.odb: build/%/route.stamp
-	LEVEL=$* $(MULTI_CORNER) THREADS=$(ROUTE_THREADS) $(OPENROAD) -log build/$*/logs/route.log flow/scripts/route.tcl
+	LEVEL=$* $(REPAIR_CORNERS) THREADS=$(ROUTE_THREADS) $(OPENROAD) -log build/$*/logs/route.log flow/scripts/route.tcl
 
 build/%/5_2_global_repaired.odb: build/%/route.stamp
-	LEVEL=$* $(MULTI_CORNER) ROUTE_STOP=global $(OPENROAD) -log build/$*/logs/global_route.log flow/scripts/route.tcl
+	LEVEL=$* $(REPAIR_CORNERS) ROUTE_STOP=global $(OPENROAD) -log build/$*/logs/global_route.log flow/scripts/route.tcl
 
 build/%/final.stamp: build/%/5_3_route.odb flow/scripts/final.tcl flow/scripts/timing.tcl $(LOAD_SCRIPTS) \
                      flow/constraints/%.func.sdc FORCE
@@ -177,6 +186,30 @@ build/%/image.stamp: build/%/4_place.odb flow/scripts/image.tcl flow/scripts/ima
 build/%/4_place.png: build/%/image.stamp
 	LEVEL=$* $(OPENROAD) -log build/$*/logs/image.log flow/scripts/image.tcl
 	klayout -zz -r flow/scripts/image.py -rd outlines=build/$*/4_place.outlines -rd png=$@
+
+build/tbc_top/tbc_top.lef build/tbc_top/tbc_top_slow.lib \
+build/tbc_top/tbc_top_typ.lib build/tbc_top/tbc_top_fast.lib &: build/tbc_top/abstract.stamp
+	$(call ABSTRACT,tbc_top,final)
+
+# Hand-off views for chip integration: the top's GDS with both partitions,
+# its LEF and Liberty at each corner, the netlist and parasitics of every
+# level, and the constraints of both modes
+HANDOFF = build/handoff
+HANDOFF_FILES = build/tbc_top/6_final.gds build/tbc_top/tbc_top.lef \
+                $(foreach view,slow typ fast,build/tbc_top/tbc_top_$(view).lib) $(FINAL_VIEWS)
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp build/tbc_top/6_final.gds $(HANDOFF)/tbc_top.gds
+	cp build/tbc_top/tbc_top.lef build/tbc_top/tbc_top_*.lib $(HANDOFF)/
+	for level in tbc_slice tbc_extract tbc_top; do \
+	    cp build/$$level/6_final.v $(HANDOFF)/$$level.v; \
+	    cp build/$$level/6_final.spef $(HANDOFF)/$$level.spef; \
+	    cp flow/constraints/$$level.func.sdc flow/constraints/$$level.shift.sdc $(HANDOFF)/; \
+	done
+	ls -l $(HANDOFF)
 
 # Picture of the final layout
 build/%/6_final.png: build/%/6_final.odb flow/scripts/image.tcl flow/scripts/image.py
@@ -266,7 +299,6 @@ check-ir-split:
 	$(PYTHON) flow/checks/ir_split.py build/signoff/tbc_top/report.json build/signoff/tbc_slice/report.json \
 	    build/signoff/tbc_extract/report.json | tee $(CHECKS)/ir_split.log
 
-FINAL_VIEWS = $(foreach level,tbc_slice tbc_extract tbc_top,build/$(level)/6_final.v build/$(level)/6_final.spef)
 
 # Flat timing in both modes at SS and FF, and the clock tree's insertion
 # and skew over every register of every level
@@ -330,7 +362,7 @@ OWN_CHECKS = check-reset-x check-scan check-slvt check-utilization check-channel
 
 $(SIGNOFF_OUT)/%.verdict: FORCE
 	@mkdir -p $(SIGNOFF_OUT)
-	-signoff run -j 4 signoff/$*.toml --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1
+	-signoff run -j 4 signoff/$*.toml --record --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1
 	@tail -1 $(SIGNOFF_OUT)/$*.log | tee $@
 
 .PHONY: signoff

@@ -66,12 +66,14 @@ if {![info exists repair_options]} {
 }
 repair_timing -setup -skip_last_gasp -setup_margin 10 {*}$repair_options
 detailed_placement
-estimate_parasitics -placement
 if {![info exists hold_buffer_percent]} {
     set hold_buffer_percent 20
 }
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent $hold_buffer_percent
-detailed_placement
+if {![info exists hold_repair_alone] || !$hold_repair_alone} {
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent $hold_buffer_percent
+    detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 

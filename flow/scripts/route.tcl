@@ -37,7 +37,9 @@ repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 5 {*}$re
 if {![info exists hold_buffer_percent]} {
     set hold_buffer_percent 20
 }
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent $hold_buffer_percent
+if {![info exists hold_repair_alone] || !$hold_repair_alone} {
+    repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent $hold_buffer_percent
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

@@ -18,6 +18,9 @@ set pin_layers_vertical {M5 M7}
 # with the rest of clk's, and no repair clones the divider's clock gate.
 set generated_clocks_after_tree 1
 set repair_options {-skip_gate_cloning}
+# Repair runs with the slow corner alone, and hold is repaired once after
+# the tree in a session with the fast corner alone (hold.tcl).
+set hold_repair_alone 1
 # The ports of five partitions need hold buffers at FF, which can take more
 # than the repair's default of a fifth of the top's cells.
 set hold_buffer_percent 40

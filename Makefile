@@ -211,6 +211,15 @@ handoff: $(HANDOFF_FILES)
 	done
 	ls -l $(HANDOFF)
 
+# Congestion of the top's channels and east column, read from the global
+# router's map (the map needs the GUI, drawn offscreen)
+build/tbc_top/reports/congestion_regions.txt: build/tbc_top/5_cts.odb flow/scripts/congestion.tcl
+	LEVEL=tbc_top QT_QPA_PLATFORM=offscreen openroad -gui -threads 4 -no_init \
+	    -log build/tbc_top/logs/congestion.log flow/scripts/congestion.tcl > /dev/null
+
+.PHONY: congestion-top
+congestion-top: build/tbc_top/reports/congestion_regions.txt
+
 # Picture of the final layout
 build/%/6_final.png: build/%/6_final.odb flow/scripts/image.tcl flow/scripts/image.py
 	LEVEL=$* STAGE=6_final $(OPENROAD) -log build/$*/logs/image_final.log flow/scripts/image.tcl

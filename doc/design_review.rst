@@ -12,8 +12,8 @@ carry every fix, and the fix column says where.
 
 The table was made by reading the plan, and the last column names the
 testbench or flow run that shows each case. Every testbench run named here
-passes on the current RTL (runs/bench.rst). The global route of R8 has not
-been run yet.
+passes on the current RTL (runs/bench.rst). The global route of R8 was
+read from the router's congestion map in run r4.
 
 .. list-table::
    :header-rows: 1
@@ -113,8 +113,10 @@ been run yet.
        east column. Two slices reach it across one 12 um gap and the other two
        through top-level area with every layer free, and no bus runs along a
        channel (specification, section Floorplan).
-     - global route of ``tbc_top`` with the congestion of the east column and
-       the channels read from the map (planned, not run yet)
+     - global route of ``tbc_top`` (``make congestion-top``, run r4): no
+       overflow; the channels between slices are 36 to 39% used on average
+       and at most 75%, the gap to the extractor 60% and at most 94%, and the
+       east column 42 to 44% and at most 94%
    * - R9
      - ``axil_rst_n`` is released close to a ``clk`` edge, so the synchronizer
        catches the release on one edge or on the next, and ``clk_axi`` rises

@@ -569,6 +569,20 @@ trigger, only the spine, the branches and each partition's path to its gates
 still toggle. The gates sit at the roots of their groups to keep that common
 part short, because at idle the tree alone comes close to the 15% limit.
 
+The first pass (runs r3 and r4) missed this plan in three ways, and the next
+pass starts from them. The tree builder balances the ungated registers of a
+partition against its gated groups with chains of up to 13 delay buffers,
+so the slice's registers arrive 374 to 571 ps after its clock pin at SS,
+leaving the top no room within 600 ps. Each memory's gate (the kit's
+``ICGx1``) drives its macro's clock pin over a long wire, 188 ps and a slew
+of up to 0.61 ns at SS, so the gates must stand at the macros' clock pins.
+At the top, the tree builder met the partitions' insertion delay with chains
+of delay buffers ahead of every top register, about 600 ps of them, and
+balanced ``clk_axi`` once more on top of that when the generated clock
+existed during the build. The top's own registers then arrive near 1 ns
+after the ``clk`` pin, with 400 ps between them, instead of the spine and
+branches planned above.
+
 Power grid
 ----------
 

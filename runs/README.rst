@@ -1,12 +1,15 @@
 Runs
 ====
 
-One row per run that decided something. Placement figures are at SS
-(0.63 V, 100 C) in func mode with 5% OCV, 30 ps setup uncertainty and ideal
-clocks. Hold is the worst hold slack at the same corner before any hold
-repair. There is no routed run yet, so overflow and DRC count are not
-measured (--). Area is the synthesized cell area in um2, macros and partitions excluded.
-The commit is that of the RTL, then of the flow where they differ.
+One row per run that decided something. Runs r1 and r2 stop at placement:
+their figures are at SS (0.63 V, 100 C) in func mode with 5% OCV, 30 ps setup
+uncertainty and ideal clocks, hold is at the same corner before any hold
+repair, and area is the synthesized cell area. Runs r3 and r4 reach GDS:
+their figures come from the whole ``signoff`` run on the final layout, setup
+at SS and hold at FF with extracted parasitics, overflow is that of global
+routing, DRC counts the router's markers, and area is the placed cell area.
+Areas are in um2, macros and partitions excluded. The commit is that of the
+RTL, then of the flow where they differ.
 
 === =========== =============== ============= ======== ======== ========= ======== === =====
 run level       commit          stage reached WNS (ps) TNS (ps) hold (ps) overflow DRC area
@@ -17,6 +20,8 @@ r1  tbc_top     3427e80         placement     -61.6    -1,153.1 +21.8     --    
 r2  tbc_slice   4c9ce6d/d6a4b90 placement     +47.6    0        +8.3      --       --  2,384
 r2  tbc_extract 4c9ce6d/d6a4b90 placement     +9.2     0        +9.2      --       --  3,251
 r2  tbc_top     4c9ce6d/d6a4b90 placement     +9.1     0        +40.6     --       --  1,409
+r3  tbc_slice   bf4693b/3d41fc0 GDS           -33.1    -214.5   -8.7      0        0   3,843
+r3  tbc_extract bf4693b/3d41fc0 GDS           -16.1    -372.5   +1.1      0        0   4,123
 === =========== =============== ============= ======== ======== ========= ======== === =====
 
 Records:
@@ -25,6 +30,8 @@ Records:
   of LANES.
 * ``r2.rst``: placement after the RTL fixes, the channel blockages and timing
   repair.
+* ``r3.rst``: the partitions' first pass through clock tree, routing and
+  GDS, and their whole sign-off runs.
 * ``bench.rst``: the testbench and mutant runs of ``signoff``.
 
 The picture ``tbc_top_placed.png`` is the top of run r2, reduced for the

@@ -14,8 +14,8 @@ stage                     slice WNS (ps) slice TNS (ps), hold  extractor WNS  ex
 placement (SS, estimate)  +47.6          0, +8.3               +11.6          0, +9.2
 clock tree (both corners) -74.1          -5,218, +7.6          -37.1          -1,047, +6.5
 global route (both)       -65.0          -1,430, -4.4          -24.8          -675, +3.8
-final, SS, extracted      -40.8 (23)     -313, +7.5            see below      see below
-final, FF, extracted      +129.2         0, -8.7 (3)           see below      see below
+final, SS, extracted      -40.8 (23)     -313, +7.5            -9.5 (28)      -133, +12.6
+final, FF, extracted      +129.2         0, -8.7 (3)           +127.3         0, +1.1
 ========================= ============== ===================== ============== ==================
 
 Figures in brackets count failing endpoints.
@@ -80,5 +80,28 @@ buffers), old cells locked, the wires of 164 nets removed, incremental global
 route and detailed route. The detailed route ended with broken connectivity
 on 608 nets (``checkConnectivity break``), so the stage is not part of the
 flow yet and the slice's misses stand.
+
+Sign-off
+--------
+
+Both partitions then ran ``signoff`` in full (``make
+build/signoff/tbc_slice.verdict``, the same for the extractor), with the
+figures recorded in ``runs/signoff.csv``. Both end OPEN, and every check
+passes but these (excerpts in ``r3/``):
+
+=========== ============================================= ==================================================
+level       open check                                    figure
+=========== ============================================= ==================================================
+tbc_slice   slack                                         setup -33.1 ps at SS (11 endpoints), hold -8.7 ps at FF (3)
+tbc_slice   electrical                                    bank clock gate output slew 0.61 ns at SS (limit 0.32)
+tbc_slice   clocks                                        port registers 105 ps from the mean at SS (limit 50), clock slew 118 ps at TT (limit 60)
+tbc_extract slack                                         setup -16.1 ps at SS (46 endpoints)
+tbc_extract electrical                                    table clock gate output slew 0.50 ns at SS
+=========== ============================================= ==================================================
+
+Gate-level bench, equivalence, RTL match, structure, crossings, placement,
+macros, grid, routing, power, IR drop (slice 0.57%, extractor 0.20%, limit
+1%), DRC and LVS pass on both. Their sign-off setup figures differ from the
+flow's by up to 8 ps because sign-off extracts on its own.
 
 Not done in this run: flat timing, the top, and the ECO.

@@ -650,6 +650,45 @@ clock at 10 ns. It fails on a broken, forked or joined chain, a chain over
 250 registers, a change of clock without a lockup latch, and any wrong or
 unknown bit at a scan output.
 
+Port budgets
+------------
+
+Every partition port is registered inside its partition, so a budget splits
+one cycle between the inside (the port register's clock-to-output or setup
+and a short wire) and the outside (the top-level wire and the other end's
+port register). Budgets count from the mean clock arrival at the partition's
+registers, and one set serves all four slices. The first set gave the
+outside 650 ps on every group, both ways.
+
+The budgets were revised once, from the first flat timing with extracted
+parasitics (run r4, ``flow/checks/flat_checks.sh``), and then stay fixed.
+For each group, the flat run gives the worst setup slack through that
+group's ports over every instance, which is the spare of the whole path from
+register to register. Both ends of a path between partitions draw on one
+spare, so each end's outside gave up a quarter of it, rounded down to 25 ps.
+A group with less than 100 ps of spare kept its budget.
+
+========= ===================== ================= ================ ============
+level     group                 worst flat spare  outside before   after
+========= ===================== ================= ================ ============
+tbc_slice ``in_`` (both ways)   243 ps            650 ps           600 ps
+tbc_slice ``rq_`` in            205 ps            650 ps           600 ps
+tbc_slice ``rt_`` out           419 ps            650 ps           550 ps
+tbc_slice ``st_`` out           275 ps            650 ps           600 ps
+tbc_slice ``cfg_``, ``rst_n``   19 ps             650 ps           650 ps
+extract   ``trg_`` (both ways)  306 ps            650 ps           575 ps
+extract   ``rq0_`` to ``rq3_``  205 ps            650 ps           600 ps
+extract   ``rt0_`` to ``rt3_``  419 ps            650 ps           550 ps
+extract   ``cfg_``, ``st``,     232 ps            650 ps           600 ps
+          ``rst_n``
+extract   ``o_`` (both ways)    503 ps            650 ps           525 ps
+========= ===================== ================= ================ ============
+
+The slack of every instance's port groups before the revision is in
+``runs/r4/flat_ports_func_ss.txt``. The layouts of runs r3 and r4 were made
+with the first set, and no layout has been made with the revised one yet, so
+the slack after the revision is not measured.
+
 Sizes and margins
 -----------------
 

@@ -20,48 +20,48 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# Port budgets, with 650 ps outside for the other partition's port register
-# and the top-level wire, 200 ps inside
+# Port budgets, outside the extractor, as revised once from the first flat
+# timing (specification, section Port budgets)
 [[timing.port]]
 name = "trg_*"
 modes = ["func"]
-input_ns = [0.0, 0.650]
-output_ns = [0.0, 0.650]
+input_ns = [0.0, 0.575]
+output_ns = [0.0, 0.575]
 
 [[timing.port]]
 name = "rq*"
 modes = ["func"]
-input_ns = [0.0, 0.650]
-output_ns = [0.0, 0.650]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = "rt*"
 modes = ["func"]
-input_ns = [0.0, 0.650]
-output_ns = [0.0, 0.650]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 0.650]
-output_ns = [0.0, 0.650]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = "st*"
 modes = ["func"]
-input_ns = [0.0, 0.650]
-output_ns = [0.0, 0.650]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = "o_*"
 modes = ["func"]
-input_ns = [0.0, 0.650]
-output_ns = [0.0, 0.650]
+input_ns = [0.0, 0.525]
+output_ns = [0.0, 0.525]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.650]
+input_ns = [0.0, 0.600]
 
 # Chain ends are timed in shift mode, and get most of the core period
 # inside in functional mode

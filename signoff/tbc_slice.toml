@@ -20,25 +20,25 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# Port budgets, with 650 ps outside for the other partition's port register
-# and the top-level wire, 200 ps inside
+# Port budgets, outside the slice, as revised once from the first flat
+# timing (specification, section Port budgets)
 [[timing.port]]
 name = "in_*"
 modes = ["func"]
-input_ns = [0.0, 0.650]
-output_ns = [0.0, 0.650]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = "rq_*"
 modes = ["func"]
-input_ns = [0.0, 0.650]
-output_ns = [0.0, 0.650]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = "rt_*"
 modes = ["func"]
-input_ns = [0.0, 0.650]
-output_ns = [0.0, 0.650]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = "cfg_*"
@@ -49,8 +49,8 @@ output_ns = [0.0, 0.650]
 [[timing.port]]
 name = "st_*"
 modes = ["func"]
-input_ns = [0.0, 0.650]
-output_ns = [0.0, 0.650]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = "rst_n"

@@ -98,3 +98,25 @@ to_ns = "full_end_ns"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch in the one scan chain that runs from clk_axi flops to clk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["trig_tdata[34]", "trig_tdata[35]", "trig_tdata[36]", "trig_tdata[37]", "trig_tdata[38]", "trig_tdata[39]", "trig_tdata[40]", "trig_tdata[41]", "trig_tdata[42]", "trig_tdata[43]", "trig_tdata[44]", "trig_tdata[45]", "trig_tdata[46]", "trig_tdata[47]", "trig_tdata[48]", "trig_tdata[49]", "trig_tdata[50]", "trig_tdata[51]", "trig_tdata[52]", "trig_tdata[53]", "trig_tdata[54]", "trig_tdata[55]", "trig_tdata[56]", "trig_tdata[57]", "trig_tdata[58]", "trig_tdata[59]", "trig_tdata[60]", "trig_tdata[61]", "trig_tdata[62]", "trig_tdata[63]"]
+reason = "a trigger beat carries the spectrum count in bits 31 to 0 and the table page in bits 33 and 32, and the interface specification requires the other bits to be 0"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1"]
+reason = "the core reset is asynchronous and passes a two-register synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["axil_rst_n"]
+to = ["u_axi_reset_sync.stage1"]
+reason = "the AXI reset is asynchronous and passes a two-register synchronizer on clk"

@@ -123,11 +123,17 @@ foreach level {tbc_slice tbc_extract} {
 # Shift mode
 # Once SE is held at 1, OpenSTA keeps only the kit clock gate's conditional
 # arc, which passes no rising edge, so the case analysis on the test
-# controls would stop the clock at every gate. The flat shift session lifts
-# it: both inputs of every scan flop are then timed at the shift period,
-# which is the stricter check.
+# controls would stop the clock at every gate. The flat shift session moves
+# it from the two ports to the scan flops' own SE pins, which selects the
+# scan path as before and leaves the gates' SE pins free, and the ports,
+# static in shift, get no timing.
 if {$mode eq "shift"} {
-    unset_case_analysis [get_ports {test_mode scan_en}]
+    set test_controls [get_ports {test_mode scan_en}]
+    unset_case_analysis $test_controls
+    set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+    set_input_delay -clock clk 0 $test_controls
+    set_false_path -from $test_controls
 }
 
 # Extra constraints, for a test of the checks

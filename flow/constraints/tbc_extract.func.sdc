@@ -24,36 +24,38 @@ set_load 5 [all_outputs]
 
 # Port budgets
 # Every port is registered inside the extractor, so the inside needs only a
-# clock-to-output or a setup time and a short wire (about 200 ps with the
-# uncertainty). The outside gets the other 650 ps: a slice's own port
-# register and the top-level wire, which runs up to 120 um for u_slice0 and
-# u_slice3.
+# clock-to-output or a setup time and a short wire. The outside first had
+# 650 ps everywhere: a slice's own port register and the top-level wire,
+# which runs up to 120 um for u_slice0 and u_slice3. The budgets were
+# revised once, from the first flat timing with extracted parasitics: each
+# group's outside gave up a quarter of the worst spare that flat timing
+# found on it (specification, section Port budgets).
 set core [at_mean_arrival clk]
 
 # Trigger
-set_input_delay {*}$core -max 650 [get_ports {trg_valid trg_data*}]
+set_input_delay {*}$core -max 575 [get_ports {trg_valid trg_data*}]
 set_input_delay {*}$core -min 0 [get_ports {trg_valid trg_data*}]
-set_output_delay {*}$core -max 650 [get_ports trg_ready]
+set_output_delay {*}$core -max 575 [get_ports trg_ready]
 set_output_delay {*}$core -min 0 [get_ports trg_ready]
 
 # Configuration and status
 set config_inputs [get_ports -filter "direction == input" {rst_n cfg_* st?_*}]
 set config_outputs [get_ports -filter "direction == output" {cfg_* st_*}]
-set_input_delay {*}$core -max 650 $config_inputs
+set_input_delay {*}$core -max 600 $config_inputs
 set_input_delay {*}$core -min 0 $config_inputs
-set_output_delay {*}$core -max 650 $config_outputs
+set_output_delay {*}$core -max 600 $config_outputs
 set_output_delay {*}$core -min 0 $config_outputs
 
 # Requests and returns
-set_input_delay {*}$core -max 650 [get_ports rt?_*]
+set_input_delay {*}$core -max 550 [get_ports rt?_*]
 set_input_delay {*}$core -min 0 [get_ports rt?_*]
-set_output_delay {*}$core -max 650 [get_ports rq?_*]
+set_output_delay {*}$core -max 600 [get_ports rq?_*]
 set_output_delay {*}$core -min 0 [get_ports rq?_*]
 
 # Output
-set_input_delay {*}$core -max 650 [get_ports o_ready]
+set_input_delay {*}$core -max 525 [get_ports o_ready]
 set_input_delay {*}$core -min 0 [get_ports o_ready]
-set_output_delay {*}$core -max 650 [get_ports {o_valid o_data* o_last o_user}]
+set_output_delay {*}$core -max 525 [get_ports {o_valid o_data* o_last o_user}]
 set_output_delay {*}$core -min 0 [get_ports {o_valid o_data* o_last o_user}]
 
 # Scan chains

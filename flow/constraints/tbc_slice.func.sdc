@@ -24,28 +24,30 @@ set_load 5 [all_outputs]
 
 # Port budgets
 # Every port is registered inside the slice, so the inside needs only a
-# clock-to-output or a setup time and a short wire (about 200 ps with the
-# uncertainty). The outside gets the other 650 ps: the other partition's own
-# port register and the top-level wire, which runs up to 120 um to the
-# extractor.
+# clock-to-output or a setup time and a short wire. The outside first had
+# 650 ps everywhere: the other partition's own port register and the
+# top-level wire, which runs up to 120 um to the extractor. The budgets were
+# revised once, from the first flat timing with extracted parasitics: each
+# group's outside gave up a quarter of the worst spare that flat timing
+# found on it over the four slices (specification, section Port budgets).
 set core [at_mean_arrival clk]
 
 # Ingest
-set_input_delay {*}$core -max 650 [get_ports {in_valid in_data* in_user}]
+set_input_delay {*}$core -max 600 [get_ports {in_valid in_data* in_user}]
 set_input_delay {*}$core -min 0 [get_ports {in_valid in_data* in_user}]
-set_output_delay {*}$core -max 650 [get_ports in_ready]
+set_output_delay {*}$core -max 600 [get_ports in_ready]
 set_output_delay {*}$core -min 0 [get_ports in_ready]
 
 # Configuration and status
 set_input_delay {*}$core -max 650 [get_ports {rst_n cfg_*}]
 set_input_delay {*}$core -min 0 [get_ports {rst_n cfg_*}]
-set_output_delay {*}$core -max 650 [get_ports st_*]
+set_output_delay {*}$core -max 600 [get_ports st_*]
 set_output_delay {*}$core -min 0 [get_ports st_*]
 
 # Read port
-set_input_delay {*}$core -max 650 [get_ports rq_*]
+set_input_delay {*}$core -max 600 [get_ports rq_*]
 set_input_delay {*}$core -min 0 [get_ports rq_*]
-set_output_delay {*}$core -max 650 [get_ports rt_*]
+set_output_delay {*}$core -max 550 [get_ports rt_*]
 set_output_delay {*}$core -min 0 [get_ports rt_*]
 
 # Scan chains

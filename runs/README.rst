@@ -32,7 +32,9 @@ Records:
   repair.
 * ``r3.rst``: the partitions' first pass through clock tree, routing and
   GDS, and their whole sign-off runs.
+* ``r4.rst``: the top's first pass to GDS, its clock tree, the R8 congestion
+  study, flat timing across the hierarchy and the own checks.
 * ``bench.rst``: the testbench and mutant runs of ``signoff``.
 
-The picture ``tbc_top_placed.png`` is the top of run r2, reduced for the
-README.
+The picture ``tbc_top_final.png`` is the top of run r4, and
+``tbc_top_placed.png`` the top of run r2.

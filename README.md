@@ -10,42 +10,54 @@ back out as 16-bit I and Q on a 128-bit AXI4-Stream. It is built in ASAP7 at
 macros each) and one hardened extractor (`tbc_extract`, 1 macro) under the top
 level `tbc_top`, with an AXI4-Lite register file on a divided 500 MHz clock.
 
-![tbc_top placed, with the four slices in the west column and the extractor in the east column](runs/tbc_top_placed.png)
+![tbc_top routed, with the four slices in the west column and the extractor in the east column](runs/tbc_top_final.png)
 
-The design is at its trial netlist: every level is synthesized at full size
-and placed on its designed floorplan. Clock trees, routing, GDS and the full
-sign-off run are not done yet, so **nothing is signed off**.
+The RTL is frozen (commit bf4693b, outlines in the specification, section
+RTL freeze). Every level has been through scan, clock tree, routing and GDS
+once (runs r3 and r4), and `signoff` has run in full on each. **Nothing is
+signed off**: both partitions end OPEN on setup, slew and clock placement
+misses, and the top misses timing by much more, because its clock tree is not
+yet balanced against the partitions (runs/r4.rst).
 
 ## Targets and measured results
 
-Figures at placement are at SS (0.63 V, 100 C) in func mode, with 5% OCV,
-30 ps setup uncertainty, ideal clocks and the kit's wire estimate. Bench
-figures come from `signoff run --only bench` on `tbc_top`.
+Partition figures come from the whole `signoff` runs recorded in
+`runs/signoff.csv`, on the layout of run r3 (flow 3d41fc0, RTL bf4693b), and
+top figures from its whole run on the layout of run r4 (flow f34d524).
+Timing is with extracted parasitics and 5% OCV, at SS (0.63 V, 100 C) for
+setup and FF for hold. Memory timing and power rest on typical-only views and
+an assumed 1.5 mW per macro, so those figures are estimates.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| ingest rate | 1 beat/cycle per stream | 1.0 | bench (runs/bench.rst), 1e1530a | met |
-| lane rate | 1 sample/lane/cycle | 1.0 | bench, 1e1530a | met |
-| read round trip | at most 11 cycles | 9 | bench, 1e1530a | met |
-| mutants, tbc_top | 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | bench, 1e1530a | met |
-| mutants, tbc_slice | 26 of 30 and 14 of 20 | 24 of 30, 18 of 20 | bench (runs/bench.rst), 1e1530a | open |
-| mutants, tbc_extract | 26 of 30 and 14 of 20 | 27 of 30, 19 of 20 | bench, 1e1530a | met |
-| coverage (lines, branches) | 90% from RTL freeze | 99.2%, 99.0% | bench, 596b14f | met, not yet in CI |
-| slice setup at placement, SS | WNS no worse than -50 ps | +47.6 ps | r2, 4c9ce6d/d6a4b90 | met |
-| extractor setup at placement, SS | WNS no worse than -50 ps | +9.2 ps | r2, 4c9ce6d/d6a4b90 | met |
-| top setup at placement, SS | WNS no worse than -50 ps | +9.1 ps | r2, 4c9ce6d/d6a4b90 | met |
-| cells, whole design | about 116,000 | 109,635 at LANES = 4 | r2, 4c9ce6d | LANES at its largest |
-| slice starting utilization | 54% | 53.88% | r2, d6a4b90 | met |
-| extractor starting utilization | 55% | 54.99% | r2, d6a4b90 | met |
-| SLVT share per level | at most 32% | 12.2%, 8.5%, 10.0% (synthesis) | r2, 4c9ce6d | met at synthesis |
-| channels between partitions | at most 12 um | 12 um | r2, d6a4b90 | met |
-| scan chains | at most 250 flops | 215, 246, 247 (slice, extractor, top) | r2, d6a4b90 | stitched, no shift simulated |
-| insertion delay, skew | 600 ps (710 ps), 100 ps | not measured, no clock tree yet | none | open |
-| static IR drop | 3% per rail (2% top, 1% each partition) | not measured | none | open |
-| idle standard-cell power | at most 15% of full load | not measured | none | open |
-| hold at FF, shift mode, routing, DRC, LVS | clean | not run | none | open |
+| ingest rate | 1 beat/cycle per stream | 1.0 | bench, 6015340 | met |
+| lane rate | 1 sample/lane/cycle | 1.0 | bench, 6015340 | met |
+| read round trip | at most 11 cycles | 9 | bench, 6015340 | met |
+| mutants (main, control) | 26 of 30, 14 of 20 | slice 26, 20; extractor 28, 19; top 26, 16 | bench (runs/bench.rst), 6015340 | met |
+| coverage (lines, branches) | 90% | slice 99.6/99.5, extractor 100/100, top 99.2/99.0 | bench, 6015340 | met, in CI |
+| slice setup, SS | slack at least 0 | -33.1 ps, 11 endpoints | r3 sign-off, 3d41fc0 | open |
+| slice hold, FF | slack at least 0 | -8.7 ps, 3 endpoints | r3 sign-off, 3d41fc0 | open |
+| extractor setup, SS | slack at least 0 | -16.1 ps, 46 endpoints | r3 sign-off, 3d41fc0 | open |
+| extractor hold, FF | slack at least 0 | +1.1 ps | r3 sign-off, 3d41fc0 | met |
+| top setup, SS (own registers, partitions by their views) | slack at least 0 | -116.3 ps, 29 endpoints | r4 sign-off, f34d524 | open |
+| top hold, SS and FF | slack at least 0 | -79.2 ps (SS, 335 endpoints), -109.1 ps (FF, 626) | r4 sign-off, f34d524 | open |
+| flat timing across the hierarchy, func | setup and hold met | setup -152.2 ps (SS), hold -164.5 ps (SS), -116.8 ps (FF) | flat_checks.sh, r4 | open |
+| flat timing, shift | setup and hold met | setup -38.6 ps (SS), hold -158.5 ps (SS); 78 gate SE pins unconstrained by the check | flat_checks.sh, r4 | open |
+| routing, DRC, LVS, equivalence, gate-level bench | clean | clean on both partitions; routing, LVS, equivalence and the gate-level bench also at the top | r3, r4 sign-off | met (partitions), top see r4 |
+| cells, whole design | about 116,000 | 109,635 at synthesis, LANES = 4 | r2, 4c9ce6d | LANES at its largest |
+| slice starting utilization | 54% | 53.88% | make check-utilization, bf4693b | met |
+| extractor starting utilization | 55% | 54.98% | make check-utilization, bf4693b | met |
+| SLVT share per level | at most 32% | slice 2.4%, extractor 3.2%, top 13.8% | make check-slvt, r3 and r4 | met |
+| channels between partitions | at most 12 um | 11.90 to 11.94 um | make check-channels, r4 | met |
+| scan chains | at most 250 flops, shift passes | 215, 246 and 247 flops; shift of all 92 chains passes, one lockup latch | make check-scan, r3 and r4 | met |
+| insertion delay, skew (clk) | 600 ps, 100 ps | 863 to 1,090 ps, 227 ps | clock_tree.tcl, r4 | open |
+| insertion delay, skew (clk_axi) | 710 ps, 100 ps | 993 to 1,049 ps, 56 ps | clock_tree.tcl, r4 | open |
+| static IR drop | 1% each partition, 2% top, 3% in all | slice 0.57%, extractor 0.20%, top 8.51% (VDD) | r3, r4 sign-off | open (top) |
+| idle standard-cell power | at most 15% of full load | 10.9% (8.29 of 76.30 mW, typical, final SPEF) | idle_power.sh, r4 | met (estimate) |
+| port budgets | revised once from flat timing | revised (specification, Port budgets); no layout uses them yet | r4 | slack after revision not measured |
+| four-state reset | no unknown control output | 19 outputs known for 500 cycles | make check-reset-x | met, in CI |
 
-What is open is listed with its reason in `signoff/pending`, and each run
+Each open item is listed with its figure in `signoff/pending`, and each run
 that decided something is recorded in `runs/`.
 
 ## Layout of the repository
@@ -54,31 +66,36 @@ that decided something is recorded in `runs/`.
 |---|---|
 | `doc/` | the specification (`plan.rst`), ports and registers (`interface.rst`), the design review table and integration notes |
 | `rtl/` | hand-written Verilog, one module per file: `common/` (wrappers of the kit's SRAMs, clock gate and synchronizer), `slice/`, `extract/`, `top/` |
-| `model/` | the reference model used as the bench's scoreboard, and the SRAM macros' simulation models |
-| `tb/` | the self-checking top testbench |
-| `designs/`, `signoff/` | what `signoff` reads for each level, and the locked limits |
-| `flow/` | synthesis settings, constraints by level and mode, and our own floorplan, power grid, placement and abstract stages |
+| `model/` | the reference model used as the testbench's scoreboard, and the SRAM macros' simulation models |
+| `tb/` | the self-checking top testbench, the scan shift check (`scan/`), the four-state reset run (`reset_x/`) and the power window wrapper (`power/`) |
+| `designs/`, `signoff/` | what `signoff` reads for each level, the locked limits and the open items |
+| `flow/` | synthesis settings, constraints by level and mode, our own floorplan, power grid, placement, clock tree, routing, finishing and abstract stages, and the own checks (`checks/`) |
+| `tests/cases/` | bad inputs that each own check must fail on |
 | `runs/` | the table of runs, a record of each run that decided something, pictures and report excerpts |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off and
 judges every level; only `SIGNOFF PASS` is signed off. It also uses
-OpenROAD-flow-scripts (`FLOW_HOME`, default `/opt/orfs/flow`), Yosys,
-OpenROAD, Verilator and KLayout with the ASAP7 kit that comes with the flow.
+OpenROAD-flow-scripts (`FLOW_HOME`, default `/opt/orfs/flow`) for synthesis,
+Yosys, OpenROAD and OpenSTA, Verilator, Icarus Verilog and KLayout with the
+ASAP7 kit that comes with the flow.
 
 ## Building
 
-    make flow            # every level through placement, in build/
-    make place-slice     # one stage of one level (synth, floorplan, pdn, place, abstract, image)
-    make summary         # cells, outline and placement timing of every level
+    make layout          # every level to GDS, partitions first, in build/
+    make gds-slice       # one stage of one level (synth, floorplan, pdn, place,
+                         # cts, global, route, final, gds; slice, extract, top)
+    make signoff         # everything above, signoff on every level, and the own checks
+    make handoff         # the top's GDS, LEF and Liberty, every level's netlist, SPEF and SDC
 
 `build/` may be a link to a folder elsewhere. A stage reruns when the content
-of its inputs changes.
+of its inputs changes. `make signoff` takes hours.
 
 ## Tests
 
 The test command is `make ci` (run by `.ci/run`). It runs `signoff` with
-`--only lock,design,bench,mutants` and with `--early` on every level, the
-flow of `tbc_slice` through global placement with its checks, and our
-floorplan and scan check together with its own check on a bad settings file.
+`--only lock,design,bench,coverage,mutants` and with `--early` on every level,
+the flow of `tbc_slice` through global placement with its floorplan and scan
+checks, the four-state reset run, and every own check on its bad input from
+`tests/cases`.

@@ -132,3 +132,17 @@ idle standard-cell power            8.29 mW idle against 76.30 mW at full load, 
 four-state reset                    19 control outputs known in each of 500 cycles
 flat timing, clock tree             fail, as above
 =================================== ============================================================
+
+Sign-off
+--------
+
+The top's whole ``signoff`` run (``make build/signoff/tbc_top.verdict``) read
+the partitions by their final views and GDS. Lock, design, bench, coverage,
+mutants, size, equivalence, RTL match, gate-level bench, power, placement,
+grid, macros, parasitics, corners, routing, LVS, constraints, exceptions and
+the SDC checks pass. It fails, with the figures listed in
+``signoff/pending``, on slack, electrical, clocks and IR drop, and its levels
+check stays open because both partitions end OPEN. It also found two
+constant AXI response bits, 30 unused trigger bits and the two reset
+synchronizers unlisted in the configuration; with those listed, structure
+and crossings pass (``signoff run --only structure,crossings``).

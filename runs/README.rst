@@ -22,6 +22,7 @@ r2  tbc_extract 4c9ce6d/d6a4b90 placement     +9.2     0        +9.2      --    
 r2  tbc_top     4c9ce6d/d6a4b90 placement     +9.1     0        +40.6     --       --  1,409
 r3  tbc_slice   bf4693b/3d41fc0 GDS           -33.1    -214.5   -8.7      0        0   3,843
 r3  tbc_extract bf4693b/3d41fc0 GDS           -16.1    -372.5   +1.1      0        0   4,123
+r4  tbc_top     bf4693b/f34d524 GDS           -116.3   -513.9   -109.1    0        0   2,034
 === =========== =============== ============= ======== ======== ========= ======== === =====
 
 Records:

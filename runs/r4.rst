@@ -139,8 +139,10 @@ Sign-off
 The top's whole ``signoff`` run (``make build/signoff/tbc_top.verdict``) read
 the partitions by their final views and GDS. Lock, design, bench, coverage,
 mutants, size, equivalence, RTL match, gate-level bench, power, placement,
-grid, macros, parasitics, corners, routing, LVS, constraints, exceptions and
-the SDC checks pass. It fails, with the figures listed in
+grid, macros, parasitics, corners, routing, DRC (6,301 s into the run), LVS,
+constraints, exceptions and the SDC checks pass, 22 in all, and the run ends
+FAIL. Shift mode misses too: setup -142 ps on the reset input and hold down
+to -109 ps at FF. It fails, with the figures listed in
 ``signoff/pending``, on slack, electrical, clocks and IR drop, and its levels
 check stays open because both partitions end OPEN. It also found two
 constant AXI response bits, 30 unused trigger bits and the two reset

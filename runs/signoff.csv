@@ -39,3 +39,24 @@ tbc_slice,setup_slack_ns,-0.033105
 tbc_slice,synth_cells,18279
 tbc_slice,timed_endpoints,20396
 tbc_slice,wire_length_um,360585
+tbc_top,bench_full_end_ns,19075
+tbc_top,bench_full_start_ns,10883
+tbc_top,bench_idle_end_ns,26474
+tbc_top,bench_idle_start_ns,22378
+tbc_top,bench_ingest_rate,1
+tbc_top,bench_lane_rate,1
+tbc_top,bench_round_trip_cycles,9
+tbc_top,cell_area_um2,2033.97
+tbc_top,core_area_um2,173205
+tbc_top,die_area_um2,175016
+tbc_top,excepted_endpoints,4084
+tbc_top,exceptions,8
+tbc_top,hold_slack_ns,-0.109083
+tbc_top,max_delays_ns,1
+tbc_top,multicycles,19
+tbc_top,period_ns,1
+tbc_top,power_mw,151.375
+tbc_top,setup_slack_ns,-0.142077
+tbc_top,synth_cells,11403
+tbc_top,timed_endpoints,13294
+tbc_top,wire_length_um,253421

@@ -1266,6 +1266,21 @@ module tbc_tb;
 
   // Window rules, one at a time, with ingest held so the counts are exact
 
+  // A trigger that starts one ring span back from the newest spectrum, with
+  // ingest stopped, finds exactly its first spectrum overwritten.
+  task automatic check_ring_edge(input int done_at, input int back, input int page, input string what);
+    int newest;
+    longint seen;
+    wait_done(done_at);
+    ingest_stop_at(next_at_channel(100));
+    settle_done();
+    newest = done_now();
+    seen = missing_seen;
+    send_trigger(newest - back, page);
+    wait_drain();
+    if (missing_seen != seen + 4) fail({what, ": expected exactly one spectrum missing"});
+  endtask
+
   task automatic test_window();
     int d;
     int code[256];
@@ -1313,14 +1328,7 @@ module tbc_tb;
     wait_drain();
 
     // rule 4 at the edge of the ring
-    wait_done(40);
-    ingest_stop_at(next_at_channel(100));
-    settle_done();
-    d = done_now();
-    seen = missing_seen;
-    send_trigger(d - 30, 0);
-    wait_drain();
-    if (missing_seen != seen + 4) fail("ring edge: expected exactly one spectrum missing");
+    check_ring_edge(40, 30, 0, "ring edge");
 
     // A trigger waits across the stop. Its beats of the last spectrum are
     // read, and the later ones go out as missing once every slice has stopped.
@@ -1358,14 +1366,7 @@ module tbc_tb;
     // rule 4 again where B does not divide the ring: B 6368, N 41
     write_entry(3, 0, 150, 0, 3);
     end_page(3, 1);
-    wait_done(44);
-    ingest_stop_at(next_at_channel(100));
-    settle_done();
-    d = done_now();
-    seen = missing_seen;
-    send_trigger(d - 40, 3);
-    wait_drain();
-    if (missing_seen != seen + 4) fail("ring edge at B 6368: expected exactly one spectrum missing");
+    check_ring_edge(44, 40, 3, "ring edge at B 6368");
     ingest_run();
 
     // Stream 2 skips ten beats in mid-spectrum. Slice 2 cuts that spectrum

@@ -5,29 +5,17 @@ set level tbc_top
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$project/build/$level/6_final.odb"}]
 set target_channel 12.0
 
-if {![file exists $database]} {
-    puts "FAIL  $level: no database $database"
-    exit 1
-}
-if {[file extension $database] eq ".def"} {
-    # A DEF needs the technology and the partitions' LEFs: the final
-    # abstracts, or those named in PARTITION_LEFS.
-    set platform $::env(FLOW_HOME)/platforms/asap7
-    read_lef $platform/lef/asap7_tech_1x_201209.lef
+# A DEF needs the technology and the partitions' LEFs: the final abstracts,
+# or those named in PARTITION_LEFS.
+source $project/flow/checks/read_layout.tcl
+set block [read_layout $level $database {
+    read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
     set partition_lefs [expr {[info exists ::env(PARTITION_LEFS)] ? $::env(PARTITION_LEFS) : \
         "$project/build/tbc_slice/tbc_slice.lef $project/build/tbc_extract/tbc_extract.lef"}]
     foreach lef $partition_lefs {
         read_lef $lef
     }
-    set reader read_def
-} else {
-    set reader read_db
-}
-if {[catch {$reader $database} error]} {
-    puts "FAIL  $level: cannot read $database: $error"
-    exit 1
-}
-set block [ord::get_db_block]
+}]
 
 # Partition outlines
 foreach name {u_slice0 u_slice1 u_slice2 u_slice3 u_extract} {

@@ -5,21 +5,8 @@ set level $::env(LEVEL)
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$project/build/$level/6_final.odb"}]
 set target_share 0.32
 
-if {![file exists $database]} {
-    puts "FAIL  $level: no database $database"
-    exit 1
-}
-if {[file extension $database] eq ".def"} {
-    source $project/flow/scripts/libraries.tcl
-    set reader read_def
-} else {
-    set reader read_db
-}
-if {[catch {$reader $database} error]} {
-    puts "FAIL  $level: cannot read $database: $error"
-    exit 1
-}
-set block [ord::get_db_block]
+source $project/flow/checks/read_layout.tcl
+set block [read_layout $level $database {source $project/flow/scripts/libraries.tcl}]
 
 # Count by threshold voltage
 # Fill, decap, tap and end cells carry no logic, and macros and partitions

@@ -34,7 +34,7 @@ an assumed 1.5 mW per macro, so those figures are estimates.
 | lane rate | 1 sample/lane/cycle | 1.0 | bench, 6015340 | met |
 | read round trip | at most 11 cycles | 9 | bench, 6015340 | met |
 | mutants (main, control) | 26 of 30, 14 of 20 | slice 26, 20; extractor 28, 19; top 26, 16 | bench (runs/bench.rst), 6015340 | met |
-| coverage (lines, branches) | 90% | slice 99.6/99.5, extractor 100/100, top 99.2/99.0 | bench, 6015340 | met, in CI |
+| coverage (lines, branches) | 90% | slice 99.6/99.5, extractor 100/100, top 99.2/99.0 | bench, 6015340; CI of 09ae3c0 | met |
 | slice setup, SS | slack at least 0 | -33.1 ps, 11 endpoints | r3 sign-off, 3d41fc0 | open |
 | slice hold, FF | slack at least 0 | -8.7 ps, 3 endpoints | r3 sign-off, 3d41fc0 | open |
 | extractor setup, SS | slack at least 0 | -16.1 ps, 46 endpoints | r3 sign-off, 3d41fc0 | open |
@@ -42,21 +42,21 @@ an assumed 1.5 mW per macro, so those figures are estimates.
 | top setup, SS (own registers, partitions by their views) | slack at least 0 | -116.3 ps, 29 endpoints | r4 sign-off, f34d524 | open |
 | top hold, SS and FF | slack at least 0 | -79.2 ps (SS, 335 endpoints), -109.1 ps (FF, 626) | r4 sign-off, f34d524 | open |
 | top, shift mode | slack at least 0 | setup -142.1 ps (SS, 2 endpoints), hold -109.1 ps (FF) | r4 sign-off, f34d524 | open |
-| flat timing across the hierarchy, func | setup and hold met | setup -152.2 ps (SS), hold -164.5 ps (SS), -116.8 ps (FF) | flat_checks.sh, r4 | open |
-| flat timing, shift | setup and hold met | setup -38.6 ps (SS), hold -158.5 ps (SS); 78 gate SE pins unconstrained by the check | flat_checks.sh, r4 | open |
-| routing, DRC, LVS, equivalence, gate-level bench | clean | clean on every level | r3, r4 sign-off | met |
+| flat timing across the hierarchy, func | setup and hold met | setup -152.2 ps (SS), hold -164.5 ps (SS), -116.8 ps (FF) | flat_checks.sh on r4 (layout f34d524), bd9d4ab | open |
+| flat timing, shift | setup and hold met | setup -38.6 ps (SS), hold -158.5 ps (SS); 78 gate SE pins unconstrained by the check | flat_checks.sh on r4 (layout f34d524), bd9d4ab | open |
+| routing, DRC, LVS, equivalence, gate-level bench | clean | clean on every level | r3 sign-off (3d41fc0), r4 sign-off (f34d524) | met |
 | cells, whole design | about 116,000 | 109,635 at synthesis, LANES = 4 | r2, 4c9ce6d | LANES at its largest |
 | slice starting utilization | 54% | 53.88% | make check-utilization, bf4693b | met |
 | extractor starting utilization | 55% | 54.98% | make check-utilization, bf4693b | met |
-| SLVT share per level | at most 32% | slice 2.4%, extractor 3.2%, top 13.8% | make check-slvt, r3 and r4 | met |
-| channels between partitions | at most 12 um | 11.90 to 11.94 um | make check-channels, r4 | met |
-| scan chains | at most 250 flops, shift passes | 215, 246 and 247 flops; shift of all 92 chains passes, one lockup latch | make check-scan, r3 and r4 | met |
-| insertion delay, skew (clk) | 600 ps, 100 ps | 863 to 1,090 ps, 227 ps | clock_tree.tcl, r4 | open |
-| insertion delay, skew (clk_axi) | 710 ps, 100 ps | 993 to 1,049 ps, 56 ps | clock_tree.tcl, r4 | open |
-| static IR drop | 1% each partition, 2% top, 3% in all | slice 0.57%, extractor 0.20%, top 8.51% (VDD) | r3, r4 sign-off | open (top) |
-| idle standard-cell power | at most 15% of full load | 10.9% (8.29 of 76.30 mW, typical, final SPEF) | idle_power.sh, r4 | met (estimate) |
-| port budgets | revised once from flat timing | revised (specification, Port budgets); no layout uses them yet | r4 | slack after revision not measured |
-| four-state reset | no unknown control output | 19 outputs known for 500 cycles | make check-reset-x | met, in CI |
+| SLVT share per level | at most 32% | slice 2.4%, extractor 3.2%, top 13.8% | slvt_share.tcl on r3 and r4 (layouts 3d41fc0, f34d524), bf4693b | met |
+| channels between partitions | at most 12 um | 11.90 to 11.94 um | channels.tcl on r4 (layout f34d524), e2aa6a5 | met |
+| scan chains | at most 250 flops, shift passes | 215, 246 and 247 flops; shift of all 92 chains passes, one lockup latch | scan_shift.tcl on r3 and r4 (layouts 3d41fc0, f34d524), bf4693b | met |
+| insertion delay, skew (clk) | 600 ps, 100 ps | 863 to 1,090 ps, 227 ps | clock_tree.tcl on r4 (layout f34d524), 4178685 | open |
+| insertion delay, skew (clk_axi) | 710 ps, 100 ps | 993 to 1,049 ps, 56 ps | clock_tree.tcl on r4 (layout f34d524), 4178685 | open (insertion) |
+| static IR drop | 1% each partition, 2% top, 3% in all | slice 0.57%, extractor 0.20%, top 8.51% (VDD) | r3 sign-off (3d41fc0), r4 sign-off (f34d524) | open (top) |
+| idle standard-cell power | at most 15% of full load | 10.9% (8.29 of 76.30 mW, typical, final SPEF) | idle_power.sh on r4 (layout f34d524), 3d41fc0 | met (estimate) |
+| port budgets | revised once from flat timing | revised (specification, Port budgets); no layout uses them yet | from flat timing of r4, bd9d4ab | open: slack after the revision not measured |
+| four-state reset | no unknown control output | 19 outputs known for 500 cycles | make check-reset-x, CI of 09ae3c0 | met |
 
 Each open item is listed with its figure in `signoff/pending`, and each run
 that decided something is recorded in `runs/`.

@@ -69,3 +69,8 @@ min = 1.0
 [[goal]]
 figure = "bench_round_trip_cycles"
 max = 11
+
+# outline fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 175015.8

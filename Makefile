@@ -78,13 +78,13 @@ build/%/floorplan.stamp: build/%/1_synth.v flow/scripts/floorplan.tcl $(LOAD_SCR
 build/%/2_floorplan.odb: build/%/floorplan.stamp
 	LEVEL=$* $(OPENROAD) -log build/$*/logs/floorplan.log flow/scripts/floorplan.tcl
 
-build/%/pdn.stamp: build/%/2_floorplan.odb flow/scripts/pdn.tcl $(LOAD_SCRIPTS) FORCE
+build/%/pdn.stamp: build/%/2_floorplan.odb flow/scripts/pdn.tcl $$(wildcard flow/$$*/grid.tcl) $(LOAD_SCRIPTS) FORCE
 	$(stamp)
 
 build/%/3_pdn.odb: build/%/pdn.stamp
 	LEVEL=$* $(OPENROAD) -log build/$*/logs/pdn.log flow/scripts/pdn.tcl
 
-build/%/place.stamp: build/%/3_pdn.odb flow/scripts/place.tcl $(LOAD_SCRIPTS) \
+build/%/place.stamp: build/%/3_pdn.odb flow/scripts/place.tcl $$(wildcard flow/$$*/place.tcl) $(LOAD_SCRIPTS) \
                      flow/constraints/%.func.sdc FORCE
 	$(stamp)
 
@@ -95,7 +95,8 @@ build/%/3_3_global.odb: build/%/place.stamp
 	LEVEL=$* PLACE_STOP=global $(OPENROAD) -log build/$*/logs/global_place.log flow/scripts/place.tcl
 
 # Clock tree, routing and finish (own stages)
-build/%/cts.stamp: build/%/4_place.odb flow/scripts/cts.tcl flow/scripts/hold.tcl $(LOAD_SCRIPTS) \
+build/%/cts.stamp: build/%/4_place.odb flow/scripts/cts.tcl flow/scripts/tree.tcl flow/scripts/clock_cells.tcl $$(wildcard flow/$$*/tree.tcl) \
+                   flow/scripts/hold.tcl $(LOAD_SCRIPTS) \
                    flow/constraints/%.func.sdc FORCE
 	$(stamp)
 
@@ -342,6 +343,7 @@ check-bad-inputs: build/tbc_slice/2_floorplan.odb build/tbc_slice/4_place.odb bu
 	$(call must_fail,ir_split,$(PYTHON) flow/checks/ir_split.py tests/cases/ir_report_top_over.json tests/cases/ir_report_slice.json tests/cases/ir_report_extract.json,^FAIL )
 	$(call must_fail,scan_input,LEVEL=tbc_slice NETLIST=build/checks/%.place.v EDIT=tests/cases/scan_open_scan_input.sed $(OPENROAD) tb/scan/scan_shift.tcl,FAIL  chain [0-9]* is broken after)
 	$(call must_fail,scan_enable,LEVEL=tbc_slice NETLIST=build/checks/%.place.v EDIT=tests/cases/scan_open_scan_enable.sed $(OPENROAD) tb/scan/scan_shift.tcl,FAIL  chain [0-9]* cycle [0-9]* bit [0-9]*: expected)
+	$(call must_fail,scan_input_cone,LEVEL=tbc_slice NETLIST=build/checks/%.place.v EDIT=tests/cases/scan_input_into_data.sed $(OPENROAD) tb/scan/scan_shift.tcl,FAIL  scan_in.0. reaches reset_n.*/D. which is no scan data input)
 
 STA = sta -no_init -no_splash -threads 4 -exit
 FLAT_BAD = REPORTS=build/flat/bad CORNER=SS MODE=func

@@ -440,8 +440,8 @@ row along the north edge: the two accumulator files at the west end by the
 power estimator, the eight ring banks, and the two scale memories at the east
 end by the read port. The logic band runs along the south edge, from the
 ingest port at the south end of the west edge to the request, return and
-status ports at the south end of the east edge. The clock pin is on the east
-edge.
+status ports at the south end of the east edge. The clock pin is at the
+middle of the south edge (section Clock tree).
 
 Every signal pin of these macros is on M4 at its west edge, so each macro has
 a pin channel on its west side in which the wires turn south on M3 and M5 to
@@ -536,52 +536,125 @@ extractor and the 10 um east strip.
 Clock tree
 ----------
 
-The top's tree starts at the ``clk`` pin on the north edge of the east column
-and runs down a spine in that column on M7, which crosses over the extractor.
-Branches leave the spine for the clock pins of the partitions, which are all
-on or next to the column, and run west along the channels and the end rings to
-the ingest registers in the west strip. The spine is about 380 um long down to
-the clock pin of ``u_slice3``, and a branch to the west strip adds up to
-300 um. The spine's delay to that lowest slice pin sets how much of the 600 ps
-the slices' own trees may take, and the branch to the ingest registers of
-``u_slice3`` is the longest path of the top's own registers.
-
-Each partition's tree is built first and its insertion delay from its clock
-pin is measured. The top then builds its branch to each pin for 600 ps minus
-that delay, and its own registers for 600 ps. For example, if the slice's tree
-measures 280 ps, the top delivers the edge at every slice pin at 320 ps. The
-four slices are one hardened block with one insertion delay, so the edge must
-arrive at the same time at all four pins, and the branches of ``u_slice0`` and
-``u_slice1``, which are nearer the root, are padded to match ``u_slice3``.
-
 The targets are 600 ps of insertion for ``clk`` and 100 ps of skew over the
-sinks of each clock across all levels. ``clk_axi`` leaves the divider's clock
-gate north of the extractor and reaches only the AXI4-Lite slave and the
-register file nearby. Its target of 710 ps allows 110 ps for the gate and its
-driver. That offset stays in the timing of the paths between the two domains.
-A path from ``clk`` into the AXI domain must be at least 110 ps plus the 10 ps
-hold uncertainty long, so hold buffers are expected there. A path from the AXI
-domain into the core loses the same 110 ps of its 1 ns.
+sinks of each clock across all levels, at SS. ``clk_axi`` gets 710 ps, 110 ps
+more, for the divider's gate. The budget is split at the partitions' clock
+pins. Each partition's tree is built first, and the top delivers the edge at
+every partition pin early enough that the partition's own insertion still
+ends within 600 ps.
 
-Every SRAM clock pin is a leaf behind the gate of its group, and the macros
-are balanced with the registers around them. With ingest stalled and no
-trigger, only the spine, the branches and each partition's path to its gates
-still toggle. The gates sit at the roots of their groups to keep that common
-part short, because at idle the tree alone comes close to the 15% limit.
+Stage delays
+~~~~~~~~~~~~
 
-The first pass (runs r3 and r4) missed this plan in three ways, and the next
-pass starts from them. The tree builder balances the ungated registers of a
-partition against its gated groups with chains of up to 13 delay buffers,
-so the slice's registers arrive 374 to 571 ps after its clock pin at SS,
-leaving the top no room within 600 ps. Each memory's gate (the kit's
-``ICGx1``) drives its macro's clock pin over a long wire, 188 ps and a slew
-of up to 0.61 ns at SS, so the gates must stand at the macros' clock pins.
-At the top, the tree builder met the partitions' insertion delay with chains
-of delay buffers ahead of every top register, about 600 ps of them, and
-balanced ``clk_axi`` once more on top of that when the generated clock
-existed during the build. The top's own registers then arrive near 1 ns
-after the ``clk`` pin, with 400 ps between them, instead of the spine and
-branches planned above.
+The budget rests on three delays, read at SS after the tree with placement
+parasitics (run r5, clock wires estimated on M5):
+
+=============================================== ===========
+stage                                           delay at SS
+=============================================== ===========
+``BUFx16f`` driving 60 to 75 um of trunk        50 ps
+``BUFx16f`` driving about 115 um of trunk       65 to 75 ps
+clock gate (``ICGx3``) below a tap              40 to 55 ps
+leaf tree of the builder, 100 to 400 registers  60 to 125 ps
+=============================================== ===========
+
+A buffered 100 um of trunk therefore costs about 65 ps, and a branch to any
+register inside a partition costs the trunk's stages, one gate and a leaf
+tree.
+
+Partitions
+~~~~~~~~~~
+
+The registers of a partition are cut into equal regions over their bounding
+box: four columns in the slice (about 70 x 40 um each) and four rows in the
+extractor (about 50 x 35 um). A trunk of ``BUFx16f`` buffers, each standing
+halfway between its two halves, reaches a tap buffer at the centre of the
+registers of each region, so every tap sees the same number of stages and
+about the same wire. Every register group of the specification (section
+Clock gating) gets its own copy of its gate at each tap whose region holds
+its registers, or several copies where a region holds more than 400 of them,
+each over a band of the registers. All copies have the same enable and test
+enable as the synthesized gate. The registers that no gate serves get one
+``BUFx12`` a region at the tap, which stands for the gate. The tree builder
+then makes a leaf tree below every gate and matching buffer, and nothing
+else. It adds no delay buffers, because it never sees the trunk.
+
+Each memory's gate stands beside the memory's clock pin, so that it drives
+no long wire. It is the kit's ``ICGx8DC``, whose output slew into the two
+25 fF clock pins of an accumulator file is about 100 ps at SS (the
+``ICGx1`` of the first pass gave 0.65 ns into the same load). The memory
+gates of a region share one ``BUFx16f`` at their centre, fed from the
+region's tap, which stands for the registers' leaf tree.
+
+The clock pin of the slice is at the middle of its south edge, beside the
+trunk's centre, and that of the extractor at the middle of its west edge, in
+line with the top's channel between ``u_slice1`` and ``u_slice2``. With the
+pin at the east edge, as in the first pass, the slice's clock first crossed
+137 um to its centre, which cost 94 ps.
+
+For the slice the budget works out as follows. The pin drives the centre
+buffer directly (about 50 ps), the centre drives two buffers 75 um away
+(50 ps), and each of those two taps 37 um away (50 ps). A gate adds 45 ps and
+the leaf tree 60 to 125 ps, so the registers see 240 to 325 ps. Run r5
+measured 237 to 324 ps after the tree, with the memories at 249 to 291 ps. The
+extractor's regions are smaller and measured 183 to 261 ps.
+
+Top
+~~~
+
+The ``clk`` pin is at the north edge above the middle of the slices. The
+top's trunk runs south on M7 across ``u_slice0`` and ``u_slice1``, with a
+repeater in the channel between them, to a centre buffer in the channel
+between ``u_slice1`` and ``u_slice2``. Since the slices' clock pins are at
+the middle of their south edges, and ``u_slice2`` and ``u_slice3`` are
+mirrored, the four pins lie in the three channels: ``u_slice0`` in the upper,
+``u_slice1`` and ``u_slice2`` facing each other in the middle one and
+``u_slice3`` in the lower. From the centre, a branch runs to a tap buffer
+beside each pin. The upper and lower branches are about 115 um long. The
+taps of ``u_slice1`` and ``u_slice2`` stand at the end of a detour of the
+same length along the middle channel, so that all four slices get the edge
+at the same time. The extractor's branch runs 160 um east along the middle
+channel to its west edge. Its own tree is about 55 ps shorter than the
+slice's, while its longer branch costs only 15 to 30 ps more, so a branch
+gets one more ``BUFx16f`` beside the centre for every 50 ps by which its
+partition's insertion delay falls short of the longest. The centre is a
+``BUFx24``, since it drives five branches.
+
+The root buffer, the repeater and the centre cost 32, 76 and 67 ps, and a
+branch of about 115 um another 70 ps, so the slice pins see the edge at about
+250 ps. With the slice's own 240 to 325 ps, the slice registers end at 490 to
+575 ps, inside 600 ps.
+
+The top's own registers (the ingest skid buffers in the west strip, the
+AXI4-Lite slave, the register file and the output and trigger buffers in the
+east column) hang on the tap nearest to their group. Each group's gate, or
+one ``BUFx12`` for the free registers near a tap, stands at the centre of
+its registers and is fed over a line that runs from the tap along its
+channel and then up or down the strip. A ``BUFx12`` repeater every 60 um
+carries the edge over the distance (about 40 ps a repeater), and ``BUFx4``
+buffers at the group's end (about 30 ps each) make up the rest of the
+partition's insertion delay beyond the group's own gate and leaf tree (about
+120 ps). The partition's insertion delay is read from its timing view at SS,
+which is written without a driving cell on the clock port. For example, the
+ingest skid group of ``u_slice0`` stands about 210 um from its tap, so its
+line gets three repeaters (160 ps), and against a slice insertion of 280 ps
+no short buffer. ``clk_axi`` leaves the divider's gate in the east column
+like any other group, so its registers are balanced with those of ``clk``.
+Each lockup latch of a scan chain stands beside the ``clk_axi`` register that
+drives it.
+
+Every SRAM clock pin is a leaf behind the gate of its group. With ingest
+stalled and no trigger, only the trunks, the taps and the gates still
+toggle, because at idle the tree alone comes close to the 15% limit.
+
+The first pass (runs r3 and r4) used the tree builder alone. It balanced the
+ungated registers of a partition against its gated groups with chains of up
+to 13 delay buffers, so the slice's registers arrived 374 to 571 ps after its
+clock pin at SS. Each memory's ``ICGx1`` stood in the logic band and drove
+its macro's clock pin over a long wire, with a slew of up to 0.61 ns. At the
+top the builder met the partitions' insertion with about 600 ps of delay
+buffers ahead of every top register, which then arrived 925 to 1,160 ps
+after the ``clk`` pin.
 
 Power grid
 ----------

@@ -44,11 +44,13 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Outline fixed at RTL freeze
+result [expr {abs([um [$die dx]] - $die_width) < 1e-3 && abs([um [$die dy]] - $die_height) < 1e-3}] \
+    [format "outline %.3f x %.3f um, fixed at %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $die_width $die_height]
+
 # Utilization: the synthesized cells, as recorded at the floorplan, and the
 # macros over the core
 if {$target_utilization ne ""} {
-    result [expr {abs($utilization - $target_utilization) < 1e-6}] \
-        "utilization setting $utilization, target $target_utilization"
     set cell_area [odb::dbDoubleProperty_getValue [odb::dbDoubleProperty_find $block synthesized_cell_area]]
     set macro_area 0.0
     foreach inst $macros {
@@ -106,11 +108,12 @@ result [expr {[llength $intruders] == 0}] "rows within $target_keepout um of a m
 set sides [dict get {
     tbc_slice {
         west {in_*}
-        east {rt_* rq_* st_* cfg_* clk}
+        east {rt_* rq_* st_* cfg_*}
+        south {clk}
     }
     tbc_extract {
-        west {rq1_* rt1_* st1_* rq2_* rt2_* st2_*}
-        north {rq0_* rt0_* st0_* clk}
+        west {rq1_* rt1_* st1_* rq2_* rt2_* st2_* clk}
+        north {rq0_* rt0_* st0_*}
         south {rq3_* rt3_* st3_* trg_*}
         east {o_*}
     }

@@ -86,6 +86,11 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # die to the south edge, which one core cycle cannot hold, so the setup
 # check to the scan outputs is dropped here. Their hold check stays.
 set_false_path -setup -to [get_ports scan_out*]
+# In the same way a scan input feeds only scan data pins, which take no
+# value while scan_en is low. The chains of u_slice0 start across the die
+# from the scan ring, so the setup check from the scan inputs is dropped
+# here and shift mode times them. Their hold check stays.
+set_false_path -setup -from [get_ports scan_in*]
 
 # scan_en and test_mode stay free here, without case analysis, so that
 # shift paths are timed and repaired with the functional ones.

@@ -39,5 +39,7 @@ set_output_delay {*}$core -min 0 [all_outputs]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
 # A synchronizer resolves an edge at any time, so there is no hold check.
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
-# An input delay of 0 only gives those paths a start.
-set_input_delay {*}$core 0 [get_ports {rst_n axil_rst_n}]
+# An input delay of 0 only gives those paths a start. It counts from the
+# clock's source and not from the mean arrival, since the bound ignores
+# clock latency.
+set_input_delay -clock clk 0 [get_ports {rst_n axil_rst_n}]

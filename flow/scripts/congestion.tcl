@@ -9,7 +9,7 @@ read_db $database
 read_sdc $project/flow/constraints/$level.func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_routing_layers -clock M4-$max_routing_layer
+set_routing_layers -clock M5-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
 set reports $build/reports

@@ -13,9 +13,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on
-# M4 and M5, and M5 has 19.
+# M5 and above, and M5 has 19.
 set_wire_rc -clock -layer M5
-set_routing_layers -clock M4-$max_routing_layer
+set_routing_layers -clock M5-$max_routing_layer
 
 # Tree
 # The memories hang on their own clock gates, so they are leaves of the
@@ -36,10 +36,16 @@ if {[info exists generated_clocks_after_tree] && $generated_clocks_after_tree} {
 }
 
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
-    -root_buf BUFx16f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_size 20 -sink_clustering_max_diameter 40
+if {[file exists $project/flow/$level/tree.tcl]} {
+    source $project/flow/$level/tree.tcl
+} elseif {[info exists clock_regions]} {
+    source $project/flow/scripts/tree.tcl
+} else {
+    clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+        -root_buf BUFx16f_ASAP7_75t_L \
+        -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+        -sink_clustering_size 20 -sink_clustering_max_diameter 40
+}
 set_propagated_clock [all_clocks]
 write_db $build/5_1_tree.odb
 

@@ -61,41 +61,10 @@ proc macro_named {macros name} {
 }
 
 # Outline
-switch $level {
-    tbc_slice {
-        # One row of macros, each with its pin channel on its west side
-        set core_width 0.0
-        foreach name $macro_row {
-            set master [[macro_named $macros $name] getMaster]
-            set core_width [expr {$core_width + $pin_channel + [um [$master getWidth]]}]
-        }
-        set core_width [snap_up $core_width $site_width]
-        set core_height [snap_up [expr {($cell_area + $macro_area) / $utilization / $core_width}] $row_height]
-    }
-    tbc_extract {
-        set core_height [snap_up $core_height $row_height]
-        set core_width [snap_up [expr {($cell_area + $macro_area) / $utilization / $core_height}] $site_width]
-    }
-    tbc_top {
-        set slices {}
-        foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
-            switch [[$inst getMaster] getName] {
-                tbc_slice { lappend slices $inst }
-                tbc_extract { set extract_inst $inst }
-            }
-        }
-        set slice_width [um [[[lindex $slices 0] getMaster] getWidth]]
-        set slice_height [um [[[lindex $slices 0] getMaster] getHeight]]
-        set extract_width [um [[$extract_inst getMaster] getWidth]]
-        set extract_height [um [[$extract_inst getMaster] getHeight]]
-        set die_width [snap_up [expr {$ingest_strip + $slice_width + $partition_channel + $extract_width + $output_strip}] $site_width]
-        set die_height [snap_up [expr {2 * $scan_ring + 4 * $slice_height + 3 * $partition_channel}] $row_height]
-        set core_width [expr {$die_width - 2 * $core_margin}]
-        set core_height [expr {$die_height - 2 * $core_margin}]
-    }
-}
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+# The outline is fixed at RTL freeze, so that no change of synthesis can
+# move it.
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -135,6 +104,17 @@ switch $level {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $macro_orientation
     }
     tbc_top {
+        set slices {}
+        foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
+            switch [[$inst getMaster] getName] {
+                tbc_slice { lappend slices $inst }
+                tbc_extract { set extract_inst $inst }
+            }
+        }
+        set slice_width [um [[[lindex $slices 0] getMaster] getWidth]]
+        set slice_height [um [[[lindex $slices 0] getMaster] getHeight]]
+        set extract_height [um [[$extract_inst getMaster] getHeight]]
+
         # Slices in a column along the west edge, u_slice0 at the north.
         # u_slice2 and u_slice3 are mirrored, so the port corners of
         # u_slice1 and u_slice2 meet at the channel between them.
@@ -221,7 +201,10 @@ switch $level {
         # status, configuration, clock and test on the east edge below the
         # scale memories, with the returns nearest the south-east corner.
         pin_group left 0 30 {in_*}
-        pin_group right 0 $east_pin_span {rt_* rq_* st_* cfg_* clk rst_n test_mode scan_en scan_in* scan_out*}
+        pin_group right 0 $east_pin_span {rt_* rq_* st_* cfg_* rst_n test_mode scan_en scan_in* scan_out*}
+        # The clock enters at the middle of the logic band's edge, beside
+        # the clock tree's centre.
+        pin_group bottom [expr {$die_width / 2 - 1}] [expr {$die_width / 2 + 1}] {clk}
     }
     tbc_extract {
         # Returns of u_slice1 and u_slice2 on the west edge either side of
@@ -230,7 +213,10 @@ switch $level {
         # configuration and test are on the east edge.
         set middle [expr {$die_height / 2.0}]
         set north_end [expr {$die_width - $pin_channel - [um [[[lindex $macros 0] getMaster] getWidth]]}]
-        pin_group top 0 $north_end {rq0_* rt0_* st0_* clk}
+        pin_group top 0 $north_end {rq0_* rt0_* st0_*}
+        # The clock enters at the middle of the west edge, in line with the
+        # top's channel between u_slice1 and u_slice2.
+        pin_group left [expr {$middle - 1}] [expr {$middle + 1}] {clk}
         pin_group left [expr {$middle + 2}] [expr {$middle + 60}] {rq1_* rt1_* st1_*}
         pin_group left [expr {$middle - 60}] [expr {$middle - 2}] {rq2_* rt2_* st2_*}
         pin_group bottom 0 $die_width {rq3_* rt3_* st3_* trg_*}
@@ -245,7 +231,11 @@ switch $level {
             pin_group left $slice_y($index) [expr {$slice_y($index) + $slice_height}] "ch${index}_*"
         }
         set east_column [expr {$extract_x - $partition_channel / 2.0}]
-        pin_group top $east_column $die_width {clk rst_n axil_rst_n s_axil_* axi_phase}
+        pin_group top $east_column $die_width {rst_n axil_rst_n s_axil_* axi_phase}
+        # The clock enters above the middle of the slices, where the top's
+        # trunk runs down across them to the channels.
+        set clock_x [expr {$slice_x + $slice_width / 2.0}]
+        pin_group top [expr {$clock_x - 1}] [expr {$clock_x + 1}] {clk}
         pin_group bottom $east_column $die_width {trig_*}
         pin_group right $extract_y [expr {$extract_y + $extract_height}] {out_*}
         pin_group bottom 0 [expr {$east_column - 2}] {test_mode scan_en scan_in* scan_out*}

@@ -2,7 +2,7 @@
 
 set project $::env(PROJECT_DIR)
 set level $::env(LEVEL)
-set build $project/build/$level
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$project/build/$level"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $project/flow/$level/settings.tcl
 

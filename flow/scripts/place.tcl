@@ -181,6 +181,18 @@ if {$stop eq "global"} {
     exit
 }
 
+# Tie cells
+# Every constant input gets a tie cell of its own beside it, so that no
+# tie net crosses the die.
+foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+    repair_tie_fanout -separation 0.5 $port
+}
+
+# The level's own placement steps
+if {[file exists $project/flow/$level/place.tcl]} {
+    source $project/flow/$level/place.tcl
+}
+
 # Repair and legalization
 # Setup only, at the slow corner with the constraints' derates and
 # uncertainty. Hold waits for the clock tree.

@@ -17,7 +17,7 @@ set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_routing_layers -clock M4-$max_routing_layer
+set_routing_layers -clock M5-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 set_propagated_clock [all_clocks]
 

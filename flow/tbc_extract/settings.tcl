@@ -1,9 +1,10 @@
 # tbc_extract implementation settings
 
 # Floorplan
-set utilization 0.55
+# Outline fixed at RTL freeze
+set die_width 53.406
+set die_height 142.290
 set core_margin 1.08
-set core_height 140.0
 set pin_channel 9.0
 set macro_halo 2.0
 set macro_orientation R0
@@ -13,6 +14,18 @@ set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5}
 
 # Clock tree
+# Regions of the trunk, as columns and rows over the registers
+set clock_regions {1 4}
+set root_buffer BUFx16f_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer BUFx16f_ASAP7_75t_L
+set free_buffer BUFx12_ASAP7_75t_L
+set memory_buffer BUFx16f_ASAP7_75t_L
+set gate_fanout 400
+set register_gate_master ICGx3_ASAP7_75t_R
+set memory_gate_master ICGx8DC_ASAP7_75t_R
+set repeater_distance 200.0
+set root_distance 50.0
 # About 2,000 port registers of the returns and done counts need hold
 # buffers at FF, more than the repair's default of a fifth of the cells.
 set hold_buffer_percent 40

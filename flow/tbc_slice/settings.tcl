@@ -1,7 +1,9 @@
 # tbc_slice implementation settings
 
 # Floorplan
-set utilization 0.54
+# Outline fixed at RTL freeze
+set die_width 294.084
+set die_height 101.250
 set core_margin 1.08
 set pin_channel 9.0
 set macro_halo 2.0
@@ -15,6 +17,20 @@ set macro_row {u_acc0 u_acc1 u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_b
 set pin_layers_horizontal {M6}
 set pin_layers_vertical {M5}
 set east_pin_span 55.0
+
+# Clock tree
+# Regions of the trunk, as columns and rows over the registers
+set clock_regions {4 1}
+set root_buffer BUFx16f_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer BUFx16f_ASAP7_75t_L
+set free_buffer BUFx12_ASAP7_75t_L
+set memory_buffer BUFx16f_ASAP7_75t_L
+set gate_fanout 400
+set register_gate_master ICGx3_ASAP7_75t_R
+set memory_gate_master ICGx8DC_ASAP7_75t_R
+set repeater_distance 200.0
+set root_distance 50.0
 
 # Routing
 set min_routing_layer M2

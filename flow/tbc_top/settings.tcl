@@ -1,6 +1,9 @@
 # tbc_top implementation settings
 
 # Floorplan
+# Outline fixed at RTL freeze
+set die_width 379.512
+set die_height 461.160
 set core_margin 1.08
 set partitions {tbc_slice tbc_extract}
 set partition_channel 12.0
@@ -14,6 +17,22 @@ set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 
 # Clock tree
+set root_buffer BUFx16f_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set centre_buffer BUFx24_ASAP7_75t_L
+set tap_buffer BUFx16f_ASAP7_75t_L
+set free_buffer BUFx12_ASAP7_75t_L
+set line_buffer BUFx12_ASAP7_75t_L
+set pad_buffer BUFx4_ASAP7_75t_L
+set tap_offset 2.0
+set line_spacing 60.0
+# Delays at SS with placement parasitics: a trunk stage about 50 ps, a
+# line repeater with its 60 um about 40 ps, a short buffer about 30 ps, and
+# a top register group's gate and leaf tree about 120 ps.
+set trunk_stage 50.0
+set line_stage 40.0
+set pad_stage 30.0
+set group_latency 120.0
 # clk_axi is made again after the tree, so that its registers are balanced
 # with the rest of clk's, and no repair clones the divider's clock gate.
 set generated_clocks_after_tree 1

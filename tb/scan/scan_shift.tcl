@@ -206,6 +206,59 @@ proc next_stages {net} {
     return $found
 }
 
+# Scan input and scan enable cones
+# The functional constraints drop the setup check from the scan inputs,
+# because a scan input reaches only scan data inputs (SI), which a flop
+# takes only while its SE is high, and every SE is scan_en.
+proc cone_loads {net} {
+    set found {}
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            set kind [kind [$inst getMaster]]
+            if {$kind in {buffer inverter} || ($kind eq "latch" && $pin eq "D")} {
+                lappend queue [[output_of $inst] getNet]
+            } else {
+                lappend found [list $kind $pin [plain [$inst getName]]]
+            }
+        }
+    }
+    return $found
+}
+
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[\d+\]$} [$bterm getName]]} continue
+    foreach load [cone_loads [$bterm getNet]] {
+        lassign $load kind pin name
+        if {$kind ne "flop" || $pin ne "SI"} {
+            fail "[$bterm getName] reaches $name/$pin, which is no scan data input"
+        }
+    }
+}
+set scan_enable_loads 0
+foreach load [cone_loads [[$block findBTerm scan_en] getNet]] {
+    lassign $load kind pin name
+    if {$kind eq "flop" && $pin eq "SE"} {
+        incr scan_enable_loads
+    }
+}
+set flop_count 0
+foreach inst [$block getInsts] {
+    if {[kind [$inst getMaster]] eq "flop"} {
+        incr flop_count
+    }
+}
+if {$scan_enable_loads != $flop_count} {
+    fail "scan_en reaches the SE pins of $scan_enable_loads of $flop_count scan flops"
+}
+
 # Chains
 # Chain i runs from scan_in[i] to scan_out[i]. A flop's QN output inverts.
 set ports {}

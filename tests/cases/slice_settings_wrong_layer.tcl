@@ -1,7 +1,8 @@
 # tbc_slice settings with the top routing layer one above the target, which the floorplan check must reject
 
 # Floorplan
-set utilization 0.54
+set die_width 294.084
+set die_height 101.250
 set core_margin 1.08
 set pin_channel 9.0
 set macro_halo 2.0

@@ -1,0 +1,59 @@
+# Clock tree cells and pins, for the tree scripts
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc um {dbu} {
+    return [ord::dbu_to_microns [expr {round($dbu)}]]
+}
+
+proc dbu {microns} {
+    return [ord::microns_to_dbu $microns]
+}
+
+proc master_of {inst} {
+    return [[$inst getMaster] getName]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc new_cell {master name x y} {
+    global block db
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# A buffer at (x, y) whose input joins net and whose output drives a new net
+proc new_buffer {master name x y net} {
+    global block
+    set inst [new_cell $master $name $x $y]
+    [$inst findITerm A] connect $net
+    set out [odb::dbNet_create $block $name]
+    $out setSigType CLOCK
+    [$inst findITerm Y] connect $out
+    return $out
+}

@@ -1,0 +1,271 @@
+# Clock tree of a partition
+#
+# Every register sees the trunk, one gate (or the free branch's matching
+# buffer) at its region's tap and a leaf tree below it. Each memory's gate
+# stands beside the memory's clock pin.
+
+source $project/flow/scripts/clock_cells.tcl
+
+# Sinks of the clock port
+set clock_net [[$block findBTerm clk] getNet]
+set free_sinks {}
+set register_gates {}
+set memory_gates {}
+foreach iterm [loads $clock_net] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [master_of $inst]]} {
+        set gated [loads [output_net $inst]]
+        if {[[[[lindex $gated 0] getInst] getMaster] isBlock]} {
+            lappend memory_gates $inst
+        } else {
+            lappend register_gates $inst
+        }
+    } else {
+        lappend free_sinks $iterm
+    }
+}
+
+# Regions
+# The registers' bounding box is cut into equal regions, and each region's
+# tap stands at the centre of its registers.
+set register_sinks $free_sinks
+foreach gate $register_gates {
+    set register_sinks [concat $register_sinks [loads [output_net $gate]]]
+}
+set x_min inf
+set y_min inf
+set x_max -inf
+set y_max -inf
+foreach iterm $register_sinks {
+    lassign [pin_center $iterm] x y
+    set x_min [expr {min($x_min, $x)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set y_max [expr {max($y_max, $y)}]
+}
+lassign $clock_regions columns rows
+set region_width [expr {($x_max - $x_min) / double($columns)}]
+set region_height [expr {($y_max - $y_min) / double($rows)}]
+
+proc region_of {x y} {
+    global x_min y_min region_width region_height columns rows
+    set column [expr {max(0, min($columns - 1, int(($x - $x_min) / $region_width)))}]
+    set row [expr {max(0, min($rows - 1, int(($y - $y_min) / $region_height)))}]
+    return [expr {$row * $columns + $column}]
+}
+
+set region_count [expr {$columns * $rows}]
+for {set region 0} {$region < $region_count} {incr region} {
+    set sum_x($region) 0.0
+    set sum_y($region) 0.0
+    set count($region) 0
+}
+foreach iterm $register_sinks {
+    lassign [pin_center $iterm] x y
+    set region [region_of $x $y]
+    set sum_x($region) [expr {$sum_x($region) + $x}]
+    set sum_y($region) [expr {$sum_y($region) + $y}]
+    incr count($region)
+}
+for {set region 0} {$region < $region_count} {incr region} {
+    if {$count($region) == 0} {
+        error "clock region $region holds no register"
+    }
+    set tap($region) [list [expr {$sum_x($region) / $count($region)}] [expr {$sum_y($region) / $count($region)}]]
+}
+
+# Trunk
+# Each node of the trunk stands halfway between its two halves, so the
+# wires from a node to its children are of equal length. The regions are
+# halved along the longer side of the grid first.
+proc trunk_node {name regions net} {
+    global tap columns trunk_buffer tap_buffer tap_net
+    if {[llength $regions] == 1} {
+        set region [lindex $regions 0]
+        lassign $tap($region) x y
+        set tap_net($region) [new_buffer $tap_buffer ${name} $x $y $net]
+        return
+    }
+    set half [expr {[llength $regions] / 2}]
+    set first [lrange $regions 0 [expr {$half - 1}]]
+    set second [lrange $regions $half end]
+    lassign [centre_of $regions] x y
+    set node_net [new_buffer $trunk_buffer $name $x $y $net]
+    trunk_node ${name}_0 $first $node_net
+    trunk_node ${name}_1 $second $node_net
+}
+
+proc centre_of {regions} {
+    global tap
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach region $regions {
+        lassign $tap($region) x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $regions]}] [expr {$sum_y / [llength $regions]}]]
+}
+
+# The regions in trunk order: along the rows when there are more columns,
+# along the columns otherwise.
+set order {}
+if {$columns >= $rows} {
+    for {set row 0} {$row < $rows} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            lappend order [expr {$row * $columns + $column}]
+        }
+    }
+} else {
+    for {set column 0} {$column < $columns} {incr column} {
+        for {set row 0} {$row < $rows} {incr row} {
+            lappend order [expr {$row * $columns + $column}]
+        }
+    }
+}
+
+# The clock port's loads move to the trunk. A pin far from the trunk's
+# centre gets a root buffer beside it, which drives the wire to the centre
+# through repeaters.
+foreach iterm [loads $clock_net] {
+    $iterm disconnect
+}
+set port_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set port_box [lindex [$port_pin getBoxes] 0]
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set root_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set core [$block getCoreArea]
+set root_x [expr {min(max($root_x, [$core xMin] + [dbu 2]), [$core xMax] - [dbu 6])}]
+set root_y [expr {min(max($root_y, [$core yMin] + [dbu 1]), [$core yMax] - [dbu 2])}]
+lassign [centre_of $order] centre_x centre_y
+set length [expr {abs($centre_x - $root_x) + abs($centre_y - $root_y)}]
+set net $clock_net
+if {[um $length] > $root_distance} {
+    set net [new_buffer $root_buffer clock_root $root_x $root_y $clock_net]
+}
+set repeaters [expr {int([um $length] / $repeater_distance)}]
+for {set index 1} {$index <= $repeaters} {incr index} {
+    set fraction [expr {double($index) / ($repeaters + 1)}]
+    set x [expr {$root_x + ($centre_x - $root_x) * $fraction}]
+    set y [expr {$root_y + ($centre_y - $root_y) * $fraction}]
+    set net [new_buffer $trunk_buffer clock_repeater_$index $x $y $net]
+}
+trunk_node clock_trunk $order $net
+
+# Gates of the register groups
+# Every region with registers of a group gets its own copy of the group's
+# gate, with the same enable and test enable, and a region with more than
+# gate_fanout of them gets several, each over a band of the registers. The
+# first copy is the synthesized gate itself.
+proc centre_of_pins {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [pin_center $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc by_position {a b} {
+    global columns rows
+    set axis [expr {$columns >= $rows ? 0 : 1}]
+    return [expr {[lindex [pin_center $a] $axis] < [lindex [pin_center $b] $axis] ? -1 : 1}]
+}
+
+set leaf_nets {}
+foreach gate $register_gates {
+    set by_region [dict create]
+    foreach iterm [loads [output_net $gate]] {
+        lassign [pin_center $iterm] x y
+        dict lappend by_region [region_of $x $y] $iterm
+    }
+    set copies 0
+    foreach region [lsort -integer [dict keys $by_region]] {
+        set sinks [lsort -command by_position [dict get $by_region $region]]
+        set parts [expr {int(ceil([llength $sinks] / double($gate_fanout)))}]
+        set size [expr {int(ceil([llength $sinks] / double($parts)))}]
+        for {set part 0} {$part < $parts} {incr part} {
+            set members [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+            lassign [centre_of_pins $members] x y
+            if {$copies == 0} {
+                set copy $gate
+                $copy setLocation [expr {int($x)}] [expr {int($y)}]
+                $copy setPlacementStatus PLACED
+            } else {
+                set copy [new_cell [master_of $gate] "[$gate getName]_$copies" $x $y]
+                foreach pin {ENA SE} {
+                    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                set gated [odb::dbNet_create $block "[[output_net $gate] getName]_$copies"]
+                $gated setSigType CLOCK
+                [$copy findITerm GCLK] connect $gated
+                foreach iterm $members {
+                    $iterm disconnect
+                    $iterm connect $gated
+                }
+            }
+            incr copies
+            $copy swapMaster [$db findMaster $register_gate_master]
+            [$copy findITerm CLK] connect $tap_net($region)
+            lappend leaf_nets [output_net $copy]
+        }
+    }
+}
+
+# Free branch
+# One buffer a region stands for the gate that the free registers lack.
+set by_region [dict create]
+foreach iterm $free_sinks {
+    lassign [pin_center $iterm] x y
+    dict lappend by_region [region_of $x $y] $iterm
+}
+dict for {region sinks} $by_region {
+    lassign $tap($region) x y
+    set free_net [new_buffer $free_buffer clock_free_$region $x $y $tap_net($region)]
+    foreach iterm $sinks {
+        $iterm connect $free_net
+    }
+    lappend leaf_nets $free_net
+}
+
+# Memory gates
+# Each stands beside its memory's clock pin, so it drives no long wire.
+# The gates of a region share one buffer at their centre, fed from the
+# region's tap, which stands for the leaf tree that the registers see.
+set by_region [dict create]
+foreach gate $memory_gates {
+    set pin [lindex [loads [output_net $gate]] 0]
+    lassign [pin_center $pin] x y
+    set box [[$pin getInst] getBBox]
+    set x [expr {[$box xMin] - [dbu $macro_halo] - [[$gate getMaster] getWidth]}]
+    $gate setLocation [expr {int($x)}] [expr {int($y)}]
+    $gate setPlacementStatus PLACED
+    $gate swapMaster [$db findMaster $memory_gate_master]
+    dict lappend by_region [region_of $x $y] $gate
+}
+dict for {region gates} $by_region {
+    set gates_x 0.0
+    set gates_y 0.0
+    foreach gate $gates {
+        lassign [$gate getLocation] x y
+        set gates_x [expr {$gates_x + $x}]
+        set gates_y [expr {$gates_y + $y}]
+    }
+    set x [expr {$gates_x / [llength $gates]}]
+    set y [expr {$gates_y / [llength $gates] - [dbu 4]}]
+    set memory_net [new_buffer $memory_buffer clock_memory_$region $x $y $tap_net($region)]
+    foreach gate $gates {
+        [$gate findITerm CLK] connect $memory_net
+    }
+}
+
+# Leaf trees
+set leaf_names {}
+foreach net $leaf_nets {
+    lappend leaf_names [$net getName]
+}
+clock_tree_synthesis -clk_nets $leaf_names -sink_clustering_enable \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_size 20 -sink_clustering_max_diameter 40

@@ -7,37 +7,22 @@ set skew_target 100
 set check clock_tree
 source [file join [file dirname [info script]] flat_design.tcl]
 
-# Sinks
-# The register files have a second clock pin (wclk) that all_registers
-# leaves out, so every memory's clock pins are taken from its Liberty.
-set sinks {}
-foreach pin [all_registers -clock_pins] {
-    dict set sinks [get_full_name $pin] [list $pin register]
-}
-foreach memory [get_cells -hierarchical -filter "ref_name =~ fake*"] {
-    foreach library_pin [get_lib_pins [get_property $memory ref_name]/*] {
-        if {[get_property $library_pin is_clock]} {
-            set name [get_full_name $memory]/[get_name $library_pin]
-            dict set sinks $name [list [sta::find_pin $name] memory]
-        }
-    }
-}
-
 # Arrival at each sink
 # Every sink of this design takes the rising edge. We use the midway
 # between the early and the late arrival, which removes the derates and
-# leaves the delay of the tree itself.
+# leaves the delay of the tree itself. A sink that the clock reaches on its
+# falling edge only counts as unclocked.
 set unclocked {}
 set arrivals {}
-foreach {name sink} $sinks {
+foreach {name sink} [clock_sinks] {
     lassign $sink pin kind
     set clocks [get_property $pin clocks]
-    if {[llength $clocks] == 0} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {[llength $clocks] == 0 || $late < -1e20} {
         lappend unclocked $name
         continue
     }
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
     set arrival [expr {($early + $late) / 2.0}]
     set part [lindex [split $name /] 0]
     if {![dict exists $partitions $part]} {

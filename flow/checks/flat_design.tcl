@@ -40,8 +40,34 @@ if {[llength $libraries] == 0} {
     puts "FAIL  $session: no Liberty of corner $corner under $platform/lib/NLDM"
     exit 1
 }
+
+# Clock gates
+# Once SE or ENA is held at 1, the kit's gate meets the condition of its
+# fall-only arc (ENA + !ENA * SE), and OpenSTA then drops the plain arc, the
+# only one that passes a rising edge, so the registers behind every gate go
+# untimed in shift mode. We read copies of the sequential libraries without
+# that condition. The plain arc then carries the rise as in functional
+# mode, and the shift constraints can hold the test controls at 1 as
+# written, which makes every gate's SE pin a constant and no endpoint.
+# Case analysis on the scan registers alone left the gates' SE pins
+# unconstrained.
 suppress_msg 1212
+file mkdir $reports/liberty
 foreach library $libraries {
+    if {[string match *_SEQ_* [file tail $library]]} {
+        set file [open $library]
+        set text [read $file]
+        close $file
+        set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+        if {$count == 0} {
+            puts "FAIL  $session: no conditional clock gate arc to open in $library"
+            exit 1
+        }
+        set library $reports/liberty/[file tail $library]
+        set file [open $library w]
+        puts -nonewline $file $text
+        close $file
+    }
     read_liberty $library
 }
 foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
@@ -49,8 +75,9 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
 }
 
 # Netlists of every level
+set build [file normalize [expr {[info exists ::env(FLAT_BUILD)] ? $::env(FLAT_BUILD) : "$project/build"}]]
 foreach level {tbc_slice tbc_extract tbc_top} {
-    read_verilog [input_file NETLIST_$level $project/build/$level/6_final.v]
+    read_verilog [input_file NETLIST_$level $build/$level/6_final.v]
 }
 link_design tbc_top
 
@@ -71,9 +98,9 @@ if {[llength $partitions] != 10} {
 # that level's SPEF under the instance.
 set parasitics [expr {!([info exists ::env(SKIP_SPEF)] && $::env(SKIP_SPEF))}]
 if {$parasitics} {
-    set top_parasitics [input_file SPEF_tbc_top $project/build/tbc_top/6_final.spef]
+    set top_parasitics [input_file SPEF_tbc_top $build/tbc_top/6_final.spef]
     foreach {instance level} $partitions {
-        dict set partition_parasitics $instance [input_file SPEF_$level $project/build/$level/6_final.spef]
+        dict set partition_parasitics $instance [input_file SPEF_$level $build/$level/6_final.spef]
     }
     sta::redirect_string_begin
     read_spef $top_parasitics
@@ -120,25 +147,46 @@ foreach level {tbc_slice tbc_extract} {
     }
 }
 
-# Shift mode
-# Once SE is held at 1, OpenSTA keeps only the kit clock gate's conditional
-# arc, which passes no rising edge, so the case analysis on the test
-# controls would stop the clock at every gate. The flat shift session moves
-# it from the two ports to the scan flops' own SE pins, which selects the
-# scan path as before and leaves the gates' SE pins free, and the ports,
-# static in shift, get no timing.
-if {$mode eq "shift"} {
-    set test_controls [get_ports {test_mode scan_en}]
-    unset_case_analysis $test_controls
-    set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
-    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
-    set_input_delay -clock clk 0 $test_controls
-    set_false_path -from $test_controls
-}
-
 # Extra constraints, for a test of the checks
 if {[info exists ::env(EXTRA_CONSTRAINTS)]} {
     source [input_file EXTRA_CONSTRAINTS ""]
 }
 
 set_propagated_clock [all_clocks]
+
+# Clock pins of every register and memory
+# The register files have a second clock pin (wclk) that all_registers
+# leaves out, so every memory's clock pins are taken from its Liberty.
+proc clock_sinks {} {
+    set sinks {}
+    foreach pin [all_registers -clock_pins] {
+        dict set sinks [get_full_name $pin] [list $pin register]
+    }
+    foreach memory [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+        foreach library_pin [get_lib_pins [get_property $memory ref_name]/*] {
+            if {[get_property $library_pin is_clock]} {
+                set name [get_full_name $memory]/[get_name $library_pin]
+                dict set sinks $name [list [sta::find_pin $name] memory]
+            }
+        }
+    }
+    return $sinks
+}
+
+# Clock edges on which a sink launches or samples
+proc active_edges {pin} {
+    set active {}
+    foreach vertex [$pin vertices] {
+        set edges [$vertex out_edge_iterator]
+        while {[$edges has_next]} {
+            set edge [$edges next]
+            if {[$edge role] in {"Reg Clk to Q" "Latch En to Q" setup}} {
+                foreach arc [$edge timing_arcs] {
+                    lappend active [$arc from_edge_name]
+                }
+            }
+        }
+        $edges finish
+    }
+    return [lsort -unique $active]
+}

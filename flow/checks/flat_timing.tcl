@@ -59,6 +59,25 @@ set endpoints [lmap line [lsearch -all -inline -regexp [split [read $file] \n] {
 close $file
 result [expr {[llength $endpoints] == 0}] [string trim "unconstrained endpoints: [llength $endpoints] [join [lrange $endpoints 0 4]]"]
 
+# check_setup counts a register as constrained once either edge of its
+# clock reaches it, so one behind a gate that passes falls only goes
+# unreported. Each sink's own edge is checked here.
+set sinks [clock_sinks]
+set edgeless {}
+dict for {name sink} $sinks {
+    set pin [lindex $sink 0]
+    foreach edge [active_edges $pin] {
+        if {[get_property $pin arrival_max_$edge] < -1e20} {
+            lappend edgeless "$name ($edge)"
+            break
+        }
+    }
+}
+set file [open $reports/edgeless.txt w]
+puts $file [join $edgeless \n]
+close $file
+result [expr {[llength $edgeless] == 0}] [string trim "registers and memories without their clock edge: [llength $edgeless] of [dict size $sinks] [join [lrange $edgeless 0 4]]"]
+
 check_setup -verbose > $reports/check_setup.txt
 set file [open $reports/check_setup.txt]
 set problems [string trim [read $file]]

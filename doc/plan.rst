@@ -661,24 +661,131 @@ Power grid
 
 Each partition keeps its grid within M6. The standard-cell rails feed up to
 straps on M5 and M6, the macros (power pins on M4) get M5 straps over them,
-and the partition's power pins are its M6 straps. The top carries its grid on
-M7, M8 and M9, with M7 crossing the partitions and connecting to their M6
-straps. It is fed from an assumed bump array with a bump of each rail every
-50 um on M9, which is about 380 x 476 / 2,500 = 72 bumps per rail.
+and the partition's supply pins are its M6 straps, 0.288 um wide with one of
+each rail every 5.4 um. The top carries its grid on M7, M8 and M9. M9 straps
+run north to south and M8 straps east to west, both 2 um wide with one of
+each rail every 6 um. M7 only lands this mesh on the M6 straps below it, in
+VDD and VSS pairs of 0.544 um straps every 21.6 um, and one pair of every
+partition stands on the middle of its supply pins. The grid is fed from an
+assumed bump array with a 16 um pad of each rail every 50 um on M9, the VSS
+pads shifted by 25 um both ways from the VDD pads and the array centred on
+the die. That gives 72 VDD and 63 VSS pads, and a pad's supply pin is the
+pieces of its own rail's M9 straps under it.
 
 The static drop limit of 3% is split between the levels, because their drops
-add. At 0.7 V the top may drop 2% (14 mV) from a bump to a partition's M6
-pins, and each partition 1% (7 mV) from there to any cell or macro pin.
+add. At 0.7 V, the typical corner at which the drop is judged, the top may
+drop 2% (14 mV) from a bump to a partition's M6 pins, and each partition 1%
+(7 mV) from there to any cell or macro pin. We size the top for 1.5%
+(10.5 mV) to keep a margin.
 
-Each SRAM is taken at 1.5 mW, so the 49 macros draw 73.5 mW, which is 105 mA
-on each rail at 0.7 V. A slice's 12 macros draw 18 mW (25.7 mA) and the
-extractor's table 1.5 mW (2.1 mA). Averaged over the die the macros take
-1.5 mA per bump. Over a slice's macro row (290 x 84 um, about ten bump sites)
-the density is higher, at about 2.6 mA per bump, so the rows of macros are
-where the top's M8 and M9 straps and the slices' M5 straps are checked first.
-The cells add their own current, which comes from the activity of the workload
-run. The SRAM figures rest on an assumed power and typical-only models, so
-every drop figure here is an estimate.
+The currents come from the power of the workload run. Each hardened block
+counts with the power of its own run.
+
+=================== ========== =========================
+load                power (mW) current on each rail (mA)
+=================== ========== =========================
+each slice          34.1       48.7
+extractor           7.8        11.2
+top's own cells     7.1        10.1
+whole die           151.4      216
+=================== ========== =========================
+
+We take the resistances that the drop analysis uses, 0.38 ohm a square on
+M6, 0.40 on M7, M8 and M9, 8.2 ohm a cut on V6 and V7 and 6.3 on V8. The
+kit's extraction rules give the same for M7 and a little less for M8 and M9
+(0.34 and 0.36), so the estimates below lean to the safe side. A layer of
+straps of width w, one of each rail every p, conducts along the straps like a
+sheet of R = 0.40 p / w ohm a square.
+
+Loads
+~~~~~
+
+Spread over the die, 216 mA is 1.2 uA per um2, or 3.1 mA for each 50 um bump
+site, and any mesh of a few ohms a square carries that with a millivolt or
+two. The partitions set the grid instead, because the drop analysis sees a
+hardened block as one load on each supply pin, drawn at the middle of the
+pin. The 19 pins of each rail of a slice have their middles on its vertical
+centre line, so a slice draws its 48.7 mA along a line 101 um long, 2.56 mA
+on each pin. The top must bring that current to the line on M8 and M9 and
+then down into the pins close to their middles. The extractor draws its
+11.2 mA the same way, on 26 pins, and needs nothing more.
+
+Mesh
+~~~~
+
+The current reaches a slice's centre line on M8 from the columns of bumps on
+either side. A line load of i mA per um that lies d1 and d2 from the two nearest
+columns (d1 + d2 = 50 um) drops about i R d1 d2 / 50 on the way in, where R
+is the sheet resistance of M8. For a slice i is 48.7 / 101 = 0.48 mA/um, and
+at worst the line lies midway between two columns, which costs
+0.48 x 12.5 = 6.0 mV for each ohm of R. The kit's DRC deck allows
+M8 and M9 at most 2 um of width and wants 1 um of space beside a strap that
+wide, so their densest mesh is 2 um straps every 6 um a rail, with
+R = 0.40 x 6 / 2 = 1.2 ohm. That is 7.2 mV in the worst case. Half that
+density would double it and miss the aim. M9 gets the same straps, because it
+carries the bumps' current along the columns and past the partitions.
+
+For example, the centre line of every slice lies at x = 157.0 um, 17.3 um
+east of a column of VSS bumps and 32.7 um west of the next one, so its VSS
+drop on the mesh is 0.48 x 1.2 x 17.3 x 32.7 / 50 = 6.5 mV. The nearest VDD
+column is 7.7 um away and gives 3.8 mV.
+
+Landings
+~~~~~~~~
+
+M8 runs parallel to the M6 pins, so M7 straps land the mesh on them. A pin
+0.288 um wide has 1.32 ohm/um, so a pin's 2.56 mA loses 1.7 mV for every
+micron between the pin's middle and the landings on either side of it. One
+M7 pair therefore stands on the middle of every partition's pins, with its
+VDD and VSS straps 0.31 um either side of it. The pin then costs
+2.56 mA x 1.32 ohm/um x 0.31 um = 1.0 mV, and the V6 array under the strap
+(7 x 4 cuts at 0.078 um, 0.29 ohm) another 0.75 mV. The V7 arrays between M7
+and M8 (7 x 26 cuts) and the V8 arrays between M8 and M9 (17 x 18 cuts at
+0.114 um) add a fraction of a millivolt. The other pairs follow every
+21.6 um. They serve the partitions' current as it really is, spread along
+the pins, where 2.56 mA over 292 um with a landing every 21.6 um drops
+0.7 mV in the pin. The same pairs land on the top's own M6 straps in the
+channels and strips.
+
+The pairs take 1.1 um of every 21.6 um, 5% of the tracks of M7, which stays
+the top's signal layer. Stacked vias from M9 down to M6 would have saved M7
+straps, but they need landing pads on M8 too, and between M8 straps this
+dense the 1 um of space that the deck wants leaves no room for the pads of
+the other rail.
+
+Pads
+~~~~
+
+A bump feeds the M9 straps under its pad. Next to a slice's centre line about
+four bumps of a rail carry most of the slice's 48.7 mA, 12 mA each, and the
+current spreads out of the pad into a mesh of 1.2 ohm a square. From a pad of
+equivalent radius a to a distance of 25 um that costs about
+12 mA x 1.2 ohm / 2 pi x ln(25 / a). A 16 um pad (a = 9 um, two or three
+straps of its rail) costs 2.3 mV, and a 6 um pad on a single strap 4.6 mV.
+
+Result
+~~~~~~
+
+The estimate for a slice's VSS pins adds up to 6.5 mV on the mesh, 2.3 mV
+out of the pads and 1.75 mV in the landing, 10.5 mV or 1.5%. It is on the
+safe side, because the current also reaches the line from the bumps north and
+south of the slice. The first grid (run r4) had M8 and M9 straps of 1.6 um
+every 50 um a rail, a sheet of 12.5 ohm a square, single-point bumps of
+1.6 um and M7 pairs every 10.8 um at no fixed place on the pins. The drop
+analysis of the sign-off, run on the routed top of run r4 with its M7 to M9
+grid and bumps replaced by this grid, gives the following.
+
+========== ====== ====== ==========================================
+grid       VDD    VSS    worst point
+========== ====== ====== ==========================================
+run r4     8.51%  5.85%  u_slice3, both rails
+this grid  0.77%  0.81%  top cells north of u_slice1 (VDD), u_slice3
+                         (VSS)
+========== ====== ====== ==========================================
+
+With the slice's own drop (0.57% on VDD, 0.54% on VSS) the worst rail drops
+1.35% in all, against the limit of 3%. The SRAM figures rest on an assumed
+power and typical-only models, so every drop figure here is an estimate.
 
 Scan
 ----

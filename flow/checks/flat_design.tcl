@@ -147,6 +147,14 @@ foreach level {tbc_slice tbc_extract} {
     }
 }
 
+# Test controls in functional mode
+# The flow's constraints leave scan_en and test_mode free, so that the
+# repair also sees the shift paths. In operation both are 0, as in the
+# sign-off's functional mode, and shift mode times the chains.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
 # Extra constraints, for a test of the checks
 if {[info exists ::env(EXTRA_CONSTRAINTS)]} {
     source [input_file EXTRA_CONSTRAINTS ""]

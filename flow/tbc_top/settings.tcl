@@ -27,12 +27,12 @@ set pad_buffer BUFx4_ASAP7_75t_L
 set tap_offset 2.0
 set line_spacing 60.0
 # Delays at SS with placement parasitics: a trunk stage about 50 ps, a
-# line repeater with its 60 um about 40 ps, a short buffer about 30 ps, and
-# a top register group's gate and leaf tree about 120 ps.
+# line repeater with its 60 um about 40 ps and a short buffer about 30 ps.
 set trunk_stage 50.0
 set line_stage 40.0
 set pad_stage 30.0
-set group_latency 120.0
+set register_gate_master ICGx3_ASAP7_75t_R
+set free_fanout 40
 # clk_axi is made again after the tree, so that its registers are balanced
 # with the rest of clk's, and no repair clones the divider's clock gate.
 set generated_clocks_after_tree 1
@@ -52,6 +52,7 @@ set routing_adjustment 0.25
 # Power grid
 set grid_top_layer M9
 set bump_pitch 50.0
+set bump_size 16.0
 
 # Placement
 set place_buffer_gain 0

@@ -4,8 +4,9 @@
 # channel between u_slice1 and u_slice2, and from there to a tap beside
 # every partition's clock pin. Each branch has the same wire length, with a
 # detour where the pin is near the centre. The top's own register groups
-# hang on the nearest tap behind a line of buffers that stands for the
-# partition's own tree, as its timing view gives it.
+# hang on the nearest tap behind a line of buffers that makes up the
+# partition's insertion delay, as its timing view gives it, beyond the
+# group's own leaf tree as measured after the tree builder has made it.
 
 source $project/flow/scripts/clock_cells.tcl
 
@@ -143,19 +144,11 @@ dict for {name tap} $taps {
 }
 
 # Register groups of the top
-# A gate stands at the centre of its registers, and the free registers get
-# one matching buffer for each tap that they are nearest to.
-set groups {}
-foreach gate $register_gates {
-    set points {}
-    foreach load [loads [output_net $gate]] {
-        lappend points [pin_center $load]
-    }
-    lappend groups [list $gate [centre_of_points $points]]
-}
-set free_by_tap [dict create]
-foreach iterm $free_sinks {
-    lassign [pin_center $iterm] x y
+# A gate stands at the centre of its registers. The free registers near a
+# tap are cut into bands of at most free_fanout along the longer side of
+# their spread, and each band gets one matching buffer at its centre.
+proc nearest_tap {x y} {
+    global tap_nets
     set nearest ""
     set best inf
     dict for {name tap} $tap_nets {
@@ -166,75 +159,72 @@ foreach iterm $free_sinks {
             set nearest $name
         }
     }
-    dict lappend free_by_tap $nearest $iterm
+    return $nearest
 }
-set leaf_nets {}
-dict for {name sinks} $free_by_tap {
+
+proc sinks_centre {sinks} {
     set points {}
     foreach iterm $sinks {
         lappend points [pin_center $iterm]
     }
-    lassign [centre_of_points $points] x y
-    set inst [new_cell $free_buffer clock_free_$name $x $y]
-    set free_net [odb::dbNet_create $block clock_free_$name]
-    $free_net setSigType CLOCK
-    [$inst findITerm Y] connect $free_net
-    foreach iterm $sinks {
-        $iterm connect $free_net
-    }
-    lappend groups [list $inst [list $x $y]]
-    lappend leaf_nets $free_net
+    return [centre_of_points $points]
 }
 
-# Delay lines
-# A group's line starts at its nearest tap and runs along the tap's channel
-# and then along the group's strip, so its buffers stand outside the
-# partitions. Repeaters every line_spacing carry the edge over the distance,
-# and short buffers at the group's end make up what the partition's own tree
-# takes beyond the group's gate and leaf tree.
-proc along_line {tap_x tap_y x y distance} {
-    set along [expr {abs($x - $tap_x)}]
-    if {$distance <= $along} {
-        return [list [expr {$tap_x + ($x > $tap_x ? 1 : -1) * $distance}] $tap_y]
+set groups {}
+foreach gate $register_gates {
+    set sinks [loads [output_net $gate]]
+    lassign [sinks_centre $sinks] x y
+    $gate setLocation [expr {int($x)}] [expr {int($y)}]
+    $gate setPlacementStatus PLACED
+    # The constraints find the divider's gate by its cell, so it keeps it.
+    if {![string match *divider* [$gate getName]]} {
+        $gate swapMaster [$db findMaster $register_gate_master]
     }
-    return [list $x [expr {$tap_y + ($y > $tap_y ? 1 : -1) * ($distance - $along)}]]
+    lappend groups [list $gate [$gate findITerm CLK] $sinks $x $y]
 }
 
-foreach group $groups {
-    lassign $group root position
-    lassign $position x y
-    set nearest ""
-    set best inf
-    dict for {name tap} $tap_nets {
-        lassign $tap tap_net tap_x tap_y
-        set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-        if {$distance < $best} {
-            set best $distance
-            set nearest $name
+set free_by_tap [dict create]
+foreach iterm $free_sinks {
+    lassign [pin_center $iterm] x y
+    dict lappend free_by_tap [nearest_tap $x $y] $iterm
+}
+set leaf_nets {}
+dict for {name sinks} $free_by_tap {
+    set xs [lmap iterm $sinks {lindex [pin_center $iterm] 0}]
+    set ys [lmap iterm $sinks {lindex [pin_center $iterm] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -index 1 [lmap iterm $sinks {list $iterm [lindex [pin_center $iterm] $axis]}]]
+    set parts [expr {int(ceil([llength $sorted] / double($free_fanout)))}]
+    set size [expr {int(ceil([llength $sorted] / double($parts)))}]
+    for {set part 0} {$part < $parts} {incr part} {
+        set members [lmap item [lrange $sorted [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {lindex $item 0}]
+        lassign [sinks_centre $members] x y
+        set inst [new_cell $free_buffer clock_free_${name}_$part $x $y]
+        set free_net [odb::dbNet_create $block clock_free_${name}_${part}_net]
+        $free_net setSigType CLOCK
+        [$inst findITerm Y] connect $free_net
+        foreach iterm $members {
+            $iterm connect $free_net
         }
+        lappend groups [list $inst [$inst findITerm A] $members $x $y]
+        lappend leaf_nets $free_net
     }
-    lassign [dict get $tap_nets $nearest] net tap_x tap_y insertion
-    set length [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-    set repeaters [expr {int(ceil([um $length] / $line_spacing)) - 1}]
-    set pads [expr {max(0, round(($insertion - $group_latency - ($repeaters + 1) * $line_stage) / $pad_stage))}]
-    for {set stage 1} {$stage <= $repeaters} {incr stage} {
-        lassign [along_line $tap_x $tap_y $x $y [expr {$length * $stage / ($repeaters + 1.0)}]] line_x line_y
-        set net [new_buffer $line_buffer "clock_line_[$root getName]_$stage" $line_x $line_y $net]
-    }
-    for {set stage 1} {$stage <= $pads} {incr stage} {
-        set net [new_buffer $pad_buffer "clock_pad_[$root getName]_$stage" $x $y $net]
-    }
+}
+foreach group $groups {
+    lassign $group root input
     if {[string match ICG* [master_of $root]]} {
-        $root setLocation [expr {int($x)}] [expr {int($y)}]
-        $root setPlacementStatus PLACED
-        [$root findITerm CLK] connect $net
         lappend leaf_nets [output_net $root]
-    } else {
-        [$root findITerm A] connect $net
     }
 }
 
 # Leaf trees
+# Every group's root hangs on its nearest tap while the tree builder makes
+# the leaf trees, so that the delay from each root to its registers can be
+# measured.
+foreach group $groups {
+    lassign $group root input sinks x y
+    $input connect [lindex [dict get $tap_nets [nearest_tap $x $y]] 0]
+}
 set leaf_names {}
 foreach net $leaf_nets {
     lappend leaf_names [$net getName]
@@ -242,3 +232,113 @@ foreach net $leaf_nets {
 clock_tree_synthesis -clk_nets $leaf_names -sink_clustering_enable \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_size 20 -sink_clustering_max_diameter 40
+
+set_propagated_clock [all_clocks]
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc arrival {iterm} {
+    return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [arrival $iterm]}]
+    }
+    return [expr {$sum / [llength $iterms]}]
+}
+estimate_parasitics -placement
+set leaf_delay {}
+foreach group $groups {
+    lassign $group root input sinks
+    dict set leaf_delay [$root getName] [expr {[mean_arrival $sinks] - [arrival $input]}]
+}
+
+# Target
+# The top's registers aim at the mean arrival of the partitions' registers:
+# each partition pin's arrival plus the partition's insertion delay.
+set sum 0.0
+dict for {name tap} $taps {
+    lassign $tap x y iterm insertion
+    set sum [expr {$sum + [arrival $iterm] + $insertion}]
+}
+set target [expr {$sum / [dict size $taps]}]
+
+# Sources
+# A line may start at any buffer of the trunk. Each group takes the latest
+# one from which its line and leaf tree still reach the target, so that the
+# groups near the extractor, whose tree is shorter, start ahead of its tap.
+set sources {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_(spine|centre|branch|tap)} [$inst getName]]} {
+        set output [$inst findITerm Y]
+        lassign [$inst getLocation] x y
+        lappend sources [list [$output getNet] $x $y [arrival $output]]
+    }
+}
+
+# Delay lines
+# A group's line runs along the source's channel and then along the
+# group's strip, so its buffers stand outside the partitions. Repeaters
+# every line_spacing carry the edge over the distance, and short buffers at
+# the group's end make up the rest.
+proc along_line {from_x from_y x y distance} {
+    set along [expr {abs($x - $from_x)}]
+    if {$distance <= $along} {
+        return [list [expr {$from_x + ($x > $from_x ? 1 : -1) * $distance}] $from_y]
+    }
+    return [list $x [expr {$from_y + ($y > $from_y ? 1 : -1) * ($distance - $along)}]]
+}
+
+proc add_pads {name count x y net} {
+    global pad_buffer pads_of
+    for {set stage 1} {$stage <= $count} {incr stage} {
+        dict incr pads_of $name
+        set net [new_buffer $pad_buffer "clock_pad_${name}_[dict get $pads_of $name]" $x $y $net]
+    }
+    return $net
+}
+
+set pads_of {}
+foreach group $groups {
+    lassign $group root input sinks x y
+    set name [$root getName]
+    set best ""
+    foreach source $sources {
+        lassign $source net from_x from_y from_arrival
+        set length [expr {abs($x - $from_x) + abs($y - $from_y)}]
+        set segments [expr {max(1, int(ceil([um $length] / $line_spacing)))}]
+        set spare [expr {$target - $from_arrival - $segments * $line_stage - [dict get $leaf_delay $name]}]
+        if {$best eq "" || ($spare >= 0 && ($best_spare < 0 || $spare < $best_spare)) || ($spare < 0 && $best_spare < 0 && $spare > $best_spare)} {
+            set best $source
+            set best_spare $spare
+            set best_segments $segments
+        }
+    }
+    lassign $best net from_x from_y
+    $input disconnect
+    set length [expr {abs($x - $from_x) + abs($y - $from_y)}]
+    for {set stage 1} {$stage < $best_segments} {incr stage} {
+        lassign [along_line $from_x $from_y $x $y [expr {$length * $stage / double($best_segments)}]] line_x line_y
+        set net [new_buffer $line_buffer "clock_line_${name}_$stage" $line_x $line_y $net]
+    }
+    # The first estimate leaves one short buffer out, so that the
+    # correction below only adds.
+    set net [add_pads $name [expr {max(0, int($best_spare / $pad_stage) - 1)}] $x $y $net]
+    $input connect $net
+}
+
+# Correction
+# The lines are measured once and each group that arrives early by half a
+# short buffer or more gets the short buffers that it lacks.
+estimate_parasitics -placement
+foreach group $groups {
+    lassign $group root input sinks x y
+    set early [expr {$target - [mean_arrival $sinks]}]
+    set count [expr {round($early / $pad_stage)}]
+    if {$count > 0} {
+        set net [$input getNet]
+        $input disconnect
+        $input connect [add_pads [$root getName] $count $x $y $net]
+    }
+}

@@ -278,10 +278,11 @@ foreach inst [$block getInsts] {
 }
 
 # Delay lines
-# A group's line runs along the source's channel and then along the
-# group's strip, so its buffers stand outside the partitions. Repeaters
-# every line_spacing carry the edge over the distance, and short buffers at
-# the group's end make up the rest.
+# A group's line starts with a short buffer beside its source, so that the
+# trunk sees one small input for each line and not its wire. It runs along
+# the source's channel and then along the group's strip, so its buffers
+# stand outside the partitions. Repeaters every line_spacing carry the edge
+# over the distance, and short buffers at the group's end make up the rest.
 proc along_line {from_x from_y x y distance} {
     set along [expr {abs($x - $from_x)}]
     if {$distance <= $along} {
@@ -308,7 +309,7 @@ foreach group $groups {
         lassign $source net from_x from_y from_arrival
         set length [expr {abs($x - $from_x) + abs($y - $from_y)}]
         set segments [expr {max(1, int(ceil([um $length] / $line_spacing)))}]
-        set spare [expr {$target - $from_arrival - $segments * $line_stage - [dict get $leaf_delay $name]}]
+        set spare [expr {$target - $from_arrival - $pad_stage - $segments * $line_stage - [dict get $leaf_delay $name]}]
         if {$best eq "" || ($spare >= 0 && ($best_spare < 0 || $spare < $best_spare)) || ($spare < 0 && $best_spare < 0 && $spare > $best_spare)} {
             set best $source
             set best_spare $spare
@@ -317,6 +318,7 @@ foreach group $groups {
     }
     lassign $best net from_x from_y
     $input disconnect
+    set net [new_buffer $pad_buffer "clock_start_$name" $from_x $from_y $net]
     set length [expr {abs($x - $from_x) + abs($y - $from_y)}]
     for {set stage 1} {$stage < $best_segments} {incr stage} {
         lassign [along_line $from_x $from_y $x $y [expr {$length * $stage / double($best_segments)}]] line_x line_y

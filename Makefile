@@ -120,7 +120,22 @@ build/%/5_3_route.odb: build/%/route.stamp
 build/%/5_2_global_repaired.odb: build/%/route.stamp
 	LEVEL=$* $(REPAIR_CORNERS) ROUTE_STOP=global $(OPENROAD) -log build/$*/logs/global_route.log flow/scripts/route.tcl
 
-build/%/final.stamp: build/%/5_3_route.odb flow/scripts/final.tcl flow/scripts/timing.tcl $(LOAD_SCRIPTS) \
+# ECO on the routed database: setup at SS, then hold at FF, one corner a
+# session. The routed input is extracted in a session of its own, and the
+# last session times the result at SS again.
+build/%/eco.stamp: build/%/5_3_route.odb flow/scripts/eco.tcl flow/scripts/net_names.tcl $(LOAD_SCRIPTS) \
+                   flow/constraints/%.func.sdc FORCE
+	$(stamp)
+
+ECO = $(OPENROAD) -log build/$*/logs/eco_$(1).log flow/scripts/eco.tcl
+
+build/%/5_4_eco.odb: build/%/eco.stamp
+	LEVEL=$* ECO_STEP=extract $(call ECO,extract)
+	LEVEL=$* ECO_STEP=setup CORNER=SS THREADS=$(ROUTE_THREADS) $(call ECO,setup)
+	LEVEL=$* ECO_STEP=hold CORNER=FF THREADS=$(ROUTE_THREADS) $(call ECO,hold)
+	LEVEL=$* ECO_STEP=check CORNER=SS $(call ECO,check)
+
+build/%/final.stamp: build/%/5_4_eco.odb flow/scripts/final.tcl flow/scripts/net_names.tcl flow/scripts/timing.tcl $(LOAD_SCRIPTS) \
                      flow/constraints/%.func.sdc FORCE
 	$(stamp)
 
@@ -227,7 +242,7 @@ build/%/6_final.png: build/%/6_final.odb flow/scripts/image.tcl flow/scripts/ima
 	klayout -zz -r flow/scripts/image.py -rd outlines=build/$*/6_final.outlines -rd png=$@
 
 # Targets by stage and level
-STAGES = synth floorplan pdn place cts route final gds image
+STAGES = synth floorplan pdn place cts route eco final gds image
 STAGE_FILE_synth = 1_synth.v
 STAGE_FILE_floorplan = 2_floorplan.odb
 STAGE_FILE_pdn = 3_pdn.odb
@@ -235,6 +250,7 @@ STAGE_FILE_place = 4_place.odb
 STAGE_FILE_cts = 5_cts.odb
 STAGE_FILE_global = 5_2_global_repaired.odb
 STAGE_FILE_route = 5_3_route.odb
+STAGE_FILE_eco = 5_4_eco.odb
 STAGE_FILE_final = 6_final.odb
 STAGE_FILE_gds = 6_final.gds
 STAGE_FILE_image = 4_place.png

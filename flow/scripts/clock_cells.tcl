@@ -47,12 +47,15 @@ proc new_cell {master name x y} {
     return $inst
 }
 
-# A buffer at (x, y) whose input joins net and whose output drives a new net
+# A buffer at (x, y) whose input joins net and whose output drives a new net.
+# The net's name differs from the buffer's, because SPEF names a net's
+# inner nodes NET:INDEX, which readers take for a pin of an instance of the
+# same name.
 proc new_buffer {master name x y net} {
     global block
     set inst [new_cell $master $name $x $y]
     [$inst findITerm A] connect $net
-    set out [odb::dbNet_create $block $name]
+    set out [odb::dbNet_create $block ${name}_net]
     $out setSigType CLOCK
     [$inst findITerm Y] connect $out
     return $out

@@ -2,19 +2,11 @@
 
 source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
 
-read_db $build/5_3_route.odb
+read_db $build/5_4_eco.odb
 set block [ord::get_db_block]
 set reports $build/reports
 
-# Net names
-# SPEF names a net's inner nodes NET:INDEX, which a reader takes for a pin
-# of an instance of the same name, so a net named like an instance gets a
-# suffix.
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
-    }
-}
+source $project/flow/scripts/net_names.tcl
 
 # Fill
 # Filler cells carry the rails and wells through every gap in the rows,

@@ -1,0 +1,288 @@
+# ECO on the routed database: setup at SS, hold at FF, changed nets routed again
+
+source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
+
+# One session a step: extract, setup (SS), hold (FF), check (SS)
+set step $::env(ECO_STEP)
+set input [dict get {extract 5_3_route setup 5_3_route hold 5_4_1_setup check 5_4_eco} $step]
+set reports $build/reports
+
+read_db $build/$input.odb
+set block [ord::get_db_block]
+source $project/flow/scripts/net_names.tcl
+
+# Parasitics of the input
+# extract_parasitics rewrites the wires of every net in its own order and
+# drops the router's patches. A detailed route on such wires broke 608 nets
+# that no edit had touched, so the input is extracted in a session of its
+# own, and a routing session extracts only once its database is written.
+if {$step eq "extract"} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/$input.spef
+    file delete {*}[glob -nocomplain $reports/eco_blocked_*.txt]
+    exit
+}
+
+set ::clock_tree_built 1
+read_sdc $project/flow/constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_routing_layers -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+read_spef $build/$input.spef
+
+# Figures
+proc violators {side} {
+    return [llength [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+}
+
+proc routing_violations {report} {
+    if {![file exists $report]} {
+        return -
+    }
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    return $count
+}
+
+proc record {when note} {
+    global level corner reports step
+    report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/eco_${step}_setup_${corner}_$when.txt
+    report_checks -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/eco_${step}_hold_${corner}_$when.txt
+    set summary [open $reports/timing_summary.txt a]
+    puts $summary [format "%-12s %-10s %10.1f %10.1f %10.1f %10s  %s: %d setup and %d hold endpoints failing, %s" \
+        $level "eco $corner" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] - $when [violators max] [violators min] $note]
+    close $summary
+}
+
+set input_report [dict get {setup route_drc.rpt hold eco_drc_setup.rpt check eco_drc_hold.rpt} $step]
+set input_violations "[routing_violations $reports/$input_report] routing violations"
+if {$step eq "check"} {
+    record after "$input_violations, both rounds"
+    exit
+}
+record before $input_violations
+set output [dict get {setup 5_4_1_setup hold 5_4_eco} $step]
+
+# Cells and connections before the change
+set cells {}
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+set connections {}
+foreach net [$block getNets] {
+    dict set connections [$net getName] [net_pins $net]
+}
+
+proc setup_slacks {pins} {
+    set slacks {}
+    foreach path [find_timing_paths -path_delay max -to $pins -group_path_count [llength $pins] -endpoint_path_count 1] {
+        dict set slacks [get_full_name [get_property $path endpoint]] [list [get_full_name [get_property $path endpoint_clock_pin]] [get_property $path slack]]
+    }
+    return $slacks
+}
+
+# Repair
+# Setup repair keeps every buffer, so that no hold buffer of the earlier
+# stages goes. Both margins are those of the clock tree stage.
+global_route -start_incremental
+set slack_record $build/5_4_1_setup_slack.txt
+set setup_margin 10
+# Slew and capacitance first in each round, at its own corner, since
+# routed wires run longer than the estimates that the earlier repairs saw.
+repair_design
+if {$step eq "setup"} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+} else {
+    # Setup margin at SS
+    # This session sees FF only. Each register that had less than 150 ps of
+    # setup slack at SS after the setup round gets extra setup uncertainty
+    # at its clock pin, so that hold repair adds at most the delay that SS
+    # affords. A hold buffer took 35 to 41 ps at SS and 15 to 19 ps at FF,
+    # so FF delay counts two and a half times.
+    set file [open $slack_record]
+    set slow [read $file]
+    close $file
+    set clock_pins {}
+    if {[dict size $slow] > 0} {
+        set endpoints [get_pins [dict keys $slow]]
+        set clock_pins [get_pins [lsort -unique [lmap {pin value} $slow {lindex $value 0}]]]
+        set fast [setup_slacks $endpoints]
+        set_clock_uncertainty -setup 0 $clock_pins
+        set uncertainty {}
+        dict for {pin value} [setup_slacks $endpoints] {
+            lassign $value clock_pin slack_without
+            set allowed [expr {([lindex [dict get $slow $pin] 1] - $setup_margin) / 2.5}]
+            set needed [expr {$slack_without - min($allowed, [lindex [dict get $fast $pin] 1])}]
+            if {![dict exists $uncertainty $clock_pin] || $needed > [dict get $uncertainty $clock_pin]} {
+                dict set uncertainty $clock_pin $needed
+            }
+        }
+        dict for {clock_pin value} $uncertainty {
+            set_clock_uncertainty -setup $value [get_pins $clock_pin]
+        }
+    }
+    repair_timing -hold -hold_margin 10
+    if {[llength $clock_pins] > 0} {
+        unset_clock_uncertainty -setup $clock_pins
+    }
+}
+
+# Placement of the changed cells
+# Unchanged cells are locked, so only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+        lappend locked $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach {inst status} $locked {
+    $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+# Nets to route again
+# A net is routed again when its pins changed, or when a cell on it moved or
+# took a master whose pin has other shapes. Threshold swaps keep the shapes,
+# and their nets keep their wires.
+proc pin_shapes {master_name mterm_name} {
+    set mterm [[[ord::get_db] findMaster $master_name] findMTerm $mterm_name]
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return [lsort $shapes]
+}
+
+set changed {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+        dict set changed $name $net
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lassign [dict get $cells [$inst getName]] master location orient
+        set pin [[$iterm getMTerm] getName]
+        set new_master [[$inst getMaster] getName]
+        if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]
+            || ($master ne $new_master && [pin_shapes $master $pin] ne [pin_shapes $new_master $pin])} {
+            dict set changed $name $net
+            break
+        }
+    }
+}
+dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_eco_$step.rpt
+
+# Detailed route
+# The router can stop on a pin that it finds without an access point, on a
+# net that no edit touched (DRT-1231). The step then writes those nets to a
+# file and fails, and when it runs again their wires go too.
+# A round without changes keeps the routed input as it is.
+set blocked_record $reports/eco_blocked_$step.txt
+set blocked {}
+if {[file exists $blocked_record]} {
+    set file [open $blocked_record]
+    foreach name [split [string trim [read $file]] \n] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![dict exists $changed $name]} {
+            dict set blocked $name $net
+        }
+    }
+    close $file
+}
+set routing_note "$input_violations, no net changed"
+if {[dict size $changed] + [dict size $blocked] > 0} {
+    dict for {name net} $blocked {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set file [open $reports/eco_nets_$step.txt w]
+    puts $file [join [concat [dict keys $changed] [dict keys $blocked]] \n]
+    close $file
+    puts "ECO: [dict size $changed] nets changed, [dict size $blocked] more on pins the router found without access"
+
+    set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+    set_thread_count $threads
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/eco_drc_$step.rpt -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        set file [open $blocked_record a]
+        foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 $slash-1]]
+            if {$inst ne "NULL"} {
+                puts $file [[[$inst findITerm [string range $pin $slash+1 end]] getNet] getName]
+            }
+        }
+        close $file
+        error "detailed route stopped ($message)"
+    }
+
+    # Connectivity
+    # The router checks every net at its end and stops on an open.
+    check_antennas -report_file $reports/eco_antennas_$step.txt
+    if {![design_is_routed -verbose]} {
+        error "nets without wires after the ECO route"
+    }
+    set rerouted [expr {[dict size $changed] + [dict size $blocked]}]
+    set routing_note "[routing_violations $reports/eco_drc_$step.rpt] routing violations, $rerouted nets routed again"
+} elseif {[file exists $reports/$input_report]} {
+    file copy -force $reports/$input_report $reports/eco_drc_$step.rpt
+}
+write_db $build/$output.odb
+
+# Timing on the new routes
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/$output.spef
+record after $routing_note
+
+# Setup slack for the hold round
+# Only endpoints at a register or memory clock pin are kept. Uncertainty at
+# a clock gate's pin would reach every register behind the gate.
+if {$step eq "setup"} {
+    set file [open $slack_record w]
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 150] {
+        set clock_pin [get_property $path endpoint_clock_pin]
+        if {[$path is_output_delay] || $clock_pin eq "" || ![get_property $clock_pin is_register_clock]} {
+            continue
+        }
+        puts $file [list [get_full_name [get_property $path endpoint]] [list [get_full_name $clock_pin] [get_property $path slack]]]
+    }
+    close $file
+}

@@ -7,7 +7,9 @@ timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. Each row below is a fault shown with such a case.
 Rows R1 to R8 came out of that review, rows R9 to R13 were found later by
 reading the plan, and row R14 by a testbench run that cut spectra shorter
-than any earlier run. The specification and the interface specification already
+than any earlier run. Rows R15 to R19 came out of a second review of the
+same kind, of the designed clock trees and the new clock pin places, by a
+reviewer who was given only the requirements and the revised specification. The specification and the interface specification already
 carry every fix, and the fix column says where.
 
 The table was made by reading the plan, and the last column names the
@@ -186,3 +188,58 @@ read from the router's congestion map in run r4.
        Capture control).
      - ``test=registers`` cuts spectra down to three beats; the closer case
        was run once on a scratch copy of the bench and fails as described
+   * - R15
+     - With the stated stage delays the slice registers end 487 to 574 ps
+       after the ``clk`` pin and the extractor's 463 to 541 ps, 111 ps apart
+       at SS, because the extractor's tree is 54 to 63 ps shorter and its
+       longer branch costs only 15 to 30 ps more. A request launched at
+       463 ps and caught at 574 ps also eats the hold margin of the ``rq_``
+       ports at FF.
+     - high
+     - A branch gets one more ``BUFx16f`` beside the centre for every 50 ps
+       by which its partition's insertion delay, read from its timing view,
+       falls short of the longest (specification, section Clock tree, Top).
+     - run r5: the extractor's pin is fed 50 ps after the slices' pins, and
+       ``flow/checks/clock_tree.tcl`` reads every sink of every level
+   * - R16
+     - The top's delay lines were sized by buffer count alone. Over the
+       209 um from its tap, the line of the ingest skid registers of
+       ``u_slice0`` takes 246 to 263 ps with ``BUFx4`` buffers, so those
+       registers end at 616 to 633 ps, over 600 ps and 153 to 170 ps after
+       the earliest extractor register.
+     - high
+     - A line gets a ``BUFx12`` repeater every 60 um, and short buffers only
+       for what remains after the group's leaf tree, which is measured after
+       the tree builder has made it. Each line starts at the latest trunk
+       buffer from which it can still meet the target, and a measured
+       correction follows.
+     - run r5: the top's own registers arrive 491 to 539 ps at SS at
+       placement parasitics, against 434 to 681 ps with lines by count
+   * - R17
+     - The specification said that only trunks, taps and gates toggle at
+       idle, but 173 ``clk_axi`` registers and, by the reviewer's count,
+       2,560 depth-table registers have no gate.
+     - low
+     - No change. The depth-table registers of each slice stand behind
+       ``u_gate_config`` and the top's behind ``u_depth_gate``, so only the
+       ``clk_axi`` registers and the few free registers toggle. The text now
+       names the free registers.
+     - the idle power check, ``make check-idle-power``
+   * - R18
+     - The ``ICGx8DC`` that drives both 25 fF clock pins of an accumulator
+       file gives 67 ps of slew at TT, and the top's centre buffer, which
+       drives five branches, 95 to 117 ps at the tap inputs.
+     - low
+     - The top's centre is a ``BUFx24``. The accumulator files keep one gate
+       for both pins, since the slew limit of the sign-off (60 ps at TT)
+       applies to registers. Both figures stay well inside the Liberty
+       limit of 320 ps.
+     - signoff checks clocks and electrical on every level
+   * - R19
+     - The top's trunk runs on M7 over the slices, where the first grid put
+       M7 power straps every 10.8 um, parallel to the trunk and with no
+       tracks kept for it.
+     - low
+     - The new grid keeps M7 to landing pairs every 21.6 um, 5% of its
+       tracks (specification, section Power grid).
+     - run r5: the top routes with no overflow and no router violation

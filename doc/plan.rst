@@ -644,8 +644,10 @@ Each lockup latch of a scan chain stands beside the ``clk_axi`` register that
 drives it.
 
 Every SRAM clock pin is a leaf behind the gate of its group. With ingest
-stalled and no trigger, only the trunks, the taps and the gates still
-toggle, because at idle the tree alone comes close to the 15% limit.
+stalled and no trigger, only the trunks, the taps, the gates, the matching
+buffers of the free registers with their leaf trees and the ``clk_axi``
+registers still toggle. This matters because at idle the tree alone comes
+close to the 15% limit.
 
 The first pass (runs r3 and r4) used the tree builder alone. It balanced the
 ungated registers of a partition against its gated groups with chains of up
@@ -865,9 +867,11 @@ extract   ``o_`` (both ways)    503 ps            650 ps           525 ps
 ========= ===================== ================= ================ ============
 
 The slack of every instance's port groups before the revision is in
-``runs/r4/flat_ports_func_ss.txt``. The layouts of runs r3 and r4 were made
-with the first set, and no layout has been made with the revised one yet, so
-the slack after the revision is not measured.
+``runs/r4/flat_ports_func_ss.txt``. The flat check writes the same figures
+for the current layouts as a table (``ports.rst`` among its reports), with
+setup and hold in ``func`` mode at SS and FF. The partitions of run r5 were
+made with the revised set, but the top of run r5 has no routed layout, so
+the slack after the revision is not measured yet.
 
 Sizes and margins
 -----------------

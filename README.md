@@ -13,11 +13,14 @@ level `tbc_top`, with an AXI4-Lite register file on a divided 500 MHz clock.
 ![tbc_top routed, with the four slices in the west column and the extractor in the east column](runs/tbc_top_final.png)
 
 The RTL is frozen (commit bf4693b, outlines in the specification, section
-RTL freeze). Every level has been through scan, clock tree, routing and GDS
-once (runs r3 and r4), and `signoff` has run in full on each. **Nothing is
-signed off**: both partitions end OPEN on setup, slew and clock placement
-misses, and the top misses timing by much more, because its clock tree is not
-yet balanced against the partitions (runs/r4.rst).
+RTL freeze). **Nothing is signed off.** The partitions were laid out a second
+time (run r5) with designed clock trees, the revised port budgets and an ECO
+stage, and their remaining misses are a few picoseconds and a few slew and
+clock placement items (runs/r5.rst). The top was placed and given its own
+clock tree against them, but its global routing took the clock trunk round
+the slices and its detailed routing stopped at the slices' clock pins, so
+the top has no layout newer than run r4, and flat timing after the budget
+revision has not been measured.
 
 ## Targets and measured results
 
@@ -86,7 +89,7 @@ ASAP7 kit that comes with the flow.
 
     make layout          # every level to GDS, partitions first, in build/
     make gds-slice       # one stage of one level (synth, floorplan, pdn, place,
-                         # cts, global, route, final, gds; slice, extract, top)
+                         # cts, global, route, eco, final, gds; slice, extract, top)
     make signoff         # everything above, signoff on every level, and the own checks
     make handoff         # the top's GDS, LEF and Liberty, every level's netlist, SPEF and SDC
 

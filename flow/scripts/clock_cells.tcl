@@ -60,3 +60,15 @@ proc new_buffer {master name x y net} {
     [$inst findITerm Y] connect $out
     return $out
 }
+
+# Leaf trees below the given nets only, so that the builder never sees the
+# trunk above them
+proc leaf_trees {nets} {
+    set names {}
+    foreach net $nets {
+        lappend names [$net getName]
+    }
+    clock_tree_synthesis -clk_nets $names -sink_clustering_enable \
+        -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+        -sink_clustering_size 20 -sink_clustering_max_diameter 40
+}

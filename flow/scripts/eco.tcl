@@ -109,7 +109,9 @@ set slack_record $build/5_4_1_setup_slack.txt
 set setup_margin 10
 # Slew and capacitance first in each round, at its own corner, since
 # routed wires run longer than the estimates that the earlier repairs saw.
-repair_design
+# The sign-off's own extraction read the extractor's slews at FF up to 5%
+# above this session's, so slew is repaired with a 10% margin.
+repair_design -slew_margin 10
 if {$step eq "setup"} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 } else {

@@ -262,10 +262,4 @@ dict for {region gates} $by_region {
 }
 
 # Leaf trees
-set leaf_names {}
-foreach net $leaf_nets {
-    lappend leaf_names [$net getName]
-}
-clock_tree_synthesis -clk_nets $leaf_names -sink_clustering_enable \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_size 20 -sink_clustering_max_diameter 40
+leaf_trees $leaf_nets

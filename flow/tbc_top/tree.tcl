@@ -225,13 +225,7 @@ foreach group $groups {
     lassign $group root input sinks x y
     $input connect [lindex [dict get $tap_nets [nearest_tap $x $y]] 0]
 }
-set leaf_names {}
-foreach net $leaf_nets {
-    lappend leaf_names [$net getName]
-}
-clock_tree_synthesis -clk_nets $leaf_names -sink_clustering_enable \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_size 20 -sink_clustering_max_diameter 40
+leaf_trees $leaf_nets
 
 set_propagated_clock [all_clocks]
 proc pin_name {iterm} {

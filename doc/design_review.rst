@@ -196,11 +196,12 @@ read from the router's congestion map in run r4.
        463 ps and caught at 574 ps also eats the hold margin of the ``rq_``
        ports at FF.
      - high
-     - A branch gets one more ``BUFx16f`` beside the centre for every 50 ps
-       by which its partition's insertion delay, read from its timing view,
-       falls short of the longest (specification, section Clock tree, Top).
-     - run r5: the extractor's pin is fed 50 ps after the slices' pins, and
-       ``flow/checks/clock_tree.tcl`` reads every sink of every level
+     - Once the trunk is built, each partition's end (its pin's arrival plus
+       its insertion delay from its timing view) is measured, and a branch
+       that ends earlier than the latest gets short buffers ahead of its tap
+       (specification, section Clock tree, Top).
+     - run r5, at global route of the top; ``flow/checks/clock_tree.tcl``
+       reads every sink of every level once the top is routed
    * - R16
      - The top's delay lines were sized by buffer count alone. Over the
        209 um from its tap, the line of the ingest skid registers of
@@ -230,10 +231,11 @@ read from the router's congestion map in run r4.
        file gives 67 ps of slew at TT, and the top's centre buffer, which
        drives five branches, 95 to 117 ps at the tap inputs.
      - low
-     - The top's centre is a ``BUFx24``. The accumulator files keep one gate
-       for both pins, since the slew limit of the sign-off (60 ps at TT)
-       applies to registers. Both figures stay well inside the Liberty
-       limit of 320 ps.
+     - The top's trunk no longer has a centre that drives five branches
+       (each node of the strip drives one run along its channel). The
+       accumulator files keep one gate for both pins, since the slew limit
+       of the sign-off (60 ps at TT) applies to registers, and 67 ps stays
+       well inside the Liberty limit of 320 ps.
      - signoff checks clocks and electrical on every level
    * - R19
      - The top's trunk runs on M7 over the slices, where the first grid put
@@ -241,5 +243,8 @@ read from the router's congestion map in run r4.
        tracks kept for it.
      - low
      - The new grid keeps M7 to landing pairs every 21.6 um, 5% of its
-       tracks (specification, section Power grid).
-     - run r5: the top routes with no overflow and no router violation
+       tracks (specification, section Power grid). The global router still
+       took no M7 over the partitions, with or without the grid, so the
+       trunk now keeps to the strips and channels.
+     - run r5: global routing of the top with the trunk over the slices and
+       with the trunk in the channels

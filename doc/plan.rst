@@ -602,28 +602,30 @@ extractor's regions are smaller and measured 183 to 261 ps.
 Top
 ~~~
 
-The ``clk`` pin is at the north edge above the middle of the slices. The
-top's trunk runs south on M7 across ``u_slice0`` and ``u_slice1``, with a
-repeater in the channel between them, to a centre buffer in the channel
-between ``u_slice1`` and ``u_slice2``. Since the slices' clock pins are at
-the middle of their south edges, and ``u_slice2`` and ``u_slice3`` are
-mirrored, the four pins lie in the three channels: ``u_slice0`` in the upper,
+The ``clk`` pin is on the west edge, level with the channel between
+``u_slice1`` and ``u_slice2``. The slices' clock pins are at the middle of
+their south edges, and ``u_slice2`` and ``u_slice3`` are mirrored, so the
+four pins lie in the three channels: ``u_slice0`` in the upper,
 ``u_slice1`` and ``u_slice2`` facing each other in the middle one and
-``u_slice3`` in the lower. From the centre, a branch runs to a tap buffer
-beside each pin. The upper and lower branches are about 115 um long. The
-taps of ``u_slice1`` and ``u_slice2`` stand at the end of a detour of the
-same length along the middle channel, so that all four slices get the edge
-at the same time. The extractor's branch runs 160 um east along the middle
-channel to its west edge. Its own tree is about 55 ps shorter than the
-slice's, while its longer branch costs only 15 to 30 ps more, so a branch
-gets one more ``BUFx16f`` beside the centre for every 50 ps by which its
-partition's insertion delay falls short of the longest. The centre is a
-``BUFx24``, since it drives five branches.
+``u_slice3`` in the lower. The global router takes no M7 over the
+partitions (run r5), so the top's trunk keeps to the strips and channels.
+A root buffer by the pin feeds one node in the west strip level with each
+channel, over three wires of the same length (113 um, the middle node at
+the end of a detour up and down the strip), and each node feeds a tap
+beside each pin of its channel over 152 um along the channel, with a
+``BUFx16f`` repeater every 80 um. The extractor's branch runs from the root
+along the middle channel to its west edge, 309 um. Each partition's
+registers then end at its pin's arrival plus its insertion delay from its
+timing view, and a branch that ends earlier than the latest by half a short
+buffer or more gets short buffers ahead of its tap, measured once the trunk
+is built.
 
-The root buffer, the repeater and the centre cost 32, 76 and 67 ps, and a
-branch of about 115 um another 70 ps, so the slice pins see the edge at about
-250 ps. With the slice's own 240 to 325 ps, the slice registers end at 490 to
-575 ps, inside 600 ps.
+At placement parasitics and SS the root, a node and a tap cost 42, 65 and
+90 ps, so the slices' pins see the edge at 198 to 223 ps and the extractor's
+at 227 ps, and with their own trees the slices' registers end at 435 to
+547 ps. In the first version of run r5 the trunk ran down the middle of the
+slices on M7, 114 um shorter on paper, and the router took it round the
+slices instead.
 
 The top's own registers (the ingest skid buffers in the west strip, the
 AXI4-Lite slave, the register file and the output and trigger buffers in the

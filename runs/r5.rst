@@ -108,6 +108,20 @@ centre or spine buffers and their line buffers, and lie under the grid's M7
 landing pair on the middle of the partition's pins. The top has no final
 layout in this run.
 
+The trunk then moved to the strips and channels (specification, section
+Clock tree, Top). On a placement of the top with the clk pin moved to the
+west edge (scratch build of the committed flow, partitions by their views before
+the ECO), global routing kept the trunk in the channels, and at its
+parasitics the slices' pins got the edge at 218 to 224 ps and the
+extractor's at 266 ps, with two short buffers added to its branch by the
+measured correction. The top's own registers arrived at 476 to 633 ps, so
+with the partitions' trees every sink lies between about 449 and 633 ps:
+the groups of the east column (``clk_axi`` behind the divider's gate and
+the output skid buffer) arrive up to 150 ps after the extractor's registers,
+which read -60.6 ps of hold at global route. The first order of the next
+pass is lines from sources nearer the east column, and then the pin access
+of detailed routing.
+
 Grid
 ----
 
@@ -119,6 +133,7 @@ the first grid (``r5/tbc_top_ir_VDD.png``). It takes 5% of M7.
 Not run
 -------
 
-The top's detailed route, final layout, sign-off and GDS; flat timing,
-clock measure, idle power, SLVT share and channels on r5 layouts; the
-port slack after the budget revision, which needs a routed top.
+The top's detailed route, final layout, sign-off and GDS with the channel
+trunk; flat timing, the clock measure across the hierarchy, idle power and
+channels on r5 layouts; the port slack after the budget revision, which
+needs a routed top.

@@ -118,10 +118,10 @@ set sides [dict get {
         east {o_*}
     }
     tbc_top {
-        west {ch*}
+        west {ch* clk}
         south {trig_*}
         east {out_*}
-        north {s_axil_* axi_phase clk}
+        north {s_axil_* axi_phase}
     }
 } $level]
 set wrong_side {}

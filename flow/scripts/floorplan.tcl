@@ -232,10 +232,9 @@ switch $level {
         }
         set east_column [expr {$extract_x - $partition_channel / 2.0}]
         pin_group top $east_column $die_width {rst_n axil_rst_n s_axil_* axi_phase}
-        # The clock enters above the middle of the slices, where the top's
-        # trunk runs down across them to the channels.
-        set clock_x [expr {$slice_x + $slice_width / 2.0}]
-        pin_group top [expr {$clock_x - 1}] [expr {$clock_x + 1}] {clk}
+        # The clock enters on the west edge level with the channel between
+        # u_slice1 and u_slice2, where the top's trunk starts.
+        pin_group left [expr {$channel_middle - 1}] [expr {$channel_middle + 1}] {clk}
         pin_group bottom $east_column $die_width {trig_*}
         pin_group right $extract_y [expr {$extract_y + $extract_height}] {out_*}
         pin_group bottom 0 [expr {$east_column - 2}] {test_mode scan_en scan_in* scan_out*}

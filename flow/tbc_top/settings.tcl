@@ -19,16 +19,18 @@ set pin_layers_vertical {M5 M7}
 # Clock tree
 set root_buffer BUFx16f_ASAP7_75t_L
 set trunk_buffer BUFx16f_ASAP7_75t_L
-set centre_buffer BUFx24_ASAP7_75t_L
 set tap_buffer BUFx16f_ASAP7_75t_L
 set free_buffer BUFx12_ASAP7_75t_L
 set line_buffer BUFx12_ASAP7_75t_L
 set pad_buffer BUFx4_ASAP7_75t_L
 set tap_offset 2.0
+# Trunk buffers stand in the middle of the west strip, every 80 um along a
+# channel.
+set strip_offset 4.5
+set trunk_spacing 80.0
 set line_spacing 60.0
-# Delays at SS with placement parasitics: a trunk stage about 50 ps, a
-# line repeater with its 60 um about 40 ps and a short buffer about 30 ps.
-set trunk_stage 50.0
+# Delays at SS with placement parasitics: a line repeater with its 60 um
+# about 40 ps and a short buffer about 30 ps.
 set line_stage 40.0
 set pad_stage 30.0
 set register_gate_master ICGx3_ASAP7_75t_R

@@ -1,12 +1,11 @@
 # Clock tree of the top
 #
-# The trunk runs from the clk pin down across the slices to a centre in the
-# channel between u_slice1 and u_slice2, and from there to a tap beside
-# every partition's clock pin. Each branch has the same wire length, with a
-# detour where the pin is near the centre. The top's own register groups
-# hang on the nearest tap behind a line of buffers that makes up the
-# partition's insertion delay, as its timing view gives it, beyond the
-# group's own leaf tree as measured after the tree builder has made it.
+# The trunk runs from the clk pin in the west strip through the strip and
+# along the channels to a tap beside every partition's clock pin, with wires
+# of equal length to the slices' taps. The top's own register groups hang on
+# the trunk behind a line of buffers that makes up the partition's insertion
+# delay, as its timing view gives it, beyond the group's own leaf tree as
+# measured after the tree builder has made it.
 
 source $project/flow/scripts/clock_cells.tcl
 
@@ -75,24 +74,8 @@ foreach iterm $partition_pins {
     dict set taps [$inst getName] [list $x $y $iterm [partition_insertion [[$inst getMaster] getName]]]
 }
 
-# Centre
-# The slices' taps lie symmetric about the channel between u_slice1 and
-# u_slice2, and the centre stands at their mean.
-set slice_points {}
-dict for {name tap} $taps {
-    if {[string match u_slice* $name]} {
-        lappend slice_points [lrange $tap 0 1]
-    }
-}
-lassign [centre_of_points $slice_points] centre_x centre_y
-
-# Root and spine
-# The root buffer stands below the pin in the scan ring, and a repeater in
-# each channel that the spine crosses above the centre.
-set pin_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
-set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set root_y [expr {[$core yMax] - [dbu 2]}]
-set net [new_buffer $root_buffer clock_root $root_x $root_y $clock_net]
+# Channels
+# The gaps between vertically adjacent slices, with the middle of each.
 set slices {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "tbc_slice"} {
@@ -100,47 +83,102 @@ foreach inst [$block getInsts] {
     }
 }
 set slices [lsort -integer -decreasing -index 1 $slices]
-set repeater 0
+set channels {}
 foreach upper [lrange $slices 0 end-1] lower [lrange $slices 1 end] {
-    set channel_y [expr {([lindex $upper 1] + [lindex $lower 2]) / 2}]
-    if {$channel_y > $centre_y + [dbu $tap_offset]} {
-        set net [new_buffer $trunk_buffer clock_spine_[incr repeater] $centre_x $channel_y $net]
-    }
+    lappend channels [list [lindex $lower 2] [lindex $upper 1]]
 }
-set centre_net [new_buffer $centre_buffer clock_centre $centre_x $centre_y $net]
 
-# Branches
-# Every branch from the centre to a slice's tap buffer and on to its pin is
-# as long as the longest one. A tap near the centre stands at the end of a
-# detour along its channel, away from the pin and back. The extractor's
-# branch is longer, which its shorter tree makes up for.
-set branch_length 0.0
+proc channel_of {y} {
+    global channels
+    foreach channel $channels {
+        lassign $channel bottom top
+        if {$y >= $bottom && $y <= $top} {
+            return $channel
+        }
+    }
+    error "no channel holds [um $y]"
+}
+
+# Trunk
+# The global router takes no M7 over the partitions, so the trunk keeps to
+# the strips and channels. The root stands by the clk pin in the west strip,
+# level with a channel. It feeds a node in the west strip level with each
+# channel that holds a slice's tap, over wires of equal length with a detour
+# for the node nearest to it, and each node feeds its channel's taps along
+# the channel through repeaters. The extractor's branch runs from the root
+# along the root's channel.
+set pin_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set root_x [expr {[$core xMin] + [dbu $strip_offset]}]
+set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set root_net [new_buffer $root_buffer clock_root $root_x $root_y $clock_net]
+
+proc run_along {name from_x y to_x net} {
+    global trunk_buffer trunk_spacing
+    set length [expr {abs($to_x - $from_x)}]
+    set repeaters [expr {int(ceil([um $length] / $trunk_spacing)) - 1}]
+    for {set index 1} {$index <= $repeaters} {incr index} {
+        set x [expr {$from_x + ($to_x - $from_x) * $index / ($repeaters + 1.0)}]
+        set net [new_buffer $trunk_buffer clock_run_${name}_$index $x $y $net]
+    }
+    return $net
+}
+
+set rows [dict create]
 dict for {name tap} $taps {
-    lassign $tap x y
     if {[string match u_slice* $name]} {
-        set branch_length [expr {max($branch_length, abs($x - $centre_x) + abs($y - $centre_y))}]
+        lassign [channel_of [lindex $tap 1]] bottom top
+        dict lappend rows [expr {($bottom + $top) / 2}] $name
     }
 }
-# A partition whose own tree is shorter than the longest by a trunk stage
-# or more gets that many more buffers on its branch, beside the centre.
-set longest_insertion 0.0
-dict for {name tap} $taps {
-    set longest_insertion [expr {max($longest_insertion, [lindex $tap 3])}]
+set farthest 0
+foreach row [dict keys $rows] {
+    set farthest [expr {max($farthest, abs($row - $root_y))}]
 }
 set tap_nets [dict create]
-dict for {name tap} $taps {
-    lassign $tap x y iterm insertion
-    set direct [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-    set detour [expr {max(0.0, ($branch_length - $direct) / 2.0)}]
-    set buffer_x [expr {$x - $detour}]
-    set net $centre_net
-    set extra [expr {round(($longest_insertion - $insertion) / $trunk_stage)}]
-    for {set stage 1} {$stage <= $extra} {incr stage} {
-        set net [new_buffer $trunk_buffer clock_branch_${name}_$stage $centre_x $centre_y $net]
+dict for {row names} $rows {
+    set detour [expr {($farthest - abs($row - $root_y)) / 2}]
+    set node_y [expr {$row + ($row >= $root_y ? $detour : -$detour)}]
+    set node_net [new_buffer $trunk_buffer clock_node_[um $row] $root_x $node_y $root_net]
+    set tap_x [lindex [dict get $taps [lindex $names 0]] 0]
+    set net [run_along [um $row] $root_x $row $tap_x $node_net]
+    foreach name $names {
+        lassign [dict get $taps $name] x y iterm insertion
+        set tap_net [new_buffer $tap_buffer clock_tap_$name $x $y $net]
+        $iterm connect $tap_net
+        dict set tap_nets $name [list $tap_net $x $y $insertion]
     }
-    set tap_net [new_buffer $tap_buffer clock_tap_$name $buffer_x $y $net]
+}
+dict for {name tap} $taps {
+    if {[dict exists $tap_nets $name]} continue
+    lassign $tap x y iterm insertion
+    set net [run_along $name $root_x $root_y $x $root_net]
+    set tap_net [new_buffer $tap_buffer clock_tap_$name $x $y $net]
     $iterm connect $tap_net
     dict set tap_nets $name [list $tap_net $x $y $insertion]
+}
+
+# Branch correction
+# A partition's registers arrive at its pin's arrival plus its insertion
+# delay. A branch whose partition ends earlier than the latest by half a
+# short buffer or more gets short buffers ahead of its tap.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ends {}
+dict for {name tap} $tap_nets {
+    set insertion [lindex $tap 3]
+    dict set ends $name [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $insertion}]
+}
+set latest [tcl::mathfunc::max {*}[dict values $ends]]
+dict for {name end} $ends {
+    set count [expr {round(($latest - $end) / $pad_stage)}]
+    set buffer [$block findInst clock_tap_$name]
+    lassign [$buffer getLocation] x y
+    set input [$buffer findITerm A]
+    for {set stage 1} {$stage <= $count} {incr stage} {
+        set net [$input getNet]
+        $input disconnect
+        $input connect [new_buffer $pad_buffer clock_pad_branch_${name}_$stage $x $y $net]
+    }
 }
 
 # Register groups of the top
@@ -264,7 +302,7 @@ set target [expr {$sum / [dict size $taps]}]
 # groups near the extractor, whose tree is shorter, start ahead of its tap.
 set sources {}
 foreach inst [$block getInsts] {
-    if {[regexp {^clock_(spine|centre|branch|tap)} [$inst getName]]} {
+    if {[regexp {^clock_(root|node|run|tap)} [$inst getName]]} {
         set output [$inst findITerm Y]
         lassign [$inst getLocation] x y
         lappend sources [list [$output getNet] $x $y [arrival $output]]

@@ -4,11 +4,13 @@ Runs
 One row per run that decided something. Runs r1 and r2 stop at placement:
 their figures are at SS (0.63 V, 100 C) in func mode with 5% OCV, 30 ps setup
 uncertainty and ideal clocks, hold is at the same corner before any hold
-repair, and area is the synthesized cell area. Runs r3 and r4 reach GDS:
+repair, and area is the synthesized cell area. Runs r3, r4 and the partitions of r5 reach GDS:
 their figures come from the whole ``signoff`` run on the final layout, setup
 at SS and hold at FF with extracted parasitics, overflow is that of global
 routing, DRC counts the router's markers, and area is the placed cell area.
-Areas are in um2, macros and partitions excluded. The commit is that of the
+The top of r5 reached global routing only, on a scratch build, and its row
+gives the flow's own hold figure there (SS). Areas are in um2, macros and
+partitions excluded. The commit is that of the
 RTL, then of the flow where they differ.
 
 === =========== =============== ============= ======== ======== ========= ======== === =====
@@ -23,6 +25,9 @@ r2  tbc_top     4c9ce6d/d6a4b90 placement     +9.1     0        +40.6     --    
 r3  tbc_slice   bf4693b/3d41fc0 GDS           -33.1    -214.5   -8.7      0        0   3,843
 r3  tbc_extract bf4693b/3d41fc0 GDS           -16.1    -372.5   +1.1      0        0   4,123
 r4  tbc_top     bf4693b/f34d524 GDS           -116.3   -513.9   -109.1    0        0   2,034
+r5  tbc_slice   bf4693b/f837dcc GDS and ECO   +38.4    0        +10.0     0        0   3,734
+r5  tbc_extract bf4693b/2869fcc GDS and ECO   +16.2    0        +8.6      0        0   3,990
+r5  tbc_top     bf4693b/9983d25 global route  --       --       -60.6     0        --  --
 === =========== =============== ============= ======== ======== ========= ======== === =====
 
 Records:
@@ -35,6 +40,9 @@ Records:
   GDS, and their whole sign-off runs.
 * ``r4.rst``: the top's first pass to GDS, its clock tree, the R8 congestion
   study, flat timing across the hierarchy and the own checks.
+* ``r5.rst``: the partitions again with designed clock trees, the revised
+  budgets and the ECO stage, and the top's tree and grid, which reached
+  global routing.
 * ``bench.rst``: the testbench and mutant runs of ``signoff``.
 
 The picture ``tbc_top_final.png`` is the top of run r4, and

@@ -81,6 +81,32 @@ session that then routed: ``extract_parasitics`` rewrites every net's wires
 and drops the router's patches, so the detailed route saw wires that no
 longer matched the guides.
 
+On the r5 partitions the stage ran with the Makefile's own commands
+(``build`` scripts, flow f837dcc for the slice and 2869fcc, with a 10% slew
+margin, for the extractor's hold round). The whole sign-off runs after it
+(``runs/signoff.csv``):
+
+=================== ================== ================== ================== ==================
+figure              slice before       slice after        extractor before   extractor after
+=================== ================== ================== ================== ==================
+setup at SS         -0.9 ps            +38.4 ps           +16.7 ps           +16.2 ps
+hold                +5.7 ps            +10.0 ps           -2.9 ps (FF)       +8.6 ps
+slew over limit     13 pins, 0.51 ns   none               22 pins at FF,     23 pins at FF,
+                                                          0.335 ns           0.336 ns
+nets routed again   --                 26 (setup), 62     --                 194 (hold)
+                                       (hold)
+verdict             OPEN, 25 pass      OPEN, 27 pass      OPEN, 26 pass      FAIL, 27 pass
+=================== ================== ================== ================== ==================
+
+The slice now misses only the clocks check (its one early register). The
+extractor misses only slew at FF, on 23 loads of one net (a ``BUFx10`` to
+87 loads), which the ECO's own extraction at FF did not read as over the
+limit even with a 10% margin. Its verdict reads FAIL because its row was
+added to the open items after the run had read them. A slice ECO session
+broke when ``eco.tcl`` was edited under it, since OpenROAD reads a script as
+it runs, and its hold round was run again from the setup round's database.
+Layout pictures: ``r5/tbc_slice_final.png`` and ``r5/tbc_extract_final.png``.
+
 Top
 ---
 

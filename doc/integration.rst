@@ -13,7 +13,7 @@ Clocks
 ------
 
 The block takes one clock, ``clk`` at 1 GHz (100 MHz in ``shift``), on its
-north edge. The AXI4-Lite slave runs on ``clk_axi``, which the block makes
+west edge, level with the channel between ``u_slice1`` and ``u_slice2``. The AXI4-Lite slave runs on ``clk_axi``, which the block makes
 itself by gating every other edge of ``clk``, so every ``clk_axi`` edge is a
 ``clk`` edge. Inside the block the clock reaches its registers about 600 ps
 after the pin, and ``clk_axi`` about 710 ps after it. The chip's tree should

@@ -14,7 +14,7 @@ AXI4-Lite ports are sampled on ``clk_axi``.
 ===================== === ===== ===== =================================================
 port                  dir width side  meaning
 ===================== === ===== ===== =================================================
-clk                   in  1     north core clock, 1 GHz (100 MHz in shift)
+clk                   in  1     west  core clock, 1 GHz (100 MHz in shift)
 rst_n                 in  1     north core reset, asynchronous, active low
 axil_rst_n            in  1     north AXI reset, asynchronous, active low
 test_mode             in  1     south 1 in shift mode: every clock gate open

@@ -122,7 +122,9 @@ build/%/5_2_global_repaired.odb: build/%/route.stamp
 
 # ECO on the routed database: setup at SS, then hold at FF, one corner a
 # session. The routed input is extracted in a session of its own, and the
-# last session times the result at SS again.
+# last session times the result at SS again. A round that the router stops
+# on a pin without access point (DRT-1231) lists those nets, and its second
+# attempt takes their wires out too.
 build/%/eco.stamp: build/%/5_3_route.odb flow/scripts/eco.tcl flow/scripts/net_names.tcl $(LOAD_SCRIPTS) \
                    flow/constraints/%.func.sdc FORCE
 	$(stamp)
@@ -131,8 +133,10 @@ ECO = $(OPENROAD) -log build/$*/logs/eco_$(1).log flow/scripts/eco.tcl
 
 build/%/5_4_eco.odb: build/%/eco.stamp
 	LEVEL=$* ECO_STEP=extract $(call ECO,extract)
-	LEVEL=$* ECO_STEP=setup CORNER=SS THREADS=$(ROUTE_THREADS) $(call ECO,setup)
-	LEVEL=$* ECO_STEP=hold CORNER=FF THREADS=$(ROUTE_THREADS) $(call ECO,hold)
+	LEVEL=$* ECO_STEP=setup CORNER=SS THREADS=$(ROUTE_THREADS) $(call ECO,setup) \
+	    || LEVEL=$* ECO_STEP=setup CORNER=SS THREADS=$(ROUTE_THREADS) $(call ECO,setup_again)
+	LEVEL=$* ECO_STEP=hold CORNER=FF THREADS=$(ROUTE_THREADS) $(call ECO,hold) \
+	    || LEVEL=$* ECO_STEP=hold CORNER=FF THREADS=$(ROUTE_THREADS) $(call ECO,hold_again)
 	LEVEL=$* ECO_STEP=check CORNER=SS $(call ECO,check)
 
 build/%/final.stamp: build/%/5_4_eco.odb flow/scripts/final.tcl flow/scripts/net_names.tcl flow/scripts/timing.tcl $(LOAD_SCRIPTS) \

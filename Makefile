@@ -96,7 +96,7 @@ build/%/3_3_global.odb: build/%/place.stamp
 
 # Clock tree, routing and finish (own stages)
 build/%/cts.stamp: build/%/4_place.odb flow/scripts/cts.tcl flow/scripts/tree.tcl flow/scripts/clock_cells.tcl $$(wildcard flow/$$*/tree.tcl) \
-                   flow/scripts/hold.tcl $(LOAD_SCRIPTS) \
+                   flow/scripts/hold.tcl flow/scripts/session.tcl $(LOAD_SCRIPTS) \
                    flow/constraints/%.func.sdc FORCE
 	$(stamp)
 
@@ -110,7 +110,7 @@ build/%/5_cts.odb: build/%/cts.stamp
 	LEVEL=$* $(REPAIR_CORNERS) $(OPENROAD) -log build/$*/logs/cts.log flow/scripts/cts.tcl
 	$(if $(HOLD_CORNER_$*),LEVEL=$* CORNER=$(HOLD_CORNER_$*) $(OPENROAD) -log build/$*/logs/hold.log flow/scripts/hold.tcl)
 
-build/%/route.stamp: build/%/5_cts.odb flow/scripts/route.tcl $(LOAD_SCRIPTS) \
+build/%/route.stamp: build/%/5_cts.odb flow/scripts/route.tcl flow/scripts/session.tcl $(LOAD_SCRIPTS) \
                      flow/constraints/%.func.sdc FORCE
 	$(stamp)
 
@@ -125,7 +125,7 @@ build/%/5_2_global_repaired.odb: build/%/route.stamp
 # last session times the result at SS again. A round that the router stops
 # on a pin without access point (DRT-1231) lists those nets, and its second
 # attempt takes their wires out too.
-build/%/eco.stamp: build/%/5_3_route.odb flow/scripts/eco.tcl flow/scripts/net_names.tcl $(LOAD_SCRIPTS) \
+build/%/eco.stamp: build/%/5_3_route.odb flow/scripts/eco.tcl flow/scripts/session.tcl flow/scripts/net_names.tcl $(LOAD_SCRIPTS) \
                    flow/constraints/%.func.sdc FORCE
 	$(stamp)
 

@@ -23,17 +23,7 @@ if {$step eq "extract"} {
     exit
 }
 
-set ::clock_tree_built 1
-read_sdc $project/flow/constraints/$level.func.sdc
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
-set_wire_rc -clock -layer M5
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_routing_layers -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+source $project/flow/scripts/session.tcl
 read_spef $build/$input.spef
 
 # Figures

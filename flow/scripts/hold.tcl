@@ -8,13 +8,7 @@
 source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
 
 read_db $build/5_cts.odb
-set ::clock_tree_built 1
-read_sdc $project/flow/constraints/$level.func.sdc
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+source $project/flow/scripts/session.tcl
 
 estimate_parasitics -placement
 if {![info exists hold_buffer_percent]} {

@@ -8,18 +8,7 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set reports $build/reports
 
 read_db $build/5_cts.odb
-set ::clock_tree_built 1
-read_sdc $project/flow/constraints/$level.func.sdc
-source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
-set_wire_rc -clock -layer M5
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_routing_layers -clock M5-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-set_propagated_clock [all_clocks]
+source $project/flow/scripts/session.tcl
 
 # Global route
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose

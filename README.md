@@ -55,15 +55,15 @@ an assumed 1.5 mW per macro, so those figures are estimates.
 | top, shift mode | slack at least 0 | setup -142.1 ps (SS, 2 endpoints, the reset input delay counted from the mean arrival, fixed in 5c3c6c4), hold -109.1 ps (FF) | r4 sign-off, f34d524 | open |
 | flat timing across the hierarchy, func | setup and hold met | setup -25.9 ps (SS), hold -164.5 ps (SS), -116.8 ps (FF) | flat_checks.sh of 3c2aa5b on the r4 layouts | open |
 | flat timing, shift | setup and hold met | setup met, hold -163.8 ps (SS), -118.1 ps (FF); every endpoint constrained | flat_checks.sh of 3c2aa5b on the r4 layouts | open |
-| routing, DRC, LVS, equivalence, gate-level bench | clean | clean on every level | r5 sign-off of the partitions (f837dcc), r4 sign-off of the top (f34d524) | met (top of r5 not routed) |
+| routing, DRC, LVS, equivalence, gate-level bench | clean | clean on every level | r5 sign-off of the partitions (f837dcc, 2869fcc), r4 sign-off of the top (f34d524) | met on the partitions; the top of r5 has no layout (open item top_layout) |
 | cells, whole design | about 116,000 | 109,635 at synthesis, LANES = 4 | r2, 4c9ce6d | LANES at its largest |
 | slice starting utilization | 54% | 53.88% | make check-utilization, bf4693b | met |
 | extractor starting utilization | 55% | 54.98% | make check-utilization, bf4693b | met |
 | outlines fixed at RTL freeze | 29,776, 7,599.14 and 175,015.75 um2 | equal, fixed in the settings | size check of the r5 sign-off (partitions), 5c3c6c4 | met |
-| SLVT share per level | at most 32% | slice 2.4%, extractor 3.4%, top 13.8% | slvt_share.tcl on r3 (slice), r5 (extractor) and r4 (top) | met |
+| SLVT share per level | at most 32% | slice 1.1%, extractor 3.4%, top 13.8% | slvt_share.tcl on the r5 partitions after the ECO (layouts f837dcc, 2869fcc) and on r4's top (f34d524) | met |
 | channels between partitions | at most 12 um | 11.90 to 11.94 um | channels.tcl on r4 (layout f34d524), e2aa6a5 | met |
-| scan chains | at most 250 flops, shift passes | 215, 246 and 247 flops; shift of all 92 chains passes on r4, and of the extractor's 20 on r5 | scan_shift.tcl on r4 and r5 (layouts f34d524, f837dcc) | met |
-| insertion delay, skew (clk) | 600 ps, 100 ps | r4 across the hierarchy: 863 to 1,090 ps, 227 ps; r5 partitions alone: slice mean 262.5 ps, skew 111 ps; extractor mean 213.6 ps, skew 66 ps | clock_tree.tcl on r4 (4178685); r5 sign-off of the partitions (5c3c6c4) | open |
+| scan chains | at most 250 flops, shift passes | 215, 246 and 247 flops; shift of all 92 chains passes on r4, and of the slice's 16 and the extractor's 20 chains on r5 | scan_shift.tcl of 9983d25 on r4 (layout f34d524) and on the r5 partitions after the ECO (f837dcc, 2869fcc) | met |
+| insertion delay, skew (clk) | 600 ps, 100 ps | r4 across the hierarchy: 863 to 1,090 ps, 227 ps; r5 partitions alone: slice mean 261.7 ps, skew 114 ps; extractor mean 213.9 ps, skew 66 ps | clock_tree.tcl on r4 (4178685); r5 sign-off of the partitions after the ECO (trees of 5c3c6c4) | open |
 | insertion delay, skew (clk_axi) | 710 ps, 100 ps | 993 to 1,049 ps, 56 ps | clock_tree.tcl on r4 (layout f34d524), 4178685 | open (insertion) |
 | static IR drop | 3% per rail in all, 2% top | slice 0.56%, extractor 0.22%; top 0.77% (VDD) and 0.81% (VSS) with the new grid on r4's routed top (8.51% with the first grid) | r5 sign-off (partitions); ir of the sign-off on r4's top with the grid of 6457231 | open (top of r5 not routed) |
 | idle standard-cell power | at most 15% of full load | 10.9% (8.29 of 76.30 mW, typical, final SPEF) | idle_power.sh on r4 (layout f34d524), 3d41fc0 | met (estimate) |

@@ -21,20 +21,27 @@ set root_buffer BUFx16f_ASAP7_75t_L
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set tap_buffer BUFx16f_ASAP7_75t_L
 set free_buffer BUFx12_ASAP7_75t_L
-set line_buffer BUFx12_ASAP7_75t_L
+set line_buffer BUFx16f_ASAP7_75t_L
+set start_buffer BUFx12_ASAP7_75t_L
 set pad_buffer BUFx4_ASAP7_75t_L
 set tap_offset 2.0
 # Trunk buffers stand in the middle of the west strip, every 80 um along a
 # channel.
 set strip_offset 4.5
 set trunk_spacing 80.0
-set line_spacing 60.0
-# Delays at SS with placement parasitics: a line repeater with its 60 um
-# about 40 ps and a short buffer about 30 ps.
-set line_stage 40.0
+set line_spacing 80.0
+# Delays at SS with placement parasitics: a trunk or line repeater with its
+# 80 um about 47 ps and a short buffer about 30 ps. The lines repeat like
+# the trunk, since the groups behind the extractor are as far from the clk
+# pin as the extractor's own pin.
+set line_stage 47.0
 set pad_stage 30.0
 set register_gate_master ICGx3_ASAP7_75t_R
 set free_fanout 40
+# A band of free registers ends at a gap of more than 20 um, and the lines
+# find their paths on a 2 um grid, a sixth of a channel's width.
+set free_gap 20.0
+set path_grid 2.0
 # clk_axi is made again after the tree, so that its registers are balanced
 # with the rest of clk's, and no repair clones the divider's clock gate.
 set generated_clocks_after_tree 1

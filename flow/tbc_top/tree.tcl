@@ -181,6 +181,112 @@ dict for {name end} $ends {
     }
 }
 
+# Paths of the lines
+# A line may not cross a partition: the partitions take M6, and a line
+# that runs across one is routed round it, far longer than its buffers
+# were spaced for. Each line follows the shortest path through the strips
+# and channels, found by a breadth-first search over a grid of the core
+# from its group to every point outside them.
+set step [dbu $path_grid]
+set grid_columns [expr {int([$core dx] / $step)}]
+set grid_rows [expr {int([$core dy] / $step)}]
+set partition_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend partition_boxes [$inst getBBox]
+    }
+}
+for {set column 0} {$column < $grid_columns} {incr column} {
+    for {set row 0} {$row < $grid_rows} {incr row} {
+        set x [expr {[$core xMin] + ($column + 0.5) * $step}]
+        set y [expr {[$core yMin] + ($row + 0.5) * $step}]
+        set passable($column,$row) 1
+        foreach box $partition_boxes {
+            if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                set passable($column,$row) 0
+            }
+        }
+    }
+}
+
+proc grid_point {x y} {
+    global core step grid_columns grid_rows
+    set column [expr {max(0, min($grid_columns - 1, int(($x - [$core xMin]) / $step)))}]
+    set row [expr {max(0, min($grid_rows - 1, int(($y - [$core yMin]) / $step)))}]
+    return [list $column $row]
+}
+
+proc grid_location {point} {
+    global core step
+    lassign $point column row
+    return [list [expr {[$core xMin] + ($column + 0.5) * $step}] [expr {[$core yMin] + ($row + 0.5) * $step}]]
+}
+
+# The nearest passable point, for a group whose centre falls on a partition
+proc passable_point {x y} {
+    global passable
+    lassign [grid_point $x $y] column row
+    for {set radius 0} {$radius < 200} {incr radius} {
+        for {set dx -$radius} {$dx <= $radius} {incr dx} {
+            foreach dy [list [expr {$radius - abs($dx)}] [expr {abs($dx) - $radius}]] {
+                set point "[expr {$column + $dx}],[expr {$row + $dy}]"
+                if {[info exists passable($point)] && $passable($point)} {
+                    return [split $point ,]
+                }
+            }
+        }
+    }
+    error "no passable point near [um $x] [um $y]"
+}
+
+proc distances_from {x y} {
+    global passable
+    set start [join [passable_point $x $y] ,]
+    set distance($start) 0
+    set queue [list $start]
+    set head 0
+    while {$head < [llength $queue]} {
+        set point [lindex $queue $head]
+        incr head
+        lassign [split $point ,] column row
+        foreach {dx dy} {1 0 -1 0 0 1 0 -1} {
+            set next "[expr {$column + $dx}],[expr {$row + $dy}]"
+            if {[info exists passable($next)] && $passable($next) && ![info exists distance($next)]} {
+                set distance($next) [expr {$distance($point) + 1}]
+                lappend queue $next
+            }
+        }
+    }
+    return [array get distance]
+}
+
+# From a source down the distances to the group, keeping the direction
+# while it still leads closer, so that the path turns as seldom as it can
+proc path_to_group {distances x y} {
+    set point [join [passable_point $x $y] ,]
+    set path [list $point]
+    set direction {1 0}
+    while {[dict get $distances $point] > 0} {
+        lassign [split $point ,] column row
+        foreach {dx dy} [concat $direction {1 0 -1 0 0 1 0 -1}] {
+            set next "[expr {$column + $dx}],[expr {$row + $dy}]"
+            if {[dict exists $distances $next] && [dict get $distances $next] < [dict get $distances $point]} {
+                set direction [list $dx $dy]
+                break
+            }
+        }
+        set point $next
+        lappend path $point
+    }
+    return $path
+}
+
+# A group whose registers lie on both sides of a partition has its centre
+# on the partition, so its root moves to the nearest passable point.
+proc passable_centre {x y} {
+    return [grid_location [passable_point $x $y]]
+}
+
 # Register groups of the top
 # A gate stands at the centre of its registers. The free registers near a
 # tap are cut into bands of at most free_fanout along the longer side of
@@ -211,7 +317,7 @@ proc sinks_centre {sinks} {
 set groups {}
 foreach gate $register_gates {
     set sinks [loads [output_net $gate]]
-    lassign [sinks_centre $sinks] x y
+    lassign [passable_centre {*}[sinks_centre $sinks]] x y
     $gate setLocation [expr {int($x)}] [expr {int($y)}]
     $gate setPlacementStatus PLACED
     # The constraints find the divider's gate by its cell, so it keeps it.
@@ -232,11 +338,35 @@ dict for {name sinks} $free_by_tap {
     set ys [lmap iterm $sinks {lindex [pin_center $iterm] 1}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
     set sorted [lsort -real -index 1 [lmap iterm $sinks {list $iterm [lindex [pin_center $iterm] $axis]}]]
-    set parts [expr {int(ceil([llength $sorted] / double($free_fanout)))}]
-    set size [expr {int(ceil([llength $sorted] / double($parts)))}]
-    for {set part 0} {$part < $parts} {incr part} {
-        set members [lmap item [lrange $sorted [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {lindex $item 0}]
-        lassign [sinks_centre $members] x y
+
+    # A gap wider than free_gap, such as a partition between two sets of
+    # registers, ends a run, so that no band's tree spans a partition.
+    set runs {}
+    set run {}
+    set last ""
+    foreach item $sorted {
+        set position [lindex $item 1]
+        if {$last ne "" && $position - $last > [dbu $free_gap]} {
+            lappend runs $run
+            set run {}
+        }
+        lappend run [lindex $item 0]
+        set last $position
+    }
+    lappend runs $run
+
+    set bands {}
+    foreach run $runs {
+        set parts [expr {int(ceil([llength $run] / double($free_fanout)))}]
+        set size [expr {int(ceil([llength $run] / double($parts)))}]
+        for {set part 0} {$part < $parts} {incr part} {
+            lappend bands [lrange $run [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+        }
+    }
+    set part -1
+    foreach members $bands {
+        incr part
+        lassign [passable_centre {*}[sinks_centre $members]] x y
         set inst [new_cell $free_buffer clock_free_${name}_$part $x $y]
         set free_net [odb::dbNet_create $block clock_free_${name}_${part}_net]
         $free_net setSigType CLOCK
@@ -310,19 +440,10 @@ foreach inst [$block getInsts] {
 }
 
 # Delay lines
-# A group's line starts with a short buffer beside its source, so that the
-# trunk sees one small input for each line and not its wire. It runs along
-# the source's channel and then along the group's strip, so its buffers
-# stand outside the partitions. Repeaters every line_spacing carry the edge
-# over the distance, and short buffers at the group's end make up the rest.
-proc along_line {from_x from_y x y distance} {
-    set along [expr {abs($x - $from_x)}]
-    if {$distance <= $along} {
-        return [list [expr {$from_x + ($x > $from_x ? 1 : -1) * $distance}] $from_y]
-    }
-    return [list $x [expr {$from_y + ($y > $from_y ? 1 : -1) * ($distance - $along)}]]
-}
-
+# A group's line starts with a buffer beside its source, so that the trunk
+# sees one input for each line and not its wire. Repeaters
+# every line_spacing along its path carry the edge over the distance, and
+# short buffers at the group's end make up the rest.
 proc add_pads {name count x y net} {
     global pad_buffer pads_of
     for {set stage 1} {$stage <= $count} {incr stage} {
@@ -336,11 +457,14 @@ set pads_of {}
 foreach group $groups {
     lassign $group root input sinks x y
     set name [$root getName]
+    set distances [distances_from $x $y]
     set best ""
     foreach source $sources {
         lassign $source net from_x from_y from_arrival
-        set length [expr {abs($x - $from_x) + abs($y - $from_y)}]
-        set segments [expr {max(1, int(ceil([um $length] / $line_spacing)))}]
+        set point [join [passable_point $from_x $from_y] ,]
+        if {![dict exists $distances $point]} continue
+        set length [expr {[dict get $distances $point] * $path_grid}]
+        set segments [expr {max(1, int(ceil($length / $line_spacing)))}]
         set spare [expr {$target - $from_arrival - $pad_stage - $segments * $line_stage - [dict get $leaf_delay $name]}]
         if {$best eq "" || ($spare >= 0 && ($best_spare < 0 || $spare < $best_spare)) || ($spare < 0 && $best_spare < 0 && $spare > $best_spare)} {
             set best $source
@@ -348,12 +472,16 @@ foreach group $groups {
             set best_segments $segments
         }
     }
+    if {$best eq ""} {
+        error "no trunk buffer reaches [um $x] [um $y] without crossing a partition"
+    }
     lassign $best net from_x from_y
     $input disconnect
-    set net [new_buffer $pad_buffer "clock_start_$name" $from_x $from_y $net]
-    set length [expr {abs($x - $from_x) + abs($y - $from_y)}]
+    set net [new_buffer $start_buffer "clock_start_$name" $from_x $from_y $net]
+    set path [path_to_group $distances $from_x $from_y]
     for {set stage 1} {$stage < $best_segments} {incr stage} {
-        lassign [along_line $from_x $from_y $x $y [expr {$length * $stage / double($best_segments)}]] line_x line_y
+        set point [lindex $path [expr {round(([llength $path] - 1) * $stage / double($best_segments))}]]
+        lassign [grid_location [split $point ,]] line_x line_y
         set net [new_buffer $line_buffer "clock_line_${name}_$stage" $line_x $line_y $net]
     }
     # The first estimate leaves one short buffer out, so that the

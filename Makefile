@@ -211,20 +211,24 @@ build/tbc_top/tbc_top.lef build/tbc_top/tbc_top_slow.lib \
 build/tbc_top/tbc_top_typ.lib build/tbc_top/tbc_top_fast.lib &: build/tbc_top/abstract.stamp
 	$(call ABSTRACT,tbc_top,final)
 
-# Hand-off views for chip integration: the top's GDS with both partitions,
-# its LEF and Liberty at each corner, the netlist and parasitics of every
-# level, and the constraints of both modes
+# Hand-off views for chip integration: the GDS of the top with both
+# partitions merged in and of each partition, the LEF and Liberty (SS, TT
+# and FF, one corner a session) of every level, and the netlist with scan,
+# parasitics and constraints of both modes of every level. The kit has one
+# set of extraction rules, so one SPEF serves every corner.
 HANDOFF = build/handoff
-HANDOFF_FILES = build/tbc_top/6_final.gds build/tbc_top/tbc_top.lef \
-                $(foreach view,slow typ fast,build/tbc_top/tbc_top_$(view).lib) $(FINAL_VIEWS)
+LEVELS = tbc_slice tbc_extract tbc_top
+HANDOFF_FILES = $(foreach level,$(LEVELS),build/$(level)/6_final.gds build/$(level)/$(level).lef \
+                  $(foreach view,slow typ fast,build/$(level)/$(level)_$(view).lib)) $(FINAL_VIEWS)
 
 .PHONY: handoff
 handoff: $(HANDOFF_FILES)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp build/tbc_top/6_final.gds $(HANDOFF)/tbc_top.gds
-	cp build/tbc_top/tbc_top.lef build/tbc_top/tbc_top_*.lib $(HANDOFF)/
-	for level in tbc_slice tbc_extract tbc_top; do \
+	for level in $(LEVELS); do \
+	    cp build/$$level/6_final.gds $(HANDOFF)/$$level.gds; \
+	    cp build/$$level/$$level.lef build/$$level/$${level}_slow.lib build/$$level/$${level}_typ.lib \
+	       build/$$level/$${level}_fast.lib $(HANDOFF)/; \
 	    cp build/$$level/6_final.v $(HANDOFF)/$$level.v; \
 	    cp build/$$level/6_final.spef $(HANDOFF)/$$level.spef; \
 	    cp flow/constraints/$$level.func.sdc flow/constraints/$$level.shift.sdc $(HANDOFF)/; \

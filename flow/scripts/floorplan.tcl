@@ -122,7 +122,17 @@ switch $level {
         # tracks, so the channels are planned 0.1 um narrower to stay within
         # their width after that.
         set placed_channel [expr {$partition_channel - 0.1}]
-        set slice_x $ingest_strip
+
+        # place_macro puts the pins of the west edge on tracks but leaves x
+        # alone, so the slices' clock pin on M5 came off the M5 tracks, and
+        # the router found no access point at two of the four. Each slice
+        # therefore starts where its clock pin lands on an M5 track.
+        set clock_pin [[[[lindex $slices 0] getMaster] findMTerm clk] getBBox]
+        set clock_pin_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
+        set clock_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+        lassign [$clock_tracks getGridPatternX 0] track_origin track_count track_pitch
+        set track [expr {([ord::microns_to_dbu $ingest_strip] + $clock_pin_x - $track_origin) / $track_pitch}]
+        set slice_x [um [expr {$track_origin + $track * $track_pitch - $clock_pin_x}]]
         set y [expr {$die_height - $scan_ring}]
         foreach index {0 1 2 3} inst $slices orientation {R0 R0 MX MX} {
             set y [expr {$y - $slice_height}]

@@ -556,6 +556,7 @@ stage                                           delay at SS
 ``BUFx16f`` driving about 115 um of trunk       65 to 75 ps
 clock gate (``ICGx3``) below a tap              40 to 55 ps
 leaf tree of the builder, 100 to 400 registers  60 to 125 ps
+``BUFx4`` balance stage below a gate            26 ps
 =============================================== ===========
 
 A buffered 100 um of trunk therefore costs about 65 ps, and a branch to any
@@ -575,9 +576,26 @@ Clock gating) gets its own copy of its gate at each tap whose region holds
 its registers, or several copies where a region holds more than 400 of them,
 each over a band of the registers. All copies have the same enable and test
 enable as the synthesized gate. The registers that no gate serves get one
-``BUFx12`` a region at the tap, which stands for the gate. The tree builder
-then makes a leaf tree below every gate and matching buffer, and nothing
-else. It adds no delay buffers, because it never sees the trunk.
+``BUFx12`` a region at the tap, which stands for the gate. A region's part
+of a group (or of the free registers) with fewer than 20 registers, one
+leaf cluster of the builder, gets no copy of its own and joins the nearest
+other part of the group. In run r5 a single read-port register had its own
+copy, for which the builder made no leaf tree, and it arrived 89 ps ahead of
+the mean at sign-off.
+
+The tree builder then makes a leaf tree below every gate and matching
+buffer, and nothing else. It adds no delay buffers, because it never sees
+the trunk. It balances each leaf tree alone, and the tree's depth follows
+the copy's size. In run r5 the copies of fewer than 70 registers got two
+levels (55 to 80 ps) and those of 230 to 360 registers three (105 to
+125 ps), so the branches ended 60 ps apart from their size alone. The tree
+script therefore times the built tree and gives every branch that ends
+earlier than the latest by half a stage or more some ``BUFx4`` stages
+between its gate and its leaf tree, where they toggle only while the group
+is enabled. A memory branch gets them ahead of its ``BUFx16f``. The builder
+also hangs a register that its clusters leave over on a buffer of an upper
+level, about 45 ps early, and such a register is moved to the nearest leaf
+buffer first.
 
 Each memory's gate stands beside the memory's clock pin, so that it drives
 no long wire. It is the kit's ``ICGx8DC``, whose output slew into the two
@@ -597,7 +615,11 @@ buffer directly (about 50 ps), the centre drives two buffers 75 um away
 (50 ps), and each of those two taps 37 um away (50 ps). A gate adds 45 ps and
 the leaf tree 60 to 125 ps, so the registers see 240 to 325 ps. Run r5
 measured 237 to 324 ps after the tree, with the memories at 249 to 291 ps. The
-extractor's regions are smaller and measured 183 to 261 ps.
+extractor's regions are smaller and measured 183 to 261 ps. The balance
+brings every branch level with the latest one. Built again from the r5
+placement, the slice's registers then ended at 309 to 343 ps at global
+route and the extractor's at 246 to 279 ps, against 181 to 337 ps and 192 to
+265 ps without it.
 
 Top
 ~~~

@@ -1,8 +1,9 @@
 # Clock tree of a partition
 #
 # Every register sees the trunk, one gate (or the free branch's matching
-# buffer) at its region's tap and a leaf tree below it. Each memory's gate
-# stands beside the memory's clock pin.
+# buffer) at its region's tap and a leaf tree below it, with short buffers
+# that bring each branch level with the latest. Each memory's gate stands
+# beside the memory's clock pin.
 
 source $project/flow/scripts/clock_cells.tcl
 
@@ -174,13 +175,55 @@ proc by_position {a b} {
     return [expr {[lindex [pin_center $a] $axis] < [lindex [pin_center $b] $axis] ? -1 : 1}]
 }
 
+# A region's part of a group with fewer than gate_minimum registers joins
+# the nearest other part of the group, the smallest part first. A part that
+# has taken registers in stays where it is, so that no part is carried
+# across the partition. The builder makes no leaf tree for a single
+# register, which then arrived 120 ps ahead of the mean.
+proc join_few {by_region} {
+    global gate_minimum
+    set few {}
+    dict for {region sinks} $by_region {
+        if {[llength $sinks] < $gate_minimum} {
+            lappend few [list $region [llength $sinks]]
+        }
+    }
+    set taken {}
+    foreach entry [lsort -integer -index 1 $few] {
+        set region [lindex $entry 0]
+        if {[dict size $by_region] < 2 || $region in $taken} {
+            continue
+        }
+        set sinks [dict get $by_region $region]
+        lassign [centre_of_pins $sinks] x y
+        set nearest ""
+        dict for {other others} $by_region {
+            if {$other == $region} {
+                continue
+            }
+            lassign [centre_of_pins $others] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $other
+                set nearest_distance $distance
+            }
+        }
+        dict lappend by_region $nearest {*}$sinks
+        dict unset by_region $region
+        lappend taken $nearest
+    }
+    return $by_region
+}
+
 set leaf_nets {}
+set branches {}
 foreach gate $register_gates {
     set by_region [dict create]
     foreach iterm [loads [output_net $gate]] {
         lassign [pin_center $iterm] x y
         dict lappend by_region [region_of $x $y] $iterm
     }
+    set by_region [join_few $by_region]
     set copies 0
     foreach region [lsort -integer [dict keys $by_region]] {
         set sinks [lsort -command by_position [dict get $by_region $region]]
@@ -210,6 +253,7 @@ foreach gate $register_gates {
             $copy swapMaster [$db findMaster $register_gate_master]
             [$copy findITerm CLK] connect $tap_net($region)
             lappend leaf_nets [output_net $copy]
+            lappend branches [list $copy $members]
         }
     }
 }
@@ -221,6 +265,9 @@ foreach iterm $free_sinks {
     lassign [pin_center $iterm] x y
     dict lappend by_region [region_of $x $y] $iterm
 }
+if {[dict size $by_region]} {
+    set by_region [join_few $by_region]
+}
 dict for {region sinks} $by_region {
     lassign $tap($region) x y
     set free_net [new_buffer $free_buffer clock_free_$region $x $y $tap_net($region)]
@@ -228,12 +275,14 @@ dict for {region sinks} $by_region {
         $iterm connect $free_net
     }
     lappend leaf_nets $free_net
+    lappend branches [list [$block findInst clock_free_$region] $sinks]
 }
 
 # Memory gates
 # Each stands beside its memory's clock pin, so it drives no long wire.
 # The gates of a region share one buffer at their centre, fed from the
 # region's tap, which stands for the leaf tree that the registers see.
+set memory_branches {}
 set by_region [dict create]
 foreach gate $memory_gates {
     set pin [lindex [loads [output_net $gate]] 0]
@@ -256,10 +305,125 @@ dict for {region gates} $by_region {
     set x [expr {$gates_x / [llength $gates]}]
     set y [expr {$gates_y / [llength $gates] - [dbu 4]}]
     set memory_net [new_buffer $memory_buffer clock_memory_$region $x $y $tap_net($region)]
+    set pins {}
     foreach gate $gates {
         [$gate findITerm CLK] connect $memory_net
+        set pins [concat $pins [loads [output_net $gate]]]
     }
+    lappend memory_branches [list [$block findInst clock_memory_$region] $pins]
 }
 
 # Leaf trees
 leaf_trees $leaf_nets
+
+# Left-over registers
+# The builder hangs a register that its clusters leave over on a buffer of
+# an upper level of its tree, where it arrived about 45 ps ahead of the
+# others. Such a register moves to the nearest leaf buffer of its tree.
+foreach branch $branches {
+    lassign $branch driver sinks
+    set registers {}
+    foreach iterm $sinks {
+        dict set registers $iterm 1
+    }
+    set left_over {}
+    set leaves {}
+    set nets [list [output_net $driver]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set buffers 0
+        set hung {}
+        foreach iterm [loads $net] {
+            set inst [$iterm getInst]
+            if {[string match clkbuf_* [$inst getName]]} {
+                lappend nets [output_net $inst]
+                incr buffers
+            } elseif {[dict exists $registers $iterm]} {
+                lappend hung $iterm
+            }
+        }
+        if {$buffers == 0} {
+            lappend leaves $net
+        } else {
+            set left_over [concat $left_over $hung]
+        }
+    }
+    if {[llength $leaves] < 2} {
+        continue
+    }
+    foreach iterm $left_over {
+        lassign [pin_center $iterm] x y
+        set nearest ""
+        foreach net $leaves {
+            lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $net
+                set nearest_distance $distance
+            }
+        }
+        $iterm disconnect
+        $iterm connect $nearest
+    }
+}
+
+# Balance
+# The builder balances each leaf tree alone, and the tree's depth follows
+# the copy's size. Copies of fewer than about 70 registers got two levels
+# (55 to 80 ps at SS) and copies of 230 or more three (105 to 125 ps). A
+# branch whose registers end earlier than the latest branch's by half a
+# short buffer or more gets short buffers, in two passes over measured
+# arrivals. The first rounds down, so that the second only adds. Below a
+# gate they stand between the gate and its leaf tree, where they toggle
+# only while the group is enabled. A memory branch gets them ahead of its
+# buffer.
+proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $iterms]}]
+}
+
+proc add_pads {name iterms count x y} {
+    global pad_buffer pads_of
+    set net [[lindex $iterms 0] getNet]
+    for {set stage 1} {$stage <= $count} {incr stage} {
+        dict incr pads_of $name
+        set net [new_buffer $pad_buffer "clock_pad_${name}_[dict get $pads_of $name]" $x $y $net]
+    }
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+set all_branches [concat $branches $memory_branches]
+set pads_of {}
+set_propagated_clock [all_clocks]
+foreach pass {estimate measure} {
+    estimate_parasitics -placement
+    set ends {}
+    foreach branch $all_branches {
+        lassign $branch driver sinks
+        dict set ends [$driver getName] [mean_arrival $sinks]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $ends]]
+    foreach branch $all_branches {
+        lassign $branch driver sinks
+        set name [$driver getName]
+        set early [expr {($latest - [dict get $ends $name]) / $pad_stage}]
+        set stages [expr {$pass eq "estimate" ? int($early) : round($early)}]
+        if {$stages < 1} {
+            continue
+        }
+        lassign [$driver getLocation] x y
+        if {$branch in $memory_branches} {
+            add_pads $name [list [$driver findITerm A]] $stages $x $y
+        } else {
+            add_pads $name [loads [output_net $driver]] $stages $x $y
+        }
+    }
+}

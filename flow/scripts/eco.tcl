@@ -41,14 +41,27 @@ proc routing_violations {report} {
     return $count
 }
 
+# Pins over their slew limit, with the limit
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -max_count 1000000
+    set report [sta::redirect_string_end]
+    set pins {}
+    foreach {line pin limit} [regexp -all -inline -line {^(\S+)\s+(\S+)\s+\S+\s+-\S+ \(VIOLATED\)$} $report] {
+        dict set pins $pin $limit
+    }
+    return $pins
+}
+
 proc record {when note} {
     global level corner reports step
     report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/eco_${step}_setup_${corner}_$when.txt
     report_checks -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/eco_${step}_hold_${corner}_$when.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_${step}_electrical_${corner}_$when.txt
     set summary [open $reports/timing_summary.txt a]
-    puts $summary [format "%-12s %-10s %10.1f %10.1f %10.1f %10s  %s: %d setup and %d hold endpoints failing, %s" \
+    puts $summary [format "%-12s %-10s %10.1f %10.1f %10.1f %10s  %s: %d setup and %d hold endpoints failing, %d pins over the slew limit, %s" \
         $level "eco $corner" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-        [sta::time_sta_ui [sta::worst_slack_cmd min]] - $when [violators max] [violators min] $note]
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] - $when [violators max] [violators min] [dict size [slew_violators]] $note]
     close $summary
 }
 
@@ -99,9 +112,45 @@ set slack_record $build/5_4_1_setup_slack.txt
 set setup_margin 10
 # Slew and capacitance first in each round, at its own corner, since
 # routed wires run longer than the estimates that the earlier repairs saw.
-# The sign-off's own extraction read the extractor's slews at FF up to 5%
-# above this session's, so slew is repaired with a 10% margin.
-repair_design -slew_margin 10
+# The margin covers the router's later edits, which also reach nets that
+# no repair touched.
+set slew_margin 10
+repair_design -slew_margin $slew_margin
+
+# Loads left over the slew limit
+# repair_design can count a net as repaired and change nothing. At FF it did
+# so on a routed net of 87 loads with 22 of them over the limit, which it
+# buffered at SS. Each such net's loads above the margin get a buffer of
+# their own, placed at their centre.
+set split_buffer BUFx6f_ASAP7_75t_R
+set split_nets {}
+dict for {name limit} [slew_violators] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [get_property $pin direction] ne "input" || [sta::is_clock $pin]} {
+        continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {![dict exists $split_nets $net] || $limit < [dict get $split_nets $net]} {
+        dict set split_nets $net $limit
+    }
+}
+dict for {net limit} $split_nets {
+    set loads {}
+    set x 0
+    set y 0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {[get_property $pin slew_max] > (1 - $slew_margin / 100.0) * $limit} {
+            lappend loads $pin
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+            set x [expr {$x + $pin_x}]
+            set y [expr {$y + $pin_y}]
+        }
+    }
+    set centre [list [ord::dbu_to_microns [expr {$x / [llength $loads]}]] [ord::dbu_to_microns [expr {$y / [llength $loads]}]]]
+    insert_buffer -buffer_cell $split_buffer -load_pins $loads -location $centre -buffer_name slew_buffer -net_name slew_net
+    puts "ECO: [llength $loads] loads of [get_full_name $net] over [expr {100 - $slew_margin}]% of the slew limit behind a buffer"
+}
+
 if {$step eq "setup"} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 } else {

@@ -41,16 +41,12 @@ proc routing_violations {report} {
     return $count
 }
 
-# Pins over their slew limit, with the limit
-proc slew_violators {} {
+# Pins over their slew limit
+proc slew_violations {} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators -max_count 1000000
     set report [sta::redirect_string_end]
-    set pins {}
-    foreach {line pin limit} [regexp -all -inline -line {^(\S+)\s+(\S+)\s+\S+\s+-\S+ \(VIOLATED\)$} $report] {
-        dict set pins $pin $limit
-    }
-    return $pins
+    return [regexp -all -line {\(VIOLATED\)$} $report]
 }
 
 proc record {when note} {
@@ -61,7 +57,7 @@ proc record {when note} {
     set summary [open $reports/timing_summary.txt a]
     puts $summary [format "%-12s %-10s %10.1f %10.1f %10.1f %10s  %s: %d setup and %d hold endpoints failing, %d pins over the slew limit, %s" \
         $level "eco $corner" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-        [sta::time_sta_ui [sta::worst_slack_cmd min]] - $when [violators max] [violators min] [dict size [slew_violators]] $note]
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] - $when [violators max] [violators min] [slew_violations] $note]
     close $summary
 }
 
@@ -117,34 +113,34 @@ set setup_margin 10
 set slew_margin 10
 repair_design -slew_margin $slew_margin
 
-# Loads left over the slew limit
+# Loads left over the slew margin
 # repair_design can count a net as repaired and change nothing. At FF it did
 # so on a routed net of 87 loads with 22 of them over the limit, which it
-# buffered at SS. Each such net's loads above the margin get a buffer of
-# their own, placed at their centre.
+# buffered at SS, and again on the net of its new buffer at 314 ps. Each
+# net's loads above the margin get a buffer of their own, placed at their
+# centre.
 set split_buffer BUFx6f_ASAP7_75t_R
-set split_nets {}
-dict for {name limit} [slew_violators] {
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || [get_property $pin direction] ne "input" || [sta::is_clock $pin]} {
+foreach net [get_nets *] {
+    sta::redirect_string_begin
+    report_check_types -max_slew -net $net
+    set report [sta::redirect_string_end]
+    if {![regexp -line {^\S+\s+(\S+)\s+(\S+)\s+\S+ \((MET|VIOLATED)\)$} $report line limit slew]
+        || $slew <= (1 - $slew_margin / 100.0) * $limit} {
         continue
     }
-    set net [get_nets -of_objects $pin]
-    if {![dict exists $split_nets $net] || $limit < [dict get $split_nets $net]} {
-        dict set split_nets $net $limit
-    }
-}
-dict for {net limit} $split_nets {
     set loads {}
     set x 0
     set y 0
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-        if {[get_property $pin slew_max] > (1 - $slew_margin / 100.0) * $limit} {
+        if {[get_property $pin slew_max] > (1 - $slew_margin / 100.0) * $limit && ![sta::is_clock $pin]} {
             lappend loads $pin
             lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
             set x [expr {$x + $pin_x}]
             set y [expr {$y + $pin_y}]
         }
+    }
+    if {[llength $loads] == 0} {
+        continue
     }
     set centre [list [ord::dbu_to_microns [expr {$x / [llength $loads]}]] [ord::dbu_to_microns [expr {$y / [llength $loads]}]]]
     insert_buffer -buffer_cell $split_buffer -load_pins $loads -location $centre -buffer_name slew_buffer -net_name slew_net

@@ -41,14 +41,23 @@ proc routing_violations {report} {
     return $count
 }
 
+# Pins over their slew limit
+proc slew_violations {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -max_count 1000000
+    set report [sta::redirect_string_end]
+    return [regexp -all -line {\(VIOLATED\)$} $report]
+}
+
 proc record {when note} {
     global level corner reports step
     report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/eco_${step}_setup_${corner}_$when.txt
     report_checks -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/eco_${step}_hold_${corner}_$when.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_${step}_electrical_${corner}_$when.txt
     set summary [open $reports/timing_summary.txt a]
-    puts $summary [format "%-12s %-10s %10.1f %10.1f %10.1f %10s  %s: %d setup and %d hold endpoints failing, %s" \
+    puts $summary [format "%-12s %-10s %10.1f %10.1f %10.1f %10s  %s: %d setup and %d hold endpoints failing, %d pins over the slew limit, %s" \
         $level "eco $corner" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-        [sta::time_sta_ui [sta::worst_slack_cmd min]] - $when [violators max] [violators min] $note]
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] - $when [violators max] [violators min] [slew_violations] $note]
     close $summary
 }
 
@@ -99,9 +108,45 @@ set slack_record $build/5_4_1_setup_slack.txt
 set setup_margin 10
 # Slew and capacitance first in each round, at its own corner, since
 # routed wires run longer than the estimates that the earlier repairs saw.
-# The sign-off's own extraction read the extractor's slews at FF up to 5%
-# above this session's, so slew is repaired with a 10% margin.
-repair_design -slew_margin 10
+# The margin covers the router's later edits, which also reach nets that
+# no repair touched.
+set slew_margin 10
+repair_design -slew_margin $slew_margin
+
+# Loads left over the slew margin
+# repair_design can count a net as repaired and change nothing. At FF it did
+# so on a routed net of 87 loads with 22 of them over the limit, which it
+# buffered at SS, and again on the net of its new buffer at 314 ps. Each
+# net's loads above the margin get a buffer of their own, placed at their
+# centre.
+set split_buffer BUFx6f_ASAP7_75t_R
+foreach net [get_nets *] {
+    sta::redirect_string_begin
+    report_check_types -max_slew -net $net
+    set report [sta::redirect_string_end]
+    if {![regexp -line {^\S+\s+(\S+)\s+(\S+)\s+\S+ \((MET|VIOLATED)\)$} $report line limit slew]
+        || $slew <= (1 - $slew_margin / 100.0) * $limit} {
+        continue
+    }
+    set loads {}
+    set x 0
+    set y 0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {[get_property $pin slew_max] > (1 - $slew_margin / 100.0) * $limit && ![sta::is_clock $pin]} {
+            lappend loads $pin
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+            set x [expr {$x + $pin_x}]
+            set y [expr {$y + $pin_y}]
+        }
+    }
+    if {[llength $loads] == 0} {
+        continue
+    }
+    set centre [list [ord::dbu_to_microns [expr {$x / [llength $loads]}]] [ord::dbu_to_microns [expr {$y / [llength $loads]}]]]
+    insert_buffer -buffer_cell $split_buffer -load_pins $loads -location $centre -buffer_name slew_buffer -net_name slew_net
+    puts "ECO: [llength $loads] loads of [get_full_name $net] over [expr {100 - $slew_margin}]% of the slew limit behind a buffer"
+}
+
 if {$step eq "setup"} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 } else {

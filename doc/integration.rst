@@ -9,6 +9,27 @@ AXI4-Lite slave on the north side. Every port, register and corner case is in
 the interface specification, and these notes cover what the chip team has to
 arrange around the block.
 
+Pins and layers
+---------------
+
+The block is 379.512 x 461.160 um and routes up to M7. Its signal pins are
+on M4 and M6 on the west and east edges and on M5 and M7 on the north and
+south edges, at least two tracks apart. The chip's routing may pass over
+the block only on M8 and M9, which also carry its supply.
+
+===== ================================================================
+side  pins
+===== ================================================================
+west  ``ch0_`` to ``ch3_``, each beside its own slice, ``ch0_`` at the
+      north, and ``clk`` level with the channel between ``u_slice1`` and
+      ``u_slice2``
+north ``rst_n``, ``axil_rst_n``, ``s_axil_`` and ``axi_phase``, over the
+      east column
+east  ``out_``, level with the extractor
+south ``trig_`` under the east column, and ``test_mode``, ``scan_en``,
+      ``scan_in`` and ``scan_out`` along the rest of the edge
+===== ================================================================
+
 Clocks
 ------
 
@@ -146,3 +167,52 @@ older than the window go out as missing. At B = 8,192 the window covers 29
 complete spectra (7.4 us) behind the count. At any B it covers at most 222 to
 253 complete spectra, depending on the position within a block, because the
 scale memories hold eight blocks of 32 spectra.
+
+Scan
+----
+
+Scan is full, with 92 chains at the top's pins: ``scan_in[15:0]`` and
+``scan_out[15:0]`` reach the 16 chains of ``u_slice0``, the next 16 those of
+``u_slice1`` and so on, then 20 for ``u_extract`` and 8 for the top's own
+registers. No chain holds more than 250 registers, so a load takes 2.5 us at
+100 MHz. The top's first chain runs through the 173 ``clk_axi`` registers
+before its ``clk`` registers, with one lockup latch between them, so the
+chain shifts on ``clk`` alone whatever the skew between the two clocks. The
+kit's scan register has only an inverted output, so a bit is inverted once
+for every register that it passes.
+
+To shift, hold ``test_mode`` at 1, which opens every clock gate and stops the
+AXI divider's gating, and ``scan_en`` at 1, and run ``clk`` at up to
+100 MHz. A capture is one ``clk`` cycle with ``scan_en`` at 0 and
+``test_mode`` still at 1. Both must be 0 in ``func``, and neither may change
+within ten cycles of its last change.
+
+Hand-off views
+--------------
+
+``make handoff`` copies the views from a build that has run to GDS into
+``build/handoff``. Each is built by its own make target, in a session with
+one corner loaded, and none is committed.
+
+=============================== ================ ==================================
+view                            corner and mode  make target
+=============================== ================ ==================================
+``tbc_top.gds``                 layout, with     ``build/tbc_top/6_final.gds``
+                                both partitions
+``tbc_slice.gds``,              layout           ``build/tbc_slice/6_final.gds``,
+``tbc_extract.gds``                              ``build/tbc_extract/6_final.gds``
+``LEVEL.lef``                   abstract         ``build/LEVEL/LEVEL.lef``
+``LEVEL_slow.lib``              SS, ``func``     ``build/LEVEL/LEVEL_slow.lib``
+``LEVEL_typ.lib``               TT, ``func``     ``build/LEVEL/LEVEL_typ.lib``
+``LEVEL_fast.lib``              FF, ``func``     ``build/LEVEL/LEVEL_fast.lib``
+``LEVEL.v``                     netlist with     ``build/LEVEL/6_final.v``
+                                scan
+``LEVEL.spef``                  every corner     ``build/LEVEL/6_final.spef``
+``LEVEL.func.sdc``,             ``func`` and     committed in ``flow/constraints``
+``LEVEL.shift.sdc``             ``shift``
+=============================== ================ ==================================
+
+``LEVEL`` is ``tbc_slice``, ``tbc_extract`` or ``tbc_top``. The kit has one
+set of extraction rules, so one SPEF serves SS, TT and FF. The timing views
+are written from the ``func`` constraints without a driving cell on the
+clock port, since the model would count the driver into every arc.

@@ -405,7 +405,10 @@ The die is about 380 x 476 um. The four slices stand in one column along the
 west edge, ``u_slice0`` at the north, with 12 um channels between them.
 ``u_slice0`` and ``u_slice1`` are placed R0, and ``u_slice2`` and ``u_slice3``
 are mirrored about the x axis (MX), so the port corners of ``u_slice1`` and
-``u_slice2`` face each other across the middle channel. ``u_extract`` stands
+``u_slice2`` face each other across the middle channel. Each slice's x is
+set so that its clock pin, on M5 at the middle of its south edge, lies on an
+M5 track of the top (9.984 um rather than 10 um). Sixteen nanometres off the
+track, the router found no access point for two of the four clock pins. ``u_extract`` stands
 in the east column, 12 um from the slices and centred on that channel. For the
 estimated outlines the partitions sit as follows, with the origin at the
 south-west corner of the die.
@@ -651,21 +654,42 @@ slices instead.
 
 The top's own registers (the ingest skid buffers in the west strip, the
 AXI4-Lite slave, the register file and the output and trigger buffers in the
-east column) hang on the tap nearest to their group. Each group's gate, or
-one ``BUFx12`` for the free registers near a tap, stands at the centre of
-its registers and is fed over a line that runs from the tap along its
-channel and then up or down the strip. A ``BUFx12`` repeater every 60 um
-carries the edge over the distance (about 40 ps a repeater), and ``BUFx4``
-buffers at the group's end (about 30 ps each) make up the rest of the
-partition's insertion delay beyond the group's own gate and leaf tree (about
-120 ps). The partition's insertion delay is read from its timing view at SS,
-which is written without a driving cell on the clock port. For example, the
-ingest skid group of ``u_slice0`` stands about 210 um from its tap, so its
-line gets three repeaters (160 ps), and against a slice insertion of 280 ps
-no short buffer. ``clk_axi`` leaves the divider's gate in the east column
-like any other group, so its registers are balanced with those of ``clk``.
-Each lockup latch of a scan chain stands beside the ``clk_axi`` register that
-drives it.
+east column) are cut into groups. Each gated group keeps its gate, and the
+free registers near a tap are cut into bands of at most 40 registers, a band
+ending wherever the registers leave a gap of more than 20 um. A band would
+otherwise reach round the extractor, whose north and south ends both hold
+top registers. Each group's gate or one ``BUFx12`` for a band stands at the
+centre of its registers, moved to the nearest point outside the partitions
+where the centre falls on one.
+
+Each group is fed over a line of its own that starts with a ``BUFx12``
+beside a buffer of the trunk. The line may not cross a partition, because
+the partitions take every layer up to M6 and M7 runs only north to south,
+so a line drawn straight across the extractor was routed round it and
+arrived up to 140 ps late. Its path is the shortest one through the
+strips and channels, found by a breadth-first search over a 2 um grid of
+the core. A ``BUFx16f`` every 80 um along the path carries the edge, as on
+the trunk (about 47 ps a stage), and ``BUFx4`` buffers at the group's end
+(about 30 ps each) make up the rest. Each group takes the latest trunk
+buffer from which its line and its own gate and leaf tree still end at the
+mean of the partitions' registers, which is each partition pin's arrival
+plus the partition's insertion delay from its timing view at SS. After the
+lines are built they are measured once, and a group that ends early by half
+a short buffer or more gets the short buffers that it lacks.
+
+For example, the output skid buffer's 395 registers stand in the 8 um strip
+between the extractor and the east edge. Its line starts on the extractor's
+branch in the middle channel, turns south in the strip between the slices
+and the extractor, passes the extractor's south end and runs north to the
+gate, about 270 um in all. With the line drawn across the extractor and a
+``BUFx12`` every 60 um (run r5), its registers arrived at 606 ps. Round the
+extractor with the same repeaters they arrived at 548 ps, and with
+``BUFx16f`` repeaters at 502 ps (run r6, trials on r5's placed top). In run
+r6 the top's registers arrive at 469 to 511 ps at global route, against 476
+to 633 ps in run r5.
+``clk_axi`` leaves the divider's gate in the east column like any other
+group, so its registers are balanced with those of ``clk``. Each lockup
+latch of a scan chain stands beside the ``clk_axi`` register that drives it.
 
 Every SRAM clock pin is a leaf behind the gate of its group. With ingest
 stalled and no trigger, only the trunks, the taps, the gates, the matching

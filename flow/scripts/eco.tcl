@@ -246,8 +246,10 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco_$s
 
 # Detailed route
 # The router can stop on a pin that it finds without an access point, on a
-# net that no edit touched (DRT-1231). The step then writes those nets to a
-# file and fails, and when it runs again their wires go too.
+# net that no edit touched (DRT-1231). Those nets lose their wires too and
+# the router starts again, up to three times, since each start can stop on
+# another pin. The nets are also written to a file, and a step that still
+# fails takes their wires out from the start when it runs again.
 # A round without changes keeps the routed input as it is.
 set blocked_record $reports/eco_blocked_$step.txt
 set blocked {}
@@ -275,20 +277,35 @@ if {[dict size $changed] + [dict size $blocked] > 0} {
 
     set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
     set_thread_count $threads
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/eco_drc_$step.rpt -droute_end_iter 64 -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {$failed} {
+    set attempt 0
+    while 1 {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $reports/eco_drc_$step.rpt -droute_end_iter 64 -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+        incr attempt
         set file [open $blocked_record a]
-        foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+        foreach {line pin} $pins {
             set slash [string last / $pin]
             set inst [$block findInst [string range $pin 0 $slash-1]]
-            if {$inst ne "NULL"} {
-                puts $file [[[$inst findITerm [string range $pin $slash+1 end]] getNet] getName]
+            if {$inst eq "NULL"} {
+                continue
             }
+            set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
+            puts $file [$net getName]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            dict set blocked [$net getName] $net
         }
         close $file
-        error "detailed route stopped ($message)"
+        if {[llength $pins] == 0 || $attempt > 3} {
+            error "detailed route stopped ($message)"
+        }
+        puts "ECO: detailed route stopped on [expr {[llength $pins] / 2}] pins without access point, their nets' wires go too"
     }
 
     # Connectivity

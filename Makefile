@@ -249,6 +249,12 @@ build/%/6_final.png: build/%/6_final.odb flow/scripts/image.tcl flow/scripts/ima
 	LEVEL=$* STAGE=6_final $(OPENROAD) -log build/$*/logs/image_final.log flow/scripts/image.tcl
 	klayout -zz -r flow/scripts/image.py -rd outlines=build/$*/6_final.outlines -rd png=$@
 
+# Picture of the final clock tree: its buffers and gates, and a line from
+# each clock driver to each load
+build/%/6_final_clock.png: build/%/6_final.odb flow/scripts/image.tcl flow/scripts/image.py
+	LEVEL=$* STAGE=6_final CLOCK_TREE=1 $(OPENROAD) -log build/$*/logs/image_clock.log flow/scripts/image.tcl
+	klayout -zz -r flow/scripts/image.py -rd outlines=build/$*/6_final.clock.outlines -rd png=$@
+
 # Targets by stage and level
 STAGES = synth floorplan pdn place cts route eco final gds image
 STAGE_FILE_synth = 1_synth.v
@@ -381,6 +387,7 @@ check-bad-inputs-layout: $(FINAL_VIEWS)
 	$(call must_fail,clock_stopped_gate,$(FLAT_BAD) EXTRA_CONSTRAINTS=tests/cases/flat_stopped_gate.sdc $(STA) flow/checks/clock_tree.tcl,^FAIL  sinks reached by no clock)
 	$(call must_fail,clock_small_target,$(FLAT_BAD) EXTRA_CONSTRAINTS=tests/cases/clock_tree_small_target.tcl $(STA) flow/checks/clock_tree.tcl,^FAIL  clk insertion .*target at most 100 ps)
 	$(call must_fail,flat_partial_spef,$(FLAT_BAD) SPEF_tbc_top=tests/cases/flat_partial.spef $(STA) flow/checks/flat_timing.tcl,^FAIL  loaded drivers without parasitics)
+	$(call must_fail,scan_lockup,LEVEL=tbc_top EDIT=tests/cases/scan_lockup_into_data.sed $(OPENROAD) tb/scan/scan_shift.tcl,FAIL  lockup latch .* reaches .* which is no scan data input)
 	$(call must_fail,flat_missing_spef,$(FLAT_BAD) SPEF_tbc_slice=build/flat/absent.spef $(STA) flow/checks/flat_timing.tcl,^FAIL  flat_timing func_ss: missing)
 
 # The scan bad inputs run on the placed slice's netlist

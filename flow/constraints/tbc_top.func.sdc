@@ -91,6 +91,14 @@ set_false_path -setup -to [get_ports scan_out*]
 # from the scan ring, so the setup check from the scan inputs is dropped
 # here and shift mode times them. Their hold check stays.
 set_false_path -setup -from [get_ports scan_in*]
+# The lockup latch of the first chain drives only the scan data input of
+# the chain's next register, which the scan check also proves, and stitched
+# by location that register can stand across the die. Its setup check is
+# dropped here for the same reason, and shift mode times it. The latch is
+# made at placement, so the floorplan and placement sessions have none.
+if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
+    set_false_path -setup -from [get_cells scan_lockup_*]
+}
 
 # scan_en and test_mode stay free here, without case analysis, so that
 # shift paths are timed and repaired with the functional ones.

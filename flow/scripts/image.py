@@ -1,5 +1,5 @@
 # Layout picture of a placed level from its outlines:
-# klayout -zz -r image.py -rd outlines=FILE -rd png=FILE
+# klayout -zz -r image.py -rd outlines=FILE -rd png=FILE [-rd size=PIXELS]
 
 import pya
 
@@ -9,6 +9,8 @@ styles = {
     "cell": (0x4a78c8, 0),
     "register": (0xd08000, 0),
     "pin": (0xd02020, 0),
+    "line": (0x20a040, 0),
+    "clock": (0xd02020, 0),
 }
 
 layout = pya.Layout()
@@ -19,7 +21,9 @@ with open(outlines) as lines:
     for line in lines:
         kind, x1, y1, x2, y2 = line.split()
         box = pya.Box(int(x1), int(y1), int(x2), int(y2))
-        if kind == "die":
+        if kind == "line":
+            top.shapes(layers[kind]).insert(pya.Path([pya.Point(int(x1), int(y1)), pya.Point(int(x2), int(y2))], 500))
+        elif kind == "die":
             top.shapes(layers[kind]).insert(pya.Path([box.p1, pya.Point(box.right, box.bottom), box.p2, pya.Point(box.left, box.top), box.p1], 400))
         else:
             top.shapes(layers[kind]).insert(box.enlarged(150, 150) if kind == "pin" else box)
@@ -38,8 +42,9 @@ for kind, (color, dither) in styles.items():
     properties.dither_pattern = dither
     view.insert_layer(view.end_layers(), properties)
 
-# The longer side gets 2,000 pixels
+# The longer side gets 2,000 pixels, or -rd size=PIXELS
+longest = int(globals().get("size", 2000))
 box = top.dbbox().enlarged(2.0, 2.0)
 view.zoom_box(box)
-scale = 2000 / max(box.width(), box.height())
+scale = longest / max(box.width(), box.height())
 view.save_image(png, int(box.width() * scale), int(box.height() * scale))

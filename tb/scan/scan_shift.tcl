@@ -49,8 +49,8 @@ foreach name $levels {
 if {$edit ne ""} {
     set edited {}
     set changed 0
-    foreach netlist $netlists {
-        set copy $work/netlists/[file tail $netlist]
+    foreach name $levels netlist $netlists {
+        set copy $work/netlists/$name.v
         exec sed -f $edit $netlist > $copy
         if {[catch {exec cmp -s $netlist $copy}]} {
             incr changed
@@ -206,10 +206,10 @@ proc next_stages {net} {
     return $found
 }
 
-# Scan input and scan enable cones
-# The functional constraints drop the setup check from the scan inputs,
-# because a scan input reaches only scan data inputs (SI), which a flop
-# takes only while its SE is high, and every SE is scan_en.
+# Scan input, lockup latch and scan enable cones
+# The functional constraints drop the setup check from the scan inputs and
+# the lockup latches, because each reaches only scan data inputs (SI),
+# which a flop takes only while its SE is high, and every SE is scan_en.
 proc cone_loads {net} {
     set found {}
     set queue [list $net]
@@ -239,6 +239,15 @@ foreach bterm [$block getBTerms] {
         lassign $load kind pin name
         if {$kind ne "flop" || $pin ne "SI"} {
             fail "[$bterm getName] reaches $name/$pin, which is no scan data input"
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[kind [$inst getMaster]] ne "latch"} continue
+    foreach load [cone_loads [[output_of $inst] getNet]] {
+        lassign $load kind pin name
+        if {$kind ne "flop" || $pin ne "SI"} {
+            fail "lockup latch [plain [$inst getName]] reaches $name/$pin, which is no scan data input"
         }
     }
 }

@@ -9,7 +9,9 @@ their figures come from the whole ``signoff`` run on the final layout, setup
 at SS and hold at FF with extracted parasitics, overflow is that of global
 routing, DRC counts the router's markers, and area is the placed cell area.
 The top of r5 reached global routing only, on a scratch build, and its row
-gives the flow's own hold figure there (SS). Areas are in um2, macros and
+gives the flow's own hold figure there (SS). The top of r6 comes from a ``signoff`` run
+without drc and mutants, so its DRC column is empty, and its hold figure is
+that of ``shift`` at FF (``func`` holds at +2.1 ps at FF). Areas are in um2, macros and
 partitions excluded. The commit is that of the
 RTL, then of the flow where they differ.
 
@@ -28,6 +30,9 @@ r4  tbc_top     bf4693b/f34d524 GDS           -116.3   -513.9   -109.1    0     
 r5  tbc_slice   bf4693b/f837dcc GDS and ECO   +38.4    0        +10.0     0        0   3,734
 r5  tbc_extract bf4693b/2869fcc GDS and ECO   +16.2    0        +8.6      0        0   3,990
 r5  tbc_top     bf4693b/9983d25 global route  --       --       -60.6     0        --  --
+r6  tbc_slice   bf4693b/19227a1 GDS and ECO   +23.3    0        +3.9      0        0   3,741
+r6  tbc_extract bf4693b/19227a1 GDS and ECO   +34.1    0        +4.9      0        0   4,007
+r6  tbc_top     bf4693b/c3b3125 GDS and ECO   -39.3    -2,003   -3.8      0        --  1,837
 === =========== =============== ============= ======== ======== ========= ======== === =====
 
 Records:
@@ -43,7 +48,11 @@ Records:
 * ``r5.rst``: the partitions again with designed clock trees, the revised
   budgets and the ECO stage, and the top's tree and grid, which reached
   global routing.
+* ``r6.rst``: the top routed with its clock lines round the partitions and
+  its slices on the M5 tracks, the partitions again with balanced trees and
+  the ECO's slew repair (both sign off), and flat timing after the budget
+  revision.
 * ``bench.rst``: the testbench and mutant runs of ``signoff``.
 
-The picture ``tbc_top_final.png`` is the top of run r4, and
+The picture ``tbc_top_final.png`` is the top of run r6, and
 ``tbc_top_placed.png`` the top of run r2.

@@ -63,7 +63,7 @@ done
 yosys -q -l "$BUILD_DIR/models.log" -p "$read_libraries write_verilog -noattr $BUILD_DIR/cells.v" \
     || fail "cell models from Liberty"
 rm -f "$BUILD_DIR"/asap7sc7p5t_*.lib
-for gate in $(grep -ohE '\bICGx[0-9a-z]+_ASAP7_75t_[A-Z]+\b' "$top" "$slice" "$extract" | sort -u); do
+for gate in $(grep -ohE '\bICGx[0-9A-Za-z]+_ASAP7_75t_[A-Z]+\b' "$top" "$slice" "$extract" | sort -u); do
     cat >> "$BUILD_DIR/cells.v" <<MODEL
 
 module $gate (GCLK, ENA, SE, CLK);

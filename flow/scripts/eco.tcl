@@ -117,9 +117,12 @@ repair_design -slew_margin $slew_margin
 # repair_design can count a net as repaired and change nothing. At FF it did
 # so on a routed net of 87 loads with 22 of them over the limit, which it
 # buffered at SS, and again on the net of its new buffer at 314 ps. Each
-# net's loads above the margin get a buffer of their own, placed at their
-# centre.
+# net's loads above the margin go behind buffers of their own, at most
+# split_fanout loads to a buffer at their centre, cut along the longer side
+# of their spread. One buffer for all 59 such loads of a top net took
+# 138 ps, on the path that then missed setup at sign-off.
 set split_buffer BUFx6f_ASAP7_75t_R
+set split_fanout 16
 foreach net [get_nets *] {
     sta::redirect_string_begin
     report_check_types -max_slew -net $net
@@ -129,22 +132,34 @@ foreach net [get_nets *] {
         continue
     }
     set loads {}
-    set x 0
-    set y 0
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
         if {[get_property $pin slew_max] > (1 - $slew_margin / 100.0) * $limit && ![sta::is_clock $pin]} {
-            lappend loads $pin
             lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-            set x [expr {$x + $pin_x}]
-            set y [expr {$y + $pin_y}]
+            lappend loads [list $pin $pin_x $pin_y]
         }
     }
     if {[llength $loads] == 0} {
         continue
     }
-    set centre [list [ord::dbu_to_microns [expr {$x / [llength $loads]}]] [ord::dbu_to_microns [expr {$y / [llength $loads]}]]]
-    insert_buffer -buffer_cell $split_buffer -load_pins $loads -location $centre -buffer_name slew_buffer -net_name slew_net
-    puts "ECO: [llength $loads] loads of [get_full_name $net] over [expr {100 - $slew_margin}]% of the slew limit behind a buffer"
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set parts [expr {int(ceil([llength $loads] / double($split_fanout)))}]
+    set size [expr {int(ceil([llength $loads] / double($parts)))}]
+    for {set part 0} {$part < $parts} {incr part} {
+        set members [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+        set x 0
+        set y 0
+        foreach member $members {
+            set x [expr {$x + [lindex $member 1]}]
+            set y [expr {$y + [lindex $member 2]}]
+        }
+        set centre [list [ord::dbu_to_microns [expr {$x / [llength $members]}]] [ord::dbu_to_microns [expr {$y / [llength $members]}]]]
+        insert_buffer -buffer_cell $split_buffer -load_pins [lmap member $members {lindex $member 0}] \
+            -location $centre -buffer_name slew_buffer -net_name slew_net
+    }
+    puts "ECO: [llength $loads] loads of [get_full_name $net] over [expr {100 - $slew_margin}]% of the slew limit behind $parts buffers"
 }
 
 if {$step eq "setup"} {

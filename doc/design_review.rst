@@ -200,8 +200,10 @@ read from the router's congestion map in run r4.
        its insertion delay from its timing view) is measured, and a branch
        that ends earlier than the latest gets short buffers ahead of its tap
        (specification, section Clock tree, Top).
-     - run r5, at global route of the top; ``flow/checks/clock_tree.tcl``
-       reads every sink of every level once the top is routed
+     - run r6, ``flow/checks/clock_tree.tcl`` on the routed top: ``clk``
+       insertion at most 447 ps at SS, skew 131.6 ps, most of it inside the
+       r5 slice (open until the top holds the r6 partitions, whose own skew
+       is 44 and 30 ps)
    * - R16
      - The top's delay lines were sized by buffer count alone. Over the
        209 um from its tap, the line of the ingest skid registers of
@@ -209,13 +211,17 @@ read from the router's congestion map in run r4.
        registers end at 616 to 633 ps, over 600 ps and 153 to 170 ps after
        the earliest extractor register.
      - high
-     - A line gets a ``BUFx12`` repeater every 60 um, and short buffers only
+     - A line gets a repeater every 60 um (``BUFx16f`` every 80 um since
+       run r6, on a path round the partitions), and short buffers only
        for what remains after the group's leaf tree, which is measured after
        the tree builder has made it. Each line starts at the latest trunk
        buffer from which it can still meet the target, and a measured
        correction follows.
      - run r5: the top's own registers arrive 491 to 539 ps at SS at
-       placement parasitics, against 434 to 681 ps with lines by count
+       placement parasitics, against 434 to 681 ps with lines by count; run
+       r6, with ``BUFx16f`` lines on paths round the partitions: 469 to
+       511 ps at global routing, port registers within 34.8 ps of the mean
+       at sign-off
    * - R17
      - The specification said that only trunks, taps and gates toggle at
        idle, but 173 ``clk_axi`` registers and, by the reviewer's count,

@@ -20,6 +20,33 @@ a trigger's acceptance to its first output beat and subtracts the 14 cycles
 that the specification gives outside the read round trip. The extractor's own
 assertion holds the 9-cycle round trip from its request register.
 
+Sustained run on the final netlists
+-----------------------------------
+
+``signoff``'s gate-level check runs every bench run on each level's final
+netlist, with the other levels as RTL, from three random starts and from
+all ones. In run r6 the workload run on the final netlists of the top and
+of both partitions (``gatesim/final/run.test=workload.*.log`` of each
+level's sign-off) printed the same figures as on the RTL::
+
+    FIGURE ingest_rate 1.0000
+    FIGURE lane_rate 1.0000
+    FIGURE round_trip_cycles 9
+
+The full-load window runs from 10,883 to 19,075 ns and the idle window
+(ingest stalled, no trigger, clocks running) from 22,378 to 26,474 ns.
+The idle power check (``flow/checks/idle_power.sh``, typical corner, final
+SPEF) ran the same workload on the r6 top's netlist with the r5
+partitions' netlists under it and read, over those windows::
+
+    POWER full total_mw 108.5230 macro_mw 36.0412 cells_mw 72.4818
+    POWER idle total_mw 12.6921 macro_mw 6.3161 cells_mw 6.3760
+    standard cells, full load 72.482 mW, idle 6.376 mW, ratio 0.0880, limit 0.15
+
+The standard cells draw 8.8% of their full-load power at idle, within the
+15% limit (run r4: 10.9%). The memories' figures rest on the assumed
+1.5 mW a macro, so the total is an estimate.
+
 Mutants
 -------
 

@@ -235,12 +235,29 @@ data inputs (it fails on ``tests/cases/scan_lockup_into_data.sed``).
 The skew of ``clk`` at SS is that of the r5 slice's own tree, whose 114 ps
 the r6 trees bring to 44 ps. The static drop of the top plus the slice is
 1.36% on the worst rail (top plus the r5 slice, ``ir_split.py``), 1.40% with
-the r6 slice.
+the r6 slice. The idle power check on the same netlists, with the final
+SPEF at the typical corner, reads 6.38 mW of standard-cell power at idle
+against 72.48 mW at full load, 8.8% (run r4: 10.9%). It first stopped on a
+model that it lacked: its pattern for the clock gates it models missed the
+memory gates' ``ICGx8DC``, and now takes capitals too.
+
+Top on the r6 partitions
+------------------------
+
+A top on the r6 partitions' final views (slice insertion 304.9 ps,
+extractor 234.8 ps at SS) was started from its floorplan with the flow of
+8d79d89, which also splits the ECO's slew buffers to at most 16 loads. At
+global routing, SS, its setup reads +5.0 ps and hold +30.9 ps (the lockup
+latch's path no longer counts in ``func``), the slices' pins see the edge
+at 217 to 227 ps and the extractor's at 274 ps, and the top's registers
+arrive at 497 to 551 ps, against ends of about 509 ps (extractor) and 522
+to 532 ps (slices). Its detailed routing was still running when these
+records were written, so none of its later figures stand here.
 
 Not run
 -------
 
 DRC of the r6 top, the mutants at the top (they run in CI on the same RTL),
-and a top built on the r6 partitions, which is the next step. The top
-of this run therefore cannot pass its levels check. No release run was
-made.
+and the top on the r6 partitions beyond global routing, which is the next
+step. The top of this run therefore cannot pass its levels check. No
+release run was made.

@@ -69,7 +69,7 @@ and an assumed 1.5 mW per macro, so those figures are estimates.
 | SLVT share per level | at most 32% | slice 1.1%, extractor 3.4%, top 5.0% | slvt_share.tcl on the r6 layouts | met |
 | channels between partitions | at most 12 um | 11.90 to 11.94 um | channels.tcl on the r6 top | met |
 | scan chains | at most 250 flops, shift passes | at most 250 (the check fails above); shift of all 92 chains passes, and of the r6 partitions' 16 and 20 | scan_shift.tcl of cdcfb52 on the r6 layouts (top with r5 partitions) | met |
-| idle standard-cell power | at most 15% of full load | 10.9% (8.29 of 76.30 mW, typical, final SPEF) | idle_power.sh of 3d41fc0 on r4 (layout f34d524) | met (estimate, run r4) |
+| idle standard-cell power | at most 15% of full load | 8.8% (6.38 of 72.48 mW, typical, final SPEF) | idle_power.sh of 939becb on the r6 top with r5 partitions | met (estimate) |
 | port budgets | revised once from flat timing | revised (specification, Port budgets); port slack after the revision in the specification's table | flat_checks.sh of cdcfb52 on the r6 top with r5 partitions | met for the revision; the slack misses are those of flat timing |
 | four-state reset | no unknown control output | 19 outputs known for 500 cycles | make check-reset-x | met |
 

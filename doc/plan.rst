@@ -405,13 +405,13 @@ The die is about 380 x 476 um. The four slices stand in one column along the
 west edge, ``u_slice0`` at the north, with 12 um channels between them.
 ``u_slice0`` and ``u_slice1`` are placed R0, and ``u_slice2`` and ``u_slice3``
 are mirrored about the x axis (MX), so the port corners of ``u_slice1`` and
-``u_slice2`` face each other across the middle channel. Each slice's x is
-set so that its clock pin, on M5 at the middle of its south edge, lies on an
-M5 track of the top (9.984 um rather than 10 um). Sixteen nanometres off the
-track, the router found no access point for two of the four clock pins. ``u_extract`` stands
-in the east column, 12 um from the slices and centred on that channel. For the
-estimated outlines the partitions sit as follows, with the origin at the
-south-west corner of the die.
+``u_slice2`` face each other across the middle channel. Each slice's x is set
+so that its clock pin, on M5 at the middle of its south edge, lies on an M5
+track of the top (9.984 um rather than 10 um). Sixteen nanometres off the
+track, the router found no access point for two of the four clock pins.
+``u_extract`` stands in the east column, 12 um from the slices and centred on
+that channel. For the estimated outlines the partitions sit as follows, with
+the origin at the south-west corner of the die.
 
 =========== =========== ================= ==========
 instance    orientation lower left (um)   size (um)

@@ -251,8 +251,9 @@ global routing, SS, its setup reads +5.0 ps and hold +30.9 ps (the lockup
 latch's path no longer counts in ``func``), the slices' pins see the edge
 at 217 to 227 ps and the extractor's at 274 ps, and the top's registers
 arrive at 497 to 551 ps, against ends of about 509 ps (extractor) and 522
-to 532 ps (slices). Its detailed routing was still running when these
-records were written, so none of its later figures stand here.
+to 532 ps (slices). Its route stage took 36 minutes and ended without
+violations. Its ECO was still running when these records were written, so
+none of its later figures stand here.
 
 Not run
 -------

@@ -252,8 +252,12 @@ latch's path no longer counts in ``func``), the slices' pins see the edge
 at 217 to 227 ps and the extractor's at 274 ps, and the top's registers
 arrive at 497 to 551 ps, against ends of about 509 ps (extractor) and 522
 to 532 ps (slices). Its route stage took 36 minutes and ended without
-violations. Its ECO was still running when these records were written, so
-none of its later figures stand here.
+violations. The ECO's setup round read -10.1 ps on 17 endpoints and 68 pins
+over the slew margin with extracted parasitics at SS, and ended at +10.2 ps
+with none failing and no pin over the margin (100 nets routed again, no
+routing violation). Its hold round was still running when these records
+were written (-10.3 ps on 21 endpoints at FF before repair), so no later
+figure of this top stands here.
 
 Not run
 -------

@@ -87,7 +87,9 @@ Open, with the next step for each:
 
 * The top holds the partitions of run r5. It has to be built again on those
   of run r6, which also brings the flat skew of `clk` (131.6 ps, from the r5
-  slice) under 100 ps and lets the levels check pass.
+  slice) under 100 ps and lets the levels check pass. That build was started
+  in run r6 and had routed clean, with its ECO's setup round at +10.2 ps, when
+  these records were written (runs/r6.rst).
 * Top setup at SS, -39.3 ps on the output skid buffer's enable: the ECO's
   slew repair puts many loads behind one small buffer, which the flow's own
   timing reads 33 ps better than sign-off does.

@@ -7,6 +7,25 @@
 
 source $project/flow/scripts/clock_cells.tcl
 
+# Cells and distances
+# Both partitions build their trees from the same cells, and only their
+# regions (clock_regions in each level's settings) differ.
+set root_buffer BUFx16f_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer BUFx16f_ASAP7_75t_L
+set free_buffer BUFx12_ASAP7_75t_L
+set memory_buffer BUFx16f_ASAP7_75t_L
+set gate_fanout 400
+# One leaf cluster of the builder: a smaller part of a group joins the
+# nearest part
+set gate_minimum 20
+set pad_buffer BUFx4_ASAP7_75t_L
+set pad_stage 25.0
+set register_gate_master ICGx3_ASAP7_75t_R
+set memory_gate_master ICGx8DC_ASAP7_75t_R
+set repeater_distance 200.0
+set root_distance 50.0
+
 # Sinks of the clock port
 set clock_net [[$block findBTerm clk] getNet]
 set free_sinks {}

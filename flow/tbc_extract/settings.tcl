@@ -16,21 +16,6 @@ set pin_layers_vertical {M5}
 # Clock tree
 # Regions of the trunk, as columns and rows over the registers
 set clock_regions {1 4}
-set root_buffer BUFx16f_ASAP7_75t_L
-set trunk_buffer BUFx16f_ASAP7_75t_L
-set tap_buffer BUFx16f_ASAP7_75t_L
-set free_buffer BUFx12_ASAP7_75t_L
-set memory_buffer BUFx16f_ASAP7_75t_L
-set gate_fanout 400
-# One leaf cluster of the builder: a smaller part of a group joins the
-# nearest part
-set gate_minimum 20
-set pad_buffer BUFx4_ASAP7_75t_L
-set pad_stage 25.0
-set register_gate_master ICGx3_ASAP7_75t_R
-set memory_gate_master ICGx8DC_ASAP7_75t_R
-set repeater_distance 200.0
-set root_distance 50.0
 # About 2,000 port registers of the returns and done counts need hold
 # buffers at FF, more than the repair's default of a fifth of the cells.
 set hold_buffer_percent 40

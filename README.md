@@ -42,36 +42,36 @@ and an assumed 1.5 mW per macro, so those figures are estimates.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| ingest rate | 1 beat/cycle per stream | 1.0 | bench, 6015340; gate-level bench of r6 | met |
-| lane rate | 1 sample/lane/cycle | 1.0 | bench, 6015340; gate-level bench of r6 | met |
-| read round trip | at most 11 cycles | 9 | bench, 6015340; gate-level bench of r6 | met |
+| ingest rate | 1 beat/cycle per stream | 1.0 | bench, 6015340; gate-level bench of the r6 sign-offs, e3fac6c and cdcfb52 | met |
+| lane rate | 1 sample/lane/cycle | 1.0 | bench, 6015340; gate-level bench of the r6 sign-offs, e3fac6c and cdcfb52 | met |
+| read round trip | at most 11 cycles | 9 | bench, 6015340; gate-level bench of the r6 sign-offs, e3fac6c and cdcfb52 | met |
 | mutants (main, control) | 26 of 30, 14 of 20 | slice 26, 20; extractor 28, 19; top 26, 16 | bench (runs/bench.rst), 6015340 | met |
 | coverage (lines, branches) | 90% | slice 99.6/99.5, extractor 100/100, top 99.2/99.0 | bench, 6015340 | met |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS on both, 28 checks passing on each | r6, recorded at e3fac6c | met |
-| slice setup, SS / hold, FF | slack at least 0 | +23.3 ps / +3.9 ps | r6 sign-off | met |
-| extractor setup, SS / hold, FF | slack at least 0 | +34.1 ps / +4.9 ps | r6 sign-off | met |
-| partition clocks (port-register skew, clock slew at TT) | 50 ps, 60 ps | slice 25.5 ps, 39.4 ps; extractor 18.0 ps, 41.1 ps | r6 sign-off | met |
-| slew, capacitance, fanout | Liberty limits | met on every level | r6 sign-off | met |
-| top setup, SS (partitions by their views) | slack at least 0 | -39.3 ps, 196 endpoints (out_tready into the output skid buffer) | r6 top sign-off without drc and mutants | open |
-| top hold, SS and FF | slack at least 0 | func met; shift at FF -3.8 ps, 6 endpoints | r6 top sign-off without drc and mutants | open |
-| top clocks, electrical, IR, LVS, routing, equivalence, gate-level bench | clean | pass | r6 top sign-off without drc and mutants | met |
-| top DRC | clean | not run on the r6 top (r4: clean) | -- | open (not run) |
+| slice setup, SS / hold, FF | slack at least 0 | +23.3 ps / +3.9 ps | r6 sign-off, e3fac6c | met |
+| extractor setup, SS / hold, FF | slack at least 0 | +34.1 ps / +4.9 ps | r6 sign-off, e3fac6c | met |
+| partition clocks (port-register skew, clock slew at TT) | 50 ps, 60 ps | slice 25.5 ps, 39.4 ps; extractor 18.0 ps, 41.1 ps | r6 sign-off, e3fac6c | met |
+| slew, capacitance, fanout | Liberty limits | met on every level | r6 sign-off, e3fac6c | met |
+| top setup, SS (partitions by their views) | slack at least 0 | -39.3 ps, 196 endpoints (out_tready into the output skid buffer) | r6 top sign-off without drc and mutants, cdcfb52 | open |
+| top hold, SS and FF | slack at least 0 | func met; shift at FF -3.8 ps, 6 endpoints | r6 top sign-off without drc and mutants, cdcfb52 | open |
+| top clocks, electrical, IR, LVS, routing, equivalence, gate-level bench | clean | pass | r6 top sign-off without drc and mutants, cdcfb52 | met |
+| top DRC | clean | not run on the r6 top (r4: clean) | r4 sign-off, f34d524; not run in r6 | open (not run) |
 | flat timing across the hierarchy, func | setup and hold met | setup -30.5 ps (SS), hold +30.3 ps (SS), met at FF | flat_checks.sh of cdcfb52, r6 top with r5 partitions | open |
 | flat timing, shift | setup and hold met | met at SS, hold -10.1 ps at FF (s_axil_awaddr into u_axil_slave) | flat_checks.sh of cdcfb52, r6 top with r5 partitions | open |
-| insertion delay, skew (clk) | 600 ps, 100 ps | 447.0 ps (mean 416.3 ps), skew 131.6 ps at SS (77.2 ps at FF); r6 partitions alone: skew 44.4 and 30.1 ps | clock_tree.tcl of cdcfb52 on the r6 top with r5 partitions; r6 sign-off | open (skew) |
+| insertion delay, skew (clk) | 600 ps, 100 ps | 447.0 ps (mean 416.3 ps), skew 131.6 ps at SS (77.2 ps at FF); r6 partitions alone: skew 44.4 and 30.1 ps | clock_tree.tcl of cdcfb52 on the r6 top with r5 partitions; r6 sign-off, e3fac6c | open (skew) |
 | insertion delay, skew (clk_axi) | 710 ps, 100 ps | 416.5 ps, 16.9 ps at SS | clock_tree.tcl of cdcfb52 on the r6 top | met |
-| static IR drop | 3% per rail in all, 2% top | top 0.69% (VDD), 0.81% (VSS); slice 0.60%, extractor 0.30% | r6 sign-off (top without drc and mutants) | met |
+| static IR drop | 3% per rail in all, 2% top | top 0.69% (VDD), 0.81% (VSS); slice 0.60%, extractor 0.30% | r6 sign-off, e3fac6c (partitions) and cdcfb52 (top, without drc and mutants) | met |
 | IR split (top plus a partition, worst rail) | 3% | 1.36% (VSS, top with its r5 slice), 1.40% with the r6 slice | ir_split.py of cdcfb52 on the r6 sign-off reports | met |
 | cells, whole design | about 116,000 | 109,635 at synthesis, LANES = 4 | r2, 4c9ce6d | LANES at its largest |
 | slice starting utilization | 54% | 53.88% | make check-utilization, bf4693b | met |
 | extractor starting utilization | 55% | 54.98% | make check-utilization, bf4693b | met |
-| outlines fixed at RTL freeze | 29,776, 7,599.14 and 175,015.75 um2 | equal, fixed in the settings | size check of the r6 sign-off | met |
-| SLVT share per level | at most 32% | slice 1.1%, extractor 3.4%, top 5.0% | slvt_share.tcl on the r6 layouts | met |
-| channels between partitions | at most 12 um | 11.90 to 11.94 um | channels.tcl on the r6 top | met |
+| outlines fixed at RTL freeze | 29,776, 7,599.14 and 175,015.75 um2 | equal, fixed in the settings | size check of the r6 sign-offs, e3fac6c and cdcfb52 | met |
+| SLVT share per level | at most 32% | slice 1.1%, extractor 3.4%, top 5.0% | slvt_share.tcl of cdcfb52 on the r6 layouts | met |
+| channels between partitions | at most 12 um | 11.90 to 11.94 um | channels.tcl of cdcfb52 on the r6 top | met |
 | scan chains | at most 250 flops, shift passes | at most 250 (the check fails above); shift of all 92 chains passes, and of the r6 partitions' 16 and 20 | scan_shift.tcl of cdcfb52 on the r6 layouts (top with r5 partitions) | met |
 | idle standard-cell power | at most 15% of full load | 8.8% (6.38 of 72.48 mW, typical, final SPEF) | idle_power.sh of 939becb on the r6 top with r5 partitions | met (estimate) |
 | port budgets | revised once from flat timing | revised (specification, Port budgets); port slack after the revision in the specification's table | flat_checks.sh of cdcfb52 on the r6 top with r5 partitions | met for the revision; the slack misses are those of flat timing |
-| four-state reset | no unknown control output | 19 outputs known for 500 cycles | make check-reset-x | met |
+| four-state reset | no unknown control output | 19 outputs known for 500 cycles | make check-reset-x, CI of 44641bc | met |
 
 Each open item is listed with its figure in `signoff/pending`, and each run
 that decided something is recorded in `runs/`.

@@ -52,7 +52,7 @@ PLACED_VIEWS_tbc_top = build/tbc_slice/place/tbc_slice.lef build/tbc_slice/place
 VIEWS_tbc_top = $(foreach level,tbc_slice tbc_extract,build/$(level)/$(level).lef \
                   $(foreach view,slow typ fast,build/$(level)/$(level)_$(view).lib))
 
-LOAD_SCRIPTS = flow/scripts/libraries.tcl flow/$$*/settings.tcl
+LOAD_SCRIPTS = flow/scripts/libraries.tcl flow/scripts/gate_arcs.tcl flow/$$*/settings.tcl
 
 # Final netlist and parasitics of every level
 FINAL_VIEWS = $(foreach level,tbc_slice tbc_extract tbc_top,build/$(level)/6_final.v build/$(level)/6_final.spef)
@@ -120,13 +120,13 @@ build/%/5_3_route.odb: build/%/route.stamp
 build/%/5_2_global_repaired.odb: build/%/route.stamp
 	LEVEL=$* $(REPAIR_CORNERS) ROUTE_STOP=global $(OPENROAD) -log build/$*/logs/global_route.log flow/scripts/route.tcl
 
-# ECO on the routed database: setup at SS, then hold at FF, one corner a
-# session. The routed input is extracted in a session of its own, and the
-# last session times the result at SS again. A round that the router stops
+# ECO on the routed database: setup at SS, then hold at FF in func and in
+# shift, one corner and mode a session. The routed input is extracted in a
+# session of its own, and the last session times the result at SS again. A round that the router stops
 # on a pin without access point (DRT-1231) lists those nets, and its second
 # attempt takes their wires out too.
 build/%/eco.stamp: build/%/5_3_route.odb flow/scripts/eco.tcl flow/scripts/session.tcl flow/scripts/net_names.tcl $(LOAD_SCRIPTS) \
-                   flow/constraints/%.func.sdc FORCE
+                   flow/constraints/%.func.sdc flow/constraints/%.shift.sdc FORCE
 	$(stamp)
 
 ECO = $(OPENROAD) -log build/$*/logs/eco_$(1).log flow/scripts/eco.tcl
@@ -137,6 +137,8 @@ build/%/5_4_eco.odb: build/%/eco.stamp
 	    || LEVEL=$* ECO_STEP=setup CORNER=SS THREADS=$(ROUTE_THREADS) $(call ECO,setup_again)
 	LEVEL=$* ECO_STEP=hold CORNER=FF THREADS=$(ROUTE_THREADS) $(call ECO,hold) \
 	    || LEVEL=$* ECO_STEP=hold CORNER=FF THREADS=$(ROUTE_THREADS) $(call ECO,hold_again)
+	LEVEL=$* ECO_STEP=shift CORNER=FF THREADS=$(ROUTE_THREADS) $(call ECO,shift) \
+	    || LEVEL=$* ECO_STEP=shift CORNER=FF THREADS=$(ROUTE_THREADS) $(call ECO,shift_again)
 	LEVEL=$* ECO_STEP=check CORNER=SS $(call ECO,check)
 
 build/%/final.stamp: build/%/5_4_eco.odb flow/scripts/final.tcl flow/scripts/net_names.tcl flow/scripts/timing.tcl $(LOAD_SCRIPTS) \
@@ -395,27 +397,44 @@ build/checks/tbc_slice.place.v: build/tbc_slice/4_place.odb flow/scripts/netlist
 	LEVEL=tbc_slice DATABASE=$< NETLIST_OUT=$@ $(OPENROAD) -log $(CHECKS)/netlist.log flow/scripts/netlist.tcl
 
 # Sign-off of every level
-# Layout to GDS, the signoff command on each partition and then the top
-# (whose check levels reads the partitions' runs in build/signoff), then
-# the own checks. It takes hours, so it runs outside CI. Every part runs
-# whatever failed before it, and the summary lists what failed.
+# Both partitions are laid out side by side, with the top's synthesis. Each
+# partition's signoff run then goes alongside the top's layout, and the
+# top's run (whose check levels reads the partitions' runs in build/signoff)
+# alongside the own checks; the IR split reads all three runs, so it comes
+# last. It takes hours, so it runs outside CI. Every part runs whatever
+# failed before it, and the summary lists what failed.
+#
+# A level's run is redone when the content of a committed file other than
+# the records and documents, or of the level's layout, changes, so that a
+# stopped sign-off goes on from the last level that finished.
 SIGNOFF_OUT = build/signoff
-OWN_CHECKS = check-reset-x check-scan check-slvt check-utilization check-channels check-ir-split \
-             check-flat check-idle-power check-bad-inputs-layout
+OWN_CHECKS = check-reset-x check-scan check-slvt check-utilization check-channels \
+             check-flat check-idle-power check-bad-inputs-layout check-ir-split
+SIGNOFF_JOBS = 4
+SIGNOFF_JOBS_tbc_top = 8
+SIGNOFF_SOURCES := $(filter-out runs/% doc/% %.md %.rst,$(shell git ls-files 2>/dev/null))
 
-$(SIGNOFF_OUT)/%.verdict: FORCE
-	@mkdir -p $(SIGNOFF_OUT)
-	-signoff run -j 4 signoff/$*.toml --record --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1
+$(SIGNOFF_OUT)/%.stamp: $(SIGNOFF_SOURCES) build/%/6_final.odb build/%/6_final.gds build/%/6_final.v build/%/6_final.spef FORCE
+	$(stamp)
+
+$(SIGNOFF_OUT)/%.verdict: $(SIGNOFF_OUT)/%.stamp
+	-signoff run -j $(or $(SIGNOFF_JOBS_$*),$(SIGNOFF_JOBS)) signoff/$*.toml --record --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1
 	@tail -1 $(SIGNOFF_OUT)/$*.log | tee $@
+
+# Each own check's output and exit status
+$(CHECKS)/%.status: FORCE
+	-$(MAKE) --no-print-directory $* > $(CHECKS)/$*.txt 2>&1; echo $$? > $@
 
 .PHONY: signoff
 signoff:
-	-$(MAKE) --no-print-directory layout
-	-$(MAKE) --no-print-directory -j 2 $(SIGNOFF_OUT)/tbc_slice.verdict $(SIGNOFF_OUT)/tbc_extract.verdict
-	-$(MAKE) --no-print-directory $(SIGNOFF_OUT)/tbc_top.verdict
+	-$(MAKE) --no-print-directory -j 3 gds-slice gds-extract abstract-slice abstract-extract synth-top
+	-$(MAKE) --no-print-directory -j 3 $(SIGNOFF_OUT)/tbc_slice.verdict $(SIGNOFF_OUT)/tbc_extract.verdict gds-top
+	-$(MAKE) --no-print-directory -j 2 $(SIGNOFF_OUT)/tbc_top.verdict \
+	    $(patsubst %,$(CHECKS)/%.status,$(filter-out check-ir-split,$(OWN_CHECKS)))
+	-$(MAKE) --no-print-directory $(CHECKS)/check-ir-split.status
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.txt 2>&1 || failed="$$failed $$check"; \
+	    grep -q -x 0 $(CHECKS)/$$check.status || failed="$$failed $$check"; \
 	    grep -h -i -E "^(pass|fail)" $(CHECKS)/$$check.txt; \
 	done; \
 	cat $(SIGNOFF_OUT)/*.verdict; \

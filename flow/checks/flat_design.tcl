@@ -42,31 +42,19 @@ if {[llength $libraries] == 0} {
 }
 
 # Clock gates
-# Once SE or ENA is held at 1, the kit's gate meets the condition of its
-# fall-only arc (ENA + !ENA * SE), and OpenSTA then drops the plain arc, the
-# only one that passes a rising edge, so the registers behind every gate go
-# untimed in shift mode. We read copies of the sequential libraries without
-# that condition. The plain arc then carries the rise as in functional
-# mode, and the shift constraints can hold the test controls at 1 as
-# written, which makes every gate's SE pin a constant and no endpoint.
-# Case analysis on the scan registers alone left the gates' SE pins
-# unconstrained.
+# The kit's gates would leave every register behind them untimed in shift
+# mode (flow/scripts/gate_arcs.tcl), so the session reads copies of the
+# sequential libraries with their plain clock arc open, and the shift
+# constraints can hold the test controls at 1 as written, which makes every
+# gate's SE pin a constant and no endpoint. Case analysis on the scan
+# registers alone left the gates' SE pins unconstrained.
+source $project/flow/scripts/gate_arcs.tcl
 suppress_msg 1212
-file mkdir $reports/liberty
 foreach library $libraries {
-    if {[string match *_SEQ_* [file tail $library]]} {
-        set file [open $library]
-        set text [read $file]
-        close $file
-        set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-        if {$count == 0} {
-            puts "FAIL  $session: no conditional clock gate arc to open in $library"
-            exit 1
-        }
-        set library $reports/liberty/[file tail $library]
-        set file [open $library w]
-        puts -nonewline $file $text
-        close $file
+    if {[string match *_SEQ_* [file tail $library]]
+        && [catch {liberty_with_open_gates $library $reports/liberty} library]} {
+        puts "FAIL  $session: $library"
+        exit 1
     }
     read_liberty $library
 }

@@ -1,10 +1,16 @@
-# ECO on the routed database: setup at SS, hold at FF, changed nets routed again
+# ECO on the routed database: setup at SS, hold at FF in each mode, changed
+# nets routed again
+
+# One session a step: extract, setup (SS), hold (FF), shift (FF), check (SS)
+# The shift round repairs hold in scan shift mode, whose ports keep no
+# budget but the tester's: at the top, the AXI4-Lite inputs missed hold at
+# FF by 14 ps in shift after the functional hold round had met.
+set step $::env(ECO_STEP)
+set mode [expr {$step eq "shift" ? "shift" : "func"}]
 
 source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
 
-# One session a step: extract, setup (SS), hold (FF), check (SS)
-set step $::env(ECO_STEP)
-set input [dict get {extract 5_3_route setup 5_3_route hold 5_4_1_setup check 5_4_eco} $step]
+set input [dict get {extract 5_3_route setup 5_3_route hold 5_4_1_setup shift 5_4_2_hold check 5_4_eco} $step]
 set reports $build/reports
 
 read_db $build/$input.odb
@@ -23,8 +29,11 @@ if {$step eq "extract"} {
     exit
 }
 
-source $project/flow/scripts/session.tcl
+# Parasitics come before the constraints, as in sign-off, since the port
+# budgets count from the register nearest the mean clock arrival, chosen
+# when the SDC is read.
 read_spef $build/$input.spef
+source $project/flow/scripts/session.tcl
 
 # Figures
 proc violators {side} {
@@ -50,25 +59,25 @@ proc slew_violations {} {
 }
 
 proc record {when note} {
-    global level corner reports step
+    global level corner reports step mode
     report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/eco_${step}_setup_${corner}_$when.txt
     report_checks -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/eco_${step}_hold_${corner}_$when.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_${step}_electrical_${corner}_$when.txt
     set summary [open $reports/timing_summary.txt a]
     puts $summary [format "%-12s %-10s %10.1f %10.1f %10.1f %10s  %s: %d setup and %d hold endpoints failing, %d pins over the slew limit, %s" \
-        $level "eco $corner" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        $level [string trim "eco $corner [string map {func {}} $mode]"] [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
         [sta::time_sta_ui [sta::worst_slack_cmd min]] - $when [violators max] [violators min] [slew_violations] $note]
     close $summary
 }
 
-set input_report [dict get {setup route_drc.rpt hold eco_drc_setup.rpt check eco_drc_hold.rpt} $step]
+set input_report [dict get {setup route_drc.rpt hold eco_drc_setup.rpt shift eco_drc_hold.rpt check eco_drc_shift.rpt} $step]
 set input_violations "[routing_violations $reports/$input_report] routing violations"
 if {$step eq "check"} {
-    record after "$input_violations, both rounds"
+    record after "$input_violations, all rounds"
     exit
 }
 record before $input_violations
-set output [dict get {setup 5_4_1_setup hold 5_4_eco} $step]
+set output [dict get {setup 5_4_1_setup hold 5_4_2_hold shift 5_4_eco} $step]
 
 # Cells and connections before the change
 set cells {}
@@ -240,6 +249,13 @@ foreach net [$block getNets] {
         dict set changed $name $net
         continue
     }
+    # A repair that the resizer tries and undoes can leave a net with the
+    # same pins and no wires. The top's shift round did so to a hold
+    # buffer's input net, counted no change, and wrote it unrouted.
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict set changed $name $net
+        continue
+    }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         lassign [dict get $cells [$inst getName]] master location orient
@@ -326,13 +342,13 @@ if {[dict size $changed] + [dict size $blocked] > 0} {
     # Connectivity
     # The router checks every net at its end and stops on an open.
     check_antennas -report_file $reports/eco_antennas_$step.txt
-    if {![design_is_routed -verbose]} {
-        error "nets without wires after the ECO route"
-    }
     set rerouted [expr {[dict size $changed] + [dict size $blocked]}]
     set routing_note "[routing_violations $reports/eco_drc_$step.rpt] routing violations, $rerouted nets routed again"
 } elseif {[file exists $reports/$input_report]} {
     file copy -force $reports/$input_report $reports/eco_drc_$step.rpt
+}
+if {![design_is_routed -verbose]} {
+    error "nets without wires after the ECO"
 }
 write_db $build/$output.odb
 

@@ -30,8 +30,14 @@ if {[llength $corners] > 1} {
     define_corners {*}$corners
 }
 
+# A session in scan shift mode (mode set before this file is read) opens
+# the clock gates' plain arc in copies of the sequential libraries.
+source $project/flow/scripts/gate_arcs.tcl
 proc read_corner_liberty {corner file} {
-    global corners
+    global corners mode build
+    if {[info exists mode] && $mode eq "shift" && [string match *_SEQ_* [file tail $file]]} {
+        set file [liberty_with_open_gates $file $build/liberty_shift]
+    }
     if {[llength $corners] > 1} {
         read_liberty -corner $corner $file
     } else {

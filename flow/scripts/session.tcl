@@ -1,7 +1,9 @@
 # Constraints, wire models and layers of a session after the clock tree
 
 set ::clock_tree_built 1
-read_sdc $project/flow/constraints/$level.func.sdc
+# The mode's constraints: func unless the session names another
+set mode [expr {[info exists mode] ? $mode : "func"}]
+read_sdc $project/flow/constraints/$level.$mode.sdc
 set_propagated_clock [all_clocks]
 
 # The platform gives M8 and M9 no resistance, so they take the values of

@@ -3,10 +3,12 @@
 source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
 
 read_db $build/6_final.odb
+# Parasitics before the constraints, as in sign-off: the port budgets count
+# from the register nearest the mean clock arrival when the SDC is read.
+read_spef $build/6_final.spef
 set ::clock_tree_built 1
 read_sdc $project/flow/constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/6_final.spef
 
 set reports $build/reports
 report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/final_setup_$corner.txt

@@ -330,7 +330,7 @@ check-slvt: $(foreach level,tbc_slice tbc_extract tbc_top,build/$(level)/6_final
 check-utilization: build/tbc_slice/2_floorplan.odb build/tbc_extract/2_floorplan.odb build/tbc_top/2_floorplan.odb
 	for level in tbc_slice tbc_extract tbc_top; do \
 	    LEVEL=$$level $(OPENROAD) -log $(CHECKS)/utilization_$$level.log flow/checks/utilization.tcl > /dev/null || { grep FAIL $(CHECKS)/utilization_$$level.log; exit 1; }; \
-	    grep -i -E "^(pass|fail)" $(CHECKS)/utilization_$$level.log; \
+	    grep -i -E "^(pass|fail)|no utilization target" $(CHECKS)/utilization_$$level.log; \
 	done
 
 check-channels: build/tbc_top/6_final.odb

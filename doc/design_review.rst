@@ -200,10 +200,11 @@ read from the router's congestion map in run r4.
        its insertion delay from its timing view) is measured, and a branch
        that ends earlier than the latest gets short buffers ahead of its tap
        (specification, section Clock tree, Top).
-     - run r6, ``flow/checks/clock_tree.tcl`` on the routed top: ``clk``
-       insertion at most 447 ps at SS, skew 131.6 ps, most of it inside the
-       r5 slice (open until the top holds the r6 partitions, whose own skew
-       is 44 and 30 ps)
+     - run r7, ``flow/checks/clock_tree.tcl`` on the final top with the r6
+       partitions: ``clk`` insertion at most 478.7 ps at SS with 69.6 ps of
+       skew over 20,476 sinks (300.3 ps and 42.4 ps at FF), and flat
+       timing meets hold on the ``rq_`` ports at FF (run r6 on the r5
+       partitions: 131.6 ps of skew, most of it inside the r5 slice)
    * - R16
      - The top's delay lines were sized by buffer count alone. Over the
        209 um from its tap, the line of the ingest skid registers of
@@ -221,7 +222,8 @@ read from the router's congestion map in run r4.
        placement parasitics, against 434 to 681 ps with lines by count; run
        r6, with ``BUFx16f`` lines on paths round the partitions: 469 to
        511 ps at global routing, port registers within 34.8 ps of the mean
-       at sign-off
+       at sign-off; run r7 on the r6 partitions: port registers within
+       26.6 ps of the mean at SS, insertion at most 478.7 ps
    * - R17
      - The specification said that only trunks, taps and gates toggle at
        idle, but 173 ``clk_axi`` registers and, by the reviewer's count,

@@ -38,23 +38,20 @@ west edge, level with the channel between ``u_slice1`` and ``u_slice2``. The AXI
 itself by gating every other edge of ``clk``, so every ``clk_axi`` edge is a
 ``clk`` edge. The chip's tree should deliver its own edge to the registers
 that talk to the block at the time that the block's registers see it, as for
-any hard block with its own insertion delay. The flat check of run r6
+any hard block with its own insertion delay. The flat check of run r7
 measured these delays from the ``clk`` pin to every register and memory
-clock pin (the top of run r6 with the partitions of run r5, in ``func``):
+clock pin (the top of run r7 with the partitions of run r6, in ``func``):
 
 =========== ====== ====== ====== ======
 clock       corner mean   latest skew
 =========== ====== ====== ====== ======
-``clk``     SS     416 ps 447 ps 132 ps
-``clk``     FF     261 ps 285 ps 77 ps
-``clk_axi`` SS     405 ps 417 ps 17 ps
-``clk_axi`` FF     256 ps 266 ps 16 ps
+``clk``     SS     447 ps 479 ps 70 ps
+``clk``     FF     279 ps 300 ps 42 ps
+``clk_axi`` SS     428 ps 440 ps 18 ps
+``clk_axi`` FF     268 ps 279 ps 17 ps
 =========== ====== ====== ====== ======
 
 The specification allows 600 ps (710 ps for ``clk_axi``) and 100 ps of skew.
-The skew of ``clk`` at SS comes mostly from the r5 slice's own tree (about
-110 ps), and the
-partitions of run r6 bring theirs to 44 ps (slice) and 30 ps (extractor).
 
 The AXI4-Lite master must run on the same phase as ``clk_axi``, and it cannot
 know that phase by counting edges. When ``axil_rst_n`` is released close to a
@@ -210,19 +207,19 @@ south and M8 straps east to west, 2 um wide with one of each rail every
 6 um. The chip feeds them from bumps with a 16 um pad of each rail every
 50 um, the VSS pads shifted by 25 um both ways from the VDD pads, and the
 array centred on the die (72 VDD and 63 VSS pads). The whole die draws about
-151 mW in the workload run at the typical corner.
+148 mW in the workload run at the typical corner (sign-off of run r7).
 
-The static drop limit of 3% is shared between the levels. Run r6 measured
-these drops from the bumps, at the typical corner, with 1.5 mW assumed for
-each memory:
+The static drop limit of 3% is shared between the levels. The sign-off
+runs of the partitions (run r6) and of the top (run r7) measured these drops
+from the bumps, at the typical corner, with 1.5 mW assumed for each memory:
 
 =================================== ====== ======
 part of the path                    VDD    VSS
 =================================== ====== ======
-top, bump to the partitions' pins   0.69%  0.81%
+top, bump to the partitions' pins   0.73%  0.81%
 slice, its pins to any cell         0.57%  0.60%
 extractor, its pins to any cell     0.24%  0.30%
-worst sum (top and slice)           1.26%  1.40%
+worst sum (top and slice)           1.30%  1.41%
 =================================== ====== ======
 
 Hand-off views
@@ -258,12 +255,10 @@ clock port, since the model would count the driver into every arc.
 Open items
 ----------
 
-The block is not signed off. Both partitions sign off in run r6, but the
-top of run r6 was laid out with the partitions of run r5 and must be built
-again on those of run r6. On the top of run r6, setup at SS misses by
-39.3 ps on the enable of the output skid buffer behind ``out_tready``, hold
-in ``shift`` at FF misses by 3.8 ps on ``s_axil_awaddr``, and DRC was not
-run. Flat timing misses by 30.5 ps (setup at SS) and 10.1 ps (hold in
-``shift`` at FF) on the same paths, and the skew of ``clk`` at SS is 132 ps.
-Each item stands with its figure in ``signoff/pending`` and in the run
-record.
+Every level signs off on the layouts of the working build: the partitions
+in run r6 and the top on them in run r7, and flat timing across the
+hierarchy meets setup and hold in both modes at SS and FF. Release 1.0, a
+``make signoff`` in a fresh clone with ``signoff run --release`` on every
+level, has not finished, so no release commit exists yet, and the views of
+``make handoff`` are to be taken from that run. The top's clock slew at TT
+(58.1 ps against 60 ps) has the least margin of any sign-off figure.

@@ -916,12 +916,14 @@ extract   ``o_`` (both ways)    503 ps            650 ps           525 ps
 
 The table below gives the slack of every instance's port groups in
 ``func`` mode before the revision (run r4, ``runs/r4/flat_ports_func_ss.txt``)
-and after it (run r6, the routed top with the r5 partitions, which were made
-with the revised set), in ps. The flat check writes the figures after the
+and after it (run r7, the final top with the r6 partitions, all made with
+the revised set), in ps. The flat check writes the figures after the
 revision as ``ports.rst`` among its reports. The scan and test ports are left
 out, since ``func`` does not time them as data. Every group meets both
-checks after the revision. The inputs of the partitions gained setup spare
-and most outputs lost some. The figures are those of whole paths between
+checks after the revision, with 27.7 ps of hold at FF at the least (the
+extractor's ``o_`` outputs). Most inputs of the partitions gained setup
+spare (25 of 28 groups), and the outputs moved both ways (11 gained, 9
+lost). The figures are those of whole paths between
 registers, and every layout changed between the two runs, so they show
 where paths stand and not what the revision alone did. The hold misses of run r4 (down to -60.7 ps on the
 extractor's ``o_`` outputs) are gone, because the designed trees bring the
@@ -931,54 +933,54 @@ spread them over 227 ps.
 ========= ========= === =============== ============== ============== ============= =============
 instance  group     dir SS setup before SS setup after SS hold before SS hold after FF hold after
 ========= ========= === =============== ============== ============== ============= =============
-u_slice0  ``cfg_``  in  270.5           434.6          211.0          188.1         83.3
-u_slice0  ``in_``   in  243.0           575.2          254.0          137.4         50.4
-u_slice0  ``in_``   out 421.7           388.1          10.2           102.3         43.7
-u_slice0  ``rq_``   in  205.0           430.1          335.2          225.2         103.3
-u_slice0  ``rst_n`` in  306.7           457.7          354.7          333.3         164.1
-u_slice0  ``rt_``   out 436.6           486.3          107.5          190.4         93.6
-u_slice0  ``st_``   out 391.8           327.9          69.8           175.2         91.2
-u_slice1  ``cfg_``  in  151.6           318.5          311.8          241.9         105.8
-u_slice1  ``in_``   in  371.5           552.6          273.7          158.5         60.2
-u_slice1  ``in_``   out 447.6           345.1          15.0           70.1          26.2
-u_slice1  ``rq_``   in  382.9           521.8          297.5          174.1         66.8
-u_slice1  ``rst_n`` in  306.4           460.6          359.7          318.0         160.7
-u_slice1  ``rt_``   out 532.5           527.6          91.1           158.3         72.8
-u_slice1  ``st_``   out 414.0           400.6          99.0           140.0         69.3
-u_slice2  ``cfg_``  in  83.5            301.4          388.9          295.9         144.0
-u_slice2  ``in_``   in  376.1           556.3          287.1          158.9         60.9
-u_slice2  ``in_``   out 455.2           383.0          11.6           85.1          38.0
-u_slice2  ``rq_``   in  323.2           482.0          317.7          206.3         82.8
-u_slice2  ``rst_n`` in  163.1           352.5          486.6          418.1         228.7
-u_slice2  ``rt_``   out 520.7           537.8          81.1           155.1         75.6
-u_slice2  ``st_``   out 391.1           366.6          90.9           152.1         73.3
-u_slice3  ``cfg_``  in  19.2            217.1          373.0          323.7         167.9
-u_slice3  ``in_``   in  374.4           504.8          219.1          157.4         60.2
-u_slice3  ``in_``   out 351.1           400.9          45.7           89.1          36.9
-u_slice3  ``rq_``   in  330.1           463.6          286.8          213.0         93.6
-u_slice3  ``rst_n`` in  112.2           272.8          518.4          484.3         270.6
-u_slice3  ``rt_``   out 419.1           464.0          131.8          198.5         101.4
-u_slice3  ``st_``   out 275.1           317.0          148.3          153.8         82.1
-u_extract ``cfg_``  in  345.3           405.9          132.8          130.7         55.4
-u_extract ``cfg_``  out 259.3           372.8          136.1          208.6         89.6
-u_extract ``o_``    in  516.8           637.8          273.6          188.7         96.5
-u_extract ``o_``    out 503.1           385.8          -60.7          51.7          0.7
-u_extract ``rq0_``  out 205.0           430.1          335.2          225.2         103.3
-u_extract ``rq1_``  out 382.9           521.8          297.5          174.1         66.8
-u_extract ``rq2_``  out 323.2           482.0          317.7          206.3         82.8
-u_extract ``rq3_``  out 330.1           463.6          286.8          213.0         93.6
-u_extract ``rst_n`` in  232.5           230.7          388.1          488.4         294.6
-u_extract ``rt0_``  in  436.6           486.3          107.5          190.4         93.6
-u_extract ``rt1_``  in  532.5           527.6          91.1           158.3         72.8
-u_extract ``rt2_``  in  520.7           537.8          81.1           155.1         75.6
-u_extract ``rt3_``  in  419.1           464.0          131.8          198.5         101.4
-u_extract ``st0_``  in  447.9           476.4          124.5          175.2         94.8
-u_extract ``st1_``  in  524.6           517.6          99.0           140.0         69.3
-u_extract ``st2_``  in  566.5           574.8          90.9           152.1         73.3
-u_extract ``st3_``  in  451.7           505.9          148.3          153.8         82.1
-u_extract ``st_``   out 356.0           398.5          133.8          240.4         111.9
-u_extract ``trg_``  in  408.5           441.9          110.9          129.2         53.5
-u_extract ``trg_``  out 306.4           317.3          156.2          231.0         106.0
+u_slice0  ``cfg_``  in  270.5           553.6          211.0          152.1         61.2
+u_slice0  ``in_``   in  243.0           579.6          254.0          127.0         39.5
+u_slice0  ``in_``   out 421.7           341.0          10.2           132.1         54.7
+u_slice0  ``rq_``   in  205.0           469.1          335.2          187.1         80.5
+u_slice0  ``rst_n`` in  306.7           551.7          354.7          232.2         120.5
+u_slice0  ``rt_``   out 436.6           448.6          107.5          215.4         104.0
+u_slice0  ``st_``   out 391.8           332.9          69.8           177.9         89.1
+u_slice1  ``cfg_``  in  151.6           307.3          311.8          216.7         88.8
+u_slice1  ``in_``   in  371.5           576.4          273.7          143.8         53.2
+u_slice1  ``in_``   out 447.6           357.8          15.0           90.4          38.6
+u_slice1  ``rq_``   in  382.9           546.8          297.5          155.2         57.9
+u_slice1  ``rst_n`` in  306.4           445.8          359.7          318.8         164.3
+u_slice1  ``rt_``   out 532.5           460.5          91.1           181.5         80.6
+u_slice1  ``st_``   out 414.0           403.7          99.0           160.7         77.9
+u_slice2  ``cfg_``  in  83.5            311.6          388.9          268.4         142.7
+u_slice2  ``in_``   in  376.1           574.3          287.1          140.7         48.7
+u_slice2  ``in_``   out 455.2           365.3          11.6           106.8         50.8
+u_slice2  ``rq_``   in  323.2           546.9          317.7          159.2         58.3
+u_slice2  ``rst_n`` in  163.1           378.4          486.6          386.9         207.9
+u_slice2  ``rt_``   out 520.7           535.0          81.1           161.0         76.6
+u_slice2  ``st_``   out 391.1           373.3          90.9           164.1         80.1
+u_slice3  ``cfg_``  in  19.2            268.9          373.0          276.6         159.6
+u_slice3  ``in_``   in  374.4           581.2          219.1          132.2         46.2
+u_slice3  ``in_``   out 351.1           330.6          45.7           111.9         50.9
+u_slice3  ``rq_``   in  330.1           529.2          286.8          163.2         65.4
+u_slice3  ``rst_n`` in  112.2           315.2          518.4          448.6         249.0
+u_slice3  ``rt_``   out 419.1           473.0          131.8          201.4         106.2
+u_slice3  ``st_``   out 275.1           293.5          148.3          163.7         91.7
+u_extract ``cfg_``  in  345.3           371.4          132.8          163.3         81.6
+u_extract ``cfg_``  out 259.3           328.7          136.1          219.4         95.2
+u_extract ``o_``    in  516.8           649.6          273.6          164.2         69.9
+u_extract ``o_``    out 503.1           353.4          -60.7          84.8          27.7
+u_extract ``rq0_``  out 205.0           469.1          335.2          187.1         80.5
+u_extract ``rq1_``  out 382.9           546.8          297.5          155.2         57.9
+u_extract ``rq2_``  out 323.2           546.9          317.7          159.2         58.3
+u_extract ``rq3_``  out 330.1           529.2          286.8          163.2         65.4
+u_extract ``rst_n`` in  232.5           182.6          388.1          521.7         292.0
+u_extract ``rt0_``  in  436.6           448.6          107.5          215.4         104.0
+u_extract ``rt1_``  in  532.5           460.5          91.1           181.5         80.6
+u_extract ``rt2_``  in  520.7           535.0          81.1           161.0         76.6
+u_extract ``rt3_``  in  419.1           473.0          131.8          201.4         106.2
+u_extract ``st0_``  in  447.9           463.4          124.5          189.9         107.7
+u_extract ``st1_``  in  524.6           541.0          99.0           160.7         77.9
+u_extract ``st2_``  in  566.5           541.9          90.9           164.1         80.1
+u_extract ``st3_``  in  451.7           491.9          148.3          163.7         91.7
+u_extract ``st_``   out 356.0           406.0          133.8          210.6         96.6
+u_extract ``trg_``  in  408.5           443.3          110.9          112.3         54.5
+u_extract ``trg_``  out 306.4           325.4          156.2          218.1         98.3
 ========= ========= === =============== ============== ============== ============= =============
 
 Sizes and margins

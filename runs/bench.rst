@@ -25,9 +25,10 @@ Sustained run on the final netlists
 
 ``signoff``'s gate-level check runs every bench run on each level's final
 netlist, with the other levels as RTL, from three random starts and from
-all ones. In run r6 the workload run on the final netlists of the top and
-of both partitions (``gatesim/final/run.test=workload.*.log`` of each
-level's sign-off) printed the same figures as on the RTL::
+all ones. The workload run on the final netlists printed the same figures
+as on the RTL in every one of the four starts, on the top of run r7
+(``gatesim/final/run.test=workload.*.log`` of its sign-off) and on both
+partitions of run r6 (the same logs of their sign-offs)::
 
     FIGURE ingest_rate 1.0000
     FIGURE lane_rate 1.0000
@@ -36,16 +37,17 @@ level's sign-off) printed the same figures as on the RTL::
 The full-load window runs from 10,883 to 19,075 ns and the idle window
 (ingest stalled, no trigger, clocks running) from 22,378 to 26,474 ns.
 The idle power check (``flow/checks/idle_power.sh``, typical corner, final
-SPEF) ran the same workload on the r6 top's netlist with the r5
+SPEF) ran the same workload on the r7 top's netlist with the r6
 partitions' netlists under it and read, over those windows::
 
-    POWER full total_mw 108.5230 macro_mw 36.0412 cells_mw 72.4818
-    POWER idle total_mw 12.6921 macro_mw 6.3161 cells_mw 6.3760
-    standard cells, full load 72.482 mW, idle 6.376 mW, ratio 0.0880, limit 0.15
+    POWER full total_mw 109.0170 macro_mw 36.0412 cells_mw 72.9758
+    POWER idle total_mw 12.8957 macro_mw 6.3161 cells_mw 6.5796
+    standard cells, full load 72.976 mW, idle 6.580 mW, ratio 0.0902, limit 0.15
 
-The standard cells draw 8.8% of their full-load power at idle, within the
-15% limit (run r4: 10.9%). The memories' figures rest on the assumed
-1.5 mW a macro, so the total is an estimate.
+The standard cells draw 9.0% of their full-load power at idle, within the
+15% limit (run r6: 8.8%, on the r6 top with the r5 partitions; run r4:
+10.9%). The memories' figures rest on the assumed 1.5 mW a macro, so the
+total is an estimate.
 
 Mutants
 -------

@@ -46,17 +46,17 @@ tbc_top,bench_idle_start_ns,22378
 tbc_top,bench_ingest_rate,1
 tbc_top,bench_lane_rate,1
 tbc_top,bench_round_trip_cycles,9
-tbc_top,cell_area_um2,2033.97
+tbc_top,cell_area_um2,1880.6
 tbc_top,core_area_um2,173205
 tbc_top,die_area_um2,175016
-tbc_top,excepted_endpoints,4084
-tbc_top,exceptions,8
-tbc_top,hold_slack_ns,-0.109083
+tbc_top,excepted_endpoints,4175
+tbc_top,exceptions,10
+tbc_top,hold_slack_ns,0.004329
 tbc_top,max_delays_ns,1
 tbc_top,multicycles,19
 tbc_top,period_ns,1
-tbc_top,power_mw,151.375
-tbc_top,setup_slack_ns,-0.142077
+tbc_top,power_mw,148.199
+tbc_top,setup_slack_ns,0.024312
 tbc_top,synth_cells,11403
-tbc_top,timed_endpoints,13294
-tbc_top,wire_length_um,253421
+tbc_top,timed_endpoints,13198
+tbc_top,wire_length_um,247316

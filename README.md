@@ -10,94 +10,86 @@ back out as 16-bit I and Q on a 128-bit AXI4-Stream. It is built in ASAP7 at
 macros each) and one hardened extractor (`tbc_extract`, 1 macro) under the top
 level `tbc_top`, with an AXI4-Lite register file on a divided 500 MHz clock.
 
-![tbc_top routed in run r6, with the four slices in the west column and the extractor in the east column](runs/tbc_top_final.png)
+![tbc_top of run r7, with the four slices in the west column and the extractor in the east column](runs/tbc_top_final.png)
 
 The RTL is frozen (commit bf4693b, outlines in the specification, section
-RTL freeze). **The design is not signed off.** Both partitions sign off:
-run r6 built them again with balanced clock trees and the ECO's new slew
-repair, and `signoff` gives SIGNOFF PASS on `tbc_slice` and `tbc_extract`
-(runs/r6.rst). The top of run r6 is routed for the first time with its
-designed clock tree and new power grid, but it holds the partitions of run
-r5, since it was laid out before the new partitions existed. Its sign-off
-run, without DRC and mutants, misses two checks: setup at SS by 39.3 ps on
-the output skid buffer's enable (and hold in `shift` at FF by 3.8 ps), and
-the levels check, which waits for a top built on the partitions that sign
-off. Three more checks read FAIL only because their open-item rows had
-nothing left under them, and those rows are gone. Flat timing across
-the hierarchy misses by 30.5 ps (setup) and 10.1 ps (shift hold), and the
-clock skew over all sinks is 131.6 ps, most of it inside the r5 slice.
+RTL freeze). **Every level signs off on the layouts of the working build:**
+`signoff` gives SIGNOFF PASS on `tbc_slice` and `tbc_extract` (run r6) and
+on `tbc_top` built on them (run r7), every run recorded in
+`runs/signoff.csv`, and every own check passes on the same layouts
+(runs/r7.rst). Those layouts were made stage by stage, not by one `make
+signoff` from a clean checkout, and the release run that does so has been
+started but has not finished, so **release 1.0 is not made yet** and the
+design is not released.
 
 ## Targets and measured results
 
-Partition figures come from the whole `signoff` runs recorded in
-`runs/signoff.csv` on the layouts of run r6 (placements of run r5, flow
-5c3c6c4; trees of 335263e; ECO of 19227a1; recorded at e3fac6c). Top
-figures come from the `signoff` run of run r6 on its layout (floorplan
-44aaaf7, tree ce1009b, ECO of c3b3125, constraints of cdcfb52) with every
-check but drc and mutants, which is not recorded, and flat figures from
-`flow/checks/flat_checks.sh` of cdcfb52 on that top with the r5 partitions.
-Timing is with extracted parasitics and 5% OCV, at SS (0.63 V, 100 C) for
-setup and FF for hold. Memory timing and power rest on typical-only views
-and an assumed 1.5 mW per macro, so those figures are estimates.
+Partition figures come from the whole `signoff` runs recorded on the
+layouts of run r6 (placements of run r5, flow 5c3c6c4; trees of 335263e; ECO
+of 19227a1; recorded at e3fac6c). Top figures come from the whole `signoff`
+run recorded on the top of run r7 (floorplan to the ECO's func rounds with
+the flow of 8d79d89, the ECO's shift round, final stage and constraints of
+8c27e06), laid out on the r6 partitions. Flat figures and the own checks
+come from the scripts of 8c27e06 on those layouts. Timing is with extracted
+parasitics and 5% OCV, at SS (0.63 V, 100 C) for setup and FF for hold.
+Memory timing and power rest on typical-only views and an assumed 1.5 mW per
+macro, so those figures are estimates.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| ingest rate | 1 beat/cycle per stream | 1.0 | bench, 6015340; gate-level bench of the r6 sign-offs, e3fac6c and cdcfb52 | met |
-| lane rate | 1 sample/lane/cycle | 1.0 | bench, 6015340; gate-level bench of the r6 sign-offs, e3fac6c and cdcfb52 | met |
-| read round trip | at most 11 cycles | 9 | bench, 6015340; gate-level bench of the r6 sign-offs, e3fac6c and cdcfb52 | met |
-| mutants (main, control) | 26 of 30, 14 of 20 | slice 26, 20; extractor 28, 19; top 26, 16 | bench (runs/bench.rst), 6015340 | met |
+| sign-off of every level | SIGNOFF PASS | PASS on tbc_slice and tbc_extract (28 checks each), PASS on tbc_top (29 checks) | r6 partitions recorded at e3fac6c; r7 top, 8c27e06 | met |
+| ingest rate | 1 beat/cycle per stream | 1.0 | bench, 6015340; gate-level bench of the r6 and r7 sign-offs | met |
+| lane rate | 1 sample/lane/cycle | 1.0 | bench, 6015340; gate-level bench of the r6 and r7 sign-offs | met |
+| read round trip | at most 11 cycles | 9 | bench, 6015340; gate-level bench of the r6 and r7 sign-offs | met |
+| mutants (main, control) | 26 of 30, 14 of 20 | slice 26, 20; extractor 28, 19; top 26, 16 | bench (runs/bench.rst), 6015340; r7 top sign-off | met |
 | coverage (lines, branches) | 90% | slice 99.6/99.5, extractor 100/100, top 99.2/99.0 | bench, 6015340 | met |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS on both, 28 checks passing on each | r6, recorded at e3fac6c | met |
 | slice setup, SS / hold, FF | slack at least 0 | +23.3 ps / +3.9 ps | r6 sign-off, e3fac6c | met |
 | extractor setup, SS / hold, FF | slack at least 0 | +34.1 ps / +4.9 ps | r6 sign-off, e3fac6c | met |
-| partition clocks (port-register skew, clock slew at TT) | 50 ps, 60 ps | slice 25.5 ps, 39.4 ps; extractor 18.0 ps, 41.1 ps | r6 sign-off, e3fac6c | met |
-| slew, capacitance, fanout | Liberty limits | met on every level | r6 sign-off, e3fac6c | met |
-| top setup, SS (partitions by their views) | slack at least 0 | -39.3 ps, 196 endpoints (out_tready into the output skid buffer) | r6 top sign-off without drc and mutants, cdcfb52 | open |
-| top hold, SS and FF | slack at least 0 | func met; shift at FF -3.8 ps, 6 endpoints | r6 top sign-off without drc and mutants, cdcfb52 | open |
-| top clocks, electrical, IR, LVS, routing, equivalence, gate-level bench | clean | pass | r6 top sign-off without drc and mutants, cdcfb52 | met |
-| top DRC | clean | not run on the r6 top (r4: clean) | r4 sign-off, f34d524; not run in r6 | open (not run) |
-| flat timing across the hierarchy, func | setup and hold met | setup -30.5 ps (SS), hold +30.3 ps (SS), met at FF | flat_checks.sh of cdcfb52, r6 top with r5 partitions | open |
-| flat timing, shift | setup and hold met | met at SS, hold -10.1 ps at FF (s_axil_awaddr into u_axil_slave) | flat_checks.sh of cdcfb52, r6 top with r5 partitions | open |
-| insertion delay, skew (clk) | 600 ps, 100 ps | 447.0 ps (mean 416.3 ps), skew 131.6 ps at SS (77.2 ps at FF); r6 partitions alone: skew 44.4 and 30.1 ps | clock_tree.tcl of cdcfb52 on the r6 top with r5 partitions; r6 sign-off, e3fac6c | open (skew) |
-| insertion delay, skew (clk_axi) | 710 ps, 100 ps | 416.5 ps, 16.9 ps at SS | clock_tree.tcl of cdcfb52 on the r6 top | met |
-| static IR drop | 3% per rail in all, 2% top | top 0.69% (VDD), 0.81% (VSS); slice 0.60%, extractor 0.30% | r6 sign-off, e3fac6c (partitions) and cdcfb52 (top, without drc and mutants) | met |
-| IR split (top plus a partition, worst rail) | 3% | 1.36% (VSS, top with its r5 slice), 1.40% with the r6 slice | ir_split.py of cdcfb52 on the r6 sign-off reports | met |
+| top setup, SS (partitions by their views) | slack at least 0 | +24.3 ps | r7 sign-off, 8c27e06 | met |
+| top hold, FF, func and shift | slack at least 0 | +4.3 ps in both modes | r7 sign-off, 8c27e06 | met |
+| port-register skew | 50 ps | slice 25.5 ps, extractor 18.0 ps, top 26.6 ps (clk) and 12.0 ps (clk_axi) | r6 sign-off, e3fac6c; r7 sign-off, 8c27e06 | met |
+| clock slew at TT | 60 ps | slice 39.4 ps, extractor 41.1 ps, top 58.1 ps | r6 sign-off, e3fac6c; r7 sign-off, 8c27e06 | met |
+| slew, capacitance, fanout | Liberty limits | met on every level | r6 and r7 sign-offs | met |
+| DRC, LVS, routing | clean | pass on every level (DRC on the windows that signoff draws: 358 of 1,786 at the top) | r6 and r7 sign-offs | met |
+| flat timing across the hierarchy, func | setup and hold met | setup +19.7 ps (SS), hold +15.2 ps (SS) and +3.9 ps (FF) | flat_checks.sh of 8c27e06, r7 top with r6 partitions | met |
+| flat timing, shift | setup and hold met | hold +14.8 ps (SS), +3.9 ps (FF) | flat_checks.sh of 8c27e06, r7 top with r6 partitions | met |
+| insertion delay, skew (clk) | 600 ps, 100 ps | 478.7 ps (mean 447.0 ps), skew 69.6 ps at SS; 300.3 ps, 42.4 ps at FF | clock_tree.tcl of 8c27e06 on the r7 top with r6 partitions | met |
+| insertion delay, skew (clk_axi) | 710 ps, 100 ps | 440.2 ps, 17.7 ps at SS; 278.6 ps, 16.9 ps at FF | clock_tree.tcl of 8c27e06 on the r7 top | met |
+| static IR drop | 3% per rail in all, 2% top | top 0.73% (VDD), 0.81% (VSS); slice 0.60%, extractor 0.30% | r6 sign-off, e3fac6c; r7 sign-off, 8c27e06 | met |
+| IR split (top plus a partition, worst rail) | 3% | 1.41% (VSS, top with the slice) | ir_split.py of 8c27e06 on the r6 and r7 sign-off reports | met |
 | cells, whole design | about 116,000 | 109,635 at synthesis, LANES = 4 | r2, 4c9ce6d | LANES at its largest |
-| slice starting utilization | 54% | 53.88% | make check-utilization, bf4693b | met |
-| extractor starting utilization | 55% | 54.98% | make check-utilization, bf4693b | met |
-| outlines fixed at RTL freeze | 29,776, 7,599.14 and 175,015.75 um2 | equal, fixed in the settings | size check of the r6 sign-offs, e3fac6c and cdcfb52 | met |
-| SLVT share per level | at most 32% | slice 1.1%, extractor 3.4%, top 5.0% | slvt_share.tcl of cdcfb52 on the r6 layouts | met |
-| channels between partitions | at most 12 um | 11.90 to 11.94 um | channels.tcl of cdcfb52 on the r6 top | met |
-| scan chains | at most 250 flops, shift passes | at most 250 (the check fails above); shift of all 92 chains passes, and of the r6 partitions' 16 and 20 | scan_shift.tcl of cdcfb52 on the r6 layouts (top with r5 partitions) | met |
-| idle standard-cell power | at most 15% of full load | 8.8% (6.38 of 72.48 mW, typical, final SPEF) | idle_power.sh of 939becb on the r6 top with r5 partitions | met (estimate) |
-| port budgets | revised once from flat timing | revised (specification, Port budgets); port slack after the revision in the specification's table | flat_checks.sh of cdcfb52 on the r6 top with r5 partitions | met for the revision; the slack misses are those of flat timing |
-| four-state reset | no unknown control output | 19 outputs known for 500 cycles | make check-reset-x, CI of 44641bc | met |
+| slice starting utilization | 54% | 53.88% | make check-utilization, ce9982d | met |
+| extractor starting utilization | 55% | 54.98% | make check-utilization, ce9982d | met |
+| outlines fixed at RTL freeze | 29,776, 7,599.14 and 175,015.75 um2 | equal, fixed in the settings | size and goals checks of the r6 and r7 sign-offs | met |
+| SLVT share per level | at most 32% | slice 0.9%, extractor 3.3%, top 5.5% | slvt_share.tcl of 8c27e06 on the r6 partitions and r7 top | met |
+| channels between partitions | at most 12 um | 11.90 to 11.94 um | channels.tcl of 8c27e06 on the r7 top | met |
+| scan chains | at most 250 flops, shift passes | at most 250 (the check fails above); shift of all 92 chains passes, and of the partitions' 16 and 20 | scan_shift.tcl of 8c27e06 on the r6 partitions and r7 top | met |
+| idle standard-cell power | at most 15% of full load | 9.0% (6.58 of 72.98 mW, typical, final SPEF) | idle_power.sh of 8c27e06 on the r7 top with r6 partitions | met (estimate) |
+| port budgets | revised once from flat timing | revised (specification, Port budgets); every group meets setup and hold after the revision, table in the specification | flat_checks.sh of 8c27e06 on the r7 top with r6 partitions | met |
+| four-state reset | no unknown control output | 19 outputs known for 500 cycles | make check-reset-x, 8c27e06 | met |
+| release 1.0 | fresh-clone `make signoff`, `--release` on every level | started on 8c27e06, not finished | release run | open |
 
-Each open item is listed with its figure in `signoff/pending`, and each run
-that decided something is recorded in `runs/`.
+`signoff/pending` holds no open row, and each run that decided something is
+recorded in `runs/`.
 
 ## Closed and open
 
-Closed: both partitions sign off (run r6), the top's clock tree, power grid,
-electrical limits, LVS and routing pass, the top's port registers are within
-35 ps of the mean, insertion is within 600 ps (710 ps for `clk_axi`) at every
-corner, and the static drop of every path from bump to cell is within 3%.
+Closed: every level gives SIGNOFF PASS (partitions in run r6, the top on
+them in run r7), flat timing meets setup and hold in both modes at SS and
+FF, `clk` reaches every register within 479 ps with 70 ps of skew at SS,
+the static drop of every path from bump to cell is within 1.41%, and every
+own check passes on those layouts.
 
-Open, with the next step for each:
+Open:
 
-* The top holds the partitions of run r5. It has to be built again on those
-  of run r6, which also brings the flat skew of `clk` (131.6 ps, from the r5
-  slice) under 100 ps and lets the levels check pass. That build was started
-  in run r6 and had routed clean, with its ECO's setup round at +10.2 ps, when
-  these records were written (runs/r6.rst).
-* Top setup at SS, -39.3 ps on the output skid buffer's enable: the ECO's
-  slew repair puts many loads behind one small buffer, which the flow's own
-  timing reads 33 ps better than sign-off does.
-* Top hold in `shift` at FF, -3.8 ps on `s_axil_awaddr` (flat: -10.1 ps).
-* DRC of the r6 top was not run.
-* Release 1.0 (a `make signoff` from a fresh clone, and `signoff run
-  --release` on every level) has not been made, so there is no release
-  commit.
+* Release 1.0. Its `make signoff` runs in a fresh clone of 8c27e06 (brought
+  forward to later commits that change no layout input), with a new layout
+  of every level; it had not finished when this was written, so there is
+  no release commit and no `--release` verdict yet. Until it finishes, the
+  figures above are those of the stage-by-stage build, whose partitions
+  were made by the flow of run r6 and not by the current one.
+* The top's clock slew at TT is 58.1 ps against 60 ps: met with little
+  margin.
 
 ## Layout of the repository
 
@@ -130,7 +122,10 @@ ASAP7 kit that comes with the flow.
                          # every level's netlist, SPEF and SDC, in build/handoff
 
 `build/` may be a link to a folder elsewhere. A stage reruns when the content
-of its inputs changes. `make signoff` takes hours.
+of its inputs changes. `make signoff` takes hours: it lays both partitions out
+side by side, runs each partition's `signoff` beside the top's layout and the
+top's beside the own checks, and a stopped run goes on from the last stage,
+and the last level's `signoff` run, that finished.
 
 ## Tests
 

@@ -395,6 +395,47 @@ foreach group $groups {
 }
 leaf_trees $leaf_nets
 
+# Leaf buffers beside their registers
+# The tree builder leaves a leaf buffer at its branch point of the H-tree,
+# which can be far from its registers: a clk_axi leaf buffer drove 14
+# registers of the register file 35 um away, with 58 ps of slew at TT
+# against the 60 ps that sign-off allows. A buffer whose loads are
+# registers moves to their centre, and placement legalizes it later.
+set leaf_moves 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst getFirstOutput] getNet]
+    set points {}
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getInst] eq $inst} {
+            continue
+        }
+        if {[[[$iterm getInst] getMaster] isSequential]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list $x $y]
+        } else {
+            incr others
+        }
+    }
+    if {[llength $points] == 0 || $others > 1} {
+        continue
+    }
+    lassign [centre_of_points $points] x y
+    lassign [$inst getLocation] old_x old_y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set new_x [expr {int($x - $width / 2)}]
+    set new_y [expr {int($y - $height / 2)}]
+    if {abs($new_x - $old_x) + abs($new_y - $old_y) > 5 * [$block getDbUnitsPerMicron]} {
+        $inst setLocation $new_x $new_y
+        incr leaf_moves
+    }
+}
+puts "Leaf buffers moved beside their registers: $leaf_moves"
+
 set_propagated_clock [all_clocks]
 proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"

@@ -155,3 +155,16 @@ This top and the r6 partitions were built stage by stage from scripts in
 partitions by the flow of their own run. The release run, a ``make
 signoff`` in a fresh clone, was started on the flow of 8c27e06; it is not
 part of this record.
+
+After the run
+-------------
+
+The top's worst clock slew, 58.1 ps at TT against 60 ps, was a ``clk_axi``
+leaf buffer that the tree builder had left at its branch point of the
+H-tree, 35 um from the 14 register-file registers that it drives. The top's
+tree now moves every leaf buffer whose loads are registers to their centre
+(9fc0b50). On a copy of this run's placed top, at TT with placement
+parasitics, the worst register clock slew falls from 63.8 ps to 50.9 ps and
+the pins over 45 ps from 19 to 2, with 26 buffers moved and the same setup
+slack after the tree stage (+13.4 ps). The change is not in the layout of
+this run, and has not yet been carried through routing.

@@ -67,7 +67,7 @@ macro, so those figures are estimates.
 | idle standard-cell power | at most 15% of full load | 9.0% (6.58 of 72.98 mW, typical, final SPEF) | idle_power.sh of 8c27e06 on the r7 top with r6 partitions | met (estimate) |
 | port budgets | revised once from flat timing | revised (specification, Port budgets); every group meets setup and hold after the revision, table in the specification | flat_checks.sh of 8c27e06 on the r7 top with r6 partitions | met |
 | four-state reset | no unknown control output | 19 outputs known for 500 cycles | make check-reset-x, 8c27e06 | met |
-| release 1.0 | fresh-clone `make signoff`, `--release` on every level | started on 8c27e06 and brought to 9fc0b50 before the top's stages; not finished | release run | open |
+| release 1.0 | fresh-clone `make signoff`, `--release` on every level | started on 8c27e06 and brought to 9fc0b50 before the top's clock tree; not finished | release run | open |
 
 `signoff/pending` holds no open row, and each run that decided something is
 recorded in `runs/`.
@@ -84,7 +84,7 @@ Open:
 
 * Release 1.0. Its `make signoff` runs in a fresh clone of 8c27e06, brought
   forward to 9fc0b50 (the top's leaf buffers beside their registers, runs/r7.rst)
-  before any of the top's stages ran, with a new layout of every level; it
+  before the top's clock tree stage ran, with a new layout of every level; it
   had not finished when this was written, so there is no release commit and
   no `--release` verdict yet. Until it finishes, the
   figures above are those of the stage-by-stage build, whose partitions

@@ -86,7 +86,10 @@ Open:
   forward to 9fc0b50 (the top's leaf buffers beside their registers, runs/r7.rst)
   before the top's clock tree stage ran, with a new layout of every level; it
   had not finished when this was written, so there is no release commit and
-  no `--release` verdict yet. Until it finishes, the
+  no `--release` verdict yet. In that run both partitions, laid out again by
+  the current flow, gave SIGNOFF PASS (slice setup +23.3 ps, hold +3.9 ps;
+  extractor +32.9 ps, +7.6 ps), and the top had routed without violations
+  and was in its ECO. Until it finishes, the
   figures above are those of the stage-by-stage build, whose partitions
   were made by the flow of run r6 and not by the current one.
 * The top's clock slew at TT is 58.1 ps against 60 ps: met with little

@@ -168,3 +168,9 @@ parasitics, the worst register clock slew falls from 63.8 ps to 50.9 ps and
 the pins over 45 ps from 19 to 2, with 26 buffers moved and the same setup
 slack after the tree stage (+13.4 ps). The change is not in the layout of
 this run, and has not yet been carried through routing.
+
+The release run showed a weakness of the ECO: a round that ends with
+routing violations counts as finished. The extractor's hold round there
+ended with 185, after two restarts on pins without access points, and its
+shift round's detailed route cleared them to 0. It stands in
+``signoff/pending`` as the project's own row.

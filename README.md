@@ -38,10 +38,10 @@ macro, so those figures are estimates.
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
 | sign-off of every level | SIGNOFF PASS | PASS on tbc_slice and tbc_extract (28 checks each), PASS on tbc_top (29 checks) | r6 partitions recorded at e3fac6c; r7 top, 8c27e06 | met |
-| ingest rate | 1 beat/cycle per stream | 1.0 | bench, 6015340; gate-level bench of the r6 and r7 sign-offs | met |
-| lane rate | 1 sample/lane/cycle | 1.0 | bench, 6015340; gate-level bench of the r6 and r7 sign-offs | met |
-| read round trip | at most 11 cycles | 9 | bench, 6015340; gate-level bench of the r6 and r7 sign-offs | met |
-| mutants (main, control) | 26 of 30, 14 of 20 | slice 26, 20; extractor 28, 19; top 26, 16 | bench (runs/bench.rst), 6015340; r7 top sign-off | met |
+| ingest rate | 1 beat/cycle per stream | 1.0 | bench, 6015340; gate-level bench of the r6 sign-offs (e3fac6c) and the r7 sign-off (8c27e06) | met |
+| lane rate | 1 sample/lane/cycle | 1.0 | bench, 6015340; gate-level bench of the r6 sign-offs (e3fac6c) and the r7 sign-off (8c27e06) | met |
+| read round trip | at most 11 cycles | 9 | bench, 6015340; gate-level bench of the r6 sign-offs (e3fac6c) and the r7 sign-off (8c27e06) | met |
+| mutants (main, control) | 26 of 30, 14 of 20 | slice 26, 20; extractor 28, 19; top 26, 16 | bench (runs/bench.rst), 6015340; r6 sign-offs, e3fac6c; r7 top sign-off, 8c27e06 | met |
 | coverage (lines, branches) | 90% | slice 99.6/99.5, extractor 100/100, top 99.2/99.0 | bench, 6015340 | met |
 | slice setup, SS / hold, FF | slack at least 0 | +23.3 ps / +3.9 ps | r6 sign-off, e3fac6c | met |
 | extractor setup, SS / hold, FF | slack at least 0 | +34.1 ps / +4.9 ps | r6 sign-off, e3fac6c | met |
@@ -49,8 +49,8 @@ macro, so those figures are estimates.
 | top hold, FF, func and shift | slack at least 0 | +4.3 ps in both modes | r7 sign-off, 8c27e06 | met |
 | port-register skew | 50 ps | slice 25.5 ps, extractor 18.0 ps, top 26.6 ps (clk) and 12.0 ps (clk_axi) | r6 sign-off, e3fac6c; r7 sign-off, 8c27e06 | met |
 | clock slew at TT | 60 ps | slice 39.4 ps, extractor 41.1 ps, top 58.1 ps | r6 sign-off, e3fac6c; r7 sign-off, 8c27e06 | met |
-| slew, capacitance, fanout | Liberty limits | met on every level | r6 and r7 sign-offs | met |
-| DRC, LVS, routing | clean | pass on every level (DRC on the windows that signoff draws: 358 of 1,786 at the top) | r6 and r7 sign-offs | met |
+| slew, capacitance, fanout | Liberty limits | met on every level | r6 sign-offs, e3fac6c; r7 sign-off, 8c27e06 | met |
+| DRC, LVS, routing | clean | pass on every level (DRC on the windows that signoff draws: 358 of 1,786 at the top; the other windows were not checked) | r6 sign-offs, e3fac6c; r7 sign-off, 8c27e06 | met |
 | flat timing across the hierarchy, func | setup and hold met | setup +19.7 ps (SS), hold +15.2 ps (SS) and +3.9 ps (FF) | flat_checks.sh of 8c27e06, r7 top with r6 partitions | met |
 | flat timing, shift | setup and hold met | hold +14.8 ps (SS), +3.9 ps (FF) | flat_checks.sh of 8c27e06, r7 top with r6 partitions | met |
 | insertion delay, skew (clk) | 600 ps, 100 ps | 478.7 ps (mean 447.0 ps), skew 69.6 ps at SS; 300.3 ps, 42.4 ps at FF | clock_tree.tcl of 8c27e06 on the r7 top with r6 partitions | met |
@@ -60,17 +60,18 @@ macro, so those figures are estimates.
 | cells, whole design | about 116,000 | 109,635 at synthesis, LANES = 4 | r2, 4c9ce6d | LANES at its largest |
 | slice starting utilization | 54% | 53.88% | make check-utilization, ce9982d | met |
 | extractor starting utilization | 55% | 54.98% | make check-utilization, ce9982d | met |
-| outlines fixed at RTL freeze | 29,776, 7,599.14 and 175,015.75 um2 | equal, fixed in the settings | size and goals checks of the r6 and r7 sign-offs | met |
+| outlines fixed at RTL freeze | 29,776, 7,599.14 and 175,015.75 um2 | equal, fixed in the settings | size and goals checks of the r6 sign-offs (e3fac6c) and the r7 sign-off (8c27e06) | met |
 | SLVT share per level | at most 32% | slice 0.9%, extractor 3.3%, top 5.5% | slvt_share.tcl of 8c27e06 on the r6 partitions and r7 top | met |
 | channels between partitions | at most 12 um | 11.90 to 11.94 um | channels.tcl of 8c27e06 on the r7 top | met |
 | scan chains | at most 250 flops, shift passes | at most 250 (the check fails above); shift of all 92 chains passes, and of the partitions' 16 and 20 | scan_shift.tcl of 8c27e06 on the r6 partitions and r7 top | met |
 | idle standard-cell power | at most 15% of full load | 9.0% (6.58 of 72.98 mW, typical, final SPEF) | idle_power.sh of 8c27e06 on the r7 top with r6 partitions | met (estimate) |
 | port budgets | revised once from flat timing | revised (specification, Port budgets); every group meets setup and hold after the revision, table in the specification | flat_checks.sh of 8c27e06 on the r7 top with r6 partitions | met |
 | four-state reset | no unknown control output | 19 outputs known for 500 cycles | make check-reset-x, 8c27e06 | met |
-| release 1.0 | fresh-clone `make signoff`, `--release` on every level | started on 8c27e06 and brought to 9fc0b50 before the top's clock tree; not finished | release run | open |
+| release 1.0 | fresh-clone `make signoff`, `--release` on every level | started on 8c27e06 and brought to 9fc0b50 before the top's clock tree; partitions SIGNOFF PASS, top in its ECO at landing; not finished | release run, 8c27e06 and 9fc0b50 | open |
 
-`signoff/pending` holds no open row, and each run that decided something is
-recorded in `runs/`.
+`signoff/pending` holds no `signoff` row; its own rows list release 1.0 and the
+ECO's weakness below, and each run that decided something is recorded in
+`runs/`.
 
 ## Closed and open
 
@@ -92,6 +93,14 @@ Open:
   and was in its ECO. Until it finishes, the
   figures above are those of the stage-by-stage build, whose partitions
   were made by the flow of run r6 and not by the current one.
+* The ECO does not fail a round that ends with routing violations. In the
+  release run the extractor's hold round ended with 185, which its shift
+  round's detailed route cleared to 0; the check stage and `signoff` would
+  catch any left, but the round itself should try again and then stop. Not
+  changed while the release run uses the ECO script.
+* `signoff` ran DRC on a draw of windows (358 of the top's 1,786, 66 of
+  the slice's 330, 36 of the extractor's 90); the other windows were not
+  checked.
 * The top's clock slew at TT is 58.1 ps against 60 ps: met with little
   margin.
 

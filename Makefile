@@ -13,7 +13,12 @@ export PROJECT_DIR := $(CURDIR)
 
 OPENROAD = openroad -threads 4 -no_init -exit
 # Detailed routing's result depends on its thread count, which stays fixed
+# for each level. The slice and the extractor route side by side, the top
+# alone.
 ROUTE_THREADS = 6
+ROUTE_THREADS_tbc_slice = 10
+ROUTE_THREADS_tbc_extract = 4
+ROUTE_THREADS_tbc_top = 13
 # ORFS runs its own steps one at a time: two of them share mem.json
 ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -115,7 +120,7 @@ build/%/route.stamp: build/%/5_cts.odb flow/scripts/route.tcl flow/scripts/sessi
 	$(stamp)
 
 build/%/5_3_route.odb: build/%/route.stamp
-	LEVEL=$* $(REPAIR_CORNERS) THREADS=$(ROUTE_THREADS) $(OPENROAD) -log build/$*/logs/route.log flow/scripts/route.tcl
+	LEVEL=$* $(REPAIR_CORNERS) THREADS=$(or $(ROUTE_THREADS_$*),$(ROUTE_THREADS)) $(OPENROAD) -log build/$*/logs/route.log flow/scripts/route.tcl
 
 build/%/5_2_global_repaired.odb: build/%/route.stamp
 	LEVEL=$* $(REPAIR_CORNERS) ROUTE_STOP=global $(OPENROAD) -log build/$*/logs/global_route.log flow/scripts/route.tcl
@@ -133,12 +138,12 @@ ECO = $(OPENROAD) -log build/$*/logs/eco_$(1).log flow/scripts/eco.tcl
 
 build/%/5_4_eco.odb: build/%/eco.stamp
 	LEVEL=$* ECO_STEP=extract $(call ECO,extract)
-	LEVEL=$* ECO_STEP=setup CORNER=SS THREADS=$(ROUTE_THREADS) $(call ECO,setup) \
-	    || LEVEL=$* ECO_STEP=setup CORNER=SS THREADS=$(ROUTE_THREADS) $(call ECO,setup_again)
-	LEVEL=$* ECO_STEP=hold CORNER=FF THREADS=$(ROUTE_THREADS) $(call ECO,hold) \
-	    || LEVEL=$* ECO_STEP=hold CORNER=FF THREADS=$(ROUTE_THREADS) $(call ECO,hold_again)
-	LEVEL=$* ECO_STEP=shift CORNER=FF THREADS=$(ROUTE_THREADS) $(call ECO,shift) \
-	    || LEVEL=$* ECO_STEP=shift CORNER=FF THREADS=$(ROUTE_THREADS) $(call ECO,shift_again)
+	LEVEL=$* ECO_STEP=setup CORNER=SS THREADS=$(or $(ROUTE_THREADS_$*),$(ROUTE_THREADS)) $(call ECO,setup) \
+	    || LEVEL=$* ECO_STEP=setup CORNER=SS THREADS=$(or $(ROUTE_THREADS_$*),$(ROUTE_THREADS)) $(call ECO,setup_again)
+	LEVEL=$* ECO_STEP=hold CORNER=FF THREADS=$(or $(ROUTE_THREADS_$*),$(ROUTE_THREADS)) $(call ECO,hold) \
+	    || LEVEL=$* ECO_STEP=hold CORNER=FF THREADS=$(or $(ROUTE_THREADS_$*),$(ROUTE_THREADS)) $(call ECO,hold_again)
+	LEVEL=$* ECO_STEP=shift CORNER=FF THREADS=$(or $(ROUTE_THREADS_$*),$(ROUTE_THREADS)) $(call ECO,shift) \
+	    || LEVEL=$* ECO_STEP=shift CORNER=FF THREADS=$(or $(ROUTE_THREADS_$*),$(ROUTE_THREADS)) $(call ECO,shift_again)
 	LEVEL=$* ECO_STEP=check CORNER=SS $(call ECO,check)
 
 build/%/final.stamp: build/%/5_4_eco.odb flow/scripts/final.tcl flow/scripts/net_names.tcl flow/scripts/timing.tcl $(LOAD_SCRIPTS) \
@@ -402,7 +407,9 @@ build/checks/tbc_slice.place.v: build/tbc_slice/4_place.odb flow/scripts/netlist
 # top's run (whose check levels reads the partitions' runs in build/signoff)
 # alongside the own checks; the IR split reads all three runs, so it comes
 # last. It takes hours, so it runs outside CI. Every part runs whatever
-# failed before it, and the summary lists what failed.
+# failed before it, and the summary lists what failed. Each level's run
+# applies the release bars (--release), under which no item may be open, and
+# records its figures in runs/signoff.csv.
 #
 # A level's run is redone when the content of a committed file other than
 # the records and documents, or of the level's layout, changes, so that a
@@ -411,14 +418,14 @@ SIGNOFF_OUT = build/signoff
 OWN_CHECKS = check-reset-x check-scan check-slvt check-utilization check-channels \
              check-flat check-idle-power check-bad-inputs-layout check-ir-split
 SIGNOFF_JOBS = 4
-SIGNOFF_JOBS_tbc_top = 8
+SIGNOFF_JOBS_tbc_top = 11
 SIGNOFF_SOURCES := $(filter-out runs/% doc/% %.md %.rst,$(shell git ls-files 2>/dev/null))
 
 $(SIGNOFF_OUT)/%.stamp: $(SIGNOFF_SOURCES) build/%/6_final.odb build/%/6_final.gds build/%/6_final.v build/%/6_final.spef FORCE
 	$(stamp)
 
 $(SIGNOFF_OUT)/%.verdict: $(SIGNOFF_OUT)/%.stamp
-	-signoff run -j $(or $(SIGNOFF_JOBS_$*),$(SIGNOFF_JOBS)) signoff/$*.toml --record --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1
+	-signoff run -j $(or $(SIGNOFF_JOBS_$*),$(SIGNOFF_JOBS)) signoff/$*.toml --release --record --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1
 	@tail -1 $(SIGNOFF_OUT)/$*.log | tee $@
 
 # Each own check's output and exit status

@@ -13,11 +13,12 @@ export PROJECT_DIR := $(CURDIR)
 
 OPENROAD = openroad -threads 4 -no_init -exit
 # Detailed routing's result depends on its thread count, which stays fixed
-# for each level. The slice and the extractor route side by side, the top
-# alone.
+# for each level. The slice and the extractor route side by side, with about
+# the same work each (5.2 and 5.4 hours of processor time in run r8), the
+# top alone.
 ROUTE_THREADS = 6
-ROUTE_THREADS_tbc_slice = 10
-ROUTE_THREADS_tbc_extract = 4
+ROUTE_THREADS_tbc_slice = 7
+ROUTE_THREADS_tbc_extract = 8
 ROUTE_THREADS_tbc_top = 13
 # ORFS runs its own steps one at a time: two of them share mem.json
 ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile
@@ -127,23 +128,25 @@ build/%/5_2_global_repaired.odb: build/%/route.stamp
 
 # ECO on the routed database: setup at SS, then hold at FF in func and in
 # shift, one corner and mode a session. The routed input is extracted in a
-# session of its own, and the last session times the result at SS again. A round that the router stops
-# on a pin without access point (DRT-1231) lists those nets, and its second
-# attempt takes their wires out too.
+# session of its own, and the last session times the result at SS again. A
+# round that the router stops on a pin without access point (DRT-1231), or
+# that ends with routing violations, lists those nets and runs again in a
+# new session, up to four times, with their wires taken out too.
 build/%/eco.stamp: build/%/5_3_route.odb flow/scripts/eco.tcl flow/scripts/session.tcl flow/scripts/net_names.tcl $(LOAD_SCRIPTS) \
                    flow/constraints/%.func.sdc flow/constraints/%.shift.sdc FORCE
 	$(stamp)
 
 ECO = $(OPENROAD) -log build/$*/logs/eco_$(1).log flow/scripts/eco.tcl
+ECO_ROUND = for attempt in 1 2 3 4; do \
+	    LEVEL=$* ECO_STEP=$(1) CORNER=$(2) THREADS=$(or $(ROUTE_THREADS_$*),$(ROUTE_THREADS)) $(call ECO,$(1)_$$attempt) && break; \
+	    [ $$attempt -lt 4 ] || exit 1; \
+	done
 
 build/%/5_4_eco.odb: build/%/eco.stamp
 	LEVEL=$* ECO_STEP=extract $(call ECO,extract)
-	LEVEL=$* ECO_STEP=setup CORNER=SS THREADS=$(or $(ROUTE_THREADS_$*),$(ROUTE_THREADS)) $(call ECO,setup) \
-	    || LEVEL=$* ECO_STEP=setup CORNER=SS THREADS=$(or $(ROUTE_THREADS_$*),$(ROUTE_THREADS)) $(call ECO,setup_again)
-	LEVEL=$* ECO_STEP=hold CORNER=FF THREADS=$(or $(ROUTE_THREADS_$*),$(ROUTE_THREADS)) $(call ECO,hold) \
-	    || LEVEL=$* ECO_STEP=hold CORNER=FF THREADS=$(or $(ROUTE_THREADS_$*),$(ROUTE_THREADS)) $(call ECO,hold_again)
-	LEVEL=$* ECO_STEP=shift CORNER=FF THREADS=$(or $(ROUTE_THREADS_$*),$(ROUTE_THREADS)) $(call ECO,shift) \
-	    || LEVEL=$* ECO_STEP=shift CORNER=FF THREADS=$(or $(ROUTE_THREADS_$*),$(ROUTE_THREADS)) $(call ECO,shift_again)
+	$(call ECO_ROUND,setup,SS)
+	$(call ECO_ROUND,hold,FF)
+	$(call ECO_ROUND,shift,FF)
 	LEVEL=$* ECO_STEP=check CORNER=SS $(call ECO,check)
 
 build/%/final.stamp: build/%/5_4_eco.odb flow/scripts/final.tcl flow/scripts/net_names.tcl flow/scripts/timing.tcl $(LOAD_SCRIPTS) \

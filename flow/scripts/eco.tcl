@@ -277,11 +277,13 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco_$s
 
 # Detailed route
 # The router can stop on a pin that it finds without an access point, on a
-# net that no edit touched (DRT-1231). Those nets lose their wires too and
-# the router starts again, up to three times, since each start can stop on
-# another pin. The nets are also written to a file, and a step that still
-# fails takes their wires out from the start when it runs again.
-# A round without changes keeps the routed input as it is.
+# net that no edit touched (DRT-1231). A second detailed route in the same
+# session then starts from the router's stale state: in run r8 the
+# slice's setup round restarted twice and ended with 392 violations that 60
+# more iterations left as they were, where the same round in new sessions
+# ended with none. So the round ends there, and the nets of those pins, or of any violation left
+# at the end, are written to a file. The next session of the same round
+# (make runs up to four) takes their wires out from the start.
 set blocked_record $reports/eco_blocked_$step.txt
 set blocked {}
 if {[file exists $blocked_record]} {
@@ -294,6 +296,14 @@ if {[file exists $blocked_record]} {
     }
     close $file
 }
+
+proc block_nets {names} {
+    global blocked_record
+    set file [open $blocked_record a]
+    puts $file [join [lsort -unique $names] \n]
+    close $file
+}
+
 set routing_note "$input_violations, no net changed"
 if {[dict size $changed] + [dict size $blocked] > 0} {
     dict for {name net} $blocked {
@@ -304,39 +314,43 @@ if {[dict size $changed] + [dict size $blocked] > 0} {
     set file [open $reports/eco_nets_$step.txt w]
     puts $file [join [concat [dict keys $changed] [dict keys $blocked]] \n]
     close $file
-    puts "ECO: [dict size $changed] nets changed, [dict size $blocked] more on pins the router found without access"
+    puts "ECO: [dict size $changed] nets changed, [dict size $blocked] more from earlier sessions of this round"
 
     set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
     set_thread_count $threads
-    set attempt 0
-    while 1 {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $reports/eco_drc_$step.rpt -droute_end_iter 64 -verbose 1} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-        incr attempt
-        set file [open $blocked_record a]
-        foreach {line pin} $pins {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/eco_drc_$step.rpt -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        set names {}
+        foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
             set slash [string last / $pin]
             set inst [$block findInst [string range $pin 0 $slash-1]]
-            if {$inst eq "NULL"} {
-                continue
+            if {$inst ne "NULL"} {
+                lappend names [[[$inst findITerm [string range $pin $slash+1 end]] getNet] getName]
             }
-            set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
-            puts $file [$net getName]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
+        }
+        if {[llength $names] > 0} {
+            block_nets $names
+        }
+        error "detailed route stopped on [llength $names] pins without access point ($message)"
+    }
+
+    # Violations left
+    set file [open $reports/eco_drc_$step.rpt]
+    set names {}
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $file]] {
+        foreach source [split [string trim $sources]] {
+            if {[string match net:* $source] && [string range $source 4 end] ni {VDD VSS}} {
+                lappend names [string range $source 4 end]
             }
-            dict set blocked [$net getName] $net
         }
-        close $file
-        if {[llength $pins] == 0 || $attempt > 3} {
-            error "detailed route stopped ($message)"
-        }
-        puts "ECO: detailed route stopped on [expr {[llength $pins] / 2}] pins without access point, their nets' wires go too"
+    }
+    close $file
+    set violations [routing_violations $reports/eco_drc_$step.rpt]
+    if {$violations > 0} {
+        block_nets $names
+        error "detailed route ended with $violations violations on [llength [lsort -unique $names]] nets"
     }
 
     # Connectivity

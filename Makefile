@@ -131,15 +131,15 @@ build/%/5_2_global_repaired.odb: build/%/route.stamp
 # session of its own, and the last session times the result at SS again. A
 # round that the router stops on a pin without access point (DRT-1231), or
 # that ends with routing violations, lists those nets and runs again in a
-# new session, up to four times, with their wires taken out too.
+# new session, up to six times, with their wires taken out too.
 build/%/eco.stamp: build/%/5_3_route.odb flow/scripts/eco.tcl flow/scripts/session.tcl flow/scripts/net_names.tcl $(LOAD_SCRIPTS) \
                    flow/constraints/%.func.sdc flow/constraints/%.shift.sdc FORCE
 	$(stamp)
 
 ECO = $(OPENROAD) -log build/$*/logs/eco_$(1).log flow/scripts/eco.tcl
-ECO_ROUND = for attempt in 1 2 3 4; do \
+ECO_ROUND = for attempt in 1 2 3 4 5 6; do \
 	    LEVEL=$* ECO_STEP=$(1) CORNER=$(2) THREADS=$(or $(ROUTE_THREADS_$*),$(ROUTE_THREADS)) $(call ECO,$(1)_$$attempt) && break; \
-	    [ $$attempt -lt 4 ] || exit 1; \
+	    [ $$attempt -lt 6 ] || exit 1; \
 	done
 
 build/%/5_4_eco.odb: build/%/eco.stamp

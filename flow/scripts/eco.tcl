@@ -283,7 +283,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco_$s
 # more iterations left as they were, where the same round in new sessions
 # ended with none. So the round ends there, and the nets of those pins, or of any violation left
 # at the end, are written to a file. The next session of the same round
-# (make runs up to four) takes their wires out from the start.
+# (make runs up to six) takes their wires out from the start.
 set blocked_record $reports/eco_blocked_$step.txt
 set blocked {}
 if {[file exists $blocked_record]} {

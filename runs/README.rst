@@ -12,7 +12,8 @@ The top of r5 reached global routing only, on a scratch build, and its row
 gives the flow's own hold figure there (SS). The top of r6 comes from a ``signoff`` run
 without drc and mutants, so its DRC column is empty, and its hold figure is
 that of ``shift`` at FF (``func`` holds at +2.1 ps at FF). The top of r7
-comes from a whole ``signoff`` run on the r6 partitions. Areas are in um2, macros and
+comes from a whole ``signoff`` run on the r6 partitions. The slice of r8
+gives the flow's own final figures, since no ``signoff`` run was made on it. Areas are in um2, macros and
 partitions excluded. The commit is that of the
 RTL, then of the flow where they differ.
 
@@ -35,6 +36,8 @@ r6  tbc_slice   bf4693b/19227a1 GDS and ECO   +23.3    0        +3.9      0     
 r6  tbc_extract bf4693b/19227a1 GDS and ECO   +34.1    0        +4.9      0        0   4,007
 r6  tbc_top     bf4693b/c3b3125 GDS and ECO   -39.3    -2,003   -3.8      0        --  1,837
 r7  tbc_top     bf4693b/8c27e06 GDS and ECO   +24.3    0        +4.3      0        0   1,881
+r8  tbc_slice   bf4693b/14a8082 GDS and ECO   +23.3    0        +3.9      0        0   3,741
+r8  tbc_extract bf4693b/14a8082 ECO, stopped  --       --       --        0        --  --
 === =========== =============== ============= ======== ======== ========= ======== === =====
 
 Records:
@@ -56,6 +59,7 @@ Records:
   revision.
 * ``r7.rst``: the top on the r6 partitions, the ECO's hold round in
   ``shift``, and the sign-off of every level.
+* ``r8.rst``: release attempts, and the ECO's restarts in new sessions.
 * ``bench.rst``: the testbench and mutant runs of ``signoff``.
 
 The picture ``tbc_top_final.png`` is the top of run r7, and

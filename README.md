@@ -18,9 +18,10 @@ RTL freeze). **Every level signs off on the layouts of the working build:**
 on `tbc_top` built on them (run r7), every run recorded in
 `runs/signoff.csv`, and every own check passes on the same layouts
 (runs/r7.rst). Those layouts were made stage by stage, not by one `make
-signoff` from a clean checkout, and the release run that does so has been
-started but has not finished, so **release 1.0 is not made yet** and the
-design is not released.
+signoff` from a clean checkout. The release run that does so takes six to
+seven hours on this machine and has not finished in one working session yet
+(runs/r8.rst), so **release 1.0 is not made yet** and the design is not
+released.
 
 ## Targets and measured results
 
@@ -67,11 +68,10 @@ macro, so those figures are estimates.
 | idle standard-cell power | at most 15% of full load | 9.0% (6.58 of 72.98 mW, typical, final SPEF) | idle_power.sh of 8c27e06 on the r7 top with r6 partitions | met (estimate) |
 | port budgets | revised once from flat timing | revised (specification, Port budgets); every group meets setup and hold after the revision, table in the specification | flat_checks.sh of 8c27e06 on the r7 top with r6 partitions | met |
 | four-state reset | no unknown control output | 19 outputs known for 500 cycles | make check-reset-x, 8c27e06 | met |
-| release 1.0 | fresh-clone `make signoff`, `--release` on every level | started on 8c27e06 and brought to 9fc0b50 before the top's clock tree; partitions SIGNOFF PASS, top in its ECO at landing; not finished | release run, 8c27e06 and 9fc0b50 | open |
+| release 1.0 | fresh-clone `make signoff`, `--release` on every level | not made: the attempt on 14a8082 was stopped in the extractor's ECO for the restart fault of runs/r8.rst, and the attempt on e661bc6 was still in the partitions' layout at landing | r8, 14a8082 and e661bc6 | open |
 
-`signoff/pending` holds no `signoff` row; its own rows list release 1.0 and the
-ECO's weakness below, and each run that decided something is recorded in
-`runs/`.
+`signoff/pending` holds no `signoff` row; its one own row is release 1.0,
+and each run that decided something is recorded in `runs/`.
 
 ## Closed and open
 
@@ -83,21 +83,21 @@ own check passes on those layouts.
 
 Open:
 
-* Release 1.0. Its `make signoff` runs in a fresh clone of 8c27e06, brought
-  forward to 9fc0b50 (the top's leaf buffers beside their registers, runs/r7.rst)
-  before the top's clock tree stage ran, with a new layout of every level; it
-  had not finished when this was written, so there is no release commit and
-  no `--release` verdict yet. In that run both partitions, laid out again by
-  the current flow, gave SIGNOFF PASS (slice setup +23.3 ps, hold +3.9 ps;
-  extractor +32.9 ps, +7.6 ps), and the top had routed without violations
-  and was in its ECO. Until it finishes, the
-  figures above are those of the stage-by-stage build, whose partitions
-  were made by the flow of run r6 and not by the current one.
-* The ECO does not fail a round that ends with routing violations. In the
-  release run the extractor's hold round ended with 185, which its shift
-  round's detailed route cleared to 0; the check stage and `signoff` would
-  catch any left, but the round itself should try again and then stop. Not
-  changed while the release run uses the ECO script.
+* Release 1.0. `make signoff` in a fresh clone, whose per-level `signoff`
+  runs apply the release bars, takes six to seven hours here: about three
+  for both partitions to GDS with their ECO, about two for the top, and one
+  to two for the top's `signoff` run. An earlier attempt's build was lost with the machine
+  between sessions. The attempt on 14a8082 finished the slice (flow figures
+  setup +23.3 ps at SS, hold +3.9 ps at FF, the same as run r6) and was
+  stopped in the extractor's ECO to take the fix below. The attempt on
+  e661bc6 was still laying out the partitions when this landed, so there is no release commit and no `--release` verdict yet.
+* The ECO's restarts. A round whose router stopped on a pin without access
+  point used to start the router again in the same session, and in run r8
+  that left 392 routing violations which the round counted as finished.
+  Since e661bc6 the round fails and make runs it again in a new session (up
+  to six), which ended clean on a copy of the same slice. A round whose
+  route ends with violations now fails the same way. That branch has not
+  run yet, and the extractor's rounds have not yet run with the change.
 * `signoff` ran DRC on a draw of windows (358 of the top's 1,786, 66 of
   the slice's 330, 36 of the extractor's 90); the other windows were not
   checked.
@@ -130,7 +130,8 @@ ASAP7 kit that comes with the flow.
     make layout          # every level to GDS, partitions first, in build/
     make gds-slice       # one stage of one level (synth, floorplan, pdn, place,
                          # cts, global, route, eco, final, gds; slice, extract, top)
-    make signoff         # everything above, signoff on every level, and the own checks
+    make signoff         # everything above, signoff with the release bars on every
+                         # level, and the own checks
     make handoff         # GDS, LEF and Liberty (SS, TT, FF) of every level, and
                          # every level's netlist, SPEF and SDC, in build/handoff
 

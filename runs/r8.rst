@@ -31,7 +31,17 @@ ECO shift    FF       hold +3.9        no net changed
 final        SS, FF   +23.3, +3.9      0 setup and 0 hold endpoints failing
 ============ ======== ================ ==============================================
 
-No ``signoff`` run was made on these layouts.
+``signoff run signoff/tbc_slice.toml --release``, run by hand in that clone
+on the slice's final layout, with the project's own row for release 1.0 in
+``signoff/pending``, gives::
+
+    SIGNOFF PASS tbc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +23.3 ps, hold +3.87 ps and 33.6 mW, the figures of run r6, and
+mutants passing with four survivors listed. So the release
+bars pass on the slice, and an own row in ``signoff/pending`` is not counted
+as an open item. The extractor was not finished, and no level has a
+``--release`` verdict from ``make signoff`` itself.
 
 ECO restarts in the same session
 --------------------------------

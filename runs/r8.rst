@@ -85,5 +85,10 @@ not run yet.
 Third attempt
 -------------
 
-The run from e661bc6 started at 01:30 and had not finished when this was
-written; ``README.md`` gives where it stood at landing.
+The run from e661bc6 started at 01:30 and reached the end of both
+partitions' clock tree stage in 6 minutes. Detailed routing ended after 62
+minutes on the extractor (8 threads) and 66 on the slice (7 threads), with
+a 45-minute hand ``signoff`` run beside them. Both routed databases are
+byte for byte those of the 14a8082 attempt, made with 4 and 10 threads. At
+landing both partitions were in their ECO setup round, so this attempt has
+no verdict yet.

@@ -68,7 +68,7 @@ macro, so those figures are estimates.
 | idle standard-cell power | at most 15% of full load | 9.0% (6.58 of 72.98 mW, typical, final SPEF) | idle_power.sh of 8c27e06 on the r7 top with r6 partitions | met (estimate) |
 | port budgets | revised once from flat timing | revised (specification, Port budgets); every group meets setup and hold after the revision, table in the specification | flat_checks.sh of 8c27e06 on the r7 top with r6 partitions | met |
 | four-state reset | no unknown control output | 19 outputs known for 500 cycles | make check-reset-x, 8c27e06 | met |
-| release 1.0 | fresh-clone `make signoff`, `--release` on every level | not made: the attempt on 14a8082 was stopped in the extractor's ECO for the restart fault of runs/r8.rst (its slice gives SIGNOFF PASS under `--release`, 29 checks), and the attempt on e661bc6 was still in the partitions' layout at landing | r8, 14a8082 and e661bc6 | open |
+| release 1.0 | fresh-clone `make signoff`, `--release` on every level | not made: the attempt on 14a8082 was stopped in the extractor's ECO for the restart fault of runs/r8.rst (its slice gives SIGNOFF PASS under `--release`, 29 checks), and the attempt on e661bc6 was in the partitions' ECO at landing | r8, 14a8082 and e661bc6 | open |
 
 `signoff/pending` holds no `signoff` row; its one own row is release 1.0,
 and each run that decided something is recorded in `runs/`.
@@ -86,12 +86,13 @@ Open:
 * Release 1.0. `make signoff` in a fresh clone, whose per-level `signoff`
   runs apply the release bars, takes six to seven hours here: about three
   for both partitions to GDS with their ECO, about two for the top, and one
-  to two for the top's `signoff` run. An earlier attempt's build was lost with the machine
-  between sessions. The attempt on 14a8082 finished the slice (flow figures
-  setup +23.3 ps at SS, hold +3.9 ps at FF, the same as run r6), whose
-  `signoff --release` run by hand gives SIGNOFF PASS, and was stopped in
-  the extractor's ECO to take the fix below. The attempt on
-  e661bc6 was still laying out the partitions when this landed, so there is no release commit and no `--release` verdict yet.
+  to two for the top's `signoff` run. An earlier attempt's build was lost
+  with the machine between sessions. The attempt on 14a8082 finished the
+  slice (flow figures setup +23.3 ps at SS, hold +3.9 ps at FF, the same as
+  run r6), whose `signoff --release` run by hand gives SIGNOFF PASS, and
+  was stopped in the extractor's ECO to take the fix below. The attempt on
+  e661bc6 had routed both partitions and was in their ECO when this
+  landed, so there is no release commit and no `--release` verdict yet.
 * The ECO's restarts. A round whose router stopped on a pin without access
   point used to start the router again in the same session, and in run r8
   that left 392 routing violations which the round counted as finished.

@@ -411,8 +411,11 @@ build/checks/tbc_slice.place.v: build/tbc_slice/4_place.odb flow/scripts/netlist
 # alongside the own checks; the IR split reads all three runs, so it comes
 # last. It takes hours, so it runs outside CI. Every part runs whatever
 # failed before it, and the summary lists what failed. Each level's run
-# applies the release bars (--release), under which no item may be open, and
-# records its figures in runs/signoff.csv.
+# applies the release bars (--release), under which no item may be open and
+# the main figures must lie within 2% of runs/signoff.csv. signoff refuses to
+# record and release in one run, so after a change that moves those figures
+# make signoff-record writes the record in runs of their own, and the file
+# is committed.
 #
 # A level's run is redone when the content of a committed file other than
 # the records and documents, or of the level's layout, changes, so that a
@@ -428,8 +431,17 @@ $(SIGNOFF_OUT)/%.stamp: $(SIGNOFF_SOURCES) build/%/6_final.odb build/%/6_final.g
 	$(stamp)
 
 $(SIGNOFF_OUT)/%.verdict: $(SIGNOFF_OUT)/%.stamp
-	-signoff run -j $(or $(SIGNOFF_JOBS_$*),$(SIGNOFF_JOBS)) signoff/$*.toml --release --record --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1
+	-signoff run -j $(or $(SIGNOFF_JOBS_$*),$(SIGNOFF_JOBS)) signoff/$*.toml --release --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1
 	@tail -1 $(SIGNOFF_OUT)/$*.log | tee $@
+
+# The partitions first, since the top's check levels reads their runs. The
+# stamps go, so that the next make signoff judges the release bars again.
+.PHONY: signoff-record
+signoff-record: $(foreach level,$(LEVELS),build/$(level)/6_final.gds)
+	mkdir -p $(SIGNOFF_OUT)
+	$(foreach level,$(LEVELS),signoff run -j $(or $(SIGNOFF_JOBS_$(level)),$(SIGNOFF_JOBS)) signoff/$(level).toml --record \
+	    --out $(SIGNOFF_OUT)/$(level) > $(SIGNOFF_OUT)/$(level).log 2>&1; tail -1 $(SIGNOFF_OUT)/$(level).log;)
+	rm -f $(SIGNOFF_OUT)/*.stamp $(SIGNOFF_OUT)/*.verdict
 
 # Each own check's output and exit status
 $(CHECKS)/%.status: FORCE

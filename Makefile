@@ -153,11 +153,17 @@ build/%/final.stamp: build/%/5_4_eco.odb flow/scripts/final.tcl flow/scripts/net
                      flow/constraints/%.func.sdc FORCE
 	$(stamp)
 
-build/%/6_final.odb build/%/6_final.def build/%/6_final.v build/%/6_final.spef: build/%/final.stamp
+build/%/6_final.odb: build/%/final.stamp
 	LEVEL=$* $(OPENROAD) -log build/$*/logs/final.log flow/scripts/final.tcl
 	for corner in SS FF; do \
 	    LEVEL=$* CORNER=$$corner $(OPENROAD) -log build/$*/logs/timing_$$corner.log flow/scripts/timing.tcl || exit 1; \
 	done
+
+# The final stage writes these with the database. As targets of the same
+# pattern rule, GNU make 4.4 ran the stage again in each new make that asked
+# for more than one of them, and the SPEF's new date then made every
+# sign-off run again.
+build/%/6_final.def build/%/6_final.v build/%/6_final.spef: build/%/6_final.odb ;
 
 # GDS: the routed DEF streamed with the cells' layouts, and the partitions'
 # own GDS at the top. The memories have no layout.

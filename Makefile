@@ -450,7 +450,10 @@ signoff-record: $(foreach level,$(LEVELS),build/$(level)/6_final.gds)
 	rm -f $(SIGNOFF_OUT)/*.stamp $(SIGNOFF_OUT)/*.verdict
 
 # Each own check's output and exit status
-$(CHECKS)/%.status: FORCE
+# The checks wait for the top's stamp, so that its signoff run takes the
+# first free job. Without that make ran the checks first while it hashed
+# the top's layout, and the top's run waited for them.
+$(CHECKS)/%.status: FORCE | $(SIGNOFF_OUT)/tbc_top.stamp
 	-$(MAKE) --no-print-directory $* > $(CHECKS)/$*.txt 2>&1; echo $$? > $@
 
 .PHONY: signoff

@@ -34,11 +34,13 @@ $(shell [ -d build ] || mkdir build)
 FORCE:
 
 # Content stamp: the hash of a stage's inputs, rewritten only when the
-# content changes, so that a stage reruns on new content and not on a new date
+# content changes, so that a stage reruns on new content and not on a new date.
+# The own checks run as makes of their own side by side, and two of them can
+# hash the same stamp at once, so each writes a file named by its process.
 define stamp
 	@mkdir -p $(@D)/reports $(@D)/logs
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 COMMON_RTL = $(sort $(wildcard rtl/common/*.v))

@@ -259,7 +259,8 @@ Every level signs off on the layouts of the working build: the partitions
 in run r6 and the top on them in run r7, and flat timing across the
 hierarchy meets setup and hold in both modes at SS and FF. Release 1.0, a
 ``make signoff`` in a fresh clone with the release bars on every level's
-``signoff`` run, has not finished within one working session (run r8), so no
-release commit exists yet, and the views of ``make handoff`` are to be taken
-from that run. The top's clock slew at TT (58.1 ps against 60 ps) has the
+``signoff`` run, gives SIGNOFF PASS under the release bars on both
+partitions (runs/release.rst), but the top's ``signoff`` run had not finished
+within the working session, so no release commit exists yet, and the views
+of ``make handoff`` are to be taken from that run. The top's clock slew at TT (58.1 ps against 60 ps) has the
 least margin of any sign-off figure.

@@ -18,10 +18,12 @@ RTL freeze). **Every level signs off on the layouts of the working build:**
 on `tbc_top` built on them (run r7), every run recorded in
 `runs/signoff.csv`, and every own check passes on the same layouts
 (runs/r7.rst). Those layouts were made stage by stage, not by one `make
-signoff` from a clean checkout. The release run that does so takes six to
-seven hours on this machine and has not finished in one working session yet
-(runs/r8.rst), so **release 1.0 is not made yet** and the design is not
-released.
+signoff` from a clean checkout. The release run that does so
+(runs/release.rst) gives SIGNOFF PASS under the release bars on `tbc_slice`
+and `tbc_extract`, but its top fails `signoff`'s electrical check on one pin
+over the slew limit, and its whole `signoff` run and the own checks had not
+finished when this landed, so **release 1.0 is not made yet** and the design
+is not released.
 
 ## Targets and measured results
 
@@ -68,10 +70,11 @@ macro, so those figures are estimates.
 | idle standard-cell power | at most 15% of full load | 9.0% (6.58 of 72.98 mW, typical, final SPEF) | idle_power.sh of 8c27e06 on the r7 top with r6 partitions | met (estimate) |
 | port budgets | revised once from flat timing | revised (specification, Port budgets); every group meets setup and hold after the revision, table in the specification | flat_checks.sh of 8c27e06 on the r7 top with r6 partitions | met |
 | four-state reset | no unknown control output | 19 outputs known for 500 cycles | make check-reset-x, 8c27e06 | met |
-| release 1.0 | fresh-clone `make signoff`, `--release` on every level | not made: the attempt on 14a8082 was stopped in the extractor's ECO for the restart fault of runs/r8.rst (its slice gives SIGNOFF PASS under `--release`, 29 checks), and the attempt on e661bc6 was in the partitions' ECO at landing | r8, 14a8082 and e661bc6 | open |
+| release 1.0 | fresh-clone `make signoff`, `--release` on every level | not made: SIGNOFF PASS under `--release` on tbc_slice and tbc_extract (29 checks each: setup +23.3 and +35.4 ps, hold +3.9 and +7.7 ps); the top laid out to GDS (flow figures setup +8.9 ps at SS, hold +4.7 ps at FF, one pin over the slew limit at SS, which `signoff --only electrical` fails), its whole `signoff` run not made | release run, clone of e661bc6 brought to c6e1d99 and cc27be6 | open |
 
-`signoff/pending` holds no `signoff` row; its one own row is release 1.0,
-and each run that decided something is recorded in `runs/`.
+`signoff/pending` holds one `signoff` row, the top's slew miss in the
+release run (`tbc_top:electrical`), and one own row, release 1.0. Each run
+that decided something is recorded in `runs/`.
 
 ## Closed and open
 
@@ -83,23 +86,34 @@ own check passes on those layouts.
 
 Open:
 
-* Release 1.0. `make signoff` in a fresh clone, whose per-level `signoff`
-  runs apply the release bars, takes six to seven hours here: about three
+* Release 1.0. `make signoff` in a fresh clone, whose per-level `signoff` runs
+  apply the release bars, takes about seven hours here: about two and a half
   for both partitions to GDS with their ECO, about two for the top, and one
-  to two for the top's `signoff` run. An earlier attempt's build was lost
-  with the machine between sessions. The attempt on 14a8082 finished the
-  slice (flow figures setup +23.3 ps at SS, hold +3.9 ps at FF, the same as
-  run r6), whose `signoff --release` run by hand gives SIGNOFF PASS, and
-  was stopped in the extractor's ECO to take the fix below. The attempt on
-  e661bc6 had routed both partitions and was in their ECO when this
-  landed, so there is no release commit and no `--release` verdict yet.
+  to two for the top's `signoff` run. The run of runs/release.rst gives
+  SIGNOFF PASS under the release bars on both partitions. The top reached
+  GDS with the flow's figures of setup +8.9 ps at SS and hold +4.7 ps at FF,
+  and one pin 13.9 ps over the slew limit at SS (the input of the
+  `scan_out[3]` port buffer, at the end of a 150 um wire). `signoff run
+  --only electrical` on it fails on that pin (333.9 ps against 320 ps at SS,
+  in `func` and `shift`), so this top cannot sign off, and the miss stands
+  in `signoff/pending`. The ECO has no slew round at SS after its hold and
+  shift rounds, which run at FF, and its own figures after each round come
+  from the global router's estimates, not from the extracted SPEF. The whole
+  `signoff` run on the top had not started when this landed, because make
+  gave both jobs of that step to the own checks (fixed in 71f0af0). Its
+  partitions' first `signoff` runs stopped at once, because e661bc6 gave
+  `--release` and `--record` together, which `signoff` refuses (fixed in
+  c6e1d99), and make ran the final stage again in every new make (fixed in
+  cc27be6).
 * The ECO's restarts. A round whose router stopped on a pin without access
   point used to start the router again in the same session, and in run r8
   that left 392 routing violations which the round counted as finished.
   Since e661bc6 the round fails and make runs it again in a new session (up
-  to six), which ended clean on a copy of the same slice. A round whose
-  route ends with violations now fails the same way. That branch has not
-  run yet, and the extractor's rounds have not yet run with the change.
+  to six). In the release run the slice's setup round and the extractor's
+  hold round each stopped twice and ended clean in their third session. A
+  round whose route ends with violations now fails the same way. That
+  branch has not run yet. Every session routes the whole level again, so
+  a stop costs about half an hour.
 * `signoff` ran DRC on a draw of windows (358 of the top's 1,786, 66 of
   the slice's 330, 36 of the extractor's 90); the other windows were not
   checked.
@@ -134,6 +148,7 @@ ASAP7 kit that comes with the flow.
                          # cts, global, route, eco, final, gds; slice, extract, top)
     make signoff         # everything above, signoff with the release bars on every
                          # level, and the own checks
+    make signoff-record  # signoff on every level, writing runs/signoff.csv
     make handoff         # GDS, LEF and Liberty (SS, TT, FF) of every level, and
                          # every level's netlist, SPEF and SDC, in build/handoff
 
@@ -142,6 +157,10 @@ of its inputs changes. `make signoff` takes hours: it lays both partitions out
 side by side, runs each partition's `signoff` beside the top's layout and the
 top's beside the own checks, and a stopped run goes on from the last stage,
 and the last level's `signoff` run, that finished.
+
+Under the release bars each level's main figures must lie within 2% of
+`runs/signoff.csv`, so a change that moves them is followed by `make
+signoff-record` and a commit of that file.
 
 ## Tests
 

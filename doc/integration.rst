@@ -260,7 +260,9 @@ in run r6 and the top on them in run r7, and flat timing across the
 hierarchy meets setup and hold in both modes at SS and FF. Release 1.0, a
 ``make signoff`` in a fresh clone with the release bars on every level's
 ``signoff`` run, gives SIGNOFF PASS under the release bars on both
-partitions (runs/release.rst), but the top's ``signoff`` run had not finished
-within the working session, so no release commit exists yet, and the views
-of ``make handoff`` are to be taken from that run. The top's clock slew at TT (58.1 ps against 60 ps) has the
+partitions (runs/release.rst), but its top has one pin over the slew limit at
+SS (the ``scan_out[3]`` port buffer's input, 333.9 ps against 320 ps), which
+fails ``signoff``'s electrical check. So no release commit exists yet, and
+the views of ``make handoff`` are to be taken from the release run once it
+passes. The top's clock slew at TT (58.1 ps against 60 ps) has the
 least margin of any sign-off figure.

@@ -4,9 +4,10 @@ Release 1.0
 Release 1.0 is the design as one ``make signoff`` builds it in a fresh
 clone, with each level's ``signoff`` run under the release bars
 (``--release``). This record follows that run. At landing both partitions
-give SIGNOFF PASS under the release bars, and the top has reached GDS,
-but its ``signoff`` run and the own checks had not finished, so release 1.0
-is not made yet.
+give SIGNOFF PASS under the release bars. The top has reached GDS with one
+pin over its slew limit at SS, which fails ``signoff``'s electrical check,
+and its whole ``signoff`` run and some own checks had not finished, so
+release 1.0 is not made yet.
 
 The run
 -------
@@ -97,18 +98,18 @@ DRC ran on the windows that ``signoff`` draws (66 of the slice's 330 and
 
 The ECO rounds of the partitions, from ``reports/timing_summary.txt``:
 
-=========== ======== ================================================ ==================
-level       round    sessions                                         after (ps)
-=========== ======== ================================================ ==================
-tbc_slice   setup    1 and 2 stopped on ``u_requant.level[48]`` and   setup +24.4, 61
-                     ``level[53]`` (D, no access point); 3 clean      nets routed again
-tbc_slice   hold     1                                                hold +3.7 (FF), 50
-tbc_slice   shift    1, no net changed                                hold +3.9 (FF)
-tbc_extract setup    1                                                setup +60.5, 13
-tbc_extract hold     1 and 2 stopped on ``u_address.current_channel[0]`` hold +8.5 (FF), 202
+=========== ======== ==================================================== ==================
+level       round    sessions                                             after (ps)
+=========== ======== ==================================================== ==================
+tbc_slice   setup    1 and 2 stopped on ``u_requant.level[48]`` and       setup +24.4, 61
+                     ``level[53]`` (D, no access point); 3 clean          nets routed again
+tbc_slice   hold     1                                                    hold +3.7 (FF), 50
+tbc_slice   shift    1, no net changed                                    hold +3.9 (FF)
+tbc_extract setup    1                                                    setup +60.5, 13
+tbc_extract hold     1 and 2 stopped on ``u_address.current_channel[0]``  hold +8.5 (FF), 202
                      (SI) and ``u_address.slots[0][70]`` (SE); 3 clean
-tbc_extract shift    1                                                6 nets
-=========== ======== ================================================ ==================
+tbc_extract shift    1                                                    6 nets
+=========== ======== ==================================================== ==================
 
 The pins that stopped the router are those of the attempt on 14a8082, at
 other thread counts, and each new session took the named net's wires out
@@ -142,10 +143,8 @@ It is the input of the ``scan_out[3]`` port buffer on the south edge, at the
 end of a 150 um wire from a buffer that the setup round's ``repair_design``
 placed (``wire4346``, BUFx2, 31 fF of wire). A session that reads the setup
 round's database and SPEF gives the same 333.9 ps, so the setup round left
-it, although its own count after routing read no pin over the limit. That
-count is taken in the routing session, and this difference between it and
-a session that reads the SPEF was not explained. No round repairs slew at SS
-after the hold and shift rounds, which run at FF.
+it, although its own count after routing read no pin over the limit. No
+round repairs slew at SS after the hold and shift rounds, which run at FF.
 
 The top's GDS was written at 08:16. The third part of ``make signoff`` then
 started the top's ``signoff`` run and the own checks with two jobs, but make
@@ -159,12 +158,14 @@ confirms the miss::
             fail slew/shift/SS: 1 pins over; worst output2633/A 0.3339 ns (at most 0.32)
 
 So the top of this run cannot give SIGNOFF PASS, and it stands in
-``signoff/pending`` as ``tbc_top:electrical``. The ECO's figures after each
-round are read in the routing session after ``extract_parasitics``, which
-writes the SPEF but leaves the timer on the global router's estimates, so
-they do not come from extraction. The fix is a slew round at SS after the
-hold and shift rounds, with figures read from the extracted SPEF. It
-changes the ECO stage, so every level's ECO runs again.
+``signoff/pending`` as ``tbc_top:electrical``. The ECO reads its figures
+after each round in the routing session, just after ``extract_parasitics``
+and ``write_spef``. We take it that the timer there still uses the global
+router's estimates, since OpenROAD's extraction does not annotate the timer
+until the SPEF is read back, but this was not tried in a session of its
+own. The fix is a slew round at SS after the hold and shift rounds, with
+figures read from the extracted SPEF. It changes the ECO stage, so every
+level's ECO runs again.
 
 Own checks
 ----------
@@ -196,6 +197,6 @@ Not run
 -------
 
 * The top's whole ``signoff`` run under the release bars, and the own
-  checks, which were under way at landing.
+  checks that were still running or waiting at landing.
 * ``make handoff`` on this build, which needs the top's final layout and
   Liberty.

@@ -160,10 +160,12 @@ confirms the miss::
 So the top of this run cannot give SIGNOFF PASS, and it stands in
 ``signoff/pending`` as ``tbc_top:electrical``. The ECO reads its figures
 after each round in the routing session, just after ``extract_parasitics``
-and ``write_spef``. We take it that the timer there still uses the global
-router's estimates, since OpenROAD's extraction does not annotate the timer
-until the SPEF is read back, but this was not tried in a session of its
-own. The fix is a slew round at SS after the hold and shift rounds, with
+and ``write_spef``, and there the timer still uses the global router's
+estimates. A session on the extractor's final database shows it: the worst
+setup slack at SS reads -6.1 ps on placement estimates, the same after
+``extract_parasitics``, and +32.0 ps once the written SPEF is read back.
+So the ECO's figures after each round, and the setup slacks that the
+setup round hands to the hold round, are estimates. The fix is a slew round at SS after the hold and shift rounds, with
 figures read from the extracted SPEF. It changes the ECO stage, so every
 level's ECO runs again.
 

@@ -149,7 +149,7 @@ round repairs slew at SS after the hold and shift rounds, which run at FF.
 The top's GDS was written at 08:16. The third part of ``make signoff`` then
 started the top's ``signoff`` run and the own checks with two jobs, but make
 gave both jobs to the checks while it hashed the top's layout, and the top's
-run waited behind them. 71f0af0 makes the checks wait for the top's stamp.
+run waited behind them. cdc75d5 makes the checks wait for the top's stamp.
 A ``signoff run --only electrical`` on the top, in a folder of its own,
 confirms the miss::
 

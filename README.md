@@ -100,7 +100,7 @@ Open:
   shift rounds, which run at FF, and its own figures after each round come
   from the global router's estimates, not from the extracted SPEF. The whole
   `signoff` run on the top had not started when this landed, because make
-  gave both jobs of that step to the own checks (fixed in 71f0af0). Its
+  gave both jobs of that step to the own checks (fixed in cdc75d5). Its
   partitions' first `signoff` runs stopped at once, because e661bc6 gave
   `--release` and `--record` together, which `signoff` refuses (fixed in
   c6e1d99), and make ran the final stage again in every new make (fixed in

@@ -52,7 +52,7 @@ macro, so those figures are estimates.
 | top hold, FF, func and shift | slack at least 0 | +4.3 ps in both modes | r7 sign-off, 8c27e06 | met |
 | port-register skew | 50 ps | slice 25.5 ps, extractor 18.0 ps, top 26.6 ps (clk) and 12.0 ps (clk_axi) | r6 sign-off, e3fac6c; r7 sign-off, 8c27e06 | met |
 | clock slew at TT | 60 ps | slice 39.4 ps, extractor 41.1 ps, top 58.1 ps | r6 sign-off, e3fac6c; r7 sign-off, 8c27e06 | met |
-| slew, capacitance, fanout | Liberty limits | met on every level | r6 sign-offs, e3fac6c; r7 sign-off, 8c27e06 | met |
+| slew, capacitance, fanout | Liberty limits | met on every level of the working build; the release run's top has 1 pin over (output2633/A, 333.9 ps against 320 ps at SS) | r6 sign-offs, e3fac6c; r7 sign-off, 8c27e06; release run, `signoff --only electrical` at cc27be6 | met on the working build, open in the release run |
 | DRC, LVS, routing | clean | pass on every level (DRC on the windows that signoff draws: 358 of 1,786 at the top; the other windows were not checked) | r6 sign-offs, e3fac6c; r7 sign-off, 8c27e06 | met |
 | flat timing across the hierarchy, func | setup and hold met | setup +19.7 ps (SS), hold +15.2 ps (SS) and +3.9 ps (FF) | flat_checks.sh of 8c27e06, r7 top with r6 partitions | met |
 | flat timing, shift | setup and hold met | hold +14.8 ps (SS), +3.9 ps (FF) | flat_checks.sh of 8c27e06, r7 top with r6 partitions | met |
@@ -70,7 +70,7 @@ macro, so those figures are estimates.
 | idle standard-cell power | at most 15% of full load | 9.0% (6.58 of 72.98 mW, typical, final SPEF) | idle_power.sh of 8c27e06 on the r7 top with r6 partitions | met (estimate) |
 | port budgets | revised once from flat timing | revised (specification, Port budgets); every group meets setup and hold after the revision, table in the specification | flat_checks.sh of 8c27e06 on the r7 top with r6 partitions | met |
 | four-state reset | no unknown control output | 19 outputs known for 500 cycles | make check-reset-x, 8c27e06 | met |
-| release 1.0 | fresh-clone `make signoff`, `--release` on every level | not made: SIGNOFF PASS under `--release` on tbc_slice and tbc_extract (29 checks each: setup +23.3 and +35.4 ps, hold +3.9 and +7.7 ps); the top laid out to GDS (flow figures setup +8.9 ps at SS, hold +4.7 ps at FF, one pin over the slew limit at SS, which `signoff --only electrical` fails), its whole `signoff` run not made | release run, clone of e661bc6 brought to c6e1d99 and cc27be6 | open |
+| release 1.0 | fresh-clone `make signoff`, `--release` on every level | not made: SIGNOFF PASS under `--release` on tbc_slice and tbc_extract (29 checks each: setup +23.3 and +35.4 ps, hold +3.9 and +7.7 ps); the top laid out to GDS (flow figures setup +8.9 ps at SS, hold +4.7 ps at FF, one pin over the slew limit at SS, which `signoff --only electrical` fails), its whole `signoff` run not made; own checks: reset-x, scan, utilization, channels and flat pass, check-slvt did not run (stamp race, fixed in cbc6730), idle power, bad inputs and IR split not finished | release run (runs/release.rst), clone of e661bc6 brought to c6e1d99 and cc27be6 | open |
 
 `signoff/pending` holds one `signoff` row, the top's slew miss in the
 release run (`tbc_top:electrical`), and one own row, release 1.0. Each run

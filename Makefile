@@ -151,7 +151,23 @@ build/%/5_4_eco.odb: build/%/eco.stamp
 	$(call ECO_ROUND,shift,FF)
 	LEVEL=$* ECO_STEP=check CORNER=SS $(call ECO,check)
 
-build/%/final.stamp: build/%/5_4_eco.odb flow/scripts/final.tcl flow/scripts/net_names.tcl flow/scripts/timing.tcl $(LOAD_SCRIPTS) \
+# Slew at SS after the ECO, read on its extracted routes: the pins over
+# their limit are repaired and their nets routed again (a stop or
+# violations list nets for the next session, as in the ECO). With no pin
+# over, the ECO's database and SPEF pass through unchanged.
+build/%/slew.stamp: build/%/5_4_eco.odb flow/scripts/eco_slew.tcl flow/scripts/session.tcl flow/scripts/net_names.tcl \
+                    $(LOAD_SCRIPTS) flow/constraints/%.func.sdc FORCE
+	$(stamp)
+
+build/%/5_5_slew.odb: build/%/slew.stamp
+	rm -f build/$*/reports/eco_blocked_slew.txt
+	for attempt in 1 2 3 4 5 6; do \
+	    LEVEL=$* CORNER=SS THREADS=$(or $(ROUTE_THREADS_$*),$(ROUTE_THREADS)) \
+	        $(OPENROAD) -log build/$*/logs/eco_slew_$$attempt.log flow/scripts/eco_slew.tcl && break; \
+	    [ $$attempt -lt 6 ] || exit 1; \
+	done
+
+build/%/final.stamp: build/%/5_5_slew.odb flow/scripts/final.tcl flow/scripts/net_names.tcl flow/scripts/timing.tcl $(LOAD_SCRIPTS) \
                      flow/constraints/%.func.sdc FORCE
 	$(stamp)
 
@@ -274,7 +290,7 @@ build/%/6_final_clock.png: build/%/6_final.odb flow/scripts/image.tcl flow/scrip
 	klayout -zz -r flow/scripts/image.py -rd outlines=build/$*/6_final.clock.outlines -rd png=$@
 
 # Targets by stage and level
-STAGES = synth floorplan pdn place cts route eco final gds image
+STAGES = synth floorplan pdn place cts route eco slew final gds image
 STAGE_FILE_synth = 1_synth.v
 STAGE_FILE_floorplan = 2_floorplan.odb
 STAGE_FILE_pdn = 3_pdn.odb
@@ -283,6 +299,7 @@ STAGE_FILE_cts = 5_cts.odb
 STAGE_FILE_global = 5_2_global_repaired.odb
 STAGE_FILE_route = 5_3_route.odb
 STAGE_FILE_eco = 5_4_eco.odb
+STAGE_FILE_slew = 5_5_slew.odb
 STAGE_FILE_final = 6_final.odb
 STAGE_FILE_gds = 6_final.gds
 STAGE_FILE_image = 4_place.png

@@ -2,7 +2,7 @@
 
 source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
 
-read_db $build/5_4_eco.odb
+read_db $build/5_5_slew.odb
 set block [ord::get_db_block]
 set reports $build/reports
 

@@ -1,0 +1,170 @@
+# Slew at SS after the ECO: pins over their limit on the extracted routes
+# of the ECO's result are repaired, and the changed nets routed again
+#
+# The ECO repairs slew at each round's own corner before that round's timing
+# repair, and times its new cells on estimates: extract_parasitics leaves
+# the timer on them until the SPEF is read back. In the release run the
+# top's setup round put a BUFx2 (wire4346) at the far end of 150 um from
+# scan_out[3]'s port buffer, whose input then read 333.9 ps against 320 ps
+# at SS, and the two FF rounds after it do not time SS. This stage reads the
+# ECO's SPEF at SS, and changes nothing where no pin is over its limit: its
+# database and SPEF are then the ECO's, byte for byte.
+
+source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
+set reports $build/reports
+set step slew
+set output 5_5_slew
+
+read_db $build/5_4_eco.odb
+set block [ord::get_db_block]
+source $project/flow/scripts/net_names.tcl
+read_spef $build/5_4_eco.spef
+source $project/flow/scripts/session.tcl
+
+# Pins over their limit, and the figures of the session
+proc over_limit {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -max_count 1000000
+    set report [sta::redirect_string_end]
+    return [regexp -all -line {\(VIOLATED\)$} $report]
+}
+
+proc record {when note} {
+    global level corner reports step
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_${step}_electrical_${corner}_$when.txt
+    report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/eco_${step}_setup_${corner}_$when.txt
+    set summary [open $reports/timing_summary.txt a]
+    puts $summary [format "%-12s %-10s %10.1f %10.1f %10.1f %10s  %s: %d pins over the slew or capacitance limit, %s" \
+        $level "eco $corner slew" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] - $when [over_limit] $note]
+    close $summary
+}
+
+set before [over_limit]
+record before "on the ECO's routes"
+if {$before == 0} {
+    file copy -force $build/5_4_eco.odb $build/$output.odb
+    file copy -force $build/5_4_eco.spef $build/$output.spef
+    file copy -force $reports/eco_drc_shift.rpt $reports/eco_drc_$step.rpt
+    exit
+}
+
+# Cells and connections before the change
+set cells {}
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set connections {}
+foreach net [$block getNets] {
+    dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+}
+
+# Repair, with the margin of the ECO's rounds
+global_route -start_incremental
+repair_design -slew_margin 10
+
+# Only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+        lappend locked $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach {inst status} $locked {
+    $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+# Every net on a new, resized or moved cell is routed again, with the nets
+# that an earlier session of this stage listed (make runs up to six).
+set reroute {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    set again [expr {![dict exists $connections $name]
+                     || [dict get $connections $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]}]
+    foreach iterm [$net getITerms] {
+        if {$again} {
+            break
+        }
+        set inst [$iterm getInst]
+        set again [expr {![dict exists $cells [$inst getName]]
+                         || [dict get $cells [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
+    }
+    if {$again} {
+        dict set reroute $name $net
+    }
+}
+set blocked_record $reports/eco_blocked_$step.txt
+if {[file exists $blocked_record]} {
+    set file [open $blocked_record]
+    foreach name [split [string trim [read $file]] \n] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            dict set reroute $name $net
+        }
+    }
+    close $file
+}
+dict for {name net} $reroute {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set file [open $reports/eco_nets_$step.txt w]
+puts $file [join [dict keys $reroute] \n]
+close $file
+puts "ECO slew: [dict size $reroute] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco_$step.rpt
+
+# A stop on a pin without access point (DRT-1231), or violations at the
+# end, list their nets for the next session, as in the ECO's rounds.
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $reports/eco_drc_$step.rpt -droute_end_iter 64 -verbose 1} message]
+set log [utl::teeStringEnd]
+set names {}
+set violations 0
+if {$failed} {
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 $slash-1]]
+        if {$inst ne "NULL"} {
+            lappend names [[[$inst findITerm [string range $pin $slash+1 end]] getNet] getName]
+        }
+    }
+} else {
+    set file [open $reports/eco_drc_$step.rpt]
+    set text [read $file]
+    set violations [regexp -all -line {^\s*violation type} $text]
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        foreach source [split [string trim $sources]] {
+            if {[string match net:* $source] && [string range $source 4 end] ni {VDD VSS}} {
+                lappend names [string range $source 4 end]
+            }
+        }
+    }
+    close $file
+}
+if {$failed || $violations > 0} {
+    set file [open $blocked_record a]
+    puts $file [join [lsort -unique $names] \n]
+    close $file
+    error "detailed route left [llength [lsort -unique $names]] nets to route again ([expr {$failed ? $message : "$violations violations"}])"
+}
+check_antennas -report_file $reports/eco_antennas_$step.txt
+if {![design_is_routed -verbose]} {
+    error "nets without wires after the slew repair"
+}
+write_db $build/$output.odb
+
+# The figures after, on the new routes as extracted and read back
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/$output.spef
+read_spef $build/$output.spef
+record after "[dict size $reroute] nets routed again"

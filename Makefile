@@ -154,7 +154,8 @@ build/%/5_4_eco.odb: build/%/eco.stamp
 # Slew at SS after the ECO, read on its extracted routes: the pins over
 # their limit are repaired and their nets routed again (a stop or
 # violations list nets for the next session, as in the ECO). With no pin
-# over, the ECO's database and SPEF pass through unchanged.
+# over, the ECO's database and SPEF pass through unchanged, copied with the
+# ECO's dates, so the database is touched to stand after its stamp.
 build/%/slew.stamp: build/%/5_4_eco.odb flow/scripts/eco_slew.tcl flow/scripts/session.tcl flow/scripts/net_names.tcl \
                     $(LOAD_SCRIPTS) flow/constraints/%.func.sdc FORCE
 	$(stamp)
@@ -166,6 +167,7 @@ build/%/5_5_slew.odb: build/%/slew.stamp
 	        $(OPENROAD) -log build/$*/logs/eco_slew_$$attempt.log flow/scripts/eco_slew.tcl && break; \
 	    [ $$attempt -lt 6 ] || exit 1; \
 	done
+	touch $@
 
 build/%/final.stamp: build/%/5_5_slew.odb flow/scripts/final.tcl flow/scripts/net_names.tcl flow/scripts/timing.tcl $(LOAD_SCRIPTS) \
                      flow/constraints/%.func.sdc FORCE

@@ -204,7 +204,10 @@ read from the router's congestion map in run r4.
        partitions: ``clk`` insertion at most 478.7 ps at SS with 69.6 ps of
        skew over 20,476 sinks (300.3 ps and 42.4 ps at FF), and flat
        timing meets hold on the ``rq_`` ports at FF (run r6 on the r5
-       partitions: 131.6 ps of skew, most of it inside the r5 slice)
+       partitions: 131.6 ps of skew, most of it inside the r5 slice); the
+       release run (runs/release.rst), ``make check-flat`` at 894349a:
+       479.0 ps with 70.2 ps of skew at SS (300.6 ps and 42.7 ps at FF),
+       and flat hold met at FF in both modes (+3.9 ps)
    * - R16
      - The top's delay lines were sized by buffer count alone. Over the
        209 um from its tap, the line of the ingest skid registers of
@@ -223,7 +226,9 @@ read from the router's congestion map in run r4.
        r6, with ``BUFx16f`` lines on paths round the partitions: 469 to
        511 ps at global routing, port registers within 34.8 ps of the mean
        at sign-off; run r7 on the r6 partitions: port registers within
-       26.6 ps of the mean at SS, insertion at most 478.7 ps
+       26.6 ps of the mean at SS, insertion at most 478.7 ps; the release
+       run's top sign-off (894349a): port registers within 29.7 ps of the
+       mean at SS
    * - R17
      - The specification said that only trunks, taps and gates toggle at
        idle, but 173 ``clk_axi`` registers and, by the reviewer's count,

@@ -38,17 +38,17 @@ west edge, level with the channel between ``u_slice1`` and ``u_slice2``. The AXI
 itself by gating every other edge of ``clk``, so every ``clk_axi`` edge is a
 ``clk`` edge. The chip's tree should deliver its own edge to the registers
 that talk to the block at the time that the block's registers see it, as for
-any hard block with its own insertion delay. The flat check of run r7
-measured these delays from the ``clk`` pin to every register and memory
-clock pin (the top of run r7 with the partitions of run r6, in ``func``):
+any hard block with its own insertion delay. The flat check of the
+release run (runs/release.rst) measured these delays from the ``clk`` pin
+to every register and memory clock pin of release 1.0, in ``func``:
 
 =========== ====== ====== ====== ======
 clock       corner mean   latest skew
 =========== ====== ====== ====== ======
 ``clk``     SS     447 ps 479 ps 70 ps
-``clk``     FF     279 ps 300 ps 42 ps
-``clk_axi`` SS     428 ps 440 ps 18 ps
-``clk_axi`` FF     268 ps 279 ps 17 ps
+``clk``     FF     279 ps 301 ps 43 ps
+``clk_axi`` SS     429 ps 442 ps 21 ps
+``clk_axi`` FF     268 ps 277 ps 15 ps
 =========== ====== ====== ====== ======
 
 The specification allows 600 ps (710 ps for ``clk_axi``) and 100 ps of skew.
@@ -207,19 +207,20 @@ south and M8 straps east to west, 2 um wide with one of each rail every
 6 um. The chip feeds them from bumps with a 16 um pad of each rail every
 50 um, the VSS pads shifted by 25 um both ways from the VDD pads, and the
 array centred on the die (72 VDD and 63 VSS pads). The whole die draws about
-148 mW in the workload run at the typical corner (sign-off of run r7).
+148 mW in the workload run at the typical corner (the top's sign-off in the
+release run).
 
 The static drop limit of 3% is shared between the levels. The sign-off
-runs of the partitions (run r6) and of the top (run r7) measured these drops
-from the bumps, at the typical corner, with 1.5 mW assumed for each memory:
+runs of the release run measured these drops from the bumps, at the typical
+corner, with 1.5 mW assumed for each memory:
 
 =================================== ====== ======
 part of the path                    VDD    VSS
 =================================== ====== ======
-top, bump to the partitions' pins   0.73%  0.81%
+top, bump to the partitions' pins   0.74%  0.81%
 slice, its pins to any cell         0.57%  0.60%
 extractor, its pins to any cell     0.24%  0.30%
-worst sum (top and slice)           1.30%  1.41%
+worst sum (top and slice)           1.31%  1.41%
 =================================== ====== ======
 
 Hand-off views
@@ -255,14 +256,10 @@ clock port, since the model would count the driver into every arc.
 Open items
 ----------
 
-Every level signs off on the layouts of the working build: the partitions
-in run r6 and the top on them in run r7, and flat timing across the
-hierarchy meets setup and hold in both modes at SS and FF. Release 1.0, a
-``make signoff`` in a fresh clone with the release bars on every level's
-``signoff`` run, gives SIGNOFF PASS under the release bars on both
-partitions (runs/release.rst), but its top has one pin over the slew limit at
-SS (the ``scan_out[3]`` port buffer's input, 333.9 ps against 320 ps), which
-fails ``signoff``'s electrical check. So no release commit exists yet, and
-the views of ``make handoff`` are to be taken from the release run once it
-passes. The top's clock slew at TT (58.1 ps against 60 ps) has the
-least margin of any sign-off figure.
+Release 1.0 is made (runs/release.rst): one ``make signoff`` in a fresh
+clone gave SIGNOFF PASS under the release bars on every level, and every
+own check passed on the same layouts. The views of ``make handoff`` are to
+be taken from a build of the release. The top's hold slack at FF (+4.7 ps
+in both modes) and its clock slew at TT (55.2 ps against 60 ps) have the
+least margin of the sign-off figures. ``signoff`` ran DRC on a draw of
+windows of each level, not on the whole die.

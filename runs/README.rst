@@ -15,8 +15,8 @@ that of ``shift`` at FF (``func`` holds at +2.1 ps at FF). The top of r7
 comes from a whole ``signoff`` run on the r6 partitions. The slice of r8
 gives the flow's own final figures, since no ``signoff`` run was made on it. The partitions
 of the release run (rel) come from their whole ``signoff`` run under the
-release bars, and the top's row gives the flow's own final figures, since its
-``signoff`` run had not finished. Areas are in um2, macros and
+release bars at 894349a, and so does the top's, laid out to its ECO with the
+flow of e661bc6 and through the slew stage of 894349a. Areas are in um2, macros and
 partitions excluded. The commit is that of the
 RTL, then of the flow where they differ.
 
@@ -43,7 +43,7 @@ r8  tbc_slice   bf4693b/14a8082 GDS and ECO   +23.3    0        +3.9      0     
 r8  tbc_extract bf4693b/14a8082 ECO, stopped  --       --       --        0        --  --
 rel tbc_slice   bf4693b/e661bc6 GDS and ECO   +23.3    0        +3.9      0        0   3,741
 rel tbc_extract bf4693b/e661bc6 GDS and ECO   +35.4    0        +7.7      0        0   4,008
-rel tbc_top     bf4693b/e661bc6 GDS and ECO   +8.9     0        +4.7      0        0   --
+rel tbc_top     bf4693b/894349a GDS and ECO   +10.6    0        +4.7      0        0   1,876
 === =========== =============== ============= ======== ======== ========= ======== === =====
 
 Records:
@@ -66,8 +66,10 @@ Records:
 * ``r7.rst``: the top on the r6 partitions, the ECO's hold round in
   ``shift``, and the sign-off of every level.
 * ``r8.rst``: release attempts, and the ECO's restarts in new sessions.
-* ``release.rst``: the release run of release 1.0.
+* ``release.rst``: the release run of release 1.0, and the slew stage
+  after the ECO.
 * ``bench.rst``: the testbench and mutant runs of ``signoff``.
 
-The picture ``tbc_top_final.png`` is the top of run r7, and
-``tbc_top_placed.png`` the top of run r2.
+The picture ``tbc_top_final.png`` is the top of run r7,
+``tbc_top_placed.png`` the top of run r2, and ``release/tbc_top_final.png``
+the top of release 1.0.

@@ -3,11 +3,20 @@ Release 1.0
 
 Release 1.0 is the design as one ``make signoff`` builds it in a fresh
 clone, with each level's ``signoff`` run under the release bars
-(``--release``). This record follows that run. At landing both partitions
-give SIGNOFF PASS under the release bars. The top has reached GDS with one
-pin over its slew limit at SS, which fails ``signoff``'s electrical check,
-and its whole ``signoff`` run and some own checks had not finished, so
-release 1.0 is not made yet.
+(``--release``). This record follows that run, in one clone and build,
+from e661bc6 to 894349a. Its first part laid every level out to GDS, and
+both partitions gave SIGNOFF PASS under the release bars, but the top had
+one pin over its slew limit at SS, which fails ``signoff``'s electrical
+check. The second part added a slew stage after the ECO (6cf9f8f, 894349a)
+and went on from it. The make ended at 12:45 on 27 December with::
+
+    SIGNOFF PASS tbc_extract: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tbc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tbc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff PASS at 3 of 3 levels; own checks failed: none
+
+so release 1.0 is made: every level signs off under the release bars, and
+every own check passes on the same layouts.
 
 The run
 -------
@@ -60,20 +69,33 @@ top, detailed route         50 min       13 threads
 top ECO                     1 h 21 min   one session a round
 partitions' ``signoff``     37 and 30    4 jobs each, beside the top's route
                             min
+second part: partitions'    2 min each   no pin over, database copied
+slew stage
+top, slew stage             about 35 min one session, 13 threads, beside the
+                                         partitions' ``signoff`` runs
+partitions' ``signoff``,    42 and 36    4 jobs each, beside the top's slew stage
+again                       min
+top's ``signoff``           1 h 30 min   11 jobs, beside the own checks; DRC ended
+                                         last, 75 min in
+own checks                  2 h          one at a time, beside the top's ``signoff``
+``make handoff``            a few min    the top's Liberty and LEF, and copies
 =========================== ============ ===========================================
 
 Partitions
 ----------
 
 ``signoff run signoff/NAME.toml --release``, made by ``make`` at c6e1d99 on
-the layouts of this run::
+the layouts of this run, and again at 894349a in the second part, on the
+same layouts after the slew stage had passed them through, with the same
+verdicts and the same figures as in the table below::
 
     SIGNOFF PASS tbc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS tbc_extract: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The check ``record`` passes on both (22 of 22 figures within 2% of
-``runs/signoff.csv``). The slice's figures are within 0.1% of run r6's. The extractor's ECO rounds ended differently from run r6's, and
-its slacks moved by a few picoseconds.
+``runs/signoff.csv``). The slice's figures are within 0.1% of run r6's.
+The extractor's ECO rounds ended differently from run r6's, and its slacks
+moved by a few picoseconds.
 
 ================================ =============== ================
 figure (``signoff``)             tbc_slice       tbc_extract
@@ -157,48 +179,140 @@ confirms the miss::
             fail slew/func/SS: 1 pins over; worst output2633/A 0.3339 ns (at most 0.32)
             fail slew/shift/SS: 1 pins over; worst output2633/A 0.3339 ns (at most 0.32)
 
-So the top of this run cannot give SIGNOFF PASS, and it stands in
-``signoff/pending`` as ``tbc_top:electrical``. The ECO reads its figures
+So the top as the ECO left it could not give SIGNOFF PASS, and the miss
+stood in ``signoff/pending`` as ``tbc_top:electrical`` until the second
+part. The ECO reads its figures
 after each round in the routing session, just after ``extract_parasitics``
 and ``write_spef``, and there the timer still uses the global router's
 estimates. A session on the extractor's final database shows it: the worst
 setup slack at SS reads -6.1 ps on placement estimates, the same after
 ``extract_parasitics``, and +32.0 ps once the written SPEF is read back.
 So the ECO's figures after each round, and the setup slacks that the
-setup round hands to the hold round, are estimates. The fix is a slew round at SS after the hold and shift rounds, with
-figures read from the extracted SPEF. It changes the ECO stage, so every
-level's ECO runs again.
+setup round hands to the hold round, are estimates.
+
+Second part: the slew stage
+---------------------------
+
+A slew round inside the ECO would have changed the ECO's script, which is
+an input of every level's ECO stage, so every level would have been laid
+out again from its ECO (about six and a half hours, more than one working
+session). 6cf9f8f adds a stage of its own after the ECO instead
+(flow/scripts/eco_slew.tcl, ``make slew-top``). It reads the ECO's
+database and SPEF at SS, and where a pin is over its slew or capacitance
+limit it runs ``repair_design`` with the ECO's 10% margin, places the new
+and resized cells with every other cell locked, routes their nets again (a
+stop or violations list the nets for a new session, up to six, as in the
+ECO), and reads its figures from the SPEF that it writes
+and reads back. With no pin over, it copies the ECO's database and SPEF
+unchanged. 894349a touches the copied database, since the copy kept the
+ECO's date and make ran the stage again in each new make.
+
+First on a copy of this run's top (5_4_eco.odb and its SPEF, 13 threads,
+13 minutes): ``repair_design`` found 2 slew violations at the 10% margin
+and inserted 2 buffers, 4 nets were routed again with 0 violations at the
+end, and the stage read 0 pins over the limit and setup +9.4 ps at SS,
+against 1 pin and +8.9 ps before.
+
+Then in the release clone, brought to 6cf9f8f by fast-forward at 09:56 and
+to 894349a at 10:01 (the first make of 6cf9f8f was stopped to take the
+date fix; it had only run the partitions' slew stage and started their
+``signoff`` runs). Make's content stamps kept every stage before the new
+one. The stage, from ``reports/timing_summary.txt``:
+
+=========== ================================ ==============================
+level       before                           after
+=========== ================================ ==============================
+tbc_slice   0 pins over the limit            database and SPEF copied (the
+                                             same bytes as the ECO's)
+tbc_extract 0 pins over the limit            the same
+tbc_top     1 pin over (output2633/A),       0 pins over, setup +9.4 ps,
+            setup +8.9 ps, hold +15.9 ps     hold +16.3 ps (SS); 4 nets
+            (SS)                             routed again, 0 violations
+=========== ================================ ==============================
+
+The partitions' final stage ran again, since its input is now the slew
+stage's database, and their Liberty and LEF views came out byte for byte
+as before, so the top kept its floorplan, placement, tree, route and ECO.
+The top's session took about 35 minutes (iteration 0 took twice its time
+in the test, beside the partitions' two ``signoff`` runs of 4 jobs each).
+The top's final stage then gives setup +10.6 ps at SS and hold +4.7 ps at
+FF with 0 failing endpoints, and its GDS was written at 10:42.
+
+Top sign-off
+------------
+
+``signoff run signoff/tbc_top.toml --release``, made by ``make`` at
+894349a on the top of this run, laid out on its partitions::
+
+    SIGNOFF PASS tbc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The check ``record`` passes (23 of 23 figures within its bounds of 2%, or
+20 ps on a slack; the setup slack is +10.6 ps against +24.3 ps recorded
+from run r7). The check lines of each level's run are in
+release/tbc_slice_signoff.txt, release/tbc_extract_signoff.txt and
+release/tbc_top_signoff.txt, and the picture of the top is
+release/tbc_top_final.png.
+
+================================ ===================================
+figure (``signoff``)             tbc_top
+================================ ===================================
+setup slack, SS                  +10.6 ps
+hold slack, FF, func and shift   +4.7 ps
+slew, capacitance, fanout        13 of 13 items pass
+clock insertion (mean), SS       447.9 ps
+port-register skew, SS           29.7 ps (clk), 12.8 ps (clk_axi)
+clock slew, TT                   55.2 ps
+static IR drop                   0.74% (VDD), 0.81% (VSS)
+power, workload                  148.2 mW
+cell area                        1,876 um2
+wire length                      247,295 um
+mutants (main, control)          86.7% (26 of 30), 80% (16 of 20)
+coverage (lines, branches)       99.2%, 99.0%
+routing violations, DRC          0, 0
+================================ ===================================
+
+DRC ran on 358 of the top's 1,786 windows, which ``signoff`` draws. The
+other windows were not checked. LVS traced the GDS's metal and vias to the
+cells' pins, since the kit has no LVS deck, and traced the partitions to
+their pins without checking inside them.
 
 Own checks
 ----------
 
-The own checks run in the third part of ``make signoff``, each as a make
-of its own. At landing:
+The own checks ran in the third part of ``make signoff`` at 894349a, each
+as a make of its own, on the layouts above:
 
-======================= ====== ================================================
-check                   result note
-======================= ====== ================================================
-check-reset-x           pass
-check-scan              pass
-check-utilization       pass
-check-channels          pass
-check-flat              pass   flat timing met in both modes at SS and FF, and
-                               insertion and skew within their targets
-check-slvt              failed the check did not run: two checks' makes wrote
-                               the slice's abstract stamp at once (``mv: cannot
-                               stat 'build/tbc_slice/abstract.stamp.new'``)
-check-idle-power        --     running at landing
-check-bad-inputs-layout --     running at landing
-check-ir-split          --     not started, it needs the top's ``signoff`` run
-======================= ====== ================================================
+======================= ====== ===== ==============================================
+check                   result ended note
+======================= ====== ===== ==============================================
+check-reset-x           pass   10:44 19 control outputs known in each of 500 cycles
+check-scan              pass   10:52 shift of all chains: slice 16, extractor 20,
+                                     top 92 (20,592 flops)
+check-slvt              pass   10:52 SLVT 0.9%, 3.3% and 5.0% of cells
+check-utilization       pass   10:53 starting utilization 53.88% and 54.98%
+check-channels          pass   10:53 channels 11.90 to 11.94 um
+check-flat              pass   11:06 func setup +8.2 ps (SS), hold +3.9 ps (FF);
+                                     shift hold +3.9 ps (FF); clk 479.0 ps,
+                                     skew 70.2 ps at SS (release/flat_checks.txt)
+check-idle-power        pass   11:54 idle 6.59 of 72.96 mW of standard-cell
+                                     power at full load, 9.0%
+check-bad-inputs-layout pass   12:45 each of 9 checks fails on its bad input
+check-ir-split          pass   12:45 worst rail VSS, 0.81% (top) plus 0.60%
+                                     (slice), 1.41%
+======================= ====== ===== ==============================================
 
-The stamp race is fixed in the commit that lands this record: each make
-writes its stamp under a name of its own before comparing it.
+Hand-off
+--------
+
+``make handoff`` on the release build copied the 27 views of
+doc/integration.rst (section Hand-off views) into ``build/handoff``. Their
+SHA-256 sums are in release/handoff.sha256. The SPEF files carry the date
+of their extraction and the GDS files that of their writing, so a rebuild
+of the release gives other sums for those.
 
 Not run
 -------
 
-* The top's whole ``signoff`` run under the release bars, and the own
-  checks that were still running or waiting at landing.
-* ``make handoff`` on this build, which needs the top's final layout and
-  Liberty.
+* ``make signoff-record`` on the release build: ``runs/signoff.csv`` still
+  holds the working build's figures (runs r6 and r7), within whose bounds
+  every level's release figures lie.

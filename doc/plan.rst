@@ -916,13 +916,14 @@ extract   ``o_`` (both ways)    503 ps            650 ps           525 ps
 
 The table below gives the slack of every instance's port groups in
 ``func`` mode before the revision (run r4, ``runs/r4/flat_ports_func_ss.txt``)
-and after it (run r7, the final top with the r6 partitions, all made with
-the revised set), in ps. The flat check writes the figures after the
+and after it (release 1.0, ``make check-flat`` at 894349a on the final
+layouts of the release run, all made with the revised set; until the
+release the columns after held run r7's figures), in ps. The flat check writes the figures after the
 revision as ``ports.rst`` among its reports. The scan and test ports are left
 out, since ``func`` does not time them as data. Every group meets both
-checks after the revision, with 27.7 ps of hold at FF at the least (the
+checks after the revision, with 25.1 ps of hold at FF at the least (the
 extractor's ``o_`` outputs). Most inputs of the partitions gained setup
-spare (25 of 28 groups), and the outputs moved both ways (11 gained, 9
+spare (24 of 28 groups), and the outputs moved both ways (10 gained, 10
 lost). The figures are those of whole paths between
 registers, and every layout changed between the two runs, so they show
 where paths stand and not what the revision alone did. The hold misses of run r4 (down to -60.7 ps on the
@@ -933,54 +934,54 @@ spread them over 227 ps.
 ========= ========= === =============== ============== ============== ============= =============
 instance  group     dir SS setup before SS setup after SS hold before SS hold after FF hold after
 ========= ========= === =============== ============== ============== ============= =============
-u_slice0  ``cfg_``  in  270.5           553.6          211.0          152.1         61.2
-u_slice0  ``in_``   in  243.0           579.6          254.0          127.0         39.5
-u_slice0  ``in_``   out 421.7           341.0          10.2           132.1         54.7
-u_slice0  ``rq_``   in  205.0           469.1          335.2          187.1         80.5
-u_slice0  ``rst_n`` in  306.7           551.7          354.7          232.2         120.5
-u_slice0  ``rt_``   out 436.6           448.6          107.5          215.4         104.0
-u_slice0  ``st_``   out 391.8           332.9          69.8           177.9         89.1
-u_slice1  ``cfg_``  in  151.6           307.3          311.8          216.7         88.8
-u_slice1  ``in_``   in  371.5           576.4          273.7          143.8         53.2
-u_slice1  ``in_``   out 447.6           357.8          15.0           90.4          38.6
-u_slice1  ``rq_``   in  382.9           546.8          297.5          155.2         57.9
-u_slice1  ``rst_n`` in  306.4           445.8          359.7          318.8         164.3
-u_slice1  ``rt_``   out 532.5           460.5          91.1           181.5         80.6
-u_slice1  ``st_``   out 414.0           403.7          99.0           160.7         77.9
-u_slice2  ``cfg_``  in  83.5            311.6          388.9          268.4         142.7
-u_slice2  ``in_``   in  376.1           574.3          287.1          140.7         48.7
-u_slice2  ``in_``   out 455.2           365.3          11.6           106.8         50.8
-u_slice2  ``rq_``   in  323.2           546.9          317.7          159.2         58.3
-u_slice2  ``rst_n`` in  163.1           378.4          486.6          386.9         207.9
-u_slice2  ``rt_``   out 520.7           535.0          81.1           161.0         76.6
-u_slice2  ``st_``   out 391.1           373.3          90.9           164.1         80.1
-u_slice3  ``cfg_``  in  19.2            268.9          373.0          276.6         159.6
-u_slice3  ``in_``   in  374.4           581.2          219.1          132.2         46.2
-u_slice3  ``in_``   out 351.1           330.6          45.7           111.9         50.9
-u_slice3  ``rq_``   in  330.1           529.2          286.8          163.2         65.4
-u_slice3  ``rst_n`` in  112.2           315.2          518.4          448.6         249.0
-u_slice3  ``rt_``   out 419.1           473.0          131.8          201.4         106.2
-u_slice3  ``st_``   out 275.1           293.5          148.3          163.7         91.7
-u_extract ``cfg_``  in  345.3           371.4          132.8          163.3         81.6
-u_extract ``cfg_``  out 259.3           328.7          136.1          219.4         95.2
-u_extract ``o_``    in  516.8           649.6          273.6          164.2         69.9
-u_extract ``o_``    out 503.1           353.4          -60.7          84.8          27.7
-u_extract ``rq0_``  out 205.0           469.1          335.2          187.1         80.5
-u_extract ``rq1_``  out 382.9           546.8          297.5          155.2         57.9
-u_extract ``rq2_``  out 323.2           546.9          317.7          159.2         58.3
-u_extract ``rq3_``  out 330.1           529.2          286.8          163.2         65.4
-u_extract ``rst_n`` in  232.5           182.6          388.1          521.7         292.0
-u_extract ``rt0_``  in  436.6           448.6          107.5          215.4         104.0
-u_extract ``rt1_``  in  532.5           460.5          91.1           181.5         80.6
-u_extract ``rt2_``  in  520.7           535.0          81.1           161.0         76.6
-u_extract ``rt3_``  in  419.1           473.0          131.8          201.4         106.2
-u_extract ``st0_``  in  447.9           463.4          124.5          189.9         107.7
-u_extract ``st1_``  in  524.6           541.0          99.0           160.7         77.9
-u_extract ``st2_``  in  566.5           541.9          90.9           164.1         80.1
-u_extract ``st3_``  in  451.7           491.9          148.3          163.7         91.7
-u_extract ``st_``   out 356.0           406.0          133.8          210.6         96.6
-u_extract ``trg_``  in  408.5           443.3          110.9          112.3         54.5
-u_extract ``trg_``  out 306.4           325.4          156.2          218.1         98.3
+u_slice0  ``cfg_``  in  270.5           548.9          211.0          158.5         63.3
+u_slice0  ``in_``   in  243.0           576.8          254.0          127.9         40.3
+u_slice0  ``in_``   out 421.7           331.8          10.2           131.6         54.5
+u_slice0  ``rq_``   in  205.0           472.9          335.2          169.1         71.1
+u_slice0  ``rst_n`` in  306.7           556.3          354.7          228.3         116.8
+u_slice0  ``rt_``   out 436.6           423.5          107.5          207.5         99.4
+u_slice0  ``st_``   out 391.8           317.3          69.8           187.2         102.3
+u_slice1  ``cfg_``  in  151.6           306.9          311.8          218.9         90.1
+u_slice1  ``in_``   in  371.5           568.8          273.7          152.1         59.1
+u_slice1  ``in_``   out 447.6           362.3          15.0           83.8          32.8
+u_slice1  ``rq_``   in  382.9           554.0          297.5          147.3         55.4
+u_slice1  ``rst_n`` in  306.4           444.8          359.7          320.5         165.5
+u_slice1  ``rt_``   out 532.5           461.3          91.1           181.8         80.2
+u_slice1  ``st_``   out 414.0           407.2          99.0           159.4         77.1
+u_slice2  ``cfg_``  in  83.5            317.2          388.9          296.8         158.9
+u_slice2  ``in_``   in  376.1           572.0          287.1          142.3         48.0
+u_slice2  ``in_``   out 455.2           370.9          11.6           109.0         51.9
+u_slice2  ``rq_``   in  323.2           552.0          317.7          148.1         52.8
+u_slice2  ``rst_n`` in  163.1           382.3          486.6          383.9         205.8
+u_slice2  ``rt_``   out 520.7           535.6          81.1           160.9         76.4
+u_slice2  ``st_``   out 391.1           384.3          90.9           165.7         81.0
+u_slice3  ``cfg_``  in  19.2            294.3          373.0          305.6         174.3
+u_slice3  ``in_``   in  374.4           571.7          219.1          140.2         52.2
+u_slice3  ``in_``   out 351.1           343.1          45.7           103.8         44.6
+u_slice3  ``rq_``   in  330.1           529.4          286.8          150.2         56.4
+u_slice3  ``rst_n`` in  112.2           319.9          518.4          445.2         246.5
+u_slice3  ``rt_``   out 419.1           470.9          131.8          201.6         106.3
+u_slice3  ``st_``   out 275.1           299.7          148.3          163.9         91.8
+u_extract ``cfg_``  in  345.3           369.5          132.8          163.9         81.4
+u_extract ``cfg_``  out 259.3           336.0          136.1          207.2         90.3
+u_extract ``o_``    in  516.8           649.5          273.6          164.7         70.6
+u_extract ``o_``    out 503.1           360.5          -60.7          81.8          25.1
+u_extract ``rq0_``  out 205.0           472.9          335.2          169.1         71.1
+u_extract ``rq1_``  out 382.9           554.0          297.5          147.3         55.4
+u_extract ``rq2_``  out 323.2           552.0          317.7          148.1         52.8
+u_extract ``rq3_``  out 330.1           529.4          286.8          150.2         56.4
+u_extract ``rst_n`` in  232.5           176.9          388.1          527.4         296.8
+u_extract ``rt0_``  in  436.6           423.5          107.5          207.5         99.4
+u_extract ``rt1_``  in  532.5           461.3          91.1           181.8         80.2
+u_extract ``rt2_``  in  520.7           535.6          81.1           160.9         76.4
+u_extract ``rt3_``  in  419.1           470.9          131.8          201.6         106.3
+u_extract ``st0_``  in  447.9           474.5          124.5          187.2         102.3
+u_extract ``st1_``  in  524.6           542.7          99.0           159.4         77.1
+u_extract ``st2_``  in  566.5           541.3          90.9           165.7         81.0
+u_extract ``st3_``  in  451.7           492.5          148.3          163.9         91.8
+u_extract ``st_``   out 356.0           411.4          133.8          201.6         91.7
+u_extract ``trg_``  in  408.5           442.9          110.9          111.8         55.7
+u_extract ``trg_``  out 306.4           320.6          156.2          221.1         99.5
 ========= ========= === =============== ============== ============== ============= =============
 
 Sizes and margins

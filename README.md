@@ -65,7 +65,7 @@ those figures are estimates.
 | channels between partitions | at most 12 um | 11.90 to 11.94 um | make check-channels, 894349a | met |
 | scan chains | at most 250 flops, shift passes | at most 250 (the check fails above); shift of all 92 chains passes, and of the partitions' 16 and 20 | make check-scan, 894349a | met |
 | idle standard-cell power | at most 15% of full load | 9.0% (6.59 of 72.96 mW, typical, final SPEF) | make check-idle-power, 894349a | met (estimate) |
-| port budgets | revised once from flat timing | revised (specification, Port budgets); every group meets setup and hold after the revision, table in the specification | flat_checks.sh of 8c27e06 on the r7 top with r6 partitions | met |
+| port budgets | revised once from flat timing | revised (specification, Port budgets); every group meets setup and hold after the revision (least: 25.1 ps of hold at FF), table in the specification | make check-flat, 894349a | met |
 | four-state reset | no unknown control output | 19 outputs known for 500 cycles | make check-reset-x, 894349a | met |
 
 `signoff/pending` holds no row. Each run that decided something is

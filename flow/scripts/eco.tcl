@@ -210,19 +210,8 @@ if {$step eq "setup"} {
 
 # Placement of the changed cells
 # Unchanged cells are locked, so only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
-        lappend locked $inst [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach {inst status} $locked {
-    $inst setPlacementStatus $status
-}
-check_placement -verbose
+source $project/flow/scripts/eco_place.tcl
+place_changed_cells $block $cells
 
 # Nets to route again
 # A net is routed again when its pins changed, or when a cell on it moved or

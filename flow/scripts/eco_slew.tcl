@@ -64,19 +64,8 @@ global_route -start_incremental
 repair_design -slew_margin 10
 
 # Only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
-        lappend locked $inst [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach {inst status} $locked {
-    $inst setPlacementStatus $status
-}
-check_placement -verbose
+source $project/flow/scripts/eco_place.tcl
+place_changed_cells $block $cells
 
 # Every net on a new, resized or moved cell is routed again, with the nets
 # that an earlier session of this stage listed (make runs up to six).

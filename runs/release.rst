@@ -310,6 +310,21 @@ SHA-256 sums are in release/handoff.sha256. The SPEF files carry the date
 of their extraction and the GDS files that of their writing, so a rebuild
 of the release gives other sums for those.
 
+After the release
+-----------------
+
+0ec87c9 moves the placement of an ECO's changed cells, which the ECO's
+rounds and the slew stage held as the same 13 lines, into
+flow/scripts/eco_place.tcl, which both source. That changes an input of
+every level's ECO and slew stages. To show that the layouts stay the same,
+the ECO and the slew stage were run again with that commit on a copy of
+this run's routed top (5_3_route.odb, 13 threads, the partitions of this
+run), in a folder of their own. Its setup round (13:23 to 13:50) and its
+hold round (to 14:16) wrote 5_4_1_setup.odb and 5_4_2_hold.odb byte for
+byte as in this run (``cmp``). The shift round, the check and the slew
+stage were still running when this was written. The partitions' ECO was not
+run again with it.
+
 Not run
 -------
 

@@ -23,7 +23,13 @@ forward by fast-forward from e661bc6 to 894349a; make's content stamps kept
 every finished stage. The layouts that were signed off come from the flow
 of e661bc6 up to the ECO and of 894349a from the slew stage on, and every
 `signoff` verdict and own check of the table was made at 894349a.
-The commits after it change only records, documents and `signoff/pending`.
+The commits after it change records, documents and `signoff/pending`, and
+one moves the placement of an ECO's changed cells into a script that the
+ECO and the slew stage share (0ec87c9). Re-run with that commit from the
+release top's routed database, the top's setup and hold rounds wrote the
+release's databases again byte for byte; its shift round and slew stage
+were still running when this was written, and the partitions' ECO was not
+run again with it (runs/release.rst).
 
 ## Targets and measured results
 
@@ -37,7 +43,7 @@ those figures are estimates.
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
 | sign-off of every level | SIGNOFF PASS | PASS under `--release` on tbc_slice and tbc_extract (29 checks each) and on tbc_top (30 checks) | release run, 894349a | met |
-| release 1.0 | fresh-clone `make signoff`, `--release` on every level | made: every level PASS under `--release`, every own check passes | release run, 894349a | met |
+| release 1.0 | fresh-clone `make signoff`, `--release` on every level | made: every level PASS under `--release`, every own check passes; the make was restarted in one clone and build across three sessions (fast-forwarded from e661bc6 to 894349a), not run once without a stop | release run, 894349a | met |
 | ingest rate | 1 beat/cycle per stream | 1.0 | bench, 6015340; gate-level bench of the release sign-offs, 894349a | met |
 | lane rate | 1 sample/lane/cycle | 1.0 | bench, 6015340; gate-level bench of the release sign-offs, 894349a | met |
 | read round trip | at most 11 cycles | 9 | bench, 6015340; gate-level bench of the release sign-offs, 894349a | met |
@@ -50,7 +56,7 @@ those figures are estimates.
 | port-register skew | 50 ps | slice 25.5 ps, extractor 17.9 ps, top 29.7 ps (clk) and 12.8 ps (clk_axi) | release sign-offs, 894349a | met |
 | clock slew at TT | 60 ps | slice 39.4 ps, extractor 41.1 ps, top 55.2 ps | release sign-offs, 894349a | met |
 | slew, capacitance, fanout | Liberty limits | met on every level | release sign-offs, 894349a (the top after the slew stage; before it, 1 pin over, runs/release.rst) | met |
-| DRC, LVS, routing | clean | pass on every level (DRC on the windows that signoff draws: 358 of 1,786 at the top, 66 of 330 on the slice, 36 of 90 on the extractor; the other windows were not checked) | release sign-offs, 894349a | met |
+| DRC, LVS, routing | clean | pass on every level (DRC on the windows that signoff draws: 358 of 1,786 at the top, 66 of 330 on the slice, 36 of 90 on the extractor; LVS traces metal and vias to the cells' pins, since the kit has no LVS deck) | release sign-offs, 894349a | met on the windows checked; the other windows not checked (open) |
 | flat timing across the hierarchy, func | setup and hold met | setup +8.2 ps (SS), hold +13.9 ps (SS) and +3.9 ps (FF) | make check-flat, 894349a | met |
 | flat timing, shift | setup and hold met | hold +14.0 ps (SS), +3.9 ps (FF) | make check-flat, 894349a | met |
 | insertion delay, skew (clk) | 600 ps, 100 ps | 479.0 ps (mean 447.0 ps), skew 70.2 ps at SS; 300.6 ps, 42.7 ps at FF | make check-flat, 894349a | met |
@@ -68,8 +74,11 @@ those figures are estimates.
 | port budgets | revised once from flat timing | revised (specification, Port budgets); every group meets setup and hold after the revision (least: 25.1 ps of hold at FF), table in the specification | make check-flat, 894349a | met |
 | four-state reset | no unknown control output | 19 outputs known for 500 cycles | make check-reset-x, 894349a | met |
 
-`signoff/pending` holds no row. Each run that decided something is
-recorded in `runs/`; the working build's runs r6 (partitions) and r7 (top)
+`signoff/pending` holds no row: no `signoff` check fails on the release
+layouts. What stays open is listed under Closed and open below: DRC on the
+undrawn windows, the ECO's estimated figures after each round, a release
+run that needs three working sessions, and the record file's working-build
+figures. Each run that decided something is recorded in `runs/`; the working build's runs r6 (partitions) and r7 (top)
 had signed off before the release run, and their figures stay in their
 records.
 
@@ -99,8 +108,6 @@ Open:
   ECO left over its slew limit at SS on the top (333.9 ps against 320 ps).
   Fixing the ECO itself changes an input of every level's ECO stage, and
   so every layout; it was left for the next change to the layouts.
-* The slew stage repeats 13 lines of the ECO's script (the locked
-  placement of new and resized cells), for the same reason.
 * The ECO's restarts. A round whose router stops on a pin without access
   point fails, and make runs it again in a new session (up to six). In
   the release run the slice's setup round and the extractor's hold round

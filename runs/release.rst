@@ -320,9 +320,10 @@ every level's ECO and slew stages. To show that the layouts stay the same,
 the ECO and the slew stage were run again with that commit on a copy of
 this run's routed top (5_3_route.odb, 13 threads, the partitions of this
 run), in a folder of their own. Its setup round (13:23 to 13:50) and its
-hold round (to 14:16) wrote 5_4_1_setup.odb and 5_4_2_hold.odb byte for
-byte as in this run (``cmp``). The shift round, the check and the slew
-stage were still running when this was written. The partitions' ECO was not
+hold round (to 14:16) wrote 5_4_1_setup.odb and 5_4_2_hold.odb, and its
+shift round (to 14:54) the ECO's result 5_4_eco.odb, byte for byte as in
+this run (``cmp``). The slew stage was still running when this was
+written. The partitions' ECO was not
 run again with it.
 
 Not run

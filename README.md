@@ -26,10 +26,10 @@ of e661bc6 up to the ECO and of 894349a from the slew stage on, and every
 The commits after it change records, documents and `signoff/pending`, and
 one moves the placement of an ECO's changed cells into a script that the
 ECO and the slew stage share (0ec87c9). Re-run with that commit from the
-release top's routed database, the top's setup and hold rounds wrote the
-release's databases again byte for byte; its shift round and slew stage
-were still running when this was written, and the partitions' ECO was not
-run again with it (runs/release.rst).
+release top's routed database, the top's ECO wrote the release's database
+again byte for byte after each of its three rounds; its slew stage was
+still running when this was written, and the partitions' ECO was not run
+again with it (runs/release.rst).
 
 ## Targets and measured results
 

@@ -7,10 +7,17 @@
 # FF by 14 ps in shift after the functional hold round had met.
 set step $::env(ECO_STEP)
 set mode [expr {$step eq "shift" ? "shift" : "func"}]
+# A check session can time another round's result, in either mode
+if {$step eq "check" && [info exists ::env(MODE)]} {
+    set mode $::env(MODE)
+}
 
 source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
 
 set input [dict get {extract 5_3_route setup 5_3_route hold 5_4_1_setup shift 5_4_2_hold check 5_4_eco} $step]
+if {$step eq "check" && [info exists ::env(ECO_INPUT)]} {
+    set input $::env(ECO_INPUT)
+}
 set reports $build/reports
 
 read_db $build/$input.odb
@@ -356,8 +363,15 @@ if {![design_is_routed -verbose]} {
 write_db $build/$output.odb
 
 # Timing on the new routes
+# extract_parasitics leaves the timer on the global router's estimates, so
+# the figures after the round, and the setup slacks that the hold round
+# takes over, come from the SPEF read back. The constraints are read again
+# after it, since the port budgets' reference register is chosen on the
+# parasitics loaded when they are read.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$output.spef
+read_spef $build/$output.spef
+source $project/flow/scripts/session.tcl
 record after $routing_note
 
 # Setup slack for the hold round

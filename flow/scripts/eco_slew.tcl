@@ -152,8 +152,11 @@ if {![design_is_routed -verbose]} {
 }
 write_db $build/$output.odb
 
-# The figures after, on the new routes as extracted and read back
+# The figures after, on the new routes as extracted and read back, with
+# the constraints read again to choose the port budgets' reference register
+# on them
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$output.spef
 read_spef $build/$output.spef
+source $project/flow/scripts/session.tcl
 record after "[dict size $reroute] nets routed again"

@@ -31,7 +31,6 @@ set routing_adjustment 0.15
 set grid_top_layer M6
 
 # Placement
-set place_buffer_gain 0
 set place_density 0.65
 
 # Scan

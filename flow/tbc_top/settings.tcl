@@ -64,7 +64,6 @@ set bump_pitch 50.0
 set bump_size 16.0
 
 # Placement
-set place_buffer_gain 0
 set place_density 0.60
 
 # Scan

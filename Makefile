@@ -373,23 +373,28 @@ check-channels: build/tbc_top/6_final.odb
 	grep -i -E "^(pass|fail)" $(CHECKS)/channels.log
 
 check-ir-split:
-	$(PYTHON) flow/checks/ir_split.py build/signoff/tbc_top/report.json build/signoff/tbc_slice/report.json \
+	set -o pipefail; $(PYTHON) flow/checks/ir_split.py build/signoff/tbc_top/report.json build/signoff/tbc_slice/report.json \
 	    build/signoff/tbc_extract/report.json | tee $(CHECKS)/ir_split.log
 
 
 # Flat timing in both modes at SS and FF, and the clock tree's insertion
 # and skew over every register of every level
 check-flat: $(FINAL_VIEWS)
-	flow/checks/flat_checks.sh build/flat | tee $(CHECKS)/flat.log
+	set -o pipefail; flow/checks/flat_checks.sh build/flat | tee $(CHECKS)/flat.log
 
 # No control output unknown after reset, in a four-state RTL run
 .PHONY: check-reset-x check-idle-power
 check-reset-x:
-	BUILD_DIR=$(CHECKS)/reset_x tb/reset_x/run.sh | tee $(CHECKS)/reset_x.log
+	set -o pipefail; BUILD_DIR=$(CHECKS)/reset_x tb/reset_x/run.sh | tee $(CHECKS)/reset_x.log
 
 # Idle standard-cell power against full load, over the workload's windows
 check-idle-power: $(FINAL_VIEWS)
-	BUILD_DIR=build/power flow/checks/idle_power.sh | tee $(CHECKS)/idle_power.log
+	set -o pipefail; BUILD_DIR=build/power flow/checks/idle_power.sh | tee $(CHECKS)/idle_power.log
+
+# The same windows' power by level and class
+.PHONY: power-breakdown
+power-breakdown: $(FINAL_VIEWS)
+	set -o pipefail; BUILD_DIR=build/power-breakdown flow/checks/idle_power.sh --breakdown | tee $(CHECKS)/power_breakdown.log
 
 # The same checks on bad inputs: each must fail, with its own FAIL line
 define must_fail

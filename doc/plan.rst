@@ -706,6 +706,57 @@ top the builder met the partitions' insertion with about 600 ps of delay
 buffers ahead of every top register, which then arrived 925 to 1,160 ps
 after the ``clk`` pin.
 
+Standard-cell power
+-------------------
+
+The standard cells' power is judged over two windows of the workload run,
+full load (10,883 to 19,075 ns, every stream at full rate and triggers back
+to back) and idle (22,378 to 26,474 ns, ingest stalled, no trigger, clocks
+running). The run simulates the final netlists of all levels together, and
+OpenSTA computes each window's power at the typical corner with every
+level's final SPEF (``make check-idle-power``). Release 1.0 took 72.98 mW at
+full load and 6.58 mW at idle, 9.0%. ``make power-breakdown`` shares the
+same figures out by level and by class in the same session.
+
+That is the figure that stands for the chip at full load, since every
+level runs in its place at the activity of the same window. ``signoff``
+reports less for the partitions (9.28 mW a slice and 6.10 mW for the
+extractor, after its memories) because their configurations set no power
+window, so it averages each partition over its whole workload run, of
+which full load is 31%. The top's own run takes the full-load window, and
+counts each partition with the power of the partition's own run. Over the
+whole run the breakdown gives 9.31 mW a slice and 6.07 mW for the
+extractor (run r9), so the windows explain 23.2 mW of the 23.7 mW between
+``signoff``'s 49.3 mW of standard cells and the check's 73.0 mW.
+
+The classes below come from run r9, on release 1.0's partitions as routed
+before the ECO, with the top's synthesized netlist, which has no tree or
+wires yet. The top's row and the long wires between the partitions are
+therefore left out, and the table will be redone on the final layouts.
+
+======================================= ========== ========= ==========
+class at full load (mW)                 each slice extractor partitions
+======================================= ========== ========= ==========
+registers, internal                     4.45       6.35      24.14
+repair buffers                          3.94       1.30      17.04
+clock, leaf buffers                     1.41       2.33      7.99
+combinational logic                     2.16       1.56      10.22
+clock, register and memory clock pins   0.72       1.18      4.05
+clock, trunks, taps, gates and balance  0.27       0.18      1.27
+hold buffers                            0.16       0.21      0.85
+registers, output switching             0.18       0.19      0.90
+level                                   13.29      13.31     66.45
+======================================= ========== ========= ==========
+
+The registers dominate. A flop costs about 1.3 uW in every cycle in which
+it takes an edge, whether or not its data changes, and at full load the
+group gates are open in nearly every cycle: the extractor's registers take
+an edge in 99.9% of the cycles and change in 4.4%. The repair buffers come
+next, most of them from the gain buffering of the slice's placement
+(5,218 buffers a slice). The slice's placement no longer uses gain
+buffering, which cut its repair buffers from 3.8 to 1.6 mW at the clock
+tree stage (run r10). Leakage is 0.19 mW of the total.
+
 Power grid
 ----------
 

@@ -22,11 +22,14 @@ extract_spef=build/tbc_extract/6_final.spef
 parasitics=spef
 
 # A --windows file holds the workload's FIGURE lines for the windows, which
-# then stand in for those of the netlist's own run
+# then stand in for those of the netlist's own run. --breakdown shares each
+# window's power out by level and class as well.
 windows=""
+breakdown=0
 while [ $# -gt 0 ]; do
-    [ $# -ge 2 ] || [ "$1" = --no-parasitics ] || fail "$1 needs a value"
+    [ $# -ge 2 ] || [ "$1" = --no-parasitics ] || [ "$1" = --breakdown ] || fail "$1 needs a value"
     case $1 in
+        --breakdown) breakdown=1; shift ;;
         --top) top=$2; shift 2 ;;
         --slice) slice=$2; shift 2 ;;
         --extract) extract=$2; shift 2 ;;
@@ -123,9 +126,23 @@ for window in full idle; do
     done
 done
 
+# Cells of each level's routed database, to tell the ECO's cells
+if [ $breakdown = 1 ]; then
+    mkdir -p "$BUILD_DIR/routed"
+    for netlist in "$top" "$slice" "$extract"; do
+        database=$(dirname "$netlist")/5_3_route.odb
+        [ -f "$database" ] || fail "no routed database $database"
+        echo "read_db $database
+            set file [open $BUILD_DIR/routed/[[ord::get_db_block] getName].txt w]
+            foreach inst [[ord::get_db_block] getInsts] { puts \$file [\$inst getName] }
+            close \$file" | openroad -no_init -no_splash -exit > "$BUILD_DIR/routed/read.log" 2>&1 \
+            || fail "cells of $database"
+    done
+fi
+
 # Power of each window
 for window in full idle; do
-    WINDOW=$window FROM_NS=${from[$window]} TO_NS=${to[$window]} \
+    BREAKDOWN=$breakdown ROUTED_CELLS="$BUILD_DIR/routed" WINDOW=$window FROM_NS=${from[$window]} TO_NS=${to[$window]} \
     ACTIVITY="$BUILD_DIR/$window.saif" START_ACTIVITY="$BUILD_DIR/$window.start.saif" \
     SCOPE=tbc_power_window/bench/dut PARASITICS=$parasitics \
     TOP_NETLIST=$top SLICE_NETLIST=$slice EXTRACT_NETLIST=$extract \
@@ -139,6 +156,14 @@ for window in full idle; do
         || { grep -m 5 -E 'FAIL|Error' "$BUILD_DIR/$window.sta.log"; fail "power of the $window window"; }
 done
 grep -h -E '^POWER' "$BUILD_DIR/full.sta.log" "$BUILD_DIR/idle.sta.log"
+if [ $breakdown = 1 ]; then
+    for window in full idle; do
+        grep -q "^BREAKDOWN $window " "$BUILD_DIR/$window.sta.log" \
+            || { grep -m 5 -E 'FAIL|Error' "$BUILD_DIR/$window.sta.log"; fail "breakdown of the $window window"; }
+        cat "$BUILD_DIR/$window.breakdown.txt"
+        echo
+    done
+fi
 
 # Idle against full load
 full_mw=$(awk '$1 == "POWER" && $2 == "full" && $7 == "cells_mw" { print $8 }' "$BUILD_DIR/full.sta.log")

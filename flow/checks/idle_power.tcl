@@ -133,3 +133,7 @@ set macro_mw [expr {[lindex $groups 19] * 1e3}]
 set pad_mw [expr {[lindex $groups 23] * 1e3}]
 set cells_mw [expr {$total_mw - $macro_mw - $pad_mw}]
 puts [format "POWER %s total_mw %.4f macro_mw %.4f cells_mw %.4f" $window $total_mw $macro_mw $cells_mw]
+
+if {$::env(BREAKDOWN)} {
+    source $project/flow/scripts/power_breakdown.tcl
+}

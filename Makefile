@@ -250,12 +250,21 @@ build/tbc_top/tbc_top_typ.lib build/tbc_top/tbc_top_fast.lib &: build/tbc_top/ab
 # Hand-off views for chip integration: the GDS of the top with both
 # partitions merged in and of each partition, the LEF and Liberty (SS, TT
 # and FF, one corner a session) of every level, and the netlist with scan,
-# parasitics and constraints of both modes of every level. The kit has one
-# set of extraction rules, so one SPEF serves every corner.
+# parasitics and constraints (both modes, each corner) of every level. The
+# kit has one set of extraction rules, so one SPEF serves every corner.
 HANDOFF = build/handoff
 LEVELS = tbc_slice tbc_extract tbc_top
 HANDOFF_FILES = $(foreach level,$(LEVELS),build/$(level)/6_final.gds build/$(level)/$(level).lef \
                   $(foreach view,slow typ fast,build/$(level)/$(level)_$(view).lib)) $(FINAL_VIEWS)
+
+# The hand-off constraints stand alone, without the sign-off tool's file.
+# Each is the project's SDC of one mode with the port budgets resolved to
+# numbers at one corner, in a session of its own, since the mean clock
+# arrival that they count from differs between corners.
+HANDOFF_SDC = for level in $(LEVELS); do for mode in func shift; do for corner in SS TT FF; do \
+	    LEVEL=$$level MODE=$$mode CORNER=$$corner HANDOFF_DIR=$(CURDIR)/$(HANDOFF) $(OPENROAD) \
+	        -log build/$$level/logs/handoff_sdc_$${mode}_$$corner.log flow/scripts/handoff_sdc.tcl > /dev/null || exit 1; \
+	done; done; done
 
 .PHONY: handoff
 handoff: $(HANDOFF_FILES)
@@ -267,9 +276,19 @@ handoff: $(HANDOFF_FILES)
 	       build/$$level/$${level}_fast.lib $(HANDOFF)/; \
 	    cp build/$$level/6_final.v $(HANDOFF)/$$level.v; \
 	    cp build/$$level/6_final.spef $(HANDOFF)/$$level.spef; \
-	    cp flow/constraints/$$level.func.sdc flow/constraints/$$level.shift.sdc $(HANDOFF)/; \
 	done
+	$(HANDOFF_SDC)
 	ls -l $(HANDOFF)
+	$(MAKE) --no-print-directory check-handoff-sdc
+
+# Each hand-off SDC timed against the project's SDC of its mode on the
+# final layout, in sessions of their own, and a hand-off SDC with one
+# budget changed, which must fail
+.PHONY: check-handoff-sdc
+check-handoff-sdc: $(FINAL_VIEWS) $(VIEWS_tbc_top)
+	set -o pipefail; flow/checks/handoff_sdc.sh $(CHECKS)/handoff_sdc | tee $(CHECKS)/handoff_sdc.log
+	$(call must_fail,handoff_sdc,CHECK_LEVELS=tbc_slice CHECK_MODES=func CHECK_CORNERS=SS EDIT=tests/cases/handoff_sdc_ingest_budget.sed \
+	    flow/checks/handoff_sdc.sh $(CHECKS)/handoff_sdc_bad,^FAIL  tbc_slice func SS: the hand-off SDC times differently: in_)
 
 # Congestion of the top's channels and east column, read from the global
 # router's map (the map needs the GUI, drawn offscreen)

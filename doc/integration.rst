@@ -208,7 +208,11 @@ south and M8 straps east to west, 2 um wide with one of each rail every
 50 um, the VSS pads shifted by 25 um both ways from the VDD pads, and the
 array centred on the die (72 VDD and 63 VSS pads). The whole die draws about
 148 mW in the workload run at the typical corner (the top's sign-off in the
-release run).
+release run). That figure counts each partition with its average over the
+whole workload run, of which full load is 31%. At full load the standard
+cells of all levels take 73.0 mW (release 1.0, specification, section
+Standard-cell power), about 24 mW more than the 49.3 mW that the 148 mW
+holds, so the chip's supply should be sized for about 172 mW at full load.
 
 The static drop limit of 3% is shared between the levels. The sign-off
 runs of the release run measured these drops from the bumps, at the typical
@@ -222,6 +226,11 @@ slice, its pins to any cell         0.57%  0.60%
 extractor, its pins to any cell     0.24%  0.30%
 worst sum (top and slice)           1.31%  1.41%
 =================================== ====== ======
+
+These drops were judged at the power of the sign-off runs, so a slice
+drew about 30% less standard-cell current than at full load and the
+extractor about 54% less. The drop grows with the current, and the full
+load's has not been judged.
 
 Hand-off views
 --------------
@@ -244,14 +253,34 @@ view                            corner and mode  make target
 ``LEVEL.v``                     netlist with     ``build/LEVEL/6_final.v``
                                 scan
 ``LEVEL.spef``                  every corner     ``build/LEVEL/6_final.spef``
-``LEVEL.func.sdc``,             ``func`` and     committed in ``flow/constraints``
-``LEVEL.shift.sdc``             ``shift``
+``LEVEL.MODE.CORNER.sdc``       ``func`` and     written by ``make handoff``
+                                ``shift``, at
+                                ``ss``, ``tt``
+                                and ``ff``
 =============================== ================ ==================================
 
 ``LEVEL`` is ``tbc_slice``, ``tbc_extract`` or ``tbc_top``. The kit has one
 set of extraction rules, so one SPEF serves SS, TT and FF. The timing views
 are written from the ``func`` constraints without a driving cell on the
 clock port, since the model would count the driver into every arc.
+
+The project's constraints place each port budget against the mean clock
+arrival at the level's registers, through a file of the sign-off tool that
+picks the register nearest that mean as a reference pin. The hand-off SDCs
+stand alone. ``flow/scripts/handoff_sdc.tcl`` reads the final layout and its
+SPEF at one corner, finds the same reference register, and writes the
+project's constraints of one mode with that register's clock arrival folded
+into every budget as a plain ``-clock`` delay, the late arrival for
+``-max`` and the early one for ``-min``. The arrival differs between
+corners, so there is one file for each mode and corner, and its header
+names the constraints, the database and the SPEF that it came from, with
+their checksums. ``make check-handoff-sdc`` times every level in each mode
+and corner once with the project's constraints and once with the hand-off
+SDC, in sessions of their own, and fails if the worst and total setup and
+hold slacks, the failing endpoints or any port's slack differ by more than
+0.1 ps. On the partitions' routed databases of run r9, used in place of
+final ones, all twelve cases agreed within 0.001 ps. The check has not yet
+run on the top, whose final layout that run did not reach.
 
 Open items
 ----------

@@ -16,7 +16,10 @@ comes from a whole ``signoff`` run on the r6 partitions. The slice of r8
 gives the flow's own final figures, since no ``signoff`` run was made on it. The partitions
 of the release run (rel) come from their whole ``signoff`` run under the
 release bars at 894349a, and so does the top's, laid out to its ECO with the
-flow of e661bc6 and through the slew stage of 894349a. Areas are in um2, macros and
+flow of e661bc6 and through the slew stage of 894349a. Run r9 rebuilt release
+1.0 and gives the flow's own figures at global route (SS), since its ECO had
+not ended, and run r10 the flow's figures after the clock tree (SS,
+placement parasitics) of the slice without gain buffering. Areas are in um2, macros and
 partitions excluded. The commit is that of the
 RTL, then of the flow where they differ.
 
@@ -44,6 +47,9 @@ r8  tbc_extract bf4693b/14a8082 ECO, stopped  --       --       --        0     
 rel tbc_slice   bf4693b/e661bc6 GDS and ECO   +23.3    0        +3.9      0        0   3,741
 rel tbc_extract bf4693b/e661bc6 GDS and ECO   +35.4    0        +7.7      0        0   4,008
 rel tbc_top     bf4693b/894349a GDS and ECO   +10.6    0        +4.7      0        0   1,876
+r9  tbc_slice   bf4693b/da596b0 routed, ECO   +11.5    0        +4.0      0        --  --
+r9  tbc_extract bf4693b/da596b0 routed, ECO   +18.5    0        +5.9      0        --  --
+r10 tbc_slice   bf4693b/ad27ef7 clock tree    +16.6    0        +8.2      --       --  --
 === =========== =============== ============= ======== ======== ========= ======== === =====
 
 Records:
@@ -68,6 +74,10 @@ Records:
 * ``r8.rst``: release attempts, and the ECO's restarts in new sessions.
 * ``release.rst``: the release run of release 1.0, and the slew stage
   after the ECO.
+* ``r9.rst``: release 1.0 rebuilt, the ECO's figures read back, and a
+  first power breakdown.
+* ``r10.rst``: power trials after the clock tree: gain buffering off in
+  the slice, and clock gates for register groups.
 * ``bench.rst``: the testbench and mutant runs of ``signoff``.
 
 The picture ``tbc_top_final.png`` is the top of run r7,

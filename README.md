@@ -31,6 +31,13 @@ again byte for byte after each of its three rounds; its slew stage was
 still running when this was written, and the partitions' ECO was not run
 again with it (runs/release.rst).
 
+**Release 1.1 is under way.** It recovers standard-cell power at full load
+(at least 10% below release 1.0's 72.98 mW) without giving back any other
+figure. Until it is made, the table below is release 1.0's, from 894349a,
+and Closed and open says where the work stands. Release 1.0 stays
+buildable from its own commit: a clone of 894349a, or of da596b0, whose
+flow is the same, builds it.
+
 ## Targets and measured results
 
 Every figure below comes from the release run (runs/release.rst): the
@@ -93,27 +100,60 @@ those layouts. The hand-off views (`make handoff`) come from that build.
 
 Open:
 
-* The release run does not fit in one working session. `make signoff` in
-  a fresh clone takes about seven hours here: about two and a half for
-  both partitions to GDS with their ECO, about two for the top, and one to
-  two for the top's `signoff` run. This one ran across three sessions in one
-  clone and build; make's content stamps kept each finished stage.
-* The ECO's own figures after each round are estimates. It reads them in
-  the routing session right after `extract_parasitics` and `write_spef`,
-  and the timer keeps the global router's estimates until the SPEF is read
-  back (a session on the extractor's final database read -6.1 ps of setup
-  before and +32.0 ps after). The setup slacks that its setup round hands
-  to the hold round are estimates too. The slew stage after the ECO reads
-  its figures from the SPEF read back, and repaired the one pin that the
-  ECO left over its slew limit at SS on the top (333.9 ps against 320 ps).
-  Fixing the ECO itself changes an input of every level's ECO stage, and
-  so every layout; it was left for the next change to the layouts.
+* Release 1.1, power recovery. Where it stands at 1.1's working commits:
+  * The ECO's figures after each round, and the setup slacks that its
+    setup round hands to the hold round, now come from the round's SPEF
+    read back with the constraints read again (7baaae2). On a copy of the
+    extractor's routed database the setup round printed +59.2 ps, as a
+    separate session on its result did, where the old code had printed
+    +60.6 ps (run r9).
+  * `make power-breakdown` shares the idle power check's windows out by
+    level and class. Its first run, on release 1.0's partitions as routed
+    before the ECO, is in the specification (Standard-cell power) and run
+    r9: registers 24.1 mW and repair buffers 17.0 mW of the partitions'
+    66.4 mW at full load. The same run explains why `signoff`'s partition
+    figures are lower: their configurations set no power window, so it
+    averages them over the whole workload. The breakdown on release 1.0's
+    final layouts, with the top, has not been made yet: release 1.0's
+    rebuild (run r9) had not reached the top.
+  * The slice's placement no longer uses gain buffering. After the clock
+    tree that took all levels from 68.0 to 62.0 mW at full load (-8.9%,
+    placement parasitics), with setup +16.6 ps against -2.0 ps (run r10).
+    No layout with it has been routed or signed off yet.
+  * Clock gates for register groups that take an edge in every cycle but
+    change rarely were tried on the RTL, and passed the locked testbench,
+    coverage and mutants. They took the trial to 57.1 mW, but the slice's
+    tree then arrived 50 ps later on average, and the gates of the
+    extractor's FIFO entries took its starting utilization to 45%, so none
+    of them is in the RTL (run r10).
+  * The hand-off SDCs stand alone: `make handoff` writes one for each
+    level, mode and corner, with the port budgets resolved to numbers, and
+    `make check-handoff-sdc` times each against the project's SDC on the
+    final layout. On the partitions' routed databases of run r9 all twelve
+    cases agreed within 0.001 ps; the top has not been checked yet.
+  * The make recipes of four own checks (reset, flat timing, idle power,
+    IR split) piped their output into `tee`, so make saw their exit status
+    as `tee`'s and counted a failing check as passed. They now keep the
+    check's status (`make check-ir-split` without reports: exit 0 before,
+    2 now). Release 1.0's record shows a pass line from each of them.
+  * Still to come: the breakdown on release 1.0's final layouts, full runs
+    with the changes, `make signoff-record` on the release build, and the
+    release run itself.
+* `signoff`'s partition power, and so the current that its IR analysis
+  of each level draws, is the whole workload's average, 30% below a
+  slice's full-load figure and 54% below the extractor's (run r9). The
+  drops in the table were judged at that power.
+* A release from an empty build takes hours, most of them in the
+  partitions' ECO and the top's layout and sign-off. Release 1.0's make ran
+  across three sessions (runs/release.rst), and each release record gives
+  its own time.
 * The ECO's restarts. A round whose router stops on a pin without access
   point fails, and make runs it again in a new session (up to six). In
-  the release run the slice's setup round and the extractor's hold round
-  each stopped twice and ended clean in their third session. The branch for
-  a route that ends with violations has not run yet. Every session routes
-  the whole level again, so a stop costs about half an hour.
+  the release run, and again in run r9, the slice's setup round and the
+  extractor's hold round each stopped twice and ended clean in their third
+  session. The branch for a route that ends with violations has not run
+  yet. Every session routes the whole level again, so a stop costs about
+  half an hour.
 * `signoff` ran DRC on a draw of windows (358 of the top's 1,786, 66 of
   the slice's 330, 36 of the extractor's 90); the other windows were not
   checked.
@@ -157,7 +197,9 @@ ASAP7 kit that comes with the flow.
                          # level, and the own checks
     make signoff-record  # signoff on every level, writing runs/signoff.csv
     make handoff         # GDS, LEF and Liberty (SS, TT, FF) of every level, and
-                         # every level's netlist, SPEF and SDC, in build/handoff
+                         # every level's netlist, SPEF and stand-alone SDC (each
+                         # mode and corner), in build/handoff
+    make power-breakdown # the idle power check's windows by level and class
 
 `build/` may be a link to a folder elsewhere. A stage reruns when the content
 of its inputs changes. `make signoff` takes hours: it lays both partitions out

@@ -95,9 +95,11 @@ against 307 to 339 ps, mean 323 ps, in the baseline. The write queue's 13
 word and flag registers stand away from its 128 data registers and were
 joined to their copy of the gate, which made that branch the latest, and
 every other branch got balance stages to match it (319 against 155). The
-repair at the tree stage also cloned the read group's gate, and its two
-registers on the clone arrived at 245 ps. The power figures below carry
-those faults.
+tree builder also cloned the read group's gate (``clone_1_u_gate_read``,
+already in the database written right after the tree), and the two
+registers on the clone arrived at 245 ps. A ``set_dont_touch`` on the gates
+before the repair, and a smaller ``gate_minimum`` (8), changed neither. The
+power figures below carry those faults.
 
 Slice, full load:
 
@@ -142,6 +144,5 @@ without dummy loads. It ended the tree stage at +15.4 ps against +13.8 ps,
 with the same late branches, and had no power run.
 
 Not run: any trial through detailed routing, the ECO or ``signoff``, and
-any trial on the top. The gating stays out of the RTL until the tree
-places small parts of a group and keeps its gates out of the repair's
-cloning.
+any trial on the top. The gating stays out of the RTL until the tree keeps
+a copy's registers together and its gates out of the builder's cloning.

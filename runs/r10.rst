@@ -143,6 +143,9 @@ each. A fourth trial built the gated slice's leaf trees on ``BUFx4``
 without dummy loads. It ended the tree stage at +15.4 ps against +13.8 ps,
 with the same late branches, and had no power run.
 
+Each trial's full-load table, as ``--breakdown`` printed it, is in
+``runs/r10/``.
+
 Not run: any trial through detailed routing, the ECO or ``signoff``, and
 any trial on the top. The gating stays out of the RTL until the tree keeps
 a copy's registers together and its gates out of the builder's cloning.

@@ -92,7 +92,7 @@ while the top's configuration takes the full-load window. That accounts
 for 23.2 mW of the 23.7 mW between ``signoff``'s 49.3 mW and the check's
 73.0 mW.
 
-Both windows' tables, as ``make power-breakdown`` prints them, are in
+Both windows' tables, as ``idle_power.sh --breakdown`` printed them, are in
 ``runs/r9/``.
 
 Not run: the breakdown on the final layouts, which needs the top, and

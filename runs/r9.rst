@@ -47,8 +47,9 @@ the input's parasitics. A scratch session that read the round's database
 with the input's SPEF, then the round's SPEF, then the constraints again,
 printed +60.54, +60.57 and +59.23 ps, so the constraints must be read
 again after the SPEF. The hold figure at SS is a by-product of a setup
-round. The hold round was started on the result and had not finished at
-the time of writing.
+round. The hold round, started on the result, stopped twice on a pin
+without access point (DRT-1231), as the release run's did, and was in its
+third session when this was written, so its figures are not recorded.
 
 A first power breakdown
 -----------------------

@@ -269,18 +269,29 @@ arrival at the level's registers, through a file of the sign-off tool that
 picks the register nearest that mean as a reference pin. The hand-off SDCs
 stand alone. ``flow/scripts/handoff_sdc.tcl`` reads the final layout and its
 SPEF at one corner, finds the same reference register, and writes the
-project's constraints of one mode with that register's clock arrival folded
-into every budget as a plain ``-clock`` delay, the late arrival for
-``-max`` and the early one for ``-min``. The arrival differs between
-corners, so there is one file for each mode and corner, and its header
+project's constraints of one mode with every budget as a plain ``-clock``
+delay. An input delay is the budget plus the register's clock arrival and
+an output delay is the budget minus it, with the early arrival for ``-min``
+and the late one for ``-max``. For example, the slice's 600 ps ingest
+budget becomes ``-max 916.607`` at SS when its reference register sees
+``clk`` 316.607 ps late. For ``clk_axi`` only the arrival beyond the
+divider's gate is folded in, because the timer adds a generated clock's
+source latency itself. Each file declares its clocks propagated, since it
+belongs to the routed layout and its SPEF. The arrival differs between
+corners, so there is one file for each mode and corner, named
+``LEVEL.MODE.CORNER.sdc`` (``tbc_top.func.ss.sdc``, for example). Its header
 names the constraints, the database and the SPEF that it came from, with
-their checksums. ``make check-handoff-sdc`` times every level in each mode
-and corner once with the project's constraints and once with the hand-off
-SDC, in sessions of their own, and fails if the worst and total setup and
-hold slacks, the failing endpoints or any port's slack differ by more than
-0.1 ps. On the partitions' routed databases of run r9, used in place of
-final ones, all twelve cases agreed within 0.001 ps. The check has not yet
-run on the top, whose final layout that run did not reach.
+their checksums, and a comment above the budgets gives the reference
+register and both arrivals.
+
+``make handoff`` ends with ``make check-handoff-sdc``. It times every level
+in each mode and corner once with the project's constraints and once with
+the hand-off SDC, in sessions of their own, and fails if the worst or total
+setup or hold slack, the failing endpoints or any port's slack differ by
+more than 0.1 ps. On the partitions' databases of run r9, routed and after
+their first ECO rounds, used in place of final ones, all twelve cases
+agreed within 0.001 ps. The check has not yet run on the top, whose layout
+that run did not reach.
 
 Open items
 ----------

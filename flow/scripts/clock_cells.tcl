@@ -68,7 +68,9 @@ proc leaf_trees {nets} {
     foreach net $nets {
         lappend names [$net getName]
     }
-    clock_tree_synthesis -clk_nets $names -sink_clustering_enable \
+    # Names of a generate loop hold escaped brackets, which a list would
+    # wrap in braces that the builder reads as part of the name.
+    clock_tree_synthesis -clk_nets [join $names] -sink_clustering_enable \
         -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
         -sink_clustering_size 20 -sink_clustering_max_diameter 40
 }

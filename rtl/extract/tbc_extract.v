@@ -396,6 +396,8 @@ module tbc_extract #(
 
     tbc_extract_return u_return (
         .clk           (issue_clk),
+        .free_clk      (clk),
+        .test_enable   (test_enable),
         .rst_n         (reset_n),
         .rt_data       ({rt3_data, rt2_data, rt1_data, rt0_data}),
         .rt_scale      ({rt3_scale, rt2_scale, rt1_scale, rt0_scale}),

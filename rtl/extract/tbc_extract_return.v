@@ -1,6 +1,8 @@
 // Return registers and record select
 module tbc_extract_return (
     input  wire         clk,
+    input  wire         free_clk,
+    input  wire         test_enable,
     input  wire         rst_n,
 
     input  wire [511:0] rt_data,
@@ -28,13 +30,36 @@ module tbc_extract_return (
 );
 
     // return registers, cycle 5, data only
-    reg [511:0] returned;
-    reg [63:0]  returned_scale;
+    // A slice returns a word at most once in four cycles, and a beat reads
+    // only its own slice's register, so each slice's register has a gate
+    // of its own that opens for the cycle of its return.
+    wire [511:0] returned;
+    wire [63:0]  returned_scale;
 
-    always @(posedge clk) begin
-        returned <= rt_data;
-        returned_scale <= rt_scale;
-    end
+    genvar s;
+
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : g_slice
+            wire        slice_clk;
+            reg [127:0] data;
+            reg [15:0]  scale;
+
+            tbc_clock_gate u_gate (
+                .clk         (free_clk),
+                .enable      (flight_valid & (flight_slice == s)),
+                .test_enable (test_enable),
+                .gated_clk   (slice_clk)
+            );
+
+            always @(posedge slice_clk) begin
+                data <= rt_data[128 * s +: 128];
+                scale <= rt_scale[16 * s +: 16];
+            end
+
+            assign returned[128 * s +: 128] = data;
+            assign returned_scale[16 * s +: 16] = scale;
+        end
+    endgenerate
 
     reg        beat_valid;
     reg        beat_zero;

@@ -265,6 +265,7 @@ module tbc_slice (
         .clk               (clk),
         .clk_ingest        (clk_ingest),
         .clk_packer        (clk_packer),
+        .test_enable       (test_enable),
         .rst_n             (reset_n),
         .ingest_known      (ingest_known),
         .ingest_capture    (ingest_capture),
@@ -288,7 +289,7 @@ module tbc_slice (
     // scale memory writer
     tbc_slice_scale_writer u_scale_writer (
         .clk                (clk),
-        .clk_packer         (clk_packer),
+        .test_enable        (test_enable),
         .rst_n              (reset_n),
         .ingest_capture     (ingest_capture),
         .ingest_block_first (ingest_block_first),
@@ -308,6 +309,7 @@ module tbc_slice (
     tbc_slice_read_port u_read_port (
         .clk         (clk),
         .clk_read    (clk_read),
+        .test_enable (test_enable),
         .rst_n       (reset_n),
         .rq_valid    (rq_valid),
         .rq_addr     (rq_addr),

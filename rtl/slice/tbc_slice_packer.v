@@ -9,6 +9,7 @@ module tbc_slice_packer (
     input  wire         clk,
     input  wire         clk_ingest,
     input  wire         clk_packer,
+    input  wire         test_enable,
     input  wire         rst_n,
 
     input  wire         ingest_known,
@@ -269,33 +270,67 @@ module tbc_slice_packer (
         end
     end
 
-    // Pure data, qualified by the queue valid bits
+    // Word, flag and end bits, qualified by the queue valid bits
     always @(posedge clk_packer) begin
         if (held != 2'd0) begin
             if (pop) begin
                 queue_write0 <= queue_write1;
                 queue_end0 <= queue_end1;
                 queue_word0 <= queue_word1;
-                queue_data0 <= queue_data1;
             end
         end else begin
             queue_write0 <= push_write;
             queue_end0 <= push_end;
             queue_word0 <= push_word;
-            queue_data0 <= push_data;
         end
 
         if (held == 2'd1) begin
             queue_write1 <= push_write;
             queue_end1 <= push_end;
             queue_word1 <= push_word;
-            queue_data1 <= push_data;
         end else if (held == 2'd0) begin
             queue_write1 <= new_dirty;
             queue_end1 <= 1'b1;
             queue_word1 <= new_word;
-            queue_data1 <= new_data;
         end
+    end
+
+    // Data words, pure data
+    // A place's data takes an edge only when the place takes a word that
+    // will be valid, about once for each word of the ring, through a gate
+    // of its own. The word and flag bits stay on the packer's clock, since
+    // they stand beside the banks' grant logic, far from the data.
+    wire queue_load0 = (held != 2'd0) ? pop : (pushed != 2'd0);
+    wire queue_load1 = (held == 2'd1) ? (pushed != 2'd0) : (held == 2'd0 && pushed == 2'd2);
+    wire clk_queue0;
+    wire clk_queue1;
+
+    tbc_clock_gate u_gate_queue0 (
+        .clk         (clk),
+        .enable      (queue_load0),
+        .test_enable (test_enable),
+        .gated_clk   (clk_queue0)
+    );
+
+    tbc_clock_gate u_gate_queue1 (
+        .clk         (clk),
+        .enable      (queue_load1),
+        .test_enable (test_enable),
+        .gated_clk   (clk_queue1)
+    );
+
+    always @(posedge clk_queue0) begin
+        if (held != 2'd0)
+            queue_data0 <= queue_data1;
+        else
+            queue_data0 <= push_data;
+    end
+
+    always @(posedge clk_queue1) begin
+        if (held == 2'd1)
+            queue_data1 <= push_data;
+        else
+            queue_data1 <= new_data;
     end
 
     assign end_pending = end_before_c3 || end_after_c3 || end_before_c4 || end_after_c4

@@ -6,6 +6,7 @@
 module tbc_slice_read_port (
     input  wire          clk,
     input  wire          clk_read,
+    input  wire          test_enable,
     input  wire          rst_n,
 
     input  wire          rq_valid,
@@ -102,9 +103,31 @@ module tbc_slice_read_port (
     end
 
     // mux and return registers, pure data qualified by mux_valid and rt_valid
-    always @(posedge clk_read) begin
+    // A read comes at most once in four cycles, so each register takes an
+    // edge only in the cycle of its read, through a gate of its own.
+    wire clk_mux;
+    wire clk_return;
+
+    tbc_clock_gate u_gate_mux (
+        .clk         (clk),
+        .enable      (access_valid),
+        .test_enable (test_enable),
+        .gated_clk   (clk_mux)
+    );
+
+    tbc_clock_gate u_gate_return (
+        .clk         (clk),
+        .enable      (mux_valid),
+        .test_enable (test_enable),
+        .gated_clk   (clk_return)
+    );
+
+    always @(posedge clk_mux) begin
         mux_data <= word_or;
         mux_scale <= scale_or;
+    end
+
+    always @(posedge clk_return) begin
         rt_data <= mux_data;
         rt_scale <= mux_scale;
     end

@@ -4,7 +4,7 @@
 // {b mod 8, c[7:3]}. Each memory has a one-word queue that yields to reads.
 module tbc_slice_scale_writer (
     input  wire        clk,
-    input  wire        clk_packer,
+    input  wire        test_enable,
     input  wire        rst_n,
 
     input  wire        ingest_capture,
@@ -59,8 +59,19 @@ module tbc_slice_scale_writer (
     assign push[0] = complete && !channel_c3[2];
     assign push[1] = complete && channel_c3[2];
 
+    // Lanes and queue words change only while a block's first spectrum is
+    // collected, one spectrum in 32, so they have a gate of their own.
+    wire clk_collect;
+
+    tbc_clock_gate u_gate_collect (
+        .clk         (clk),
+        .enable      (collect),
+        .test_enable (test_enable),
+        .gated_clk   (clk_collect)
+    );
+
     // Pure data, a word is written only once all four lanes are in
-    always @(posedge clk_packer) begin
+    always @(posedge clk_collect) begin
         if (collect && (lane == 2'd0))
             lanes[15:0] <= scale_used;
         if (collect && (lane == 2'd1))
@@ -84,7 +95,7 @@ module tbc_slice_scale_writer (
     end
 
     // Pure data, qualified by queue_valid
-    always @(posedge clk_packer) begin
+    always @(posedge clk_collect) begin
         if (push[0]) begin
             queue_addr0 <= push_addr;
             queue_data0 <= push_data;

@@ -303,9 +303,10 @@ paths, since the clocks are synchronous.
 ``rst_n`` resets the core domain and ``axil_rst_n`` the AXI domain. Both are
 asynchronous, active low, and each passes a two-register synchronizer on
 ``clk``. Every other register takes the synchronized reset synchronously, so
-every one can be a scan register. Every clock gate of the core is held open
-while the core reset is asserted, so every gated register sees edges in
-reset.
+every one can be a scan register. Every group gate of the core is held open
+while the core reset is asserted, so every gated register with a reset sees
+edges in reset. The data gates of the next section serve only registers
+without a reset, so their enables leave the reset out.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -397,6 +398,35 @@ Clock gates sit at the roots of the ingest, packer, read, extractor and
 skid buffer register groups. Each is enabled by the group's valid signals
 or the core reset, and opened by ``scan_en``. An idle design (ingest stalled,
 no trigger) therefore clocks little beyond the trunks.
+
+At full load the group gates are open in nearly every cycle, and a flop
+costs about 1.3 uW in every cycle in which it takes an edge, whether its
+data changes or not. Data registers that change far less often than their
+group is busy therefore have gates of their own on the free clock, enabled
+in the cycles that load them:
+
+=================================== ====== ===================== ==========
+registers                           flops  enable                open at
+                                                                 full load
+=================================== ====== ===================== ==========
+slice: scale writer's lanes and     192    ``collect``           3.1%
+queue words
+slice: write-queue data, place 0    128    the place takes a     22%
+                                           word that will be
+                                           valid
+slice: write-queue data, place 1    128    as for place 0        0%
+slice: read mux                     144    ``access_valid``      25%
+slice: read return                  144    ``mux_valid``         25%
+extractor: return register of each  144    that slice's return   25%
+slice                                      in flight
+=================================== ====== ===================== ==========
+
+The write queue's word, flag and end bits stay on the packer's clock. They
+stand beside the banks' grant logic, about 110 um from the data words, and
+one gate over both made that branch the latest of the slice's tree (run
+r10). The read gate keeps only the bank and lane selects, which stand
+beside the banks they select. On the free clock their leaf tree would run
+all the time, and cost 0.06 mW a slice at idle (run r11).
 
 Floorplan
 ---------

@@ -19,7 +19,8 @@ release bars at 894349a, and so does the top's, laid out to its ECO with the
 flow of e661bc6 and through the slew stage of 894349a. Run r9 rebuilt release
 1.0 and gives the flow's own figures at global route (SS), since its ECO had
 not ended, and run r10 the flow's figures after the clock tree (SS,
-placement parasitics) of the slice without gain buffering. Areas are in um2, macros and
+placement parasitics) of the slice without gain buffering, and run r11 the
+same for both partitions with the data clock gates. Areas are in um2, macros and
 partitions excluded. The commit is that of the
 RTL, then of the flow where they differ.
 
@@ -50,6 +51,8 @@ rel tbc_top     bf4693b/894349a GDS and ECO   +10.6    0        +4.7      0     
 r9  tbc_slice   bf4693b/da596b0 routed, ECO   +11.5    0        +4.0      0        --  --
 r9  tbc_extract bf4693b/da596b0 routed, ECO   +18.5    0        +5.9      0        --  --
 r10 tbc_slice   bf4693b/ad27ef7 clock tree    +16.6    0        +8.2      --       --  --
+r11 tbc_slice   6ea9d8c         clock tree    +27.6    0        +8.8      --       --  --
+r11 tbc_extract 6ea9d8c         clock tree    +30.6    0        +6.9      --       --  --
 === =========== =============== ============= ======== ======== ========= ======== === =====
 
 Records:
@@ -78,6 +81,8 @@ Records:
   first power breakdown.
 * ``r10.rst``: power trials after the clock tree: gain buffering off in
   the slice, and clock gates for register groups.
+* ``r11.rst``: the data clock gates with their grouping fixed, judged
+  after the clock tree on both partitions.
 * ``bench.rst``: the testbench and mutant runs of ``signoff``.
 
 The picture ``tbc_top_final.png`` is the top of run r7,

@@ -120,12 +120,17 @@ Open:
     tree that took all levels from 68.0 to 62.0 mW at full load (-8.9%,
     placement parasitics), with setup +16.6 ps against -2.0 ps (run r10).
     No layout with it has been routed or signed off yet.
-  * Clock gates for register groups that take an edge in every cycle but
-    change rarely were tried on the RTL, and passed the locked testbench,
-    coverage and mutants. They took the trial to 57.1 mW, but the slice's
-    tree then arrived 50 ps later on average, and the gates of the
-    extractor's FIFO entries took its starting utilization to 45%, so none
-    of them is in the RTL (run r10).
+  * Clock gates of their own, on the free clock, for data registers that
+    take an edge in every busy cycle but change rarely: the slice's scale
+    writer lanes, write-queue data words and read mux and return
+    registers, and the extractor's return registers (6ea9d8c, specification
+    Clock gating). After the tree, with gain buffering off as well, all
+    levels came to 55.6 mW at full load and 4.63 mW at idle, against 68.0
+    and 4.75 mW for release 1.0's flow (run r11, placement parasitics). The
+    slice's registers arrive at 298 to 333 ps, against 308 to 339 ps. The
+    extractor's FIFO entries get no gates: they would take its starting
+    utilization from 55% to 45% (run r10). The first full run with the
+    gates (run r13) had reached detailed routing when this was written.
   * The hand-off SDCs stand alone: `make handoff` writes one for each
     level, mode and corner, with the port budgets resolved to numbers, and
     `make check-handoff-sdc` times each against the project's SDC on the

@@ -130,7 +130,7 @@ Open:
     slice's registers arrive at 298 to 333 ps, against 308 to 339 ps. The
     extractor's FIFO entries get no gates: they would take its starting
     utilization from 55% to 45% (run r10). The first full run with the
-    gates (run r13) had reached detailed routing when this was written.
+    gates (run r12) had reached detailed routing when this was written.
   * The hand-off SDCs stand alone: `make handoff` writes one for each
     level, mode and corner, with the port budgets resolved to numbers, and
     `make check-handoff-sdc` times each against the project's SDC on the

@@ -63,7 +63,7 @@ proc new_buffer {master name x y net} {
 
 # Leaf trees below the given nets only, so that the builder never sees the
 # trunk above them
-proc leaf_trees {nets} {
+proc leaf_trees {nets {options {}}} {
     set names {}
     foreach net $nets {
         lappend names [$net getName]
@@ -72,5 +72,5 @@ proc leaf_trees {nets} {
     # wrap in braces that the builder reads as part of the name.
     clock_tree_synthesis -clk_nets [join $names] -sink_clustering_enable \
         -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-        -sink_clustering_size 20 -sink_clustering_max_diameter 40
+        -sink_clustering_size 20 -sink_clustering_max_diameter 40 {*}$options
 }

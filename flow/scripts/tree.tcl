@@ -333,7 +333,11 @@ dict for {region gates} $by_region {
 }
 
 # Leaf trees
-leaf_trees $leaf_nets
+# The builder's dummy loads balance only its own leaf trees, which the
+# balance stages do for whole branches. A BUFx4 leaf buffer drives a
+# cluster of 20 registers at up to 48 ps of clock slew at TT (limit 60),
+# and saves about 1.8 mW at full load against BUFx8 (run r11).
+leaf_trees $leaf_nets {-dont_use_dummy_load -sink_clustering_buffer BUFx4_ASAP7_75t_L}
 
 # Left-over registers
 # The builder hangs a register that its clusters leave over on a buffer of

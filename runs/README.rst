@@ -20,7 +20,8 @@ flow of e661bc6 and through the slew stage of 894349a. Run r9 rebuilt release
 1.0 and gives the flow's own figures at global route (SS), since its ECO had
 not ended, and run r10 the flow's figures after the clock tree (SS,
 placement parasitics) of the slice without gain buffering, and run r11 the
-same for both partitions with the data clock gates. Areas are in um2, macros and
+same for both partitions with the data clock gates and the leaf trees of
+the release candidate (trial E). Areas are in um2, macros and
 partitions excluded. The commit is that of the
 RTL, then of the flow where they differ.
 
@@ -51,8 +52,8 @@ rel tbc_top     bf4693b/894349a GDS and ECO   +10.6    0        +4.7      0     
 r9  tbc_slice   bf4693b/da596b0 routed, ECO   +11.5    0        +4.0      0        --  --
 r9  tbc_extract bf4693b/da596b0 routed, ECO   +18.5    0        +5.9      0        --  --
 r10 tbc_slice   bf4693b/ad27ef7 clock tree    +16.6    0        +8.2      --       --  --
-r11 tbc_slice   6ea9d8c         clock tree    +27.6    0        +8.8      --       --  --
-r11 tbc_extract 6ea9d8c         clock tree    +30.6    0        +6.9      --       --  --
+r11 tbc_slice   6ea9d8c/2360711 clock tree    +22.8    0        +8.7      --       --  --
+r11 tbc_extract 6ea9d8c/2360711 clock tree    +18.6    0        +9.1      --       --  --
 === =========== =============== ============= ======== ======== ========= ======== === =====
 
 Records:

@@ -31,19 +31,19 @@ tree stage, and was judged there with the flow's own figures (SS) and with
 that stage, beside the top's synthesized netlist. Baseline is release 1.0's
 flow, and "gain off" is r10's trial. Power is in mW at the typical corner.
 
-========================= ======== ======== ======== ======== ======== ========
-figure                    baseline gain off A        B        C        D
-========================= ======== ======== ======== ======== ======== ========
-region cuts               box      box      count    count    box      box
-leaf buffers              BUFx8    BUFx8    BUFx4    BUFx8    BUFx8    BUFx8
-bank and lane selects     read     read     free     free     free     read
-slice setup after tree    -2.0 ps  +16.6 ps +9.7 ps  +18.6 ps +15.7 ps +27.6 ps
-extractor setup           +4.4 ps  --       +27.3 ps +24.8 ps +30.6 ps as C
-slice registers arrive    308-339  --       354-402  357-400  312-355  298-333
-slice mean arrival        325 ps   --       381 ps   377 ps   339 ps   315 ps
-all levels, full load     68.04    61.99    54.68    56.53    55.55    55.57
-all levels, idle          4.75     4.73     5.51     5.80     4.97     4.63
-========================= ======== ======== ======== ======== ======== ========
+========================= ======== ======== ======== ======== ======== ======== ========
+figure                    baseline gain off A        B        C        D        E
+========================= ======== ======== ======== ======== ======== ======== ========
+region cuts               box      box      count    count    box      box      box
+leaf buffers              BUFx8    BUFx8    BUFx4    BUFx8    BUFx8    BUFx8    BUFx4
+bank and lane selects     read     read     free     free     free     read     read
+slice setup after tree    -2.0 ps  +16.6 ps +9.7 ps  +18.6 ps +15.7 ps +27.6 ps +22.8 ps
+extractor setup           +4.4 ps  --       +27.3 ps +24.8 ps +30.6 ps as C     +18.6 ps
+slice registers arrive    308-339  --       354-402  357-400  312-355  298-333  298-332
+extractor registers       242-271  --       244-287  --       240-268  as C     234-274
+all levels, full load     68.04    61.99    54.68    56.53    55.55    55.57    53.76
+all levels, idle          4.75     4.73     5.51     5.80     4.97     4.63     4.44
+========================= ======== ======== ======== ======== ======== ======== ========
 
 All trials carry the data gates of both partitions. Trial D is the RTL of
 6ea9d8c, and its slice gives 10.24 mW at full load (11.66 mW with gain
@@ -56,12 +56,16 @@ release 1.1, so the design may add nothing that toggles at idle. Trial D
 is 0.12 mW below the baseline at this stage.
 
 Against trial A, B shows that the ``BUFx4`` leaf buffers without the
-builder's dummy loads save about 1.9 mW at full load and 0.3 mW at idle,
-at the price of 9 ps of the slice's setup after the tree. A trial of D with
-that change was started for the next release candidate.
+builder's dummy loads save about 1.9 mW at full load and 0.3 mW at idle.
+Trial E is D with that change (2360711): 1.8 mW less at full load and 0.19
+mW less at idle, for 5 ps of the slice's setup and 12 ps of the
+extractor's after the tree. Its worst register clock slew at TT, with
+placement parasitics, is 48 ps in the extractor (31 ps in C) and 54 ps in
+the slice, at the read gate's clock pin as in D (limit 60). The release
+candidate (run r12) takes E.
 
 Each trial's tables, as ``--breakdown`` printed them, are in ``runs/r11/``
-(``g2`` is A, ``g2b`` B, ``g2c`` C and ``g3`` D).
+(``g2`` is A, ``g2b`` B, ``g2c`` C, ``g3`` D and ``g4`` E).
 
 The locked testbench passes on D's RTL: ``signoff --only
 design,bench,coverage,mutants`` passed on both partitions with release

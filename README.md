@@ -124,10 +124,12 @@ Open:
     take an edge in every busy cycle but change rarely: the slice's scale
     writer lanes, write-queue data words and read mux and return
     registers, and the extractor's return registers (6ea9d8c, specification
-    Clock gating). After the tree, with gain buffering off as well, all
-    levels came to 55.6 mW at full load and 4.63 mW at idle, against 68.0
-    and 4.75 mW for release 1.0's flow (run r11, placement parasitics). The
-    slice's registers arrive at 298 to 333 ps, against 308 to 339 ps. The
+    Clock gating), and the partitions' leaf trees on ``BUFx4`` buffers
+    without the builder's dummy loads (2360711). After the tree, with gain
+    buffering off as well, all levels came to 53.8 mW at full load and
+    4.44 mW at idle, against 68.0 and 4.75 mW for release 1.0's flow (run
+    r11, placement parasitics). The slice's registers arrive at 298 to 332
+    ps, against 308 to 339 ps. The
     extractor's FIFO entries get no gates: they would take its starting
     utilization from 55% to 45% (run r10). The first full run with the
     gates (run r12) had reached detailed routing when this was written.

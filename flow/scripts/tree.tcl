@@ -333,11 +333,18 @@ dict for {region gates} $by_region {
 }
 
 # Leaf trees
-# The builder's dummy loads balance only its own leaf trees, which the
-# balance stages do for whole branches. A BUFx4 leaf buffer drives a
-# cluster of 20 registers at up to 48 ps of clock slew at TT (limit 60),
-# and saves about 1.8 mW at full load against BUFx8 (run r11).
-leaf_trees $leaf_nets {-dont_use_dummy_load -sink_clustering_buffer BUFx4_ASAP7_75t_L}
+# A level that names a leaf buffer gets its leaf trees on that buffer, and
+# without the builder's dummy loads, which balance only its own leaf trees.
+# The slice's BUFx4 leaves saved 1.2 mW at full load against BUFx8, and
+# its worst clock slew at TT stayed at 54 ps (limit 60), at the read gate
+# (run r11). The extractor keeps the builder's choice: with BUFx4 leaves
+# its trigger queue's port registers arrived 25 ps before the mean, and its
+# setup at global route fell from +24.4 to -17.0 ps (run r12).
+if {[info exists leaf_buffer]} {
+    leaf_trees $leaf_nets [list -dont_use_dummy_load -sink_clustering_buffer $leaf_buffer]
+} else {
+    leaf_trees $leaf_nets
+}
 
 # Left-over registers
 # The builder hangs a register that its clusters leave over on a buffer of

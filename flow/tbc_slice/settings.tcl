@@ -21,6 +21,8 @@ set east_pin_span 55.0
 # Clock tree
 # Regions of the trunk, as columns and rows over the registers
 set clock_regions {4 1}
+# Leaf buffers of the builder's leaf trees, which then get no dummy loads
+set leaf_buffer BUFx4_ASAP7_75t_L
 
 # Routing
 set min_routing_layer M2

@@ -133,6 +133,14 @@ Open:
     extractor's FIFO entries get no gates: they would take its starting
     utilization from 55% to 45% (run r10). The first full run with the
     gates (run r12) had reached detailed routing when this was written.
+    The extractor keeps ``BUFx8`` leaf buffers (5d5bc49): with ``BUFx4``
+    its setup at global route fell from +24.4 to -17.0 ps (run r12).
+  * The top's mutant draw on the gated RTL catches 25 of 30 (83.3%, bar
+    85%), where release 1.0's caught 26, and stands in signoff/pending.
+    One survivor inverts the test enable of a new data gate, which then
+    opens in every cycle and shows at no output, and the testbench is
+    locked for this release, so no test can be added. Release 1.1 needs
+    this check passed.
   * The hand-off SDCs stand alone: `make handoff` writes one for each
     level, mode and corner, with the port budgets resolved to numbers, and
     `make check-handoff-sdc` times each against the project's SDC on the

@@ -21,7 +21,8 @@ flow of e661bc6 and through the slew stage of 894349a. Run r9 rebuilt release
 not ended, and run r10 the flow's figures after the clock tree (SS,
 placement parasitics) of the slice without gain buffering, and run r11 the
 same for both partitions with the data clock gates and the leaf trees of
-the release candidate (trial E). Areas are in um2, macros and
+the release candidate (trial E). Run r12, release 1.1's candidate, gives
+the flow's figures at global route (SS) until its later stages end. Areas are in um2, macros and
 partitions excluded. The commit is that of the
 RTL, then of the flow where they differ.
 
@@ -54,6 +55,8 @@ r9  tbc_extract bf4693b/da596b0 routed, ECO   +18.5    0        +5.9      0     
 r10 tbc_slice   bf4693b/ad27ef7 clock tree    +16.6    0        +8.2      --       --  --
 r11 tbc_slice   6ea9d8c/2360711 clock tree    +22.8    0        +8.7      --       --  --
 r11 tbc_extract 6ea9d8c/2360711 clock tree    +18.6    0        +9.1      --       --  --
+r12 tbc_slice   6ea9d8c/5d5bc49 global route  +44.0    0        +7.2      0        --  --
+r12 tbc_extract 6ea9d8c/5d5bc49 global route  +24.4    0        +6.6      0        --  --
 === =========== =============== ============= ======== ======== ========= ======== === =====
 
 Records:
@@ -84,6 +87,8 @@ Records:
   the slice, and clock gates for register groups.
 * ``r11.rst``: the data clock gates with their grouping fixed, judged
   after the clock tree on both partitions.
+* ``r12.rst``: release 1.1's candidate, and why the extractor keeps its
+  leaf buffers.
 * ``bench.rst``: the testbench and mutant runs of ``signoff``.
 
 The picture ``tbc_top_final.png`` is the top of run r7,

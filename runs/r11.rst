@@ -62,7 +62,8 @@ mW less at idle, for 5 ps of the slice's setup and 12 ps of the
 extractor's after the tree. Its worst register clock slew at TT, with
 placement parasitics, is 48 ps in the extractor (31 ps in C) and 54 ps in
 the slice, at the read gate's clock pin as in D (limit 60). The release
-candidate (run r12) takes E.
+candidate (run r12) took E, and then kept ``BUFx8`` leaves in the
+extractor, whose setup at global route E took from +24.4 to -17.0 ps.
 
 Each trial's tables, as ``--breakdown`` printed them, are in ``runs/r11/``
 (``g2`` is A, ``g2b`` B, ``g2c`` C, ``g3`` D and ``g4`` E).

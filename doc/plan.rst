@@ -783,9 +783,18 @@ it takes an edge, whether or not its data changes, and at full load the
 group gates are open in nearly every cycle: the extractor's registers take
 an edge in 99.9% of the cycles and change in 4.4%. The repair buffers come
 next, most of them from the gain buffering of the slice's placement
-(5,218 buffers a slice). The slice's placement no longer uses gain
-buffering, which cut its repair buffers from 3.8 to 1.6 mW at the clock
-tree stage (run r10). Leakage is 0.19 mW of the total.
+(5,218 buffers a slice). Leakage is 0.19 mW of the total.
+
+Three changes follow from this table. The slice's placement no longer
+uses gain buffering, which cut its repair buffers from 3.8 to 1.6 mW at
+the clock tree stage (run r10). Data registers that change rarely have
+gates of their own (Clock gating), and the slice's leaf trees use
+``BUFx4`` buffers without the tree builder's dummy loads (run r11). At the
+same routed stage as the table above, the slice then takes 9.91 mW and the
+extractor 12.51 mW, and all levels 54.35 mW at full load and 4.35 mW at
+idle, against 68.64 and 4.69 mW (run r12). The registers take 3.3 mW less
+in all, the repair buffers 2.7 mW less in each slice and the leaf buffers
+2.2 mW less in all.
 
 Power grid
 ----------

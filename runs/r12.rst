@@ -38,5 +38,45 @@ tbc_extract clock tree +30.6    0        +6.9      --
 tbc_extract global     +24.4    0        +6.6      0
 =========== ========== ======== ======== ========= ========
 
-The run went on into detailed routing and the ECO. Its later stages, the
-top and ``signoff`` had not run when this record was written.
+Both partitions routed with no violation left (the slice's last
+iteration ended with 0, the extractor's with 1 that the next cleared).
+
+Power at the routed stage
+-------------------------
+
+``idle_power.sh --breakdown`` ran on the routed partitions (``5_3_route``
+with the SPEF of the ECO's extraction, before the ECO) and the top's
+synthesized netlist, as for release 1.0's partitions in run r9, so the two
+compare like with like. Neither has the top's tree and wires or the ECO's
+hold buffers, which took release 1.0 from 68.64 to 72.98 mW at full load
+and from 4.69 to 6.58 mW at idle. Typical corner, mW:
+
+======================================= ========== ========== ========== ==========
+class                                   r9 slice   r12 slice  r9         r12
+                                                              extractor  extractor
+======================================= ========== ========== ========== ==========
+registers, internal and leakage         4.450      3.745      6.347      5.850
+repair buffers                          3.940      1.216      1.299      1.251
+combinational logic                     2.163      2.248      1.564      1.551
+leaf buffers                            1.414      0.903      2.334      2.191
+register and memory clock pins          0.717      0.582      1.183      1.079
+registers, output switching             0.177      0.691      0.187      0.200
+hold buffers                            0.159      0.289      0.210      0.214
+trunks, taps, balance stages, gates     0.270      0.237      0.185      0.177
+level                                   13.29      9.91       13.31      12.51
+======================================= ========== ========== ========== ==========
+
+All levels take 54.35 mW at full load against 68.64 mW (-20.8%), and 4.35
+mW at idle against 4.69 mW (8.0% of full load). The slices' registers take
+an edge in 66.5% of the full-load cycles (83% in r9), the extractor's in
+91.1% (99.9%). If the top and the ECO add what they added to release 1.0,
+the final figures would be about 58.7 mW and 6.24 mW, against the targets
+of 65.7 mW and 6.58 mW. That is an estimate: the final check needs the
+run's top.
+
+The tables, as the breakdown printed them, are in ``runs/r12/``.
+
+The ECO started at 05:29. Its setup rounds began from +31.2 ps (slice, 84
+pins over the slew limit) and +51.8 ps (extractor), both with no hold
+endpoint failing at SS. The ECO's later rounds, the top and ``signoff``
+had not ended when this record was written.

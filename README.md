@@ -131,10 +131,18 @@ Open:
     r11, placement parasitics). The slice's registers arrive at 298 to 332
     ps, against 308 to 339 ps. The
     extractor's FIFO entries get no gates: they would take its starting
-    utilization from 55% to 45% (run r10). The first full run with the
-    gates (run r12) had reached detailed routing when this was written.
-    The extractor keeps ``BUFx8`` leaf buffers (5d5bc49): with ``BUFx4``
-    its setup at global route fell from +24.4 to -17.0 ps (run r12).
+    utilization from 55% to 45% (run r10). The extractor keeps ``BUFx8``
+    leaf buffers (5d5bc49): with ``BUFx4`` its setup at global route fell
+    from +24.4 to -17.0 ps (run r12).
+  * Run r12 is release 1.1's candidate (5d5bc49), a `make signoff` in a
+    fresh clone. Both partitions routed clean, and on their routed
+    databases, with the top's synthesized netlist, all levels take 54.35
+    mW at full load and 4.35 mW at idle, against 68.64 and 4.69 mW for
+    release 1.0 at the same stage (run r9). Carried to the final layouts
+    as release 1.0's top and ECO added, that is about 58.7 and 6.24 mW
+    against the targets of 65.7 and 6.58 mW, an estimate until the run's
+    top is done. The partitions were in their ECO, and the top had not
+    started, when this was written.
   * The top's mutant draw on the gated RTL catches 25 of 30 (83.3%, bar
     85%), where release 1.0's caught 26, and stands in signoff/pending.
     One survivor inverts the test enable of a new data gate, which then
@@ -151,9 +159,10 @@ Open:
     as `tee`'s and counted a failing check as passed. They now keep the
     check's status (`make check-ir-split` without reports: exit 0 before,
     2 now). Release 1.0's record shows a pass line from each of them.
-  * Still to come: the breakdown on release 1.0's final layouts, full runs
-    with the changes, `make signoff-record` on the release build, and the
-    release run itself.
+  * Still to come: the breakdown on release 1.0's final layouts (its
+    rebuild, run r9, was stopped again in the slice's ECO to leave memory
+    for run r12), the rest of run r12 with its top and `signoff`, `make
+    signoff-record` on the release build, and the release run itself.
 * `signoff`'s partition power, and so the current that its IR analysis
   of each level draws, is the whole workload's average, 30% below a
   slice's full-load figure and 54% below the extractor's (run r9). The

@@ -100,7 +100,7 @@ Not run: the breakdown on the final layouts, which needs the top, and
 ``signoff``'s own power check on a partition of this build.
 
 The same clone and build went on twice on 28 December, to give the
-breakdown the final layouts. The first start (03:29) was stopped at 03:39
+breakdown the final layouts. The first start (03:26) was stopped at 03:39
 by a watch on free memory, with run r12 routing beside it, and the second
 (04:33) was stopped by hand at 05:45 with the slice's setup round in its
 second session, to leave memory for run r12's ECO. Its partitions' ECO

@@ -80,12 +80,19 @@ those figures are estimates.
 | idle standard-cell power | at most 15% of full load | 9.0% (6.59 of 72.96 mW, typical, final SPEF) | make check-idle-power, 894349a | met (estimate) |
 | port budgets | revised once from flat timing | revised (specification, Port budgets); every group meets setup and hold after the revision (least: 25.1 ps of hold at FF), table in the specification | make check-flat, 894349a | met |
 | four-state reset | no unknown control output | 19 outputs known for 500 cycles | make check-reset-x, 894349a | met |
+| release 1.1: standard-cell power, full load | at most 65.7 mW (10% below 72.98), typical, final SPEF | 54.35 mW on the routed partitions before the ECO, with the top's synthesized netlist (release 1.0 at that stage: 68.64 mW); about 58.7 mW if the top and the ECO add what they added to release 1.0 | run r12, 5d5bc49 | open: estimate; the run's top, `make check-idle-power` and `signoff`'s `power_mw` not run yet |
+| release 1.1: idle standard-cell power | at most 6.58 mW and 15% | 4.35 mW (8.0%) at the same stage (release 1.0: 4.69 mW); about 6.24 mW carried to the final layouts | run r12, 5d5bc49 | open: estimate, as above |
+| release 1.1: partition timing | release 1.0's figures held | flow's own final figures: slice +53.4 ps (SS) / +3.6 ps (FF), extractor +51.2 ps / +9.9 ps; no `signoff` run yet | run r12, 5d5bc49 | open: the slice's hold is 0.3 ps below release 1.0's +3.9 ps at this reading |
+| release 1.1: mutants of the top | at least 85% (main) | 25 of 30 (83.3%) on the gated RTL | CI's signoff-top, 2360711 and cf13222 | missed: in `signoff/pending`; a survivor that no functional test can see, and the testbench is locked |
 
-`signoff/pending` holds no row: no `signoff` check fails on the release
-layouts. What stays open is listed under Closed and open below: DRC on the
-undrawn windows, the ECO's estimated figures after each round, a release
-run that needs three working sessions, and the record file's working-build
-figures. Each run that decided something is recorded in `runs/`; the working build's runs r6 (partitions) and r7 (top)
+The rows above the release 1.1 rows are release 1.0's, and no `signoff`
+check failed on its layouts. The release 1.1 rows give where the power job
+stands: its figures are estimates or the flow's own until run r12's top and
+`signoff` are done. `signoff/pending` holds the top's mutant miss on the
+gated RTL and the open release. What else stays open is listed under Closed
+and open below: DRC on the undrawn windows, release 1.0's breakdown on its
+final layouts, the top's hand-off SDC check, a release run that needs
+several working sessions, and the record file's working-build figures. Each run that decided something is recorded in `runs/`; the working build's runs r6 (partitions) and r7 (top)
 had signed off before the release run, and their figures stay in their
 records.
 

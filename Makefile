@@ -406,6 +406,15 @@ check-flat: $(FINAL_VIEWS)
 check-reset-x:
 	set -o pipefail; BUILD_DIR=$(CHECKS)/reset_x tb/reset_x/run.sh | tee $(CHECKS)/reset_x.log
 
+# The return gate's test-enable mutant, which signoff's mutants check on the
+# top leaves a survivor (signoff/pending), changes no output of the
+# extractor's return stage: a sequential equivalence proof, then the same
+# proof on a change that does alter the records, which must fail
+.PHONY: check-return-gate
+check-return-gate:
+	set -o pipefail; BUILD_DIR=$(CHECKS)/return_gate flow/checks/return_gate_mutant.sh | tee $(CHECKS)/return_gate.log
+	$(call must_fail,return_gate,BUILD_DIR=$(CHECKS)/return_gate_bad flow/checks/return_gate_mutant.sh tests/cases/return_gate_enable_other_slice.sed,^FAIL  return gate: .* changes an output)
+
 # Idle standard-cell power against full load, over the workload's windows
 check-idle-power: $(FINAL_VIEWS)
 	set -o pipefail; BUILD_DIR=build/power flow/checks/idle_power.sh | tee $(CHECKS)/idle_power.log
@@ -473,7 +482,7 @@ build/checks/tbc_slice.place.v: build/tbc_slice/4_place.odb flow/scripts/netlist
 # stopped sign-off goes on from the last level that finished.
 SIGNOFF_OUT = build/signoff
 OWN_CHECKS = check-reset-x check-scan check-slvt check-utilization check-channels \
-             check-flat check-idle-power check-bad-inputs-layout check-ir-split
+             check-flat check-idle-power check-bad-inputs-layout check-return-gate check-ir-split
 SIGNOFF_JOBS = 4
 SIGNOFF_JOBS_tbc_top = 11
 SIGNOFF_SOURCES := $(filter-out runs/% doc/% %.md %.rst,$(shell git ls-files 2>/dev/null))
@@ -538,7 +547,7 @@ CI = build/ci
 SIGNOFF = signoff run -j 4
 CI_CHECKS = lock,design,bench,coverage,mutants
 CI_PARTS = signoff-slice signoff-extract signoff-top flow-slice bad-settings bad-inputs reset-x \
-           early-slice early-extract early-top check-extract
+           early-slice early-extract early-top check-extract return-gate
 
 define ci_part
 	@mkdir -p $(CI)
@@ -555,6 +564,9 @@ $(CI)/flow-slice.result: build/tbc_slice/3_3_global.odb
 
 $(CI)/bad-settings.result: build/tbc_slice/3_3_global.odb
 	$(call ci_part,bad-settings,$(BAD_SETTINGS))
+
+$(CI)/return-gate.result: FORCE
+	$(call ci_part,return-gate,$(MAKE) --no-print-directory check-return-gate)
 
 $(CI)/reset-x.result: FORCE
 	$(call ci_part,reset-x,$(MAKE) --no-print-directory check-reset-x)

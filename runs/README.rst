@@ -22,7 +22,8 @@ not ended, and run r10 the flow's figures after the clock tree (SS,
 placement parasitics) of the slice without gain buffering, and run r11 the
 same for both partitions with the data clock gates and the leaf trees of
 the release candidate (trial E). Run r12, release 1.1's candidate, gives
-the flow's figures at global route (SS) until its later stages end. Areas are in um2, macros and
+its partitions' whole ``signoff`` runs under the release bars (every check
+but ``record`` passed) and the flow's own final figures of its top. Areas are in um2, macros and
 partitions excluded. The commit is that of the
 RTL, then of the flow where they differ.
 
@@ -55,8 +56,9 @@ r9  tbc_extract bf4693b/da596b0 routed, ECO   +18.5    0        +5.9      0     
 r10 tbc_slice   bf4693b/ad27ef7 clock tree    +16.6    0        +8.2      --       --  --
 r11 tbc_slice   6ea9d8c/2360711 clock tree    +22.8    0        +8.7      --       --  --
 r11 tbc_extract 6ea9d8c/2360711 clock tree    +18.6    0        +9.1      --       --  --
-r12 tbc_slice   6ea9d8c/5d5bc49 global route  +44.0    0        +7.2      0        --  --
-r12 tbc_extract 6ea9d8c/5d5bc49 global route  +24.4    0        +6.6      0        --  --
+r12 tbc_slice   6ea9d8c/5d5bc49 GDS and ECO   +53.4    0        +3.6      0        0   2,969
+r12 tbc_extract 6ea9d8c/5d5bc49 GDS and ECO   +51.2    0        +9.9      0        0   4,032
+r12 tbc_top     6ea9d8c/5d5bc49 GDS and ECO   +7.8     0        +3.8      --       --  --
 === =========== =============== ============= ======== ======== ========= ======== === =====
 
 Records:

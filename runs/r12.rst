@@ -78,5 +78,55 @@ The tables, as the breakdown printed them, are in ``runs/r12/``.
 
 The ECO started at 05:29. Its setup rounds began from +31.2 ps (slice, 84
 pins over the slew limit) and +51.8 ps (extractor), both with no hold
-endpoint failing at SS. The ECO's later rounds, the top and ``signoff``
-had not ended when this record was written.
+endpoint failing at SS.
+
+Partitions' final stage and sign-off
+------------------------------------
+
+Both partitions reached their final stage with no endpoint failing (flow's
+own figures: slice +53.4 ps setup at SS and +3.6 ps hold at FF, extractor
++51.2 and +9.9 ps). The make was stopped at the end of a working session
+with the top after its grid, and started again in the next in the same
+clone and build; its content stamps kept every finished stage. Each
+partition's ``signoff run --release`` then passed 28 checks and failed one,
+``record``, whose figures are release 1.0's (runs/signoff.csv), as expected
+after a power change. The figures against release 1.0's sign-offs:
+
+=========================== ============ ============ ============ ============
+figure                      1.0 slice    r12 slice    1.0 extract  r12 extract
+=========================== ============ ============ ============ ============
+setup slack, SS (ps)        +23.3        +53.4        +35.4        +51.2
+hold slack, FF (ps)         +3.9         +3.6         +7.7         +9.9
+``power_mw``                33.58        31.35        7.78         7.41
+cell area (um2)             3,741        2,969        4,008        4,032
+clock slew at TT (ps)       39.4         51.5         41.1         34.8
+port-register skew (ps)     25.5         21.8         17.9         15.4
+mutants (main, control)     26, 20       26, 20       28, 19       28, 19
+=========================== ============ ============ ============ ============
+
+The slice's hold is 0.3 ps thinner and its clock slew at TT 12.1 ps higher
+than release 1.0's (the ``BUFx4`` leaf trees), both within their bars.
+``power_mw`` of both partitions is below release 1.0's.
+
+The top
+-------
+
+The top was placed and routed on the r12 partitions' views. Flow's own
+figures (``reports/timing_summary.txt``):
+
+============ ======== ======== ========= ===============================================
+stage        WNS (ps) TNS (ps) hold (ps) note
+============ ======== ======== ========= ===============================================
+global       +5.1     0        +29.1     SS
+ECO setup    +10.2    0        +18.8     SS, from -11.5 ps and 7 endpoints failing
+ECO hold FF  +179.7   0        +3.8      from -8.3 ps, 1 endpoint
+slew stage   +7.8     0        +22.1     SS, 4 pins over the slew limit before, 1 after
+final FF     +179.7   0        +3.8      no endpoint failing
+============ ======== ======== ========= ===============================================
+
+Against release 1.0 (+10.6 ps setup at SS, +4.7 ps hold at FF) the top
+gives back 2.8 ps of setup and 0.9 ps of hold, and one pin is still over
+its slew limit after the slew stage. The top's ``signoff`` run, the own
+checks (idle power on the final layouts among them) and the hand-off SDC
+check of the top were running when this record was written; their
+figures are not in it.

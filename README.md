@@ -82,13 +82,14 @@ those figures are estimates.
 | four-state reset | no unknown control output | 19 outputs known for 500 cycles | make check-reset-x, 894349a | met |
 | release 1.1: standard-cell power, full load | at most 65.7 mW (10% below 72.98), typical, final SPEF | 54.35 mW on the routed partitions before the ECO, with the top's synthesized netlist (release 1.0 at that stage: 68.64 mW); about 58.7 mW if the top and the ECO add what they added to release 1.0 | run r12, 5d5bc49 | open: estimate; the run's top, `make check-idle-power` and `signoff`'s `power_mw` not run yet |
 | release 1.1: idle standard-cell power | at most 6.58 mW and 15% | 4.35 mW (8.0%) at the same stage (release 1.0: 4.69 mW); about 6.24 mW carried to the final layouts | run r12, 5d5bc49 | open: estimate, as above |
-| release 1.1: partition timing | release 1.0's figures held | flow's own final figures: slice +53.4 ps (SS) / +3.6 ps (FF), extractor +51.2 ps / +9.9 ps; no `signoff` run yet | run r12, 5d5bc49 | open: the slice's hold is 0.3 ps below release 1.0's +3.9 ps at this reading |
-| release 1.1: mutants of the top | at least 85% (main) | 25 of 30 (83.3%) on the gated RTL | CI's signoff-top, 2360711 and cf13222 | missed: in `signoff/pending`; a survivor that no functional test can see, and the testbench is locked |
+| release 1.1: partition sign-off | every check passes under `--release`, release 1.0's figures held | 28 of 29 checks pass on each partition; `record` fails since runs/signoff.csv holds release 1.0's figures. Slice +53.4 ps (SS) / +3.6 ps (FF), `power_mw` 31.35 (1.0: 33.58), clock slew at TT 51.5 ps (39.4); extractor +51.2 / +9.9 ps, `power_mw` 7.41 (7.78) | run r12, 5d5bc49 | open: record not rewritten; the slice's hold is 0.3 ps below release 1.0's, its clock slew 12.1 ps higher |
+| release 1.1: top timing | release 1.0's figures held | flow's own final figures: +7.8 ps setup (SS), +3.8 ps hold (FF), 1 pin over its slew limit after the slew stage | run r12, 5d5bc49 | open: 2.8 ps of setup and 0.9 ps of hold below release 1.0; the top's `signoff` not finished at landing |
+| release 1.1: mutants of the top | at least 85% (main) | 25 of 30 (83.3%) on the gated RTL; survivor 25 is proved to change no output of the return stage (`make check-return-gate`), which `signoff`'s own proof does not decide on the top | CI's signoff-top, 2360711 and cf13222; check-return-gate, 7388361 | missed: in `signoff/pending` as a 'tool:' row; the testbench is locked |
 
 The rows above the release 1.1 rows are release 1.0's, and no `signoff`
 check failed on its layouts. The release 1.1 rows give where the power job
-stands: its figures are estimates or the flow's own until run r12's top and
-`signoff` are done. `signoff/pending` holds the top's mutant miss on the
+stands: its power figures are estimates until run r12's own checks on the
+final layouts are done, and its top's timing is the flow's own. `signoff/pending` holds the top's mutant miss on the
 gated RTL and the open release. What else stays open is listed under Closed
 and open below: DRC on the undrawn windows, release 1.0's breakdown on its
 final layouts, the top's hand-off SDC check, a release run that needs
@@ -148,14 +149,25 @@ Open:
     release 1.0 at the same stage (run r9). Carried to the final layouts
     as release 1.0's top and ECO added, that is about 58.7 and 6.24 mW
     against the targets of 65.7 and 6.58 mW, an estimate until the run's
-    top is done. The partitions were in their ECO, and the top had not
-    started, when this was written.
+    idle power check on its final layouts is done. Both partitions then
+    passed every check of `signoff --release` but `record` (release 1.0's
+    figures), with `power_mw` 31.35 mW a slice and 7.41 mW for the
+    extractor, below release 1.0's 33.58 and 7.78 mW. The top reached its
+    final stage with +7.8 ps of setup and +3.8 ps of hold (flow's own
+    figures; release 1.0 +10.6 and +4.7 ps), and its `signoff` run and the
+    own checks were running at landing (runs/r12.rst).
   * The top's mutant draw on the gated RTL catches 25 of 30 (83.3%, bar
     85%), where release 1.0's caught 26, and stands in signoff/pending.
     One survivor inverts the test enable of a new data gate, which then
     opens in every cycle and shows at no output, and the testbench is
-    locked for this release, so no test can be added. Release 1.1 needs
-    this check passed.
+    locked for this release, so no test can be added. `signoff` sets such
+    a mutant aside when its proof decides it, but on the top that proof
+    stops at a CPU limit of 26 s, the same with patience 3 and 12, so the
+    row is a 'tool:' row. `make check-return-gate` stands in: a sequential
+    equivalence proof (Yosys and ABC) that the change alters no output of
+    the extractor's return stage in any cycle, with a bad input that must
+    fail. A mutant drawn in its place could survive as well, so this does
+    not show the bar met. Release 1.1 needs this check passed.
   * The hand-off SDCs stand alone: `make handoff` writes one for each
     level, mode and corner, with the port budgets resolved to numbers, and
     `make check-handoff-sdc` times each against the project's SDC on the
@@ -247,5 +259,5 @@ signoff-record` and a commit of that file.
 The test command is `make ci` (run by `.ci/run`). It runs `signoff` with
 `--only lock,design,bench,coverage,mutants` and with `--early` on every level,
 the flow of `tbc_slice` through global placement with its floorplan and scan
-checks, the four-state reset run, and every own check on its bad input from
-`tests/cases`.
+checks, the four-state reset run, the return gate's equivalence proof, and
+every own check on its bad input from `tests/cases`.

@@ -105,3 +105,8 @@ by a watch on free memory, with run r12 routing beside it, and the second
 (04:33) was stopped by hand at 05:45 with the slice's setup round in its
 second session, to leave memory for run r12's ECO. Its partitions' ECO
 starts again from the extraction when the make next runs.
+A third start (09:36, ``make -j1 layout``, one partition at a time beside
+run r12's top) finished the slice's setup round and was stopped by hand at
+14:45, in the slice's hold round, to leave the machine to CI and to run
+r12's sign-off. The extractor's ECO and the top were not reached, so the
+breakdown on release 1.0's final layouts is still not made.

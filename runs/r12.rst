@@ -126,7 +126,25 @@ final FF     +179.7   0        +3.8      no endpoint failing
 
 Against release 1.0 (+10.6 ps setup at SS, +4.7 ps hold at FF) the top
 gives back 2.8 ps of setup and 0.9 ps of hold, and one pin is still over
-its slew limit after the slew stage. The top's ``signoff`` run, the own
-checks (idle power on the final layouts among them) and the hand-off SDC
-check of the top were running when this record was written; their
-figures are not in it.
+its slew limit after the slew stage. The own checks on run r12's final layouts, as ``make signoff`` ran them
+(make's status 0 for each that is listed):
+
+=================================== ========================= =========================
+check                               release 1.0               run r12
+=================================== ========================= =========================
+flat setup, func, SS                +8.2 ps                   +14.1 ps
+flat hold, func and shift, FF       +3.9 ps                   +3.6 ps
+clk insertion, skew, SS             479.0 ps, 70.2 ps         469.2 ps, 57.2 ps
+clk_axi insertion, skew, SS         442.0 ps, 21.0 ps         442.5 ps, 19.0 ps
+SLVT share (slice, extractor, top)  0.9%, 3.3%, 5.0%          8.2%, 3.6%, 6.7%
+starting utilization (slice, extr.) 53.88%, 54.98%            53.58%, 55.04%
+channels                            11.90 to 11.94 um         11.90 to 11.94 um
+scan shift                          92, 16 and 20 chains pass 92, 16 and 20 chains pass
+four-state reset                    19 outputs known          19 outputs known
+=================================== ========================= =========================
+
+Flat hold at FF is 0.3 ps thinner than release 1.0's, the slice's own
+hold, and clk_axi's insertion 0.5 ps longer; every bar holds. The top's
+``signoff`` run, the idle power check on the final layouts, the IR split
+and the hand-off SDC check of the top were running when this record was
+written; their figures are not in it.

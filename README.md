@@ -84,6 +84,7 @@ those figures are estimates.
 | release 1.1: idle standard-cell power | at most 6.58 mW and 15% | 4.35 mW (8.0%) at the same stage (release 1.0: 4.69 mW); about 6.24 mW carried to the final layouts | run r12, 5d5bc49 | open: estimate, as above |
 | release 1.1: partition sign-off | every check passes under `--release`, release 1.0's figures held | 28 of 29 checks pass on each partition; `record` fails since runs/signoff.csv holds release 1.0's figures. Slice +53.4 ps (SS) / +3.6 ps (FF), `power_mw` 31.35 (1.0: 33.58), clock slew at TT 51.5 ps (39.4); extractor +51.2 / +9.9 ps, `power_mw` 7.41 (7.78) | run r12, 5d5bc49 | open: record not rewritten; the slice's hold is 0.3 ps below release 1.0's, its clock slew 12.1 ps higher |
 | release 1.1: top timing | release 1.0's figures held | flow's own final figures: +7.8 ps setup (SS), +3.8 ps hold (FF), 1 pin over its slew limit after the slew stage | run r12, 5d5bc49 | open: 2.8 ps of setup and 0.9 ps of hold below release 1.0; the top's `signoff` not finished at landing |
+| release 1.1: flat timing, clocks, own layout checks | release 1.0's figures held | flat setup +14.1 ps (SS), hold +3.6 ps (FF, both modes); clk 469.2 ps with 57.2 ps of skew, clk_axi 442.5 ps with 19.0 ps (SS); SLVT 8.2/3.6/6.7%; channels, scan, utilization and reset pass | own checks of run r12's `make signoff`, 5d5bc49 | open: flat hold 0.3 ps and clk_axi insertion 0.5 ps below release 1.0's figures, within every bar |
 | release 1.1: mutants of the top | at least 85% (main) | 25 of 30 (83.3%) on the gated RTL; survivor 25 is proved to change no output of the return stage (`make check-return-gate`), which `signoff`'s own proof does not decide on the top | CI's signoff-top, 2360711 and cf13222; check-return-gate, 7388361 | missed: in `signoff/pending` as a 'tool:' row; the testbench is locked |
 
 The rows above the release 1.1 rows are release 1.0's, and no `signoff`

@@ -144,7 +144,19 @@ four-state reset                    19 outputs known          19 outputs known
 =================================== ========================= =========================
 
 Flat hold at FF is 0.3 ps thinner than release 1.0's, the slice's own
-hold, and clk_axi's insertion 0.5 ps longer; every bar holds. The top's
-``signoff`` run, the idle power check on the final layouts, the IR split
-and the hand-off SDC check of the top were running when this record was
-written; their figures are not in it.
+hold, and clk_axi's insertion 0.5 ps longer; every bar holds.
+
+``make check-idle-power`` on the final layouts (typical, final SPEF, the
+locked windows)::
+
+    POWER full total_mw 94.6987 macro_mw 36.0412 cells_mw 58.6575
+    POWER idle total_mw 12.5068 macro_mw 6.3161 cells_mw 6.1907
+    standard cells, full load 58.657 mW, idle 6.191 mW, ratio 0.1055, limit 0.15
+    IDLE_POWER PASS
+
+Standard-cell power at full load is 58.66 mW against release 1.0's 72.98
+mW (-19.6%, target at most 65.7 mW), and 6.19 mW at idle against 6.58 mW
+(10.6% of full load, target at most 15%). The estimate from the routed
+stage was 58.7 and 6.24 mW. The top's ``signoff`` run, the IR split and
+the hand-off SDC check of the top were running or not yet started when
+this record was written; their figures are not in it.

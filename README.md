@@ -80,8 +80,8 @@ those figures are estimates.
 | idle standard-cell power | at most 15% of full load | 9.0% (6.59 of 72.96 mW, typical, final SPEF) | make check-idle-power, 894349a | met (estimate) |
 | port budgets | revised once from flat timing | revised (specification, Port budgets); every group meets setup and hold after the revision (least: 25.1 ps of hold at FF), table in the specification | make check-flat, 894349a | met |
 | four-state reset | no unknown control output | 19 outputs known for 500 cycles | make check-reset-x, 894349a | met |
-| release 1.1: standard-cell power, full load | at most 65.7 mW (10% below 72.98), typical, final SPEF | 54.35 mW on the routed partitions before the ECO, with the top's synthesized netlist (release 1.0 at that stage: 68.64 mW); about 58.7 mW if the top and the ECO add what they added to release 1.0 | run r12, 5d5bc49 | open: estimate; the run's top, `make check-idle-power` and `signoff`'s `power_mw` not run yet |
-| release 1.1: idle standard-cell power | at most 6.58 mW and 15% | 4.35 mW (8.0%) at the same stage (release 1.0: 4.69 mW); about 6.24 mW carried to the final layouts | run r12, 5d5bc49 | open: estimate, as above |
+| release 1.1: standard-cell power, full load | at most 65.7 mW (10% below 72.98), typical, final SPEF | 58.66 mW (-19.6%; release 1.0: 72.98 mW) | make check-idle-power on run r12's final layouts, 5d5bc49 | met on the candidate (estimate: memories and activity as for 1.0); the top's `power_mw` not read yet |
+| release 1.1: idle standard-cell power | at most 6.58 mW and 15% | 6.19 mW, 10.6% of full load (release 1.0: 6.58 mW, 9.0%) | make check-idle-power on run r12's final layouts, 5d5bc49 | met on the candidate (estimate) |
 | release 1.1: partition sign-off | every check passes under `--release`, release 1.0's figures held | 28 of 29 checks pass on each partition; `record` fails since runs/signoff.csv holds release 1.0's figures. Slice +53.4 ps (SS) / +3.6 ps (FF), `power_mw` 31.35 (1.0: 33.58), clock slew at TT 51.5 ps (39.4); extractor +51.2 / +9.9 ps, `power_mw` 7.41 (7.78) | run r12, 5d5bc49 | open: record not rewritten; the slice's hold is 0.3 ps below release 1.0's, its clock slew 12.1 ps higher |
 | release 1.1: top timing | release 1.0's figures held | flow's own final figures: +7.8 ps setup (SS), +3.8 ps hold (FF), 1 pin over its slew limit after the slew stage | run r12, 5d5bc49 | open: 2.8 ps of setup and 0.9 ps of hold below release 1.0; the top's `signoff` not finished at landing |
 | release 1.1: flat timing, clocks, own layout checks | release 1.0's figures held | flat setup +14.1 ps (SS), hold +3.6 ps (FF, both modes); clk 469.2 ps with 57.2 ps of skew, clk_axi 442.5 ps with 19.0 ps (SS); SLVT 8.2/3.6/6.7%; channels, scan, utilization and reset pass | own checks of run r12's `make signoff`, 5d5bc49 | open: flat hold 0.3 ps and clk_axi insertion 0.5 ps below release 1.0's figures, within every bar |
@@ -89,8 +89,8 @@ those figures are estimates.
 
 The rows above the release 1.1 rows are release 1.0's, and no `signoff`
 check failed on its layouts. The release 1.1 rows give where the power job
-stands: its power figures are estimates until run r12's own checks on the
-final layouts are done, and its top's timing is the flow's own. `signoff/pending` holds the top's mutant miss on the
+stands on the candidate's final layouts (run r12); its top's timing is the
+flow's own until the top's `signoff` run ends. `signoff/pending` holds the top's mutant miss on the
 gated RTL and the open release. What else stays open is listed under Closed
 and open below: DRC on the undrawn windows, release 1.0's breakdown on its
 final layouts, the top's hand-off SDC check, a release run that needs
@@ -149,8 +149,9 @@ Open:
     mW at full load and 4.35 mW at idle, against 68.64 and 4.69 mW for
     release 1.0 at the same stage (run r9). Carried to the final layouts
     as release 1.0's top and ECO added, that is about 58.7 and 6.24 mW
-    against the targets of 65.7 and 6.58 mW, an estimate until the run's
-    idle power check on its final layouts is done. Both partitions then
+    against the targets of 65.7 and 6.58 mW. On the final layouts `make
+    check-idle-power` gave 58.66 mW at full load and 6.19 mW at idle
+    (10.6%), so both power targets are met on the candidate. Both partitions then
     passed every check of `signoff --release` but `record` (release 1.0's
     figures), with `power_mw` 31.35 mW a slice and 7.41 mW for the
     extractor, below release 1.0's 33.58 and 7.78 mW. The top reached its

@@ -35,28 +35,12 @@ module return_wrap (
         .gated_clk   (issue_clk)
     );
 
+    // The other ports connect by name (.*).
     tbc_extract_return u_return (
-        .clk           (issue_clk),
-        .free_clk      (clk),
-        .test_enable   (1'b0),
-        .rst_n         (rst_n),
-        .rt_data       (rt_data),
-        .rt_scale      (rt_scale),
-        .flight_valid  (flight_valid),
-        .flight_zero   (flight_zero),
-        .flight_user   (flight_user),
-        .flight_last   (flight_last),
-        .flight_slice  (flight_slice),
-        .flight_depth  (flight_depth),
-        .flight_offset (flight_offset),
-        .record_valid  (record_valid),
-        .record        (record),
-        .record_scale  (record_scale),
-        .record_depth  (record_depth),
-        .record_zero   (record_zero),
-        .record_user   (record_user),
-        .record_last   (record_last),
-        .busy          (busy)
+        .clk         (issue_clk),
+        .free_clk    (clk),
+        .test_enable (1'b0),
+        .*
     );
 
 endmodule

@@ -152,7 +152,8 @@ build/%/5_4_eco.odb: build/%/eco.stamp
 	LEVEL=$* ECO_STEP=check CORNER=SS $(call ECO,check)
 
 # Slew at SS after the ECO, read on its extracted routes: the pins over
-# their limit are repaired and their nets routed again (a stop or
+# their limit are repaired and their nets routed again, in up to three
+# rounds that each read the last one's extracted routes (a stop or
 # violations list nets for the next session, as in the ECO). With no pin
 # over, the ECO's database and SPEF pass through unchanged, copied with the
 # ECO's dates, so the database is touched to stand after its stamp.

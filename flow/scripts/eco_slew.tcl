@@ -8,7 +8,9 @@
 # scan_out[3]'s port buffer, whose input then read 333.9 ps against 320 ps
 # at SS, and the two FF rounds after it do not time SS. This stage reads the
 # ECO's SPEF at SS, and changes nothing where no pin is over its limit: its
-# database and SPEF are then the ECO's, byte for byte.
+# database and SPEF are then the ECO's, byte for byte. In run r12 one round
+# left one pin over: its repair put a BUFx2 (wire4475) on a test_mode net of
+# 87 um to a clock gate's SE, which read 333.6 ps once routed.
 
 source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
 set reports $build/reports
@@ -49,114 +51,132 @@ if {$before == 0} {
     exit
 }
 
-# Cells and connections before the change
-set cells {}
-foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set connections {}
-foreach net [$block getNets] {
-    dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-}
-
-# Repair, with the margin of the ECO's rounds
-global_route -start_incremental
-repair_design -slew_margin 10
-
-# Only new and resized cells move
-source $project/flow/scripts/eco_place.tcl
-place_changed_cells $block $cells
-
-# Every net on a new, resized or moved cell is routed again, with the nets
-# that an earlier session of this stage listed (make runs up to six).
-set reroute {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
+# Up to three rounds: a round repairs on estimates for the nets that it
+# changes, so a new buffer's input can read over the limit once routed
+# (run r12's top: slew_buffer4351/A at 333.6 ps after one round). Each
+# further round repairs what the previous one left, on its extracted routes.
+for {set round 1} {$round <= 3 && [over_limit] > 0} {incr round} {
+    # Cells and connections before the change
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
-    set name [$net getName]
-    set again [expr {![dict exists $connections $name]
-                     || [dict get $connections $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]}]
-    foreach iterm [$net getITerms] {
-        if {$again} {
-            break
+    set connections {}
+    foreach net [$block getNets] {
+        dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+    }
+
+    # Repair, with the margin of the ECO's rounds
+    global_route -start_incremental
+    repair_design -slew_margin 10
+
+    # Only new and resized cells move
+    source $project/flow/scripts/eco_place.tcl
+    place_changed_cells $block $cells
+
+    # Every net on a new, resized or moved cell is routed again, with the nets
+    # that an earlier session of this stage listed (make runs up to six).
+    set reroute {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
         }
-        set inst [$iterm getInst]
-        set again [expr {![dict exists $cells [$inst getName]]
-                         || [dict get $cells [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
-    }
-    if {$again} {
-        dict set reroute $name $net
-    }
-}
-set blocked_record $reports/eco_blocked_$step.txt
-if {[file exists $blocked_record]} {
-    set file [open $blocked_record]
-    foreach name [split [string trim [read $file]] \n] {
-        set net [$block findNet $name]
-        if {$net ne "NULL"} {
+        set name [$net getName]
+        set again [expr {![dict exists $connections $name]
+                         || [dict get $connections $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]}]
+        foreach iterm [$net getITerms] {
+            if {$again} {
+                break
+            }
+            set inst [$iterm getInst]
+            set again [expr {![dict exists $cells [$inst getName]]
+                             || [dict get $cells [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
+        }
+        if {$again} {
             dict set reroute $name $net
         }
     }
-    close $file
-}
-dict for {name net} $reroute {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-set file [open $reports/eco_nets_$step.txt w]
-puts $file [join [dict keys $reroute] \n]
-close $file
-puts "ECO slew: [dict size $reroute] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco_$step.rpt
-
-# A stop on a pin without access point (DRT-1231), or violations at the
-# end, list their nets for the next session, as in the ECO's rounds.
-set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
-utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $reports/eco_drc_$step.rpt -droute_end_iter 64 -verbose 1} message]
-set log [utl::teeStringEnd]
-set names {}
-set violations 0
-if {$failed} {
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 $slash-1]]
-        if {$inst ne "NULL"} {
-            lappend names [[[$inst findITerm [string range $pin $slash+1 end]] getNet] getName]
+    if {[dict size $reroute] == 0} {
+        # Nothing changed: the last round's database and SPEF stand, or
+        # the ECO's where this is the first round
+        puts "ECO slew: round $round changed no net"
+        if {$round == 1} {
+            file copy -force $build/5_4_eco.odb $build/$output.odb
+            file copy -force $build/5_4_eco.spef $build/$output.spef
+            file copy -force $reports/eco_drc_shift.rpt $reports/eco_drc_$step.rpt
         }
+        break
     }
-} else {
-    set file [open $reports/eco_drc_$step.rpt]
-    set text [read $file]
-    set violations [regexp -all -line {^\s*violation type} $text]
-    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-        foreach source [split [string trim $sources]] {
-            if {[string match net:* $source] && [string range $source 4 end] ni {VDD VSS}} {
-                lappend names [string range $source 4 end]
+    set blocked_record $reports/eco_blocked_$step.txt
+    if {[file exists $blocked_record]} {
+        set file [open $blocked_record]
+        foreach name [split [string trim [read $file]] \n] {
+            set net [$block findNet $name]
+            if {$net ne "NULL"} {
+                dict set reroute $name $net
             }
         }
+        close $file
     }
+    dict for {name net} $reroute {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set file [open $reports/eco_nets_$step.txt w]
+    puts $file [join [dict keys $reroute] \n]
     close $file
-}
-if {$failed || $violations > 0} {
-    set file [open $blocked_record a]
-    puts $file [join [lsort -unique $names] \n]
-    close $file
-    error "detailed route left [llength [lsort -unique $names]] nets to route again ([expr {$failed ? $message : "$violations violations"}])"
-}
-check_antennas -report_file $reports/eco_antennas_$step.txt
-if {![design_is_routed -verbose]} {
-    error "nets without wires after the slew repair"
-}
-write_db $build/$output.odb
+    puts "ECO slew: [dict size $reroute] nets to route again"
+    global_route -end_incremental -congestion_report_file $reports/congestion_eco_$step.rpt
 
-# The figures after, on the new routes as extracted and read back, with
-# the constraints read again to choose the port budgets' reference register
-# on them
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/$output.spef
-read_spef $build/$output.spef
-source $project/flow/scripts/session.tcl
-record after "[dict size $reroute] nets routed again"
+    # A stop on a pin without access point (DRT-1231), or violations at the
+    # end, list their nets for the next session, as in the ECO's rounds.
+    set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/eco_drc_$step.rpt -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    set names {}
+    set violations 0
+    if {$failed} {
+        foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 $slash-1]]
+            if {$inst ne "NULL"} {
+                lappend names [[[$inst findITerm [string range $pin $slash+1 end]] getNet] getName]
+            }
+        }
+    } else {
+        set file [open $reports/eco_drc_$step.rpt]
+        set text [read $file]
+        set violations [regexp -all -line {^\s*violation type} $text]
+        foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+            foreach source [split [string trim $sources]] {
+                if {[string match net:* $source] && [string range $source 4 end] ni {VDD VSS}} {
+                    lappend names [string range $source 4 end]
+                }
+            }
+        }
+        close $file
+    }
+    if {$failed || $violations > 0} {
+        set file [open $blocked_record a]
+        puts $file [join [lsort -unique $names] \n]
+        close $file
+        error "detailed route left [llength [lsort -unique $names]] nets to route again ([expr {$failed ? $message : "$violations violations"}])"
+    }
+    check_antennas -report_file $reports/eco_antennas_$step.txt
+    if {![design_is_routed -verbose]} {
+        error "nets without wires after the slew repair"
+    }
+    write_db $build/$output.odb
+
+    # The figures after, on the new routes as extracted and read back, with
+    # the constraints read again to choose the port budgets' reference register
+    # on them
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/$output.spef
+    read_spef $build/$output.spef
+    source $project/flow/scripts/session.tcl
+    record after_$round "round $round: [dict size $reroute] nets routed again"
+}
+

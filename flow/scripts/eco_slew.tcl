@@ -51,6 +51,71 @@ if {$before == 0} {
     exit
 }
 
+# The pins over their slew or capacitance limit
+proc pins_over_limit {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -max_count 1000000
+    set report [sta::redirect_string_end]
+    return [lsort -unique [regexp -all -inline -line {^\S+(?=\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$)} $report]]
+}
+
+# A pin's driver swapped for the smallest cell of the same function and
+# threshold voltage with at least twice its drive (the xN of its name),
+# or the strongest there is; once a round for each driver
+proc upsize_driver {pin} {
+    global block
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+        puts "ECO slew: $pin has no single driving cell pin, left as it is"
+        return
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $drivers]]]
+    if {[dict exists $::upsized [$inst getName]]} {
+        return
+    }
+    dict set ::upsized [$inst getName] 1
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master]} {
+        puts "ECO slew: [$inst getName] ($master) is a register or clock gate, left as it is"
+        return
+    }
+    if {![regexp {^([A-Za-z0-9]+)x(\d+)[a-z]*(_ASAP7_\S+)$} $master name base drive flavour]} {
+        puts "ECO slew: [$inst getName] ($master) has no drive in its name, left as it is"
+        return
+    }
+    set choice {}
+    set choice_area 0
+    set strongest {}
+    set strongest_drive $drive
+    set own [lindex [get_lib_cells */$master] 0]
+    foreach cell [get_lib_cells */${base}x*$flavour] {
+        set cell_name [get_name $cell]
+        if {![regexp {^[A-Za-z0-9]+x(\d+)[a-z]*_ASAP7_\S+$} $cell_name name cell_drive]
+            || [string match *x1p* $cell_name] || [string match *xp* $cell_name]
+            || ![sta::equiv_cells $own $cell]} {
+            continue
+        }
+        set area [get_property $cell area]
+        if {$cell_drive >= 2 * $drive && ($choice eq "" || $area < $choice_area)} {
+            set choice $cell_name
+            set choice_area $area
+        }
+        if {$cell_drive > $strongest_drive} {
+            set strongest $cell_name
+            set strongest_drive $cell_drive
+        }
+    }
+    if {$choice eq ""} {
+        set choice $strongest
+    }
+    if {$choice eq ""} {
+        puts "ECO slew: [$inst getName] ($master) is the strongest of its kind, left as it is"
+        return
+    }
+    $inst swapMaster [[ord::get_db] findMaster $choice]
+    puts "ECO slew: [$inst getName] $master -> $choice, for $pin"
+}
+
 # Up to three rounds: a round repairs on estimates for the nets that it
 # changes, so a new buffer's input can read over the limit once routed
 # (run r12's top: slew_buffer4351/A at 333.6 ps after one round). Each
@@ -66,9 +131,19 @@ for {set round 1} {$round <= 3 && [over_limit] > 0} {incr round} {
         dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
     }
 
-    # Repair, with the margin of the ECO's rounds
+    # Repair, with the margin of the ECO's rounds. repair_design can count
+    # a net as repaired and change nothing: on run r12's top, a second
+    # round on the extracted routes left wire4475's net as it was. Later
+    # rounds therefore step up the driver of each net with a pin over.
     global_route -start_incremental
-    repair_design -slew_margin 10
+    if {$round == 1} {
+        repair_design -slew_margin 10
+    } else {
+        set ::upsized {}
+        foreach pin [pins_over_limit] {
+            upsize_driver $pin
+        }
+    }
 
     # Only new and resized cells move
     source $project/flow/scripts/eco_place.tcl

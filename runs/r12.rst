@@ -125,9 +125,45 @@ final FF     +179.7   0        +3.8      no endpoint failing
 ============ ======== ======== ========= ===============================================
 
 Against release 1.0 (+10.6 ps setup at SS, +4.7 ps hold at FF) the top
-gives back 2.8 ps of setup and 0.9 ps of hold, and one pin is still over
-its slew limit after the slew stage. The own checks on run r12's final layouts, as ``make signoff`` ran them
-(make's status 0 for each that is listed):
+gives back 2.8 ps of setup and 0.9 ps of hold, and one pin was still over
+its slew limit after the slew stage.
+
+The top's first ``signoff`` run on these layouts failed ``electrical`` on
+that pin (``slew_buffer4351/A`` at 0.3336 ns against 0.32 ns, SS, both
+modes) and ``mutants`` (25 of 30, signoff/pending); it was stopped in
+``drc`` at the end of a session. The pin sits on a ``test_mode`` net of 87
+um from ``wire4475`` to a clock gate's ``SE`` and to another buffer: the
+slew stage's ``repair_design`` had put that ``BUFx2`` there, judging the new
+net on estimates, and it read 333.6 ps once routed and extracted.
+
+The slew stage now runs up to three rounds, each on the last one's
+extracted routes (c92d2bc). A second ``repair_design`` on the extracted
+routes counted the net as repaired and changed nothing, as the ECO's
+rounds had seen at FF, so the later rounds step up the driver of each net
+with a pin over instead, to the smallest cell of the same function and
+threshold voltage with at least twice its drive (464fe54). The stage was
+run again on run r12's top, from its ECO database, with that commit (the
+partitions' slew stages, run again too, wrote their databases byte for
+byte as before, so nothing after them was redone):
+
+============ ======== ======== ========= ===============================================
+round        WNS (ps) TNS (ps) hold (ps) note (SS, extracted routes)
+============ ======== ======== ========= ===============================================
+before       +10.1    0        +24.6     4 pins over the slew limit
+round 1      +7.8     0        +22.1     ``repair_design``, 12 nets routed again; 1 over
+round 2      +7.8     0        +22.1     ``wire4475`` ``BUFx2`` to ``BUFx4``, 2 nets; 0 over
+final FF     +179.7   0        +3.8      no endpoint failing
+============ ======== ======== ========= ===============================================
+
+The stage took 84 minutes (17:05 to 18:29), beside the partitions' slew
+stages and ``signoff`` runs.
+
+Own checks
+----------
+
+The own checks on run r12's final layouts, as ``make signoff`` ran them
+before the slew stage's second run (make's status 0 for each that is
+listed):
 
 =================================== ========================= =========================
 check                               release 1.0               run r12

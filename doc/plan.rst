@@ -796,6 +796,13 @@ idle, against 68.64 and 4.69 mW (run r12). The registers take 3.3 mW less
 in all, the repair buffers 2.7 mW less in each slice and the leaf buffers
 2.2 mW less in all.
 
+On the final layouts of release 1.1's candidate (run r12, with the slew
+stage of 464fe54) ``make check-idle-power`` gives 58.66 mW at full load,
+19.6% below release 1.0, and 6.19 mW at idle, 10.6% of full load.
+``signoff`` gives 31.35 mW a slice, 7.41 mW for the extractor and 138.84
+mW for the top, against 33.58, 7.78 and 148.18 mW; the top's own cells
+take 6.01 mW of its figure.
+
 Power grid
 ----------
 

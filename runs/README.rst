@@ -23,7 +23,8 @@ placement parasitics) of the slice without gain buffering, and run r11 the
 same for both partitions with the data clock gates and the leaf trees of
 the release candidate (trial E). Run r12, release 1.1's candidate, gives
 its partitions' whole ``signoff`` runs under the release bars (every check
-but ``record`` passed) and the flow's own final figures of its top. Areas are in um2, macros and
+but ``record`` passed) and its top's, after the slew stage of 464fe54
+(every check but ``mutants``, ``levels`` and ``record`` passed). Areas are in um2, macros and
 partitions excluded. The commit is that of the
 RTL, then of the flow where they differ.
 
@@ -58,7 +59,7 @@ r11 tbc_slice   6ea9d8c/2360711 clock tree    +22.8    0        +8.7      --    
 r11 tbc_extract 6ea9d8c/2360711 clock tree    +18.6    0        +9.1      --       --  --
 r12 tbc_slice   6ea9d8c/5d5bc49 GDS and ECO   +53.4    0        +3.6      0        0   2,969
 r12 tbc_extract 6ea9d8c/5d5bc49 GDS and ECO   +51.2    0        +9.9      0        0   4,032
-r12 tbc_top     6ea9d8c/5d5bc49 GDS and ECO   +7.8     0        +3.8      --       --  --
+r12 tbc_top     6ea9d8c/464fe54 GDS and ECO   +7.8     0        +3.8      0        0   1,868
 === =========== =============== ============= ======== ======== ========= ======== === =====
 
 Records:
@@ -89,10 +90,10 @@ Records:
   the slice, and clock gates for register groups.
 * ``r11.rst``: the data clock gates with their grouping fixed, judged
   after the clock tree on both partitions.
-* ``r12.rst``: release 1.1's candidate, and why the extractor keeps its
+* ``r12.rst``: release 1.1's candidate (its sign-off log excerpts in ``r12/``), and why the extractor keeps its
   leaf buffers.
 * ``bench.rst``: the testbench and mutant runs of ``signoff``.
 
 The picture ``tbc_top_final.png`` is the top of run r7,
-``tbc_top_placed.png`` the top of run r2, and ``release/tbc_top_final.png``
-the top of release 1.0.
+``tbc_top_placed.png`` the top of run r2, ``release/tbc_top_final.png``
+the top of release 1.0, and ``r12/tbc_top_final.png`` the top of run r12.

@@ -80,21 +80,22 @@ those figures are estimates.
 | idle standard-cell power | at most 15% of full load | 9.0% (6.59 of 72.96 mW, typical, final SPEF) | make check-idle-power, 894349a | met (estimate) |
 | port budgets | revised once from flat timing | revised (specification, Port budgets); every group meets setup and hold after the revision (least: 25.1 ps of hold at FF), table in the specification | make check-flat, 894349a | met |
 | four-state reset | no unknown control output | 19 outputs known for 500 cycles | make check-reset-x, 894349a | met |
-| release 1.1: standard-cell power, full load | at most 65.7 mW (10% below 72.98), typical, final SPEF | 58.66 mW (-19.6%; release 1.0: 72.98 mW) | make check-idle-power on run r12's final layouts, 5d5bc49 | met on the candidate (estimate: memories and activity as for 1.0); the top's `power_mw` not read yet |
-| release 1.1: idle standard-cell power | at most 6.58 mW and 15% | 6.19 mW, 10.6% of full load (release 1.0: 6.58 mW, 9.0%) | make check-idle-power on run r12's final layouts, 5d5bc49 | met on the candidate (estimate) |
-| release 1.1: partition sign-off | every check passes under `--release`, release 1.0's figures held | 28 of 29 checks pass on each partition; `record` fails since runs/signoff.csv holds release 1.0's figures. Slice +53.4 ps (SS) / +3.6 ps (FF), `power_mw` 31.35 (1.0: 33.58), clock slew at TT 51.5 ps (39.4); extractor +51.2 / +9.9 ps, `power_mw` 7.41 (7.78) | run r12, 5d5bc49 | open: record not rewritten; the slice's hold is 0.3 ps below release 1.0's, its clock slew 12.1 ps higher |
-| release 1.1: top timing | release 1.0's figures held | flow's own final figures: +7.8 ps setup (SS), +3.8 ps hold (FF), 1 pin over its slew limit after the slew stage | run r12, 5d5bc49 | open: 2.8 ps of setup and 0.9 ps of hold below release 1.0; the top's `signoff` not finished at landing |
-| release 1.1: flat timing, clocks, own layout checks | release 1.0's figures held | flat setup +14.1 ps (SS), hold +3.6 ps (FF, both modes); clk 469.2 ps with 57.2 ps of skew, clk_axi 442.5 ps with 19.0 ps (SS); SLVT 8.2/3.6/6.7%; channels, scan, utilization and reset pass | own checks of run r12's `make signoff`, 5d5bc49 | open: flat hold 0.3 ps and clk_axi insertion 0.5 ps below release 1.0's figures, within every bar |
-| release 1.1: mutants of the top | at least 85% (main) | 25 of 30 (83.3%) on the gated RTL; survivor 25 is proved to change no output of the return stage (`make check-return-gate`), which `signoff`'s own proof does not decide on the top | CI's signoff-top, 2360711 and cf13222; check-return-gate, 7388361 | missed: in `signoff/pending` as a 'tool:' row; the testbench is locked |
+| release 1.1: standard-cell power, full load | at most 65.7 mW (10% below 72.98), typical, final SPEF | 58.66 mW (-19.6%; release 1.0: 72.98 mW) | make check-idle-power on run r12's final layouts, 5d5bc49 flow with the slew stage of 464fe54 | met on the candidate |
+| release 1.1: idle standard-cell power | at most 6.58 mW and 15% | 6.19 mW, 10.6% of full load (release 1.0: 6.58 mW, 9.0%) | make check-idle-power, run r12, 464fe54 | met on the candidate |
+| release 1.1: `signoff`'s `power_mw` | at most release 1.0's: 33.58, 7.78, 148.18 mW | slice 31.35, extractor 7.41, top 138.84 mW | `signoff --release` on run r12, 464fe54 | met on the candidate |
+| release 1.1: partition sign-off | every check passes under `--release`, release 1.0's figures held | 28 of 29 checks pass on each partition; `record` fails since runs/signoff.csv holds release 1.0's figures. Slice +53.4 ps (SS) / +3.6 ps (FF), clock slew at TT 51.5 ps (39.4); extractor +51.2 / +9.9 ps | `signoff --release` on run r12, 464fe54 | open: record not rewritten; the slice's hold is 0.3 ps below release 1.0's, its clock slew 12.1 ps higher |
+| release 1.1: top sign-off | every check passes under `--release`, release 1.0's figures held | 27 checks pass; `mutants` (row below), `levels` (the partitions' `record`) and `record` (`power_mw` only) fail. Setup +7.8 ps (SS), hold +3.8 ps (FF), clock slew at TT 32.4 ps (55.2), port skew 21.7 ps (29.7), drop 0.75% (0.81%), no pin over its slew limit, DRC clean on 358 windows | `signoff --release` on run r12, 464fe54 | open: 2.8 ps of setup and 0.9 ps of hold below release 1.0, within the bars |
+| release 1.1: flat timing, clocks, IR split, own layout checks | release 1.0's figures held | flat setup +14.1 ps (SS), hold +3.6 ps (FF, both modes); clk 469.2 ps with 57.2 ps of skew, clk_axi 442.5 ps with 19.0 ps (SS); IR worst sum 1.34% (1.41%); SLVT 8.2/3.6/6.7%; channels, scan, utilization, reset and return-gate pass | own checks on run r12, 464fe54 | open: flat hold 0.3 ps and clk_axi insertion 0.5 ps below release 1.0's figures, within every bar |
+| release 1.1: mutants of the top | at least 85% (main) | 25 of 30 (83.3%) on the gated RTL; survivor 25 is proved to change no output of the return stage (`make check-return-gate`), which `signoff`'s own proof does not decide on the top | CI's signoff-top, 2360711 and cf13222; run r12's top sign-off, 464fe54; check-return-gate, 7388361 | missed: in `signoff/pending` as a 'tool:' row; the testbench is locked |
 
 The rows above the release 1.1 rows are release 1.0's, and no `signoff`
 check failed on its layouts. The release 1.1 rows give where the power job
-stands on the candidate's final layouts (run r12); its top's timing is the
-flow's own until the top's `signoff` run ends. `signoff/pending` holds the top's mutant miss on the
+stands on the candidate's final layouts (run r12), from `signoff --release`
+and the own checks at 464fe54. `signoff/pending` holds the top's mutant miss on the
 gated RTL and the open release. What else stays open is listed under Closed
 and open below: DRC on the undrawn windows, release 1.0's breakdown on its
-final layouts, the top's hand-off SDC check, a release run that needs
-several working sessions, and the record file's working-build figures. Each run that decided something is recorded in `runs/`; the working build's runs r6 (partitions) and r7 (top)
+final layouts, `make signoff-record`, the release run itself, and the
+record file's release 1.0 figures. Each run that decided something is recorded in `runs/`; the working build's runs r6 (partitions) and r7 (top)
 had signed off before the release run, and their figures stay in their
 records.
 
@@ -154,10 +155,18 @@ Open:
     (10.6%), so both power targets are met on the candidate. Both partitions then
     passed every check of `signoff --release` but `record` (release 1.0's
     figures), with `power_mw` 31.35 mW a slice and 7.41 mW for the
-    extractor, below release 1.0's 33.58 and 7.78 mW. The top reached its
-    final stage with +7.8 ps of setup and +3.8 ps of hold (flow's own
-    figures; release 1.0 +10.6 and +4.7 ps), and its `signoff` run and the
-    own checks were running at landing (runs/r12.rst).
+    extractor, below release 1.0's 33.58 and 7.78 mW. The top's first
+    `signoff` run failed `electrical` on one pin that the slew stage had
+    left at 333.6 ps (limit 320 ps), behind a `BUFx2` that the stage had
+    itself placed on an estimate. The slew stage now runs up to three
+    rounds on extracted routes, and steps up the driver of each net still
+    over after the first (c92d2bc, 464fe54); run again on r12's top it
+    left no pin over. The top's `signoff --release` at 464fe54 then passed
+    every check but `mutants`, `levels` and `record`: +7.8 ps of setup
+    and +3.8 ps of hold (release 1.0 +10.6 and +4.7 ps), `power_mw` 138.84
+    mW (148.18), clock slew at TT 32.4 ps (55.2). The own checks passed
+    again with the same figures, and `make check-ir-split` gave a worst
+    sum of 1.34% (runs/r12.rst).
   * The top's mutant draw on the gated RTL catches 25 of 30 (83.3%, bar
     85%), where release 1.0's caught 26, and stands in signoff/pending.
     One survivor inverts the test enable of a new data gate, which then
@@ -165,7 +174,8 @@ Open:
     locked for this release, so no test can be added. `signoff` sets such
     a mutant aside when its proof decides it, but on the top that proof
     stops at a CPU limit of 26 s, the same with patience 3 and 12, so the
-    row is a 'tool:' row. `make check-return-gate` stands in: a sequential
+    row is a 'tool:' row. Run again on 2026-12-28 (signoff 1.6d), alone and
+    in run r12's top sign-off, it gave the same 25 of 30. `make check-return-gate` stands in: a sequential
     equivalence proof (Yosys and ABC) that the change alters no output of
     the extractor's return stage in any cycle, with a bad input that must
     fail. A mutant drawn in its place could survive as well, so this does
@@ -182,8 +192,8 @@ Open:
     2 now). Release 1.0's record shows a pass line from each of them.
   * Still to come: the breakdown on release 1.0's final layouts (its
     rebuild, run r9, was stopped again in the slice's ECO to leave memory
-    for run r12), the rest of run r12 with its top and `signoff`, `make
-    signoff-record` on the release build, and the release run itself.
+    for run r12), `make signoff-record` on the release build, and the
+    release run itself, which waits on the top's mutants.
 * `signoff`'s partition power, and so the current that its IR analysis
   of each level draws, is the whole workload's average, 30% below a
   slice's full-load figure and 54% below the extractor's (run r9). The

@@ -196,6 +196,20 @@ first: 28 checks passed, ``record`` failed.
 and 0.75% (VSS), the slice's 0.64% and 0.58%, and the worst sum of top and
 slice 1.34% (VSS), against release 1.0's 1.41%; every share passes.
 
+Hand-off SDCs
+-------------
+
+``make handoff`` on run r12's final layouts at 464fe54 wrote the views and
+one SDC for each level, mode and corner, with the port budgets resolved to
+numbers, and its ``make check-handoff-sdc`` timed each of the 18 cases
+with the project's SDC and then with the hand-off SDC, in sessions of
+their own. Worst and total setup and hold agreed in every case, the
+largest difference at any port was 0.001 ps (tolerance 0.1 ps), and the
+bad input (one input budget changed by 20 ps) failed as it should. The
+top's figures with either SDC: func +7.78 ps setup at SS, +3.83 ps hold
+at FF; shift +954.6 ps and +3.83 ps. The table is in
+``r12/handoff_sdc.txt``.
+
 Own checks
 ----------
 

@@ -216,8 +216,11 @@ foreach full [array names class_of] {
 # Long wires
 # The top's wire capacitance of each net that reaches a partition's port,
 # from the top's SPEF, as a share of the net's whole load. Clock nets stay
-# with the tree.
+# with the tree. The SPEF's capacitances are in its *C_UNIT (1 PF from
+# OpenROAD); run r12's first breakdown took them as fF and gave the class
+# 0.000 mW.
 set wire_load [dict create]
+set cap_unit ""
 if {$::env(PARASITICS) ne "none"} {
     set spef [open $::env(TOP_SPEF)]
     set names [dict create]
@@ -226,6 +229,10 @@ if {$::env(PARASITICS) ne "none"} {
     while {[gets $spef line] >= 0} {
         set words [regexp -all -inline {\S+} $line]
         set first [lindex $words 0]
+        if {$first eq "*C_UNIT"} {
+            set cap_unit [expr {[lindex $words 1] * [dict get {PF 1e-12 FF 1e-15 NF 1e-9} [string toupper [lindex $words 2]]]}]
+            continue
+        }
         if {[string index $first 0] eq "*" && ![string is integer [string range $first 1 end]]} {
             set section $first
             if {$section eq "*D_NET"} {
@@ -245,6 +252,9 @@ if {$::env(PARASITICS) ne "none"} {
         }
     }
     close $spef
+    if {$cap_unit eq ""} {
+        error "no *C_UNIT in $::env(TOP_SPEF)"
+    }
 }
 
 set long_nets 0
@@ -271,7 +281,7 @@ dict for {name net} $partition_nets {
         continue
     }
     set load [$net capacitance $scene max]
-    set top_load [expr {[dict get $wire_load $name] * 1e-15}]
+    set top_load [expr {[dict get $wire_load $name] * $cap_unit}]
     book [level_of [$driver instance]] long_wire cells 1
     incr long_nets
     carve $driver long_wire [expr {[pin_switching $driver] * $top_load / $load}]

@@ -801,7 +801,17 @@ stage of 464fe54) ``make check-idle-power`` gives 58.66 mW at full load,
 19.6% below release 1.0, and 6.19 mW at idle, 10.6% of full load.
 ``signoff`` gives 31.35 mW a slice, 7.41 mW for the extractor and 138.84
 mW for the top, against 33.58, 7.78 and 148.18 mW; the top's own cells
-take 6.01 mW of its figure.
+take 6.01 mW of its figure. ``make power-breakdown`` on those layouts
+(e075e89) gives, of the 58.66 mW at full load: registers 22.69 mW inside
+and 3.10 mW at their outputs, combinational logic 10.96 mW, leaf buffers
+7.01 mW, repair buffers 6.66 mW, register and memory clock pins 3.72 mW,
+hold buffers 1.75 mW, the top's clock trunk and repeaters 1.17 mW, the
+partitions' clock trunks and taps 0.67 mW, balance stages 0.44 mW, clock
+gates 0.21 mW, and the long wires between the partitions 0.28 mW. By level the top takes 6.20 mW, the
+extractor 12.57 mW and each slice 9.95 to 9.99 mW. At idle the top takes
+2.25 of the 6.19 mW, 1.17 of it in its clock trunk, which runs as at full
+load. The same figures for release 1.0's final layouts have not been
+made.
 
 Power grid
 ----------

@@ -196,6 +196,48 @@ first: 28 checks passed, ``record`` failed.
 and 0.75% (VSS), the slice's 0.64% and 0.58%, and the worst sum of top and
 slice 1.34% (VSS), against release 1.0's 1.41%; every share passes.
 
+Power on the final layouts
+--------------------------
+
+``make power-breakdown`` on run r12's final layouts (e075e89; typical,
+final SPEF of every level, the locked windows) shares the idle power
+check's 58.66 mW at full load and 6.19 mW at idle out by level and class.
+Its first run, at 464fe54, read the top's SPEF capacitances as fF where
+the file gives pF, so the long wires between partitions took 0.000 mW;
+e075e89 reads the file's unit, and only that class and the classes that
+drive those wires moved. Full load, mW:
+
+======================================= ======= ========= =========== =======
+class                                   top     extractor each slice  all
+======================================= ======= ========= =========== =======
+registers, internal and leakage         1.855   5.850     3.745       22.685
+combinational logic                     0.438   1.551     2.244       10.962
+clock, leaf buffers                     1.204   2.192     0.903       7.009
+repair buffers                          0.525   1.253     1.220       6.659
+clock, register and memory clock pins   0.311   1.079     0.582       3.720
+registers, output switching             0.143   0.201     0.690       3.103
+hold buffers, before the ECO            0.336   0.213     0.288       1.702
+clock, top trunk and repeaters          1.174   --        --          1.174
+clock, partition trunks and taps        --      0.109     0.141       0.672
+clock, balance stages                   0.179   0.028     0.057       0.436
+long wires between partitions           0.021   0.048     0.029-0.071 0.281
+clock, register and memory gates        0.014   0.039     0.039       0.208
+hold buffers, ECO                       0.001   0.003     0.011       0.048
+level                                   6.202   12.566    9.95-9.99   58.660
+======================================= ======= ========= =========== =======
+
+At idle the levels take 2.254 mW (top), 0.298 mW (extractor) and 0.910
+mW a slice. The top's trunk and repeaters (1.174 mW) run at idle as at
+full load and are the largest single part of idle power; the extractor's
+registers are clocked in 1.0% of idle cycles, the slices' in 8.8%. The
+top's own cells take 6.20 mW here and 6.01 mW in ``signoff``'s
+``power_mw`` less its memories; the partitions take 52.46 mW here against
+``signoff``'s 4 x 7.05 + 5.74 = 33.94 mW after their memories, since
+``signoff`` averages each partition over its whole workload run. One cell
+(``split``, a ``BUFx6f`` of the ECO) falls in no class and takes 0.000 mW.
+The tables, as the breakdown printed them, are in ``r12/final_full.txt``
+and ``r12/final_idle.txt``.
+
 Hand-off SDCs
 -------------
 

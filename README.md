@@ -124,9 +124,13 @@ Open:
     r9: registers 24.1 mW and repair buffers 17.0 mW of the partitions'
     66.4 mW at full load. The same run explains why `signoff`'s partition
     figures are lower: their configurations set no power window, so it
-    averages them over the whole workload. The breakdown on release 1.0's
-    final layouts, with the top, has not been made yet: release 1.0's
-    rebuild (run r9) had not reached the top.
+    averages them over the whole workload. On run r12's final layouts,
+    with the top, it gives the top 6.20 mW (1.17 mW in its clock trunk),
+    the extractor 12.57 mW and each slice about 9.97 mW, and the long
+    wires between the partitions 0.28 mW, once it read the top's SPEF in
+    its own unit (e075e89; the first run gave those wires 0.000 mW). The
+    breakdown on release 1.0's final layouts, with the top, has not been
+    made: release 1.0's rebuild (run r9) had not reached the top.
   * The slice's placement no longer uses gain buffering. After the clock
     tree that took all levels from 68.0 to 62.0 mW at full load (-8.9%,
     placement parasitics), with setup +16.6 ps against -2.0 ps (run r10).

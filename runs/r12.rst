@@ -273,6 +273,8 @@ starting utilization (slice, extr.) 53.88%, 54.98%            53.58%, 55.04%
 channels                            11.90 to 11.94 um         11.90 to 11.94 um
 scan shift                          92, 16 and 20 chains pass 92, 16 and 20 chains pass
 four-state reset                    19 outputs known          19 outputs known
+return gate proof                   --                        passes; bad input fails
+bad inputs on the layouts           each fails                each of 9 fails
 =================================== ========================= =========================
 
 Flat hold at FF is 0.3 ps thinner than release 1.0's, the slice's own

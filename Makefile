@@ -134,7 +134,7 @@ build/%/5_2_global_repaired.odb: build/%/route.stamp
 # round that the router stops on a pin without access point (DRT-1231), or
 # that ends with routing violations, lists those nets and runs again in a
 # new session, up to six times, with their wires taken out too.
-build/%/eco.stamp: build/%/5_3_route.odb flow/scripts/eco.tcl flow/scripts/eco_place.tcl flow/scripts/session.tcl flow/scripts/net_names.tcl $(LOAD_SCRIPTS) \
+build/%/eco.stamp: build/%/5_3_route.odb flow/scripts/eco.tcl flow/scripts/eco_write.tcl flow/scripts/eco_place.tcl flow/scripts/session.tcl flow/scripts/net_names.tcl $(LOAD_SCRIPTS) \
                    flow/constraints/%.func.sdc flow/constraints/%.shift.sdc FORCE
 	$(stamp)
 
@@ -157,7 +157,7 @@ build/%/5_4_eco.odb: build/%/eco.stamp
 # violations list nets for the next session, as in the ECO). With no pin
 # over, the ECO's database and SPEF pass through unchanged, copied with the
 # ECO's dates, so the database is touched to stand after its stamp.
-build/%/slew.stamp: build/%/5_4_eco.odb flow/scripts/eco_slew.tcl flow/scripts/eco_place.tcl flow/scripts/session.tcl flow/scripts/net_names.tcl \
+build/%/slew.stamp: build/%/5_4_eco.odb flow/scripts/eco_slew.tcl flow/scripts/eco_write.tcl flow/scripts/eco_place.tcl flow/scripts/session.tcl flow/scripts/net_names.tcl \
                     $(LOAD_SCRIPTS) flow/constraints/%.func.sdc FORCE
 	$(stamp)
 

@@ -357,21 +357,8 @@ if {[dict size $changed] + [dict size $blocked] > 0} {
 } elseif {[file exists $reports/$input_report]} {
     file copy -force $reports/$input_report $reports/eco_drc_$step.rpt
 }
-if {![design_is_routed -verbose]} {
-    error "nets without wires after the ECO"
-}
-write_db $build/$output.odb
-
-# Timing on the new routes
-# extract_parasitics leaves the timer on the global router's estimates, so
-# the figures after the round, and the setup slacks that the hold round
-# takes over, come from the SPEF read back. The constraints are read again
-# after it, since the port budgets' reference register is chosen on the
-# parasitics loaded when they are read.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/$output.spef
-read_spef $build/$output.spef
-source $project/flow/scripts/session.tcl
+# Timing on the new routes, read back from their SPEF
+source $project/flow/scripts/eco_write.tcl
 record after $routing_note
 
 # Setup slack for the hold round

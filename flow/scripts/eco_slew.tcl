@@ -240,18 +240,8 @@ for {set round 1} {$round <= 3 && [over_limit] > 0} {incr round} {
         error "detailed route left [llength [lsort -unique $names]] nets to route again ([expr {$failed ? $message : "$violations violations"}])"
     }
     check_antennas -report_file $reports/eco_antennas_$step.txt
-    if {![design_is_routed -verbose]} {
-        error "nets without wires after the slew repair"
-    }
-    write_db $build/$output.odb
-
-    # The figures after, on the new routes as extracted and read back, with
-    # the constraints read again to choose the port budgets' reference register
-    # on them
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/$output.spef
-    read_spef $build/$output.spef
-    source $project/flow/scripts/session.tcl
+    # The figures after, on the new routes as extracted and read back
+    source $project/flow/scripts/eco_write.tcl
     record after_$round "round $round: [dict size $reroute] nets routed again"
 }
 

@@ -84,10 +84,12 @@ those figures are estimates.
 | release 1.1: idle standard-cell power | at most 6.58 mW and 15% | 6.19 mW, 10.6% of full load (release 1.0: 6.58 mW, 9.0%) | make check-idle-power, run r12, 464fe54 | met on the candidate |
 | release 1.1: `signoff`'s `power_mw` | at most release 1.0's: 33.58, 7.78, 148.18 mW | slice 31.35, extractor 7.41, top 138.84 mW | `signoff --release` on run r12, 464fe54 | met on the candidate |
 | release 1.1: partition sign-off | every check passes under `--release`, release 1.0's figures held | 28 of 29 checks pass on each partition; `record` fails since runs/signoff.csv holds release 1.0's figures. Slice +53.4 ps (SS) / +3.6 ps (FF), clock slew at TT 51.5 ps (39.4); extractor +51.2 / +9.9 ps | `signoff --release` on run r12, 464fe54 | open: record not rewritten; the slice's hold is 0.3 ps below release 1.0's, its clock slew 12.1 ps higher |
-| release 1.1: top sign-off | every check passes under `--release`, release 1.0's figures held | 27 checks pass; `mutants` (row below), `levels` (the partitions' `record`) and `record` (`power_mw` only) fail. Setup +7.8 ps (SS), hold +3.8 ps (FF), clock slew at TT 32.4 ps (55.2), port skew 21.7 ps (29.7), drop 0.75% (0.81%), no pin over its slew limit, DRC clean on 358 windows | `signoff --release` on run r12, 464fe54 | open: 2.8 ps of setup and 0.9 ps of hold below release 1.0, within the bars |
+| release 1.1: top sign-off | every check passes under `--release`, release 1.0's figures held | 27 checks pass; `mutants` (row below), `levels` (the partitions' `record`) and `record` (`power_mw` only) fail. Setup +7.8 ps (SS), hold +3.8 ps (FF), clock slew at TT 32.4 ps (55.2), port skew 21.7 ps (29.7), drop 0.75% (0.81%), no pin over its slew limit, DRC clean on 358 windows | `signoff --release` on run r12, 464fe54 | open: `mutants` missed (last row), `levels` and `record` fail until runs/signoff.csv holds 1.1's figures; 2.8 ps of setup and 0.9 ps of hold below release 1.0, within the bars |
 | release 1.1: flat timing, clocks, IR split, own layout checks | release 1.0's figures held | flat setup +14.1 ps (SS), hold +3.6 ps (FF, both modes); clk 469.2 ps with 57.2 ps of skew, clk_axi 442.5 ps with 19.0 ps (SS); IR worst sum 1.34% (1.41%); SLVT 8.2/3.6/6.7%; channels, scan, utilization, reset, return-gate and the bad inputs on the layouts pass | own checks on run r12, 464fe54 | open: flat hold 0.3 ps and clk_axi insertion 0.5 ps below release 1.0's figures, within every bar |
 | release 1.1: hand-off SDCs | stand alone, and time each level as the project's SDC (worst setup and hold, per mode and corner) | 18 cases of 3 levels, 2 modes and 3 corners agree within 0.001 ps; a changed budget fails | make check-handoff-sdc on run r12, 464fe54 | met on the candidate |
 | release 1.1: mutants of the top | at least 85% (main) | 25 of 30 (83.3%) on the gated RTL; survivor 25 is proved to change no output of the return stage (`make check-return-gate`), which `signoff`'s own proof does not decide on the top | CI's signoff-top, 2360711 and cf13222; run r12's top sign-off, 464fe54; check-return-gate, 7388361 | missed: in `signoff/pending` as a 'tool:' row; the testbench is locked |
+| release 1.1: power breakdown by level and class | release 1.0's final layouts, with the top | not made; on run r12's final layouts: top 6.20, extractor 12.57, each slice about 9.97, long wires 0.28 of 58.66 mW | make power-breakdown on run r12, e075e89 | open: release 1.0's rebuild (run r9) never reached the top; in `signoff/pending` |
+| release 1.1 | SIGNOFF PASS at every level under `--release` from a fresh clone, record rewritten | not made | -- | open: waits on the top's mutants; in `signoff/pending` |
 
 The rows above the release 1.1 rows are release 1.0's, and no `signoff`
 check failed on its layouts. The release 1.1 rows give where the power job

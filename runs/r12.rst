@@ -293,3 +293,41 @@ mW (-19.6%, target at most 65.7 mW), and 6.19 mW at idle against 6.58 mW
 (10.6% of full load, target at most 15%). The estimate from the routed
 stage was 58.7 and 6.24 mW. After the slew stage's second run the check
 gave 58.658 mW and 6.191 mW (status 0).
+
+Record
+------
+
+``signoff run --record`` on run r12's final layouts, at e075e89 (the flow
+of 464fe54 and the breakdown fix), rewrote ``runs/signoff.csv`` with the
+candidate's figures: the partitions first, side by side, then the top.
+The file had held earlier figures (release 1.0's ``power_mw``, and
+slacks of runs r6 and r7). Each run was whole, with every check:
+
+=========== ================================================== ====================
+level       verdict of the ``--record`` run                    figures written
+=========== ================================================== ====================
+tbc_slice   SIGNOFF PASS, 28 checks passed                     20
+tbc_extract SIGNOFF PASS, 28 checks passed                     20
+tbc_top     SIGNOFF OPEN, 28 checks passed, ``mutants`` open   21
+=========== ================================================== ====================
+
+The top's ``levels`` check passed in its run, on the partitions' runs
+before it. Among the figures: ``power_mw`` 31.354 (slice), 7.414
+(extractor) and 138.84 mW (top); setup +53.4, +51.2 and +7.8 ps at SS;
+hold +3.6, +9.9 and +3.8 ps at FF; the top's DRC ran on 358 windows with
+no violation (5,687 s). Then each partition's ``signoff run --release``,
+against the new record, gave SIGNOFF PASS with all 29 checks passed,
+``record`` among them (22 of 22 items). The top's ``--release`` run was
+not made again after the record: ``signoff`` refuses ``--release`` with
+``--only`` ("a release runs every check"), and a whole run (about 1.6 h,
+most of it DRC) would have slowed release 1.0's rebuild, which was
+running beside it. Its last ``--release`` run, at 464fe54, failed
+``mutants``, ``levels`` and ``record``; the ``--record`` run since passed
+``levels``. The top's last lines and both release runs' are in
+``r12/record.txt``.
+
+The record comes from run r12's build at e075e89. Main has moved on since
+in its flow by one change, fd755c9, which moves the ECO's and slew stage's
+last step into a shared file with only an error message reworded; the release run from a
+fresh clone is the first full build with it, and its figures must lie
+within 2% of this record.

@@ -6,19 +6,19 @@ tbc_extract,bench_idle_start_ns,22378
 tbc_extract,bench_ingest_rate,1
 tbc_extract,bench_lane_rate,1
 tbc_extract,bench_round_trip_cycles,9
-tbc_extract,cell_area_um2,4007.49
+tbc_extract,cell_area_um2,4032.06
 tbc_extract,core_area_um2,7181.1
 tbc_extract,die_area_um2,7599.14
-tbc_extract,excepted_endpoints,9868
+tbc_extract,excepted_endpoints,9876
 tbc_extract,exceptions,3
-tbc_extract,hold_slack_ns,0.004944
+tbc_extract,hold_slack_ns,0.009918
 tbc_extract,multicycles,19
 tbc_extract,period_ns,1
-tbc_extract,power_mw,7.7804
-tbc_extract,setup_slack_ns,0.034058
-tbc_extract,synth_cells,25000
-tbc_extract,timed_endpoints,25528
-tbc_extract,wire_length_um,169391
+tbc_extract,power_mw,7.41427
+tbc_extract,setup_slack_ns,0.051188
+tbc_extract,synth_cells,25051
+tbc_extract,timed_endpoints,25540
+tbc_extract,wire_length_um,172079
 tbc_slice,bench_full_end_ns,19075
 tbc_slice,bench_full_start_ns,10883
 tbc_slice,bench_idle_end_ns,26474
@@ -26,19 +26,19 @@ tbc_slice,bench_idle_start_ns,22378
 tbc_slice,bench_ingest_rate,1
 tbc_slice,bench_lane_rate,1
 tbc_slice,bench_round_trip_cycles,9
-tbc_slice,cell_area_um2,3741.32
+tbc_slice,cell_area_um2,2969.06
 tbc_slice,core_area_um2,28926.7
 tbc_slice,die_area_um2,29776
-tbc_slice,excepted_endpoints,6904
+tbc_slice,excepted_endpoints,6906
 tbc_slice,exceptions,3
-tbc_slice,hold_slack_ns,0.003872
+tbc_slice,hold_slack_ns,0.003575
 tbc_slice,multicycles,19
 tbc_slice,period_ns,1
-tbc_slice,power_mw,33.5795
-tbc_slice,setup_slack_ns,0.0233
-tbc_slice,synth_cells,18279
-tbc_slice,timed_endpoints,20426
-tbc_slice,wire_length_um,356275
+tbc_slice,power_mw,31.3538
+tbc_slice,setup_slack_ns,0.053438
+tbc_slice,synth_cells,17507
+tbc_slice,timed_endpoints,20429
+tbc_slice,wire_length_um,305071
 tbc_top,bench_full_end_ns,19075
 tbc_top,bench_full_start_ns,10883
 tbc_top,bench_idle_end_ns,26474
@@ -46,17 +46,17 @@ tbc_top,bench_idle_start_ns,22378
 tbc_top,bench_ingest_rate,1
 tbc_top,bench_lane_rate,1
 tbc_top,bench_round_trip_cycles,9
-tbc_top,cell_area_um2,1880.6
+tbc_top,cell_area_um2,1867.63
 tbc_top,core_area_um2,173205
 tbc_top,die_area_um2,175016
 tbc_top,excepted_endpoints,4175
 tbc_top,exceptions,10
-tbc_top,hold_slack_ns,0.004329
+tbc_top,hold_slack_ns,0.003831
 tbc_top,max_delays_ns,1
 tbc_top,multicycles,19
 tbc_top,period_ns,1
-tbc_top,power_mw,148.199
-tbc_top,setup_slack_ns,0.024312
+tbc_top,power_mw,138.843
+tbc_top,setup_slack_ns,0.00778
 tbc_top,synth_cells,11403
 tbc_top,timed_endpoints,13198
-tbc_top,wire_length_um,247316
+tbc_top,wire_length_um,247328

@@ -83,22 +83,22 @@ those figures are estimates.
 | release 1.1: standard-cell power, full load | at most 65.7 mW (10% below 72.98), typical, final SPEF | 58.66 mW (-19.6%; release 1.0: 72.98 mW) | make check-idle-power on run r12's final layouts, 5d5bc49 flow with the slew stage of 464fe54 | met on the candidate |
 | release 1.1: idle standard-cell power | at most 6.58 mW and 15% | 6.19 mW, 10.6% of full load (release 1.0: 6.58 mW, 9.0%) | make check-idle-power, run r12, 464fe54 | met on the candidate |
 | release 1.1: `signoff`'s `power_mw` | at most release 1.0's: 33.58, 7.78, 148.18 mW | slice 31.35, extractor 7.41, top 138.84 mW | `signoff --release` on run r12, 464fe54 | met on the candidate |
-| release 1.1: partition sign-off | every check passes under `--release`, release 1.0's figures held | 28 of 29 checks pass on each partition; `record` fails since runs/signoff.csv holds release 1.0's figures. Slice +53.4 ps (SS) / +3.6 ps (FF), clock slew at TT 51.5 ps (39.4); extractor +51.2 / +9.9 ps | `signoff --release` on run r12, 464fe54 | open: record not rewritten; the slice's hold is 0.3 ps below release 1.0's, its clock slew 12.1 ps higher |
-| release 1.1: top sign-off | every check passes under `--release`, release 1.0's figures held | 27 checks pass; `mutants` (row below), `levels` (the partitions' `record`) and `record` (`power_mw` only) fail. Setup +7.8 ps (SS), hold +3.8 ps (FF), clock slew at TT 32.4 ps (55.2), port skew 21.7 ps (29.7), drop 0.75% (0.81%), no pin over its slew limit, DRC clean on 358 windows | `signoff --release` on run r12, 464fe54 | open: `mutants` missed (last row), `levels` and `record` fail until runs/signoff.csv holds 1.1's figures; 2.8 ps of setup and 0.9 ps of hold below release 1.0, within the bars |
+| release 1.1: partition sign-off | every check passes under `--release`, release 1.0's figures held | SIGNOFF PASS under `--release` on each partition, all 29 checks, against the record rewritten from run r12. Slice +53.4 ps (SS) / +3.6 ps (FF), clock slew at TT 51.5 ps (39.4); extractor +51.2 / +9.9 ps | `signoff --record`, then `signoff --release`, on run r12, e075e89 | met on the candidate; the slice's hold is 0.3 ps below release 1.0's, its clock slew 12.1 ps higher, within the bars |
+| release 1.1: top sign-off | every check passes under `--release`, release 1.0's figures held | every check but `mutants` passes: 28 in the `--record` run (e075e89), `levels` among them; before it, under `--release` at 464fe54, all but `mutants`, `levels` and `record`. Setup +7.8 ps (SS), hold +3.8 ps (FF), clock slew at TT 32.4 ps (55.2), port skew 21.7 ps (29.7), drop 0.75% (0.81%), no pin over its slew limit, DRC clean on 358 windows | `signoff --release` on run r12, 464fe54; `signoff --record` on run r12, e075e89 | open: `mutants` missed (row below); 2.8 ps of setup and 0.9 ps of hold below release 1.0, within the bars |
 | release 1.1: flat timing, clocks, IR split, own layout checks | release 1.0's figures held | flat setup +14.1 ps (SS), hold +3.6 ps (FF, both modes); clk 469.2 ps with 57.2 ps of skew, clk_axi 442.5 ps with 19.0 ps (SS); IR worst sum 1.34% (1.41%); SLVT 8.2/3.6/6.7%; channels, scan, utilization, reset, return-gate and the bad inputs on the layouts pass | own checks on run r12, 464fe54 | open: flat hold 0.3 ps and clk_axi insertion 0.5 ps below release 1.0's figures, within every bar |
 | release 1.1: hand-off SDCs | stand alone, and time each level as the project's SDC (worst setup and hold, per mode and corner) | 18 cases of 3 levels, 2 modes and 3 corners agree within 0.001 ps; a changed budget fails | make check-handoff-sdc on run r12, 464fe54 | met on the candidate |
 | release 1.1: mutants of the top | at least 85% (main) | 25 of 30 (83.3%) on the gated RTL; survivor 25 is proved to change no output of the return stage (`make check-return-gate`), which `signoff`'s own proof does not decide on the top | CI's signoff-top, 2360711 and cf13222; run r12's top sign-off, 464fe54; check-return-gate, 7388361 | missed: in `signoff/pending` as a 'tool:' row; the testbench is locked |
 | release 1.1: power breakdown by level and class | release 1.0's final layouts, with the top | not made; on run r12's final layouts: top 6.20, extractor 12.57, each slice about 9.97, long wires 0.28 of 58.66 mW | make power-breakdown on run r12, e075e89 | open: release 1.0's rebuild (run r9) never reached the top; in `signoff/pending` |
-| release 1.1 | SIGNOFF PASS at every level under `--release` from a fresh clone, record rewritten | not made | -- | open: waits on the top's mutants; in `signoff/pending` |
+| release 1.1 | SIGNOFF PASS at every level under `--release` from a fresh clone, record rewritten | not made; runs/signoff.csv holds run r12's figures (`signoff --record`, e075e89) | -- | open: waits on the top's mutants; in `signoff/pending` |
 
 The rows above the release 1.1 rows are release 1.0's, and no `signoff`
 check failed on its layouts. The release 1.1 rows give where the power job
 stands on the candidate's final layouts (run r12), from `signoff --release`
-and the own checks at 464fe54. `signoff/pending` holds the top's mutant miss on the
+and the own checks at 464fe54, and from `signoff --record` at e075e89,
+which wrote runs/signoff.csv from them. `signoff/pending` holds the top's mutant miss on the
 gated RTL and the open release. What else stays open is listed under Closed
 and open below: DRC on the undrawn windows, release 1.0's breakdown on its
-final layouts, `make signoff-record`, the release run itself, and the
-record file's release 1.0 figures. Each run that decided something is recorded in `runs/`; the working build's runs r6 (partitions) and r7 (top)
+final layouts, and the release run itself. Each run that decided something is recorded in `runs/`; the working build's runs r6 (partitions) and r7 (top)
 had signed off before the release run, and their figures stay in their
 records.
 
@@ -181,8 +181,14 @@ Open:
     locked for this release, so no test can be added. `signoff` sets such
     a mutant aside when its proof decides it, but on the top that proof
     stops at a CPU limit of 26 s, the same with patience 3 and 12, so the
-    row is a 'tool:' row. Run again on 2026-12-28 (signoff 1.6d), alone and
-    in run r12's top sign-off, it gave the same 25 of 30. `make check-return-gate` stands in: a sequential
+    row is a 'tool:' row. Run again on 2026-12-28 (signoff 1.6d), twice
+    alone and in run r12's top sign-off and record runs, it gave the same
+    25 of 30. The tool's mutated bench also ran 96 more settings of the
+    locked bench's own tests (seeds 3 to 8 of eight tests, each with and
+    without a random register start) on each of the five survivors: none
+    of the 480 runs caught one. By reading, each of the five changes no
+    output that a short run can reach (signoff/pending says why for each);
+    that reading is not a proof. `make check-return-gate` stands in: a sequential
     equivalence proof (Yosys and ABC) that the change alters no output of
     the extractor's return stage in any cycle, with a bad input that must
     fail. A mutant drawn in its place could survive as well, so this does
@@ -200,8 +206,18 @@ Open:
     2 now). Release 1.0's record shows a pass line from each of them.
   * Still to come: the breakdown on release 1.0's final layouts (its
     rebuild, run r9, was stopped again in the slice's ECO to leave memory
-    for run r12), `make signoff-record` on the release build, and the
-    release run itself, which waits on the top's mutants.
+    for run r12; taken up again from the extractor's ECO on 2026-12-28,
+    it had not finished the top when this was written), and the release
+    run itself, which waits on the top's mutants.
+  * runs/signoff.csv now holds run r12's figures: the commands of `make
+    signoff-record` (`signoff run --record`, every check) ran on run r12's
+    build at e075e89, the partitions side by side and then the top. The
+    slice and the extractor passed all 28 checks of that run, the top 28
+    with `mutants` open and `levels` passed. Against the new record each
+    partition then gave SIGNOFF PASS under `--release`, all 29 checks
+    (runs/r12.rst, Record). The release run from a fresh clone will be
+    the first full build with fd755c9 (the ECO's last step moved to a
+    shared file), and its figures must lie within 2% of this record.
 * `signoff`'s partition power, and so the current that its IR analysis
   of each level draws, is the whole workload's average, 30% below a
   slice's full-load figure and 54% below the extractor's (run r9). The
@@ -222,12 +238,11 @@ Open:
   checked.
 * The top's clock slew at TT is 55.2 ps against 60 ps, the sign-off figure
   with the least margin after the top's hold slack.
-* `runs/signoff.csv`, the record that the release bars compare with, still
-  holds the working build's figures (runs r6 and r7). The release run's
-  figures lie within the bounds of its `record` check on every level (2%,
-  or 20 ps on a slack: the top's setup slack is +10.6 ps against +24.3 ps
-  recorded), so the record was not written again; a full `make
-  signoff-record` on the release build would take about two more hours.
+* Release 1.0 was released against a `runs/signoff.csv` that held the
+  working build's figures (runs r6 and r7), within the bounds of its
+  `record` check on every level (2%, or 20 ps on a slack: the top's setup
+  slack was +10.6 ps against +24.3 ps recorded). The file now holds
+  release 1.1's candidate figures (run r12).
 
 ## Layout of the repository
 

@@ -87,8 +87,8 @@ those figures are estimates.
 | release 1.1: top sign-off | every check passes under `--release`, release 1.0's figures held | every check but `mutants` passes: 28 in the `--record` run (e075e89), `levels` among them; before it, under `--release` at 464fe54, all but `mutants`, `levels` and `record`. Setup +7.8 ps (SS), hold +3.8 ps (FF), clock slew at TT 32.4 ps (55.2), port skew 21.7 ps (29.7), drop 0.75% (0.81%), no pin over its slew limit, DRC clean on 358 windows | `signoff --release` on run r12, 464fe54; `signoff --record` on run r12, e075e89 | open: `mutants` missed (row below); 2.8 ps of setup and 0.9 ps of hold below release 1.0, within the bars |
 | release 1.1: flat timing, clocks, IR split, own layout checks | release 1.0's figures held | flat setup +14.1 ps (SS), hold +3.6 ps (FF, both modes); clk 469.2 ps with 57.2 ps of skew, clk_axi 442.5 ps with 19.0 ps (SS); IR worst sum 1.34% (1.41%); SLVT 8.2/3.6/6.7%; channels, scan, utilization, reset, return-gate and the bad inputs on the layouts pass | own checks on run r12, 464fe54 | open: flat hold 0.3 ps and clk_axi insertion 0.5 ps below release 1.0's figures, within every bar |
 | release 1.1: hand-off SDCs | stand alone, and time each level as the project's SDC (worst setup and hold, per mode and corner) | 18 cases of 3 levels, 2 modes and 3 corners agree within 0.001 ps; a changed budget fails | make check-handoff-sdc on run r12, 464fe54 | met on the candidate |
-| release 1.1: mutants of the top | at least 85% (main) | 25 of 30 (83.3%) on the gated RTL; survivor 25 is proved to change no output of the return stage (`make check-return-gate`), which `signoff`'s own proof does not decide on the top | CI's signoff-top, 2360711 and cf13222; run r12's top sign-off, 464fe54; check-return-gate, 7388361 | missed: in `signoff/pending` as a 'tool:' row; the testbench is locked |
-| release 1.1: power breakdown by level and class | release 1.0's final layouts, with the top | not made; on run r12's final layouts: top 6.20, extractor 12.57, each slice about 9.97, long wires 0.28 of 58.66 mW | make power-breakdown on run r12, e075e89 | open: release 1.0's rebuild (run r9) never reached the top; in `signoff/pending` |
+| release 1.1: mutants of the top | at least 85% (main) | 25 of 30 (83.3%) on the gated RTL; survivor 25 is proved to change no output of the return stage (`make check-return-gate`), which `signoff`'s own proof does not decide on the top | CI's signoff-top, 2360711 and cf13222; run r12's top sign-off, 464fe54, and its record run, e075e89; check-return-gate, 7388361 | missed: in `signoff/pending` as a 'tool:' row; the testbench is locked, and 480 more runs of its own tests caught no survivor |
+| release 1.1: power breakdown by level and class | release 1.0's final layouts, with the top | not made; on run r12's final layouts: top 6.20, extractor 12.57, each slice about 9.97, long wires 0.28 of 58.66 mW | make power-breakdown on run r12, e075e89 | open: release 1.0's rebuild (run r9, da596b0) routed the top and ended its ECO, but had not made its final layout when this was written; in `signoff/pending` |
 | release 1.1 | SIGNOFF PASS at every level under `--release` from a fresh clone, record rewritten | not made; runs/signoff.csv holds run r12's figures (`signoff --record`, e075e89) | -- | open: waits on the top's mutants; in `signoff/pending` |
 
 The rows above the release 1.1 rows are release 1.0's, and no `signoff`
@@ -207,7 +207,8 @@ Open:
   * Still to come: the breakdown on release 1.0's final layouts (its
     rebuild, run r9, was stopped again in the slice's ECO to leave memory
     for run r12; taken up again from the extractor's ECO on 2026-12-28,
-    it had not finished the top when this was written), and the release
+    it routed the top and ended the top's ECO, but had not made the top's
+    final layout when this was written), and the release
     run itself, which waits on the top's mutants.
   * runs/signoff.csv now holds run r12's figures: the commands of `make
     signoff-record` (`signoff run --record`, every check) ran on run r12's

@@ -83,7 +83,8 @@ time relative to ``clk``, because each passes a two-register synchronizer
 inside. Every register then takes its reset synchronously, so ``clk`` must run
 while either reset is asserted. Each reset must be held for at least 8 cycles
 of ``clk`` (8 ns in ``func``, 80 ns in ``shift``), alone or together with the
-other. The block accepts a transfer in the first cycle after a reset ends.
+other. After a reset port rises, the readys behind it rise within 8 cycles of
+``clk``, and a transfer offered earlier waits for them.
 
 =========== ==================================================================
 reset       effect
@@ -97,7 +98,8 @@ rst_n       Stream readys and ``out_tvalid`` are 0, and AXI4-Lite accesses to
 axil_rst_n  The AXI4-Lite readys are 0 and the register file returns to its
             defaults, so capture stops at its next stop point. The core keeps
             its state, and an access to a core resource in flight may or may
-            not complete.
+            not complete. A ``CTRL`` write in flight may or may not take
+            effect.
 =========== ==================================================================
 
 Port budgets

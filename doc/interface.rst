@@ -64,8 +64,9 @@ Stream rules
 
 * ``chN_tready`` is 1 whenever the core is out of reset. The slices never
   stall, so a beat is taken in every cycle in which ``tvalid`` is 1.
-* ``trig_tready`` is 1 while the extractor's two-entry trigger queue has
-  room and the core is out of reset.
+* ``trig_tready`` is 1 while the block has room for a trigger and the core
+  is out of reset. How many triggers the block holds while an earlier one
+  waits is free.
 * ``out_tvalid`` may rise at any time and holds with its data until
   ``out_tready``. ``out_tready`` may fall in any cycle without a beat being
   lost.
@@ -75,13 +76,14 @@ AXI4-Lite
 ~~~~~~~~~
 
 The slave serves one transaction at a time. A write needs ``awvalid`` and
-``wvalid`` together and takes both in one cycle. If a read and a write are
-both waiting in the same cycle the write is served first, so a read of the
-same address returns the new value. Every access is a full 32-bit word.
-``wstrb`` other than ``4'hf``, an unmapped address, a write to a read-only
-register, a depth write while the capture is busy and an access to a core
-resource during the core reset all complete with SLVERR and no effect. A
-read with SLVERR returns 0.
+``wvalid`` together and takes both in one cycle. A write is waiting once
+``awvalid`` and ``wvalid`` are both 1. If a read and a write are both waiting
+in the same cycle the write is served first, so a read of the same address
+returns the new value. Every access is a full 32-bit word. ``wstrb`` other
+than ``4'hf``, an address that is not a multiple of 4, an unmapped address, a
+write to a read-only register, a depth write while the capture is busy and an
+access to a core resource during the core reset all complete with SLVERR and
+no effect. A read with SLVERR returns 0.
 
 Core resources (the depth table, the extraction table, ``STATUS``, the
 counters and ``CLEAR``) are reached through a request held for whole
@@ -95,12 +97,14 @@ Registers
 address         name     access fields                                          reset
 =============== ======== ====== =============================================== =======
 0x0000          ID       RO     0x54424331                                      const
-0x0004          CTRL     RW     [0] capture, [7:4] initial scale index          0x80
+0x0004          CTRL     RW     [0] capture, [7:4] initial scale index,         0x80
+                                other bits are ignored and read as 0
 0x0008          STATUS   RO     [0] running (busy), [1] alignment error,        0
                                 [2] done count wrapped, [3] a capture was
                                 requested since the core reset
-0x000C          CLEAR    W1C    [1] writing 1 clears the alignment error        --
-0x0010          LENGTH   RO     [13:0] B of the current or last capture         0
+0x000C          CLEAR    W1C    [1] writing 1 clears the alignment error,       --
+                                reads as 0
+0x0010          LENGTH   RO     [13:0] B, set at step 2 of each start           0
 0x0014          DONE     RO     slice 0's count of completed spectra            0
 0x0018          MISSING  RO     missing beats sent since the core reset         0
 0x001C          TRIGGERS RO     triggers accepted since the core reset          0
@@ -135,18 +139,20 @@ read and write of one bank in one cycle              read first. The write waits
 read and write of one scale memory in one cycle      read first. The write waits in its one-word queue.
 read of a word that the write queue still holds      the bank's old contents, which is only ever a word whose
                                                      bits for completed spectra are already in the bank
-table write against the table walk                   the walker reads each entry once, up to four entries
-                                                     ahead of the one being sent. A write that lands before
-                                                     that read is used. For the four entries after the
-                                                     current one the order is free.
+table write against the table walk                   the walker reads each entry once. A write that lands
+                                                     before that read is used. The order is free for the
+                                                     five entries after the last one with a request issued.
 depth write while the capture is busy                SLVERR, no effect
 depth write while no capture is busy                 takes effect at once in the top and all slices
 trigger on a spectrum that is not complete yet       the trigger waits there while the capture runs
 capture stop during a trigger                        beats of spectra completed before the stop are read.
                                                      The rest go out as missing once every slice has stopped.
+                                                     A depth-0 entry is sent without a read or the window
+                                                     check, so its beats never wait and are never missing.
 capture restart during a trigger                     from the capture request on, every remaining beat of the
-                                                     trigger is missing
+                                                     trigger is missing, except those of depth-0 entries
 AXI access to a core resource during a core reset    SLVERR, no effect
+AXI access in flight when the core reset starts      SLVERR and no effect, or OKAY and its effect
 core reset alone                                     stream readys 0, output valid 0, capture state cleared,
                                                      AXI domain unchanged
 AXI reset alone                                      AXI readys 0, register file to defaults, capture stops

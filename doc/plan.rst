@@ -140,8 +140,10 @@ The extractor outputs, in units of 1/128 of an input step::
 
     out = ((2v + 1) * R(k)) >>> (k >> 1),  R(k) = (k even ? 2048 : 1448)
 
-which is ``(2v + 1) / (2 g(k))`` times 128, rounded toward minus infinity. The
-largest magnitude is 30,720, so it fits 16 bits.
+This formula is the definition. For even ``k`` it gives ``(2v + 1) / (2 g(k))``
+times 128, rounded toward minus infinity. For odd ``k``, ``R(k)`` = 1448 rounds
+2048 / sqrt(2), and the output can differ from that quotient by up to 5
+units. The largest magnitude is 30,720, so it fits 16 bits.
 
 Scale memories
 ~~~~~~~~~~~~~~
@@ -208,7 +210,8 @@ The window check
 
 A trigger belongs to the capture that is running, or that ran last, when it
 is accepted. Captures are numbered by an 8-bit epoch that counts capture
-requests since the core reset. Epoch 0 means that no capture was requested.
+requests since the core reset, from 1 to 255 and then 1 again. Epoch 0
+means that no capture was requested.
 For each beat of spectrum ``s`` of slice ``n`` the extractor takes, at the
 cycle in which it issues the beat, the slice's count ``D = st_done`` and wrap
 bit, and decides in this order:
@@ -232,8 +235,9 @@ both delays and the request's own round trip.
 
 A missing beat is sent as zero samples with ``out_tuser`` set, and the
 missing counter counts it. An entry of depth 0 sends zero samples with
-``out_tuser`` clear, without a read. A capture request changes the epoch at
-once, so all unread beats of triggers of an earlier capture go out as missing
+``out_tuser`` clear, without a read or the window check, so its beats never
+wait and are never missing. A capture request changes the epoch at once, so
+all other unread beats of triggers of an earlier capture go out as missing
 from then on. The slices start writing at least 128 cycles later, after every
 issued read has returned.
 
@@ -256,15 +260,20 @@ cycle stage
 9     extractor output register (FIFO write)
 ===== ========================================
 
-The round trip is 9 cycles against the bound of 11. An idle design takes 23
-cycles from a trigger's acceptance at ``trig_`` to its first output beat at
-``out_``: the round trip and 14 cycles of skid buffers, the extractor's port
-register, trigger queue, table read, address unit, window check and output
+At 2 or 3 lanes the unpack takes two phases, so the FIFO write is at cycle 10
+and the first beat leaves at ``o_`` 11 cycles after ``rq_valid``.
+
+The round trip is 9 cycles at 4 lanes and 10 at 2 or 3 lanes, against the
+bound of 11. An idle design takes 23 cycles at 4 lanes (24 at 2 or 3) from a
+trigger's acceptance at ``trig_`` to its first output beat at ``out_``: the
+round trip and 14 cycles of skid buffers, the extractor's port register,
+trigger queue, table read, address unit, window check and output
 register. Every slice has the same
 latency, so returns arrive in issue order. The extractor issues a beat only
 when it has reserved a place in its output FIFO, whose 16 beats cover the
 round trip and the registered ready from the top. With ``out_tready`` high the
-issue rate is one beat a cycle at 4 lanes and one in two cycles at 2 lanes.
+issue rate is one beat a cycle at 4 lanes and one in two cycles at 2 or 3
+lanes.
 
 Reads have priority at every single-port bank and scale memory. The
 extractor sends each slice at most one request in four cycles. The packer
@@ -333,6 +342,8 @@ What each reset does
 While the core is in reset, ``chN_tready`` and ``trig_tready`` are 0,
 ``out_tvalid`` is 0, and AXI accesses to core resources (depth table,
 extraction table, status and counters) complete with SLVERR and no effect.
+An access to a core resource in flight when the core reset starts ends either
+with SLVERR and no effect or with OKAY and its effect.
 After a core reset no capture has been requested (epoch 0), the depth table
 holds 4 bits on every channel, and every count is 0. The ring, scale and
 table memories keep their contents. A core reset alone does not touch the
@@ -343,7 +354,9 @@ While the AXI domain is in reset its ready outputs are 0 and the register
 file returns to its defaults, which turns capture off at the next stop point
 (below). That spectrum is still packed with the depth table and scales that
 the capture started with, because both are held in the core. An access to a
-core resource in flight when the AXI reset starts may complete or not.
+core resource in flight when the AXI reset starts may complete or not. A
+``CTRL`` write in flight may take effect or not, and a capture that it
+requests is then abandoned by the reset, with the new epoch kept.
 
 Capture control
 ---------------
@@ -382,7 +395,9 @@ spectrum, so all slices stop after the same spectrum. The capture stays busy
 until every slice has written its last word. A fall of ``CTRL.capture``
 before step 4 abandons the start, with the new epoch kept. Turning capture
 on again starts a new ring at spectrum 0. The ring stays readable after a
-stop until the next start.
+stop until the next start. ``CTRL.capture`` is followed as a level, so a
+request that has fallen again by the time the earlier capture has stopped
+requests nothing.
 
 Modes
 -----
@@ -1100,8 +1115,9 @@ they are the figures that verification checks against.
 ========================= ================================ ======================================
 quantity                  bound or need                    value
 ========================= ================================ ======================================
-read round trip           at most 11 cycles                9 cycles
-output FIFO               12 beats (14 at 11 cycles)       16 beats
+read round trip           at most 11 cycles                9 cycles (10 at 2 or 3 lanes)
+output FIFO               12 beats at 4 lanes              16 beats
+                          (14 at 11 cycles)
 bank write queue          2 words                          2 words
 ring span N, B = 8,192    raw capacity 32 spectra          31 (29 complete spectra readable)
 ring span N, B = 512      raw capacity 512 spectra         511 (the scale window limits)
@@ -1112,25 +1128,28 @@ window margin             a few tens of cycles of delay    one spectrum (256 cyc
 Round trip
 ~~~~~~~~~~
 
-The pipeline of section Pipeline and latencies takes 9 cycles from the
-extractor's request register to its output register, against the bound of 11.
-The two spare cycles are kept for registers that timing may need, for example
-on the longer routes of ``u_slice0`` and ``u_slice3``. Every slice must keep
-the same latency, so such a register goes into all four paths.
+The pipeline of section Pipeline and latencies takes 9 cycles at 4 lanes (10
+at 2 or 3 lanes) from the extractor's request register to its output register,
+against the bound of 11. The spare cycles are kept for registers that timing
+may need, for example on the longer routes of ``u_slice0`` and ``u_slice3``.
+Every slice must keep the same latency, so such a register goes into all four
+paths.
 
 Output FIFO
 ~~~~~~~~~~~
 
-A place in the FIFO is reserved when the request register loads (cycle 0) and
-filled at cycle 9. The beat can leave at the ``o_`` interface at cycle 10 at
-the earliest. The extractor registers ``o_ready`` at its port, so it sees the
-transfer at cycle 11, and the freed place can be reserved again at cycle 12.
-Each beat therefore holds a place for 12 cycles, and one issue per cycle needs
-12 places, or 14 if both spare registers are used. The top's output skid
-buffer drives ``o_ready`` from a register, which stays high while
-``out_tready`` is high, so it adds nothing to this loop. With 16 places two
-are spare. When ``out_tready`` falls no beat is lost, because no request is
-issued without a place. The FIFO fills and issue stops until places free up.
+At 4 lanes a place in the FIFO is reserved when the request register loads
+(cycle 0) and filled at cycle 9. The beat can leave at the ``o_`` interface at
+cycle 10 at the earliest (cycle 11 at 2 or 3 lanes). The extractor registers
+``o_ready`` at its port, so it sees the transfer at cycle 11, and the freed
+place can be reserved again at cycle 12. Each beat therefore holds a place for
+12 cycles, and one issue per cycle needs 12 places, or 14 if both spare
+registers are used. At 2 or 3 lanes a place is held one cycle longer, and one
+issue in two cycles needs 7 places. The top's output skid buffer drives
+``o_ready`` from a register, which stays high while ``out_tready`` is high, so
+it adds nothing to this loop. With 16 places two are spare. When
+``out_tready`` falls no beat is lost, because no request is issued without a
+place. The FIFO fills and issue stops until places free up.
 
 Write queues
 ~~~~~~~~~~~~

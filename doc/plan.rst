@@ -123,7 +123,11 @@ The first block after capture start uses the initial scale that the control
 register holds when the capture control takes it, in step 1 of the start
 (section Capture control). A change of the initial scale while an earlier
 capture still drains therefore reaches the new capture. Every later block uses the scale
-picked from the previous block's power.
+picked from the previous block's power. A channel that the block's last
+spectrum does not reach keeps its scale for the next block. A channel that
+the next block's first spectrum receives fewer than six cycles after the last
+spectrum did (both cut short) also keeps its scale, because its pick is not
+ready in time.
 
 Requantization and reconstruction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,6 +164,13 @@ Each accumulator file word holds the four 12-bit accumulators of one channel
 in bits [47:0] (input ``k`` in [12k+11:12k]) and its four current scale
 indices in bits [63:48]. Even channels are in one file and odd channels in
 the other, at row ``c >> 1``.
+
+A captured beat reads its channel's word when it enters the slice, and the
+power estimator writes the updated word back seven cycles later. After a cut
+spectrum a channel can come back within those seven cycles, from three cycles
+on. The read then misses the earlier visit's update, so the estimator takes
+that visit's word from the pipeline stage that holds it, and every update
+lands.
 
 Completion and status
 ~~~~~~~~~~~~~~~~~~~~~

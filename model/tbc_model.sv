@@ -294,6 +294,7 @@ package tbc_model_pkg;
     int acc[4][256][4];
     int file_scale[4][256][4];
     int last_used[4][256][4];
+    longint visit_at[4][256];
 
     // read-out
     tbc_trigger pending[$];
@@ -326,6 +327,8 @@ package tbc_model_pkg;
             scale_block[bank][n][i] = -1;
           end
         end
+      for (int n = 0; n < 4; n++)
+        for (int c = 0; c < 256; c++) visit_at[n][c] = -1000;
       ctrl_capture = 0;
       ctrl_scale = 8;
       scale_written_at.push_back(0);
@@ -720,7 +723,7 @@ package tbc_model_pkg;
       end
 
       if (c.state[n] == 1) begin
-        capture_beat(c, n, ch, data);
+        capture_beat(c, n, ch, data, t);
         if (ch == 255) end_spectrum(c, n, t);
       end
     endfunction
@@ -749,7 +752,7 @@ package tbc_model_pkg;
     endfunction
 
     // Power, scale and requantization of one captured beat
-    function void capture_beat(tbc_capture c, int n, int ch, bit [63:0] data);
+    function void capture_beat(tbc_capture c, int n, int ch, bit [63:0] data, longint t);
       int s;
       int block;
       bit first;
@@ -773,8 +776,12 @@ package tbc_model_pkg;
         x_q = int'($signed(data[16 * k + 8 +: 8]));
         // The first block takes the initial scale, every later one the
         // scale field of the channel's file word, which the last spectrum
-        // of a block sets to the picked index.
-        scale = (block == 0) ? c.init_scale : file_scale[n][ch][k];
+        // of a block sets to the picked index. A channel that comes back
+        // fewer than six cycles after its visit in the last spectrum keeps
+        // the scale of that visit.
+        if (block == 0) scale = c.init_scale;
+        else if (t - visit_at[n][ch] < 6) scale = last_used[n][ch][k];
+        else scale = file_scale[n][ch][k];
         power = x_i * x_i + x_q * x_q;
         acc[n][ch][k] = acc_update(acc[n][ch][k], power, first);
         file_scale[n][ch][k] = (s % 32 == 31) ? pick_scale(acc_value(acc[n][ch][k])) : scale;
@@ -801,6 +808,7 @@ package tbc_model_pkg;
         scales[bank][n][bslot][ch] = used;
         if (ch % 4 == 3) scale_group_written[bank][n][bslot][ch / 4] = 1;
       end
+      visit_at[n][ch] = t;
     endfunction
 
     // scale index picked for the next block (for checks against hand values)

@@ -87,6 +87,11 @@ module tbc_slice (
     wire         acc_write;
     wire [7:0]   acc_write_channel;
     wire [63:0]  acc_write_data;
+    wire [15:0]  write_scale;
+    wire         held_valid;
+    wire [7:0]   held_channel;
+    wire [63:0]  held_word;
+    wire [15:0]  file_scale;
 
     wire [15:0]  scale_used;
     wire [31:0]  record;
@@ -222,8 +227,13 @@ module tbc_slice (
         .ingest_channel     (ingest_channel),
         .ingest_block_first (ingest_block_first),
         .ingest_block_last  (ingest_block_last),
-        .acc_word           (acc_word[47:0]),
+        .acc_word           (acc_word),
         .scale_used         (scale_used),
+        .write_scale        (write_scale),
+        .held_valid         (held_valid),
+        .held_channel       (held_channel),
+        .held_word          (held_word),
+        .file_scale         (file_scale),
         .power_valid        (power_valid),
         .power_channel      (power_channel),
         .power_last         (power_last),
@@ -245,14 +255,18 @@ module tbc_slice (
         .power_level       (power_level),
         .acc_write         (acc_write),
         .acc_write_channel (acc_write_channel),
-        .acc_write_data    (acc_write_data)
+        .acc_write_data    (acc_write_data),
+        .write_scale       (write_scale),
+        .held_valid        (held_valid),
+        .held_channel      (held_channel),
+        .held_word         (held_word)
     );
 
     // requantizer
     tbc_slice_requant u_requant (
         .clk_ingest           (clk_ingest),
         .beat_data            (beat_data),
-        .acc_scale            (acc_word[63:48]),
+        .acc_scale            (file_scale),
         .ingest_block_initial (ingest_block_initial),
         .initial_scale        (initial_scale),
         .depth                (depth),

@@ -2,8 +2,9 @@
 // Every captured beat adds I*I + Q*Q of each input to a 12-bit floating-point
 // accumulator (exponent in [11:8], mantissa in [7:0]) that the accumulator
 // files hold per channel. The squares take four stages and the update four
-// more (unpack, add, leading-one detect, normalize). A channel comes back
-// only 256 beats later, so the file needs no bypass.
+// more (unpack, add, leading-one detect, normalize). After a short spectrum a
+// channel can come back 3 to 7 cycles after its last visit, before that
+// visit's word is in the file, so the word is forwarded from the pipeline.
 module tbc_slice_power (
     input  wire        clk,
     input  wire        clk_ingest,
@@ -15,9 +16,15 @@ module tbc_slice_power (
     input  wire [7:0]  ingest_channel,
     input  wire        ingest_block_first,
     input  wire        ingest_block_last,
-    input  wire [47:0] acc_word,
+    input  wire [63:0] acc_word,
 
     input  wire [15:0] scale_used,
+    input  wire [15:0] write_scale,
+    input  wire        held_valid,
+    input  wire [7:0]  held_channel,
+    input  wire [63:0] held_word,
+
+    output wire [15:0] file_scale,
 
     output reg         power_valid,
     output reg  [7:0]  power_channel,
@@ -64,6 +71,11 @@ module tbc_slice_power (
     reg  [15:0] scale_c7;
     reg  [47:0] acc_c3;
     reg  [47:0] acc_c4;
+    reg         near3_c3;
+    reg         near3_c4;
+    reg         near4_c3;
+    reg         near4_c4;
+    reg         near5_c3;
 
     // valid chain
     always @(posedge clk) begin
@@ -109,8 +121,34 @@ module tbc_slice_power (
         scale_c6 <= scale_c5;
         scale_c7 <= scale_c6;
         power_scale <= scale_c7;
-        acc_c3 <= acc_word;
-        acc_c4 <= acc_c3;
+    end
+
+    // Forwarding. A visit d cycles back (d = 3 to 7) is in stage c(2 + d)
+    // while the new one is in c2. The nearest visit wins, and the stage
+    // that takes its word overrides the earlier ones. For d = 3 to 5 the
+    // pick of a last spectrum is not ready yet, so we forward the scale
+    // that the visit used and the channel keeps it for the next block.
+    wire near3 = valid_c5 && (channel_c5 == ingest_channel);
+    wire near4 = valid_c6 && (channel_c6 == ingest_channel);
+    wire near5 = valid_c7 && (channel_c7 == ingest_channel);
+    wire near6 = power_valid && (power_channel == ingest_channel);
+    wire near7 = held_valid && (held_channel == ingest_channel);
+
+    assign file_scale = near3 ? scale_c5 :
+                        near4 ? scale_c6 :
+                        near5 ? scale_c7 :
+                        near6 ? write_scale :
+                        near7 ? held_word[63:48] :
+                        acc_word[63:48];
+
+    always @(posedge clk_ingest) begin
+        near3_c3 <= near3;
+        near3_c4 <= near3_c3;
+        near4_c3 <= near4;
+        near4_c4 <= near4_c3;
+        near5_c3 <= near5;
+        acc_c3 <= near6 ? power_acc : near7 ? held_word[47:0] : acc_word[47:0];
+        acc_c4 <= near5_c3 ? power_acc : acc_c3;
     end
 
     genvar j;
@@ -163,7 +201,14 @@ module tbc_slice_power (
             // power and unpacked accumulator
             always @(posedge clk_ingest) begin
                 power[16*i +: 16] <= pair_square[16*i +: 16] + {3'd0, pair_cross[8*i +: 8], 5'd0};
-                unpacked[21*i +: 21] <= first_c4 ? 21'd0 : {13'd0, acc_mantissa} << acc_exponent;
+                if (first_c4)
+                    unpacked[21*i +: 21] <= 21'd0;
+                else if (near3_c4)
+                    unpacked[21*i +: 21] <= level;
+                else if (near4_c4)
+                    unpacked[21*i +: 21] <= power_level[21*i +: 21];
+                else
+                    unpacked[21*i +: 21] <= {13'd0, acc_mantissa} << acc_exponent;
             end
 
             // add

@@ -1,7 +1,9 @@
 // Scale selector and accumulator write-back of the slice.
 // At the last spectrum of a block each input gets the largest scale index k
 // whose threshold T(k) = floor(2^32 / G(k)^2) is not below the block power,
-// or 0 if there is none. Every captured beat writes its channel word back.
+// or 0 if there is none. Every captured beat writes its channel word back
+// straight from the power estimator's last stage, and we keep the word one
+// more cycle for a read of the same row at the edge of the write.
 module tbc_slice_scale_select (
     input  wire        clk,
     input  wire        clk_ingest,
@@ -14,9 +16,14 @@ module tbc_slice_scale_select (
     input  wire [47:0] power_acc,
     input  wire [83:0] power_level,
 
-    output reg         acc_write,
-    output reg  [7:0]  acc_write_channel,
-    output reg  [63:0] acc_write_data
+    output wire        acc_write,
+    output wire [7:0]  acc_write_channel,
+    output wire [63:0] acc_write_data,
+    output wire [15:0] write_scale,
+
+    output reg         held_valid,
+    output reg  [7:0]  held_channel,
+    output reg  [63:0] held_word
 );
 
     // thresholds T(k), k = 1 to 15
@@ -79,17 +86,23 @@ module tbc_slice_scale_select (
     endgenerate
 
     // write-back
+    assign write_scale = power_last ? picked : power_scale;
+    assign acc_write = power_valid;
+    assign acc_write_channel = power_channel;
+    assign acc_write_data = {write_scale, power_acc};
+
+    // word just written
     always @(posedge clk) begin
         if (!rst_n)
-            acc_write <= 1'b0;
+            held_valid <= 1'b0;
         else
-            acc_write <= power_valid;
+            held_valid <= power_valid;
     end
 
-    // Pure data, qualified by acc_write
+    // Pure data, qualified by held_valid
     always @(posedge clk_ingest) begin
-        acc_write_channel <= power_channel;
-        acc_write_data <= {power_last ? picked : power_scale, power_acc};
+        held_channel <= power_channel;
+        held_word <= acc_write_data;
     end
 
 endmodule

@@ -150,9 +150,13 @@ largest magnitude is 30,720, so it fits 16 bits.
 Scale memories
 ~~~~~~~~~~~~~~
 
-The scale used for a block is written into the scale memories when it is
-used, during the first spectrum of the block, so the slot of block ``b - 8``
-is overwritten from the first beat of block ``b``. Each channel and block has
+The scale used for a block is written into the scale memories as the block
+first reaches each channel, so the slot of block ``b - 8`` is overwritten from
+the first beat of block ``b``. A group of four channels is written when a
+spectrum reaches further into it than any earlier spectrum of the block, which
+at full length happens once, in the first spectrum. A group that a cut
+spectrum leaves short is written with the channels it received when the cut
+is seen. Each channel and block has
 16 bits (input ``k`` in bits [4k+3:4k]). The two 256 x 64 memories are
 addressed by ``{b mod 8, c[7:3]}``. Memory ``c[2]`` holds the channel, in
 lane ``c[1:0]`` of the 64-bit word. Eight blocks, 256 spectra, are held.
@@ -420,8 +424,8 @@ in the cycles that load them:
 registers                           flops  enable                open at
                                                                  full load
 =================================== ====== ===================== ==========
-slice: scale writer's lanes and     192    ``collect``           3.1%
-queue words
+slice: scale writer's lanes, reach  209    ``load``              3.1%
+and queue words
 slice: write-queue data, place 0    128    the place takes a     22%
                                            word that will be
                                            valid
@@ -1155,9 +1159,12 @@ so each slice sees at most one read in four cycles, and reads have priority.
 In the worst case two words arrive in consecutive cycles and a read holds the
 bank in the second, so both wait and then drain in the next two cycles, before
 another read can come. Two words are exactly enough. The scale memories are
-written once per four channels in the first spectrum of a block, alternating
-between the two memories, so each sees at most one write in eight cycles and
-its one-word queue is enough.
+written once per four channels as a block first reaches them, alternating
+between the two memories, so at full length each sees one write in eight
+cycles. Cut spectra can bring two writes to one memory three cycles apart (a
+short group written at the cut and the same group completed by the next
+spectrum). A write that a read holds up goes in the next cycle, because reads
+come at most one in four cycles, so the one-word queue is still enough.
 
 Ring span
 ~~~~~~~~~

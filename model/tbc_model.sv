@@ -282,12 +282,11 @@ package tbc_model_pkg;
     int unsigned codes[2][4][CODE_SLOTS][256];
     int code_capture[2][4][CODE_SLOTS];
     int code_spectrum[2][4][CODE_SLOTS];
-    // Records of channels that a spectrum cut short did not receive, and
-    // scale words whose four channels did not all arrive in the first
-    // spectrum of the block, hold old contents and are not checked.
+    // Records of channels that a spectrum cut short did not receive hold
+    // old contents and are not checked.
     int code_received[2][4][CODE_SLOTS];
     bit [15:0] scales[2][4][SCALE_SLOTS][256];
-    bit scale_group_written[2][4][SCALE_SLOTS][64];
+    bit scale_known[2][4][SCALE_SLOTS][256];
     int scale_capture[2][4][SCALE_SLOTS];
     int scale_block[2][4][SCALE_SLOTS];
     // accumulator file words: accumulators and the scale field
@@ -803,11 +802,11 @@ package tbc_model_pkg;
         if (ch == 0) begin
           scale_capture[bank][n][bslot] = c.id;
           scale_block[bank][n][bslot] = block;
-          for (int i = 0; i < 64; i++) scale_group_written[bank][n][bslot][i] = 0;
+          for (int i = 0; i < 256; i++) scale_known[bank][n][bslot][i] = 0;
         end
-        scales[bank][n][bslot][ch] = used;
-        if (ch % 4 == 3) scale_group_written[bank][n][bslot][ch / 4] = 1;
       end
+      scales[bank][n][bslot][ch] = used;
+      scale_known[bank][n][bslot][ch] = 1;
       visit_at[n][ch] = t;
     endfunction
 
@@ -992,7 +991,7 @@ package tbc_model_pkg;
         note($sformatf("no scales of block %0d of slice %0d", s >> 5, n));
         return data;
       end
-      if (ch >= code_received[bank][n][slot] || !scale_group_written[bank][n][bslot][ch / 4]) begin
+      if (ch >= code_received[bank][n][slot] || !scale_known[bank][n][bslot][ch]) begin
         unknown = 1;
         return data;
       end

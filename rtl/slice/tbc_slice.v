@@ -307,6 +307,7 @@ module tbc_slice (
         .rst_n              (reset_n),
         .ingest_capture     (ingest_capture),
         .ingest_block_first (ingest_block_first),
+        .ingest_end_before  (ingest_end_before),
         .ingest_channel     (ingest_channel),
         .ingest_slot        (ingest_slot),
         .scale_used         (scale_used),

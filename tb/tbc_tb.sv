@@ -2077,6 +2077,74 @@ module tbc_tb;
     end
   endtask
 
+  // Short spectra
+
+  // Cut spectrum s of the running capture to the given number of beats on
+  // every stream. The next beat starts spectrum s + 1 with tuser.
+  task automatic cut_spectrum(input int s, input int beats);
+    longint base;
+    base = (m.current().first_input[0] - 1 + s) * 256;
+    if (beat_next[0] > base + beats) fail($sformatf("spectrum %0d passed before its cut", s));
+    skip_from = base + beats;
+    skip_to = base + 256;
+    for (int n = 0; n < 4; n++)
+      while (beat_next[n] < skip_to) @(negedge clk);
+    skip_from = -1;
+  endtask
+
+  task automatic test_short_spectra();
+    watchdog_cycles = 120000;
+    for (int c = 0; c < 256; c++) signal_of[c] = SIGNAL_LEVELS;
+    for (int j = 0; j < 4; j++) write_entry(0, j, j, 0, 9);
+    end_page(0, 4);
+    for (int j = 0; j < 10; j++) write_entry(1, j, j, 0, 2);
+    end_page(1, 10);
+    for (int j = 0; j < 3; j++) write_entry(2, j, j, 0, 2);
+    end_page(2, 3);
+    for (int j = 0; j < 4; j++) write_entry(3, j, 8 + j, 0, 1);
+    end_page(3, 4);
+    start_capture(3);
+
+    // Each trigger waits for its spectra and reads them as they complete.
+    send_trigger(32, 0);
+    send_trigger(64, 1);
+    send_trigger(96, 2);
+    send_trigger(129, 3);
+
+    // The last spectrum of block 0 and the first of block 1 at 8 beats, so
+    // channels 0 to 7 come back in the cycle in which their word is written.
+    cut_spectrum(31, 8);
+    cut_spectrum(32, 8);
+
+    // Cuts of 3 to 7 beats inside block 1, one forwarding distance each. The
+    // picks for block 2 hang on every update.
+    cut_spectrum(42, 3);
+    cut_spectrum(46, 4);
+    cut_spectrum(50, 5);
+    cut_spectrum(54, 6);
+    cut_spectrum(58, 7);
+
+    // Block 3 begins 6 beats after a cut last spectrum, so channels 0 to 5
+    // get their picks in time. Its first spectrum then leaves scale group 0
+    // short, and three more 3-beat spectra run back to back.
+    cut_spectrum(95, 6);
+    cut_spectrum(96, 3);
+    cut_spectrum(100, 3);
+    cut_spectrum(101, 3);
+    cut_spectrum(102, 3);
+
+    // Block 4 begins 3 beats after a cut last spectrum, so channels 0 to 2
+    // keep their scale. Its first spectrum ends at channel 7, so channels 8
+    // and later are first reached in spectrum 129.
+    cut_spectrum(127, 3);
+    cut_spectrum(128, 8);
+
+    wait_drain();
+    stop_capture();
+    check_counters();
+    reg_write(ADDR_STATUS_CLEAR, 32'h0000_0002);
+  endtask
+
   // Start-up and selection
 
   initial begin
@@ -2186,6 +2254,7 @@ module tbc_tb;
       "registers": test_registers();
       "resets": test_resets();
       "review": test_review();
+      "short_spectra": test_short_spectra();
       default: fail({"unknown test ", test_name});
     endcase
 

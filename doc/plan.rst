@@ -207,8 +207,9 @@ The window check
 ~~~~~~~~~~~~~~~~
 
 A trigger belongs to the capture that is running, or that ran last, when it
-is accepted. Captures are numbered by an 8-bit epoch that counts capture
-requests since the core reset. Epoch 0 means that no capture was requested.
+is accepted at the ``trig_`` handshake. Captures are numbered by an 8-bit
+epoch that counts capture requests since the core reset. Epoch 0 means that
+no capture was requested.
 For each beat of spectrum ``s`` of slice ``n`` the extractor takes, at the
 cycle in which it issues the beat, the slice's count ``D = st_done`` and wrap
 bit, and decides in this order:

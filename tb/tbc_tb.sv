@@ -2077,6 +2077,40 @@ module tbc_tb;
     end
   endtask
 
+  // Requests that meet at the ports
+
+  task automatic test_request_edges();
+    int d;
+    watchdog_cycles = 60000;
+
+    // Triggers still in the top's skid buffer at a capture request belong to
+    // the capture that ran when they were taken. Every beat of theirs not
+    // issued before the request goes out missing, even once the new capture
+    // holds their spectrum.
+    write_entry(0, 0, 185, 0, 1);
+    end_page(0, 1);
+    ingest_run();
+    wait_cycles(300);
+    start_capture(8);
+    wait_done(10);
+    stop_capture();
+    d = done_now();
+    ingest_stop_at(next_at_channel(64));
+    ready_mode = 2;
+    for (int i = 0; i < 12; i++) send_trigger(d - 2, 0);
+    wait_cycles(300);
+    if (trig_tready) fail("bench: trigger port still ready with the output stalled");
+    set_ctrl(1, 8);
+    wait_cycles(400);
+    ready_mode = 0;
+    wait_cycles(CAPTURE_SETTLE_CYCLES - 400);
+    ingest_run();
+    wait_done(d);
+    wait_drain();
+    check_counters();
+    stop_capture();
+  endtask
+
   // Start-up and selection
 
   initial begin
@@ -2186,6 +2220,7 @@ module tbc_tb;
       "registers": test_registers();
       "resets": test_resets();
       "review": test_review();
+      "request_edges": test_request_edges();
       default: fail({"unknown test ", test_name});
     endcase
 

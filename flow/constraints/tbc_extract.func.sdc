@@ -33,8 +33,8 @@ set_load 5 [all_outputs]
 set core [at_mean_arrival clk]
 
 # Trigger
-set_input_delay {*}$core -max 575 [get_ports {trg_valid trg_data*}]
-set_input_delay {*}$core -min 0 [get_ports {trg_valid trg_data*}]
+set_input_delay {*}$core -max 575 [get_ports {trg_valid trg_data* trg_epoch*}]
+set_input_delay {*}$core -min 0 [get_ports {trg_valid trg_data* trg_epoch*}]
 set_output_delay {*}$core -max 575 [get_ports trg_ready]
 set_output_delay {*}$core -min 0 [get_ports trg_ready]
 

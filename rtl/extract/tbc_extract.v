@@ -21,6 +21,7 @@ module tbc_extract #(
     input  wire         trg_valid,
     output wire         trg_ready,
     input  wire [33:0]  trg_data,
+    input  wire [7:0]   trg_epoch,
 
     input  wire [7:0]   cfg_epoch,
     input  wire         cfg_running,
@@ -183,7 +184,7 @@ module tbc_extract #(
         .trg_valid  (trg_valid),
         .trg_ready  (trg_ready),
         .trg_data   (trg_data),
-        .cfg_epoch  (cfg_epoch),
+        .trg_epoch  (trg_epoch),
         .accepted   (queue_accepted),
         .head_valid (queue_valid),
         .head_count (head_count),

@@ -1,5 +1,5 @@
-// Trigger port register and two-entry trigger queue, each trigger tagged
-// with the epoch at acceptance
+// Trigger port register and two-entry trigger queue, each trigger kept with
+// the epoch that the top gave it at acceptance
 //
 // The port register and the ready run on the free clock so that they follow
 // the port in every cycle. The ready counts the beat in the port register
@@ -13,7 +13,7 @@ module tbc_extract_trigger_queue (
     input  wire        trg_valid,
     output reg         trg_ready,
     input  wire [33:0] trg_data,
-    input  wire [7:0]  cfg_epoch,
+    input  wire [7:0]  trg_epoch,
     output reg         accepted,
 
     output wire        head_valid,
@@ -47,7 +47,7 @@ module tbc_extract_trigger_queue (
     // port data, read only behind accepted
     always @(posedge clk) begin
         if (take)
-            port_beat <= {cfg_epoch, trg_data};
+            port_beat <= {trg_epoch, trg_data};
     end
 
     // occupancy

@@ -520,30 +520,29 @@ module tbc_top (
     wire         trigger_valid;
     wire         trigger_ready;
     wire         trigger_pass;
-    wire [33:0]  trigger_data;
+    wire [41:0]  trigger_data;
     wire         result_valid;
     wire         result_ready;
     wire [127:0] result_data;
     wire         result_last;
     wire         result_user;
 
-    tbc_skid_buffer #(.WIDTH(34)) u_trigger (
+    // Each trigger takes the epoch of its trig_ handshake along, because the
+    // buffer can still hold two triggers when a capture request arrives.
+    tbc_skid_buffer #(.WIDTH(42)) u_trigger (
         .clk         (clk),
         .rst_n       (trigger_reset_n),
         .test_enable (test_enable),
         .in_valid    (trig_tvalid),
         .in_ready    (trig_tready),
-        .in_data     (trig_tdata[33:0]),
+        .in_data     ({epoch, trig_tdata[33:0]}),
         .out_valid   (trigger_valid),
         .out_ready   (trigger_ready & trigger_pass),
         .out_data    (trigger_data)
     );
 
     // Triggers are held back while the spectrum length runs and for two
-    // cycles after, so that no trigger of the new epoch meets the old B. The
-    // hold is a register, so the extractor sees the epoch one cycle late too:
-    // a trigger taken in the cycle of a capture request is then tagged with
-    // the old epoch and goes out as missing.
+    // cycles after, so that no trigger of the new epoch meets the old B.
     reg length_run_d1;
     reg length_run_d2;
     reg trigger_pass_q;
@@ -587,7 +586,8 @@ module tbc_top (
         .scan_out          (scan_out[83:64]),
         .trg_valid         (trigger_valid & trigger_pass),
         .trg_ready         (trigger_ready),
-        .trg_data          (trigger_data),
+        .trg_data          (trigger_data[33:0]),
+        .trg_epoch         (trigger_data[41:34]),
         .cfg_epoch         (extract_epoch),
         .cfg_running       (busy),
         .cfg_spectrum_bits (spectrum_bits),

@@ -121,9 +121,9 @@ An entry is 64 bits wide, so a write of ``TABLE_LO`` goes to a staging
 register in the AXI domain and a write of ``TABLE_HI`` writes the staging
 register and the new high word into the entry together. The staging register
 is shared by all entries: a high write always pairs with the last low write.
-A read of either word reads the entry from the table. The table walker has
-priority at the table's single port, so a table access waits at most one
-entry read.
+A read of either word reads the entry from the table. A table access has
+priority over the table walker at the table's single port, so it never waits
+for an entry read.
 
 Where requests meet
 -------------------

@@ -2079,6 +2079,64 @@ module tbc_tb;
 
   // Requests that meet at the ports
 
+  // A table write cut by a core reset n cycles after its handshake must end
+  // with SLVERR and the old entry, or with OKAY and the new one. A trigger on
+  // a page of 64 short entries keeps the walker reading the table meanwhile,
+  // in either phase of its reads against the write.
+  task automatic table_write_cuts();
+    int wrong;
+    wrong = 0;
+    for (int i = 0; i < 64; i++) write_entry(1, i, 4 * i + 1, 0, 1);
+    for (int k = 0; k < 26; k++) begin
+      int n;
+      int index;
+      int resp;
+      int read_resp;
+      bit [31:0] low;
+      bit [31:0] high;
+      bit [63:0] old_entry;
+      bit [63:0] new_entry;
+      bit [63:0] entry;
+      bit good;
+      n = k / 2;
+      index = 192 + k;
+      old_entry = {random32(), random32()};
+      new_entry = {random32(), random32()};
+      write_entry_raw(index, old_entry);
+      expect_write(ADDR_TABLE + 16'(8 * index), new_entry[31:0], 4'hf, RESP_OKAY);
+      resp = RESP_ABORTED;
+      while (!axi_phase) @(negedge clk);
+      wait_cycles(k % 2);
+      send_trigger(0, 1);
+      fork
+        raw_write(ADDR_TABLE + 16'(8 * index + 4), new_entry[63:32], resp);
+        begin
+          while (!s_axil_awvalid) @(negedge clk);
+          while (!aw_done) @(negedge clk);
+          while (cycle < aw_at + n) @(negedge clk);
+          core_reset_begin();
+          wait_cycles(RESET_CYCLES);
+          core_reset_end();
+        end
+      join
+      wait_cycles(20);
+
+      raw_read(ADDR_TABLE + 16'(8 * index), low, read_resp);
+      if (read_resp != RESP_OKAY) fail("TABLE_LO read after a core reset");
+      raw_read(ADDR_TABLE + 16'(8 * index + 4), high, read_resp);
+      if (read_resp != RESP_OKAY) fail("TABLE_HI read after a core reset");
+      entry = {high, low};
+      good = (resp == RESP_SLVERR && entry == old_entry) || (resp == RESP_OKAY && entry == new_entry);
+      if (verbose || !good)
+        $display("request_edges: reset %0d cycles after TABLE_HI, walk phase %0d: response %0d, entry %h, old %h, new %h",
+                 n, k % 2, resp, entry, old_entry, new_entry);
+      if (!good) wrong++;
+      m.table_write(index, entry);
+    end
+    if (wrong != 0)
+      fail($sformatf("%0d table writes cut by a core reset ended neither SLVERR and old nor OKAY and new", wrong));
+  endtask
+
   task automatic test_request_edges();
     int d;
     watchdog_cycles = 60000;
@@ -2109,6 +2167,8 @@ module tbc_tb;
     wait_drain();
     check_counters();
     stop_capture();
+
+    table_write_cuts();
   endtask
 
   // Start-up and selection

@@ -1,8 +1,8 @@
 // Extraction table walker and the configuration access to the table
 //
 // The walker reads the page of the trigger at the head of the queue at most
-// every second cycle, so a configuration access waits for at most one entry
-// read, and stays at most four entries ahead of the beat sequencer. The
+// every second cycle and stays at most four entries ahead of the beat
+// sequencer. A configuration access goes ahead of the walk. The
 // trigger is popped when the entry with length 0, or entry 63, comes out of
 // the memory, and a read already issued behind that entry is dropped by its
 // generation bit.
@@ -73,9 +73,13 @@ module tbc_extract_walker (
     reg        served;
     reg        granted;
 
-    // port arbitration, walker first
-    wire walk_read = head_valid & !stopped & !read_last & (outstanding < SLOTS);
-    wire grant = request & !served & !walk_read;
+    // port arbitration, configuration access first
+    // A request is granted in its first cycle in the request register, and
+    // never in the first cycle of the reset, so the top can tell from its
+    // own view of the reset whether a table write cut by it was carried out.
+    wire waiting = request & !served;
+    wire walk_read = head_valid & !stopped & !read_last & (outstanding < SLOTS) & !waiting;
+    wire grant = waiting & rst_n;
 
     assign table_enable = walk_read | grant;
     assign table_write = grant & request_write;

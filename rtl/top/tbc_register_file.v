@@ -4,8 +4,10 @@
 // mapped address is a core resource, reached by a request that is held until
 // the core acknowledges it. The core keeps its acknowledge up until the
 // request falls, so a new request is raised only once the acknowledge of the
-// previous one is seen low. While the core is in reset a core access ends at
-// once with SLVERR, and a request already raised is withdrawn with SLVERR.
+// previous one, and any table request that an AXI reset left open, is seen
+// low. While the core is in reset a core access ends at once with SLVERR. A
+// request already raised is withdrawn, with OKAY if it is a table write that
+// the extractor still carries out and SLVERR otherwise.
 module tbc_register_file (
     input  wire        clk,
     input  wire        rst_n,
@@ -27,7 +29,9 @@ module tbc_register_file (
     output reg         core_request,
     input  wire        core_ack,
     input  wire        core_error,
-    input  wire [31:0] core_rdata
+    input  wire [31:0] core_rdata,
+    input  wire        table_request,
+    input  wire        table_write
 );
 
     localparam IDLE       = 2'd0;
@@ -37,6 +41,7 @@ module tbc_register_file (
     localparam [31:0] ID_VALUE = 32'h5442_4331;
 
     reg [1:0] state;
+    reg       table_committed;
 
     // address decode
     wire        aligned;
@@ -100,6 +105,7 @@ module tbc_register_file (
             initial_scale <= 4'd8;
             table_low     <= 32'd0;
             core_request  <= 1'b0;
+            table_committed <= 1'b0;
         end else begin
             access_done <= 1'b0;
 
@@ -124,17 +130,26 @@ module tbc_register_file (
                 access_done  <= 1'b1;
                 access_error <= 1'b1;
                 state        <= IDLE;
-            end else if (core_pending && !core_ack) begin
-                core_request <= 1'b1;
-                state        <= CORE_WAIT;
+            end else if (core_pending && !core_ack && !table_request) begin
+                core_request    <= 1'b1;
+                table_committed <= 1'b0;
+                state           <= CORE_WAIT;
             end else if (core_pending) begin
                 state        <= CORE_START;
+            end
+
+            // A table write that the core passes on while its reset is still
+            // high here lands in the table even if the reset then cuts its
+            // acknowledge. The extractor grants it by the cycle after we see
+            // it, and its own reset comes a cycle later than ours.
+            if (state == CORE_WAIT && core_reset_n && table_request && table_write) begin
+                table_committed <= 1'b1;
             end
 
             if (state == CORE_WAIT && !core_reset_n) begin
                 core_request <= 1'b0;
                 access_done  <= 1'b1;
-                access_error <= 1'b1;
+                access_error <= !table_committed;
                 state        <= IDLE;
             end else if (state == CORE_WAIT && core_ack) begin
                 core_request <= 1'b0;

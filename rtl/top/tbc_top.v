@@ -133,6 +133,8 @@ module tbc_top (
     wire        core_ack;
     wire        core_error;
     wire [31:0] core_rdata;
+    wire        table_request;
+    wire        table_write;
 
     tbc_axil_slave u_axil_slave (
         .clk            (clk_axi),
@@ -182,7 +184,9 @@ module tbc_top (
         .core_request   (core_request),
         .core_ack       (core_ack),
         .core_error     (core_error),
-        .core_rdata     (core_rdata)
+        .core_rdata     (core_rdata),
+        .table_request  (table_request),
+        .table_write    (table_write)
     );
 
     // status from the partitions
@@ -214,8 +218,6 @@ module tbc_top (
     wire [3:0]   depth_index;
     wire [31:0]  depth_data;
     wire         clear_error;
-    wire         table_request;
-    wire         table_write;
     wire [7:0]   table_address;
     wire [63:0]  table_wdata;
     wire         table_ack;

@@ -125,9 +125,9 @@ An entry is 64 bits wide, so a write of ``TABLE_LO`` goes to a staging
 register in the AXI domain and a write of ``TABLE_HI`` writes the staging
 register and the new high word into the entry together. The staging register
 is shared by all entries: a high write always pairs with the last low write.
-A read of either word reads the entry from the table. The table walker has
-priority at the table's single port, so a table access waits at most one
-entry read.
+A read of either word reads the entry from the table. A table access has
+priority over the table walker at the table's single port, so it never waits
+for an entry read.
 
 Where requests meet
 -------------------
@@ -229,6 +229,7 @@ scan_out           out 20    scan chain outputs
 trg_valid          in  1     trigger valid
 trg_ready          out 1     trigger queue has room
 trg_data           in  34    [31:0] spectrum count, [33:32] page
+trg_epoch          in  8     epoch at the trigger's acceptance at ``trig_``
 cfg_epoch          in  8     current capture epoch (0: none)
 cfg_running        in  1     the capture is busy
 cfg_spectrum_bits  in  14    B

@@ -73,9 +73,7 @@
       "+test=registers",
       "+test=resets +seed=1",
       "+test=resets +seed=2 +verilator+rand+reset+2",
-      "+test=review",
-      "+test=short_spectra",
-      "+test=request_edges"
+      "+test=review,short_spectra,request_edges"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_extract"

@@ -140,6 +140,7 @@ module tbc_tb;
   real period_ns;
   longint cycle;
   longint watchdog_cycles;
+  longint watchdog_from;
   bit finished;
   tbc_model m;
   int unsigned rng;
@@ -326,7 +327,7 @@ module tbc_tb;
     beat_expect_t expected;
     bit ok;
     cycle++;
-    if (cycle > watchdog_cycles) fail("watchdog expired");
+    if (cycle - watchdog_from > watchdog_cycles) fail("watchdog expired");
 
     m.tick(cycle);
 
@@ -1095,7 +1096,6 @@ module tbc_tb;
     for (int n = 0; n < 4; n++) ingest_rate += real'(beat_taken[n] - taken_from[n]);
     ingest_rate = ingest_rate / (4.0 * real'(full_to - full_from));
     wait_drain();
-    measure_lanes = 0;
     lane_rate = 0.0;
     if (lane_cycles > 0) lane_rate = real'(lane_beats) * 4.0 / (real'(LANES) * real'(lane_cycles));
 
@@ -1209,7 +1209,6 @@ module tbc_tb;
     send_trigger(0, 1);
     send_trigger(0, 2);
     wait_drain();
-    statistics_on = 0;
 
     // full scale picks 0, -40 dBFS picks 12 and silence 15
     for (int n = 0; n < 4; n++)
@@ -2143,6 +2142,8 @@ module tbc_tb;
     stop_capture();
     check_counters();
     reg_write(ADDR_STATUS_CLEAR, 32'h0000_0002);
+  endtask
+
   // Requests that meet at the ports
 
   // A table write cut by a core reset n cycles after its handshake must end
@@ -2237,10 +2238,64 @@ module tbc_tb;
     table_write_cuts();
   endtask
 
+  // Several tests in one run
+
+  typedef string names_t[$];
+
+  function automatic names_t split_names(input string names);
+    names_t list;
+    int from;
+    from = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        list.push_back(names.substr(from, i - 1));
+        from = i + 1;
+      end
+    return list;
+  endfunction
+
+  task automatic stimulus_defaults();
+    for (int c = 0; c < 256; c++) signal_of[c] = SIGNAL_RANDOM;
+    user_period = 256;
+    gap_max = 0;
+    gap_left = 0;
+    skip_from = -1;
+    out_tready = 1;
+    ready_mode = 0;
+    ready_percent = 100;
+    burst_left = 0;
+    ready_chance = 100;
+    beats_seen = 0;
+    missing_seen = 0;
+    measure_lanes = 0;
+    statistics_on = 0;
+  endtask
+
+  // The streams stop with no beat on the bus, and start again from beat 0
+  // after both resets, as at power-up.
+  task automatic next_test();
+    wait_drain();
+    if (m.beats_pending() != 0) fail("beats outstanding at the end of a test");
+    freeze_streams();
+    wait_cycles(4);
+    for (int n = 0; n < 4; n++)
+      if (ch_tvalid[n]) fail("bench: a stream still has a beat on the bus");
+    both_reset();
+    for (int n = 0; n < 4; n++) begin
+      beat_next[n] = 0;
+      beat_limit[n] = 0;
+      beat_taken[n] = 0;
+    end
+    stimulus_defaults();
+    watchdog_from = cycle;
+    wait_cycles(4);
+  endtask
+
   // Start-up and selection
 
   initial begin
     int errors;
+    string tests[$];
     finished = 0;
     cycle = 0;
     test_name = "workload";
@@ -2252,11 +2307,11 @@ module tbc_tb;
     if (rng == 0) rng = 1;
     signal_seed = seed * 7919;
     watchdog_cycles = 400000;
+    watchdog_from = 0;
     m = new();
     errors = tbc_model_self_check();
     if (errors != 0) fail("reference model self-check");
 
-    for (int c = 0; c < 256; c++) signal_of[c] = SIGNAL_RANDOM;
     for (int n = 0; n < 4; n++) begin
       beat_next[n] = 0;
       beat_limit[n] = 0;
@@ -2267,18 +2322,11 @@ module tbc_tb;
       ch_tdata[n] = '0;
       ch_tuser[n] = 0;
     end
-    user_period = 256;
-    gap_max = 0;
-    gap_left = 0;
+    stimulus_defaults();
     trig_tvalid = 0;
     trig_tdata = '0;
     trigger_accepted = 0;
     trigger_last_accept = 0;
-    out_tready = 1;
-    ready_mode = 0;
-    ready_percent = 100;
-    burst_left = 0;
-    ready_chance = 100;
     test_mode = 0;
     scan_en = 0;
     scan_in = '0;
@@ -2290,8 +2338,6 @@ module tbc_tb;
     s_axil_wdata = 0;
     s_axil_wstrb = 4'hf;
     out_waiting = 0;
-    beats_seen = 0;
-    missing_seen = 0;
     last_trigger_seen = 0;
     measure_lanes = 0;
     lane_beats = 0;
@@ -2336,20 +2382,27 @@ module tbc_tb;
     wait_cycles(4);
     $asserton;
 
-    case (test_name)
-      "workload": test_workload();
-      "depths": test_depths();
-      "scales": test_scales();
-      "window": test_window();
-      "blocks": test_blocks();
-      "backpressure": test_backpressure();
-      "registers": test_registers();
-      "resets": test_resets();
-      "review": test_review();
-      "short_spectra": test_short_spectra();
-      "request_edges": test_request_edges();
-      default: fail({"unknown test ", test_name});
-    endcase
+    // A run may name several tests, separated by commas, since signoff takes
+    // twelve runs at most. Each test after the first starts from both
+    // resets with the streams held and the stimulus at its defaults.
+    tests = split_names(test_name);
+    foreach (tests[i]) begin
+      if (i > 0) next_test();
+      case (tests[i])
+        "workload": test_workload();
+        "depths": test_depths();
+        "scales": test_scales();
+        "window": test_window();
+        "blocks": test_blocks();
+        "backpressure": test_backpressure();
+        "registers": test_registers();
+        "resets": test_resets();
+        "review": test_review();
+        "short_spectra": test_short_spectra();
+        "request_edges": test_request_edges();
+        default: fail({"unknown test ", tests[i]});
+      endcase
+    end
 
     wait_drain();
     if (m.beats_pending() != 0) fail("beats outstanding at the end");

@@ -229,7 +229,8 @@ scan_out           out 20    scan chain outputs
 trg_valid          in  1     trigger valid
 trg_ready          out 1     trigger queue has room
 trg_data           in  34    [31:0] spectrum count, [33:32] page
-trg_epoch          in  8     epoch at the trigger's acceptance at ``trig_``
+trg_epoch          in  8     ``cfg_epoch``, or 0 for a trigger taken at ``trig_``
+                             before the last capture request
 cfg_epoch          in  8     current capture epoch (0: none)
 cfg_running        in  1     the capture is busy
 cfg_spectrum_bits  in  14    B

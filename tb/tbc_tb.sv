@@ -2214,6 +2214,18 @@ module tbc_tb;
     // holds their spectrum.
     write_entry(0, 0, 185, 0, 1);
     end_page(0, 1);
+
+    // MISSING counts a beat at its out_ handshake, not while the output skid
+    // buffer still holds it. No capture was requested, so every beat is
+    // missing.
+    ready_mode = 2;
+    send_trigger(5, 0);
+    wait_cycles(200);
+    reg_check(ADDR_MISSING, 1);
+    ready_mode = 0;
+    wait_drain();
+    reg_check(ADDR_MISSING, 1);
+
     ingest_run();
     wait_cycles(300);
     start_capture(8);
@@ -2225,6 +2237,7 @@ module tbc_tb;
     for (int i = 0; i < 12; i++) send_trigger(d - 2, 0);
     wait_cycles(300);
     if (trig_tready) fail("bench: trigger port still ready with the output stalled");
+    reg_check(ADDR_TRIGGERS, 1);
     set_ctrl(1, 8);
     wait_cycles(400);
     ready_mode = 0;

@@ -8,7 +8,8 @@
 module tbc_skid_buffer #(
     parameter WIDTH         = 64,
     parameter RESET_WIDTH   = 0,
-    parameter READY_LATENCY = 0
+    parameter READY_LATENCY = 0,
+    parameter MARK_BIT      = 0
 ) (
     input  wire             clk,
     input  wire             rst_n,
@@ -18,7 +19,9 @@ module tbc_skid_buffer #(
     input  wire [WIDTH-1:0] in_data,
     output reg              out_valid,
     input  wire             out_ready,
-    output reg  [WIDTH-1:0] out_data
+    output reg  [WIDTH-1:0] out_data,
+    output wire [2:0]       held,
+    output wire [2:0]       held_marked
 );
 
     localparam ENTRIES = READY_LATENCY + 1;
@@ -131,6 +134,21 @@ module tbc_skid_buffer #(
             end
         end
     endgenerate
+
+    // Entries held past the input handshake, in all and with the data bit
+    // MARK_BIT set, for counts that the user reads at the ports
+    reg [2:0] marked_count;
+    integer m;
+
+    always @(*) begin
+        marked_count = {2'd0, out_valid & out_data[MARK_BIT]};
+        for (m = 0; m < ENTRIES; m = m + 1)
+            if (m < skid_count)
+                marked_count = marked_count + {2'd0, skid_data[m][MARK_BIT]};
+    end
+
+    assign held = {1'b0, skid_count} + {2'd0, out_valid};
+    assign held_marked = marked_count;
 
     // assertions
     always @(posedge clk) begin

@@ -208,6 +208,10 @@ module tbc_top (
     wire        slice3_align_error;
     wire [31:0] missing_count;
     wire [31:0] trigger_count;
+    wire [2:0]  triggers_held;
+    wire [2:0]  missing_held;
+    wire [31:0] triggers_accepted;
+    wire [31:0] missing_sent;
     wire        align_error;
 
     assign align_error = slice0_align_error | slice1_align_error | slice2_align_error | slice3_align_error;
@@ -246,8 +250,8 @@ module tbc_top (
         .align_error   (align_error),
         .wrapped       (slice0_wrapped),
         .done_count    (slice0_done),
-        .missing_count (missing_count),
-        .trigger_count (trigger_count),
+        .missing_count (missing_sent),
+        .trigger_count (triggers_accepted),
         .depth_table   (depth_table),
         .depth_write   (depth_write),
         .depth_index   (depth_index),
@@ -522,25 +526,25 @@ module tbc_top (
     wire         trigger_valid;
     wire         trigger_ready;
     wire         trigger_pass;
-    wire [41:0]  trigger_data;
+    wire [33:0]  trigger_data;
     wire         result_valid;
     wire         result_ready;
     wire [127:0] result_data;
     wire         result_last;
     wire         result_user;
 
-    // Each trigger takes the epoch of its trig_ handshake along, because the
-    // buffer can still hold two triggers when a capture request arrives.
-    tbc_skid_buffer #(.WIDTH(42)) u_trigger (
+    tbc_skid_buffer #(.WIDTH(34)) u_trigger (
         .clk         (clk),
         .rst_n       (trigger_reset_n),
         .test_enable (test_enable),
         .in_valid    (trig_tvalid),
         .in_ready    (trig_tready),
-        .in_data     ({epoch, trig_tdata[33:0]}),
+        .in_data     (trig_tdata[33:0]),
         .out_valid   (trigger_valid),
         .out_ready   (trigger_ready & trigger_pass),
-        .out_data    (trigger_data)
+        .out_data    (trigger_data),
+        .held        (triggers_held),
+        .held_marked ()
     );
 
     // Triggers are held back while the spectrum length runs and for two
@@ -566,7 +570,25 @@ module tbc_top (
 
     assign trigger_pass = trigger_pass_q;
 
-    tbc_skid_buffer #(.WIDTH(130), .RESET_WIDTH(2), .READY_LATENCY(1)) u_output (
+    // The buffer can still hold two triggers when a capture request changes
+    // the epoch. Those belong to the earlier capture, so they go on with
+    // epoch 0 and every beat of theirs is missing. They are the oldest ones
+    // held, so a count of them is enough.
+    reg  [1:0] triggers_stale;
+    wire       trigger_leaves;
+
+    assign trigger_leaves = trigger_valid & trigger_ready & trigger_pass;
+
+    always @(posedge clk) begin
+        if (!trigger_reset_n)
+            triggers_stale <= 2'd0;
+        else if (epoch != extract_epoch)
+            triggers_stale <= triggers_held[1:0] - {1'b0, trigger_leaves};
+        else if (trigger_leaves && triggers_stale != 2'd0)
+            triggers_stale <= triggers_stale - 2'd1;
+    end
+
+    tbc_skid_buffer #(.WIDTH(130), .RESET_WIDTH(2), .READY_LATENCY(1), .MARK_BIT(128)) u_output (
         .clk         (clk),
         .rst_n       (output_reset_n),
         .test_enable (test_enable),
@@ -575,8 +597,16 @@ module tbc_top (
         .in_data     ({result_last, result_user, result_data}),
         .out_valid   (out_tvalid),
         .out_ready   (out_tready),
-        .out_data    ({out_tlast, out_tuser, out_tdata})
+        .out_data    ({out_tlast, out_tuser, out_tdata}),
+        .held        (),
+        .held_marked (missing_held)
     );
+
+    // The extractor counts a trigger at its own port and a missing beat as it
+    // leaves, so the skid buffers' contents are taken into account to give
+    // the counts at the trig_ and out_ handshakes.
+    assign triggers_accepted = trigger_count + {29'd0, triggers_held};
+    assign missing_sent = missing_count - {29'd0, missing_held};
 
     // extractor
     tbc_extract u_extract (
@@ -588,8 +618,8 @@ module tbc_top (
         .scan_out          (scan_out[83:64]),
         .trg_valid         (trigger_valid & trigger_pass),
         .trg_ready         (trigger_ready),
-        .trg_data          (trigger_data[33:0]),
-        .trg_epoch         (trigger_data[41:34]),
+        .trg_data          (trigger_data),
+        .trg_epoch         (triggers_stale != 2'd0 ? 8'd0 : extract_epoch),
         .cfg_epoch         (extract_epoch),
         .cfg_running       (busy),
         .cfg_spectrum_bits (spectrum_bits),

@@ -71,7 +71,8 @@
       "+test=registers",
       "+test=resets +seed=1",
       "+test=resets +seed=2 +verilator+rand+reset+2",
-      "+test=review"
+      "+test=review",
+      "+test=cut_capture"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

@@ -132,7 +132,7 @@ channelizer's lane order from north to south, ``ch0_`` at the north next to
 ``chN_tdata[16k+15:16k]``, I in the low byte and Q in the high byte, both two's
 complement. ``chN_tuser`` is 1 on channel 0, and channels follow 0 to 255.
 ``chN_tready`` is 1 whenever the core is out of reset, so the channelizer is
-never stalled. The four streams must be in step within 64 beats, or the
+never stalled. Each stream must be within 64 beats of stream 0, or the
 slices do not start on the same spectrum. A start of spectrum at the wrong
 channel sets the alignment error in ``STATUS``.
 

@@ -371,18 +371,25 @@ capture has stopped, then
 2. sums the depth table into ``B`` and divides ``2^18 - 128`` by it (272
    cycles), while new triggers are held in the top's skid buffer so that no
    trigger of the new epoch meets the old ``B``,
-3. waits until stream 0 is 128 beats past a start of spectrum (its channel
-   counter is 128), and
-4. tells every slice to start at its own next start of spectrum.
+3. waits until the beat of stream 0's channel 128 arrives in a cycle in
+   which every stream is at channel 64 or more (the start point), and
+4. tells every slice to start at its own next start of spectrum after that
+   beat.
 
-Streams must be in step within 64 beats, so all slices start on the same
-spectrum. When ``CTRL.capture`` falls the control waits again for stream 0's
-channel 128 and tells every slice to stop at the end of its current
-spectrum, so all slices stop after the same spectrum. The capture stays busy
-until every slice has written its last word. A fall of ``CTRL.capture``
-before step 4 abandons the start, with the new epoch kept. Turning capture
-on again starts a new ring at spectrum 0. The ring stays readable after a
-stop until the next start.
+Each stream must be within 64 beats of stream 0. At the beat of stream 0's
+channel 128, a stream that is still in the same spectrum is then at channel
+64 or more, while one that has passed a spectrum cut short is below channel
+64 of the next. In that case the control waits for stream 0's next spectrum,
+so all slices start on the same spectrum. The slices act on every beat after
+the start point, so a start of spectrum on the very next beat of any stream
+already begins the capture. When ``CTRL.capture`` falls the control waits
+for the next such point (the stop point) and tells every slice to stop at
+the end of its current spectrum, so all slices stop after the same spectrum.
+A spectrum of stream 0 cut before the beat of its channel 128 gives no start
+or stop point. The capture stays busy until every slice has written its last
+word. A fall of ``CTRL.capture`` before step 4 abandons the start, with the
+new epoch kept. Turning capture on again starts a new ring at spectrum 0. The
+ring stays readable after a stop until the next start.
 
 Modes
 -----

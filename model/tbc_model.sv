@@ -268,9 +268,13 @@ package tbc_model_pkg;
     // tuser after the core reset on
     bit locked[4];
     int count[4];
+    int channel[4];           // channel of the last beat, -1 until locked
     longint input_spectrum[4];
 
-    // stream 0 at channel counter 128
+    // Start and stop points: stream 0's beat of channel 128 with every
+    // stream at channel 64 or more after the beats of that cycle
+    longint point_at;
+    longint point_spectrum;
     longint mark_start[$];
     longint mark_end[$];
     longint mark_spectrum[$];
@@ -358,8 +362,10 @@ package tbc_model_pkg;
       for (int n = 0; n < 4; n++) begin
         locked[n] = 0;
         count[n] = 0;
+        channel[n] = -1;
         input_spectrum[n] = 0;
       end
+      point_at = -1;
       mark_start.delete();
       mark_end.delete();
       mark_spectrum.delete();
@@ -564,6 +570,22 @@ package tbc_model_pkg;
     // Stream side
 
     function void tick(longint now);
+      if (point_at >= 0 && point_at < now) begin
+        bit ready;
+        ready = 1;
+        for (int n = 0; n < 4; n++) if (channel[n] < 64) ready = 0;
+        if (ready) begin
+          mark_start.push_back(point_at);
+          mark_end.push_back(NEVER);
+          mark_spectrum.push_back(point_spectrum);
+          while (mark_start.size() > 8) begin
+            void'(mark_start.pop_front());
+            void'(mark_end.pop_front());
+            void'(mark_spectrum.pop_front());
+          end
+        end
+        point_at = -1;
+      end
       for (int i = (captures.size() > 2) ? captures.size() - 2 : 0; i < captures.size(); i++)
         advance(captures[i], (i > 0) ? captures[i - 1] : null, now);
     endfunction
@@ -626,14 +648,14 @@ package tbc_model_pkg;
       end
     endfunction
 
-    // first cycle at which the control may see counter 128 at or after t
+    // first cycle at which the control may see a start or stop point at or after t
     function longint earliest_mark(longint t);
       foreach (mark_start[i])
         if (mark_end[i] + CONTROL_SKEW > t) return (mark_start[i] > t) ? mark_start[i] : t;
       return NEVER;
     endfunction
 
-    // The control acts at the first counter-128 state at or after a time in [lo, hi]
+    // The control acts at the first start or stop point at or after a time in [lo, hi]
     function bit resolve(longint lo, longint hi, longint now, output longint at_lo,
                          output longint at_hi, input string what);
       int early;
@@ -648,7 +670,7 @@ package tbc_model_pkg;
       end
       if (early < 0 || late < 0 || now < hi) return 0;
       if (mark_spectrum[early] != mark_spectrum[late]) begin
-        note($sformatf("%s point is not certain: the request window %0d..%0d spans a channel 128",
+        note($sformatf("%s point is not certain: the request window %0d..%0d spans a point",
                        what, lo, hi));
         return 0;
       end
@@ -669,19 +691,14 @@ package tbc_model_pkg;
       if (user) ch = 0;
       locked[n] = 1;
       count[n] = (ch + 1) & 255;
+      channel[n] = ch;
       if (ch == 0) input_spectrum[n]++;
 
       if (n == 0) begin
         if (mark_start.size() > 0 && mark_end[$] == NEVER) mark_end[$] = t;
-        if (count[0] == 128) begin
-          mark_start.push_back(t);
-          mark_end.push_back(NEVER);
-          mark_spectrum.push_back(input_spectrum[0]);
-          while (mark_start.size() > 8) begin
-            void'(mark_start.pop_front());
-            void'(mark_end.pop_front());
-            void'(mark_spectrum.pop_front());
-          end
+        if (ch == 128) begin
+          point_at = t;
+          point_spectrum = input_spectrum[0];
         end
       end
 

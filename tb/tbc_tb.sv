@@ -2077,6 +2077,97 @@ module tbc_tb;
     end
   endtask
 
+  // Cut spectra
+
+  // beat index that a stream reaches the given number of beats after index
+  function automatic longint index_after(longint index, int beats);
+    for (int i = 0; i < beats; i++) begin
+      if (index == skip_from) index = skip_to;
+      index++;
+    end
+    return index;
+  endfunction
+
+  // Pause the streams with stream 0 before beat index and stream n lead[n]
+  // beats ahead of it.
+  task automatic pause_streams(input longint index, input int lead[4]);
+    int guard;
+    for (int n = 0; n < 4; n++) beat_limit[n] = index_after(index, lead[n]);
+    for (int n = 0; n < 4; n++) begin
+      guard = 0;
+      while (beat_taken[n] != beat_limit[n]) begin
+        @(negedge clk);
+        if (++guard > 100000) fail("stream pause not reached");
+      end
+    end
+  endtask
+
+  // Cut spectrum k to the given length on every stream, ahead of stream 0
+  function automatic void cut_stream_spectrum(longint k, int length);
+    skip_from = 256 * k + length;
+    skip_to = 256 * (k + 1);
+  endfunction
+
+  // Capture stops and starts across a spectrum cut short while the streams
+  // are apart
+  task automatic test_cut_capture();
+    int code[256];
+    int lead[4];
+    longint k;
+    watchdog_cycles = 60000;
+
+    for (int c = 0; c < 256; c++) code[c] = (c < 253) ? 3 : 0;
+    set_depths(code);
+    for (int i = 0; i < 6; i++) write_entry(1, i, 51 * i, 0, 3);
+    end_page(1, 6);
+    write_entry(2, 0, 0, 0, 4);
+    write_entry(2, 1, 179, 0, 4);
+    write_entry(2, 2, 180, 0, 4);
+    write_entry(2, 3, 252, 0, 4);
+    end_page(2, 4);
+    lead = '{0, 32, 64, 16};
+    ingest_run();
+    start_capture(8);
+    wait_done(3);
+
+    // Stop across a spectrum cut at 180 beats, which stream 2 passes before
+    // stream 0's channel 128. The streams pause with stream 0 at channel 100
+    // and part there, to stay apart for the rest of the test.
+    k = beat_next[0] / 256 + 2;
+    cut_stream_spectrum(k, 180);
+    pause_streams(256 * k + 100, lead);
+    set_ctrl(0, 8);
+    wait_cycles(100);
+    ingest_run();
+    wait_capture_end();
+    send_trigger(done_now() - 3, 2);
+    check_counters();
+
+    // start across the same cut
+    k = beat_next[0] / 256 + 2;
+    cut_stream_spectrum(k, 180);
+    pause_streams(256 * k + 100, lead);
+    set_ctrl(1, 8);
+    wait_cycles(CAPTURE_SETTLE_CYCLES);
+    ingest_run();
+    wait_done(4);
+    send_trigger(0, 1);
+    check_counters();
+    stop_capture();
+
+    // start across a cut at 150 beats, which streams 1 and 2 pass first
+    k = beat_next[0] / 256 + 2;
+    cut_stream_spectrum(k, 150);
+    pause_streams(256 * k + 100, lead);
+    set_ctrl(1, 8);
+    wait_cycles(CAPTURE_SETTLE_CYCLES);
+    ingest_run();
+    wait_done(4);
+    send_trigger(0, 1);
+    check_counters();
+    skip_from = -1;
+  endtask
+
   // Start-up and selection
 
   initial begin
@@ -2186,6 +2277,7 @@ module tbc_tb;
       "registers": test_registers();
       "resets": test_resets();
       "review": test_review();
+      "cut_capture": test_cut_capture();
       default: fail({"unknown test ", test_name});
     endcase
 

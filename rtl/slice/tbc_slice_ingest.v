@@ -1,9 +1,10 @@
 // Ingest stage of the slice.
 // We register every beat, track its channel number from in_user and decide
 // whether it belongs to a captured spectrum. The capture starts at the first
-// start of spectrum after cfg_start and ends with the spectrum in which
-// cfg_stop arrives. A start of spectrum at any other channel sets the sticky
-// alignment error, restarts the count and cuts the current spectrum short.
+// start of spectrum from the cycle in which the port register holds
+// cfg_start and ends with the spectrum under way when it holds cfg_stop. A
+// start of spectrum at any other channel sets the sticky alignment error,
+// restarts the count and cuts the current spectrum short.
 module tbc_slice_ingest (
     input  wire        clk,
     input  wire        rst_n,
@@ -100,8 +101,12 @@ module tbc_slice_ingest (
     end
 
     // capture decisions
+    // A start of spectrum in the cycle of start_request already begins the
+    // capture, as one in the cycle of stop_request already ends it, so the
+    // slices act on exactly the beats after the capture control's point.
+    wire arm_now = start_request && !armed && !capturing;
     wire stop_seen = stopping || stop_request;
-    wire begin_capture = spectrum_start && armed && !stop_request;
+    wire begin_capture = spectrum_start && (armed || arm_now) && !stop_request;
     wire continue_capture = spectrum_start && capturing && !stop_seen;
     wire capture_spectrum = begin_capture || continue_capture;
     wire end_before = spectrum_start && in_spectrum;
@@ -116,10 +121,10 @@ module tbc_slice_ingest (
             stopping <= 1'b0;
             in_spectrum <= 1'b0;
         end else begin
-            if (start_request && !armed && !capturing)
-                armed <= 1'b1;
-            else if (begin_capture || stop_request)
+            if (begin_capture || stop_request)
                 armed <= 1'b0;
+            else if (arm_now)
+                armed <= 1'b1;
 
             if (begin_capture)
                 capturing <= 1'b1;
@@ -143,7 +148,7 @@ module tbc_slice_ingest (
     always @(posedge clk) begin
         if (!rst_n)
             initial_scale <= 4'd0;
-        else if (start_request && !armed && !capturing)
+        else if (arm_now)
             initial_scale <= scale_request;
     end
 

@@ -3,10 +3,10 @@
 // CTRL.capture is followed as a level, so a request that arrives while an
 // earlier capture is still draining is served once it has drained, and one
 // that is still up after a core reset starts a new capture. A request
-// increments the epoch, arms the slices and runs the spectrum length unit,
-// then the slices are started when stream 0 passes channel 128. A stop is
-// sent at channel 128 as well, so every slice ends on the same spectrum, and
-// the capture stays busy until no slice reports running.
+// increments the epoch, arms the slices and runs the spectrum length unit.
+// The slices are then started, and later stopped, at the beat of stream 0's
+// channel 128 in a cycle where every stream is at channel 64 or more, so no
+// stream has begun the next spectrum yet and every slice takes the same one.
 module tbc_capture_control (
     input  wire       clk,
     input  wire       rst_n,
@@ -14,8 +14,8 @@ module tbc_capture_control (
     input  wire       capture,
     input  wire [3:0] initial_scale,
 
-    input  wire       stream_beat,
-    input  wire       stream_user,
+    input  wire [3:0] stream_beat,
+    input  wire [3:0] stream_user,
 
     output wire       length_run,
     input  wire       length_done,
@@ -41,7 +41,6 @@ module tbc_capture_control (
     reg       capture_level;
     reg [7:0] channel;
     reg       channel_known;
-    reg       mid_spectrum;
     reg [2:0] settle;
 
     assign busy       = state != IDLE;
@@ -50,22 +49,52 @@ module tbc_capture_control (
     // stream 0 channel number
     wire [7:0] beat_channel;
 
-    assign beat_channel = stream_user ? 8'd0 : channel + 8'd1;
+    assign beat_channel = stream_user[0] ? 8'd0 : channel + 8'd1;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             channel       <= 8'd0;
             channel_known <= 1'b0;
-            mid_spectrum  <= 1'b0;
-        end else begin
-            mid_spectrum <= stream_beat && channel_known && beat_channel == 8'd128;
-
-            if (stream_beat && (channel_known || stream_user)) begin
-                channel       <= beat_channel;
-                channel_known <= 1'b1;
-            end
+        end else if (stream_beat[0] && (channel_known || stream_user[0])) begin
+            channel       <= beat_channel;
+            channel_known <= 1'b1;
         end
     end
+
+    // streams 1 to 3, channel number held at 64
+    wire [3:1] stream_far;
+
+    genvar n;
+
+    generate
+        for (n = 1; n < 4; n = n + 1) begin : g_stream
+            reg [6:0] held_channel;
+            reg       known;
+            wire      far_after_beat;
+
+            assign far_after_beat = !stream_user[n] && (held_channel[6] || &held_channel[5:0]);
+            assign stream_far[n] = known && (stream_beat[n] ? far_after_beat : held_channel[6]);
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    held_channel <= 7'd0;
+                    known        <= 1'b0;
+                end else if (stream_beat[n] && (known || stream_user[n])) begin
+                    known <= 1'b1;
+                    if (stream_user[n])
+                        held_channel <= 7'd0;
+                    else if (!held_channel[6])
+                        held_channel <= held_channel + 7'd1;
+                end
+            end
+        end
+    endgenerate
+
+    // The slices act on the beats after this one, with no cycle between, so
+    // none of them can begin a spectrum that this check has not seen.
+    wire point;
+
+    assign point = stream_beat[0] && !stream_user[0] && channel_known && channel == 8'd127 && &stream_far;
 
     // sequence
     always @(posedge clk) begin
@@ -115,7 +144,7 @@ module tbc_capture_control (
                     if (!capture_level) begin
                         settle <= 3'd7;
                         state  <= DRAIN;
-                    end else if (mid_spectrum) begin
+                    end else if (point) begin
                         start <= 1'b1;
                         state <= RUNNING;
                     end
@@ -128,7 +157,7 @@ module tbc_capture_control (
                 end
 
                 WAIT_STOP: begin
-                    if (mid_spectrum) begin
+                    if (point) begin
                         stop   <= 1'b1;
                         settle <= 3'd7;
                         state  <= DRAIN;

@@ -170,7 +170,9 @@ more than once as it fills. A spectrum is complete in a slice once the word
 that holds its last bit is in its bank (for ``B = 0``, once its last beat has
 passed the packer). Each slice counts its completed spectra in ``st_done``
 (32 bits, wrapping, cleared when a capture is requested) with a sticky bit
-``st_wrapped`` once it has wrapped.
+``st_wrapped`` once it has wrapped. The count steps at most once in three
+cycles. A read can hold back the last word of one spectrum until just before
+that of the next, and the later completion is then counted a few cycles late.
 
 Triggers and the extraction table
 ---------------------------------
@@ -356,11 +358,11 @@ spectrum still counts as complete and the ring still advances by ``B``, and
 the records of the channels it did not receive hold whatever the ring held
 before. The first ``tuser`` after a core reset only sets the count.
 
-Starts of spectrum must be at least three beats apart. A slice completes at
-most one spectrum in three cycles, because its status unit and its bank
-write queue are sized for full spectra, and two starts of spectrum one or
-two beats apart during a capture are outside the specification. Nothing
-checks this at the ports.
+Starts of spectrum must be at least three beats apart. A slice then
+completes at most one spectrum in three cycles on average, the rate for
+which its status unit and its bank write queue are sized, so two starts of
+spectrum one or two beats apart during a capture are outside the
+specification. Nothing checks this at the ports.
 
 When ``CTRL.capture`` rises, the capture control waits until any earlier
 capture has stopped, then

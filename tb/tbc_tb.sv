@@ -2109,15 +2109,19 @@ module tbc_tb;
   endfunction
 
   // Capture stops and starts across a spectrum cut short while the streams
-  // are apart
+  // are apart, then spectra of three beats read as they come
   task automatic test_cut_capture();
     int code[256];
     int lead[4];
+    int first;
+    longint at;
     longint k;
     watchdog_cycles = 60000;
 
     for (int c = 0; c < 256; c++) code[c] = (c < 253) ? 3 : 0;
     set_depths(code);
+    for (int i = 0; i < 3; i++) write_entry(0, i, i, 0, 60);
+    end_page(0, 3);
     for (int i = 0; i < 6; i++) write_entry(1, i, 51 * i, 0, 3);
     end_page(1, 6);
     write_entry(2, 0, 0, 0, 4);
@@ -2166,6 +2170,20 @@ module tbc_tb;
     send_trigger(0, 1);
     check_counters();
     skip_from = -1;
+
+    // 60 spectra of three beats at B = 8,096, channels 0 to 2 read as they
+    // come, so that reads hold back the writes of their last words. The run
+    // begins at a start of spectrum whose beat index is a multiple of three.
+    while (beat_next[0] % 768 != 0) @(negedge clk);
+    at = beat_next[0];
+    user_period = 3;
+    while (beat_taken[0] <= at) @(negedge clk);
+    first = done_now();
+    send_trigger(first, 0);
+    while (beat_next[0] < at + 183) @(negedge clk);
+    user_period = 256;
+    check_counters();
+    reg_write(ADDR_STATUS_CLEAR, 32'h0000_0002);
   endtask
 
   // Start-up and selection

@@ -1,10 +1,10 @@
 // Completed-spectrum count and capture status of the slice
 //
 // The next count is worked out ahead in two registered stages, the low half
-// and then the high half with its carry and the wrap bit, and loaded on the
-// completion pulse. Completions are at least 256 cycles apart, so both stages
-// have settled long before the next pulse, and st_done never shows a partial
-// value.
+// and then the high half with its carry and the wrap bit, so the count can
+// step at most once in three cycles. A read can hold back the last word of
+// one spectrum until just before that of the next, so completions that come
+// closer wait in a small count of their own and are taken in turn.
 module tbc_slice_status (
     input  wire        clk,
     input  wire        rst_n,
@@ -24,6 +24,8 @@ module tbc_slice_status (
 
     reg arm_request;
     reg done_pulse;
+    reg [1:0] uncounted;
+    reg [PRECOMPUTE_CYCLES-1:0] change_history;
 
     // port register, and the completion pulse registered ahead of the count
     always @(posedge clk) begin
@@ -64,6 +66,26 @@ module tbc_slice_status (
         end
     end
 
+    // Completions wait until the count has held for PRECOMPUTE_CYCLES
+    // cycles, since only then is the precomputed value right. The reset
+    // values already agree.
+    wire count_ready = change_history == {PRECOMPUTE_CYCLES{1'b0}};
+    wire count_step = count_ready && (done_pulse || uncounted != 2'd0);
+
+    always @(posedge clk) begin
+        if (!rst_n || arm_request)
+            uncounted <= 2'd0;
+        else
+            uncounted <= uncounted + {1'b0, done_pulse} - {1'b0, count_step};
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            change_history <= {PRECOMPUTE_CYCLES{1'b0}};
+        else
+            change_history <= {change_history[PRECOMPUTE_CYCLES-2:0], arm_request | count_step};
+    end
+
     // done count, wrapping, with a sticky wrap bit
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -72,36 +94,25 @@ module tbc_slice_status (
         end else if (arm_request) begin
             st_done <= 32'd0;
             st_wrapped <= 1'b0;
-        end else if (done_pulse) begin
+        end else if (count_step) begin
             st_done <= {next_high, next_low};
             if (next_wrap)
                 st_wrapped <= 1'b1;
         end
     end
 
-    // running until the last spectrum of a stopped capture is in the ring
+    // running until the last spectrum of a stopped capture is counted
     always @(posedge clk) begin
         if (!rst_n)
             st_running <= 1'b0;
         else
-            st_running <= capture_active || end_pending || done_pulse;
+            st_running <= capture_active || end_pending || done_pulse || uncounted != 2'd0;
     end
 
     // assertions
-    reg [PRECOMPUTE_CYCLES-1:0] change_history;
-
     always @(posedge clk) begin
-        if (!rst_n)
-            change_history <= {PRECOMPUTE_CYCLES{1'b0}};
-        else
-            change_history <= {change_history[PRECOMPUTE_CYCLES-2:0], arm_request | done_pulse};
-    end
-
-    // The precomputed value is right only once the count has held for
-    // PRECOMPUTE_CYCLES cycles. The reset values already agree.
-    always @(posedge clk) begin
-        if (rst_n && done_pulse)
-            assert (change_history == {PRECOMPUTE_CYCLES{1'b0}});
+        if (rst_n && done_pulse && !count_step)
+            assert (uncounted != 2'd3);
     end
 
 endmodule

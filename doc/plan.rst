@@ -187,7 +187,9 @@ more than once as it fills. A spectrum is complete in a slice once the word
 that holds its last bit is in its bank (for ``B = 0``, once its last beat has
 passed the packer). Each slice counts its completed spectra in ``st_done``
 (32 bits, wrapping, cleared when a capture is requested) with a sticky bit
-``st_wrapped`` once it has wrapped.
+``st_wrapped`` once it has wrapped. The count steps at most once in three
+cycles. A read can hold back the last word of one spectrum until just before
+that of the next, and the later completion is then counted a few cycles late.
 
 Triggers and the extraction table
 ---------------------------------
@@ -384,11 +386,11 @@ spectrum still counts as complete and the ring still advances by ``B``, and
 the records of the channels it did not receive hold whatever the ring held
 before. The first ``tuser`` after a core reset only sets the count.
 
-Starts of spectrum must be at least three beats apart. A slice completes at
-most one spectrum in three cycles, because its status unit and its bank
-write queue are sized for full spectra, and two starts of spectrum one or
-two beats apart during a capture are outside the specification. Nothing
-checks this at the ports.
+Starts of spectrum must be at least three beats apart. A slice then
+completes at most one spectrum in three cycles on average, the rate for
+which its status unit and its bank write queue are sized, so two starts of
+spectrum one or two beats apart during a capture are outside the
+specification. Nothing checks this at the ports.
 
 When ``CTRL.capture`` rises, the capture control waits until any earlier
 capture has stopped, then
@@ -399,20 +401,27 @@ capture has stopped, then
 2. sums the depth table into ``B`` and divides ``2^18 - 128`` by it (272
    cycles), while new triggers are held in the top's skid buffer so that no
    trigger of the new epoch meets the old ``B``,
-3. waits until stream 0 is 128 beats past a start of spectrum (its channel
-   counter is 128), and
-4. tells every slice to start at its own next start of spectrum.
+3. waits until the beat of stream 0's channel 128 arrives in a cycle in
+   which every stream is at channel 64 or more (the start point), and
+4. tells every slice to start at its own next start of spectrum after that
+   beat.
 
-Streams must be in step within 64 beats, so all slices start on the same
-spectrum. When ``CTRL.capture`` falls the control waits again for stream 0's
-channel 128 and tells every slice to stop at the end of its current
-spectrum, so all slices stop after the same spectrum. The capture stays busy
-until every slice has written its last word. A fall of ``CTRL.capture``
-before step 4 abandons the start, with the new epoch kept. Turning capture
-on again starts a new ring at spectrum 0. The ring stays readable after a
-stop until the next start. ``CTRL.capture`` is followed as a level, so a
-request that has fallen again by the time the earlier capture has stopped
-requests nothing.
+Each stream must be within 64 beats of stream 0. At the beat of stream 0's
+channel 128, a stream that is still in the same spectrum is then at channel
+64 or more, while one that has passed a spectrum cut short is below channel
+64 of the next. In that case the control waits for stream 0's next spectrum,
+so all slices start on the same spectrum. The slices act on every beat after
+the start point, so a start of spectrum on the very next beat of any stream
+already begins the capture. When ``CTRL.capture`` falls the control waits
+for the next such point (the stop point) and tells every slice to stop at
+the end of its current spectrum, so all slices stop after the same spectrum.
+A spectrum of stream 0 cut before the beat of its channel 128 gives no start
+or stop point. The capture stays busy until every slice has written its last
+word. A fall of ``CTRL.capture`` before step 4 abandons the start, with the
+new epoch kept. Turning capture on again starts a new ring at spectrum 0. The
+ring stays readable after a stop until the next start. ``CTRL.capture`` is
+followed as a level, so a request that has fallen again by the time the
+earlier capture has stopped requests nothing.
 
 Modes
 -----

@@ -2251,6 +2251,115 @@ module tbc_tb;
     table_write_cuts();
   endtask
 
+  // Cut spectra
+
+  // beat index that a stream reaches the given number of beats after index
+  function automatic longint index_after(longint index, int beats);
+    for (int i = 0; i < beats; i++) begin
+      if (index == skip_from) index = skip_to;
+      index++;
+    end
+    return index;
+  endfunction
+
+  // Pause the streams with stream 0 before beat index and stream n lead[n]
+  // beats ahead of it.
+  task automatic pause_streams(input longint index, input int lead[4]);
+    int guard;
+    for (int n = 0; n < 4; n++) beat_limit[n] = index_after(index, lead[n]);
+    for (int n = 0; n < 4; n++) begin
+      guard = 0;
+      while (beat_taken[n] != beat_limit[n]) begin
+        @(negedge clk);
+        if (++guard > 100000) fail("stream pause not reached");
+      end
+    end
+  endtask
+
+  // Cut spectrum k to the given length on every stream, ahead of stream 0
+  function automatic void cut_stream_spectrum(longint k, int length);
+    skip_from = 256 * k + length;
+    skip_to = 256 * (k + 1);
+  endfunction
+
+  // Capture stops and starts across a spectrum cut short while the streams
+  // are apart, then spectra of three beats read as they come
+  task automatic test_cut_capture();
+    int code[256];
+    int lead[4];
+    int first;
+    longint at;
+    longint k;
+    watchdog_cycles = 60000;
+
+    for (int c = 0; c < 256; c++) code[c] = (c < 253) ? 3 : 0;
+    set_depths(code);
+    for (int i = 0; i < 3; i++) write_entry(0, i, i, 0, 60);
+    end_page(0, 3);
+    for (int i = 0; i < 6; i++) write_entry(1, i, 51 * i, 0, 3);
+    end_page(1, 6);
+    write_entry(2, 0, 0, 0, 4);
+    write_entry(2, 1, 179, 0, 4);
+    write_entry(2, 2, 180, 0, 4);
+    write_entry(2, 3, 252, 0, 4);
+    end_page(2, 4);
+    lead = '{0, 32, 64, 16};
+    ingest_run();
+    start_capture(8);
+    wait_done(3);
+
+    // Stop across a spectrum cut at 180 beats, which stream 2 passes before
+    // stream 0's channel 128. The streams pause with stream 0 at channel 100
+    // and part there, to stay apart for the rest of the test.
+    k = beat_next[0] / 256 + 2;
+    cut_stream_spectrum(k, 180);
+    pause_streams(256 * k + 100, lead);
+    set_ctrl(0, 8);
+    wait_cycles(100);
+    ingest_run();
+    wait_capture_end();
+    send_trigger(done_now() - 3, 2);
+    check_counters();
+
+    // start across the same cut
+    k = beat_next[0] / 256 + 2;
+    cut_stream_spectrum(k, 180);
+    pause_streams(256 * k + 100, lead);
+    set_ctrl(1, 8);
+    wait_cycles(CAPTURE_SETTLE_CYCLES);
+    ingest_run();
+    wait_done(4);
+    send_trigger(0, 1);
+    check_counters();
+    stop_capture();
+
+    // start across a cut at 150 beats, which streams 1 and 2 pass first
+    k = beat_next[0] / 256 + 2;
+    cut_stream_spectrum(k, 150);
+    pause_streams(256 * k + 100, lead);
+    set_ctrl(1, 8);
+    wait_cycles(CAPTURE_SETTLE_CYCLES);
+    ingest_run();
+    wait_done(4);
+    send_trigger(0, 1);
+    check_counters();
+    skip_from = -1;
+
+    // 60 spectra of three beats at B = 8,096, channels 0 to 2 read as they
+    // come, so that reads hold back the writes of their last words. The run
+    // begins at a start of spectrum whose beat index is a multiple of three.
+    while (beat_next[0] % 768 != 0) @(negedge clk);
+    at = beat_next[0];
+    user_period = 3;
+    while (beat_taken[0] <= at) @(negedge clk);
+    first = done_now();
+    send_trigger(first, 0);
+    while (beat_next[0] < at + 183) @(negedge clk);
+    user_period = 256;
+    check_counters();
+    reg_write(ADDR_STATUS_CLEAR, 32'h0000_0002);
+  endtask
+
   // Several tests in one run
 
   typedef string names_t[$];
@@ -2411,6 +2520,7 @@ module tbc_tb;
         "registers": test_registers();
         "resets": test_resets();
         "review": test_review();
+        "cut_capture": test_cut_capture();
         "short_spectra": test_short_spectra();
         "request_edges": test_request_edges();
         default: fail({"unknown test ", tests[i]});

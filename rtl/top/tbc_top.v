@@ -340,8 +340,9 @@ module tbc_top (
         .rst_n         (control_reset_n),
         .capture       (capture),
         .initial_scale (initial_scale),
-        .stream_beat   (ingest0_valid & ingest0_ready),
-        .stream_user   (ingest0_data[64]),
+        .stream_beat   ({ingest3_valid & ingest3_ready, ingest2_valid & ingest2_ready,
+                          ingest1_valid & ingest1_ready, ingest0_valid & ingest0_ready}),
+        .stream_user   ({ingest3_data[64], ingest2_data[64], ingest1_data[64], ingest0_data[64]}),
         .length_run    (length_run),
         .length_done   (length_done),
         .slice_running ({slice3_running, slice2_running, slice1_running, slice0_running}),
@@ -552,37 +553,37 @@ module tbc_top (
     reg length_run_d1;
     reg length_run_d2;
     reg trigger_pass_q;
-    reg [7:0] extract_epoch;
 
     always @(posedge clk) begin
         if (!trigger_reset_n) begin
             length_run_d1 <= 1'b0;
             length_run_d2 <= 1'b0;
             trigger_pass_q <= 1'b0;
-            extract_epoch <= 8'd0;
         end else begin
             length_run_d1 <= length_run;
             length_run_d2 <= length_run_d1;
             trigger_pass_q <= !(length_run | length_run_d1 | length_run_d2);
-            extract_epoch <= epoch;
         end
     end
 
     assign trigger_pass = trigger_pass_q;
 
     // The buffer can still hold two triggers when a capture request changes
-    // the epoch. Those belong to the earlier capture, so they go on with
-    // epoch 0 and every beat of theirs is missing. They are the oldest ones
-    // held, so a count of them is enough.
+    // the epoch (arm is high in the first cycle of the new one). Those belong
+    // to the earlier capture, so they go on with epoch 0 and every beat of
+    // theirs is missing. They are the oldest ones held, so a count of them
+    // is enough.
     reg  [1:0] triggers_stale;
     wire       trigger_leaves;
+    wire       trigger_stale;
 
     assign trigger_leaves = trigger_valid & trigger_ready & trigger_pass;
+    assign trigger_stale = arm || triggers_stale != 2'd0;
 
     always @(posedge clk) begin
         if (!trigger_reset_n)
             triggers_stale <= 2'd0;
-        else if (epoch != extract_epoch)
+        else if (arm)
             triggers_stale <= triggers_held[1:0] - {1'b0, trigger_leaves};
         else if (trigger_leaves && triggers_stale != 2'd0)
             triggers_stale <= triggers_stale - 2'd1;
@@ -619,8 +620,8 @@ module tbc_top (
         .trg_valid         (trigger_valid & trigger_pass),
         .trg_ready         (trigger_ready),
         .trg_data          (trigger_data),
-        .trg_epoch         (triggers_stale != 2'd0 ? 8'd0 : extract_epoch),
-        .cfg_epoch         (extract_epoch),
+        .trg_epoch         (trigger_stale ? 8'd0 : epoch),
+        .cfg_epoch         (epoch),
         .cfg_running       (busy),
         .cfg_spectrum_bits (spectrum_bits),
         .cfg_ring_spectra  (ring_spectra),

@@ -282,7 +282,8 @@ handoff: $(HANDOFF_FILES)
 	ls -l $(HANDOFF)
 	$(MAKE) --no-print-directory check-handoff-sdc
 
-# Each hand-off SDC timed against the project's SDC of its mode on the
+# Each hand-off SDC, read with the hand-off's own netlist, SPEF and
+# Liberty and the kit's, timed against the project's SDC of its mode on the
 # final layout, in sessions of their own, and a hand-off SDC with one
 # budget changed, which must fail
 .PHONY: check-handoff-sdc

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Hand-off SDCs against the project's constraints on the final layouts
+# Hand-off views and SDCs against the project's constraints on the final layouts
 
 project=${PROJECT_DIR:-$(cd "$(dirname "$0")/../.." && pwd)}
 export PROJECT_DIR=$project
@@ -18,15 +18,21 @@ tolerance=0.1
 mkdir -p "$reports"
 echo "hand-off SDCs from $handoff, reports in $reports"
 
+# The project's side reads the final database, the hand-off side (with SDC
+# set) the hand-off folder alone
 session() {
-    LEVEL=$1 MODE=$2 CORNER=$3 FIGURES=$4 openroad -threads 4 -no_init -exit \
-        -log "${4%.txt}.log" "$project/flow/checks/handoff_timing.tcl" > /dev/null 2>&1 \
-        && [ -s "$4" ]
+    if [ -n "$SDC" ]; then
+        LEVEL=$1 MODE=$2 CORNER=$3 FIGURES=$4 HANDOFF_DIR=$handoff sta -no_init -no_splash -threads 4 -exit \
+            "$project/flow/checks/handoff_timing.tcl" > "${4%.txt}.log" 2>&1
+    else
+        LEVEL=$1 MODE=$2 CORNER=$3 FIGURES=$4 openroad -threads 4 -no_init -exit \
+            -log "${4%.txt}.log" "$project/flow/checks/handoff_timing.tcl" > /dev/null 2>&1
+    fi && [ -s "$4" ]
 }
 
 # Each figure as project, then hand-off
-printf "%-11s %-5s %-6s  %21s  %21s  %21s  %21s  %13s  %s\n" level mode corner \
-    "setup WNS (ps)" "setup TNS (ps)" "hold WNS (ps)" "hold TNS (ps)" "failing s/h" "ports, largest difference"
+printf "%-11s %-5s %-6s  %21s  %21s  %21s  %21s  %13s  %13s  %s\n" level mode corner \
+    "setup WNS (ps)" "setup TNS (ps)" "hold WNS (ps)" "hold TNS (ps)" "failing s/h" "sinks, gated" "ports, largest difference"
 failed=0
 cases=0
 for level in $levels; do
@@ -59,6 +65,7 @@ for level in $levels; do
             fi
 
             # Every figure must agree within the tolerance, and every count exactly
+            case_failed=0
             awk -v level=$level -v mode=$mode -v corner=$corner -v tolerance=$tolerance '
                 function differ(a, b, limit) {
                     if (a == "none" || b == "none") return a != b
@@ -93,23 +100,52 @@ for level in $levels; do
                 END {
                     for (name in port) bad = bad " " name " (missing)"
                     for (name in value) if (!(name in handoff)) bad = bad " " name " (missing)"
-                    printf "%-11s %-5s %-6s  %10s %10s  %10s %10s  %10s %10s  %10s %10s  %6s %6s  %5d, %.4f ps\n",
+                    printf "%-11s %-5s %-6s  %10s %10s  %10s %10s  %10s %10s  %10s %10s  %6s %6s  %13s  %5d, %.4f ps\n",
                         level, mode, corner, value["setup_wns"], handoff["setup_wns"], value["setup_tns"], handoff["setup_tns"],
                         value["hold_wns"], handoff["hold_wns"], value["hold_tns"], handoff["hold_tns"],
                         value["setup_failing"] "/" value["hold_failing"], handoff["setup_failing"] "/" handoff["hold_failing"],
-                        ports, largest
+                        handoff["clock_sinks"] ", " handoff["gated_sinks"], ports, largest
                     if (bad != "") {
                         print "FAIL  " level " " mode " " corner ": the hand-off SDC times differently:" substr(bad, 1, 300)
                         exit 1
                     }
                 }
-            ' "$project_figures" "$handoff_figures" || failed=$((failed + 1))
+            ' "$project_figures" "$handoff_figures" || case_failed=1
+
+            # Registers and memories on the hand-off side
+            # Each must see its clock edge and each register its setup and
+            # hold check, and where the level has clock gates, some must be
+            # found behind them.
+            awk -v name="$level $mode $corner" -v problems="${handoff_figures%.txt}.registers.txt" '
+                { figure[$1] = $2 }
+                END {
+                    split("clock_gates clock_sinks gated_sinks edgeless_sinks registers setup_unchecked hold_unchecked", counts)
+                    for (i in counts) {
+                        if (figure[counts[i]] !~ /^[0-9]+$/) {
+                            print "FAIL  " name ": no count of " counts[i] " from the hand-off side"
+                            exit 1
+                        }
+                    }
+                    if (figure["edgeless_sinks"] + figure["setup_unchecked"] + figure["hold_unchecked"] > 0) {
+                        for (i = 0; i < 3 && (getline line < problems) > 0; i++) first = first " " line ";"
+                        printf "FAIL  %s: %d of %d clock pins of registers and memories (%d behind %d clock gates) without their clock edge, %d and %d of %d registers and memories without setup and hold checks:%s\n",
+                            name, figure["edgeless_sinks"], figure["clock_sinks"], figure["gated_sinks"], figure["clock_gates"],
+                            figure["setup_unchecked"], figure["hold_unchecked"], figure["registers"], first
+                        exit 1
+                    }
+                    if (figure["clock_gates"] > 0 && figure["gated_sinks"] == 0) {
+                        print "FAIL  " name ": no register or memory found behind " figure["clock_gates"] " clock gates"
+                        exit 1
+                    }
+                }
+            ' "$handoff_figures" || case_failed=1
+            failed=$((failed + case_failed))
         done
     done
 done
 
 if [ $failed -gt 0 ]; then
-    echo "FAIL  hand-off SDCs: $failed of $cases cases differ from the project's constraints"
+    echo "FAIL  hand-off SDCs: $failed of $cases cases differ from the project's constraints or lose a clock edge"
     exit 1
 fi
-echo "PASS  hand-off SDCs: $cases cases time as the project's constraints within $tolerance ps"
+echo "PASS  hand-off SDCs: $cases cases time as the project's constraints within $tolerance ps, every register and memory with its clock edge"

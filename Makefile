@@ -253,12 +253,15 @@ build/tbc_top/tbc_top_typ.lib build/tbc_top/tbc_top_fast.lib &: build/tbc_top/ab
 # and FF, one corner a session) of every level, and the netlist with scan,
 # parasitics and constraints (both modes, each corner) of every level. The
 # kit has one set of extraction rules, so one SPEF serves every corner.
+# Shift mode also needs the kit's sequential libraries with the clock
+# gates' plain arc open (flow/scripts/gate_arcs.tcl), so the hand-off
+# holds them for each corner and each shift SDC names them.
 HANDOFF = build/handoff
 LEVELS = tbc_slice tbc_extract tbc_top
 HANDOFF_FILES = $(foreach level,$(LEVELS),build/$(level)/6_final.gds build/$(level)/$(level).lef \
                   $(foreach view,slow typ fast,build/$(level)/$(level)_$(view).lib)) $(FINAL_VIEWS)
 
-# The hand-off constraints stand alone, without the sign-off tool's file.
+# The hand-off constraints need no file of the sign-off tool.
 # Each is the project's SDC of one mode with the port budgets resolved to
 # numbers at one corner, in a session of its own, since the mean clock
 # arrival that they count from differs between corners.
@@ -278,19 +281,23 @@ handoff: $(HANDOFF_FILES)
 	    cp build/$$level/6_final.v $(HANDOFF)/$$level.v; \
 	    cp build/$$level/6_final.spef $(HANDOFF)/$$level.spef; \
 	done
+	HANDOFF_DIR=$(CURDIR)/$(HANDOFF) $(OPENROAD) -log $(CHECKS)/handoff_liberty.log flow/scripts/handoff_liberty.tcl > /dev/null
 	$(HANDOFF_SDC)
 	ls -l $(HANDOFF)
 	$(MAKE) --no-print-directory check-handoff-sdc
 
 # Each hand-off SDC, read with the hand-off's own netlist, SPEF and
 # Liberty and the kit's, timed against the project's SDC of its mode on the
-# final layout, in sessions of their own, and a hand-off SDC with one
-# budget changed, which must fail
+# final layout, in sessions of their own. Two bad inputs must fail: a
+# hand-off SDC with one budget changed, and a shift SDC that names no
+# sequential libraries, so that the kit's own are read.
 .PHONY: check-handoff-sdc
 check-handoff-sdc: $(FINAL_VIEWS) $(VIEWS_tbc_top)
 	set -o pipefail; flow/checks/handoff_sdc.sh $(CHECKS)/handoff_sdc | tee $(CHECKS)/handoff_sdc.log
 	$(call must_fail,handoff_sdc,CHECK_LEVELS=tbc_slice CHECK_MODES=func CHECK_CORNERS=SS EDIT=tests/cases/handoff_sdc_ingest_budget.sed \
 	    flow/checks/handoff_sdc.sh $(CHECKS)/handoff_sdc_bad,^FAIL  tbc_slice func SS: the hand-off SDC times differently: in_)
+	$(call must_fail,handoff_sdc_kit_liberty,CHECK_LEVELS=tbc_slice CHECK_MODES=shift CHECK_CORNERS=FF EDIT=tests/cases/handoff_sdc_kit_liberty.sed \
+	    flow/checks/handoff_sdc.sh $(CHECKS)/handoff_sdc_kit_liberty,^FAIL  tbc_slice shift FF: [0-9]+ of [0-9]+ clock pins of registers and memories .* without their clock edge)
 
 # Congestion of the top's channels and east column, read from the global
 # router's map (the map needs the GUI, drawn offscreen)

@@ -257,6 +257,8 @@ view                            corner and mode  make target
                                 ``shift``, at
                                 ``ss``, ``tt``
                                 and ``ff``
+``shift_liberty/*_SEQ_*.lib``   ``shift``, at    written by ``make handoff``
+                                SS, TT and FF
 =============================== ================ ==================================
 
 ``LEVEL`` is ``tbc_slice``, ``tbc_extract`` or ``tbc_top``. The kit has one
@@ -267,8 +269,8 @@ clock port, since the model would count the driver into every arc.
 The project's constraints place each port budget against the mean clock
 arrival at the level's registers, through a file of the sign-off tool that
 picks the register nearest that mean as a reference pin. The hand-off SDCs
-stand alone. ``flow/scripts/handoff_sdc.tcl`` reads the final layout and its
-SPEF at one corner, finds the same reference register, and writes the
+do without that file. ``flow/scripts/handoff_sdc.tcl`` reads the final
+layout and its SPEF at one corner, finds the same reference register, and writes the
 project's constraints of one mode with every budget as a plain ``-clock``
 delay. An input delay is the budget plus the register's clock arrival and
 an output delay is the budget minus it, with the early arrival for ``-min``
@@ -284,14 +286,33 @@ names the constraints, the database and the SPEF that it came from, with
 their checksums, and a comment above the budgets gives the reference
 register and both arrivals.
 
+The ``func`` SDCs are read with the kit's Liberty as released, but the
+``shift`` SDCs are not. They hold ``test_mode`` and ``scan_en`` at 1, which
+meets the condition of the kit's fall-only arc from ``CLK`` to ``GCLK`` in
+every clock gate, and OpenSTA then drops the gate's plain arc, the only one
+that passes a rising edge. With the kit's sequential libraries no register
+or memory behind a gate has a clock edge in ``shift``, and none is reported
+as unconstrained. ``make handoff`` therefore writes those libraries of each
+corner with that condition removed into ``shift_liberty``, under the kit's
+file names (``asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib``, for example), and
+each ``shift`` SDC lists the three of its corner in its header with their
+checksums. A ``shift`` run reads them in place of the
+kit's files of the same name, as the project's own ``shift`` sessions do.
+
 ``make handoff`` ends with ``make check-handoff-sdc``. It times every level
-in each mode and corner once with the project's constraints and once with
-the hand-off SDC, in sessions of their own, and fails if the worst or total
-setup or hold slack, the failing endpoints or any port's slack differ by
-more than 0.1 ps. On the partitions' databases of run r9, routed and after
-their first ECO rounds, used in place of final ones, all twelve cases
-agreed within 0.001 ps. The check has not yet run on the top, whose layout
-that run did not reach.
+in each mode and corner twice, in sessions of their own. The first reads the
+final database with the project's constraints. The second reads only the
+hand-off's netlist, SPEF and SDC in OpenSTA, with the Liberty that the SDC
+names from ``build/handoff`` and the kit's for everything else. The check
+fails if the worst or total setup or hold slack, the failing endpoints or
+any port's slack differ by more than 0.1 ps. It also fails if, on the
+hand-off side, a register or memory has no arrival of the clock edge that it
+samples on, or a register has no setup or hold check, or a level with clock
+gates has no register or memory found behind them.
+
+Before the second session read only the hand-off's views, all 18 cases of
+run r12's final layouts agreed within 0.001 ps, the top's too. In its
+present form the check has not yet run on a final layout.
 
 Open items
 ----------

@@ -116,6 +116,21 @@ if {[info exists partitions]} {
     }
 }
 
+# Shift views
+# The hand-off's own sequential libraries, written by make handoff before
+# the constraints, with their names relative to the hand-off folder
+if {$mode eq "shift"} {
+    set views [lsort [glob -nocomplain $output_dir/shift_liberty/asap7sc7p5t_SEQ_*_${corner}_nldm_*.lib]]
+    if {[llength $views] != 3} {
+        error "expected three sequential libraries of corner $corner in $output_dir/shift_liberty, found [llength $views]"
+    }
+    foreach view $views {
+        lappend text "#   liberty      shift_liberty/[file tail $view] (sha256 [checksum $view])"
+    }
+    lappend text "#"
+    lappend text {*}[comment "Shift mode needs the sequential libraries named liberty above, read in place of the kit's files of the same name. They are the kit's views with the condition taken off the clock gates' falling arc from CLK to GCLK. With SE held at 1 below, OpenSTA meets that condition and drops the gates' plain arc, the only one that passes a rising edge, so with the kit's own files no register or memory behind a clock gate is timed."]
+}
+
 # Body
 # The project's text below its title line, without the sign-off tool's
 # file, with the clocks propagated after their uncertainty and each

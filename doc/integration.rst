@@ -312,7 +312,12 @@ gates has no register or memory found behind them.
 
 Before the second session read only the hand-off's views, all 18 cases of
 run r12's final layouts agreed within 0.001 ps, the top's too. In its
-present form the check has not yet run on a final layout.
+present form the check has run on the slice only, on a routed database of
+c21be5b with its extracted SPEF in place of a final layout. All six cases
+agreed within 0.001 ps, and all 3,440 clock pins of registers and memories
+saw their edge, 3,137 of them behind the slice's 27 clock gates. With the
+kit's own sequential libraries the shift case at FF lost the edge at all
+3,137.
 
 Open items
 ----------

@@ -9,8 +9,11 @@ Rows R1 to R8 came out of that review, rows R9 to R13 were found later by
 reading the plan, and row R14 by a testbench run that cut spectra shorter
 than any earlier run. Rows R15 to R19 came out of a second review of the
 same kind, of the designed clock trees and the new clock pin places, by a
-reviewer who was given only the requirements and the revised specification. The specification and the interface specification already
-carry every fix, and the fix column says where.
+reviewer who was given only the requirements and the revised specification.
+Rows R20 to R27 were found by cases run at the top level's ports from the
+specification and the interface specification, and row R28 in the hand-off
+views. The specification and the interface specification already carry
+every fix, and the fix column says where.
 
 The table was made by reading the plan, and the last column names the
 testbench or flow run that shows each case. Every testbench run named here
@@ -261,3 +264,97 @@ read from the router's congestion map in run r4.
        trunk now keeps to the strips and channels.
      - run r5: global routing of the top with the trunk over the slices and
        with the trunk in the channels
+   * - R20
+     - Capture 1 stops, the output is stalled and triggers are offered until
+       ``trig_tready`` falls. A capture request then finds two triggers in
+       the top's trigger skid buffer, which took the new epoch at the
+       extractor's port and went out later as capture 2's data with
+       ``out_tuser`` clear.
+     - high
+     - The top counts the triggers that its skid buffer holds across a
+       capture request and passes them on with epoch 0, so every beat of
+       theirs is missing (specification, section The window check).
+     - ``test=request_edges``
+   * - R21
+     - Every channel at 4 bits and the first spectrum of block 1 cut to 3
+       or 8 beats. The scale writer wrote a group of four channels only
+       when its fourth channel arrived in the block's first spectrum, so
+       the groups that spectrum did not complete kept the scales of eight
+       blocks before and read back at a wrong gain for the whole block.
+     - high
+     - A group is written when a spectrum reaches further into it than any
+       earlier spectrum of the block, and a group left short by a cut is
+       written when the cut is seen (specification, section Scale
+       memories).
+     - ``test=short_spectra``
+   * - R22
+     - A spectrum cut to 3 to 8 beats inside a block, or at a block's end.
+       A channel came back before the power estimator had written its
+       accumulator word, so its update was lost and the scale field of the
+       word, read stale, was written back over the block's pick.
+     - high
+     - The estimator forwards the word of a visit 3 to 7 cycles back from
+       its pipeline. A channel that a block's first spectrum receives less
+       than six cycles after the last spectrum did keeps its scale for the
+       block, since its pick is not ready in time (specification, sections
+       Power estimate and scale, Accumulator files).
+     - ``test=short_spectra``
+   * - R23
+     - Sixty spectra of 3 beats at B = 8,096 with a trigger reading them as
+       they come. A read held back the write of one spectrum's last word
+       until just before that of the next, so two completions came two
+       cycles apart and the slice's assertion on its status unit failed.
+     - medium
+     - The status unit counts completions that wait and steps ``st_done`` at
+       most once in three cycles (specification, section Completion and
+       status).
+     - ``test=cut_capture``
+   * - R24
+     - Stream 2 runs 64 beats ahead of stream 0 and a spectrum is cut at
+       180 beats. The start taken at stream 0's channel 128 found stream 2
+       already in the next spectrum, so slice 2 started one spectrum late
+       for the whole capture, and a stop across the same cut ended it one
+       spectrum late.
+     - high
+     - The start and stop points are taken only at stream 0's channel 128
+       in a cycle where every stream is at channel 64 or more, and the
+       slices act on the beats after that point (specification, section
+       Capture control).
+     - ``test=cut_capture``
+   * - R25
+     - A ``TABLE_HI`` write with the core reset falling 2 to 6 cycles after
+       its handshake answered SLVERR and still wrote the entry.
+     - medium
+     - A table access has priority over the walker and is granted in its
+       first cycle, and the register file answers OKAY exactly when the
+       extractor took the write (interface specification, Where requests
+       meet).
+     - ``test=request_edges``
+   * - R26
+     - With the output stalled and the trigger skid buffer full,
+       ``TRIGGERS`` read 10 after 12 handshakes at ``trig_``, since the
+       extractor counts at its own port.
+     - low
+     - The top adds the triggers that its skid buffer holds.
+     - ``test=request_edges``
+   * - R27
+     - With the output stalled, ``MISSING`` read 3 before any missing beat
+       had been sent at ``out_``, since the extractor counts a beat as it
+       leaves and the output skid buffer still held it.
+     - low
+     - The top subtracts the missing beats that its output skid buffer
+       holds.
+     - ``test=request_edges``
+   * - R28
+     - The ``shift`` hand-off SDCs read with the kit's own Liberty. Holding
+       ``scan_en`` at 1 meets the condition of the clock gate's fall-only
+       arc, and OpenSTA then drops the gate's only arc that passes a rising
+       edge, so no register behind a gate was timed (3,137 of the slice's
+       3,440 clock pins).
+     - medium
+     - ``make handoff`` delivers the sequential libraries with that
+       condition removed and each ``shift`` SDC names them. The check times
+       the hand-off side from the hand-off folder alone and fails on a
+       register without its clock edge (integration notes, Hand-off views).
+     - ``make check-handoff-sdc`` and its bad input
+       ``handoff_sdc_kit_liberty.sed``

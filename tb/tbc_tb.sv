@@ -2284,6 +2284,21 @@ module tbc_tb;
 
   // Capture stops and starts across a spectrum cut short while the streams
   // are apart, then spectra of three beats read as they come
+  // A capture requested while the streams pause with stream 0 at channel 100
+  // of a spectrum cut to the given length, and its first spectra read
+  task automatic start_across_cut(input int length, input int lead[4]);
+    longint k;
+    k = beat_next[0] / 256 + 2;
+    cut_stream_spectrum(k, length);
+    pause_streams(256 * k + 100, lead);
+    set_ctrl(1, 8);
+    wait_cycles(CAPTURE_SETTLE_CYCLES);
+    ingest_run();
+    wait_done(4);
+    send_trigger(0, 1);
+    check_counters();
+  endtask
+
   task automatic test_cut_capture();
     int code[256];
     int lead[4];
@@ -2321,28 +2336,11 @@ module tbc_tb;
     send_trigger(done_now() - 3, 2);
     check_counters();
 
-    // start across the same cut
-    k = beat_next[0] / 256 + 2;
-    cut_stream_spectrum(k, 180);
-    pause_streams(256 * k + 100, lead);
-    set_ctrl(1, 8);
-    wait_cycles(CAPTURE_SETTLE_CYCLES);
-    ingest_run();
-    wait_done(4);
-    send_trigger(0, 1);
-    check_counters();
+    // Start across the same cut, then across a cut at 150 beats, which
+    // streams 1 and 2 pass first
+    start_across_cut(180, lead);
     stop_capture();
-
-    // start across a cut at 150 beats, which streams 1 and 2 pass first
-    k = beat_next[0] / 256 + 2;
-    cut_stream_spectrum(k, 150);
-    pause_streams(256 * k + 100, lead);
-    set_ctrl(1, 8);
-    wait_cycles(CAPTURE_SETTLE_CYCLES);
-    ingest_run();
-    wait_done(4);
-    send_trigger(0, 1);
-    check_counters();
+    start_across_cut(150, lead);
     skip_from = -1;
 
     // 60 spectra of three beats at B = 8,096, channels 0 to 2 read as they

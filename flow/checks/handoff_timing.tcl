@@ -1,6 +1,7 @@
 # Timing of the final layout with the project's SDC, or of the hand-off views with a hand-off SDC
 
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+source $::env(PROJECT_DIR)/flow/scripts/gate_arcs.tcl
 
 if {[info exists ::env(SDC)]} {
     # Hand-off views
@@ -135,20 +136,7 @@ dict for {name pin} $sinks {
     if {[dict exists $gated $name]} {
         incr gated_sinks
     }
-    set active {}
-    foreach vertex [$pin vertices] {
-        set edges [$vertex out_edge_iterator]
-        while {[$edges has_next]} {
-            set edge [$edges next]
-            if {[$edge role] in {"Reg Clk to Q" "Latch En to Q" setup}} {
-                foreach arc [$edge timing_arcs] {
-                    lappend active [$arc from_edge_name]
-                }
-            }
-        }
-        $edges finish
-    }
-    foreach edge [lsort -unique $active] {
+    foreach edge [active_edges $pin] {
         if {[get_property $pin arrival_max_$edge] < -1e20} {
             lappend problems "$name no $edge arrival"
             incr edgeless

@@ -49,6 +49,7 @@ if {[llength $libraries] == 0} {
 # gate's SE pin a constant and no endpoint. Case analysis on the scan
 # registers alone left the gates' SE pins unconstrained.
 source $project/flow/scripts/gate_arcs.tcl
+source $project/flow/checks/clock_edges.tcl
 suppress_msg 1212
 foreach library $libraries {
     if {[string match *_SEQ_* [file tail $library]]

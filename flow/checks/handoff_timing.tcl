@@ -1,7 +1,7 @@
 # Timing of the final layout with the project's SDC, or of the hand-off views with a hand-off SDC
 
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-source $::env(PROJECT_DIR)/flow/scripts/gate_arcs.tcl
+source $::env(PROJECT_DIR)/flow/checks/clock_edges.tcl
 
 if {[info exists ::env(SDC)]} {
     # Hand-off views

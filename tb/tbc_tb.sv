@@ -2360,6 +2360,60 @@ module tbc_tb;
     reg_write(ADDR_STATUS_CLEAR, 32'h0000_0002);
   endtask
 
+  // Triggers during step 2 of a start
+
+  // The depth table changes between two captures, and triggers are offered
+  // while the second start sums it. The ones taken in step 2 wait for their
+  // spectra and must read them at the new B (4,096 against 8,192 before), so
+  // every entry names spectrum 1 or later, where the two layouts differ.
+  task automatic test_length_hold();
+    int code[256];
+    tbc_capture c;
+    longint sum_end;
+    longint taken;
+    watchdog_cycles = 40000;
+
+    // first capture at 4 bits on every channel
+    ingest_run();
+    start_capture(8);
+    wait_done(3);
+    stop_capture();
+
+    fill_codes(code, 8);
+    set_depths(code);
+    write_entry(0, 0, 7, 0, 2);
+    write_entry(0, 1, 130, 0, 2);
+    write_entry(0, 2, 255, 0, 2);
+    end_page(0, 3);
+    write_entry(1, 0, 62, 0, 1);
+    write_entry(1, 1, 203, 0, 1);
+    end_page(1, 2);
+
+    ingest_stop_at(next_at_channel(64));
+    set_ctrl(1, 8);
+    c = m.current();
+    while (!c.req_known) @(negedge clk);
+    wait_cycles(CONTROL_SKEW + 20);
+    taken = m.triggers_accepted;
+    send_trigger(1, 0);
+    send_trigger(2, 1);
+    send_trigger(3, 0);
+
+    // The two triggers that the skid buffer holds must be in before the sum
+    // can have ended.
+    sum_end = c.req_lo + 272;
+    while (m.triggers_accepted < taken + 2) begin
+      if (cycle > sum_end) fail("bench: triggers not taken during step 2");
+      @(negedge clk);
+    end
+
+    wait_cycles(CAPTURE_SETTLE_CYCLES);
+    ingest_run();
+    wait_done(5);
+    check_counters();
+    stop_capture();
+  endtask
+
   // Several tests in one run
 
   typedef string names_t[$];
@@ -2523,6 +2577,7 @@ module tbc_tb;
         "cut_capture": test_cut_capture();
         "short_spectra": test_short_spectra();
         "request_edges": test_request_edges();
+        "length_hold": test_length_hold();
         default: fail({"unknown test ", tests[i]});
       endcase
     end

@@ -2204,6 +2204,35 @@ module tbc_tb;
       fail($sformatf("%0d table writes cut by a core reset ended neither SLVERR and old nor OKAY and new", wrong));
   endtask
 
+  // TRIGGERS and MISSING read while triggers and missing beats pass through
+  // the skid buffers. Each read must lie between the handshakes seen before
+  // it was issued and after it returned. No trigger is offered during a
+  // read, so TRIGGERS must hold still while triggers move on inside, and a
+  // random wait moves the read against the triggers' moves.
+  task automatic counts_in_flight();
+    bit [31:0] data;
+    bit [15:0] addr;
+    longint low;
+    longint high;
+    int resp;
+    ready_mode = 1;
+    ready_percent = 60;
+    for (int i = 0; i < 120; i++) begin
+      if (i % 4 == 0)
+        for (int k = 0; k < 3; k++) send_trigger(5, 0);
+      while (trigger_queue.size() > 0 || trig_tvalid) @(negedge clk);
+      addr = i[0] ? ADDR_MISSING : ADDR_TRIGGERS;
+      low = i[0] ? m.missing_beats : m.triggers_accepted;
+      wait_cycles(random_below(12));
+      raw_read(addr, data, resp);
+      high = i[0] ? m.missing_beats : m.triggers_accepted;
+      if (resp != RESP_OKAY || data < low || data > high)
+        fail($sformatf("register %h reads %0d in flight, expected %0d to %0d", addr, data, low, high));
+    end
+    ready_mode = 0;
+    wait_drain();
+  endtask
+
   task automatic test_request_edges();
     int d;
     watchdog_cycles = 60000;
@@ -2225,6 +2254,9 @@ module tbc_tb;
     ready_mode = 0;
     wait_drain();
     reg_check(ADDR_MISSING, 1);
+    counts_in_flight();
+    reg_check(ADDR_MISSING, 1);
+    reg_check(ADDR_TRIGGERS, 1);
 
     ingest_run();
     wait_cycles(300);

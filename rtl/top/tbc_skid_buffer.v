@@ -21,7 +21,8 @@ module tbc_skid_buffer #(
     input  wire             out_ready,
     output reg  [WIDTH-1:0] out_data,
     output wire [2:0]       held,
-    output wire [2:0]       held_marked
+    output wire [2:0]       held_marked,
+    output wire             taken_marked
 );
 
     localparam ENTRIES = READY_LATENCY + 1;
@@ -149,6 +150,7 @@ module tbc_skid_buffer #(
 
     assign held = {1'b0, skid_count} + {2'd0, out_valid};
     assign held_marked = marked_count;
+    assign taken_marked = take & in_data[MARK_BIT];
 
     // assertions
     always @(posedge clk) begin

@@ -210,6 +210,7 @@ module tbc_top (
     wire [31:0] trigger_count;
     wire [2:0]  triggers_held;
     wire [2:0]  missing_held;
+    wire        missing_taken;
     wire [31:0] triggers_accepted;
     wire [31:0] missing_sent;
     wire        align_error;
@@ -544,8 +545,9 @@ module tbc_top (
         .out_valid   (trigger_valid),
         .out_ready   (trigger_ready & trigger_pass),
         .out_data    (trigger_data),
-        .held        (triggers_held),
-        .held_marked ()
+        .held         (triggers_held),
+        .held_marked  (),
+        .taken_marked ()
     );
 
     // Triggers are held back while the spectrum length runs and for two
@@ -599,15 +601,26 @@ module tbc_top (
         .out_valid   (out_tvalid),
         .out_ready   (out_tready),
         .out_data    ({out_tlast, out_tuser, out_tdata}),
-        .held        (),
-        .held_marked (missing_held)
+        .held         (),
+        .held_marked  (missing_held),
+        .taken_marked (missing_taken)
     );
 
     // The extractor counts a trigger at its own port and a missing beat as it
     // leaves, so the skid buffers' contents are taken into account to give
-    // the counts at the trig_ and out_ handshakes.
-    assign triggers_accepted = trigger_count + {29'd0, triggers_held};
-    assign missing_sent = missing_count - {29'd0, missing_held};
+    // the counts at the trig_ and out_ handshakes. Its counters step two
+    // cycles after the handshake with the buffer, one cycle after the
+    // buffer's count has changed, so that cycle's transfer is added back.
+    reg trigger_left;
+    reg missing_taken_last;
+
+    always @(posedge clk) begin
+        trigger_left <= trigger_leaves;
+        missing_taken_last <= missing_taken;
+    end
+
+    assign triggers_accepted = trigger_count + {29'd0, triggers_held} + {31'd0, trigger_left};
+    assign missing_sent = missing_count - {29'd0, missing_held} + {31'd0, missing_taken_last};
 
     // extractor
     tbc_extract u_extract (

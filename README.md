@@ -12,8 +12,8 @@ level `tbc_top`, with an AXI4-Lite register file on a divided 500 MHz clock.
 
 ![tbc_top of release 1.0, with the four slices in the west column and the extractor in the east column](runs/release/tbc_top_final.png)
 
-The RTL is frozen (commit bf4693b, outlines in the specification, section
-RTL freeze). **Release 1.0 is made:** `make signoff` in a clone of this
+The RTL was frozen for release 1.0 at commit bf4693b (outlines in the
+specification, section RTL freeze). **Release 1.0 is made:** `make signoff` in a clone of this
 repository, whose `build` was empty at its start, laid every level out and
 gave SIGNOFF PASS under the release bars (`signoff run ... --release`) on
 `tbc_slice`, `tbc_extract` and `tbc_top`, and every own check passed on the
@@ -31,18 +31,31 @@ again byte for byte after each of its three rounds; its slew stage was
 still running when this was written, and the partitions' ECO was not run
 again with it (runs/release.rst).
 
-**Release 1.1 is under way.** It recovers standard-cell power at full load
-(at least 10% below release 1.0's 72.98 mW) without giving back any other
-figure. Until it is made, the table below is release 1.0's, from 894349a,
-and Closed and open says where the work stands. Release 1.0 stays
-buildable from its own commit: a clone of 894349a, or of da596b0, whose
-flow is the same, builds it.
+**Faults found at the ports are mended, and the layouts are being made
+again.** Cases run at the top level's ports from the specification found
+faults in the RTL and in the hand-off views: triggers held across a capture
+request, scale memory writes and accumulator updates under short spectra,
+completions closer than three cycles, start and stop points across a cut
+spectrum, a table write cut by a core reset, the TRIGGERS and MISSING counts
+while the skid buffers hold transfers, and shift-mode hand-off SDCs that
+timed no gated register with the kit's Liberty (design review, rows R20 to
+R28). Each is mended where it lies, and each has a case in the
+project's testbench that failed before its mend and passes now
+(runs/r13.rst). The mends change the RTL of every level, so every layout
+is made again (run r13), and **no layout of the current RTL is signed off
+yet**. Release 1.1 (power recovery) waits for that run.
+
+The table below gives release 1.0's figures (894349a), then release 1.1's
+power candidate (run r12, laid out from the RTL before the mends), then the
+figures of the current RTL and of run r13 so far. Release 1.0 stays
+buildable from its own commit: a clone of 894349a, or of da596b0, whose flow
+is the same, builds it.
 
 ## Targets and measured results
 
-Every figure below comes from the release run (runs/release.rst): the
-`signoff` runs under the release bars at 894349a, or the own checks of
-894349a, on the layouts of that run. Timing is with extracted parasitics
+The rows down to the four-state reset come from the release run
+(runs/release.rst): the `signoff` runs under the release bars at 894349a,
+or the own checks of 894349a, on the layouts of that run. Timing is with extracted parasitics
 and 5% OCV, at SS (0.63 V, 100 C) for setup and FF for hold. Memory timing
 and power rest on typical-only views and an assumed 1.5 mW per macro, so
 those figures are estimates.

@@ -100,20 +100,25 @@ those figures are estimates.
 | release 1.1: top sign-off | every check passes under `--release`, release 1.0's figures held | every check but `mutants` passes: 28 in the `--record` run (e075e89), `levels` among them; before it, under `--release` at 464fe54, all but `mutants`, `levels` and `record`. Setup +7.8 ps (SS), hold +3.8 ps (FF), clock slew at TT 32.4 ps (55.2), port skew 21.7 ps (29.7), drop 0.75% (0.81%), no pin over its slew limit, DRC clean on 358 windows | `signoff --release` on run r12, 464fe54; `signoff --record` on run r12, e075e89 | open: `mutants` missed (row below); 2.8 ps of setup and 0.9 ps of hold below release 1.0, within the bars |
 | release 1.1: flat timing, clocks, IR split, own layout checks | release 1.0's figures held | flat setup +14.1 ps (SS), hold +3.6 ps (FF, both modes); clk 469.2 ps with 57.2 ps of skew, clk_axi 442.5 ps with 19.0 ps (SS); IR worst sum 1.34% (1.41%); SLVT 8.2/3.6/6.7%; channels, scan, utilization, reset, return-gate and the bad inputs on the layouts pass | own checks on run r12, 464fe54 | open: flat hold 0.3 ps and clk_axi insertion 0.5 ps below release 1.0's figures, within every bar |
 | release 1.1: hand-off SDCs | stand alone, and time each level as the project's SDC (worst setup and hold, per mode and corner) | 18 cases of 3 levels, 2 modes and 3 corners agree within 0.001 ps; a changed budget fails. Both sides read the project's edited sequential libraries, and with the kit's own the shift SDCs time no register behind a clock gate | make check-handoff-sdc on run r12, 464fe54 | open: the hand-off now holds the sequential Liberty that shift mode needs, and the check reads the hand-off's own views. It passed on the slice's routed database of c21be5b (six cases), and has not run on a final layout, the extractor or the top |
-| release 1.1: mutants of the top | at least 85% (main) | 25 of 30 (83.3%) on the gated RTL; survivor 25 is proved to change no output of the return stage (`make check-return-gate`), which `signoff`'s own proof does not decide on the top | CI's signoff-top, 2360711 and cf13222; run r12's top sign-off, 464fe54, and its record run, e075e89; check-return-gate, 7388361 | missed: in `signoff/pending` as a 'tool:' row; the testbench is locked, and 480 more runs of its own tests caught no survivor |
+| release 1.1: mutants of the top | at least 85% (main) | 25 of 30 (83.3%) on the gated RTL; survivor 25 is proved to change no output of the return stage (`make check-return-gate`), which `signoff`'s own proof does not decide on the top | CI's signoff-top, 2360711 and cf13222; run r12's top sign-off, 464fe54, and its record run, e075e89; check-return-gate, 7388361 | missed on that RTL; the testbench was locked, and 480 more runs of its own tests caught no survivor. The mended RTL's draw passes (below), and the 'tool:' row is gone |
 | release 1.1: power breakdown by level and class | release 1.0's final layouts, with the top | not made; on run r12's final layouts: top 6.20, extractor 12.57, each slice about 9.97, long wires 0.28 of 58.66 mW | make power-breakdown on run r12, e075e89 | open: release 1.0's rebuild (run r9, da596b0) routed the top and ended its ECO, but had not made its final layout when this was written; in `signoff/pending` |
-| release 1.1 | SIGNOFF PASS at every level under `--release` from a fresh clone, record rewritten | not made; runs/signoff.csv holds run r12's figures (`signoff --record`, e075e89) | -- | open: waits on the top's mutants; in `signoff/pending` |
+| release 1.1 | SIGNOFF PASS at every level under `--release` from a fresh clone, record rewritten | not made; runs/signoff.csv holds run r12's figures (`signoff --record`, e075e89) | -- | open: deferred until the mended RTL is signed off; in `signoff/pending` |
+| mended RTL: faults found at the ports | each case fails before its mend and passes after | the cases of design review rows R20 to R27 fail on c21be5b and pass; R28 (shift hand-off SDCs) shown on the slice's routed database of c21be5b | bench (`review,short_spectra,request_edges,cut_capture,length_hold`), 10bccfa; runs/r13.rst | met on the RTL; one case beyond them kept as a stated exception (Closed and open) |
+| mended RTL: bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | bench 15 of 15 at every level; coverage slice 99.6/99.6, extractor 100/100, top 99.2/99.1; mutants slice 27 and 19, extractor 28 and 19, top 26 and 16 | CI, 10bccfa | met |
+| mended RTL: starting utilization | 54% and 55%, within 0.5 points | slice 53.90%, extractor 55.01% | run r13's floorplans, 734fbb0 | met |
+| mended RTL: layout and sign-off | SIGNOFF PASS at every level under `--release` | not made; run r13 (RUN13_STATE) | run r13, 734fbb0 and 10bccfa | open; in `signoff/pending` |
 
 The rows above the release 1.1 rows are release 1.0's, and no `signoff`
 check failed on its layouts. The release 1.1 rows give where the power job
-stands on the candidate's final layouts (run r12), from `signoff --release`
+stood on its candidate's final layouts (run r12), from `signoff --release`
 and the own checks at 464fe54, and from `signoff --record` at e075e89,
-which wrote runs/signoff.csv from them. `signoff/pending` holds the top's mutant miss on the
-gated RTL and the open release. What else stays open is listed under Closed
-and open below: DRC on the undrawn windows, release 1.0's breakdown on its
-final layouts, and the release run itself. Each run that decided something is recorded in `runs/`; the working build's runs r6 (partitions) and r7 (top)
-had signed off before the release run, and their figures stay in their
-records.
+which wrote runs/signoff.csv from them. That candidate was laid out from
+the RTL before the mends of the faults found at the ports. The last rows
+are those of the current RTL. `signoff/pending` holds the deferred release
+and the unsigned layout of the current RTL. What else stays open is listed
+under Closed and open below. Each run that decided something is recorded in
+`runs/`; the working build's runs r6 (partitions) and r7 (top) had signed
+off before the release run, and their figures stay in their records.
 
 ## Closed and open
 
@@ -126,7 +131,25 @@ those layouts. The hand-off views (`make handoff`) come from that build.
 
 Open:
 
-* Release 1.1, power recovery. Where it stands at 1.1's working commits:
+* The mended RTL. Its faults and their cases are in the design review (rows
+  R20 to R28) and runs/r13.rst, and every case passes in the testbench. No
+  layout of it is signed off yet: run r13 lays every level out again, and
+  the table gives how far it got. The release record (runs/signoff.csv)
+  still holds run r12's figures and must be written again from the new
+  layouts before a `--release` run can pass.
+* One case beyond the mends is kept as a stated exception (specification,
+  Power estimate and scale): a channel that a block's first spectrum
+  receives less than six cycles after the block's last spectrum did, both
+  cut short, keeps its scale for that block, because the pick from the last
+  spectrum is not ready in time. Its records are still rescaled with the
+  index with which they were requantized. Meeting the rule there would
+  delay the requantizer and the packer's record path by three cycles, about
+  250 registers a slice.
+* The top's eight scan chains of 250 hold 2,000 registers, and the top has
+  1,996 at run r13's synthesis (734fbb0), so a further top register needs a
+  ninth chain and two more scan ports.
+* Release 1.1, power recovery, deferred until the mended RTL is signed off.
+  Where it stood at 1.1's working commits, on the RTL before the mends:
   * The ECO's figures after each round, and the setup slacks that its
     setup round hands to the hold round, now come from the round's SPEF
     read back with the constraints read again (7baaae2). On a copy of the
@@ -187,25 +210,13 @@ Open:
     mW (148.18), clock slew at TT 32.4 ps (55.2). The own checks passed
     again with the same figures, and `make check-ir-split` gave a worst
     sum of 1.34% (runs/r12.rst).
-  * The top's mutant draw on the gated RTL catches 25 of 30 (83.3%, bar
-    85%), where release 1.0's caught 26, and stands in signoff/pending.
-    One survivor inverts the test enable of a new data gate, which then
-    opens in every cycle and shows at no output, and the testbench is
-    locked for this release, so no test can be added. `signoff` sets such
-    a mutant aside when its proof decides it, but on the top that proof
-    stops at a CPU limit of 26 s, the same with patience 3 and 12, so the
-    row is a 'tool:' row. Run again on 2026-12-28 (signoff 1.6d), twice
-    alone and in run r12's top sign-off and record runs, it gave the same
-    25 of 30. The tool's mutated bench also ran 96 more settings of the
-    locked bench's own tests (seeds 3 to 8 of eight tests, each with and
-    without a random register start) on each of the five survivors: none
-    of the 480 runs caught one. By reading, each of the five changes no
-    output that a short run can reach (signoff/pending says why for each);
-    that reading is not a proof. `make check-return-gate` stands in: a sequential
-    equivalence proof (Yosys and ABC) that the change alters no output of
-    the extractor's return stage in any cycle, with a bad input that must
-    fail. A mutant drawn in its place could survive as well, so this does
-    not show the bar met. Release 1.1 needs this check passed.
+  * The top's mutant draw on the gated RTL (6ea9d8c, c21be5b) caught 25
+    of 30 (bar 26) while the testbench was locked for this release. With
+    the testbench open, the survivors were taken up again and none changes
+    a value that the documents fix (runs/r13.rst). The mended RTL's draw
+    catches 26 of 30 (CI at 10bccfa), so the check passes there, but the
+    earlier survivors are still in it; the new draw replaced one that no
+    documented behaviour shows.
   * The hand-off SDCs need no file of the sign-off tool: `make handoff`
     writes one for each level, mode and corner, with the port budgets
     resolved to numbers, and `make check-handoff-sdc` times each against

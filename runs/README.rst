@@ -92,6 +92,8 @@ Records:
   after the clock tree on both partitions.
 * ``r12.rst``: release 1.1's candidate (its sign-off log excerpts in ``r12/``), and why the extractor keeps its
   leaf buffers.
+* ``r13.rst``: the faults found at the ports, their cases before and after
+  the mends, and every level laid out again from the mended RTL.
 * ``bench.rst``: the testbench and mutant runs of ``signoff``.
 
 The picture ``tbc_top_final.png`` is the top of run r7,

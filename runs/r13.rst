@@ -118,3 +118,46 @@ Run r13 is ``make`` in a clone of 734fbb0 with its own build under
 /var/cache, brought forward to 10bccfa once the partitions were past
 synthesis (the commits between change only the top's RTL, the bench and the
 hand-off scripts).
+
+The partitions' RTL grew: the slice from 17,519 to 18,331 cells (3,447 to
+3,468 registers) and its starting utilization from 53.58% to 53.90%, against
+the c21be5b flow run on the same machine the same day; the extractor from
+55.04% to 55.01% (4,924 registers). The top's synthesis at 734fbb0 has
+1,996 registers, 4 under the 2,000 that its eight scan chains hold.
+
+The flow's own figures (setup at SS, hold at FF, placement parasitics up to
+global route and extracted ones from the ECO on):
+
+=========== ============ ======== ========= ======================================
+level       stage        WNS (ps) hold (ps) notes
+=========== ============ ======== ========= ======================================
+tbc_slice   placement    +14.4    +9.0      c21be5b's flow: +86.3
+tbc_slice   clock tree   +13.7    +8.5      +22.8
+tbc_slice   global route +17.0    +4.4      +44.0; overflow 0
+tbc_slice   routed       --       --        0 violations
+tbc_slice   ECO          +44.1    +4.0      hold round +4.1, shift round +4.0;
+                                            one pin over its slew limit left
+                                            for the slew stage
+tbc_slice   slew stage   +43.9    +4.2      12 nets repaired, no pin over
+tbc_slice   final        +43.9    +4.2      0 setup and 0 hold endpoints failing
+tbc_extract placement    +110.2   +9.1      c21be5b's flow: +61.4
+tbc_extract clock tree   +10.4    +7.9      +30.6
+tbc_extract global route +10.0    +6.1      +24.4; overflow 0
+tbc_extract routed       --       --        0 violations
+tbc_extract ECO setup    +0.4     +1.7      two sessions stopped on a pin
+                                            without access point
+                                            (``u_fifo.entries[10][125]``), the
+                                            third ended
+tbc_extract ECO hold     +180.1   +7.7      two endpoints mended
+=========== ============ ======== ========= ======================================
+
+The slice's worst paths at placement run into the read port's mux registers
+and through the power estimator's new forwarding and the pick that now
+drives the accumulator file's write port. The extractor's worst path runs
+from ``trg_valid`` into the trigger queue's port registers, which the
+trigger's epoch widened from 34 to 42 bits, so ``trg_valid`` drives 77 loads
+behind one buffer; it meets its 575 ps input budget by 0.4 ps after the
+ECO's setup round.
+
+The slice's final layout is in ``r13/tbc_slice_final.png`` and the flow's
+timing summaries of both partitions in ``r13/timing_summary.txt``.

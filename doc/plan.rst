@@ -995,8 +995,8 @@ scan output is driven by a register that samples an asynchronous pin.
 The slice has 16 chains, the extractor 20 and the top 8, which gives the 92
 scan ports of the top. We first planned 16 for the extractor from an estimate
 of 4,000 registers, but its first synthesis gave 4,688, more than 16 chains
-of 250 hold. The counts below are those of the synthesis in run r13. The top
-has 4 registers to spare, so a register added there needs a ninth chain and
+of 250 hold. The counts below are those of the synthesis in run r13 (the top's
+at 10bccfa). The top has 2 registers to spare, so a register added there needs a ninth chain and
 two more scan ports.
 
 =========== ====== ======== ========= ==================================================
@@ -1006,7 +1006,7 @@ tbc_slice   16     4,000    3,468     217; depth table copy 512, staging word an
                                       queue 534, read port 312
 tbc_extract 20     5,000    4,924     247; output FIFO 2,080 (16 x 130), return
                                       registers 580
-tbc_top     8      2,000    1,996     250; ingest skid buffers 528, depth table copy
+tbc_top     8      2,000    1,998     250; ingest skid buffers 528, depth table copy
                                       512, output skid buffer 262
 =========== ====== ======== ========= ==================================================
 

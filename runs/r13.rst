@@ -149,6 +149,9 @@ tbc_extract ECO setup    +0.4     +1.7      two sessions stopped on a pin
                                             (``u_fifo.entries[10][125]``), the
                                             third ended
 tbc_extract ECO hold     +180.1   +7.7      two endpoints mended
+tbc_extract ECO shift    --       +9.9
+tbc_extract final        +0.7     +9.9      0 setup and 0 hold endpoints
+                                            failing, no pin over its slew limit
 =========== ============ ======== ========= ======================================
 
 The slice's worst paths at placement run into the read port's mux registers
@@ -156,8 +159,10 @@ and through the power estimator's new forwarding and the pick that now
 drives the accumulator file's write port. The extractor's worst path runs
 from ``trg_valid`` into the trigger queue's port registers, which the
 trigger's epoch widened from 34 to 42 bits, so ``trg_valid`` drives 77 loads
-behind one buffer; it meets its 575 ps input budget by 0.4 ps after the
-ECO's setup round.
+behind one buffer; it meets its 575 ps input budget by 0.7 ps on the final
+layout, the thinnest margin of the run.
 
-The slice's final layout is in ``r13/tbc_slice_final.png`` and the flow's
-timing summaries of both partitions in ``r13/timing_summary.txt``.
+The partitions' final layouts are in ``r13/tbc_slice_final.png`` and
+``r13/tbc_extract_final.png``, and the flow's timing summaries in
+``r13/timing_summary.txt``. The top's synthesis at 10bccfa has 1,998
+registers, within its eight chains of 250.

@@ -995,9 +995,9 @@ scan output is driven by a register that samples an asynchronous pin.
 The slice has 16 chains, the extractor 20 and the top 8, which gives the 92
 scan ports of the top. We first planned 16 for the extractor from an estimate
 of 4,000 registers, but its first synthesis gave 4,688, more than 16 chains
-of 250 hold. The counts below are those of the synthesis in run r13 (the top's
-at 10bccfa). The top has 2 registers to spare, so a register added there needs a ninth chain and
-two more scan ports.
+of 250 hold. The counts below are those of the synthesis in run r13 (the
+top's at 10bccfa). The top has 2 registers to spare, so a third added there
+needs a ninth chain and two more scan ports.
 
 =========== ====== ======== ========= ==================================================
 level       chains capacity scan regs longest chain and largest groups

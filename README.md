@@ -146,7 +146,7 @@ Open:
   delay the requantizer and the packer's record path by three cycles, about
   250 registers a slice.
 * The top's eight scan chains of 250 hold 2,000 registers, and the top has
-  1,998 at run r13's synthesis (10bccfa), so a further top register needs a
+  1,998 at run r13's synthesis (10bccfa), so a third added top register needs a
   ninth chain and two more scan ports.
 * The extractor's worst setup path, from `trg_valid` into the trigger
   queue's port registers, meets its input budget by 0.7 ps on run r13's

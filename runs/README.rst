@@ -24,7 +24,10 @@ same for both partitions with the data clock gates and the leaf trees of
 the release candidate (trial E). Run r12, release 1.1's candidate, gives
 its partitions' whole ``signoff`` runs under the release bars (every check
 but ``record`` passed) and its top's, after the slew stage of 464fe54
-(every check but ``mutants``, ``levels`` and ``record`` passed). Areas are in um2, macros and
+(every check but ``mutants``, ``levels`` and ``record`` passed). Run r13,
+the mended RTL, gives the flow's own final figures (SS and FF), since its
+``signoff`` runs were still going; their ``clocks`` check failed on both
+partitions (runs/r13.rst). Areas are in um2, macros and
 partitions excluded. The commit is that of the
 RTL, then of the flow where they differ.
 
@@ -60,6 +63,8 @@ r11 tbc_extract 6ea9d8c/2360711 clock tree    +18.6    0        +9.1      --    
 r12 tbc_slice   6ea9d8c/5d5bc49 GDS and ECO   +53.4    0        +3.6      0        0   2,969
 r12 tbc_extract 6ea9d8c/5d5bc49 GDS and ECO   +51.2    0        +9.9      0        0   4,032
 r12 tbc_top     6ea9d8c/464fe54 GDS and ECO   +7.8     0        +3.8      0        0   1,868
+r13 tbc_slice   10bccfa         GDS and ECO   +43.9    0        +4.2      0        0   --
+r13 tbc_extract 10bccfa         GDS and ECO   +0.7     0        +9.9      0        0   --
 === =========== =============== ============= ======== ======== ========= ======== === =====
 
 Records:

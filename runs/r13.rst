@@ -166,3 +166,31 @@ The partitions' final layouts are in ``r13/tbc_slice_final.png`` and
 ``r13/tbc_extract_final.png``, and the flow's timing summaries in
 ``r13/timing_summary.txt``. The top's synthesis at 10bccfa has 1,998
 registers, within its eight chains of 250.
+
+Sign-off of the partitions
+--------------------------
+
+``signoff run -j 4`` (every check, not under the release bars, since
+runs/signoff.csv still holds run r12's figures) started on each partition's
+final layout at 05:05 and was still running when this was written, at
+05:35. Checks finished by then:
+
+=========== ========================================================================
+level       result so far
+=========== ========================================================================
+tbc_slice   passed: size, structure, design, equiv, placement, grid, lvs, parasitics,
+            electrical, slack (36 of 36), corners, crossings, power, rtl, routing,
+            bench, macros, ir, exceptions, constrained, sdc, coverage. Failed:
+            clocks, clock slew at TT 77.1 ps (bar 60) at ``u_power.channel_c5[0]``
+            with 13 of 3,447 pins over, and port-register skew 58.2 ps (bar 50)
+            with 11 port registers over
+tbc_extract passed: placement, grid, size, structure, design, lvs, crossings,
+            parasitics, electrical, slack (36 of 36), corners, equiv, macros, rtl,
+            routing, power, bench, exceptions, constrained, sdc. Failed: clocks,
+            clock slew at TT 68.2 ps (bar 60) at ``table_request``, 1 pin over
+=========== ========================================================================
+
+Both misses are at registers of units that the mends changed, while the
+clock tree scripts are unchanged; the tree reports have not been read yet,
+so the cause is not known. They stand in signoff/pending. The top was in its placement when this
+was written.

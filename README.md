@@ -106,7 +106,7 @@ those figures are estimates.
 | mended RTL: faults found at the ports | each case fails before its mend and passes after | the cases of design review rows R20 to R27 fail on c21be5b and pass; R28 (shift hand-off SDCs) shown on the slice's routed database of c21be5b | bench (`review,short_spectra,request_edges,cut_capture,length_hold`), 10bccfa; runs/r13.rst | met on the RTL; one case beyond them kept as a stated exception (Closed and open) |
 | mended RTL: bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | bench 15 of 15 at every level; coverage slice 99.6/99.6, extractor 100/100, top 99.2/99.1; mutants slice 27 and 19, extractor 28 and 19, top 26 and 16 | CI, 10bccfa | met |
 | mended RTL: starting utilization | 54% and 55%, within 0.5 points | slice 53.90%, extractor 55.01% | run r13's floorplans, 734fbb0 | met |
-| mended RTL: layout and sign-off | SIGNOFF PASS at every level under `--release` | not made. Run r13 at landing: the slice's final layout at +43.9 ps setup (SS) and +4.2 ps hold (FF) by the flow's own figures, with no pin over its slew limit and no routing violation, and the extractor's at +0.7 ps and +9.9 ps, each partition's `signoff` run started; the top past its synthesis (1,998 registers) and into its floorplan (runs/r13.rst) | run r13, 734fbb0 and 10bccfa | open; in `signoff/pending` |
+| mended RTL: layout and sign-off | SIGNOFF PASS at every level under `--release` | not made. Run r13 at landing: the slice's final layout at +43.9 ps setup (SS) and +4.2 ps hold (FF) by the flow's own figures, with no pin over its slew limit and no routing violation, and the extractor's at +0.7 ps and +9.9 ps, each partition's `signoff` run still going: slack, electrical, LVS, IR, equivalence, bench and coverage passed on both, and `clocks` failed on both (slice clock slew at TT 77.1 ps and port skew 58.2 ps, extractor clock slew 68.2 ps, bar 60 and 50 ps); the top in its placement (runs/r13.rst) | run r13, 734fbb0 and 10bccfa | open; in `signoff/pending` |
 
 The rows above the release 1.1 rows are release 1.0's, and no `signoff`
 check failed on its layouts. The release 1.1 rows give where the power job

@@ -191,6 +191,9 @@ tbc_extract passed: placement, grid, size, structure, design, lvs, crossings,
 =========== ========================================================================
 
 Both misses are at registers of units that the mends changed, while the
-clock tree scripts are unchanged; the tree reports have not been read yet,
-so the cause is not known. They stand in signoff/pending. The top was in its placement when this
+clock tree scripts are unchanged. The slice's worst slew pin is on the leaf
+net ``clknet_3_5__leaf_clk_ingest_4`` (13 sinks behind a ``BUFx8``) of the
+ingest gate's tree, and its worst port register on ``clknet_1_0_0_clk_read``
+(8 sinks behind a ``BUFx12``). Beyond that the tree reports have not been
+read, so the cause is not known. They stand in signoff/pending. The top was in its placement when this
 was written.

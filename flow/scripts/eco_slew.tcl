@@ -1,5 +1,6 @@
 # Slew at SS after the ECO: pins over their limit on the extracted routes
-# of the ECO's result are repaired, and the changed nets routed again
+# of the ECO's result are repaired, clock leaves held back by their wires
+# and late clock branches are mended, and the changed nets routed again
 #
 # The ECO repairs slew at each round's own corner before that round's timing
 # repair, and times its new cells on estimates: extract_parasitics leaves
@@ -42,9 +43,253 @@ proc record {when note} {
     close $summary
 }
 
+# Clock leaves and late branches
+# The clock slew bar is read at TT on the extracted routes. A leaf buffer
+# that stands far from its registers leaves a slow edge at them however
+# strong it is, since the wire's own resistance then sets the edge (run
+# r13's slice: a BUFx8 32 um from 13 registers of the power estimator,
+# 22.7 ps at its output and 77.1 ps at the registers at TT). A leaf counts
+# as held back by its wire where its slowest clock pin is over 55 ps and at
+# least 25 ps slower than the buffer's output at SS. Its buffer moves to the
+# centre of its registers where it stands more than 10 um from it. A
+# register over 55 ps and still more than 20 um from the buffer then moves
+# to the nearest leaf of the same clock (the same gate enable, or the free
+# branch) whose buffer is less than half as far and drives within 15 ps of
+# its own. Where there is none, it gets a buffer halfway along the wire,
+# shared with such registers of its leaf within 10 um (run r13's
+# extractor: table_request hung 70 um from its leaf's 12 other registers,
+# with no other free leaf within 40 um).
+proc pin_of {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc clock_sinks {} {
+    global block
+    set sinks {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock]} {
+            continue
+        }
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+            lappend sinks $clock
+        }
+    }
+    return $sinks
+}
+
+proc is_buffer {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# The gate enable above a leaf, or free where only buffers lead to the port
+proc clock_domain {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return free
+        }
+        set inst [$driver getInst]
+        if {![is_buffer $inst]} {
+            return "gate [[[$inst findITerm ENA] getNet] getName]"
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc centre {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc clock_leaf_plan {} {
+    set leaves {}
+    foreach sink [clock_sinks] {
+        set net [$sink getNet]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+            dict set leaves [$net getName] $net
+        }
+    }
+    set moves {}
+    set slow_pins {}
+    dict for {name net} $leaves {
+        set driver [$net getFirstOutput]
+        set driver_slew [get_property [pin_of $driver] slew_max]
+        set worst 0.0
+        set sum_x 0.0
+        set sum_y 0.0
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set slew [get_property [pin_of $iterm] slew_max]
+            set worst [expr {max($worst, $slew)}]
+            lassign [centre $iterm] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend loads [list $iterm $slew]
+        }
+        if {$worst <= 55.0 || $worst - $driver_slew < 25.0} {
+            continue
+        }
+        set buffer [$driver getInst]
+        set place [centre $driver]
+        set middle [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+        if {[distance $place $middle] > [ord::microns_to_dbu 10.0]} {
+            dict set moves [$buffer getName] [list $buffer {*}$middle $driver_slew $worst [distance $place $middle]]
+            set place $middle
+        }
+        foreach load $loads {
+            lassign $load iterm slew
+            if {$slew > 55.0 && [distance [centre $iterm] $place] > [ord::microns_to_dbu 20.0]} {
+                lappend slow_pins [list $iterm $net $place $slew]
+            }
+        }
+    }
+
+    # Other leaves of the same clock for registers far from their own
+    set domains {}
+    dict for {name net} $leaves {
+        dict lappend domains [clock_domain $net] $net
+    }
+    set reconnections {}
+    set splits {}
+    foreach entry $slow_pins {
+        lassign $entry iterm own place slew
+        set here [centre $iterm]
+        set own_arrival [get_property [pin_of [$own getFirstOutput]] arrival_max_rise]
+        set nearest ""
+        foreach net [dict get $domains [clock_domain $own]] {
+            if {$net eq $own || [dict exists $moves [[[$net getFirstOutput] getInst] getName]]
+                || abs([get_property [pin_of [$net getFirstOutput]] arrival_max_rise] - $own_arrival) > 15.0} {
+                continue
+            }
+            set far [distance $here [centre [$net getFirstOutput]]]
+            if {$nearest eq "" || $far < $nearest_distance} {
+                set nearest $net
+                set nearest_distance $far
+            }
+        }
+        if {$nearest ne "" && $nearest_distance < 0.5 * [distance $here $place]} {
+            lappend reconnections [list $iterm $own $nearest $slew [distance $here $place] $nearest_distance]
+        } else {
+            lappend splits [list $iterm $own $place $slew [distance $here $place]]
+        }
+    }
+    return [list $moves $reconnections $splits]
+}
+
+# Registers at ports must arrive within 50 ps of the mean. The tree's short
+# buffers balance its branches on placement estimates, and a branch whose
+# registers are spread along the macro row then ends later once routed
+# (run r13's slice: the read gate's 16 bank and lane selects, spread over
+# 64 um, at 335 to 349 ps at SS against a mean of 291). A branch whose
+# registers end more than 35 ps after the mean loses the fewest short
+# buffers that bring it within 25 ps.
+proc branch_registers {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_arrival_of {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [get_property [pin_of $iterm] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $iterms]}]
+}
+
+proc late_branches {} {
+    global block
+    set mean [mean_arrival_of [clock_sinks]]
+    set chains {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^clock_pad_(.+)_\d+$} [$inst getName] name chain]} {
+            dict lappend chains $chain [list $inst [get_property [pin_of [$inst findITerm Y]] arrival_max_rise]]
+        }
+    }
+    # A chain's buffers in the order of the clock, since the tree's second
+    # pass puts its buffers ahead of the first pass's
+    set cuts {}
+    dict for {chain pads} $chains {
+        set stages [lmap pad [lsort -real -index 1 $pads] {lindex $pad 0}]
+        set count [llength $stages]
+        set first [lindex $stages 0]
+        set last [lindex $stages end]
+        set registers [branch_registers [[$last findITerm Y] getNet]]
+        if {[llength $registers] == 0} {
+            continue
+        }
+        set late [expr {[mean_arrival_of $registers] - $mean}]
+        if {$late <= 35.0} {
+            continue
+        }
+        set stage_delay [expr {([get_property [pin_of [$last findITerm Y]] arrival_max_rise]
+                                - [get_property [pin_of [$first findITerm A]] arrival_max_rise]) / $count}]
+        set remove [expr {min($count, int(ceil(($late - 25.0) / $stage_delay)))}]
+        dict set cuts $chain [list $stages $remove $late $stage_delay [llength $registers]]
+    }
+    return $cuts
+}
+
+# The plan, read before any change
+lassign [clock_leaf_plan] moves reconnections splits
+set branches [late_branches]
+set file [open $reports/eco_clock_$step.txt w]
+dict for {name move} $moves {
+    lassign $move buffer x y driver_slew worst far
+    puts $file [format "leaf buffer %s moves %.1f um to its registers' centre: output %.1f ps, slowest clock pin %.1f ps at SS" \
+        $name [ord::dbu_to_microns [expr {round($far)}]] $driver_slew $worst]
+}
+foreach entry $reconnections {
+    lassign $entry iterm own nearest slew far nearest_distance
+    puts $file [format "register %s moves from leaf %s (%.1f um, %.1f ps at SS) to leaf %s (%.1f um)" \
+        [[$iterm getInst] getName] [$own getName] [ord::dbu_to_microns [expr {round($far)}]] $slew \
+        [$nearest getName] [ord::dbu_to_microns [expr {round($nearest_distance)}]]]
+}
+foreach entry $splits {
+    lassign $entry iterm own place slew far
+    puts $file [format "register %s gets a buffer halfway along %.1f um of leaf %s (%.1f ps at SS)" \
+        [[$iterm getInst] getName] [ord::dbu_to_microns [expr {round($far)}]] [$own getName] $slew]
+}
+dict for {chain cut} $branches {
+    lassign $cut stages remove late stage_delay registers
+    puts $file [format "branch %s: %d registers %.1f ps after the mean at SS, %d of %d short buffers of %.1f ps go" \
+        $chain $registers $late $remove [llength $stages] $stage_delay]
+}
+close $file
+set clock_changes [expr {[dict size $moves] + [llength $reconnections] + [llength $splits] + [dict size $branches]}]
+
 set before [over_limit]
 record before "on the ECO's routes"
-if {$before == 0} {
+if {$before == 0 && $clock_changes == 0} {
     file copy -force $build/5_4_eco.odb $build/$output.odb
     file copy -force $build/5_4_eco.spef $build/$output.spef
     file copy -force $reports/eco_drc_shift.rpt $reports/eco_drc_$step.rpt
@@ -120,7 +365,7 @@ proc upsize_driver {pin} {
 # changes, so a new buffer's input can read over the limit once routed
 # (run r12's top: slew_buffer4351/A at 333.6 ps after one round). Each
 # further round repairs what the previous one left, on its extracted routes.
-for {set round 1} {$round <= 3 && [over_limit] > 0} {incr round} {
+for {set round 1} {$round <= 3 && ([over_limit] > 0 || ($round == 1 && $clock_changes > 0))} {incr round} {
     # Cells and connections before the change
     set cells {}
     foreach inst [$block getInsts] {
@@ -138,6 +383,67 @@ for {set round 1} {$round <= 3 && [over_limit] > 0} {incr round} {
     global_route -start_incremental
     if {$round == 1} {
         repair_design -slew_margin 10
+        # The clock's changes, after the repair so that it sees none of them.
+        # A moved buffer leaves the list of cells, so that it is neither
+        # locked nor left at an illegal place, and its nets are routed again.
+        dict for {name move} $moves {
+            lassign $move buffer x y
+            $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+            dict unset cells $name
+            puts "ECO slew: clock leaf buffer $name moved to its registers"
+        }
+        foreach entry $reconnections {
+            lassign $entry iterm own nearest
+            $iterm disconnect
+            $iterm connect $nearest
+            puts "ECO slew: [[$iterm getInst] getName] moved from clock leaf [$own getName] to [$nearest getName]"
+        }
+        set split_count 0
+        set split_nets {}
+        foreach entry $splits {
+            lassign $entry iterm own place
+            set here [centre $iterm]
+            set shared ""
+            foreach {other net} $split_nets {
+                if {[lindex $other 0] eq $own && [distance [lindex $other 1] $here] < [ord::microns_to_dbu 10.0]} {
+                    set shared $net
+                }
+            }
+            if {$shared ne ""} {
+                $iterm disconnect
+                $iterm connect $shared
+                puts "ECO slew: [[$iterm getInst] getName] joins [$shared getName]"
+                continue
+            }
+            lassign $here x y
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] clock_split_[incr split_count]]
+            $buffer setLocation [expr {int(($x + [lindex $place 0]) / 2)}] [expr {int(($y + [lindex $place 1]) / 2)}]
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block clock_split_${split_count}_net]
+            $net setSigType CLOCK
+            $iterm disconnect
+            $iterm connect $net
+            [$buffer findITerm A] connect $own
+            [$buffer findITerm Y] connect $net
+            lappend split_nets [list $own $here] $net
+            puts "ECO slew: [[$iterm getInst] getName] driven from clock leaf [$own getName] through [$buffer getName]"
+        }
+        dict for {chain cut} $branches {
+            lassign $cut stages remove
+            foreach pad [lrange $stages end-[expr {$remove - 1}] end] {
+                set input [[$pad findITerm A] getNet]
+                set output [[$pad findITerm Y] getNet]
+                foreach iterm [$output getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        $iterm disconnect
+                        $iterm connect $input
+                    }
+                }
+                puts "ECO slew: short buffer [$pad getName] of branch $chain removed"
+                odb::dbInst_destroy $pad
+                odb::dbNet_destroy $output
+            }
+        }
     } else {
         set ::upsized {}
         foreach pin [pins_over_limit] {

@@ -37,6 +37,12 @@ set line_spacing 80.0
 set line_stage 47.0
 set pad_stage 30.0
 set register_gate_master ICGx3_ASAP7_75t_R
+# The output skid buffer's registers take out_tready through the enables of
+# all 130 bits of both entries, and with the 450 ps budget counted from the
+# mean late arrival against their own early one, run r13's top missed setup
+# there by 9.8 ps at SS after its ECO. They end 25 ps after the others,
+# which keeps them within the 50 ps that the ports allow.
+set group_delays {u_output.u_gate.u_icg 25.0}
 set free_fanout 40
 # A band of free registers ends at a gap of more than 20 um, and the lines
 # find their paths on a 2 um grid, a sixth of a channel's width.

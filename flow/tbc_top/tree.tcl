@@ -467,6 +467,15 @@ dict for {name tap} $taps {
 }
 set target [expr {$sum / [dict size $taps]}]
 
+# A group named in group_delays (settings) ends that much after the target
+proc group_target {name} {
+    global target group_delays
+    if {[info exists group_delays] && [dict exists $group_delays $name]} {
+        return [expr {$target + [dict get $group_delays $name]}]
+    }
+    return $target
+}
+
 # Sources
 # A line may start at any buffer of the trunk. Each group takes the latest
 # one from which its line and leaf tree still reach the target, so that the
@@ -506,7 +515,7 @@ foreach group $groups {
         if {![dict exists $distances $point]} continue
         set length [expr {[dict get $distances $point] * $path_grid}]
         set segments [expr {max(1, int(ceil($length / $line_spacing)))}]
-        set spare [expr {$target - $from_arrival - $pad_stage - $segments * $line_stage - [dict get $leaf_delay $name]}]
+        set spare [expr {[group_target $name] - $from_arrival - $pad_stage - $segments * $line_stage - [dict get $leaf_delay $name]}]
         if {$best eq "" || ($spare >= 0 && ($best_spare < 0 || $spare < $best_spare)) || ($spare < 0 && $best_spare < 0 && $spare > $best_spare)} {
             set best $source
             set best_spare $spare
@@ -537,7 +546,7 @@ foreach group $groups {
 estimate_parasitics -placement
 foreach group $groups {
     lassign $group root input sinks x y
-    set early [expr {$target - [mean_arrival $sinks]}]
+    set early [expr {[group_target [$root getName]] - [mean_arrival $sinks]}]
     set count [expr {round($early / $pad_stage)}]
     if {$count > 0} {
         set net [$input getNet]

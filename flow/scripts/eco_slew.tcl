@@ -431,17 +431,17 @@ for {set round 1} {$round <= 3 && ([over_limit] > 0 || ($round == 1 && $clock_ch
         dict for {chain cut} $branches {
             lassign $cut stages remove
             foreach pad [lrange $stages end-[expr {$remove - 1}] end] {
-                set input [[$pad findITerm A] getNet]
-                set output [[$pad findITerm Y] getNet]
-                foreach iterm [$output getITerms] {
+                set pad_input [[$pad findITerm A] getNet]
+                set pad_output [[$pad findITerm Y] getNet]
+                foreach iterm [$pad_output getITerms] {
                     if {[$iterm isInputSignal]} {
                         $iterm disconnect
-                        $iterm connect $input
+                        $iterm connect $pad_input
                     }
                 }
                 puts "ECO slew: short buffer [$pad getName] of branch $chain removed"
                 odb::dbInst_destroy $pad
-                odb::dbNet_destroy $output
+                odb::dbNet_destroy $pad_output
             }
         }
     } else {

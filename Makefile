@@ -152,22 +152,24 @@ build/%/5_4_eco.odb: build/%/eco.stamp
 	LEVEL=$* ECO_STEP=check CORNER=SS $(call ECO,check)
 
 # Slew at SS after the ECO, read on its extracted routes: the pins over
-# their limit are repaired and their nets routed again, in up to three
-# rounds that each read the last one's extracted routes (a stop or
-# violations list nets for the next session, as in the ECO). With no pin
-# over, the ECO's database and SPEF pass through unchanged, copied with the
-# ECO's dates, so the database is touched to stand after its stamp.
+# their limit and the clock leaves and branches that miss the clock bars
+# are repaired and their nets routed again, in up to three rounds that each
+# read the last one's extracted routes (a stop or violations list nets for
+# the next session, as in the ECO). A session at FF then repairs hold on
+# the result. With nothing to repair, the ECO's database and SPEF pass
+# through unchanged, copied with the ECO's dates, so the database is
+# touched to stand after its stamp.
 build/%/slew.stamp: build/%/5_4_eco.odb flow/scripts/eco_slew.tcl flow/scripts/eco_write.tcl flow/scripts/eco_place.tcl flow/scripts/session.tcl flow/scripts/net_names.tcl \
                     $(LOAD_SCRIPTS) flow/constraints/%.func.sdc FORCE
 	$(stamp)
 
 build/%/5_5_slew.odb: build/%/slew.stamp
-	rm -f build/$*/reports/eco_blocked_slew.txt
-	for attempt in 1 2 3 4 5 6; do \
-	    LEVEL=$* CORNER=SS THREADS=$(or $(ROUTE_THREADS_$*),$(ROUTE_THREADS)) \
-	        $(OPENROAD) -log build/$*/logs/eco_slew_$$attempt.log flow/scripts/eco_slew.tcl && break; \
+	rm -f build/$*/reports/eco_blocked_slew.txt build/$*/reports/eco_blocked_slew_hold.txt
+	for corner in SS FF; do for attempt in 1 2 3 4 5 6; do \
+	    LEVEL=$* CORNER=$$corner THREADS=$(or $(ROUTE_THREADS_$*),$(ROUTE_THREADS)) \
+	        $(OPENROAD) -log build/$*/logs/eco_slew_$${corner}_$$attempt.log flow/scripts/eco_slew.tcl && break; \
 	    [ $$attempt -lt 6 ] || exit 1; \
-	done
+	done; done
 	touch $@
 
 build/%/final.stamp: build/%/5_5_slew.odb flow/scripts/final.tcl flow/scripts/net_names.tcl flow/scripts/timing.tcl $(LOAD_SCRIPTS) \

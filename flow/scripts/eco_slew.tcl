@@ -15,13 +15,19 @@
 
 source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
 set reports $build/reports
-set step slew
+# The clock's changes move registers' arrivals (run r14's slice: a moved
+# leaf's registers ended 14 ps ahead of their neighbours at FF, and five
+# scan paths missed hold by up to 7 ps). A session at FF then repairs hold
+# on the SS session's extracted routes and writes the stage's result again.
+set hold_session [expr {$corner eq "FF"}]
+set step [expr {$hold_session ? "slew_hold" : "slew"}]
+set input [expr {$hold_session ? "5_5_slew" : "5_4_eco"}]
 set output 5_5_slew
 
-read_db $build/5_4_eco.odb
+read_db $build/$input.odb
 set block [ord::get_db_block]
 source $project/flow/scripts/net_names.tcl
-read_spef $build/5_4_eco.spef
+read_spef $build/$input.spef
 source $project/flow/scripts/session.tcl
 
 # Pins over their limit, and the figures of the session
@@ -260,36 +266,55 @@ proc late_branches {} {
 }
 
 # The plan, read before any change
-lassign [clock_leaf_plan] moves reconnections splits
-set branches [late_branches]
-set file [open $reports/eco_clock_$step.txt w]
-dict for {name move} $moves {
-    lassign $move buffer x y driver_slew worst far
-    puts $file [format "leaf buffer %s moves %.1f um to its registers' centre: output %.1f ps, slowest clock pin %.1f ps at SS" \
-        $name [ord::dbu_to_microns [expr {round($far)}]] $driver_slew $worst]
+set moves {}
+set reconnections {}
+set splits {}
+set branches {}
+if {!$hold_session} {
+    lassign [clock_leaf_plan] moves reconnections splits
+    set branches [late_branches]
+    set file [open $reports/eco_clock_$step.txt w]
+    dict for {name move} $moves {
+        lassign $move buffer x y driver_slew worst far
+        puts $file [format "leaf buffer %s moves %.1f um to its registers' centre: output %.1f ps, slowest clock pin %.1f ps at SS" \
+            $name [ord::dbu_to_microns [expr {round($far)}]] $driver_slew $worst]
+    }
+    foreach entry $reconnections {
+        lassign $entry iterm own nearest slew far nearest_distance
+        puts $file [format "register %s moves from leaf %s (%.1f um, %.1f ps at SS) to leaf %s (%.1f um)" \
+            [[$iterm getInst] getName] [$own getName] [ord::dbu_to_microns [expr {round($far)}]] $slew \
+            [$nearest getName] [ord::dbu_to_microns [expr {round($nearest_distance)}]]]
+    }
+    foreach entry $splits {
+        lassign $entry iterm own place slew far
+        puts $file [format "register %s gets a buffer halfway along %.1f um of leaf %s (%.1f ps at SS)" \
+            [[$iterm getInst] getName] [ord::dbu_to_microns [expr {round($far)}]] [$own getName] $slew]
+    }
+    dict for {chain cut} $branches {
+        lassign $cut stages remove late stage_delay registers
+        puts $file [format "branch %s: %d registers %.1f ps after the mean at SS, %d of %d short buffers of %.1f ps go" \
+            $chain $registers $late $remove [llength $stages] $stage_delay]
+    }
+    close $file
 }
-foreach entry $reconnections {
-    lassign $entry iterm own nearest slew far nearest_distance
-    puts $file [format "register %s moves from leaf %s (%.1f um, %.1f ps at SS) to leaf %s (%.1f um)" \
-        [[$iterm getInst] getName] [$own getName] [ord::dbu_to_microns [expr {round($far)}]] $slew \
-        [$nearest getName] [ord::dbu_to_microns [expr {round($nearest_distance)}]]]
-}
-foreach entry $splits {
-    lassign $entry iterm own place slew far
-    puts $file [format "register %s gets a buffer halfway along %.1f um of leaf %s (%.1f ps at SS)" \
-        [[$iterm getInst] getName] [ord::dbu_to_microns [expr {round($far)}]] [$own getName] $slew]
-}
-dict for {chain cut} $branches {
-    lassign $cut stages remove late stage_delay registers
-    puts $file [format "branch %s: %d registers %.1f ps after the mean at SS, %d of %d short buffers of %.1f ps go" \
-        $chain $registers $late $remove [llength $stages] $stage_delay]
-}
-close $file
 set clock_changes [expr {[dict size $moves] + [llength $reconnections] + [llength $splits] + [dict size $branches]}]
 
+proc hold_violators {} {
+    return [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+}
+
+if {$hold_session} {
+    set before [hold_violators]
+    record before "$before hold endpoints failing, on the slew round's routes"
+    if {$before == 0} {
+        exit
+    }
+}
 set before [over_limit]
-record before "on the ECO's routes"
-if {$before == 0 && $clock_changes == 0} {
+if {!$hold_session} {
+    record before "on the ECO's routes"
+}
+if {!$hold_session && $before == 0 && $clock_changes == 0} {
     file copy -force $build/5_4_eco.odb $build/$output.odb
     file copy -force $build/5_4_eco.spef $build/$output.spef
     file copy -force $reports/eco_drc_shift.rpt $reports/eco_drc_$step.rpt
@@ -365,7 +390,7 @@ proc upsize_driver {pin} {
 # changes, so a new buffer's input can read over the limit once routed
 # (run r12's top: slew_buffer4351/A at 333.6 ps after one round). Each
 # further round repairs what the previous one left, on its extracted routes.
-for {set round 1} {$round <= 3 && ([over_limit] > 0 || ($round == 1 && $clock_changes > 0))} {incr round} {
+for {set round 1} {$round <= ($hold_session ? 1 : 3) && ($hold_session || [over_limit] > 0 || ($round == 1 && $clock_changes > 0))} {incr round} {
     # Cells and connections before the change
     set cells {}
     foreach inst [$block getInsts] {
@@ -381,7 +406,9 @@ for {set round 1} {$round <= 3 && ([over_limit] > 0 || ($round == 1 && $clock_ch
     # round on the extracted routes left wire4475's net as it was. Later
     # rounds therefore step up the driver of each net with a pin over.
     global_route -start_incremental
-    if {$round == 1} {
+    if {$hold_session} {
+        repair_timing -hold -hold_margin 10
+    } elseif {$round == 1} {
         repair_design -slew_margin 10
         # The clock's changes, after the repair so that it sees none of them.
         # A moved buffer leaves the list of cells, so that it is neither
@@ -481,7 +508,7 @@ for {set round 1} {$round <= 3 && ([over_limit] > 0 || ($round == 1 && $clock_ch
         # Nothing changed: the last round's database and SPEF stand, or
         # the ECO's where this is the first round
         puts "ECO slew: round $round changed no net"
-        if {$round == 1} {
+        if {$round == 1 && !$hold_session} {
             file copy -force $build/5_4_eco.odb $build/$output.odb
             file copy -force $build/5_4_eco.spef $build/$output.spef
             file copy -force $reports/eco_drc_shift.rpt $reports/eco_drc_$step.rpt
@@ -548,6 +575,6 @@ for {set round 1} {$round <= 3 && ([over_limit] > 0 || ($round == 1 && $clock_ch
     check_antennas -report_file $reports/eco_antennas_$step.txt
     # The figures after, on the new routes as extracted and read back
     source $project/flow/scripts/eco_write.tcl
-    record after_$round "round $round: [dict size $reroute] nets routed again"
+    record after_$round "round $round: [dict size $reroute] nets routed again[expr {$hold_session ? ", [hold_violators] hold endpoints failing" : ""}]"
 }
 

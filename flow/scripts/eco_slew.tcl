@@ -197,8 +197,12 @@ proc clock_leaf_plan {} {
 # registers are spread along the macro row then ends later once routed
 # (run r13's slice: the read gate's 16 bank and lane selects, spread over
 # 64 um, at 335 to 349 ps at SS against a mean of 291). A branch whose
-# registers end more than 35 ps after the mean loses the fewest short
-# buffers that bring it within 25 ps.
+# latest register ends more than 35 ps after the mean loses the fewest
+# short buffers that bring that register within 25 ps, as long as its
+# earliest stays within 40 ps ahead of the mean. The latest register, not
+# the branch's mean, since a register that gets a buffer of its own along
+# its wire ends about as late as before (run r14's slice: one short buffer
+# went on the mean's 52.9 ps, and bank_select[0] still ended 55.1 ps late).
 proc branch_registers {net} {
     set found {}
     set nets [list $net]
@@ -253,13 +257,18 @@ proc late_branches {} {
         if {[llength $registers] == 0} {
             continue
         }
-        set late [expr {[mean_arrival_of $registers] - $mean}]
+        set arrivals [lmap iterm $registers {get_property [pin_of $iterm] arrival_max_rise}]
+        set late [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
+        set early [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}]
         if {$late <= 35.0} {
             continue
         }
         set stage_delay [expr {([get_property [pin_of [$last findITerm Y]] arrival_max_rise]
                                 - [get_property [pin_of [$first findITerm A]] arrival_max_rise]) / $count}]
         set remove [expr {min($count, int(ceil(($late - 25.0) / $stage_delay)))}]
+        while {$remove > 0 && $early - $remove * $stage_delay < -40.0} {
+            incr remove -1
+        }
         dict set cuts $chain [list $stages $remove $late $stage_delay [llength $registers]]
     }
     return $cuts
@@ -292,7 +301,7 @@ if {!$hold_session} {
     }
     dict for {chain cut} $branches {
         lassign $cut stages remove late stage_delay registers
-        puts $file [format "branch %s: %d registers %.1f ps after the mean at SS, %d of %d short buffers of %.1f ps go" \
+        puts $file [format "branch %s: %d registers, the latest %.1f ps after the mean at SS, %d of %d short buffers of %.1f ps go" \
             $chain $registers $late $remove [llength $stages] $stage_delay]
     }
     close $file

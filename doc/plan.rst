@@ -669,6 +669,19 @@ also hangs a register that its clusters leave over on a buffer of an upper
 level, about 45 ps early, and such a register is moved to the nearest leaf
 buffer first.
 
+The balance works on placement estimates, so the routed tree is read again
+after the ECO, in the slew stage. A leaf buffer that stands far from its
+registers leaves a slow edge that no larger buffer mends, since the wire's
+own resistance sets it. Where a leaf's slowest clock pin is over 55 ps at
+SS and 25 ps or more slower than its buffer's output, the buffer moves to
+the centre of its registers, and a register that is still 20 um away moves
+to a nearer leaf of the same gate or gets a buffer halfway along its wire.
+A branch whose latest register ends more than 35 ps after the mean at SS
+loses short buffers until that register is within 25 ps. A session at FF
+then repairs hold, since these changes move arrivals. In run r14 this took
+the slice's worst clock slew at TT from 77.1 to 56.7 ps and the extractor's
+from 68.2 to 51.0 ps.
+
 Each memory's gate stands beside the memory's clock pin, so that it drives
 no long wire. It is the kit's ``ICGx8DC``, whose output slew into the two
 25 fF clock pins of an accumulator file is about 100 ps at SS (the
@@ -745,6 +758,12 @@ mean of the partitions' registers, which is each partition pin's arrival
 plus the partition's insertion delay from its timing view at SS. After the
 lines are built they are measured once, and a group that ends early by half
 a short buffer or more gets the short buffers that it lacks.
+The output skid buffer's group ends 25 ps after that mean. Its
+``out_tready`` input reaches the load enables of all 130 bits of both
+entries, and its 450 ps budget counts from the mean late arrival while the
+registers are timed with their own early one, which left the top 9.8 ps
+short of setup at SS in run r13. The 25 ps keeps the group within the 50 ps
+that port registers allow.
 
 For example, the output skid buffer's 395 registers stand in the 8 um strip
 between the extractor and the east edge. Its line starts on the extractor's

@@ -27,7 +27,10 @@ but ``record`` passed) and its top's, after the slew stage of 464fe54
 (every check but ``mutants``, ``levels`` and ``record`` passed). Run r13,
 the mended RTL, gives the flow's own final figures (SS and FF), since its
 ``signoff`` runs were still going; their ``clocks`` check failed on both
-partitions (runs/r13.rst). Areas are in um2, macros and
+partitions (runs/r13.rst). Run r14 mended the partitions' clock trees in
+the slew stage: the extractor's row is its whole ``signoff`` run under the
+release bars, and the slice's the flow's own final figures of its first
+mend, which failed ``clocks`` on port skew alone. Areas are in um2, macros and
 partitions excluded. The commit is that of the
 RTL, then of the flow where they differ.
 
@@ -65,6 +68,8 @@ r12 tbc_extract 6ea9d8c/5d5bc49 GDS and ECO   +51.2    0        +9.9      0     
 r12 tbc_top     6ea9d8c/464fe54 GDS and ECO   +7.8     0        +3.8      0        0   1,868
 r13 tbc_slice   10bccfa         GDS and ECO   +43.9    0        +4.2      0        0   --
 r13 tbc_extract 10bccfa         GDS and ECO   +0.7     0        +9.9      0        0   --
+r14 tbc_slice   10bccfa/6da3ebc GDS and ECO   +41.2    0        +9.7      0        --  3,060
+r14 tbc_extract 10bccfa/787de7b GDS and ECO   +0.04    0        +10.0     0        0   4,033
 === =========== =============== ============= ======== ======== ========= ======== === =====
 
 Records:
@@ -99,6 +104,8 @@ Records:
   leaf buffers.
 * ``r13.rst``: the faults found at the ports, their cases before and after
   the mends, and every level laid out again from the mended RTL.
+* ``r14.rst``: the partitions' clock trees mended on their routed layouts,
+  the extractor signed off, and the top's output skid buffer clocked later.
 * ``bench.rst``: the testbench and mutant runs of ``signoff``.
 
 The picture ``tbc_top_final.png`` is the top of run r7,

@@ -194,6 +194,9 @@ Both misses are at registers of units that the mends changed, while the
 clock tree scripts are unchanged. The slice's worst slew pin is on the leaf
 net ``clknet_3_5__leaf_clk_ingest_4`` (13 sinks behind a ``BUFx8``) of the
 ingest gate's tree, and its worst port register on ``clknet_1_0_0_clk_read``
-(8 sinks behind a ``BUFx12``). Beyond that the tree reports have not been
-read, so the cause is not known. They stand in signoff/pending. The top was in its placement when this
-was written.
+(8 sinks behind a ``BUFx12``). Beyond that the tree reports had not been
+read when this was written. Both partitions' runs ended with every other
+check passing, ``mutants``, ``gatesim`` and ``drc`` among them. The causes
+and the mends are in runs/r14.rst. The top reached GDS, 9.8 ps short of
+setup at SS by the flow's own figures (12 endpoints, from ``out_tready``
+into the output skid buffer), and it was not signed off.

@@ -42,8 +42,10 @@ timed no gated register with the kit's Liberty (design review, rows R20 to
 R28). Each is mended where it lies, and each has a case in the
 project's testbench that failed before its mend and passes now
 (runs/r13.rst). The mends change the RTL of every level, so every layout
-is made again (run r13), and **no layout of the current RTL is signed off
-yet**. Release 1.1 (power recovery) waits for that run.
+is made again (runs r13 and r14). The extractor's new layout gives SIGNOFF
+PASS under the release bars (run r14); **the slice's and the top's new
+layouts are not signed off yet**. Release 1.1 (power recovery) waits for
+them.
 
 The table below gives release 1.0's figures (894349a), then release 1.1's
 power candidate (run r12, laid out from the RTL before the mends), then the
@@ -106,7 +108,8 @@ those figures are estimates.
 | mended RTL: faults found at the ports | each case fails before its mend and passes after | the cases of design review rows R20 to R27 fail on c21be5b and pass; R28 (shift hand-off SDCs) shown on the slice's routed database of c21be5b | bench (`review,short_spectra,request_edges,cut_capture,length_hold`), 10bccfa; runs/r13.rst | met on the RTL; one case beyond them kept as a stated exception (Closed and open) |
 | mended RTL: bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | bench 15 of 15 at every level; coverage slice 99.6/99.6, extractor 100/100, top 99.2/99.1; mutants slice 27 and 19, extractor 28 and 19, top 26 and 16 | CI, 10bccfa | met |
 | mended RTL: starting utilization | 54% and 55%, within 0.5 points | slice 53.90%, extractor 55.01% | run r13's floorplans, 734fbb0 | met |
-| mended RTL: layout and sign-off | SIGNOFF PASS at every level under `--release` | not made. Run r13 at landing: the slice's final layout at +43.9 ps setup (SS) and +4.2 ps hold (FF) by the flow's own figures, with no pin over its slew limit and no routing violation, and the extractor's at +0.7 ps and +9.9 ps, each partition's `signoff` run still going: slack, electrical, LVS, IR, equivalence, bench and coverage passed on both, and `clocks` failed on both (slice clock slew at TT 77.1 ps and port skew 58.2 ps, extractor clock slew 68.2 ps, bar 60 and 50 ps); the top in its placement (runs/r13.rst) | run r13, 734fbb0 and 10bccfa | open; in `signoff/pending` |
+| mended RTL: extractor sign-off | SIGNOFF PASS under `--release` | PASS, 28 checks, against the record of a whole `--record` run on the same layout. Setup +0.04 ps (SS), hold +9.99 ps (FF), clock slew at TT 51.0 ps, port skew 26.8 ps, power 7.44 mW | run r14: r13's layout with the slew stage's clock mends, `signoff --release` started at 787de7b (runs/r14.rst) | met; the setup margin is 0.04 ps |
+| mended RTL: slice and top sign-off | SIGNOFF PASS at every level under `--release` | not made. Run r13's slice failed only `clocks` (clock slew at TT 77.1 ps, port skew 58.2 ps). With run r14's first clock mends its clock slew passed and every check run passed but `clocks`, on port skew alone (55.1 ps at `bank_select[0]`, 2 registers over; `--record` of size, placement, routing, power and timing at 799aabb); the slice's slew stage was running again with the mend of that (branches judged on their latest register) when this was written. The top was laid out to GDS in run r13 but missed setup by 9.8 ps at SS (flow figure) on `out_tready`; it is laid out again on the partitions' new views with its output skid buffer's clock 25 ps later (runs/r14.rst) | runs r13 and r14, 10bccfa to the commit of this README | open; in `signoff/pending` |
 
 The rows above the release 1.1 rows are release 1.0's, and no `signoff`
 check failed on its layouts. The release 1.1 rows give where the power job
@@ -132,11 +135,16 @@ those layouts. The hand-off views (`make handoff`) come from that build.
 Open:
 
 * The mended RTL. Its faults and their cases are in the design review (rows
-  R20 to R28) and runs/r13.rst, and every case passes in the testbench. No
-  layout of it is signed off yet: run r13 lays every level out again, and
-  the table gives how far it got. The release record (runs/signoff.csv)
-  still holds run r12's figures and must be written again from the new
-  layouts before a `--release` run can pass.
+  R20 to R28) and runs/r13.rst, and every case passes in the testbench.
+  The extractor's layout of it is signed off under the release bars (run
+  r14). The slice's and the top's are not yet, and the table gives how far
+  they got. runs/signoff.csv holds the extractor's figures from run r14 and
+  the slice's and the top's from run r12, and the slice's and the top's
+  rows must be written again from their new layouts before their
+  `--release` runs can pass. None of this comes from one fresh-clone `make
+  signoff`: the working build of runs r13 and r14 was brought forward
+  commit by commit, and runs/r14.rst says which files were put right by
+  hand there.
 * One case beyond the mends is kept as a stated exception (specification,
   Power estimate and scale): a channel that a block's first spectrum
   receives less than six cycles after the block's last spectrum did, both
@@ -149,9 +157,10 @@ Open:
   1,998 at run r13's synthesis (10bccfa), so a third added top register needs a
   ninth chain and two more scan ports.
 * The extractor's worst setup path, from `trg_valid` into the trigger
-  queue's port registers, meets its input budget by 0.7 ps on run r13's
-  final layout (flow figure), since the trigger's epoch widened those
-  registers from 34 to 42 bits.
+  queue's port registers, meets its input budget by 0.04 ps in run r14's
+  sign-off, since the trigger's epoch widened those registers from 34 to
+  42 bits and their hold buffers for the same port's hold budget sit on
+  it.
 * Release 1.1, power recovery, deferred until the mended RTL is signed off.
   Where it stood at 1.1's working commits, on the RTL before the mends:
   * The ECO's figures after each round, and the setup slacks that its

@@ -120,9 +120,13 @@ one short buffer on its mean lateness (52.9 ps), and those two registers,
 which also got a buffer of their own along their wire, ended about as late
 as before. The rule now judges a branch on its latest register (60.3 ps on
 the same layout, so two short buffers go), as long as its earliest stays
-within 40 ps ahead of the mean. The slice's slew stage was running again
-with it when this was written, and its ``--release`` run was not made. Its
-figures in runs/signoff.csv are still run r12's.
+within 40 ps ahead of the mean. With it the slice's stage removed two short
+buffers, its FF session placed hold buffers on 7 endpoints (39 nets), and
+the final layout came to +41.2 ps (SS) and +9.7 ps (FF) by the flow's
+figures. The same ``--record`` checks then all passed on it: port skew 33.4
+ps, clock slew at TT 56.7 ps, setup +41.2 ps, hold +9.71 ps, and its rows
+in runs/signoff.csv come from that run (at 7df0e52). Its whole
+``--release`` run was not made before landing.
 
 The extractor's setup margin is 0.04 ps. Its worst paths run from
 ``trg_valid`` (575 ps input budget) through 77 loads into the trigger
@@ -142,6 +146,6 @@ end later than the rest, and the output skid buffer's group ends 25 ps later
 build, moved the group from 549.5 to 578.0 ps against a mean of 554.5 ps
 over the top's registers, and the worst ``out_tready`` path at that stage
 from -28.4 to +15.3 ps (placement parasitics). The top is laid out again
-from its floorplan on the partitions' new views, after the slice's. It had
-not started when this was written, so neither its layout nor its sign-off,
+from its floorplan on the partitions' new views. It was in its early stages
+at landing, so neither its layout nor its sign-off,
 flat timing, own checks or hand-off views of the current RTL exist yet.

@@ -26,19 +26,19 @@ tbc_slice,bench_idle_start_ns,22378
 tbc_slice,bench_ingest_rate,1
 tbc_slice,bench_lane_rate,1
 tbc_slice,bench_round_trip_cycles,9
-tbc_slice,cell_area_um2,2969.06
+tbc_slice,cell_area_um2,3059.51
 tbc_slice,core_area_um2,28926.7
 tbc_slice,die_area_um2,29776
-tbc_slice,excepted_endpoints,6906
+tbc_slice,excepted_endpoints,6948
 tbc_slice,exceptions,3
-tbc_slice,hold_slack_ns,0.003575
+tbc_slice,hold_slack_ns,0.00971
 tbc_slice,multicycles,19
 tbc_slice,period_ns,1
-tbc_slice,power_mw,31.3538
-tbc_slice,setup_slack_ns,0.053438
-tbc_slice,synth_cells,17507
-tbc_slice,timed_endpoints,20429
-tbc_slice,wire_length_um,305071
+tbc_slice,power_mw,35.2349
+tbc_slice,setup_slack_ns,0.041207
+tbc_slice,synth_cells,18319
+tbc_slice,timed_endpoints,20534
+tbc_slice,wire_length_um,321030
 tbc_top,bench_full_end_ns,19075
 tbc_top,bench_full_start_ns,10883
 tbc_top,bench_idle_end_ns,26474

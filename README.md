@@ -109,7 +109,7 @@ those figures are estimates.
 | mended RTL: bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | bench 15 of 15 at every level; coverage slice 99.6/99.6, extractor 100/100, top 99.2/99.1; mutants slice 27 and 19, extractor 28 and 19, top 26 and 16 | CI, 10bccfa | met |
 | mended RTL: starting utilization | 54% and 55%, within 0.5 points | slice 53.90%, extractor 55.01% | run r13's floorplans, 734fbb0 | met |
 | mended RTL: extractor sign-off | SIGNOFF PASS under `--release` | PASS, 28 checks, against the record of a whole `--record` run on the same layout. Setup +0.04 ps (SS), hold +9.99 ps (FF), clock slew at TT 51.0 ps, port skew 26.8 ps, power 7.44 mW | run r14: r13's layout with the slew stage's clock mends, `signoff --release` started at 787de7b (runs/r14.rst) | met; the setup margin is 0.04 ps |
-| mended RTL: slice and top sign-off | SIGNOFF PASS at every level under `--release` | not made. Run r13's slice failed only `clocks` (clock slew at TT 77.1 ps, port skew 58.2 ps). With run r14's first clock mends its clock slew passed and every check run passed but `clocks`, on port skew alone (55.1 ps at `bank_select[0]`, 2 registers over; `--record` of size, placement, routing, power and timing at 799aabb); with that mended (branches judged on their latest register, 30aa5bb) the same checks all passed on the slice's new layout: port skew 33.4 ps, clock slew at TT 56.7 ps, setup +41.2 ps (SS), hold +9.71 ps (FF), and its record rows were written from that run; its whole `--release` run was not made before landing. The top was laid out to GDS in run r13 but missed setup by 9.8 ps at SS (flow figure) on `out_tready`; it is laid out again on the partitions' new views with its output skid buffer's clock 25 ps later (runs/r14.rst) | runs r13 and r14, 10bccfa to the commit of this README | open; in `signoff/pending` |
+| mended RTL: slice and top sign-off | SIGNOFF PASS at every level under `--release` | not made. Run r13's slice failed only `clocks` (clock slew at TT 77.1 ps, port skew 58.2 ps). With run r14's first clock mends its clock slew passed and every check run passed but `clocks`, on port skew alone (55.1 ps at `bank_select[0]`, 2 registers over; `--record` of size, placement, routing, power and timing at 799aabb); with that mended (branches judged on their latest register, 30aa5bb) the same checks all passed on the slice's new layout: port skew 33.4 ps, clock slew at TT 56.7 ps, setup +41.2 ps (SS), hold +9.71 ps (FF), and its record rows were written from that run; its whole `--release` run was not made before landing. The top was laid out to GDS in run r13 but missed setup by 9.8 ps at SS (flow figure) on `out_tready`; it is laid out again on the partitions' new views with its output skid buffer's clock 25 ps later (runs/r14.rst) | slice: run r14's `--record` run at 7df0e52 on the layout of 30aa5bb's slew stage (RTL of 10bccfa); top: run r13 (10bccfa), and run r14 with the tree of 207cd95, not finished | open: the slice's whole `--release` run and everything of the top (layout, sign-off, flat timing, own checks, hand-off views) were not made before landing; in `signoff/pending` |
 
 The rows above the release 1.1 rows are release 1.0's, and no `signoff`
 check failed on its layouts. The release 1.1 rows give where the power job

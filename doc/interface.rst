@@ -104,7 +104,9 @@ address         name     access fields                                          
                                 requested since the core reset
 0x000C          CLEAR    W1C    [1] writing 1 clears the alignment error,       --
                                 reads as 0
-0x0010          LENGTH   RO     [13:0] B, set at step 2 of each start           0
+0x0010          LENGTH   RO     [13:0] B, set when step 2 of a start ends; a    0
+                                start abandoned before then leaves it
+                                unchanged
 0x0014          DONE     RO     slice 0's count of completed spectra            0
 0x0018          MISSING  RO     missing beats sent since the core reset         0
 0x001C          TRIGGERS RO     triggers accepted since the core reset          0

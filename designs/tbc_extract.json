@@ -37,6 +37,7 @@
       "model/macros/fakeram_256x128.v",
       "model/macros/fakeregfile_128x64.v",
       "rtl/slice/tbc_slice.v",
+      "rtl/slice/tbc_slice_beat_delay.v",
       "rtl/slice/tbc_slice_depth_table.v",
       "rtl/slice/tbc_slice_ingest.v",
       "rtl/slice/tbc_slice_packer.v",

@@ -7,6 +7,7 @@
     "rtl/common/tbc_regfile_128x64.v",
     "rtl/common/tbc_sync.v",
     "rtl/slice/tbc_slice.v",
+    "rtl/slice/tbc_slice_beat_delay.v",
     "rtl/slice/tbc_slice_depth_table.v",
     "rtl/slice/tbc_slice_ingest.v",
     "rtl/slice/tbc_slice_packer.v",

@@ -7,6 +7,7 @@
     "rtl/common/tbc_regfile_128x64.v",
     "rtl/common/tbc_sync.v",
     "rtl/slice/tbc_slice.v",
+    "rtl/slice/tbc_slice_beat_delay.v",
     "rtl/slice/tbc_slice_depth_table.v",
     "rtl/slice/tbc_slice_ingest.v",
     "rtl/slice/tbc_slice_packer.v",
@@ -71,7 +72,7 @@
       "+test=registers",
       "+test=resets +seed=1",
       "+test=resets +seed=2 +verilator+rand+reset+2",
-      "+test=review,short_spectra,request_edges,cut_capture,length_hold"
+      "+test=review,short_spectra,request_edges,cut_capture,length_hold,scale_pick,window_margin"
     ],
     "timescale": "1ns/1ps"
   },

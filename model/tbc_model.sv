@@ -13,6 +13,7 @@ package tbc_model_pkg;
   localparam int ISSUE_AHEAD_BEATS = 32;    // beats that can sit between issue and the port
   localparam int CODE_SLOTS = 512;          // spectra of codes kept per slice
   localparam int SCALE_SLOTS = 16;          // blocks of scales kept per slice
+  localparam int WINDOW_MARGIN = 8;         // spectra added to D by rules 4 and 5
 
   typedef enum int {DEC_READ, DEC_MISSING, DEC_WAIT} decision_t;
 
@@ -100,9 +101,9 @@ package tbc_model_pkg;
     ahead = s - done;
     if (!ahead[31]) return running ? DEC_WAIT : DEC_MISSING;
     if (!wrapped && s > done) return DEC_MISSING;
-    behind = done + 32'd2 - s;
+    behind = done + 32'(WINDOW_MARGIN) - s;
     if (behind > 32'(ring)) return DEC_MISSING;
-    blocks = ((done + 32'd2) >> 5) - (s >> 5);
+    blocks = ((done + 32'(WINDOW_MARGIN)) >> 5) - (s >> 5);
     blocks = blocks & 32'h07ff_ffff;
     if (blocks > 32'd7) return DEC_MISSING;
     return DEC_READ;
@@ -297,7 +298,6 @@ package tbc_model_pkg;
     int acc[4][256][4];
     int file_scale[4][256][4];
     int last_used[4][256][4];
-    longint visit_at[4][256];
 
     // read-out
     tbc_trigger pending[$];
@@ -330,8 +330,6 @@ package tbc_model_pkg;
             scale_block[bank][n][i] = -1;
           end
         end
-      for (int n = 0; n < 4; n++)
-        for (int c = 0; c < 256; c++) visit_at[n][c] = -1000;
       ctrl_capture = 0;
       ctrl_scale = 8;
       scale_written_at.push_back(0);
@@ -739,7 +737,7 @@ package tbc_model_pkg;
       end
 
       if (c.state[n] == 1) begin
-        capture_beat(c, n, ch, data, t);
+        capture_beat(c, n, ch, data);
         if (ch == 255) end_spectrum(c, n, t);
       end
     endfunction
@@ -768,7 +766,7 @@ package tbc_model_pkg;
     endfunction
 
     // Power, scale and requantization of one captured beat
-    function void capture_beat(tbc_capture c, int n, int ch, bit [63:0] data, longint t);
+    function void capture_beat(tbc_capture c, int n, int ch, bit [63:0] data);
       int s;
       int block;
       bit first;
@@ -792,11 +790,8 @@ package tbc_model_pkg;
         x_q = int'($signed(data[16 * k + 8 +: 8]));
         // The first block takes the initial scale, every later one the
         // scale field of the channel's file word, which the last spectrum
-        // of a block sets to the picked index. A channel that comes back
-        // fewer than six cycles after its visit in the last spectrum keeps
-        // the scale of that visit.
+        // of a block sets to the picked index.
         if (block == 0) scale = c.init_scale;
-        else if (t - visit_at[n][ch] < 6) scale = last_used[n][ch][k];
         else scale = file_scale[n][ch][k];
         power = x_i * x_i + x_q * x_q;
         acc[n][ch][k] = acc_update(acc[n][ch][k], power, first);
@@ -824,7 +819,6 @@ package tbc_model_pkg;
       end
       scales[bank][n][bslot][ch] = used;
       scale_known[bank][n][bslot][ch] = 1;
-      visit_at[n][ch] = t;
     endfunction
 
     // scale index picked for the next block (for checks against hand values)
@@ -1203,10 +1197,11 @@ package tbc_model_pkg;
       errors++;
     end
 
-    if (decide(71, 100, 0, 1, 31) != DEC_READ || decide(70, 100, 0, 1, 31) != DEC_MISSING ||
+    if (decide(77, 100, 0, 1, 31) != DEC_READ || decide(76, 100, 0, 1, 31) != DEC_MISSING ||
         decide(100, 100, 0, 1, 31) != DEC_WAIT || decide(100, 100, 0, 0, 31) != DEC_MISSING ||
         decide(32'hffff_fffb, 20, 0, 1, 31) != DEC_MISSING || decide(99, 100, 0, 0, 31) != DEC_READ ||
-        decide(31, 254, 0, 1, 8188) != DEC_MISSING || decide(32, 254, 0, 1, 8188) != DEC_READ ||
+        decide(31, 248, 0, 1, 8188) != DEC_MISSING || decide(32, 248, 0, 1, 8188) != DEC_READ ||
+        decide(31, 247, 0, 1, 8188) != DEC_READ ||
         decide(0, 1, 0, 1, 31) != DEC_READ) begin
       $display("self-check: window rules");
       errors++;

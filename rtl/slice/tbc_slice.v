@@ -76,6 +76,22 @@ module tbc_slice (
     wire [3:0]   initial_scale;
     wire         capture_active;
 
+    wire [63:0]  delayed_data;
+    wire         delayed_known;
+    wire         delayed_capture;
+    wire [7:0]   delayed_channel;
+    wire         delayed_start;
+    wire         delayed_first;
+    wire         delayed_end_before;
+    wire         delayed_end_after;
+    wire         delayed_block_first;
+    wire         delayed_block_initial;
+    wire [2:0]   delayed_slot;
+    wire [3:0]   delayed_initial_scale;
+    wire [15:0]  delayed_scale;
+    wire         delay_end_pending;
+    wire         delay_busy;
+
     wire [1:0]   depth;
     wire         table_write;
 
@@ -139,7 +155,7 @@ module tbc_slice (
     // register group clock gates
     tbc_clock_gate u_gate_ingest (
         .clk         (clk),
-        .enable      (beat_valid || ingest_known || position_busy || power_busy || !reset_n),
+        .enable      (beat_valid || ingest_known || delay_busy || position_busy || power_busy || !reset_n),
         .test_enable (test_enable),
         .gated_clk   (clk_ingest)
     );
@@ -205,7 +221,7 @@ module tbc_slice (
         .cfg_depth_we    (cfg_depth_we),
         .cfg_depth_index (cfg_depth_index),
         .cfg_depth_data  (cfg_depth_data),
-        .channel         (ingest_channel),
+        .channel         (delayed_channel),
         .depth           (depth),
         .table_write     (table_write)
     );
@@ -262,13 +278,51 @@ module tbc_slice (
         .held_word         (held_word)
     );
 
+    // beat delay
+    tbc_slice_beat_delay u_beat_delay (
+        .clk                   (clk),
+        .clk_ingest            (clk_ingest),
+        .rst_n                 (reset_n),
+        .beat_data             (beat_data),
+        .ingest_known          (ingest_known),
+        .ingest_capture        (ingest_capture),
+        .ingest_channel        (ingest_channel),
+        .ingest_start          (ingest_start),
+        .ingest_first          (ingest_first),
+        .ingest_end_before     (ingest_end_before),
+        .ingest_end_after      (ingest_end_after),
+        .ingest_block_first    (ingest_block_first),
+        .ingest_block_initial  (ingest_block_initial),
+        .ingest_slot           (ingest_slot),
+        .initial_scale         (initial_scale),
+        .file_scale            (file_scale),
+        .power_valid           (power_valid),
+        .power_channel         (power_channel),
+        .write_scale           (write_scale),
+        .delayed_data          (delayed_data),
+        .delayed_known         (delayed_known),
+        .delayed_capture       (delayed_capture),
+        .delayed_channel       (delayed_channel),
+        .delayed_start         (delayed_start),
+        .delayed_first         (delayed_first),
+        .delayed_end_before    (delayed_end_before),
+        .delayed_end_after     (delayed_end_after),
+        .delayed_block_first   (delayed_block_first),
+        .delayed_block_initial (delayed_block_initial),
+        .delayed_slot          (delayed_slot),
+        .delayed_initial_scale (delayed_initial_scale),
+        .delayed_scale         (delayed_scale),
+        .end_pending           (delay_end_pending),
+        .busy                  (delay_busy)
+    );
+
     // requantizer
     tbc_slice_requant u_requant (
         .clk_ingest           (clk_ingest),
-        .beat_data            (beat_data),
-        .acc_scale            (file_scale),
-        .ingest_block_initial (ingest_block_initial),
-        .initial_scale        (initial_scale),
+        .beat_data            (delayed_data),
+        .acc_scale            (delayed_scale),
+        .ingest_block_initial (delayed_block_initial),
+        .initial_scale        (delayed_initial_scale),
         .depth                (depth),
         .scale_used           (scale_used),
         .record               (record)
@@ -281,13 +335,13 @@ module tbc_slice (
         .clk_packer        (clk_packer),
         .test_enable       (test_enable),
         .rst_n             (reset_n),
-        .ingest_known      (ingest_known),
-        .ingest_capture    (ingest_capture),
-        .ingest_channel    (ingest_channel),
-        .ingest_start      (ingest_start),
-        .ingest_first      (ingest_first),
-        .ingest_end_before (ingest_end_before),
-        .ingest_end_after  (ingest_end_after),
+        .ingest_known      (delayed_known),
+        .ingest_capture    (delayed_capture),
+        .ingest_channel    (delayed_channel),
+        .ingest_start      (delayed_start),
+        .ingest_first      (delayed_first),
+        .ingest_end_before (delayed_end_before),
+        .ingest_end_after  (delayed_end_after),
         .depth             (depth),
         .record            (record),
         .bank_read         (bank_read),
@@ -305,11 +359,11 @@ module tbc_slice (
         .clk                (clk),
         .test_enable        (test_enable),
         .rst_n              (reset_n),
-        .ingest_capture     (ingest_capture),
-        .ingest_block_first (ingest_block_first),
-        .ingest_end_before  (ingest_end_before),
-        .ingest_channel     (ingest_channel),
-        .ingest_slot        (ingest_slot),
+        .ingest_capture     (delayed_capture),
+        .ingest_block_first (delayed_block_first),
+        .ingest_end_before  (delayed_end_before),
+        .ingest_channel     (delayed_channel),
+        .ingest_slot        (delayed_slot),
         .scale_used         (scale_used),
         .scale_read         (scale_read),
         .scale_write        (scale_write),
@@ -350,7 +404,7 @@ module tbc_slice (
         .cfg_arm        (cfg_arm),
         .spectrum_done  (spectrum_done),
         .capture_active (capture_active),
-        .end_pending    (ingest_end_before || ingest_end_after || end_pending),
+        .end_pending    (ingest_end_before || ingest_end_after || delay_end_pending || end_pending),
         .st_done        (st_done),
         .st_wrapped     (st_wrapped),
         .st_running     (st_running)

@@ -4,7 +4,8 @@
 // files hold per channel. The squares take four stages and the update four
 // more (unpack, add, leading-one detect, normalize). After a short spectrum a
 // channel can come back 3 to 7 cycles after its last visit, before that
-// visit's word is in the file, so the word is forwarded from the pipeline.
+// visit's word is in the file, so the accumulators are forwarded from the
+// pipeline. The scale of such a visit is taken later, in the beat delay.
 module tbc_slice_power (
     input  wire        clk,
     input  wire        clk_ingest,
@@ -65,9 +66,6 @@ module tbc_slice_power (
     reg         last_c5;
     reg         last_c6;
     reg         last_c7;
-    reg  [15:0] scale_c4;
-    reg  [15:0] scale_c5;
-    reg  [15:0] scale_c6;
     reg  [15:0] scale_c7;
     reg  [47:0] acc_c3;
     reg  [47:0] acc_c4;
@@ -116,28 +114,21 @@ module tbc_slice_power (
         last_c6 <= last_c5;
         last_c7 <= last_c6;
         power_last <= last_c7;
-        scale_c4 <= scale_used;
-        scale_c5 <= scale_c4;
-        scale_c6 <= scale_c5;
-        scale_c7 <= scale_c6;
+        scale_c7 <= scale_used;
         power_scale <= scale_c7;
     end
 
     // Forwarding. A visit d cycles back (d = 3 to 7) is in stage c(2 + d)
     // while the new one is in c2. The nearest visit wins, and the stage
-    // that takes its word overrides the earlier ones. For d = 3 to 5 the
-    // pick of a last spectrum is not ready yet, so we forward the scale
-    // that the visit used and the channel keeps it for the next block.
+    // that takes its word overrides the earlier ones. The scale of a visit
+    // 3 to 5 cycles back is not known yet, and the beat delay replaces it.
     wire near3 = valid_c5 && (channel_c5 == ingest_channel);
     wire near4 = valid_c6 && (channel_c6 == ingest_channel);
     wire near5 = valid_c7 && (channel_c7 == ingest_channel);
     wire near6 = power_valid && (power_channel == ingest_channel);
     wire near7 = held_valid && (held_channel == ingest_channel);
 
-    assign file_scale = near3 ? scale_c5 :
-                        near4 ? scale_c6 :
-                        near5 ? scale_c7 :
-                        near6 ? write_scale :
+    assign file_scale = near6 ? write_scale :
                         near7 ? held_word[63:48] :
                         acc_word[63:48];
 

@@ -47,8 +47,8 @@ module tbc_extract_window (
 
     // Decide one beat from D - s (mod 2^32). Rule 2 reads the sign of s - D,
     // which is clear when D - s is 0 or above 2^31. Rule 5 adds the borrow
-    // out of the low five bits and the carry of D + 2 into bit 5 to the block
-    // difference instead of computing (D + 2) >> 5 on its own.
+    // out of the low five bits and the carry of D + 8 into bit 5 to the block
+    // difference instead of computing (D + 8) >> 5 on its own.
     function [1:0] decide;
         input [31:0] difference;
         input        ahead;
@@ -89,7 +89,7 @@ module tbc_extract_window (
         wrapped <= st_wrapped;
         wrapped_late <= wrapped;
         ring_spectra <= cfg_ring_spectra;
-        limit <= ring_spectra - 13'd1;
+        limit <= ring_spectra - 13'd7;
         epoch <= cfg_epoch;
     end
 
@@ -153,7 +153,7 @@ module tbc_extract_window (
             check_difference <= beat_difference[31:0];
             check_ahead <= beat_difference[32];
             check_low_borrow <= (beat_count[4:0] < beat_spectrum[4:0]);
-            check_count_carry <= (beat_count[4:1] == 4'b1111);
+            check_count_carry <= (beat_count[4:3] == 2'b11);
             check_wrapped <= wrapped_late[beat_slice];
             check_epoch_bad <= (beat_epoch == 8'd0) | (beat_epoch != epoch);
             check_spectrum <= beat_spectrum;
@@ -167,7 +167,7 @@ module tbc_extract_window (
             check_difference <= own_difference[31:0];
             check_ahead <= own_difference[32];
             check_low_borrow <= (own_count[4:0] < check_spectrum[4:0]);
-            check_count_carry <= (own_count[4:1] == 4'b1111);
+            check_count_carry <= (own_count[4:3] == 2'b11);
             check_wrapped <= wrapped_late[check_slice];
             check_epoch_bad <= (check_epoch == 8'd0) | (check_epoch != epoch);
         end
@@ -208,7 +208,7 @@ module tbc_extract_window (
         again_difference <= head_difference[31:0];
         again_ahead <= head_difference[32];
         again_low_borrow <= (head_count[4:0] < head_spectrum[4:0]);
-        again_count_carry <= (head_count[4:1] == 4'b1111);
+        again_count_carry <= (head_count[4:3] == 2'b11);
         again_wrapped <= wrapped_late[head_slice];
         again_epoch_bad <= (head_epoch == 8'd0) | (head_epoch != epoch);
     end

@@ -11,8 +11,10 @@ than any earlier run. Rows R15 to R19 came out of a second review of the
 same kind, of the designed clock trees and the new clock pin places, by a
 reviewer who was given only the requirements and the revised specification.
 Rows R20 to R27 were found by cases run at the top level's ports from the
-specification and the interface specification, and row R28 in the hand-off
-views. The specification and the interface specification already carry
+specification and the interface specification, row R28 in the hand-off
+views, and rows R29 and R30 by more such cases under short spectra. Rows
+R31 to R33 came out of a review of those two mends of the same kind, by a
+reviewer who was given only the requirements and the revised specification. The specification and the interface specification already carry
 every fix, and the fix column says where.
 
 The table was made by reading the plan, and the last column names the
@@ -143,9 +145,9 @@ read from the router's congestion map in run r4.
        block scales were read from a slot already reused.
      - high
      - The extractor takes each slice's own count, and rules 4 and 5 count
-       from D + 2. That is one spectrum beyond the newest one the slice can be
-       writing, which covers the reporting delay and the round trip
-       (specification, sections The window check, Sizes and margins).
+       from D + 8, which covers the reporting delay and the round trip even
+       when spectra last three cycles (specification, sections The window
+       check, Sizes and margins, and row R30).
      - ``test=window``
    * - R11
      - A trigger for spectra 500 to 520 of a capture with B = 8,192 waits in
@@ -294,10 +296,8 @@ read from the router's congestion map in run r4.
        word, read stale, was written back over the block's pick.
      - high
      - The estimator forwards the word of a visit 3 to 7 cycles back from
-       its pipeline. A channel that a block's first spectrum receives less
-       than six cycles after the last spectrum did keeps its scale for the
-       block, since its pick is not ready in time (specification, sections
-       Power estimate and scale, Accumulator files).
+       its pipeline (specification, section Accumulator files, and row R29
+       for the scale of such a visit).
      - ``test=short_spectra``
    * - R23
      - Sixty spectra of 3 beats at B = 8,096 with a trigger reading them as
@@ -358,3 +358,56 @@ read from the router's congestion map in run r4.
        register without its clock edge (integration notes, Hand-off views).
      - ``make check-handoff-sdc`` and its bad input
        ``handoff_sdc_kit_liberty.sed``
+   * - R29
+     - Capture with initial scale 15 and loud inputs, spectrum 31 cut to 5
+       beats. Channels 0 to 4 came back 5 cycles after their visit in the
+       block's last spectrum, before the pick was written back, and kept
+       index 15 for all of block 1 (input I 0, Q 0 read back as I 11, Q 11
+       instead of I 1448, Q 1448).
+     - high
+     - The requantizer, the packer and the scale memory writer see each beat
+       three cycles after the power estimator, and the beat takes the pick
+       of a visit 3 to 5 cycles back as that visit leaves the estimator
+       (specification, sections Power estimate and scale, Accumulator
+       files).
+     - ``test=scale_pick``
+   * - R30
+     - B = 512 and 600 spectra of 3 and 4 beats. A read that rule 5 allowed
+       with D = 285 reached the scale memory in the cycle after slice 2 began
+       block 9 at spectrum 288, and its beat was rescaled with block 9's
+       index.
+     - high
+     - Rules 4 and 5 count from D + 8. The writer is at most in spectrum
+       D + 5 when a read reaches the memories (specification, section Window
+       margin).
+     - ``test=window_margin``
+   * - R31
+     - The first spectrum of a block cut after channel 2 (spectrum 0 of a
+       capture among them). Channel 3 first comes in the block's second
+       spectrum, and its update adds to the accumulator that the previous
+       block left, or after power-up to a word never written, so the next
+       block's pick rests on the previous block's power or on unknown
+       contents. A channel that no spectrum of block 0 reaches enters block
+       1 with the file's old scale field.
+     - high
+     - None yet. The accumulator restarts where ``s mod 32 = 0``, as the
+       specification states. Restarting it at each channel's first visit
+       of a block, and writing the files at a start, is a change of its
+       own and stands open in the README.
+     - none yet
+   * - R32
+     - ``D = 2^32 - 3`` and ``s = 2^32 - 300``. Read as plain integers,
+       rule 5 gives a negative block difference and reads a beat whose
+       scales are eight blocks old.
+     - low
+     - Rules 4 and 5 state their modulus (specification, section The
+       window check). The extractor and the model already computed them
+       modulo 2^32.
+     - ``test=window`` (the model's self-check of its rules)
+   * - R33
+     - Every depth at 0, so ``B = 0``, and a table entry of nonzero depth.
+       ``N = floor((2^18 - 128) / B)`` is not defined.
+     - low
+     - The specification gives ``N`` = 8,191 for ``B = 0``, the value that
+       the spectrum length unit sets.
+     - ``test=depths`` (a capture at ``B = 0``)

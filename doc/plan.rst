@@ -26,8 +26,8 @@ tbc_extract u_extract               1      22,000 at 4 lanes
 
 Slice ``n`` serves stream ``n``, which carries inputs 4n to 4n+3. Its units,
 in data order, are the ingest stage, the power estimator, the scale selector,
-the requantizer, the packer, the ring control with its two-word write queue,
-and the read port.
+a three-cycle beat delay, the requantizer, the packer, the ring control with
+its two-word write queue, and the read port.
 
 The extractor holds the trigger queue, the table walker, the address unit,
 the window check, the request issue, four return registers, ``LANES`` unpack
@@ -124,10 +124,7 @@ register holds when the capture control takes it, in step 1 of the start
 (section Capture control). A change of the initial scale while an earlier
 capture still drains therefore reaches the new capture. Every later block uses the scale
 picked from the previous block's power. A channel that the block's last
-spectrum does not reach keeps its scale for the next block. A channel that
-the next block's first spectrum receives fewer than six cycles after the last
-spectrum did (both cut short) also keeps its scale, because its pick is not
-ready in time.
+spectrum does not reach keeps its scale for the next block.
 
 Requantization and reconstruction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -177,6 +174,15 @@ spectrum a channel can come back within those seven cycles, from three cycles
 on. The read then misses the earlier visit's update, so the estimator takes
 that visit's word from the pipeline stage that holds it, and every update
 lands.
+
+The pick of a block's last spectrum is known only as the visit leaves the
+power estimator, six cycles after the read. The requantizer, the packer and
+the scale memory writer therefore see each beat three cycles after the power
+estimator does. A channel that comes back three to five cycles after its visit
+in the last spectrum takes the pick as that visit leaves the estimator, while
+the new beat waits in the delay. The word that a visit writes back holds the
+index with which its beat was requantized, so every record of a block is
+requantized with the index picked from the previous block's power.
 
 Completion and status
 ~~~~~~~~~~~~~~~~~~~~~
@@ -239,16 +245,17 @@ bit, and decides in this order:
    once it has stopped.
 3. Missing if the slice has not wrapped and ``s > D`` as unsigned numbers
    (the spectrum lies before the capture start).
-4. Missing if ``D + 2 - s > N``, where ``N = floor((2^18 - 128) / B)`` is the
-   number of spectra that the ring holds with one word to spare.
-5. Missing if ``((D + 2) >> 5) - (s >> 5) > 7``: its block's scales are no
+4. Missing if ``D + 8 - s`` (modulo 2^32) is above ``N``, where
+   ``N = floor((2^18 - 128) / B)`` is the number of spectra that the ring
+   holds with one word to spare (8,191 for ``B = 0``).
+5. Missing if ``((D + 8) >> 5) - (s >> 5)`` is above 7, with ``D + 8`` taken
+   modulo 2^32 and the difference modulo 2^27: its block's scales are no
    longer held.
 6. Otherwise the beat is read.
 
-Rules 4 and 5 count from ``D + 2`` rather than ``D``: the slice may already
-be writing spectrum ``D + 1`` when it reports ``D``, and the count reaches the
-extractor a few cycles late. The margin of one spectrum (256 cycles) covers
-both delays and the request's own round trip.
+Rules 4 and 5 count from ``D + 8`` rather than ``D``, because the slice
+keeps writing while its count travels to the extractor and the read travels
+back. Section Window margin derives the eight spectra.
 
 A missing beat is sent as zero samples with ``out_tuser`` set, and the
 missing counter counts it. An entry of depth 0 sends zero samples with
@@ -258,8 +265,8 @@ all other unread beats of triggers of an earlier capture go out as missing
 from then on. The slices start writing at least 128 cycles later, after every
 issued read has returned.
 
-Example: ``B = 8192`` gives ``N = 31``. With ``D = 100`` a beat of spectrum 71
-is read and one of spectrum 70 is missing (``102 - 70 = 32 > 31``).
+Example: ``B = 8192`` gives ``N = 31``. With ``D = 100`` a beat of spectrum 77
+is read and one of spectrum 76 is missing (``108 - 76 = 32 > 31``).
 
 Pipeline and latencies
 ----------------------
@@ -1164,10 +1171,10 @@ read round trip           at most 11 cycles                9 cycles (10 at 2 or 
 output FIFO               12 beats at 4 lanes              16 beats
                           (14 at 11 cycles)
 bank write queue          2 words                          2 words
-ring span N, B = 8,192    raw capacity 32 spectra          31 (29 complete spectra readable)
+ring span N, B = 8,192    raw capacity 32 spectra          31 (23 complete spectra readable)
 ring span N, B = 512      raw capacity 512 spectra         511 (the scale window limits)
-scale window              8 blocks of 32 spectra           222 to 253 complete spectra readable
-window margin             a few tens of cycles of delay    one spectrum (256 cycles)
+scale window              8 blocks of 32 spectra           216 to 247 complete spectra readable
+window margin             writer up to D + 5 at a read     8 spectra (24 cycles at 3 beats)
 ========================= ================================ ======================================
 
 Round trip
@@ -1221,10 +1228,10 @@ Ring span
 The ring holds ``N = floor((2^18 - 128) / B)`` spectra with one word to spare,
 the word that the packer rewrites as it fills. For ``B`` = 8,192 that is
 floor(262,016 / 8,192) = 31, against a raw capacity of 32. A spectrum ``s`` is
-read while ``D + 2 - s <= N`` and it is complete while ``s <= D - 1``, so
-``N - 2`` = 29 complete spectra (7.4 us) can be read behind the reported
-count. For example, with ``D`` = 100 spectra 71 to 99 are read, spectrum 70 is
-missing (102 - 70 = 32 > 31), and 100 and 101 wait.
+read while ``D + 8 - s <= N`` and it is complete while ``s <= D - 1``, so
+``N - 8`` = 23 complete spectra (5.9 us) can be read behind the reported
+count. For example, with ``D`` = 100 spectra 77 to 99 are read, spectrum 76 is
+missing (108 - 76 = 32 > 31), and 100 and 101 wait.
 
 For ``B`` = 512 the ring holds 511 spectra (131 us), but the scales hold only
 eight blocks, so the scale window sets the limit. The ring starts to limit the
@@ -1235,23 +1242,33 @@ Scale window
 
 The scale memories hold eight blocks of 32 spectra, 256 spectra or 65.5 us. A
 block's slot is overwritten from the first beat of the block eight later, so
-rule 5 of section The window check keeps ``(s >> 5) >= ((D + 2) >> 5) - 7``.
-With ``D + 2 = 32q + r``, the oldest readable spectrum is ``32q - 224``, and
-the complete spectra from there to ``D - 1`` number ``222 + r``. Between 222
-and 253 complete spectra (57 to 65 us) are therefore readable, depending on
-where ``D + 2`` falls in its block.
+rule 5 of section The window check keeps ``(s >> 5) >= ((D + 8) >> 5) - 7``.
+With ``D + 8 = 32q + r``, the oldest readable spectrum is ``32q - 224``, and
+the complete spectra from there to ``D - 1`` number ``216 + r``. Between 216
+and 247 complete spectra (55 to 63 us) are therefore readable, depending on
+where ``D + 8`` falls in its block.
 
 Window margin
 ~~~~~~~~~~~~~
 
-When a slice reports ``D``, spectra up to ``D - 1`` are complete and its
-ingest is in spectrum ``D``, or at most a few cycles into ``D + 1``, because
-the last word of a spectrum lands a few cycles after the next one has begun.
-The count then passes the slice's status register and the extractor's port
-register, the check and the issue take a few cycles, and the bank is read two
-cycles after the request. All of that is a few tens of cycles, well inside the
-256 cycles of one spectrum. So while a read that passed the check is in
-flight, the writer stays below ring address ``(D + 2) * B`` and has not begun
-any block after block ``(D + 2) >> 5``. Rules 4 and 5 therefore count from
-``D + 2``. Each slice's own count is used, so a slice that runs up to 64 beats
-ahead of another is checked against its own write head.
+A read that passed the check must reach the memories before the slice's
+writer rewrites what it reads. Rule 4 holds while the writer stays below ring
+address ``(D + 8) * B``, that is in spectrum ``D + 7`` or earlier, and rule 5
+while it has not begun spectrum ``D + 9``. The margin is counted in spectra,
+but the delays are cycles, and starts of spectrum can come three beats apart,
+so we size it for spectra of three cycles.
+
+When a slice reports ``D``, its ingest can be a few spectra beyond ``D``. The
+last word of a spectrum passes the beat delay, the packer and the write queue,
+and the status unit counts it two cycles later, about ten cycles after the
+spectrum's last beat entered the slice. With spectra of three beats the writer
+is then in spectrum ``D + 3`` at most. The count then reaches the memories in
+six cycles: the extractor's status register, the count select, the
+difference, the decision, the request register and the slice's request
+register, which reads the bank and scale memory. That is two more spectra, so
+a read meets the writer in spectrum ``D + 5`` at most. The margin of eight
+spectra leaves two spectra, six cycles, for a read that holds back a last
+word and for a completion that waits in the status unit. With full spectra
+the writer is never more than a few cycles into ``D + 1``. Each slice's own
+count is used, so a slice that runs up to 64 beats ahead of another is
+checked against its own write head.

@@ -261,6 +261,11 @@ module tbc_tb;
   real stat_square[4][2];
   longint stat_count[4][2];
 
+  // Read beats kept for checks by hand
+  bit keep_beats;
+  beat_expect_t kept_beat[$];
+  bit [127:0] kept_data[$];
+
   // Stimulus
 
   function automatic bit [63:0] make_beat(int n, longint index);
@@ -433,6 +438,10 @@ module tbc_tb;
     if (x.last && measure_lanes) begin
       lane_beats += lane_trigger_beats;
       lane_cycles += cycle - trigger_first_at + 1;
+    end
+    if (keep_beats && !out_tuser && !x.zero_entry) begin
+      kept_beat.push_back(x);
+      kept_data.push_back(out_tdata);
     end
     if (statistics_on && !out_tuser && !x.zero_entry && signal_of[x.channel] == SIGNAL_SINE) begin
       int group;
@@ -1265,9 +1274,10 @@ module tbc_tb;
 
   // Window rules, one at a time, with ingest held so the counts are exact
 
-  // A trigger that starts one ring span back from the newest spectrum, with
-  // ingest stopped, finds exactly its first spectrum overwritten.
-  task automatic check_ring_edge(input int done_at, input int back, input int page, input string what);
+  // With ingest stopped at count D and a ring of N spectra, a trigger on
+  // spectrum D + WINDOW_MARGIN - N - 1 finds exactly its first spectrum
+  // missing by rule 4.
+  task automatic check_ring_edge(input int done_at, input int ring, input int page, input string what);
     int newest;
     longint seen;
     wait_done(done_at);
@@ -1275,7 +1285,7 @@ module tbc_tb;
     settle_done();
     newest = done_now();
     seen = missing_seen;
-    send_trigger(newest - back, page);
+    send_trigger(newest + WINDOW_MARGIN - ring - 1, page);
     wait_drain();
     if (missing_seen != seen + 4) fail({what, ": expected exactly one spectrum missing"});
   endtask
@@ -1327,7 +1337,7 @@ module tbc_tb;
     wait_drain();
 
     // rule 4 at the edge of the ring
-    check_ring_edge(40, 30, 0, "ring edge");
+    check_ring_edge(40, 31, 0, "ring edge");
 
     // A trigger waits across the stop. Its beats of the last spectrum are
     // read, and the later ones go out as missing once every slice has stopped.
@@ -1352,12 +1362,12 @@ module tbc_tb;
     // restart while a trigger is held by the output: the new ring holds the
     // same spectrum numbers, and every beat issued after the request is missing
     ready_mode = 2;
-    send_trigger(d - 28, 2);
+    send_trigger(d + WINDOW_MARGIN - 30, 2);
     wait_cycles(200);
     for (int c = 0; c < 256; c++) code[c] = (c < 199) ? 3 : 0;
     set_depths(code);
     start_capture(8);
-    wait_done(d - 18);
+    wait_done(d + WINDOW_MARGIN - 20);
     ready_mode = 0;
     wait_drain();
     check_counters();
@@ -1365,7 +1375,7 @@ module tbc_tb;
     // rule 4 again where B does not divide the ring: B 6368, N 41
     write_entry(3, 0, 150, 0, 3);
     end_page(3, 1);
-    check_ring_edge(44, 40, 3, "ring edge at B 6368");
+    check_ring_edge(44, 41, 3, "ring edge at B 6368");
     ingest_run();
 
     // Stream 2 skips ten beats in mid-spectrum. Slice 2 cuts that spectrum
@@ -1419,7 +1429,7 @@ module tbc_tb;
     wait_drain();
     settle_done();
     d = done_now();
-    if (d < 254 || d > 285) fail("block rule: count outside the planned range");
+    if (d < 256 - WINDOW_MARGIN || d > 287 - WINDOW_MARGIN) fail("block rule: count outside the planned range");
     seen = missing_seen;
     send_trigger(30, 0);
     wait_drain();
@@ -1436,17 +1446,18 @@ module tbc_tb;
     wait_drain();
     check_counters();
 
-    // Rule 5 where D + 2 carries into the next block (D mod 32 = 30). Slow
-    // output holds the beats in both window stages, so their decisions are
-    // also taken from the re-check of a held beat.
+    // Rule 5 where D + WINDOW_MARGIN just carries into the next block (D mod
+    // 32 = 32 - WINDOW_MARGIN). Slow output holds the beats in both window
+    // stages, so their decisions are also taken from the re-check of a held
+    // beat.
     target = done_now() + 4;
-    target += (62 - target % 32) % 32;
+    target += (64 - WINDOW_MARGIN - target % 32) % 32;
     wait_done(target);
     ingest_stop_at(next_at_channel(100));
     settle_done();
     d = done_now();
     if (d != target) fail("block edge: count not at the planned value");
-    boundary = 32 * ((d + 2) / 32 - 7);
+    boundary = 32 * ((d + WINDOW_MARGIN) / 32 - 7);
     for (int i = 0; i < 8; i++) write_entry(2, i, 2 * i, -4, 8);
     end_page(2, 8);
     ready_mode = 1;
@@ -1471,6 +1482,210 @@ module tbc_tb;
     send_trigger(target, 0);
     wait_drain();
     check_counters();
+  endtask
+
+  // Window rules under spectra of 3 and 4 beats
+
+  bit cutting;
+  bit levels_cycling;
+
+  // Channels 0 to 3 change their signal with each block, in a cycle of
+  // three, so blocks eight apart use different scales.
+  task automatic cycle_levels();
+    signal_t signals[3] = '{SIGNAL_BLOCKS, SIGNAL_ZERO, SIGNAL_RANDOM};
+    longint first;
+    int block;
+    first = m.current().first_input[0] - 1;
+    while (levels_cycling) begin
+      block = int'((beat_next[0] / 256 - first) >> 5);
+      for (int c = 0; c < 4; c++) signal_of[c] = signals[block % 3];
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic cut_run(input int first, input int count, input bit three_only);
+    for (int s = first; s < first + count; s++) cut_spectrum(s, (three_only || s % 2 == 0) ? 3 : 4);
+  endtask
+
+  task automatic cut_runs(input int first, input int count);
+    cut_run(first, count, 0);
+    cut_run(first + count, count, 1);
+    cutting = 0;
+  endtask
+
+  // From two spectra past the count on, cut the given count of spectra to 3
+  // and 4 beats in turn and as many again to 3 beats. Meanwhile each trigger
+  // on page 0 starts at the oldest spectrum that rule 4 (by_ring) or rule 5
+  // would keep at the last DONE read with a margin of two spectra, and drains
+  // before DONE is read again.
+  task automatic cut_with_triggers(input int count, input bit by_ring, output int triggers);
+    bit [31:0] done;
+    int first;
+    first = done_now() + 2;
+    triggers = 0;
+    cutting = 1;
+    fork
+      cut_runs(first, count);
+      begin
+        while (cutting) begin
+          reg_read(ADDR_DONE, done);
+          if (by_ring) send_trigger(int'(done) + 2 - m.current().layout.ring, 0);
+          else send_trigger(32 * (int'((done + 2) >> 5) - 7), 0);
+          triggers++;
+          while (trigger_queue.size() > 0 || trig_tvalid || m.pending.size() > 0) @(negedge clk);
+        end
+      end
+    join
+  endtask
+
+  // B is 512, so rule 5 binds long before rule 4. Once the scale window is
+  // full, the spectra are cut to 3 and 4 beats in turn, then to 3 beats
+  // only. Each trigger reads six spectra from the start of the oldest block
+  // that rule 5 would keep at the last DONE read with a margin of two
+  // spectra. At these lengths the slice starts the block eight later, which
+  // rewrites that block's scale slot, within a few tens of cycles, so such a
+  // beat must go out as missing unless it is read before the rewrite.
+  task automatic test_window_margin();
+    int code[256];
+    int triggers;
+    watchdog_cycles = 100000;
+    fill_codes(code, 6);
+    set_depths(code);
+    for (int i = 0; i < 4; i++) write_entry(0, i, i, 0, 6);
+    end_page(0, 4);
+    ingest_run();
+    start_capture(8);
+    levels_cycling = 1;
+    fork
+      cycle_levels();
+    join_none
+    wait_done(260);
+
+    cut_with_triggers(600, 0, triggers);
+    levels_cycling = 0;
+    $display("window margin: %0d triggers at the oldest block over 1200 short spectra", triggers);
+
+    check_counters();
+    stop_capture();
+    check_counters();
+    reg_write(ADDR_STATUS_CLEAR, 32'h0000_0002);
+  endtask
+
+  // The depth table keeps its reset value (4 bits, B 8192, N 31), so rule 4
+  // binds. Channels 0 to 3 carry random samples, so a ring word rewritten by
+  // spectrum s + 32 reads back as wrong data for spectrum s. Once the ring
+  // has wrapped, the spectra are cut to 3 and 4 beats in turn and then to 3
+  // beats, so the count steps every three or four cycles and each spectrum
+  // writes only the first word of its slot, which holds channels 0 to 3.
+  //
+  // The count moves on by several spectra between the DONE read and the
+  // first issue, and faster than a trigger reads spectra (one in four
+  // cycles), so the entries start 13 spectra past the trigger's count. Each
+  // trigger then crosses the edge of the window within its 64 spectra.
+  task automatic test_window_ring();
+    int triggers;
+    watchdog_cycles = 100000;
+    for (int c = 0; c < 4; c++) signal_of[c] = SIGNAL_RANDOM;
+    for (int i = 0; i < 8; i++) write_entry(0, i, i % 4, 13 + 8 * i, 8);
+    end_page(0, 8);
+    ingest_run();
+    start_capture(8);
+    wait_done(40);
+
+    cut_with_triggers(600, 1, triggers);
+    $display("window ring: %0d triggers at the ring edge over 1200 short spectra", triggers);
+
+    check_counters();
+    stop_capture();
+    check_counters();
+    reg_write(ADDR_STATUS_CLEAR, 32'h0000_0002);
+  endtask
+
+  // Ring write queue under short spectra
+
+  // Depth tables whose spectrum length is not a multiple of 128 bits, so
+  // that successive spectra start at different offsets within a word:
+  // B 8160 (channel 255 at 0), B 8096 (channels 253 to 255 at 0), B 8128
+  // (channels 0 and 1 at 2 and 1 bits, channel 255 at 0), and a random table
+  // with channels 0 to 3 at 4 bits.
+  function automatic int queue_codes(output int code[256], input int kind);
+    tbc_layout layout;
+    layout = new();
+    do begin
+      fill_codes(code, (kind == 3) ? 4 : 7);
+      if (kind == 1) begin
+        code[253] = 0;
+        code[254] = 0;
+      end
+      if (kind == 2) begin
+        code[0] = 2;
+        code[1] = 1;
+      end
+      if (kind == 3)
+        for (int c = 0; c < 4; c++) code[c] = 3;
+      for (int c = 0; c < 256; c++) layout.code[c] = code[c];
+      layout.compute();
+    end while (layout.spectrum_bits % 128 == 0);
+    return layout.spectrum_bits;
+  endfunction
+
+  // Triggers on page 0 follow the count while the spectra are cut. Each one
+  // is sent as the one before it issues its last beats and starts from 8
+  // spectra before the count to 15 after it, so the reads issue back to
+  // back, one in four cycles at each slice, from 1 to about 18 spectra
+  // behind the word being packed.
+  task automatic cut_and_follow(input int count, output int triggers);
+    int first;
+    first = done_now() + 2;
+    triggers = 0;
+    cutting = 1;
+    fork
+      cut_runs(first, count);
+      begin
+        while (cutting) begin
+          if (m.beats_pending() <= 32) begin
+            send_trigger(done_now() - 8 + random_below(24), 0);
+            triggers++;
+            while (trigger_queue.size() > 0 || trig_tvalid) @(negedge clk);
+          end
+          @(negedge clk);
+        end
+      end
+    join
+  endtask
+
+  // Spectra of 3 beats starting at different offsets within a word put up
+  // to three words into the bank write queue in four cycles, while the reads
+  // of channels 0 to 2 hold the banks. The packer's assertion checks the
+  // queue, and the model the records read back.
+  task automatic test_write_queue();
+    int code[256];
+    int bits;
+    int triggers;
+    longint read_before;
+    watchdog_cycles = 100000;
+    ingest_run();
+
+    for (int kind = 0; kind < 4; kind++) begin
+      bits = queue_codes(code, kind);
+      set_depths(code);
+      for (int i = 0; i < 4; i++) write_entry(0, i, i % 3, 7 * i, 6);
+      end_page(0, 4);
+      read_before = m.read_beats;
+      start_capture(8);
+      wait_done(2);
+
+      cut_and_follow(600, triggers);
+      wait_drain();
+      $display("write queue: B %0d, %0d triggers, %0d beats read over 1200 short spectra",
+               bits, triggers, m.read_beats - read_before);
+
+      check_counters();
+      stop_capture();
+    end
+
+    check_counters();
+    reg_write(ADDR_STATUS_CLEAR, 32'h0000_0002);
   endtask
 
   // Output back pressure during long entries
@@ -2124,8 +2339,8 @@ module tbc_tb;
     cut_spectrum(58, 7);
 
     // Block 3 begins 6 beats after a cut last spectrum, so channels 0 to 5
-    // get their picks in time. Its first spectrum then leaves scale group 0
-    // short, and three more 3-beat spectra run back to back.
+    // come back 6 cycles after their picks. Its first spectrum then leaves
+    // scale group 0 short, and three more 3-beat spectra run back to back.
     cut_spectrum(95, 6);
     cut_spectrum(96, 3);
     cut_spectrum(100, 3);
@@ -2133,13 +2348,100 @@ module tbc_tb;
     cut_spectrum(102, 3);
 
     // Block 4 begins 3 beats after a cut last spectrum, so channels 0 to 2
-    // keep their scale. Its first spectrum ends at channel 7, so channels 8
-    // and later are first reached in spectrum 129.
+    // use picks made 3 cycles before. Its first spectrum ends at channel 7,
+    // so channels 8 and later are first reached in spectrum 129.
     cut_spectrum(127, 3);
     cut_spectrum(128, 8);
 
     wait_drain();
     stop_capture();
+    check_counters();
+    reg_write(ADDR_STATUS_CLEAR, 32'h0000_0002);
+  endtask
+
+  // Scale picks at a cut block end
+
+  // Output of one component of a SIGNAL_BLOCKS input at 4 bits, worked out
+  // from the requantizer and the reconstruction: level 0 is full scale (127),
+  // level 1 one step and level 2 zero.
+  function automatic bit level_output(int level, int scale, int value);
+    if (level == 0 && scale == 0) return value == 14336 || value == -14336;
+    if (level == 0 && scale == 15) return value == 169 || value == -170;
+    if (level == 1 && scale == 12) return value == 160 || value == -96;
+    if (level == 1 && scale == 15) return value == 124 || value == -125;
+    if (level == 2 && scale == 15) return value == 11;
+    return 0;
+  endfunction
+
+  // Block 0 of each capture runs at initial scale 15 and picks 0, 12 or 15
+  // by level (full scale sums to about 2^20, one step to 64, which is T(12)).
+  // Its last spectrum is cut to 3, 4 or 5 beats, so the channels that it
+  // reaches come back in spectrum 32 that many cycles after their visit,
+  // and spectrum 32 is full or cut to the same length. Those channels must
+  // use the pick for all of block 1, and the others keep scale 15.
+  task automatic test_scale_pick();
+    int lengths[6][2] = '{'{5, 256}, '{5, 5}, '{4, 256}, '{4, 4}, '{3, 256}, '{3, 3}};
+    int picks[3] = '{0, 12, 15};
+    int cut;
+    int level;
+    int want;
+    int n;
+    int c;
+    watchdog_cycles = 60000;
+    for (int j = 0; j < 256; j++) signal_of[j] = SIGNAL_BLOCKS;
+    for (int j = 0; j < 6; j++) write_entry(0, j, j, 0, 9);
+    end_page(0, 6);
+    ingest_run();
+
+    foreach (lengths[i]) begin
+      cut = lengths[i][0];
+      start_capture(15);
+
+      // Spectra of 16 beats around the two under test keep the run short.
+      for (int s = 1; s < 31; s++) cut_spectrum(s, 16);
+      cut_spectrum(31, cut);
+      if (lengths[i][1] < 256) cut_spectrum(32, lengths[i][1]);
+      for (int s = 33; s < 41; s++) cut_spectrum(s, 16);
+      wait_done(41);
+
+      // scales of block 1 in the model
+      for (n = 0; n < 4; n++)
+        for (c = 0; c < 6; c++)
+          for (int k = 0; k < 4; k++) begin
+            want = (c < cut) ? picks[(c + k + n) % 3] : 15;
+            if (m.used_scale(n, c, k) != want)
+              fail($sformatf("scale pick: cut %0d, slice %0d channel %0d input %0d uses scale %0d in block 1, expected %0d",
+                             cut, n, c, k, m.used_scale(n, c, k), want));
+          end
+
+      // spectra 32 to 40 read back
+      keep_beats = 1;
+      send_trigger(32, 0);
+      wait_drain();
+      keep_beats = 0;
+      if (kept_beat.size() != 6 * 9 * 4)
+        fail($sformatf("scale pick: %0d beats read back, expected %0d", kept_beat.size(), 6 * 9 * 4));
+      foreach (kept_beat[b]) begin
+        n = kept_beat[b].slice;
+        c = kept_beat[b].channel;
+        // A cut spectrum 32 leaves the old ring contents in the records of the
+        // channels it did not reach.
+        if (kept_beat[b].spectrum == 32 && c >= lengths[i][1]) continue;
+        for (int k = 0; k < 4; k++) begin
+          level = (c + k + n) % 3;
+          want = (c < cut) ? picks[level] : 15;
+          for (int part = 0; part < 2; part++)
+            if (!level_output(level, want, int'($signed(kept_data[b][32 * k + 16 * part +: 16]))))
+              fail($sformatf("scale pick: cut %0d, spectrum %0d slice %0d channel %0d input %0d reads %0d, not level %0d at scale %0d",
+                             cut, kept_beat[b].spectrum, n, c, k,
+                             $signed(kept_data[b][32 * k + 16 * part +: 16]), level, want));
+        end
+      end
+      kept_beat.delete();
+      kept_data.delete();
+
+      stop_capture();
+    end
     check_counters();
     reg_write(ADDR_STATUS_CLEAR, 32'h0000_0002);
   endtask
@@ -2475,6 +2777,9 @@ module tbc_tb;
     missing_seen = 0;
     measure_lanes = 0;
     statistics_on = 0;
+    keep_beats = 0;
+    kept_beat.delete();
+    kept_data.delete();
   endtask
 
   // The streams stop with no beat on the bus, and start again from beat 0
@@ -2608,6 +2913,10 @@ module tbc_tb;
         "short_spectra": test_short_spectra();
         "request_edges": test_request_edges();
         "length_hold": test_length_hold();
+        "scale_pick": test_scale_pick();
+        "window_margin": test_window_margin();
+        "window_ring": test_window_ring();
+        "write_queue": test_write_queue();
         default: fail({"unknown test ", tests[i]});
       endcase
     end

@@ -13,7 +13,7 @@ reviewer who was given only the requirements and the revised specification.
 Rows R20 to R27 were found by cases run at the top level's ports from the
 specification and the interface specification, row R28 in the hand-off
 views, and rows R29 and R30 by more such cases under short spectra. Rows
-R31 to R33 came out of a review of those two mends of the same kind, by a
+R31 to R34 came out of a review of those two mends of the same kind, by a
 reviewer who was given only the requirements and the revised specification. The specification and the interface specification already carry
 every fix, and the fix column says where.
 
@@ -411,3 +411,12 @@ read from the router's congestion map in run r4.
      - The specification gives ``N`` = 8,191 for ``B = 0``, the value that
        the spectrum length unit sets.
      - ``test=depths`` (a capture at ``B = 0``)
+   * - R34
+     - ``B`` = 8,160 (channel 255 at depth 0) with spectra of three beats:
+       three words enter the bank write queue within four cycles, against
+       the argument of at most two in any four cycles.
+     - medium
+     - Words still enter at most one a cycle, so a read holds at most one
+       of them and the two-word queue is enough. The specification argues
+       it for cut spectra (section Write queues).
+     - ``test=write_queue``, with the packer's assertion on the queue

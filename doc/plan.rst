@@ -1209,12 +1209,19 @@ Write queues
 A record has at most 32 bits (four inputs at 4 bits per component) and ingest
 brings one beat a cycle, so a 128-bit word fills at most once in four cycles.
 The packer also writes at the end of every spectrum, and a word that fills on
-the last beat of a spectrum is written once. So at most two words enter the
-bank write queue in any four cycles. The extractor turns over the four slices,
-so each slice sees at most one read in four cycles, and reads have priority.
-In the worst case two words arrive in consecutive cycles and a read holds the
-bank in the second, so both wait and then drain in the next two cycles, before
-another read can come. Two words are exactly enough. The scale memories are
+the last beat of a spectrum is written once. In full spectra at most two words
+enter the bank write queue in any four cycles. Cut spectra can bring three:
+with ``B`` = 8,160 and spectra of three beats, an end write and a word that
+the next spectrum's first records fill come in consecutive cycles, and
+another end write follows. Words still enter at most one a cycle, because the
+end write at a cut and a filled word pass through the same stage. Two enter
+together only at channel 255 of a full spectrum (a word filled there and the
+end write), and the next word is then at least three cycles away. The
+extractor turns over the four slices, so each slice sees at most one read in
+four cycles, and reads have priority. In the worst case two words arrive in
+consecutive cycles and a read holds the bank in the second, so both wait and
+then drain in the next two cycles, before another read can come. Two words
+are exactly enough. The scale memories are
 written once per four channels as a block first reaches them, alternating
 between the two memories, so at full length each sees one write in eight
 cycles. Cut spectra can bring two writes to one memory three cycles apart (a

@@ -39,13 +39,15 @@ completions closer than three cycles, start and stop points across a cut
 spectrum, a table write cut by a core reset, the TRIGGERS and MISSING counts
 while the skid buffers hold transfers, and shift-mode hand-off SDCs that
 timed no gated register with the kit's Liberty (design review, rows R20 to
-R28). Each is mended where it lies, and each has a case in the
-project's testbench that failed before its mend and passes now
-(runs/r13.rst). The mends change the RTL of every level, so every layout
-is made again (runs r13 and r14). The extractor's new layout gives SIGNOFF
-PASS under the release bars (run r14); **the slice's and the top's new
-layouts are not signed off yet**. Release 1.1 (power recovery) waits for
-them.
+R28), and then a pick that missed the channels coming back soon after a
+short last spectrum of a block, and a window margin too small for spectra
+of three beats (rows R29 and R30). Each is mended where it lies, and each
+has a case in the project's testbench that failed before its mend and
+passes now (runs/r13.rst, runs/r15.rst). The mends change the RTL of every
+level, so every layout is made again. Runs r13 and r14 laid out the first
+mends, and run r15 lays out the RTL with all of them; **no level of the
+current RTL is signed off yet**. Release 1.1 (power recovery) waits for
+it.
 
 The table below gives release 1.0's figures (894349a), then release 1.1's
 power candidate (run r12, laid out from the RTL before the mends), then the
@@ -105,11 +107,11 @@ those figures are estimates.
 | release 1.1: mutants of the top | at least 85% (main) | 25 of 30 (83.3%) on the gated RTL; survivor 25 is proved to change no output of the return stage (`make check-return-gate`), which `signoff`'s own proof does not decide on the top | CI's signoff-top, 2360711 and cf13222; run r12's top sign-off, 464fe54, and its record run, e075e89; check-return-gate, 7388361 | missed on that RTL; the testbench was locked, and 480 more runs of its own tests caught no survivor. The mended RTL's draw passes (below), and the 'tool:' row is gone |
 | release 1.1: power breakdown by level and class | release 1.0's final layouts, with the top | not made; on run r12's final layouts: top 6.20, extractor 12.57, each slice about 9.97, long wires 0.28 of 58.66 mW | make power-breakdown on run r12, e075e89 | open: release 1.0's rebuild (run r9, da596b0) routed the top and ended its ECO, but had not made its final layout when this was written; in `signoff/pending` |
 | release 1.1 | SIGNOFF PASS at every level under `--release` from a fresh clone, record rewritten | not made; runs/signoff.csv holds run r12's figures (`signoff --record`, e075e89) | -- | open: deferred until the mended RTL is signed off; in `signoff/pending` |
-| mended RTL: faults found at the ports | each case fails before its mend and passes after | the cases of design review rows R20 to R27 fail on c21be5b and pass; R28 (shift hand-off SDCs) shown on the slice's routed database of c21be5b | bench (`review,short_spectra,request_edges,cut_capture,length_hold`), 10bccfa; runs/r13.rst | met on the RTL; one case beyond them kept as a stated exception (Closed and open) |
-| mended RTL: bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | bench 15 of 15 at every level; coverage slice 99.6/99.6, extractor 100/100, top 99.2/99.1; mutants slice 27 and 19, extractor 28 and 19, top 26 and 16 | CI, 10bccfa | met |
-| mended RTL: starting utilization | 54% and 55%, within 0.5 points | slice 53.90%, extractor 55.01% | run r13's floorplans, 734fbb0 | met |
-| mended RTL: extractor sign-off | SIGNOFF PASS under `--release` | PASS, 28 checks, against the record of a whole `--record` run on the same layout. Setup +0.04 ps (SS), hold +9.99 ps (FF), clock slew at TT 51.0 ps, port skew 26.8 ps, power 7.44 mW | run r14: r13's layout with the slew stage's clock mends, `signoff --release` started at 787de7b (runs/r14.rst) | met; the setup margin is 0.04 ps |
-| mended RTL: slice and top sign-off | SIGNOFF PASS at every level under `--release` | not made. Run r13's slice failed only `clocks` (clock slew at TT 77.1 ps, port skew 58.2 ps). With run r14's first clock mends its clock slew passed and every check run passed but `clocks`, on port skew alone (55.1 ps at `bank_select[0]`, 2 registers over; `--record` of size, placement, routing, power and timing at 799aabb); with that mended (branches judged on their latest register, 30aa5bb) the same checks all passed on the slice's new layout: port skew 33.4 ps, clock slew at TT 56.7 ps, setup +41.2 ps (SS), hold +9.71 ps (FF), and its record rows were written from that run; its whole `--release` run was not made before landing. The top was laid out to GDS in run r13 but missed setup by 9.8 ps at SS (flow figure) on `out_tready`; it is laid out again on the partitions' new views with its output skid buffer's clock 25 ps later (runs/r14.rst) | slice: run r14's `--record` run at 7df0e52 on the layout of 30aa5bb's slew stage (RTL of 10bccfa); top: run r13 (10bccfa), and run r14 with the tree of 207cd95, not finished | open: the slice's whole `--release` run and everything of the top (layout, sign-off, flat timing, own checks, hand-off views) were not made before landing; in `signoff/pending` |
+| mended RTL: faults found at the ports | each case fails before its mend and passes after | the cases of design review rows R20 to R27 fail on c21be5b and pass; R28 (shift hand-off SDCs) shown on the slice's routed database of c21be5b; R29 and R30 (`scale_pick`, `window_margin`) fail on 7f60c18 and pass | bench (`review,short_spectra,request_edges,cut_capture,length_hold`), 10bccfa; `scale_pick,window_margin,window_ring,write_queue`, a3a9590; runs/r13.rst, runs/r15.rst | met on the RTL; the stated scale exception is gone |
+| mended RTL: bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | bench 12 of 12 runs at every level; coverage slice 99.6% of lines, extractor 100/100, top 99.2% of lines; mutants slice 26 and 18, extractor 28 and 19, top 26 and 16 | CI on the working tree of a3a9590 (runs/r15.rst) | met |
+| mended RTL: starting utilization | 54% and 55%, within 0.5 points | slice 54.13%, extractor 54.99% | run r15's floorplans, c78d1ee | met |
+| first mends (RTL of 10bccfa): extractor sign-off | SIGNOFF PASS under `--release` | PASS, 28 checks, against the record of a whole `--record` run on the same layout. Setup +0.04 ps (SS), hold +9.99 ps (FF), clock slew at TT 51.0 ps, port skew 26.8 ps, power 7.44 mW | run r14: r13's layout with the slew stage's clock mends, `signoff --release` started at 787de7b (runs/r14.rst) | met on that RTL, which the mends of rows R29 and R30 have changed since |
+| current RTL: sign-off of every level | SIGNOFF PASS at every level under `--release` | not made. Run r15 lays the partitions out from c78d1ee: after the ECO's setup round the slice is at +12.1 ps and the extractor at +30.5 ps (SS, flow figures), and both were in the hold round at landing. On the first mends' RTL (10bccfa, run r14) the extractor passed under `--release`, the slice passed every check of a `--record` run of size, placement, routing, power and timing (port skew 33.4 ps, clock slew at TT 56.7 ps) without a whole `--release` run, and the top missed setup by 9.8 ps at SS in run r13 | run r15 (runs/r15.rst); runs r13 and r14 | open: every level's layout, sign-off, flat timing, own checks and hand-off views of the current RTL; in `signoff/pending` |
 
 The rows above the release 1.1 rows are release 1.0's, and no `signoff`
 check failed on its layouts. The release 1.1 rows give where the power job
@@ -135,23 +137,19 @@ those layouts. The hand-off views (`make handoff`) come from that build.
 Open:
 
 * The mended RTL. Its faults and their cases are in the design review (rows
-  R20 to R28) and runs/r13.rst, and every case passes in the testbench.
-  The extractor's layout of it is signed off under the release bars (run
-  r14). The slice's and the top's are not yet, and the table gives how far
-  they got. runs/signoff.csv holds the partitions' figures from run r14 and the
-  top's from run r12, which must be written again from its new layout
-  before its `--release` run can pass. None of this comes from one fresh-clone `make
-  signoff`: the working build of runs r13 and r14 was brought forward
-  commit by commit, and runs/r14.rst says which files were put right by
-  hand there.
-* One case beyond the mends is kept as a stated exception (specification,
-  Power estimate and scale): a channel that a block's first spectrum
-  receives less than six cycles after the block's last spectrum did, both
-  cut short, keeps its scale for that block, because the pick from the last
-  spectrum is not ready in time. Its records are still rescaled with the
-  index with which they were requantized. Meeting the rule there would
-  delay the requantizer and the packer's record path by three cycles, about
-  250 registers a slice.
+  R20 to R30), runs/r13.rst and runs/r15.rst, and every case passes in the
+  testbench. No level of it is signed off: run r15 lays it out again, and
+  the table gives how far it got. runs/signoff.csv holds the partitions'
+  figures from run r14 (the first mends' RTL) and the top's from run r12,
+  which must be written again from the new layouts before a `--release`
+  run can pass. Runs r13 and r14 were made in a working build brought
+  forward commit by commit (runs/r14.rst says which files were put right by
+  hand there), and run r15 in a clone at c78d1ee from an empty build.
+* Design review row R31: when a block's first spectrum is cut, the channels
+  that it does not reach restart their accumulators only at the next
+  block, so their pick adds the previous block's power, and after power-up
+  it rests on file contents that were never written. The specification
+  states the restart at ``s mod 32 = 0``, and no mend has been made.
 * The top's eight scan chains of 250 hold 2,000 registers, and the top has
   1,998 at run r13's synthesis (10bccfa), so a third added top register needs a
   ninth chain and two more scan ports.

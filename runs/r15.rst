@@ -107,7 +107,9 @@ CI
 
 ``.ci/run`` on a clone of the working tree with the tests of ``scale_pick``,
 ``window_margin`` and ``window_ring`` (a3a9590 less ``write_queue``) passed
-12 of 12 in 1,197 s, with two layout runs on the machine.
+12 of 12 in 1,197 s, with two layout runs on the machine. A clean clone of
+d66de60, with every test, passed 12 of 12 in 1,289 s under the same load,
+with the same mutant figures.
 Mutants: slice 26 of 30 and 18 of 20, extractor 28 and 19, top 26 and 16.
 Three of the slice's and top's survivors remove the reset of the beat
 delay's flags, or of registers that share it after flattening. Their inputs

@@ -940,6 +940,18 @@ module tbc_tb;
     reg_check(ADDR_SPECTRUM_BITS);
   endtask
 
+  // counters, then the alignment error cleared
+  task automatic clear_checked();
+    check_counters();
+    reg_write(ADDR_STATUS_CLEAR, 32'h0000_0002);
+  endtask
+
+  task automatic stop_checked();
+    check_counters();
+    stop_capture();
+    clear_checked();
+  endtask
+
   // Resets
 
   task automatic core_reset_begin();
@@ -1268,8 +1280,7 @@ module tbc_tb;
     for (int j = 0; j < 4; j++) write_entry(0, j, (j < 2) ? 2 + j : 8 + j, 0, 2);
     end_page(0, 4);
     send_trigger(65, 0);
-    check_counters();
-    reg_write(ADDR_STATUS_CLEAR, 32'h0000_0002);
+    clear_checked();
   endtask
 
   // Window rules, one at a time, with ingest held so the counts are exact
@@ -1514,11 +1525,20 @@ module tbc_tb;
   endtask
 
   // From two spectra past the count on, cut the given count of spectra to 3
-  // and 4 beats in turn and as many again to 3 beats. Meanwhile each trigger
-  // on page 0 starts at the oldest spectrum that rule 4 (by_ring) or rule 5
-  // would keep at the last DONE read with a margin of two spectra, and drains
-  // before DONE is read again.
-  task automatic cut_with_triggers(input int count, input bit by_ring, output int triggers);
+  // and 4 beats in turn and as many again to 3 beats, with triggers on page
+  // 0 meanwhile. At the ring or block edge (TRIGGER_RING_EDGE and
+  // TRIGGER_BLOCK_EDGE) each trigger starts at the oldest spectrum that rule
+  // 4 or rule 5 would keep at the last DONE read with a margin of two
+  // spectra, and drains before DONE is read again. Following the count
+  // (TRIGGER_FOLLOW), each one is sent as the one before it issues its last
+  // beats and starts from 8 spectra before the count to 15 after it, so the
+  // reads issue back to back, one in four cycles at each slice, from 1 to
+  // about 18 spectra behind the word being packed.
+  localparam int TRIGGER_BLOCK_EDGE = 0;
+  localparam int TRIGGER_RING_EDGE = 1;
+  localparam int TRIGGER_FOLLOW = 2;
+
+  task automatic cut_with_triggers(input int count, input int kind, output int triggers);
     bit [31:0] done;
     int first;
     first = done_now() + 2;
@@ -1528,11 +1548,20 @@ module tbc_tb;
       cut_runs(first, count);
       begin
         while (cutting) begin
-          reg_read(ADDR_DONE, done);
-          if (by_ring) send_trigger(int'(done) + 2 - m.current().layout.ring, 0);
-          else send_trigger(32 * (int'((done + 2) >> 5) - 7), 0);
-          triggers++;
-          while (trigger_queue.size() > 0 || trig_tvalid || m.pending.size() > 0) @(negedge clk);
+          if (kind == TRIGGER_FOLLOW) begin
+            if (m.beats_pending() <= 32) begin
+              send_trigger(done_now() - 8 + random_below(24), 0);
+              triggers++;
+              while (trigger_queue.size() > 0 || trig_tvalid) @(negedge clk);
+            end
+            @(negedge clk);
+          end else begin
+            reg_read(ADDR_DONE, done);
+            if (kind == TRIGGER_RING_EDGE) send_trigger(int'(done) + 2 - m.current().layout.ring, 0);
+            else send_trigger(32 * (int'((done + 2) >> 5) - 7), 0);
+            triggers++;
+            while (trigger_queue.size() > 0 || trig_tvalid || m.pending.size() > 0) @(negedge clk);
+          end
         end
       end
     join
@@ -1561,14 +1590,11 @@ module tbc_tb;
     join_none
     wait_done(260);
 
-    cut_with_triggers(600, 0, triggers);
+    cut_with_triggers(600, TRIGGER_BLOCK_EDGE, triggers);
     levels_cycling = 0;
     $display("window margin: %0d triggers at the oldest block over 1200 short spectra", triggers);
 
-    check_counters();
-    stop_capture();
-    check_counters();
-    reg_write(ADDR_STATUS_CLEAR, 32'h0000_0002);
+    stop_checked();
   endtask
 
   // The depth table keeps its reset value (4 bits, B 8192, N 31), so rule 4
@@ -1592,13 +1618,10 @@ module tbc_tb;
     start_capture(8);
     wait_done(40);
 
-    cut_with_triggers(600, 1, triggers);
+    cut_with_triggers(600, TRIGGER_RING_EDGE, triggers);
     $display("window ring: %0d triggers at the ring edge over 1200 short spectra", triggers);
 
-    check_counters();
-    stop_capture();
-    check_counters();
-    reg_write(ADDR_STATUS_CLEAR, 32'h0000_0002);
+    stop_checked();
   endtask
 
   // Ring write queue under short spectra
@@ -1629,31 +1652,6 @@ module tbc_tb;
     return layout.spectrum_bits;
   endfunction
 
-  // Triggers on page 0 follow the count while the spectra are cut. Each one
-  // is sent as the one before it issues its last beats and starts from 8
-  // spectra before the count to 15 after it, so the reads issue back to
-  // back, one in four cycles at each slice, from 1 to about 18 spectra
-  // behind the word being packed.
-  task automatic cut_and_follow(input int count, output int triggers);
-    int first;
-    first = done_now() + 2;
-    triggers = 0;
-    cutting = 1;
-    fork
-      cut_runs(first, count);
-      begin
-        while (cutting) begin
-          if (m.beats_pending() <= 32) begin
-            send_trigger(done_now() - 8 + random_below(24), 0);
-            triggers++;
-            while (trigger_queue.size() > 0 || trig_tvalid) @(negedge clk);
-          end
-          @(negedge clk);
-        end
-      end
-    join
-  endtask
-
   // Spectra of 3 beats starting at different offsets within a word put up
   // to three words into the bank write queue in four cycles, while the reads
   // of channels 0 to 2 hold the banks. The packer's assertion checks the
@@ -1675,7 +1673,7 @@ module tbc_tb;
       start_capture(8);
       wait_done(2);
 
-      cut_and_follow(600, triggers);
+      cut_with_triggers(600, TRIGGER_FOLLOW, triggers);
       wait_drain();
       $display("write queue: B %0d, %0d triggers, %0d beats read over 1200 short spectra",
                bits, triggers, m.read_beats - read_before);
@@ -1684,8 +1682,7 @@ module tbc_tb;
       stop_capture();
     end
 
-    check_counters();
-    reg_write(ADDR_STATUS_CLEAR, 32'h0000_0002);
+    clear_checked();
   endtask
 
   // Output back pressure during long entries
@@ -2355,8 +2352,7 @@ module tbc_tb;
 
     wait_drain();
     stop_capture();
-    check_counters();
-    reg_write(ADDR_STATUS_CLEAR, 32'h0000_0002);
+    clear_checked();
   endtask
 
   // Scale picks at a cut block end
@@ -2442,8 +2438,7 @@ module tbc_tb;
 
       stop_capture();
     end
-    check_counters();
-    reg_write(ADDR_STATUS_CLEAR, 32'h0000_0002);
+    clear_checked();
   endtask
 
   // Requests that meet at the ports
@@ -2688,8 +2683,7 @@ module tbc_tb;
     send_trigger(first, 0);
     while (beat_next[0] < at + 183) @(negedge clk);
     user_period = 256;
-    check_counters();
-    reg_write(ADDR_STATUS_CLEAR, 32'h0000_0002);
+    clear_checked();
   endtask
 
   // Triggers during step 2 of a start

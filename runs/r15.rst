@@ -149,8 +149,13 @@ tbc_extract ECO, FF round input   --          -0.8       1 endpoint
 The slice's worst path at global route ran from the packer's queue word
 (``u_packer.queue_word0[0]``) to the enable of bank 1's clock gate, 36.3 ps
 short: three placement buffers carried it about 330 ps along a long wire
-to the bank. Why the packer's queue ended farther from bank 1 than in run
-r14 was not read. The ECO's setup round sized and buffered it to +12.1 ps.
+to the bank. The placed databases of both runs were read for the cause.
+The packer's cells now sit about 56 um farther east (their mean x is
+188.5 um, against 132.3 um in run r14). The requantizer that feeds them
+moved east too, behind the new beat delay (mean x 65.7 um, against 33.0),
+while bank 1's clock gate stays at the top edge at x = 67 um. Which pull
+moved the packer was not traced. The ECO's setup round sized
+and buffered the path to +12.1 ps.
 Run r14's slice stood at +17.0 ps at the same stage. Each ECO round was
 stopped by the router on a pin without access point (DRT-1231) once or
 twice and ran again in a new session, as the flow provides.

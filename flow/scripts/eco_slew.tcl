@@ -57,8 +57,11 @@ proc record {when note} {
 # 22.7 ps at its output and 77.1 ps at the registers at TT). A leaf counts
 # as held back by its wire where its slowest clock pin is over 55 ps and at
 # least 25 ps slower than the buffer's output at SS. Its buffer moves to the
-# centre of its registers where it stands more than 10 um from it. A
-# register over 55 ps and still more than 20 um from the buffer then moves
+# centre of its registers where it stands more than 10 um from it. In any
+# leaf, a register over 55 ps and still more than 20 um from the buffer
+# moves (run r15's extractor: table_request and two other registers 60 um
+# from a BUFx8 whose other 10 registers sit beside it, 72.0 ps at SS
+# against 47.6 at the buffer, and 62.2 ps at TT). Such a register moves
 # to the nearest leaf of the same clock (the same gate enable, or the free
 # branch) whose buffer is less than half as far and drives within 15 ps of
 # its own. Where there is none, it gets a buffer halfway along the wire,
@@ -142,13 +145,13 @@ proc clock_leaf_plan {} {
             set sum_y [expr {$sum_y + $y}]
             lappend loads [list $iterm $slew]
         }
-        if {$worst <= 55.0 || $worst - $driver_slew < 25.0} {
+        if {$worst <= 55.0} {
             continue
         }
         set buffer [$driver getInst]
         set place [centre $driver]
         set middle [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
-        if {[distance $place $middle] > [ord::microns_to_dbu 10.0]} {
+        if {$worst - $driver_slew >= 25.0 && [distance $place $middle] > [ord::microns_to_dbu 10.0]} {
             dict set moves [$buffer getName] [list $buffer {*}$middle $driver_slew $worst [distance $place $middle]]
             set place $middle
         }

@@ -346,6 +346,57 @@ if {[info exists leaf_buffer]} {
     leaf_trees $leaf_nets
 }
 
+# Gate clones
+# The builder clones a gate whose registers lie in clusters far apart, and
+# hangs the clone on the gate's own clock net wherever it stands. In run
+# r15's slice a clone of the read gate stood 175 um from that net's tap
+# (301 ps of slew at SS), and it had no short buffers of its own, since the
+# balance below knew only the gate. Each clone moves to the tap of its own
+# region and becomes a branch, and every branch's registers are found again
+# below its driver.
+proc branch_sinks {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [loads $net] {
+            set inst [$iterm getInst]
+            if {[string match BUF* [master_of $inst]]} {
+                if {[output_net $inst] ne "NULL"} {
+                    lappend nets [output_net $inst]
+                }
+            } elseif {[[$inst getMaster] isSequential]} {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+set known {}
+foreach gate [concat [lmap branch $branches {lindex $branch 0}] $memory_gates] {
+    dict set known [$gate getName] 1
+}
+set branches [lmap branch $branches {
+    set driver [lindex $branch 0]
+    list $driver [branch_sinks [output_net $driver]]
+}]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [master_of $inst]] || [dict exists $known [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set region [region_of $x $y]
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $tap_net($region)
+    set sinks [branch_sinks [output_net $inst]]
+    if {[llength $sinks]} {
+        lappend branches [list $inst $sinks]
+    }
+    puts "Tree: gate clone [$inst getName] hangs on the tap of region $region"
+}
+
 # Left-over registers
 # The builder hangs a register that its clusters leave over on a buffer of
 # an upper level of its tree, where it arrived about 45 ps ahead of the

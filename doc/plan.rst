@@ -674,15 +674,19 @@ between its gate and its leaf tree, where they toggle only while the group
 is enabled. A memory branch gets them ahead of its ``BUFx16f``. The builder
 also hangs a register that its clusters leave over on a buffer of an upper
 level, about 45 ps early, and such a register is moved to the nearest leaf
-buffer first.
+buffer first. Where the builder copies a gate whose registers lie in
+clusters far apart, it hangs the copy on the gate's own tap net wherever
+the copy stands. The script moves each such copy to the tap of its own
+region and balances it as a branch of its own.
 
 The balance works on placement estimates, so the routed tree is read again
 after the ECO, in the slew stage. A leaf buffer that stands far from its
 registers leaves a slow edge that no larger buffer mends, since the wire's
 own resistance sets it. Where a leaf's slowest clock pin is over 55 ps at
 SS and 25 ps or more slower than its buffer's output, the buffer moves to
-the centre of its registers, and a register that is still 20 um away moves
-to a nearer leaf of the same gate or gets a buffer halfway along its wire.
+the centre of its registers. In every leaf, a register over 55 ps that
+stands more than 20 um from its buffer moves to a nearer leaf of the same
+gate or gets a buffer halfway along its wire.
 A branch whose latest register ends more than 35 ps after the mean at SS
 loses short buffers until that register is within 25 ps. A session at FF
 then repairs hold, since these changes move arrivals. In run r14 this took

@@ -31,9 +31,12 @@ partitions (runs/r13.rst). Run r14 mended the partitions' clock trees in
 the slew stage: the extractor's row is its whole ``signoff`` run under the
 release bars, and the slice's the flow's own final figures of its first
 mend, which failed ``clocks`` on port skew alone. Run r15 lays out the RTL
-with the mends of rows R29 and R30 and gives the flow's figures after the
-ECO's setup round (SS, extracted routes), its hold being the input of the
-hold round at FF. Areas are in um2, macros and
+with the mends of rows R29 and R30. Its extractor's row is its whole
+``signoff`` run under the release bars, and its slice's the flow's own
+final figures, whose hold is that of SS, where ``signoff`` failed it (at
+FF it holds +4.0 ps). Run r16 lays both partitions out again from the
+clock tree, and its row gives the flow's own figures at global route (SS,
+hold before repair). Areas are in um2, macros and
 partitions excluded. The commit is that of the
 RTL, then of the flow where they differ.
 
@@ -73,8 +76,10 @@ r13 tbc_slice   10bccfa         GDS and ECO   +43.9    0        +4.2      0     
 r13 tbc_extract 10bccfa         GDS and ECO   +0.7     0        +9.9      0        0   --
 r14 tbc_slice   10bccfa/6da3ebc GDS and ECO   +41.2    0        +9.7      0        --  3,060
 r14 tbc_extract 10bccfa/787de7b GDS and ECO   +0.04    0        +10.0     0        0   4,033
-r15 tbc_slice   c78d1ee         ECO, SS round +12.1    0        -8.1      --       --  --
-r15 tbc_extract c78d1ee         ECO, SS round +30.5    0        -0.8      --       --  --
+r15 tbc_slice   c78d1ee/7f5fa5f GDS and ECO   +30.8    0        -4.8      0        --  --
+r15 tbc_extract c78d1ee/7f5fa5f GDS and ECO   +30.7    0        +6.2      0        0   4,042
+r16 tbc_slice   c78d1ee/e18ab18 global route  +17.0    0        -4.5      0        --  --
+r16 tbc_extract c78d1ee/e18ab18 global route  +39.8    0        +6.6      0        --  --
 === =========== =============== ============= ======== ======== ========= ======== === =====
 
 Records:
@@ -112,7 +117,8 @@ Records:
 * ``r14.rst``: the partitions' clock trees mended on their routed layouts,
   the extractor signed off, and the top's output skid buffer clocked later.
 * ``r15.rst``: the pick after a short last spectrum and the window margin,
-  their cases, the review of both mends, and the partitions laid out again.
+  their cases, the review of both mends, the partitions laid out again, the
+  extractor signed off, and the slice's gate clone (pictures in ``r15/``).
 * ``bench.rst``: the testbench and mutant runs of ``signoff``.
 
 The picture ``tbc_top_final.png`` is the top of run r7,

@@ -160,7 +160,90 @@ Run r14's slice stood at +17.0 ps at the same stage. Each ECO round was
 stopped by the router on a pin without access point (DRT-1231) once or
 twice and ran again in a new session, as the flow provides.
 
-At landing both partitions were in the ECO's hold round at FF. Their
-``shift`` round, check, slew stage, final layout, abstracts and the top's
-layout were not made, so no ``signoff`` run and no own check has run on a
-layout of this RTL, and there are no pictures of it yet.
+The session that followed started the ECO again from its hold round on
+the saved databases of the setup round. Each round routed clean at its
+first attempt:
+
+=========== ====================== =========== ========== ==============
+level       stage                  setup (ps)  hold (ps)  note
+=========== ====================== =========== ========== ==============
+tbc_slice   ECO, after FF round    --          +4.5       695 nets
+tbc_slice   ECO, after shift round --          +4.0       16 nets
+tbc_slice   ECO, check at SS       +12.0       +0.3
+tbc_slice   final, SS              +30.8       -4.8       1 endpoint
+tbc_slice   final, FF              --          +4.0
+tbc_extract ECO, after FF round    --          +8.1       195 nets
+tbc_extract ECO, after shift round --          +8.4       4 nets
+tbc_extract final, SS              +30.7       +13.5
+tbc_extract final, FF              --          +6.2
+=========== ====================== =========== ========== ==============
+
+Extractor
+---------
+
+The first ``signoff --record`` run on the extractor's final layout failed
+one check::
+
+    FAIL  clocks       8 of 10 items passed, 1175 s
+            fail slew/func/TT: 62.164 ps (at most 60), table_request$_SDFF_PN0_/CLK; 3 of 4916 pins over
+
+``table_request``, ``reset_n`` and ``output_ready`` hung 60 um from the
+BUFx8 of their leaf, whose ten other registers stand beside it. At SS they
+read 72.0 ps against 47.6 ps at the buffer's output. The slew stage's leaf
+rule asked for 25 ps between the two before it looked at a leaf, so it
+passed this one over by 0.6 ps. The rule now moves a register over 55 ps
+and more than 20 um from its buffer in every leaf, and moves the buffer
+itself only where the 25 ps gap stands (7f5fa5f). The slew stage ran again
+on both partitions. The three registers each got a buffer halfway along
+their wire, and the extractor then gave SIGNOFF PASS under ``--release``,
+with 28 checks, against the record of a whole ``--record`` run on the same
+layout (runs/signoff.csv):
+
+=================== ============= ============= ====================
+figure              run r14       run r15       bar
+=================== ============= ============= ====================
+setup, SS           +0.04 ps      +30.67 ps     0
+hold, FF            +9.99 ps      +6.19 ps      0
+clock slew, TT      51.0 ps       41.1 ps       60 ps
+port skew           26.8 ps       37.1 ps       50 ps
+static drop         --            0.32%         the specification's
+power               7.44 mW       7.32 mW       --
+DRC                 0             0             36 of 90 windows
+=================== ============= ============= ====================
+
+Slice
+-----
+
+The slice's ``--record`` run was stopped once two checks had failed::
+
+    FAIL  slack        34 of 36 items passed, 928 s
+            fail hold/func/SS: -0.004796 ns (at least 0), scan_in[7] to u_packer.staged_data[82]$_DFFE_PP_/SI; 1 of 12507 endpoints miss
+    FAIL  clocks       7 of 10 items passed, 1046 s
+            fail port_skew/func/SS/clk: 0.13601 ns (at most 0.05), u_read_port.bank_select[0]$_DFF_P_/CLK at 0.1526, mean 0.2886; 2 of 3679 port registers over
+
+The tree builder had cloned the read gate (``clone_1_u_gate_read.u_icg``,
+seen in the tree stage's database and not in placement's) for two of its
+14 registers, and hung the clone on the gate's own tap net, 175 um away.
+Its clock pin read 301 ps of slew at SS, and the balance, which knew only
+the gate, gave the clone none of the gate's three short buffers. The slew
+stage moved the clone to the leaf beside it, so the two bank selects then
+came 136 ps ahead of the mean. Run r14's slice had no clone. The hold miss
+at SS followed the slew stage's clock changes: its SS session left 35.2 ps
+of hold missing at SS, and the FF session repairs hold at FF only. The
+tree stage now hangs each clone on the tap of its own region and pads it as
+a branch of its own (e18ab18). On the slice's placed database the two bank
+selects then end 12.8 ps ahead of the mean at SS on placement estimates,
+and the clone's clock pin reads 26.9 ps.
+
+Every other check of the slice's run that had ended passed, among them
+``electrical``, ``corners``, ``power``, ``bench``, ``routing``, ``ir``,
+``coverage``, ``macros`` and ``gatesim``, and ``clocks``' slew at TT.
+``drc`` and ``mutants`` had not ended.
+
+The change reruns both partitions from the clock tree, and the extractor's
+tree stage gave a database that differs from the first in eight cells'
+orientation only, so its signed-off layout will be made again too. At
+landing both were in detailed routing (run r16, at e18ab18). The slice's
+global route is at +17.0 ps of setup (SS), against -36.3 ps with the clone.
+The top's layout, its ``signoff`` run, flat timing, the own checks and the
+hand-off views were not made.

@@ -45,9 +45,13 @@ of three beats (rows R29 and R30). Each is mended where it lies, and each
 has a case in the project's testbench that failed before its mend and
 passes now (runs/r13.rst, runs/r15.rst). The mends change the RTL of every
 level, so every layout is made again. Runs r13 and r14 laid out the first
-mends, and run r15 lays out the RTL with all of them; **no level of the
-current RTL is signed off yet**. Release 1.1 (power recovery) waits for
-it.
+mends, and run r15 laid out the RTL with all of them. Its extractor gave
+SIGNOFF PASS under `--release`, and its slice failed two checks, port skew
+and hold at SS, through a copy of a clock gate that the tree builder made
+and hung far from its registers. Run r16 lays both partitions out again
+from the clock tree with that mended, so **the current RTL's layouts are
+not signed off yet**, and the top has not been laid out from it. Release
+1.1 (power recovery) waits for it.
 
 The table below gives release 1.0's figures (894349a), then release 1.1's
 power candidate (run r12, laid out from the RTL before the mends), then the
@@ -111,7 +115,9 @@ those figures are estimates.
 | mended RTL: bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | bench 15 of 15 items at every level; coverage slice 99.6% of lines, extractor 100/100, top 99.2% of lines; mutants slice 26 and 18, extractor 28 and 19, top 26 and 16 | CI on a clean clone of d66de60 (runs/r15.rst) | met |
 | mended RTL: starting utilization | 54% and 55%, within 0.5 points | slice 54.13%, extractor 54.99% | run r15's floorplans, c78d1ee | met |
 | first mends (RTL of 10bccfa): extractor sign-off | SIGNOFF PASS under `--release` | PASS, 28 checks, against the record of a whole `--record` run on the same layout. Setup +0.04 ps (SS), hold +9.99 ps (FF), clock slew at TT 51.0 ps, port skew 26.8 ps, power 7.44 mW | run r14: r13's layout with the slew stage's clock mends, `signoff --release` started at 787de7b (runs/r14.rst) | met on that RTL, which the mends of rows R29 and R30 have changed since |
-| current RTL: sign-off of every level | SIGNOFF PASS at every level under `--release` | not made. Run r15 lays the partitions out from c78d1ee: after the ECO's setup round the slice is at +12.1 ps and the extractor at +30.5 ps (SS, flow figures), and both were in the hold round at landing. On the first mends' RTL (10bccfa, run r14) the extractor passed under `--release`, the slice passed every check of a `--record` run of size, placement, routing, power and timing (port skew 33.4 ps, clock slew at TT 56.7 ps) without a whole `--release` run, and the top missed setup by 9.8 ps at SS in run r13 | run r15 (runs/r15.rst); runs r13 and r14 | open: every level's layout, sign-off, flat timing, own checks and hand-off views of the current RTL; in `signoff/pending` |
+| current RTL: extractor sign-off | SIGNOFF PASS under `--release` | PASS, 28 checks, against the record of a whole `--record` run on the same layout (runs/signoff.csv). Setup +30.67 ps (SS), hold +6.19 ps (FF), clock slew at TT 41.1 ps, port skew 37.1 ps, drop 0.32%, power 7.32 mW | run r15, c78d1ee with the slew stage of 7f5fa5f (runs/r15.rst) | met on run r15's layout; run r16 makes that layout again from the clock tree (eight cells differ in orientation after the tree), and its result is not signed off yet |
+| current RTL: slice sign-off | SIGNOFF PASS under `--release` | FAIL in a `--record` run, stopped after two failed checks: port skew 136.0 ps at SS (two bank selects under a clone of the read gate), and hold -4.8 ps at SS (`scan_in[7]`, func and shift). The other checks that ended passed, clock slew at TT among them | run r15, c78d1ee with the slew stage of 7f5fa5f (runs/r15.rst) | open: the tree stage now hangs and pads such clones (e18ab18); run r16 routes the slice again, +17.0 ps at global route (SS) |
+| current RTL: top, flat timing, own checks, hand-off | SIGNOFF PASS under `--release`, every own check | not made. On the first mends' RTL (10bccfa) the top missed setup by 9.8 ps at SS in run r13 | runs r13 and r16 | open: waits for the partitions of run r16; in `signoff/pending` |
 
 The rows above the release 1.1 rows are release 1.0's, and no `signoff`
 check failed on its layouts. The release 1.1 rows give where the power job
@@ -138,13 +144,16 @@ Open:
 
 * The mended RTL. Its faults and their cases are in the design review (rows
   R20 to R30), runs/r13.rst and runs/r15.rst, and every case passes in the
-  testbench. No level of it is signed off: run r15 lays it out again, and
-  the table gives how far it got. runs/signoff.csv holds the partitions'
-  figures from run r14 (the first mends' RTL) and the top's from run r12,
-  which must be written again from the new layouts before a `--release`
-  run can pass. Runs r13 and r14 were made in a working build brought
-  forward commit by commit (runs/r14.rst says which files were put right by
-  hand there), and run r15 in a clone at c78d1ee from an empty build.
+  testbench. Its layouts are not signed off: run r15's extractor passed
+  under `--release`, its slice failed port skew and hold at SS through a
+  clock gate clone, and run r16 lays both partitions out again from the
+  clock tree. runs/signoff.csv holds the extractor's figures from run r15,
+  the slice's from run r14 (the first mends' RTL) and the top's from run
+  r12, and the last two must be written again from the new layouts before
+  a `--release` run of those levels can pass. Runs r13 and r14 were made
+  in a working build brought forward commit by commit (runs/r14.rst says
+  which files were put right by hand there), and runs r15 and r16 in a
+  clone from an empty build.
 * Design review row R31: when a block's first spectrum is cut, the channels
   that it does not reach restart their accumulators only at the next
   block, so their pick adds the previous block's power, and after power-up
@@ -154,10 +163,11 @@ Open:
   1,998 at run r13's synthesis (10bccfa), so a third added top register needs a
   ninth chain and two more scan ports.
 * The extractor's worst setup path, from `trg_valid` into the trigger
-  queue's port registers, meets its input budget by 0.04 ps in run r14's
+  queue's port registers, met its input budget by 0.04 ps in run r14's
   sign-off, since the trigger's epoch widened those registers from 34 to
   42 bits and their hold buffers for the same port's hold budget sit on
-  it.
+  it. On run r15's layout of the current RTL the same path has 30.7 ps,
+  and the reason for the gain was not traced.
 * Release 1.1, power recovery, deferred until the mended RTL is signed off.
   Where it stood at 1.1's working commits, on the RTL before the mends:
   * The ECO's figures after each round, and the setup slacks that its

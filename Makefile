@@ -159,7 +159,7 @@ build/%/5_4_eco.odb: build/%/eco.stamp
 # the result. With nothing to repair, the ECO's database and SPEF pass
 # through unchanged, copied with the ECO's dates, so the database is
 # touched to stand after its stamp.
-build/%/slew.stamp: build/%/5_4_eco.odb flow/scripts/eco_slew.tcl flow/scripts/eco_write.tcl flow/scripts/eco_place.tcl flow/scripts/session.tcl flow/scripts/net_names.tcl \
+build/%/slew.stamp: build/%/5_4_eco.odb flow/scripts/eco_slew.tcl flow/scripts/clock_cells.tcl flow/scripts/eco_write.tcl flow/scripts/eco_place.tcl flow/scripts/session.tcl flow/scripts/net_names.tcl \
                     $(LOAD_SCRIPTS) flow/constraints/%.func.sdc FORCE
 	$(stamp)
 

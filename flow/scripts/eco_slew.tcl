@@ -25,7 +25,7 @@ set input [expr {$hold_session ? "5_5_slew" : "5_4_eco"}]
 set output 5_5_slew
 
 read_db $build/$input.odb
-set block [ord::get_db_block]
+source $project/flow/scripts/clock_cells.tcl
 source $project/flow/scripts/net_names.tcl
 read_spef $build/$input.spef
 source $project/flow/scripts/session.tcl
@@ -206,31 +206,6 @@ proc clock_leaf_plan {} {
 # the branch's mean, since a register that gets a buffer of its own along
 # its wire ends about as late as before (run r14's slice: one short buffer
 # went on the mean's 52.9 ps, and bank_select[0] still ended 55.1 ps late).
-proc branch_registers {net} {
-    set found {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
-                    }
-                }
-            } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
-                lappend found $iterm
-            }
-        }
-    }
-    return $found
-}
-
 proc mean_arrival_of {iterms} {
     set sum 0.0
     foreach iterm $iterms {

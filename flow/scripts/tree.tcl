@@ -354,33 +354,13 @@ if {[info exists leaf_buffer]} {
 # balance below knew only the gate. Each clone moves to the tap of its own
 # region and becomes a branch, and every branch's registers are found again
 # below its driver.
-proc branch_sinks {net} {
-    set found {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [loads $net] {
-            set inst [$iterm getInst]
-            if {[string match BUF* [master_of $inst]]} {
-                if {[output_net $inst] ne "NULL"} {
-                    lappend nets [output_net $inst]
-                }
-            } elseif {[[$inst getMaster] isSequential]} {
-                lappend found $iterm
-            }
-        }
-    }
-    return $found
-}
-
 set known {}
 foreach gate [concat [lmap branch $branches {lindex $branch 0}] $memory_gates] {
     dict set known [$gate getName] 1
 }
 set branches [lmap branch $branches {
     set driver [lindex $branch 0]
-    list $driver [branch_sinks [output_net $driver]]
+    list $driver [branch_registers [output_net $driver]]
 }]
 foreach inst [$block getInsts] {
     if {![string match ICG* [master_of $inst]] || [dict exists $known [$inst getName]]} {
@@ -390,7 +370,7 @@ foreach inst [$block getInsts] {
     set region [region_of $x $y]
     [$inst findITerm CLK] disconnect
     [$inst findITerm CLK] connect $tap_net($region)
-    set sinks [branch_sinks [output_net $inst]]
+    set sinks [branch_registers [output_net $inst]]
     if {[llength $sinks]} {
         lappend branches [list $inst $sinks]
     }

@@ -78,8 +78,8 @@ r14 tbc_slice   10bccfa/6da3ebc GDS and ECO   +41.2    0        +9.7      0     
 r14 tbc_extract 10bccfa/787de7b GDS and ECO   +0.04    0        +10.0     0        0   4,033
 r15 tbc_slice   c78d1ee/7f5fa5f GDS and ECO   +30.8    0        -4.8      0        --  --
 r15 tbc_extract c78d1ee/7f5fa5f GDS and ECO   +30.7    0        +6.2      0        0   4,042
-r16 tbc_slice   c78d1ee/e18ab18 global route  +17.0    0        -4.5      0        --  --
-r16 tbc_extract c78d1ee/e18ab18 global route  +39.8    0        +6.6      0        --  --
+r16 tbc_slice   c78d1ee/85b14ad global route  +17.0    0        -4.5      0        --  --
+r16 tbc_extract c78d1ee/85b14ad global route  +32.8    0        +6.4      0        --  --
 === =========== =============== ============= ======== ======== ========= ======== === =====
 
 Records:

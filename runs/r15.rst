@@ -211,6 +211,11 @@ power               7.44 mW       7.32 mW       --
 DRC                 0             0             36 of 90 windows
 =================== ============= ============= ====================
 
+The release run's mutant draw left three survivors, each a stuck-at-1:
+the walker's ``busy``, slice 3's ``selected`` in the request issue, and the
+trigger queue's ``accepted``. Both mutant bars were met, and no test was
+added for them in this session.
+
 Slice
 -----
 
@@ -242,8 +247,10 @@ Every other check of the slice's run that had ended passed, among them
 
 The change reruns both partitions from the clock tree, and the extractor's
 tree stage gave a database that differs from the first in eight cells'
-orientation only, so its signed-off layout will be made again too. At
-landing both were in detailed routing (run r16, at e18ab18). The slice's
+orientation only, so its signed-off layout will be made again too. Two
+runs of the same tree stage on the slice also differed in two cells'
+orientation, so the stage does not repeat byte for byte. At landing both
+partitions were in detailed routing (run r16, at 85b14ad). The slice's
 global route is at +17.0 ps of setup (SS), against -36.3 ps with the clone.
 The top's layout, its ``signoff`` run, flat timing, the own checks and the
 hand-off views were not made.

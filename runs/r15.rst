@@ -117,6 +117,10 @@ are reset, so the flags are clear within three cycles of any reset, and the
 specification's shortest reset is eight cycles, so no legal input tells them
 apart.
 
+A clean clone of 85b14ad, with the tree and slew stage changes of this
+run, passed 12 of 12 in 1,177 s, with both partitions routing on the
+machine. The changes touch no stage that CI runs.
+
 Layout
 ------
 

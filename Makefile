@@ -155,8 +155,8 @@ build/%/5_4_eco.odb: build/%/eco.stamp
 # their limit and the clock leaves and branches that miss the clock bars
 # are repaired and their nets routed again, in up to three rounds that each
 # read the last one's extracted routes (a stop or violations list nets for
-# the next session, as in the ECO). A session at FF then repairs hold on
-# the result. With nothing to repair, the ECO's database and SPEF pass
+# the next session, as in the ECO). Sessions at FF and then at SS repair
+# hold on the result. With nothing to repair, the ECO's database and SPEF pass
 # through unchanged, copied with the ECO's dates, so the database is
 # touched to stand after its stamp.
 build/%/slew.stamp: build/%/5_4_eco.odb flow/scripts/eco_slew.tcl flow/scripts/clock_cells.tcl flow/scripts/eco_write.tcl flow/scripts/eco_place.tcl flow/scripts/session.tcl flow/scripts/net_names.tcl \
@@ -165,9 +165,9 @@ build/%/slew.stamp: build/%/5_4_eco.odb flow/scripts/eco_slew.tcl flow/scripts/c
 
 build/%/5_5_slew.odb: build/%/slew.stamp
 	rm -f build/$*/reports/eco_blocked_slew.txt build/$*/reports/eco_blocked_slew_hold.txt
-	for corner in SS FF; do for attempt in 1 2 3 4 5 6; do \
-	    LEVEL=$* CORNER=$$corner THREADS=$(or $(ROUTE_THREADS_$*),$(ROUTE_THREADS)) \
-	        $(OPENROAD) -log build/$*/logs/eco_slew_$${corner}_$$attempt.log flow/scripts/eco_slew.tcl && break; \
+	for session in SS:slew FF:hold SS:hold; do corner=$${session%:*}; for attempt in 1 2 3 4 5 6; do \
+	    LEVEL=$* CORNER=$$corner SLEW_SESSION=$${session#*:} THREADS=$(or $(ROUTE_THREADS_$*),$(ROUTE_THREADS)) \
+	        $(OPENROAD) -log build/$*/logs/eco_slew_$${corner}_$${session#*:}_$$attempt.log flow/scripts/eco_slew.tcl && break; \
 	    [ $$attempt -lt 6 ] || exit 1; \
 	done; done
 	touch $@

@@ -688,8 +688,9 @@ the centre of its registers. In every leaf, a register over 55 ps that
 stands more than 20 um from its buffer moves to a nearer leaf of the same
 gate or gets a buffer halfway along its wire.
 A branch whose latest register ends more than 35 ps after the mean at SS
-loses short buffers until that register is within 25 ps. A session at FF
-then repairs hold, since these changes move arrivals. In run r14 this took
+loses short buffers until that register is within 25 ps. Sessions at FF
+and then at SS repair hold, since these changes move arrivals, and the
+ECO before them repairs hold at FF only. In run r14 this took
 the slice's worst clock slew at TT from 77.1 to 56.7 ps and the extractor's
 from 68.2 to 51.0 ps.
 

@@ -256,5 +256,9 @@ runs of the same tree stage on the slice also differed in two cells'
 orientation, so the stage does not repeat byte for byte. At landing both
 partitions were in detailed routing (run r16, at 85b14ad). The slice's
 global route is at +17.0 ps of setup (SS), against -36.3 ps with the clone.
-The top's layout, its ``signoff`` run, flat timing, the own checks and the
-hand-off views were not made.
+The slew stage now ends with a hold session at SS, after the one at FF.
+Run on a copy of this run's slice, it found the one endpoint at -4.8 ps
+and put one hold buffer on it (21.2 ps at SS on estimates); its detailed
+route had not ended at landing, so the stage's result with it is not
+known. The top's layout, its ``signoff`` run, flat timing, the own checks
+and the hand-off views were not made.

@@ -19,7 +19,11 @@ set reports $build/reports
 # leaf's registers ended 14 ps ahead of their neighbours at FF, and five
 # scan paths missed hold by up to 7 ps). A session at FF then repairs hold
 # on the SS session's extracted routes and writes the stage's result again.
-set hold_session [expr {$corner eq "FF"}]
+# A last session repairs hold at SS in the same way, since the ECO repairs
+# hold at FF alone (run r15's slice: after the clock's changes, scan_in[7]
+# missed hold at SS by 4.8 ps into a register whose leaf ended 71 ps after
+# the port's reference register, and held +4.0 ps at FF).
+set hold_session [expr {[info exists ::env(SLEW_SESSION)] ? $::env(SLEW_SESSION) eq "hold" : $corner eq "FF"}]
 set step [expr {$hold_session ? "slew_hold" : "slew"}]
 set input [expr {$hold_session ? "5_5_slew" : "5_4_eco"}]
 set output 5_5_slew

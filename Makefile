@@ -53,12 +53,21 @@ SYNTH_INPUTS_tbc_slice = $(SLICE_RTL) $(COMMON_RTL)
 SYNTH_INPUTS_tbc_extract = $(EXTRACT_RTL) $(COMMON_RTL)
 SYNTH_INPUTS_tbc_top = $(TOP_RTL) $(COMMON_RTL) $(PLACED_VIEWS_tbc_top)
 
-# The top is synthesized against its partitions' placed abstracts, and laid
-# out against their final ones
+# The top is synthesized against its partitions' placed abstracts, laid
+# out up to routing against their routed ones, so that it runs beside
+# their ECO, and taken from its own ECO on against their final ones. The
+# partitions' pins and blockages stay as routed, so both LEFs must agree.
 PLACED_VIEWS_tbc_top = build/tbc_slice/place/tbc_slice.lef build/tbc_slice/place/tbc_slice_slow.lib \
                        build/tbc_extract/place/tbc_extract.lef build/tbc_extract/place/tbc_extract_slow.lib
+ROUTED_VIEWS_tbc_top = $(foreach level,tbc_slice tbc_extract,build/$(level)/route/$(level).lef \
+                         $(foreach view,slow typ fast,build/$(level)/route/$(level)_$(view).lib))
 VIEWS_tbc_top = $(foreach level,tbc_slice tbc_extract,build/$(level)/$(level).lef \
                   $(foreach view,slow typ fast,build/$(level)/$(level)_$(view).lib))
+SAME_LEFS_tbc_top = for level in tbc_slice tbc_extract; do \
+	    cmp build/$$level/route/$$level.lef build/$$level/$$level.lef \
+	        || { echo "$$level: the final LEF differs from the routed one that the top was laid out on"; exit 1; }; \
+	done
+ROUTED = PARTITION_VIEWS=route
 
 LOAD_SCRIPTS = flow/scripts/libraries.tcl flow/scripts/gate_arcs.tcl flow/$$*/settings.tcl
 
@@ -80,27 +89,27 @@ build/%/1_synth.v: build/%/synth.stamp
 
 # Floorplan, power grid and placement (own stages)
 build/%/floorplan.stamp: build/%/1_synth.v flow/scripts/floorplan.tcl $(LOAD_SCRIPTS) \
-                         flow/constraints/%.func.sdc $$(VIEWS_$$*) FORCE
+                         flow/constraints/%.func.sdc $$(ROUTED_VIEWS_$$*) FORCE
 	$(stamp)
 
 build/%/2_floorplan.odb: build/%/floorplan.stamp
-	LEVEL=$* $(OPENROAD) -log build/$*/logs/floorplan.log flow/scripts/floorplan.tcl
+	LEVEL=$* $(ROUTED) $(OPENROAD) -log build/$*/logs/floorplan.log flow/scripts/floorplan.tcl
 
 build/%/pdn.stamp: build/%/2_floorplan.odb flow/scripts/pdn.tcl $$(wildcard flow/$$*/grid.tcl) $(LOAD_SCRIPTS) FORCE
 	$(stamp)
 
 build/%/3_pdn.odb: build/%/pdn.stamp
-	LEVEL=$* $(OPENROAD) -log build/$*/logs/pdn.log flow/scripts/pdn.tcl
+	LEVEL=$* $(ROUTED) $(OPENROAD) -log build/$*/logs/pdn.log flow/scripts/pdn.tcl
 
 build/%/place.stamp: build/%/3_pdn.odb flow/scripts/place.tcl $$(wildcard flow/$$*/place.tcl) $(LOAD_SCRIPTS) \
                      flow/constraints/%.func.sdc FORCE
 	$(stamp)
 
 build/%/4_place.odb: build/%/place.stamp
-	LEVEL=$* $(OPENROAD) -log build/$*/logs/place.log flow/scripts/place.tcl
+	LEVEL=$* $(ROUTED) $(OPENROAD) -log build/$*/logs/place.log flow/scripts/place.tcl
 
 build/%/3_3_global.odb: build/%/place.stamp
-	LEVEL=$* PLACE_STOP=global $(OPENROAD) -log build/$*/logs/global_place.log flow/scripts/place.tcl
+	LEVEL=$* PLACE_STOP=global $(ROUTED) $(OPENROAD) -log build/$*/logs/global_place.log flow/scripts/place.tcl
 
 # Clock tree, routing and finish (own stages)
 build/%/cts.stamp: build/%/4_place.odb flow/scripts/cts.tcl flow/scripts/tree.tcl flow/scripts/clock_cells.tcl $$(wildcard flow/$$*/tree.tcl) \
@@ -115,18 +124,18 @@ HOLD_CORNER_tbc_top = FF
 REPAIR_CORNERS = CORNERS="$(or $(REPAIR_CORNERS_$*),SS FF)"
 
 build/%/5_cts.odb: build/%/cts.stamp
-	LEVEL=$* $(REPAIR_CORNERS) $(OPENROAD) -log build/$*/logs/cts.log flow/scripts/cts.tcl
-	$(if $(HOLD_CORNER_$*),LEVEL=$* CORNER=$(HOLD_CORNER_$*) $(OPENROAD) -log build/$*/logs/hold.log flow/scripts/hold.tcl)
+	LEVEL=$* $(REPAIR_CORNERS) $(ROUTED) $(OPENROAD) -log build/$*/logs/cts.log flow/scripts/cts.tcl
+	$(if $(HOLD_CORNER_$*),LEVEL=$* CORNER=$(HOLD_CORNER_$*) $(ROUTED) $(OPENROAD) -log build/$*/logs/hold.log flow/scripts/hold.tcl)
 
 build/%/route.stamp: build/%/5_cts.odb flow/scripts/route.tcl flow/scripts/session.tcl $(LOAD_SCRIPTS) \
                      flow/constraints/%.func.sdc FORCE
 	$(stamp)
 
 build/%/5_3_route.odb: build/%/route.stamp
-	LEVEL=$* $(REPAIR_CORNERS) THREADS=$(or $(ROUTE_THREADS_$*),$(ROUTE_THREADS)) $(OPENROAD) -log build/$*/logs/route.log flow/scripts/route.tcl
+	LEVEL=$* $(REPAIR_CORNERS) THREADS=$(or $(ROUTE_THREADS_$*),$(ROUTE_THREADS)) $(ROUTED) $(OPENROAD) -log build/$*/logs/route.log flow/scripts/route.tcl
 
 build/%/5_2_global_repaired.odb: build/%/route.stamp
-	LEVEL=$* $(REPAIR_CORNERS) ROUTE_STOP=global $(OPENROAD) -log build/$*/logs/global_route.log flow/scripts/route.tcl
+	LEVEL=$* $(REPAIR_CORNERS) ROUTE_STOP=global $(ROUTED) $(OPENROAD) -log build/$*/logs/global_route.log flow/scripts/route.tcl
 
 # ECO on the routed database: setup at SS, then hold at FF in func and in
 # shift, one corner and mode a session. The routed input is extracted in a
@@ -135,7 +144,7 @@ build/%/5_2_global_repaired.odb: build/%/route.stamp
 # that ends with routing violations, lists those nets and runs again in a
 # new session, up to six times, with their wires taken out too.
 build/%/eco.stamp: build/%/5_3_route.odb flow/scripts/eco.tcl flow/scripts/eco_write.tcl flow/scripts/eco_place.tcl flow/scripts/session.tcl flow/scripts/net_names.tcl $(LOAD_SCRIPTS) \
-                   flow/constraints/%.func.sdc flow/constraints/%.shift.sdc FORCE
+                   flow/constraints/%.func.sdc flow/constraints/%.shift.sdc $$(VIEWS_$$*) FORCE
 	$(stamp)
 
 ECO = $(OPENROAD) -log build/$*/logs/eco_$(1).log flow/scripts/eco.tcl
@@ -145,6 +154,7 @@ ECO_ROUND = for attempt in 1 2 3 4 5 6; do \
 	done
 
 build/%/5_4_eco.odb: build/%/eco.stamp
+	$(SAME_LEFS_$*)
 	LEVEL=$* ECO_STEP=extract $(call ECO,extract)
 	$(call ECO_ROUND,setup,SS)
 	$(call ECO_ROUND,hold,FF)
@@ -238,6 +248,18 @@ build/tbc_extract/tbc_extract.lef build/tbc_extract/tbc_extract_slow.lib \
 build/tbc_extract/tbc_extract_typ.lib build/tbc_extract/tbc_extract_fast.lib &: build/tbc_extract/abstract.stamp
 	$(call ABSTRACT,tbc_extract,final)
 
+build/%/route_abstract.stamp: build/%/5_3_route.odb flow/scripts/abstract.tcl $(LOAD_SCRIPTS) \
+                              flow/constraints/%.func.sdc FORCE
+	$(stamp)
+
+build/tbc_slice/route/tbc_slice.lef build/tbc_slice/route/tbc_slice_slow.lib \
+build/tbc_slice/route/tbc_slice_typ.lib build/tbc_slice/route/tbc_slice_fast.lib &: build/tbc_slice/route_abstract.stamp
+	$(call ABSTRACT,tbc_slice,route)
+
+build/tbc_extract/route/tbc_extract.lef build/tbc_extract/route/tbc_extract_slow.lib \
+build/tbc_extract/route/tbc_extract_typ.lib build/tbc_extract/route/tbc_extract_fast.lib &: build/tbc_extract/route_abstract.stamp
+	$(call ABSTRACT,tbc_extract,route)
+
 # Layout picture
 build/%/image.stamp: build/%/4_place.odb flow/scripts/image.tcl flow/scripts/image.py FORCE
 	$(stamp)
@@ -304,7 +326,7 @@ check-handoff-sdc: $(FINAL_VIEWS) $(VIEWS_tbc_top)
 # Congestion of the top's channels and east column, read from the global
 # router's map (the map needs the GUI, drawn offscreen)
 build/tbc_top/reports/congestion_regions.txt: build/tbc_top/5_cts.odb flow/scripts/congestion.tcl
-	LEVEL=tbc_top QT_QPA_PLATFORM=offscreen openroad -gui -threads 4 -no_init \
+	LEVEL=tbc_top $(ROUTED) QT_QPA_PLATFORM=offscreen openroad -gui -threads 4 -no_init \
 	    -log build/tbc_top/logs/congestion.log flow/scripts/congestion.tcl > /dev/null
 
 .PHONY: congestion-top
@@ -523,7 +545,7 @@ $(CHECKS)/%.status: FORCE | $(SIGNOFF_OUT)/tbc_top.stamp
 
 .PHONY: signoff
 signoff:
-	-$(MAKE) --no-print-directory -j 3 gds-slice gds-extract abstract-slice abstract-extract synth-top
+	-$(MAKE) --no-print-directory -j 3 gds-slice gds-extract abstract-slice abstract-extract route-top
 	-$(MAKE) --no-print-directory -j 3 $(SIGNOFF_OUT)/tbc_slice.verdict $(SIGNOFF_OUT)/tbc_extract.verdict gds-top
 	-$(MAKE) --no-print-directory -j 2 $(SIGNOFF_OUT)/tbc_top.verdict \
 	    $(patsubst %,$(CHECKS)/%.status,$(filter-out check-ir-split,$(OWN_CHECKS)))

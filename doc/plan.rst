@@ -739,6 +739,15 @@ timing view, and a branch that ends earlier than the latest by half a short
 buffer or more gets short buffers ahead of its tap, measured once the trunk
 is built.
 
+The top is laid out up to detailed routing against its partitions' views
+as routed, before their ECO, so that its placement, tree and routing run
+beside their ECO. Its own ECO, slew stage and sign-off read the final
+views. The ECO adds no cell to a partition's tree, and the slew stage
+changes only a few leaves, so the insertion delays that the top's tree was
+balanced to move by a few picoseconds, which the top's ECO sees. The
+partitions' pins and blockages do not change after routing, and the make
+stops if a final LEF differs from the routed one.
+
 At placement parasitics and SS the root, a node and a tap cost 42, 65 and
 90 ps, so the slices' pins see the edge at 198 to 223 ps and the extractor's
 at 227 ps, and with their own trees the slices' registers end at 435 to

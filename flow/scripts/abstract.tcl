@@ -1,12 +1,13 @@
 # Abstract of a partition: its LEF, and its Liberty at one corner
 #
 # The placed abstract (ABSTRACT_STAGE=place) serves the top's synthesis,
-# the final one (ABSTRACT_STAGE=final) the top's layout and sign-off.
+# the routed one (route) the top's layout up to routing, and the final one
+# (final) the top's ECO and sign-off.
 
 source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
 
 set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "final"}]
-set views [dict get {place place final .} $stage]
+set views [dict get {place place route route final .} $stage]
 file mkdir $build/$views
 
 # The views are written without port drivers, since write_timing_model
@@ -25,11 +26,19 @@ if {$stage eq "place"} {
     source $platform/setRC.tcl
     estimate_parasitics -placement
 } else {
-    read_db $build/6_final.odb
+    read_db $build/[dict get {route 5_3_route final 6_final} $stage].odb
+    set parasitics $build/6_final.spef
+    if {$stage eq "route"} {
+        # The routed database is only read, so its wires may be extracted
+        # here. The timer takes the result only from a SPEF read back.
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        set parasitics $build/$views/5_3_route.spef
+        write_spef $parasitics
+    }
     set ::clock_tree_built 1
     read_sdc $build/$views/abstract.sdc
     set_propagated_clock [all_clocks]
-    read_spef $build/6_final.spef
+    read_spef $parasitics
 }
 write_timing_model -library_name ${level}_$view -cell_name $level $build/$views/${level}_$view.lib
 

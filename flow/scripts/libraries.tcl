@@ -14,9 +14,12 @@ foreach vt {L R SL} {
 foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
     read_lef $platform/lef/$macro.lef
 }
+# The top's stages up to routing read the partitions' routed views
+# (PARTITION_VIEWS=route), the later ones their final views.
+set partition_views [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : "."}]
 if {[info exists partitions]} {
     foreach partition $partitions {
-        read_lef $project/build/$partition/$partition.lef
+        read_lef [file normalize $project/build/$partition/$partition_views/$partition.lef]
     }
 }
 
@@ -61,7 +64,7 @@ foreach lib_corner $corners {
     if {[info exists partitions]} {
         set view [dict get {SS slow TT typ FF fast} $lib_corner]
         foreach partition $partitions {
-            read_corner_liberty $lib_corner $project/build/$partition/${partition}_$view.lib
+            read_corner_liberty $lib_corner [file normalize $project/build/$partition/$partition_views/${partition}_$view.lib]
         }
     }
 }

@@ -20,11 +20,11 @@ proc centre_of_points {points} {
     return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
-# Insertion delay of a partition at the slow corner in ps, from its
-# timing view
+# Insertion delay of a partition at the slow corner in ps, from the
+# timing view that the session reads
 proc partition_insertion {master} {
-    global project
-    set library [open $project/build/$master/${master}_slow.lib]
+    global project partition_views
+    set library [open [file normalize $project/build/$master/$partition_views/${master}_slow.lib]]
     set text [read $library]
     close $library
     if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]

@@ -742,11 +742,13 @@ is built.
 The top is laid out up to detailed routing against its partitions' views
 as routed, before their ECO, so that its placement, tree and routing run
 beside their ECO. Its own ECO, slew stage and sign-off read the final
-views. The ECO adds no cell to a partition's tree, and the slew stage
-changes only a few leaves, so the insertion delays that the top's tree was
-balanced to move by a few picoseconds, which the top's ECO sees. The
-partitions' pins and blockages do not change after routing, and the make
-stops if a final LEF differs from the routed one.
+views. The ECO adds no cell to a partition's tree, but the slew stage
+gives a far register a buffer halfway along its leaf wire, which ends that
+register later. In run r17 the extractor's latest register moved from
+230.5 to 243.4 ps at SS and its earliest not at all, so the top's tree
+planned that partition 12.9 ps early at its latest register, and only the
+top's ECO sees it. The partitions' pins and blockages do not change after
+routing, and the make stops if a final LEF differs from the routed one.
 
 At placement parasitics and SS the root, a node and a tap cost 42, 65 and
 90 ps, so the slices' pins see the edge at 198 to 223 ps and the extractor's

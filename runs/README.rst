@@ -36,7 +36,12 @@ with the mends of rows R29 and R30. Its extractor's row is its whole
 final figures, whose hold is that of SS, where ``signoff`` failed it (at
 FF it holds +4.0 ps). Run r16 lays both partitions out again from the
 clock tree, and its row gives the flow's own figures at global route (SS,
-hold before repair). Areas are in um2, macros and
+hold before repair); its build was lost before its ECO ended. Run r17 made
+every level again from an empty build: its extractor's row is its whole
+``signoff`` run (``--record``), its slice's the flow's own figures after
+the ECO's setup round (SS) and hold round (FF), since the rest of its ECO
+was still running, and its top's the flow's own
+figures at global route, since the top's ECO waits for the slice. Areas are in um2, macros and
 partitions excluded. The commit is that of the
 RTL, then of the flow where they differ.
 
@@ -80,6 +85,9 @@ r15 tbc_slice   c78d1ee/7f5fa5f GDS and ECO   +30.8    0        -4.8      0     
 r15 tbc_extract c78d1ee/7f5fa5f GDS and ECO   +30.7    0        +6.2      0        0   4,042
 r16 tbc_slice   c78d1ee/85b14ad global route  +17.0    0        -4.5      0        --  --
 r16 tbc_extract c78d1ee/85b14ad global route  +32.8    0        +6.4      0        --  --
+r17 tbc_slice   c78d1ee/116b7de ECO, running  +40.5    0        +6.4      0        --  --
+r17 tbc_extract c78d1ee/116b7de GDS and ECO   +29.4    0        +8.6      0        0   4,042
+r17 tbc_top     c78d1ee/116b7de global route  +3.7     0        +22.2     0        --  --
 === =========== =============== ============= ======== ======== ========= ======== === =====
 
 Records:
@@ -119,6 +127,9 @@ Records:
 * ``r15.rst``: the pick after a short last spectrum and the window margin,
   their cases, the review of both mends, the partitions laid out again, the
   extractor signed off, and the slice's gate clone (pictures in ``r15/``).
+* ``r17.rst``: every level again from an empty build, the top laid out
+  beside the partitions' ECO against their routed views (pictures in
+  ``r17/``).
 * ``bench.rst``: the testbench and mutant runs of ``signoff``.
 
 The picture ``tbc_top_final.png`` is the top of run r7,

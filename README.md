@@ -48,10 +48,12 @@ level, so every layout is made again. Runs r13 and r14 laid out the first
 mends, and run r15 laid out the RTL with all of them. Its extractor gave
 SIGNOFF PASS under `--release`, and its slice failed two checks, port skew
 and hold at SS, through a copy of a clock gate that the tree builder made
-and hung far from its registers. Run r16 lays both partitions out again
-from the clock tree with that mended, so **the current RTL's layouts are
-not signed off yet**, and the top has not been laid out from it. Release
-1.1 (power recovery) waits for it.
+and hung far from its registers. With that mended, run r17 laid every
+level out again from an empty build (runs/r17.rst). Its extractor gave
+SIGNOFF PASS under `--release`, and the slice's ECO was still running when this was written, after its setup and hold rounds had met (+40.5 ps at SS, +6.4 ps of hold at FF). The top was routed beside the partitions' ECO,
+and its ECO, final layout and sign-off are not made, so **the current
+RTL's layouts are not signed off yet**. Release 1.1 (power recovery)
+waits for it.
 
 The table below gives release 1.0's figures (894349a), then release 1.1's
 power candidate (run r12, laid out from the RTL before the mends), then the
@@ -112,12 +114,12 @@ those figures are estimates.
 | release 1.1: power breakdown by level and class | release 1.0's final layouts, with the top | not made; on run r12's final layouts: top 6.20, extractor 12.57, each slice about 9.97, long wires 0.28 of 58.66 mW | make power-breakdown on run r12, e075e89 | open: release 1.0's rebuild (run r9, da596b0) routed the top and ended its ECO, but had not made its final layout when this was written; in `signoff/pending` |
 | release 1.1 | SIGNOFF PASS at every level under `--release` from a fresh clone, record rewritten | not made; runs/signoff.csv holds run r12's figures (`signoff --record`, e075e89) | -- | open: deferred until the mended RTL is signed off; in `signoff/pending` |
 | mended RTL: faults found at the ports | each case fails before its mend and passes after | the cases of design review rows R20 to R27 fail on c21be5b and pass; R28 (shift hand-off SDCs) shown on the slice's routed database of c21be5b; R29 and R30 (`scale_pick`, `window_margin`) fail on 7f60c18 and pass | bench (`review,short_spectra,request_edges,cut_capture,length_hold`), 10bccfa; `scale_pick,window_margin,window_ring,write_queue`, a3a9590; runs/r13.rst, runs/r15.rst | met on the RTL; the stated scale exception is gone |
-| mended RTL: bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | bench 15 of 15 items at every level; coverage slice 99.6% of lines, extractor 100/100, top 99.2% of lines; mutants slice 26 and 18, extractor 28 and 19, top 26 and 16 | CI on clean clones of d66de60 and 85b14ad, the same figures (runs/r15.rst) | met |
+| mended RTL: bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | bench 15 of 15 items at every level; coverage slice 99.6% of lines, extractor 100/100, top 99.2% of lines; mutants slice 26 and 18, extractor 28 and 19, top 26 and 16 | CI on clean clones of d66de60, 85b14ad and 116b7de, the same figures (runs/r15.rst, runs/r17.rst) | met |
 | mended RTL: starting utilization | 54% and 55%, within 0.5 points | slice 54.13%, extractor 54.99% | run r15's floorplans, c78d1ee | met |
 | first mends (RTL of 10bccfa): extractor sign-off | SIGNOFF PASS under `--release` | PASS, 28 checks, against the record of a whole `--record` run on the same layout. Setup +0.04 ps (SS), hold +9.99 ps (FF), clock slew at TT 51.0 ps, port skew 26.8 ps, power 7.44 mW | run r14: r13's layout with the slew stage's clock mends, `signoff --release` started at 787de7b (runs/r14.rst) | met on that RTL, which the mends of rows R29 and R30 have changed since |
-| current RTL: extractor sign-off | SIGNOFF PASS under `--release` | PASS, 28 checks, against the record of a whole `--record` run on the same layout (runs/signoff.csv). Setup +30.67 ps (SS), hold +6.19 ps (FF), clock slew at TT 41.1 ps, port skew 37.1 ps, drop 0.32%, power 7.32 mW | run r15, c78d1ee with the slew stage of 7f5fa5f (runs/r15.rst) | met on run r15's layout; run r16 makes that layout again from the clock tree (eight cells differ in orientation after the tree), and its result is not signed off yet |
-| current RTL: slice sign-off | SIGNOFF PASS under `--release` | FAIL in a `--record` run, stopped after two failed checks: port skew 136.0 ps at SS (two bank selects under a clone of the read gate), and hold -4.8 ps at SS (`scan_in[7]`, func and shift). The other checks that ended passed, clock slew at TT among them | run r15, c78d1ee with the slew stage of 7f5fa5f (runs/r15.rst) | open: the tree stage now hangs and pads such clones (e18ab18); run r16 routes the slice again, +17.0 ps at global route (SS) |
-| current RTL: top, flat timing, own checks, hand-off | SIGNOFF PASS under `--release`, every own check | not made. On the first mends' RTL (10bccfa) the top missed setup by 9.8 ps at SS in run r13 | runs r13 and r16 | open: waits for the partitions of run r16; in `signoff/pending` |
+| current RTL: extractor sign-off | SIGNOFF PASS under `--release` | PASS, 29 checks, against the record of a whole `--record` run on the same layout (runs/signoff.csv). Setup +29.44 ps (SS), hold +8.59 ps (FF), clock slew at TT 38.1 ps, port skew 33.2 ps, drop 0.32%, power 7.32 mW | run r17, c78d1ee with the flow of 116b7de, from an empty build (runs/r17.rst) | met |
+| current RTL: slice sign-off | SIGNOFF PASS under `--release` | not made. Run r15's slice failed port skew (136.0 ps at SS, under a clone of the read gate) and hold at SS (-4.8 ps). Run r17 routed it again with the clone mended: +13.1 ps at global route, and +40.5 ps at SS and +6.4 ps of hold at FF after the ECO's setup and hold rounds; its shift round, slew stage and final stage were still running | run r17, c78d1ee with the flow of 116b7de (runs/r17.rst) | open: in `signoff/pending` |
+| current RTL: top, flat timing, own checks, hand-off | SIGNOFF PASS under `--release`, every own check | not made. Run r17 routed the top against the partitions' routed views: +3.7 ps at global route (SS), overflow 0. On the first mends' RTL (10bccfa) the top missed setup by 9.8 ps at SS in run r13 | runs r13 and r17 | open: its ECO waits for the slice's final views; in `signoff/pending` |
 
 The rows above the release 1.1 rows are release 1.0's, and no `signoff`
 check failed on its layouts. The release 1.1 rows give where the power job

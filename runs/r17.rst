@@ -50,10 +50,12 @@ minutes into each::
 
     [ERROR DRT-1231] Pin u_ingest.ingest_channel\[6\]$_DFF_P_/SE does not have access point
 
-The ECO lists such nets for the next session of the same round
-only, so each round met the pin afresh. Carrying the list into the later
-rounds was not tried in this run, since a change of the ECO script would
-have made every partition's ECO again.
+The ECO listed such nets for the next session of the same round
+only, so each round met the pin afresh. The ECO and the slew stage now take
+the wires of every listed net out in each later round that routes (the
+commit after a6c5635). That change came after this run's ECO rounds had
+begun and has not run yet, and since it is an input of the ECO stage, the
+next make lays both partitions out again from their ECO.
 
 Figures
 -------

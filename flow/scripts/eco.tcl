@@ -279,11 +279,16 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco_$s
 # more iterations left as they were, where the same round in new sessions
 # ended with none. So the round ends there, and the nets of those pins, or of any violation left
 # at the end, are written to a file. The next session of the same round
-# (make runs up to six) takes their wires out from the start.
+# (make runs up to six) takes their wires out from the start, and so does
+# every later round that routes: in run r17 the slice's router stopped on
+# the same scan enable pin in the setup, hold and shift rounds.
 set blocked_record $reports/eco_blocked_$step.txt
 set blocked {}
-if {[file exists $blocked_record]} {
-    set file [open $blocked_record]
+foreach record [glob -nocomplain $reports/eco_blocked_*.txt] {
+    if {$record ne $blocked_record && [dict size $changed] == 0} {
+        continue
+    }
+    set file [open $record]
     foreach name [split [string trim [read $file]] \n] {
         set net [$block findNet $name]
         if {$net ne "NULL" && ![dict exists $changed $name]} {
@@ -310,7 +315,7 @@ if {[dict size $changed] + [dict size $blocked] > 0} {
     set file [open $reports/eco_nets_$step.txt w]
     puts $file [join [concat [dict keys $changed] [dict keys $blocked]] \n]
     close $file
-    puts "ECO: [dict size $changed] nets changed, [dict size $blocked] more from earlier sessions of this round"
+    puts "ECO: [dict size $changed] nets changed, [dict size $blocked] more that stopped the router in earlier sessions"
 
     set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
     set_thread_count $threads

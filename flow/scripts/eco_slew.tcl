@@ -506,9 +506,11 @@ for {set round 1} {$round <= ($hold_session ? 1 : 3) && ($hold_session || [over_
         }
         break
     }
+    # Nets that stopped the router in this stage's earlier sessions or in
+    # the ECO's rounds
     set blocked_record $reports/eco_blocked_$step.txt
-    if {[file exists $blocked_record]} {
-        set file [open $blocked_record]
+    foreach record [glob -nocomplain $reports/eco_blocked_*.txt] {
+        set file [open $record]
         foreach name [split [string trim [read $file]] \n] {
             set net [$block findNet $name]
             if {$net ne "NULL"} {

@@ -117,7 +117,7 @@ those figures are estimates.
 | mended RTL: bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | bench 15 of 15 items at every level; coverage slice 99.6% of lines, extractor 100/100, top 99.2% of lines; mutants slice 26 and 18, extractor 28 and 19, top 26 and 16 | CI on clean clones of d66de60, 85b14ad and 116b7de, the same figures (runs/r15.rst, runs/r17.rst) | met |
 | mended RTL: starting utilization | 54% and 55%, within 0.5 points | slice 54.13%, extractor 54.99% | run r15's floorplans, c78d1ee | met |
 | first mends (RTL of 10bccfa): extractor sign-off | SIGNOFF PASS under `--release` | PASS, 28 checks, against the record of a whole `--record` run on the same layout. Setup +0.04 ps (SS), hold +9.99 ps (FF), clock slew at TT 51.0 ps, port skew 26.8 ps, power 7.44 mW | run r14: r13's layout with the slew stage's clock mends, `signoff --release` started at 787de7b (runs/r14.rst) | met on that RTL, which the mends of rows R29 and R30 have changed since |
-| current RTL: extractor sign-off | SIGNOFF PASS under `--release` | PASS, 29 checks, against the record of a whole `--record` run on the same layout (runs/signoff.csv). Setup +29.44 ps (SS), hold +8.59 ps (FF), clock slew at TT 38.1 ps, port skew 33.2 ps, drop 0.32%, power 7.32 mW | run r17, c78d1ee with the flow of 116b7de, from an empty build (runs/r17.rst) | met |
+| current RTL: extractor sign-off | SIGNOFF PASS under `--release` | PASS, 29 checks, against the record of a whole `--record` run on the same layout (runs/signoff.csv). Setup +29.44 ps (SS), hold +8.59 ps (FF), clock slew at TT 38.1 ps, port skew 33.2 ps, drop 0.32%, power 7.32 mW | run r17, c78d1ee with the flow of 116b7de, from an empty build (runs/r17.rst) | met on run r17's layout; the ECO change of 859563c lays the partition out again from its ECO at the next make |
 | current RTL: slice sign-off | SIGNOFF PASS under `--release` | not made. Run r15's slice failed port skew (136.0 ps at SS, under a clone of the read gate) and hold at SS (-4.8 ps). Run r17 routed it again with the clone mended: +13.1 ps at global route, and +40.5 ps at SS and +6.4 ps of hold at FF after the ECO's setup and hold rounds; its shift round, slew stage and final stage were still running | run r17, c78d1ee with the flow of 116b7de (runs/r17.rst) | open: in `signoff/pending` |
 | current RTL: top, flat timing, own checks, hand-off | SIGNOFF PASS under `--release`, every own check | not made. Run r17 routed the top against the partitions' routed views: +3.7 ps at global route (SS), overflow 0. On the first mends' RTL (10bccfa) the top missed setup by 9.8 ps at SS in run r13 | runs r13 and r17 | open: its ECO waits for the slice's final views; in `signoff/pending` |
 

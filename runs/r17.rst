@@ -131,7 +131,8 @@ CI
 
 ``.ci/run`` on a clean clone of 116b7de, with an empty home, passed all 12
 parts in 1,135 s, beside the extractor's ``--release`` run and the slice's
-ECO. Coverage and mutants gave the same figures as at 85b14ad: slice 26 of
+ECO, and on a clean clone of 64adeba in 1,029 s beside the slice's ECO.
+Coverage and mutants gave the same figures as at 85b14ad: slice 26 of
 30 and 18 of 20, extractor 28 and 19, top 26 and 16.
 
 Not made

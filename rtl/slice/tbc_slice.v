@@ -71,6 +71,7 @@ module tbc_slice (
     wire         ingest_end_after;
     wire         ingest_block_first;
     wire         ingest_block_last;
+    wire         ingest_sum_restart;
     wire         ingest_block_initial;
     wire [2:0]   ingest_slot;
     wire [3:0]   initial_scale;
@@ -206,6 +207,7 @@ module tbc_slice (
         .ingest_end_after     (ingest_end_after),
         .ingest_block_first   (ingest_block_first),
         .ingest_block_last    (ingest_block_last),
+        .ingest_sum_restart   (ingest_sum_restart),
         .ingest_block_initial (ingest_block_initial),
         .ingest_slot          (ingest_slot),
         .initial_scale        (initial_scale),
@@ -241,7 +243,7 @@ module tbc_slice (
         .beat_data          (beat_data),
         .ingest_capture     (ingest_capture),
         .ingest_channel     (ingest_channel),
-        .ingest_block_first (ingest_block_first),
+        .ingest_sum_restart (ingest_sum_restart),
         .ingest_block_last  (ingest_block_last),
         .acc_word           (acc_word),
         .scale_used         (scale_used),

@@ -4,7 +4,10 @@
 // start of spectrum from the cycle in which the port register holds
 // cfg_start and ends with the spectrum under way when it holds cfg_stop. A
 // start of spectrum at any other channel sets the sticky alignment error,
-// restarts the count and cuts the current spectrum short.
+// restarts the count and cuts the current spectrum short. Every spectrum
+// begins at channel 0, so the channels that a block or the capture has
+// reached are those up to the highest one received, and a beat above it is
+// the channel's first of the block or of the capture.
 module tbc_slice_ingest (
     input  wire        clk,
     input  wire        rst_n,
@@ -34,6 +37,7 @@ module tbc_slice_ingest (
     output reg         ingest_end_after,
     output reg         ingest_block_first,
     output reg         ingest_block_last,
+    output reg         ingest_sum_restart,
     output reg         ingest_block_initial,
     output reg  [2:0]  ingest_slot,
 
@@ -57,6 +61,8 @@ module tbc_slice_ingest (
     reg        in_spectrum;
     reg  [7:0] spectrum_count;
     reg        later_block;
+    reg  [7:0] block_reach;
+    reg  [7:0] capture_reach;
 
     // port registers
     always @(posedge clk) begin
@@ -168,6 +174,23 @@ module tbc_slice_ingest (
         end
     end
 
+    // reach of the block and of the capture
+    wire block_restart = begin_capture || block_advance;
+    wire block_beyond = block_restart || (channel > block_reach);
+    wire capture_beyond = begin_capture || (channel > capture_reach);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            block_reach <= 8'd0;
+            capture_reach <= 8'd0;
+        end else if (capture_beat) begin
+            if (block_beyond)
+                block_reach <= channel;
+            if (capture_beyond)
+                capture_reach <= channel;
+        end
+    end
+
     // accumulator read for the beat
     assign acc_read = capture_beat;
     assign acc_read_channel = channel;
@@ -196,7 +219,8 @@ module tbc_slice_ingest (
         ingest_channel <= channel;
         ingest_block_first <= spectrum_now[4:0] == 5'd0;
         ingest_block_last <= spectrum_now[4:0] == 5'd31;
-        ingest_block_initial <= !later_now;
+        ingest_sum_restart <= block_beyond;
+        ingest_block_initial <= !later_now || capture_beyond;
         ingest_slot <= spectrum_now[7:5];
     end
 

@@ -1,8 +1,9 @@
 // Power estimator of the slice.
 // Every captured beat adds I*I + Q*Q of each input to a 12-bit floating-point
 // accumulator (exponent in [11:8], mantissa in [7:0]) that the accumulator
-// files hold per channel. The squares take four stages and the update four
-// more (unpack, add, leading-one detect, normalize). After a short spectrum a
+// files hold per channel, and a channel's first beat of a block starts the
+// sum afresh. The squares take four stages and the update four more (unpack,
+// add, leading-one detect, normalize). After a short spectrum a
 // channel can come back 3 to 7 cycles after its last visit, before that
 // visit's word is in the file, so the accumulators are forwarded from the
 // pipeline. The scale of such a visit is taken later, in the beat delay.
@@ -15,7 +16,7 @@ module tbc_slice_power (
 
     input  wire        ingest_capture,
     input  wire [7:0]  ingest_channel,
-    input  wire        ingest_block_first,
+    input  wire        ingest_sum_restart,
     input  wire        ingest_block_last,
     input  wire [63:0] acc_word,
 
@@ -59,8 +60,8 @@ module tbc_slice_power (
     reg  [7:0]  channel_c5;
     reg  [7:0]  channel_c6;
     reg  [7:0]  channel_c7;
-    reg         first_c3;
-    reg         first_c4;
+    reg         restart_c3;
+    reg         restart_c4;
     reg         last_c3;
     reg         last_c4;
     reg         last_c5;
@@ -106,8 +107,8 @@ module tbc_slice_power (
         channel_c6 <= channel_c5;
         channel_c7 <= channel_c6;
         power_channel <= channel_c7;
-        first_c3 <= ingest_block_first;
-        first_c4 <= first_c3;
+        restart_c3 <= ingest_sum_restart;
+        restart_c4 <= restart_c3;
         last_c3 <= ingest_block_last;
         last_c4 <= last_c3;
         last_c5 <= last_c4;
@@ -192,7 +193,7 @@ module tbc_slice_power (
             // power and unpacked accumulator
             always @(posedge clk_ingest) begin
                 power[16*i +: 16] <= pair_square[16*i +: 16] + {3'd0, pair_cross[8*i +: 8], 5'd0};
-                if (first_c4)
+                if (restart_c4)
                     unpacked[21*i +: 21] <= 21'd0;
                 else if (near3_c4)
                     unpacked[21*i +: 21] <= level;

@@ -304,6 +304,8 @@ module tbc_extract #(
     wire        head_last;
     wire        head_wait;
     wire        head_missing;
+    wire        head_near_edge;
+    wire [1:0]  head_count_low;
     wire        head_zero;
 
     tbc_extract_window u_window (
@@ -333,6 +335,8 @@ module tbc_extract #(
         .head_last        (head_last),
         .head_wait        (head_wait),
         .head_missing     (head_missing),
+        .head_near_edge   (head_near_edge),
+        .head_count_low   (head_count_low),
         .head_zero        (head_zero),
         .busy             (window_busy)
     );
@@ -345,6 +349,8 @@ module tbc_extract #(
     wire        flight_valid;
     wire        flight_zero;
     wire        flight_user;
+    wire        flight_near_edge;
+    wire [1:0]  flight_count_low;
     wire        flight_last;
     wire [1:0]  flight_slice;
     wire [1:0]  flight_depth;
@@ -358,6 +364,8 @@ module tbc_extract #(
         .head_valid    (head_valid),
         .head_wait     (head_wait),
         .head_missing  (head_missing),
+        .head_near_edge (head_near_edge),
+        .head_count_low (head_count_low),
         .head_zero     (head_zero),
         .head_last     (head_last),
         .head_block    (head_block),
@@ -374,6 +382,8 @@ module tbc_extract #(
         .flight_valid  (flight_valid),
         .flight_zero   (flight_zero),
         .flight_user   (flight_user),
+        .flight_near_edge (flight_near_edge),
+        .flight_count_low (flight_count_low),
         .flight_last   (flight_last),
         .flight_slice  (flight_slice),
         .flight_depth  (flight_depth),
@@ -393,6 +403,7 @@ module tbc_extract #(
     wire [1:0]  record_depth;
     wire        record_zero;
     wire        record_user;
+    wire        record_stale;
     wire        record_last;
 
     tbc_extract_return u_return (
@@ -402,9 +413,13 @@ module tbc_extract #(
         .rst_n         (reset_n),
         .rt_data       ({rt3_data, rt2_data, rt1_data, rt0_data}),
         .rt_scale      ({rt3_scale, rt2_scale, rt1_scale, rt0_scale}),
+        .count_low     ({st3_done[1:0], st2_done[1:0], st1_done[1:0], st0_done[1:0]}),
+        .epoch_low     (cfg_epoch[1:0]),
         .flight_valid  (flight_valid),
         .flight_zero   (flight_zero),
         .flight_user   (flight_user),
+        .flight_near_edge (flight_near_edge),
+        .flight_count_low (flight_count_low),
         .flight_last   (flight_last),
         .flight_slice  (flight_slice),
         .flight_depth  (flight_depth),
@@ -415,6 +430,7 @@ module tbc_extract #(
         .record_depth  (record_depth),
         .record_zero   (record_zero),
         .record_user   (record_user),
+        .record_stale  (record_stale),
         .record_last   (record_last),
         .busy          (return_busy)
     );
@@ -436,6 +452,7 @@ module tbc_extract #(
         .record_depth (record_depth),
         .record_zero  (record_zero),
         .record_user  (record_user),
+        .record_stale (record_stale),
         .record_last  (record_last),
         .beat_valid   (beat_valid),
         .beat_data    (beat_data),

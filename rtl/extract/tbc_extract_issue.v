@@ -15,6 +15,8 @@ module tbc_extract_issue #(
     input  wire         head_valid,
     input  wire         head_wait,
     input  wire         head_missing,
+    input  wire         head_near_edge,
+    input  wire [1:0]   head_count_low,
     input  wire         head_zero,
     input  wire         head_last,
     input  wire [2:0]   head_block,
@@ -36,6 +38,8 @@ module tbc_extract_issue #(
     output wire         flight_valid,
     output wire         flight_zero,
     output wire         flight_user,
+    output wire         flight_near_edge,
+    output wire [1:0]   flight_count_low,
     output wire         flight_last,
     output wire [1:0]   flight_slice,
     output wire [1:0]   flight_depth,
@@ -89,7 +93,7 @@ module tbc_extract_issue #(
 
     // beat descriptions, cycles 0 to 4, fields valid with flight_valids
     reg [4:0]  flight_valids;
-    reg [10:0] flight_fields [0:4];
+    reg [13:0] flight_fields [0:4];
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -100,12 +104,14 @@ module tbc_extract_issue #(
 
     integer stage;
     always @(posedge clk) begin
-        flight_fields[0] <= {zero, head_missing, head_last, head_slice, head_depth, head_addr[6:3]};
+        flight_fields[0] <= {head_count_low, !zero && head_near_edge, zero, head_missing, head_last, head_slice, head_depth, head_addr[6:3]};
         for (stage = 1; stage < 5; stage = stage + 1)
             flight_fields[stage] <= flight_fields[stage - 1];
     end
 
     assign flight_valid = flight_valids[4];
+    assign flight_count_low = flight_fields[4][13:12];
+    assign flight_near_edge = flight_fields[4][11];
     assign flight_zero = flight_fields[4][10];
     assign flight_user = flight_fields[4][9];
     assign flight_last = flight_fields[4][8];

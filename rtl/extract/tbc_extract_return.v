@@ -1,4 +1,10 @@
 // Return registers and record select
+//
+// A beat near the window's edge was checked from D + 2, which holds while
+// its slice's writer is at most one spectrum beyond the count. We look at the
+// count again once the beat has been read, and the beat goes out missing if
+// the slice completed two more spectra since its check, unless a capture
+// request came meanwhile (the slices then don't write for 128 cycles).
 module tbc_extract_return (
     input  wire         clk,
     input  wire         free_clk,
@@ -8,10 +14,15 @@ module tbc_extract_return (
     input  wire [511:0] rt_data,
     input  wire [63:0]  rt_scale,
 
+    input  wire [7:0]   count_low,
+    input  wire [1:0]   epoch_low,
+
     // beat description at cycle 4
     input  wire         flight_valid,
     input  wire         flight_zero,
     input  wire         flight_user,
+    input  wire         flight_near_edge,
+    input  wire [1:0]   flight_count_low,
     input  wire         flight_last,
     input  wire [1:0]   flight_slice,
     input  wire [1:0]   flight_depth,
@@ -24,6 +35,7 @@ module tbc_extract_return (
     output reg  [1:0]   record_depth,
     output reg          record_zero,
     output reg          record_user,
+    output reg          record_stale,
     output reg          record_last,
 
     output wire         busy
@@ -61,7 +73,42 @@ module tbc_extract_return (
         end
     endgenerate
 
+    // Counts at cycle 3 of the read, low bits, and capture requests
+    reg [7:0] count_sample;
+    reg [1:0] epoch_sample;
+    reg [1:0] epoch_before;
+    reg [3:0] restart_age;
+
+    wire restart = epoch_sample != epoch_before;
+
+    always @(posedge free_clk) begin
+        if (!rst_n) begin
+            epoch_sample <= 2'd0;
+            epoch_before <= 2'd0;
+            restart_age <= 4'hf;
+        end else begin
+            epoch_sample <= epoch_low;
+            epoch_before <= epoch_sample;
+            if (restart)
+                restart_age <= 4'd0;
+            else if (restart_age != 4'hf)
+                restart_age <= restart_age + 4'd1;
+        end
+    end
+
+    // Pure data, read only by a beat near the edge
+    always @(posedge free_clk) begin
+        count_sample <= count_low;
+    end
+
+    // Steps come at least three cycles apart, so the count gains at most
+    // three between the check and cycle 3, and two bits tell the gain.
+    wire [1:0] count_now = count_sample[{flight_slice, 1'b0} +: 2];
+    wire       gained_two = (count_now - flight_count_low) >= 2'd2;
+    wire       restarted = restart || (restart_age != 4'hf);
+
     reg        beat_valid;
+    reg        beat_stale;
     reg        beat_zero;
     reg        beat_user;
     reg        beat_last;
@@ -78,6 +125,7 @@ module tbc_extract_return (
 
     // beat fields, valid with beat_valid
     always @(posedge clk) begin
+        beat_stale <= flight_near_edge && gained_two && !restarted;
         beat_zero <= flight_zero;
         beat_user <= flight_user;
         beat_last <= flight_last;
@@ -110,6 +158,7 @@ module tbc_extract_return (
             record_depth <= beat_depth;
             record_zero <= beat_zero;
             record_user <= beat_user;
+            record_stale <= beat_stale;
             record_last <= beat_last;
         end
     end

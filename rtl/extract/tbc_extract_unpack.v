@@ -18,6 +18,7 @@ module tbc_extract_unpack #(
     input  wire [1:0]   record_depth,
     input  wire         record_zero,
     input  wire         record_user,
+    input  wire         record_stale,
     input  wire         record_last,
 
     // finished beat
@@ -73,6 +74,7 @@ module tbc_extract_unpack #(
     reg lane_valid;
     reg lane_phase;
     reg lane_zero;
+    reg lane_stale;
     reg lane_user;
     reg lane_last;
 
@@ -87,6 +89,7 @@ module tbc_extract_unpack #(
     always @(posedge clk) begin
         lane_phase <= op_phase;
         lane_zero <= record_zero;
+        lane_stale <= record_stale && !record_zero;
         lane_user <= record_user;
         lane_last <= record_last;
     end
@@ -101,7 +104,7 @@ module tbc_extract_unpack #(
 
             always @(posedge clk) begin
                 if (lane_valid && lane_phase == PHASE) begin
-                    if (lane_zero)
+                    if (lane_zero || lane_stale)
                         beat_data[32*j +: 32] <= 32'd0;
                     else
                         beat_data[32*j +: 32] <= lane_sample[32*SOURCE +: 32];
@@ -119,7 +122,7 @@ module tbc_extract_unpack #(
 
     always @(posedge clk) begin
         beat_read <= !lane_zero;
-        beat_user <= lane_user;
+        beat_user <= lane_user || lane_stale;
         beat_last <= lane_last;
     end
 

@@ -7,7 +7,9 @@
 // the head while its spectrum is not complete and the capture is running.
 // While the pipeline is held, both stages check their beats again every
 // cycle, so a decision is never more than three cycles old. Depth-0 beats
-// are never held.
+// are never held. A beat that rules 4 and 5 would refuse from D + 8 but not
+// from D + 2 leaves the head marked as near the edge, with the low bits of
+// its D, for the return stage's second look at the count.
 module tbc_extract_window (
     input  wire         clk,
     input  wire         rst_n,
@@ -40,15 +42,34 @@ module tbc_extract_window (
     output reg          head_last,
     output wire         head_wait,
     output reg          head_missing,
+    output reg          head_near_edge,
+    output reg  [1:0]   head_count_low,
     output wire         head_zero,
 
     output wire         busy
 );
 
+    // Rules 4 and 5 from D + m, m = 2 or 8, on D - s (mod 2^32). Rule 5 adds
+    // the borrow out of the low five bits and the carry of D + m into bit 5
+    // to the block difference instead of computing (D + m) >> 5 on its own.
+    function too_old;
+        input [31:0] difference;
+        input        low_borrow;
+        input        count_carry;
+        input [12:0] limit;
+        reg          ring_old;
+        reg          block_old;
+        begin
+            ring_old = (|difference[31:13]) | (difference[12:0] >= limit);
+            block_old = (|difference[31:8])
+                      | ((low_borrow ^ count_carry) & (difference[7:5] == 3'b111))
+                      | ((low_borrow & count_carry) & (difference[7:6] == 2'b11));
+            too_old = ring_old | block_old;
+        end
+    endfunction
+
     // Decide one beat from D - s (mod 2^32). Rule 2 reads the sign of s - D,
-    // which is clear when D - s is 0 or above 2^31. Rule 5 adds the borrow
-    // out of the low five bits and the carry of D + 8 into bit 5 to the block
-    // difference instead of computing (D + 8) >> 5 on its own.
+    // which is clear when D - s is 0 or above 2^31.
     function [1:0] decide;
         input [31:0] difference;
         input        ahead;
@@ -60,17 +81,12 @@ module tbc_extract_window (
         input [12:0] limit;
         reg          incomplete;
         reg          before_start;
-        reg          ring_old;
-        reg          block_old;
         begin
             incomplete = (difference == 32'd0) | (difference[31] & (|difference[30:0]));
             before_start = !wrapped & ahead;
-            ring_old = (|difference[31:13]) | (difference[12:0] >= limit);
-            block_old = (|difference[31:8])
-                      | ((low_borrow ^ count_carry) & (difference[7:5] == 3'b111))
-                      | ((low_borrow & count_carry) & (difference[7:6] == 2'b11));
             decide[1] = !depth_zero & !epoch_bad & incomplete;
-            decide[0] = !depth_zero & (epoch_bad | incomplete | before_start | ring_old | block_old);
+            decide[0] = !depth_zero & (epoch_bad | incomplete | before_start
+                                       | too_old(difference, low_borrow, count_carry, limit));
         end
     endfunction
 
@@ -80,6 +96,7 @@ module tbc_extract_window (
     reg [3:0]   wrapped_late;
     reg [12:0]  ring_spectra;
     reg [12:0]  limit;
+    reg [12:0]  limit_far;
     reg [7:0]   epoch;
     reg         running;
     reg [2:0]   running_late;
@@ -89,7 +106,8 @@ module tbc_extract_window (
         wrapped <= st_wrapped;
         wrapped_late <= wrapped;
         ring_spectra <= cfg_ring_spectra;
-        limit <= ring_spectra - 13'd7;
+        limit <= ring_spectra - 13'd1;
+        limit_far <= ring_spectra - 13'd7;
         epoch <= cfg_epoch;
     end
 
@@ -120,6 +138,7 @@ module tbc_extract_window (
     reg         check_ahead;
     reg         check_low_borrow;
     reg         check_count_carry;
+    reg         check_count_carry_far;
     reg         check_wrapped;
     reg         check_epoch_bad;
     reg [31:0]  check_spectrum;
@@ -153,7 +172,8 @@ module tbc_extract_window (
             check_difference <= beat_difference[31:0];
             check_ahead <= beat_difference[32];
             check_low_borrow <= (beat_count[4:0] < beat_spectrum[4:0]);
-            check_count_carry <= (beat_count[4:3] == 2'b11);
+            check_count_carry <= (beat_count[4:1] == 4'b1111);
+            check_count_carry_far <= (beat_count[4:3] == 2'b11);
             check_wrapped <= wrapped_late[beat_slice];
             check_epoch_bad <= (beat_epoch == 8'd0) | (beat_epoch != epoch);
             check_spectrum <= beat_spectrum;
@@ -167,7 +187,8 @@ module tbc_extract_window (
             check_difference <= own_difference[31:0];
             check_ahead <= own_difference[32];
             check_low_borrow <= (own_count[4:0] < check_spectrum[4:0]);
-            check_count_carry <= (own_count[4:3] == 2'b11);
+            check_count_carry <= (own_count[4:1] == 4'b1111);
+            check_count_carry_far <= (own_count[4:3] == 2'b11);
             check_wrapped <= wrapped_late[check_slice];
             check_epoch_bad <= (check_epoch == 8'd0) | (check_epoch != epoch);
         end
@@ -181,6 +202,7 @@ module tbc_extract_window (
                                        check_epoch_bad,
                                        check_depth == 2'd0,
                                        limit);
+    wire check_near_edge = too_old(check_difference, check_low_borrow, check_count_carry_far, limit_far);
 
     // re-check of the held head, refreshed every cycle
     reg [31:0]  head_spectrum;
@@ -201,6 +223,7 @@ module tbc_extract_window (
     reg         again_ahead;
     reg         again_low_borrow;
     reg         again_count_carry;
+    reg         again_count_carry_far;
     reg         again_wrapped;
     reg         again_epoch_bad;
 
@@ -208,7 +231,8 @@ module tbc_extract_window (
         again_difference <= head_difference[31:0];
         again_ahead <= head_difference[32];
         again_low_borrow <= (head_count[4:0] < head_spectrum[4:0]);
-        again_count_carry <= (head_count[4:3] == 2'b11);
+        again_count_carry <= (head_count[4:1] == 4'b1111);
+        again_count_carry_far <= (head_count[4:3] == 2'b11);
         again_wrapped <= wrapped_late[head_slice];
         again_epoch_bad <= (head_epoch == 8'd0) | (head_epoch != epoch);
     end
@@ -221,6 +245,7 @@ module tbc_extract_window (
                                        again_epoch_bad,
                                        head_depth == 2'd0,
                                        limit);
+    wire again_near_edge = too_old(again_difference, again_low_borrow, again_count_carry_far, limit_far);
 
     // second stage: head
     always @(posedge clk) begin
@@ -247,9 +272,13 @@ module tbc_extract_window (
             head_last <= check_last;
             head_waits <= check_decision[1];
             head_missing <= check_decision[0];
+            head_near_edge <= check_near_edge;
+            head_count_low <= check_difference[1:0] + check_spectrum[1:0];
         end else if (!advanced) begin
             head_waits <= again_decision[1];
             head_missing <= again_decision[0];
+            head_near_edge <= again_near_edge;
+            head_count_low <= again_difference[1:0] + head_spectrum[1:0];
         end
     end
 

@@ -72,7 +72,7 @@
       "+test=registers",
       "+test=resets +seed=1",
       "+test=resets +seed=2 +verilator+rand+reset+2",
-      "+test=review,short_spectra,request_edges,cut_capture,length_hold"
+      "+test=review,short_spectra,request_edges,cut_capture,length_hold,power_restart"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

@@ -13,7 +13,9 @@ package tbc_model_pkg;
   localparam int ISSUE_AHEAD_BEATS = 32;    // beats that can sit between issue and the port
   localparam int CODE_SLOTS = 512;          // spectra of codes kept per slice
   localparam int SCALE_SLOTS = 16;          // blocks of scales kept per slice
-  localparam int WINDOW_MARGIN = 8;         // spectra added to D by rules 4 and 5
+  localparam int WINDOW_MARGIN = 2;         // spectra added to D by rules 4 and 5
+  localparam int EDGE_MARGIN = 8;           // the same for a beat near the edge
+  localparam int EDGE_LOOK_BACK = 8;        // cycles from a beat's check count to its acceptance, at most
 
   typedef enum int {DEC_READ, DEC_MISSING, DEC_WAIT} decision_t;
 
@@ -94,16 +96,16 @@ package tbc_model_pkg;
 
   // Window check, rules 2 to 6 (rule 1 is the caller's)
   function automatic decision_t decide(bit [31:0] s, bit [31:0] done, bit wrapped, bit running,
-                                       int ring);
+                                       int ring, int margin = WINDOW_MARGIN);
     bit [31:0] ahead;
     bit [31:0] behind;
     bit [31:0] blocks;
     ahead = s - done;
     if (!ahead[31]) return running ? DEC_WAIT : DEC_MISSING;
     if (!wrapped && s > done) return DEC_MISSING;
-    behind = done + 32'(WINDOW_MARGIN) - s;
+    behind = done + 32'(margin) - s;
     if (behind > 32'(ring)) return DEC_MISSING;
-    blocks = ((done + 32'(WINDOW_MARGIN)) >> 5) - (s >> 5);
+    blocks = ((done + 32'(margin)) >> 5) - (s >> 5);
     blocks = blocks & 32'h07ff_ffff;
     if (blocks > 32'd7) return DEC_MISSING;
     return DEC_READ;
@@ -165,6 +167,7 @@ package tbc_model_pkg;
     int state[4];             // 0 waiting, 1 capturing, 2 finished
     int spectrum[4];          // spectrum in progress
     longint first_input[4];   // input spectrum number of spectrum 0
+    int reached_block[4][256];  // block of each channel's last update, -1 before the first
     longint done_at[4][$];
     longint slice_end_lo[4];
     longint slice_end_hi[4];
@@ -189,6 +192,7 @@ package tbc_model_pkg;
         state[n] = 0;
         spectrum[n] = 0;
         first_input[n] = -1;
+        for (int ch = 0; ch < 256; ch++) reached_block[n][ch] = -1;
         slice_end_lo[n] = NEVER;
         slice_end_hi[n] = NEVER;
       end
@@ -779,7 +783,10 @@ package tbc_model_pkg;
       int scale;
       s = c.spectrum[n];
       block = s >> 5;
-      first = (s % 32 == 0);
+
+      // The sum restarts at the channel's first update in the block, which
+      // comes after spectrum 32k when a cut spectrum 32k does not reach it.
+      first = (c.reached_block[n][ch] != block);
       bits = depth_bits(c.layout.code[ch]);
       packed_codes = 0;
       for (int k = 0; k < 4; k++) begin
@@ -788,10 +795,12 @@ package tbc_model_pkg;
         int power;
         x_i = int'($signed(data[16 * k +: 8]));
         x_q = int'($signed(data[16 * k + 8 +: 8]));
-        // The first block takes the initial scale, every later one the
-        // scale field of the channel's file word, which the last spectrum
-        // of a block sets to the picked index.
-        if (block == 0) scale = c.init_scale;
+        // Block 0 takes the initial scale, every later one the scale field
+        // of the channel's file word, which the last spectrum of a block
+        // sets to the picked index. A channel that this capture has not
+        // reached yet keeps the initial scale, whatever an earlier capture
+        // left in its word.
+        if (block == 0 || c.reached_block[n][ch] < 0) scale = c.init_scale;
         else scale = file_scale[n][ch][k];
         power = x_i * x_i + x_q * x_q;
         acc[n][ch][k] = acc_update(acc[n][ch][k], power, first);
@@ -801,6 +810,8 @@ package tbc_model_pkg;
         packed_codes[8 * k + 4 +: 4] = 4'(requantize(x_q, scale, bits));
         used[4 * k +: 4] = 4'(scale);
       end
+      c.reached_block[n][ch] = block;
+
       slot = s % CODE_SLOTS;
       bank = c.bank;
       if (ch == 0) begin
@@ -810,12 +821,10 @@ package tbc_model_pkg;
       codes[bank][n][slot][ch] = packed_codes;
       code_received[bank][n][slot] = ch + 1;
       bslot = block % SCALE_SLOTS;
-      if (first) begin
-        if (ch == 0) begin
-          scale_capture[bank][n][bslot] = c.id;
-          scale_block[bank][n][bslot] = block;
-          for (int i = 0; i < 256; i++) scale_known[bank][n][bslot][i] = 0;
-        end
+      if (s % 32 == 0 && ch == 0) begin
+        scale_capture[bank][n][bslot] = c.id;
+        scale_block[bank][n][bslot] = block;
+        for (int i = 0; i < 256; i++) scale_known[bank][n][bslot][i] = 0;
       end
       scales[bank][n][bslot][ch] = used;
       scale_known[bank][n][bslot][ch] = 1;
@@ -959,18 +968,29 @@ package tbc_model_pkg;
         int d_lo;
         int d_hi;
         int d_stop;
+        bit count_gains_two;
         d_lo = c.done_count(g.slice, lo, DONE_LATENCY_MAX);
         d_hi = c.done_count(g.slice, cur_hi, DONE_LATENCY_MIN);
         x.done_lo = d_lo;
         x.done_hi = d_hi;
+
+        // A beat that rules 4 and 5 refuse from D + EDGE_MARGIN is near the
+        // edge, and it may go out missing wherever its slice's count can
+        // gain two between its check and its read.
+        count_gains_two = c.done_count(g.slice, lo - EDGE_LOOK_BACK, DONE_LATENCY_MAX) + 2 <= d_hi;
         for (int d = d_lo; d <= d_hi; d++) begin
-          if (lo < c.end_hi) add_outcome(x, decide(s, 32'(d), 1'b0, 1'b1, c.layout.ring));
+          if (lo < c.end_hi) begin
+            add_outcome(x, decide(s, 32'(d), 1'b0, 1'b1, c.layout.ring));
+            if (count_gains_two) add_edge_outcome(x, decide(s, 32'(d), 1'b0, 1'b1, c.layout.ring, EDGE_MARGIN));
+          end
         end
         if (cur_hi >= c.end_lo) begin
           d_stop = c.done_count(g.slice, (lo > c.end_lo) ? lo : c.end_lo, DONE_LATENCY_MAX);
           if (d_stop < d_lo) d_stop = d_lo;
-          for (int d = d_stop; d <= d_hi; d++)
+          for (int d = d_stop; d <= d_hi; d++) begin
             add_outcome(x, decide(s, 32'(d), 1'b0, 1'b0, c.layout.ring));
+            if (count_gains_two) add_edge_outcome(x, decide(s, 32'(d), 1'b0, 1'b0, c.layout.ring, EDGE_MARGIN));
+          end
         end
         if (x.can_read) x.data = read_data(c, g.slice, s, ch, x.data_unknown);
       end
@@ -979,6 +999,10 @@ package tbc_model_pkg;
 
     function void add_outcome(ref beat_expect_t x, input decision_t d);
       if (d == DEC_READ) x.can_read = 1;
+      if (d == DEC_MISSING) x.can_miss = 1;
+    endfunction
+
+    function void add_edge_outcome(ref beat_expect_t x, input decision_t d);
       if (d == DEC_MISSING) x.can_miss = 1;
     endfunction
 
@@ -1197,11 +1221,16 @@ package tbc_model_pkg;
       errors++;
     end
 
-    if (decide(77, 100, 0, 1, 31) != DEC_READ || decide(76, 100, 0, 1, 31) != DEC_MISSING ||
+    if (decide(71, 100, 0, 1, 31) != DEC_READ || decide(70, 100, 0, 1, 31) != DEC_MISSING ||
         decide(100, 100, 0, 1, 31) != DEC_WAIT || decide(100, 100, 0, 0, 31) != DEC_MISSING ||
         decide(32'hffff_fffb, 20, 0, 1, 31) != DEC_MISSING || decide(99, 100, 0, 0, 31) != DEC_READ ||
-        decide(31, 248, 0, 1, 8188) != DEC_MISSING || decide(32, 248, 0, 1, 8188) != DEC_READ ||
-        decide(31, 247, 0, 1, 8188) != DEC_READ ||
+        decide(31, 254, 0, 1, 8188) != DEC_MISSING || decide(32, 254, 0, 1, 8188) != DEC_READ ||
+        decide(31, 253, 0, 1, 8188) != DEC_READ ||
+        decide(10, 39, 0, 1, 31) != DEC_READ || decide(9, 39, 0, 1, 31) != DEC_MISSING ||
+        decide(39, 39, 0, 1, 31) != DEC_WAIT ||
+        decide(64, 317, 0, 1, 511) != DEC_READ || decide(63, 317, 0, 1, 511) != DEC_MISSING ||
+        decide(77, 100, 0, 1, 31, EDGE_MARGIN) != DEC_READ ||
+        decide(76, 100, 0, 1, 31, EDGE_MARGIN) != DEC_MISSING ||
         decide(0, 1, 0, 1, 31) != DEC_READ) begin
       $display("self-check: window rules");
       errors++;

@@ -6,7 +6,8 @@ package tbc_stimulus;
     SIGNAL_LEVELS,    // per channel and input: log-spaced noise levels over the scale range
     SIGNAL_SINE,      // even channels complex sine, odd channels Gaussian noise
     SIGNAL_BLOCKS,    // full scale, -40 dBFS or zero by channel and input
-    SIGNAL_ZERO
+    SIGNAL_ZERO,
+    SIGNAL_FIXED      // a value that the testbench sets by channel and spectrum
   } signal_t;
 
   function automatic int unsigned mix(int unsigned a, int unsigned b);

@@ -266,6 +266,16 @@ module tbc_tb;
   beat_expect_t kept_beat[$];
   bit [127:0] kept_data[$];
 
+  // Fixed samples, latest first: channels first to last carry data from
+  // input spectrum from on
+  typedef struct {
+    longint from;
+    int first;
+    int last;
+    bit [63:0] data;
+  } fixed_t;
+  fixed_t fixed_samples[$];
+
   // Stimulus
 
   function automatic bit [63:0] make_beat(int n, longint index);
@@ -273,7 +283,27 @@ module tbc_tb;
     longint spectrum;
     channel = int'(index % 256);
     spectrum = index / 256;
+    if (signal_of[channel] == SIGNAL_FIXED) return fixed_beat(spectrum, channel);
     return beat_data(signal_of[channel], signal_seed, n, spectrum, channel);
+  endfunction
+
+  function automatic bit [63:0] fixed_beat(longint spectrum, int channel);
+    foreach (fixed_samples[i])
+      if (fixed_samples[i].from <= spectrum && channel >= fixed_samples[i].first &&
+          channel <= fixed_samples[i].last)
+        return fixed_samples[i].data;
+    return '0;
+  endfunction
+
+  // The same sample on every input and stream
+  function automatic void fix_samples(int first, int last, longint from, int i, int q);
+    fixed_t f;
+    f.from = from;
+    f.first = first;
+    f.last = last;
+    f.data = {4{8'(q), 8'(i)}};
+    fixed_samples.push_front(f);
+    for (int c = first; c <= last; c++) signal_of[c] = SIGNAL_FIXED;
   endfunction
 
   // The four streams pause together, so they stay in step.
@@ -1685,6 +1715,86 @@ module tbc_tb;
     clear_checked();
   endtask
 
+  // Window edges with full spectra
+
+  // Every read beat since keep_beats was set, in order, must be of the
+  // spectra first to last, four slices each.
+  task automatic check_kept_spectra(input string what, input int first, input int last);
+    if (kept_beat.size() != 4 * (last - first + 1))
+      fail($sformatf("%s: %0d beats read, expected spectra %0d to %0d", what, kept_beat.size(), first, last));
+    foreach (kept_beat[b])
+      if (int'(kept_beat[b].spectrum) != first + b / 4)
+        fail($sformatf("%s: spectrum %0d read, expected %0d", what, kept_beat[b].spectrum, first + b / 4));
+  endtask
+
+  // The streams pause in mid-spectrum with full spectra, so the writer is
+  // in spectrum D, and rules 4 and 5 keep every spectrum from D + 2 - N
+  // and from block ((D + 2) >> 5) - 7 on.
+  task automatic test_window_full();
+    int code[256];
+    longint seen;
+    longint seen_beats;
+    watchdog_cycles = 150000;
+
+    // Rule 4 at B 8192 (N 31), D 39: spectra 3 to 9 missing, 10 to 38
+    // read, and 39 waits for the streams.
+    write_entry(0, 0, 251, 0, 37);
+    end_page(0, 1);
+    ingest_run();
+    start_capture(8);
+    wait_done(39);
+    ingest_stop_at(next_at_channel(100));
+    settle_done();
+    if (done_now() != 39) fail("bench: ring edge count not at 39");
+    reg_check(ADDR_DONE);
+
+    seen = missing_seen;
+    seen_beats = beats_seen;
+    keep_beats = 1;
+    send_trigger(3, 0);
+    while (beats_seen < seen_beats + 4 * 36) @(negedge clk);
+    expect_output_stalled(600);
+    if (missing_seen != seen + 4 * 7) fail("ring edge: expected spectra 3 to 9 missing");
+    check_kept_spectra("ring edge", 10, 38);
+
+    ingest_run();
+    wait_drain();
+    if (missing_seen != seen + 4 * 7) fail("ring edge: spectrum 39 missing after the streams moved");
+    check_kept_spectra("ring edge", 10, 39);
+    keep_beats = 0;
+    kept_beat.delete();
+    kept_data.delete();
+    check_counters();
+    stop_capture();
+
+    // Rule 5 at B 512 (N 511), D 317: D + 2 is in block 9, so block 1 is
+    // missing and spectra 64 to 316 are read.
+    fill_codes(code, 6);
+    set_depths(code);
+    write_entry(1, 0, 4, 0, 261);
+    end_page(1, 1);
+    start_capture(8);
+    wait_done(317);
+    ingest_stop_at(next_at_channel(100));
+    settle_done();
+    if (done_now() != 317) fail("bench: block edge count not at 317");
+    reg_check(ADDR_DONE);
+
+    seen = missing_seen;
+    keep_beats = 1;
+    send_trigger(56, 1);
+    wait_drain();
+    if (missing_seen != seen + 4 * 8) fail("block edge: expected spectra 56 to 63 missing");
+    check_kept_spectra("block edge", 64, 316);
+    keep_beats = 0;
+    kept_beat.delete();
+    kept_data.delete();
+
+    ingest_run();
+    check_counters();
+    stop_capture();
+  endtask
+
   // Output back pressure during long entries
 
   task automatic test_backpressure();
@@ -2441,6 +2551,125 @@ module tbc_tb;
     clear_checked();
   endtask
 
+  // Power sum restart at a channel's first update in a block
+
+  // Every read beat since keep_beats was set must give the same I and Q on
+  // every input.
+  task automatic check_kept_samples(input string what, input int beats, input int want_i,
+                                    input int want_q);
+    int out_i;
+    int out_q;
+    if (kept_beat.size() != beats)
+      fail($sformatf("%s: %0d beats read, expected %0d", what, kept_beat.size(), beats));
+    foreach (kept_beat[b])
+      for (int k = 0; k < 4; k++) begin
+        out_i = int'($signed(kept_data[b][32 * k +: 16]));
+        out_q = int'($signed(kept_data[b][32 * k + 16 +: 16]));
+        if (out_i != want_i || out_q != want_q)
+          fail($sformatf("%s: channel %0d spectrum %0d slice %0d input %0d reads I %0d Q %0d, expected I %0d Q %0d",
+                         what, kept_beat[b].channel, kept_beat[b].spectrum, kept_beat[b].slice, k,
+                         out_i, out_q, want_i, want_q));
+      end
+    keep_beats = 0;
+    kept_beat.delete();
+    kept_data.delete();
+  endtask
+
+  // scale that the model used for channels first to last at their last update
+  task automatic check_model_scale(input string what, input int first, input int last, input int want);
+    for (int n = 0; n < 4; n++)
+      for (int c = first; c <= last; c++)
+        for (int k = 0; k < 4; k++)
+          if (m.used_scale(n, c, k) != want)
+            fail($sformatf("%s: model uses scale %0d on slice %0d channel %0d input %0d, expected %0d",
+                           what, m.used_scale(n, c, k), n, c, k, want));
+  endtask
+
+  // Block powers are set by fixed samples on channels 36 to 47 and 200 to
+  // 203. Per visit, (25, 25) adds 1250, (30, -20) 1300 and (10, 10) 200, so
+  // 31 or 32 visits pick scale 2 at 1300 or 1250 and scale 5 at 200, and a
+  // sum that carries 40,000 from the block before picks 2 instead of 5.
+  task automatic test_power_restart();
+    longint base;
+    longint k;
+    int lead[4];
+    watchdog_cycles = 100000;
+    for (int j = 0; j < 12; j++) write_entry(0, j, 36 + j, 0, 2);
+    end_page(0, 12);
+    for (int j = 0; j < 4; j++) write_entry(1, j, 200 + j, 0, 2);
+    end_page(1, 4);
+    ingest_run();
+
+    // Spectrum 32 ends at 40 beats, so channels 40 to 47 start block 1 in
+    // spectrum 33 and pick scale 5 from (10, 10). Spectra 64 and 65 carry
+    // (0, -1), which reads I 362, Q -362 at scale 5.
+    fix_samples(36, 47, 0, 25, 25);
+    start_capture(8);
+    base = m.current().first_input[0] - 1;
+    fix_samples(36, 47, base + 32, 10, 10);
+    fix_samples(36, 47, base + 64, 0, -1);
+    cut_spectrum(32, 40);
+    wait_done(66);
+    check_model_scale("input A", 36, 47, 5);
+    keep_beats = 1;
+    send_trigger(64, 0);
+    wait_drain();
+    check_kept_samples("input A", 12 * 2 * 4, 362, -362);
+
+    // The last spectrum of this capture is full scale on channels 36 to 47,
+    // so a sum of the next capture that does not restart picks scale 0 or 1.
+    k = beat_next[0] / 256 + 1;
+    fix_samples(36, 47, k, 127, -127);
+    while (beat_next[0] < 256 * k + 4) @(negedge clk);
+    stop_capture();
+
+    // The streams pause at channel 100 of the spectrum before a cut one
+    // during step 2, so the capture's spectrum 0 ends at 40 beats. Channels
+    // 40 to 47 start block 0 in spectrum 1 and pick scale 2 from (30, -20),
+    // so (22, -8) in block 1 reads I 3072, Q -1024.
+    k = beat_next[0] / 256 + 2;
+    fix_samples(36, 47, k, 30, -20);
+    fix_samples(36, 47, k + 32, 22, -8);
+    fix_samples(200, 203, k, 30, -20);
+    cut_stream_spectrum(k, 40);
+    lead = '{0, 0, 0, 0};
+    pause_streams(256 * (k - 1) + 100, lead);
+    set_ctrl(1, 15);
+    wait_cycles(CAPTURE_SETTLE_CYCLES);
+    ingest_run();
+    wait_done(2);
+    skip_from = -1;
+    if (m.current().first_input[0] - 1 != k) fail("bench: input B capture did not start at the cut spectrum");
+    wait_done(34);
+    check_model_scale("input B", 36, 47, 2);
+    keep_beats = 1;
+    send_trigger(32, 0);
+    wait_drain();
+    check_kept_samples("input B", 12 * 2 * 4, 3072, -1024);
+
+    // The same capture, at initial scale 15, runs 40 spectra of (30, -20)
+    // on channels 200 to 203, whose words then hold scale 2.
+    wait_done(40);
+    stop_capture();
+    check_model_scale("input C, first capture", 200, 203, 2);
+
+    // Block 0 of the next capture ends every spectrum at 100 beats, so
+    // channels 200 to 203 keep initial scale 15 into block 1, where (0, 1)
+    // reads I 11, Q 124.
+    fix_samples(200, 203, beat_next[0] / 256 + 1, 0, 1);
+    start_capture(15);
+    for (int s = 0; s < 32; s++) cut_spectrum(s, 100);
+    wait_done(34);
+    check_model_scale("input C", 200, 203, 15);
+    keep_beats = 1;
+    send_trigger(32, 1);
+    wait_drain();
+    check_kept_samples("input C", 4 * 2 * 4, 11, 124);
+
+    stop_capture();
+    clear_checked();
+  endtask
+
   // Requests that meet at the ports
 
   // A table write cut by a core reset n cycles after its handshake must end
@@ -2774,6 +3003,7 @@ module tbc_tb;
     keep_beats = 0;
     kept_beat.delete();
     kept_data.delete();
+    fixed_samples.delete();
   endtask
 
   // The streams stop with no beat on the bus, and start again from beat 0
@@ -2911,6 +3141,8 @@ module tbc_tb;
         "window_margin": test_window_margin();
         "window_ring": test_window_ring();
         "write_queue": test_write_queue();
+        "window_full": test_window_full();
+        "power_restart": test_power_restart();
         default: fail({"unknown test ", tests[i]});
       endcase
     end

@@ -14,8 +14,12 @@ Rows R20 to R27 were found by cases run at the top level's ports from the
 specification and the interface specification, row R28 in the hand-off
 views, and rows R29 and R30 by more such cases under short spectra. Rows
 R31 to R34 came out of a review of those two mends of the same kind, by a
-reviewer who was given only the requirements and the revised specification. The specification and the interface specification already carry
-every fix, and the fix column says where.
+reviewer who was given only the requirements and the revised specification.
+Row R35 was found by a case run at the ports against the window of R30's
+fix, and rows R36 to R42 came out of a review of the mends of R31 and R35,
+again given only the requirements and the revised specification. The
+specification and the interface specification carry every fix, and the fix
+column says where. Row R42 has no fix yet.
 
 The table was made by reading the plan, and the last column names the
 testbench or flow run that shows each case. Every testbench run named here
@@ -377,8 +381,10 @@ read from the router's congestion map in run r4.
        block 9 at spectrum 288, and its beat was rescaled with block 9's
        index.
      - high
-     - Rules 4 and 5 count from D + 8. The writer is at most in spectrum
-       D + 5 when a read reaches the memories (specification, section Window
+     - Rules 4 and 5 count from D + 2. A beat that they would refuse from
+       D + 8 goes out missing if its slice's count has gained two by cycle 3
+       of its read. Otherwise the writers are within D + 2, and D + 8 holds
+       in any case (specification, sections The window check, Window
        margin).
      - ``test=window_margin``
    * - R31
@@ -390,11 +396,11 @@ read from the router's congestion map in run r4.
        contents. A channel that no spectrum of block 0 reaches enters block
        1 with the file's old scale field.
      - high
-     - None yet. The accumulator restarts where ``s mod 32 = 0``, as the
-       specification states. Restarting it at each channel's first visit
-       of a block, and writing the files at a start, is a change of its
-       own and stands open in the README.
-     - none yet
+     - The slice keeps the highest channel that the block and the capture
+       have received. A beat above the block's starts the channel's sum
+       afresh, and a beat above the capture's takes the initial scale
+       (specification, section Power estimate and scale).
+     - ``test=power_restart``
    * - R32
      - ``D = 2^32 - 3`` and ``s = 2^32 - 300``. Read as plain integers,
        rule 5 gives a negative block difference and reads a beat whose
@@ -420,3 +426,86 @@ read from the router's congestion map in run r4.
        of them and the two-word queue is enough. The specification argues
        it for cut spectra (section Write queues).
      - ``test=write_queue``, with the packer's assertion on the queue
+   * - R35
+     - ``B`` = 8,192, full spectra, the streams paused with ``DONE`` at 39,
+       one entry of channel 251 over spectra 3 to 39. Rules 4 and 5 from
+       D + 8 make spectra 10 to 15 missing, and at ``B`` = 512 with
+       ``DONE`` at 317 a whole block (64 to 95), against the 29 and 222 to
+       253 complete spectra of the window.
+     - medium
+     - Rules 4 and 5 count from D + 2, and D + 8 applies only to a beat
+       near the edge whose slice's count gained two by cycle 3 of its read
+       (specification, sections The window check, Window margin).
+     - ``test=window_full``
+   * - R36
+     - Full spectra, initial scale 8, a pick of 4 in spectrum 31. The text
+       said that a visit writes back the index with which its beat was
+       requantized, which would give block 1 the index 8 again.
+     - medium
+     - The text says what the slice does: the pick after a visit in the
+       block's last spectrum, otherwise the index used (specification,
+       section Accumulator files).
+     - ``test=blocks``, ``test=scale_pick``
+   * - R37
+     - Spectra 32b to 32b + 30 cut after channel 39 and the block's last
+       spectrum full. Channel 40 sums one spectrum, so its pick is up to
+       15 dB above the full-block pick and half of its next block's samples
+       saturate at 4 bits.
+     - low
+     - None in the design: the pick follows the block's power as summed,
+       which the requirements ask for. The specification states the effect
+       (section Power estimate and scale).
+     - ``test=power_restart`` (input A)
+   * - R38
+     - A trigger on channel 40 of spectrum 32b, which a cut left
+       unreceived. Its word and scale slot are rewritten by the next
+       spectrum at a time that depends on the cut, so its output was not
+       defined.
+     - low
+     - The samples of a record that a cut spectrum did not receive are
+       free, with ``out_tuser`` clear (specification, section Capture
+       control).
+     - the bench's model leaves such beats unchecked (``test=cut_capture``,
+       ``test=scale_pick``)
+   * - R39
+     - ``B`` = 8,192, full spectra, ``D`` = 100, the count stepping to 101
+       in cycle -2 of a read of spectrum 71. A first form of R35's fix read
+       a beat near the edge only if the count stood still, so about 4% of
+       those beats went out missing with full spectra although the writer
+       could not have reached them.
+     - medium
+     - A beat near the edge is missing only if the count gained two by
+       cycle 3, which full spectra never do (specification, section Window
+       margin).
+     - ``test=workload`` (every beat read), ``test=window_margin``
+   * - R40
+     - A stop after spectrum 500 and a trigger on spectrum 500 waiting. The
+       text did not say that the slices stay busy until their last
+       completion is counted and that the extractor takes the end of the
+       capture no earlier than its counts, so the last spectrum could have
+       gone out missing.
+     - medium
+     - The text now says both, as the design does (specification, section
+       Capture control).
+     - ``test=cut_capture``, ``test=short_spectra``
+   * - R41
+     - The window check took ``D`` in the cycle of the issue, while the
+       margin's derivation took it four cycles earlier, and the cycles are
+       not visible at the top's ports.
+     - low
+     - ``D`` is the count at the port in cycle -5 of the beat. The text
+       says that at the top's ports a beat at a rule's boundary can go
+       either way while the count moves (specification, section The window
+       check).
+     - the bench's model, which allows either outcome over the counts
+       that a beat's life spans
+   * - R42
+     - A trigger of epoch E waits in the trigger queue while 255 capture
+       requests are made and abandoned, and a new capture runs. The epoch
+       has come round to E again, so the trigger's beats are read from the
+       new capture as valid data.
+     - low
+     - None yet. Clearing the epoch of queued triggers at a capture
+       request, as the top does for those at its skid buffer, is a change
+       of its own and stands open in the README.
+     - none yet

@@ -104,9 +104,18 @@ over the block. The accumulator is a 12-bit floating-point value with a 4-bit
 exponent ``e`` in bits [11:8] and an 8-bit mantissa ``m`` in bits [7:0]; it
 stands for ``m << e``. One update is::
 
-    sum = (s mod 32 == 0) ? p : (m << e) + p
+    sum = first ? p : (m << e) + p
     e'  = max(0, bitlength(sum) - 8)
     m'  = sum >> e'                      (truncated)
+
+where ``first`` marks the channel's first beat in the block. Every spectrum
+starts at channel 0 and runs up to its last beat, so the slice keeps the
+highest channel that the block has received so far, and a beat above it (or
+the block's first beat) is a first one. In full spectra that is spectrum
+``s mod 32 == 0``. When that spectrum is cut short, the channels above its
+last beat start their sums in the next spectrum that reaches them. Example:
+with spectrum 32 cut after channel 39, channel 40's block-1 sum covers
+spectra 33 to 63.
 
 At the last spectrum of the block (``s mod 32 == 31``) the selector picks the
 scale index for the next block from the final value ``P = m' << e'``. The
@@ -116,7 +125,10 @@ gain of scale index ``k`` (0 to 15) is ``g(k) = G(k) / 4096`` with::
 
 so ``g`` runs from 1/32 to about 5.66 in steps of 3 dB. The picked index is
 the largest ``k`` with ``P * G(k)^2 <= 2^32``, or 0 if there is none. This
-aims at an RMS of about 2 per component after the gain. The selector compares
+aims at an RMS of about 2 per component after the gain, for a channel that
+every spectrum of the block reaches. A channel that cut spectra leave out of
+part of the block sums fewer samples, so its pick gives it more gain, up to
+about 15 dB more when only the last spectrum reaches it. The selector compares
 ``P`` with the constants ``T(k) = floor(2^32 / G(k)^2)``.
 
 The first block after capture start uses the initial scale that the control
@@ -124,7 +136,10 @@ register holds when the capture control takes it, in step 1 of the start
 (section Capture control). A change of the initial scale while an earlier
 capture still drains therefore reaches the new capture. Every later block uses the scale
 picked from the previous block's power. A channel that the block's last
-spectrum does not reach keeps its scale for the next block.
+spectrum does not reach keeps its scale for the next block, and a channel
+that no spectrum of the capture has reached yet keeps the initial scale. The
+slice knows the latter from the highest channel that the capture has
+received, in the same way as the block's first beats above.
 
 Requantization and reconstruction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -181,8 +196,10 @@ the scale memory writer therefore see each beat three cycles after the power
 estimator does. A channel that comes back three to five cycles after its visit
 in the last spectrum takes the pick as that visit leaves the estimator, while
 the new beat waits in the delay. The word that a visit writes back holds the
-index with which its beat was requantized, so every record of a block is
-requantized with the index picked from the previous block's power.
+index for the channel's next visit: the pick after a visit in the block's
+last spectrum, and otherwise the index with which its beat was requantized.
+So every record of a block is requantized with the index picked from the
+previous block's power, or with the index kept.
 
 Completion and status
 ~~~~~~~~~~~~~~~~~~~~~
@@ -235,9 +252,11 @@ A trigger belongs to the capture that is running, or that ran last, when it
 is accepted at the ``trig_`` handshake. Captures are numbered by an 8-bit
 epoch that counts capture requests since the core reset, from 1 to 255 and
 then 1 again. Epoch 0 means that no capture was requested.
-For each beat of spectrum ``s`` of slice ``n`` the extractor takes, at the
-cycle in which it issues the beat, the slice's count ``D = st_done`` and wrap
-bit, and decides in this order:
+For each beat of spectrum ``s`` of slice ``n`` the extractor takes the slice's
+count ``D = st_done`` and wrap bit as they stand at its port in cycle -5, with
+cycle 0 the cycle after the beat leaves the head of the check (for a read,
+the cycle of ``rqN_valid``, section Pipeline and latencies), and decides in
+this order:
 
 1. Missing if the trigger's epoch is 0 or differs from the current epoch.
 2. Not complete if ``s - D`` (modulo 2^32, as a signed number) is 0 or more.
@@ -245,17 +264,26 @@ bit, and decides in this order:
    once it has stopped.
 3. Missing if the slice has not wrapped and ``s > D`` as unsigned numbers
    (the spectrum lies before the capture start).
-4. Missing if ``D + 8 - s`` (modulo 2^32) is above ``N``, where
+4. Missing if ``D + 2 - s`` (modulo 2^32) is above ``N``, where
    ``N = floor((2^18 - 128) / B)`` is the number of spectra that the ring
    holds with one word to spare (8,191 for ``B = 0``).
-5. Missing if ``((D + 8) >> 5) - (s >> 5)`` is above 7, with ``D + 8`` taken
+5. Missing if ``((D + 2) >> 5) - (s >> 5)`` is above 7, with ``D + 2`` taken
    modulo 2^32 and the difference modulo 2^27: its block's scales are no
    longer held.
-6. Otherwise the beat is read.
+6. Otherwise the beat is read, with one exception near the edge below.
 
-Rules 4 and 5 count from ``D + 8`` rather than ``D``, because the slice
-keeps writing while its count travels to the extractor and the read travels
-back. Section Window margin derives the eight spectra.
+Rules 4 and 5 count from ``D + 2`` rather than ``D``, because the slice may
+already be writing spectrum ``D + 1`` when it reports ``D``, and the count
+reaches the extractor a few cycles late. Spectra of a few beats can carry the
+writer further while a read is under way, so a beat that rules 4 and 5 would
+refuse if they counted from ``D + 8`` is near the edge. Such a beat is read,
+and then the extractor looks at the count again: if ``st_done`` at its port
+in cycle 3 is ``D + 2`` or more, the beat goes out missing. A capture request
+clears the counts, so a beat whose cycle 3 falls within 15 cycles after the
+epoch changed at the extractor's port keeps its read. Counts step at most
+once in three cycles, so only spectra of about eight beats or fewer bring two
+steps into those eight cycles. Full spectra always get the whole window.
+Section Window margin derives both margins.
 
 A missing beat is sent as zero samples with ``out_tuser`` set, and the
 missing counter counts it. An entry of depth 0 sends zero samples with
@@ -265,8 +293,15 @@ all other unread beats of triggers of an earlier capture go out as missing
 from then on. The slices start writing at least 128 cycles later, after every
 issued read has returned.
 
-Example: ``B = 8192`` gives ``N = 31``. With ``D = 100`` a beat of spectrum 77
-is read and one of spectrum 76 is missing (``108 - 76 = 32 > 31``).
+Example: ``B = 8192`` gives ``N = 31``. With ``D = 100`` a beat of spectrum
+71 is read and one of spectrum 70 is missing (``102 - 70 = 32 > 31``).
+Spectra 71 to 76 are near the edge (``108 - 76 = 32``), so a beat of them is
+also missing if the slice's count has reached 102 by cycle 3 of its read.
+
+At the top level's ports the cycles of a beat are not visible. While the
+count of a slice moves, a beat at the boundary of rules 2, 4 and 5, or near
+the edge, can therefore go either way as seen from the ports. Once the count
+stands still the outcome is exact.
 
 Pipeline and latencies
 ----------------------
@@ -391,7 +426,9 @@ channel number is not 0 sets the sticky alignment error and restarts the
 count from 0. During a capture it also ends the current spectrum early: that
 spectrum still counts as complete and the ring still advances by ``B``, and
 the records of the channels it did not receive hold whatever the ring held
-before. The first ``tuser`` after a core reset only sets the count.
+before. A read of such a record gives whatever its word and scale slot hold
+at the time of the read, so its samples are free (``out_tuser`` clear). The
+first ``tuser`` after a core reset only sets the count.
 
 Starts of spectrum must be at least three beats apart. A slice then
 completes at most one spectrum in three cycles on average, the rate for
@@ -424,8 +461,10 @@ for the next such point (the stop point) and tells every slice to stop at
 the end of its current spectrum, so all slices stop after the same spectrum.
 A spectrum of stream 0 cut before the beat of its channel 128 gives no start
 or stop point. The capture stays busy until every slice has written its last
-word. A fall of ``CTRL.capture`` before step 4 abandons the start, with the
-new epoch kept. Turning capture on again starts a new ring at spectrum 0. The
+word and counted its last spectrum, and the extractor takes the fall of busy
+as late as the counts that it decides on, so a beat of the last spectrum is
+read and does not go out missing. A fall of ``CTRL.capture`` before step 4
+abandons the start, with the new epoch kept. Turning capture on again starts a new ring at spectrum 0. The
 ring stays readable after a stop until the next start. ``CTRL.capture`` is
 followed as a level, so a request that has fallen again by the time the
 earlier capture has stopped requests nothing.
@@ -1187,10 +1226,11 @@ read round trip           at most 11 cycles                9 cycles (10 at 2 or 
 output FIFO               12 beats at 4 lanes              16 beats
                           (14 at 11 cycles)
 bank write queue          2 words                          2 words
-ring span N, B = 8,192    raw capacity 32 spectra          31 (23 complete spectra readable)
+ring span N, B = 8,192    raw capacity 32 spectra          31 (29 complete spectra readable)
 ring span N, B = 512      raw capacity 512 spectra         511 (the scale window limits)
-scale window              8 blocks of 32 spectra           216 to 247 complete spectra readable
-window margin             writer up to D + 5 at a read     8 spectra (24 cycles at 3 beats)
+scale window              8 blocks of 32 spectra           222 to 253 complete spectra readable
+window margin             writers within D + 2 at a read   2 spectra, and 8 for a beat near the
+                          unless two steps came (cycle 3)  edge when two steps came by cycle 3
 ========================= ================================ ======================================
 
 Round trip
@@ -1251,10 +1291,11 @@ Ring span
 The ring holds ``N = floor((2^18 - 128) / B)`` spectra with one word to spare,
 the word that the packer rewrites as it fills. For ``B`` = 8,192 that is
 floor(262,016 / 8,192) = 31, against a raw capacity of 32. A spectrum ``s`` is
-read while ``D + 8 - s <= N`` and it is complete while ``s <= D - 1``, so
-``N - 8`` = 23 complete spectra (5.9 us) can be read behind the reported
-count. For example, with ``D`` = 100 spectra 77 to 99 are read, spectrum 76 is
-missing (108 - 76 = 32 > 31), and 100 and 101 wait.
+read while ``D + 2 - s <= N`` and it is complete while ``s <= D - 1``, so
+``N - 2`` = 29 complete spectra (7.4 us) can be read behind the reported
+count. For example, with ``D`` = 100 spectra 71 to 99 are read, spectrum 70 is
+missing (102 - 70 = 32 > 31), and 100 and 101 wait. The six oldest, 71 to 76,
+are near the edge, and only spectra of a few beats make them missing.
 
 For ``B`` = 512 the ring holds 511 spectra (131 us), but the scales hold only
 eight blocks, so the scale window sets the limit. The ring starts to limit the
@@ -1265,33 +1306,60 @@ Scale window
 
 The scale memories hold eight blocks of 32 spectra, 256 spectra or 65.5 us. A
 block's slot is overwritten from the first beat of the block eight later, so
-rule 5 of section The window check keeps ``(s >> 5) >= ((D + 8) >> 5) - 7``.
-With ``D + 8 = 32q + r``, the oldest readable spectrum is ``32q - 224``, and
-the complete spectra from there to ``D - 1`` number ``216 + r``. Between 216
-and 247 complete spectra (55 to 63 us) are therefore readable, depending on
-where ``D + 8`` falls in its block.
+rule 5 of section The window check keeps ``(s >> 5) >= ((D + 2) >> 5) - 7``.
+With ``D + 2 = 32q + r``, the oldest readable spectrum is ``32q - 224``, and
+the complete spectra from there to ``D - 1`` number ``222 + r``. Between 222
+and 253 complete spectra (57 to 65 us) are therefore readable, depending on
+where ``D + 2`` falls in its block. For example, with ``D`` = 317 spectra 64
+to 316 are read. ``D + 8`` falls in the next block here (325), so the oldest
+block is near the edge, and only spectra of a few beats make it missing.
 
 Window margin
 ~~~~~~~~~~~~~
 
 A read that passed the check must reach the memories before the slice's
-writer rewrites what it reads. Rule 4 holds while the writer stays below ring
-address ``(D + 8) * B``, that is in spectrum ``D + 7`` or earlier, and rule 5
-while it has not begun spectrum ``D + 9``. The margin is counted in spectra,
-but the delays are cycles, and starts of spectrum can come three beats apart,
-so we size it for spectra of three cycles.
+writers rewrite what it reads. Counted from ``D + m``, rule 4 holds while the
+packer writes spectrum ``D + m - 1`` or earlier, and rule 5 while the scale
+writer has not begun spectrum ``D + m + 1``. The bank and scale memories are
+read at the end of cycle 1 of the pipeline, so they hold the writes of cycle
+0 and before. The decision of a beat issued in cycle -1 rests on the count of
+cycle -5 (status register, count select, difference, decision).
 
-When a slice reports ``D``, its ingest can be a few spectra beyond ``D``. The
-last word of a spectrum passes the beat delay, the packer and the write queue,
-and the status unit counts it two cycles later, about ten cycles after the
-spectrum's last beat entered the slice. With spectra of three beats the writer
-is then in spectrum ``D + 3`` at most. The count then reaches the memories in
-six cycles: the extractor's status register, the count select, the
-difference, the decision, the request register and the slice's request
-register, which reads the bank and scale memory. That is two more spectra, so
-a read meets the writer in spectrum ``D + 5`` at most. The margin of eight
-spectra leaves two spectra, six cycles, for a read that holds back a last
-word and for a completion that waits in the status unit. With full spectra
-the writer is never more than a few cycles into ``D + 1``. Each slice's own
-count is used, so a slice that runs up to 64 beats ahead of another is
-checked against its own write head.
+Four facts of the slice bound the writers against the count. The write queue
+is in order, so the packer writes the last word of spectrum ``s - 1`` at
+least one cycle before any word of ``s``. The packer writes the last word of
+a spectrum five cycles after the beat that ends it leaves the beat delay (the
+next spectrum's first beat, or its own channel 255), or up to two cycles
+later when reads hold the bank. The scale writer writes a group of spectrum
+``s`` no earlier than five cycles after the spectrum's first beat leaves the
+beat delay. The status unit counts a completion two cycles after its write
+when its count has held for the two cycles before.
+
+With ``m = 2`` the packer would have to write spectrum ``D + 2`` by cycle
+0, which needs the last words of ``D`` and ``D + 1`` written by cycles -2 and
+-1. A scale write of ``D + 3`` by cycle 0 needs that spectrum's first beat out
+of the beat delay by cycle -5 and the first beat of ``D + 2`` by cycle -8, so
+the last words of ``D`` and ``D + 1`` are again written by cycles -2 and -1.
+Neither completion is in ``D``. The step to ``D`` came in cycle -6 or
+earlier, so the status unit can step again from cycle -3, and the two
+completions are counted by steps in cycles -3 to 2 at the latest (three cycles
+apart, after their writes). ``st_done`` at cycle 3 is then ``D + 2`` or more.
+So while it is below ``D + 2``, both writers are within ``m = 2``, and a beat
+near the edge keeps its read. With full spectra two steps never come within
+eight cycles, and the writer is never more than a few cycles into ``D + 1``.
+
+A beat that ``m = 8`` admits is safe in any case. The last word of a
+spectrum passes the beat delay, the packer and the write queue, and the
+status unit counts it two cycles later, about ten cycles after the
+spectrum's last beat entered the slice. With spectra of three beats the
+writer is then in spectrum ``D + 3`` at most, and during the six cycles from
+the count at the extractor's port to the memories it gains two more, so a
+read meets it in spectrum ``D + 5`` at most. ``m = 8`` leaves two spectra,
+six cycles, for a read that holds back a last word and for a completion that
+waits in the status unit.
+
+A capture request stops the slices' writes for at least 128 cycles and
+clears their counts two cycles after the epoch changes, so the second look is
+skipped for 15 cycles after an epoch change. Each slice's own count is used,
+so a slice that runs up to 64 beats ahead of another is checked against its
+own write head.

@@ -39,19 +39,23 @@ completions closer than three cycles, start and stop points across a cut
 spectrum, a table write cut by a core reset, the TRIGGERS and MISSING counts
 while the skid buffers hold transfers, and shift-mode hand-off SDCs that
 timed no gated register with the kit's Liberty (design review, rows R20 to
-R28), and then a pick that missed the channels coming back soon after a
-short last spectrum of a block, and a window margin too small for spectra
-of three beats (rows R29 and R30). Each is mended where it lies, and each
-has a case in the project's testbench that failed before its mend and
-passes now (runs/r13.rst, runs/r15.rst). The mends change the RTL of every
-level, so every layout is made again. Runs r13 and r14 laid out the first
+R28), then a pick that missed the channels coming back soon after a short
+last spectrum of a block, and a window margin too small for spectra of
+three beats (rows R29 and R30), and then power sums that did not restart
+for channels that a block's first spectrum missed, and a window that the
+margin for short spectra cut for full spectra too (rows R31 and R35). Each
+is mended where it lies, and each has a case in the project's testbench
+that failed before its mend and passes now (runs/r13.rst, runs/r15.rst,
+runs/r18.rst). The mends change the RTL of every level, so every layout is
+made again. Runs r13 and r14 laid out the first
 mends, and run r15 laid out the RTL with all of them. Its extractor gave
 SIGNOFF PASS under `--release`, and its slice failed two checks, port skew
 and hold at SS, through a copy of a clock gate that the tree builder made
 and hung far from its registers. With that mended, run r17 laid every
-level out again from an empty build (runs/r17.rst). Its extractor gave
-SIGNOFF PASS under `--release`, and the slice's ECO was still running when this was written, after its setup and hold rounds had met (+40.5 ps at SS, +6.4 ps of hold at FF). The top was routed beside the partitions' ECO,
-and its ECO, final layout and sign-off are not made, so **the current
+level out again from an empty build (runs/r17.rst), and its extractor gave
+SIGNOFF PASS under `--release` on the RTL of c78d1ee. The mends of rows R31
+and R35 (32ae448, 74237be) changed both partitions again, and run r18 lays
+every level out from their synthesis (runs/r18.rst), so **the current
 RTL's layouts are not signed off yet**. Release 1.1 (power recovery)
 waits for it.
 
@@ -113,12 +117,12 @@ those figures are estimates.
 | release 1.1: mutants of the top | at least 85% (main) | 25 of 30 (83.3%) on the gated RTL; survivor 25 is proved to change no output of the return stage (`make check-return-gate`), which `signoff`'s own proof does not decide on the top | CI's signoff-top, 2360711 and cf13222; run r12's top sign-off, 464fe54, and its record run, e075e89; check-return-gate, 7388361 | missed on that RTL; the testbench was locked, and 480 more runs of its own tests caught no survivor. The mended RTL's draw passes (below), and the 'tool:' row is gone |
 | release 1.1: power breakdown by level and class | release 1.0's final layouts, with the top | not made; on run r12's final layouts: top 6.20, extractor 12.57, each slice about 9.97, long wires 0.28 of 58.66 mW | make power-breakdown on run r12, e075e89 | open: release 1.0's rebuild (run r9, da596b0) routed the top and ended its ECO, but had not made its final layout when this was written; in `signoff/pending` |
 | release 1.1 | SIGNOFF PASS at every level under `--release` from a fresh clone, record rewritten | not made; runs/signoff.csv holds run r12's figures (`signoff --record`, e075e89) | -- | open: deferred until the mended RTL is signed off; in `signoff/pending` |
-| mended RTL: faults found at the ports | each case fails before its mend and passes after | the cases of design review rows R20 to R27 fail on c21be5b and pass; R28 (shift hand-off SDCs) shown on the slice's routed database of c21be5b; R29 and R30 (`scale_pick`, `window_margin`) fail on 7f60c18 and pass | bench (`review,short_spectra,request_edges,cut_capture,length_hold`), 10bccfa; `scale_pick,window_margin,window_ring,write_queue`, a3a9590; runs/r13.rst, runs/r15.rst | met on the RTL; the stated scale exception is gone |
+| mended RTL: faults found at the ports | each case fails before its mend and passes after | the cases of design review rows R20 to R27 fail on c21be5b and pass; R28 (shift hand-off SDCs) shown on the slice's routed database of c21be5b; R29 and R30 (`scale_pick`, `window_margin`) fail on 7f60c18 and pass; R31 and R35 (`power_restart`, `window_full`) fail on bcd90a8 and pass | bench (`review,short_spectra,request_edges,cut_capture,length_hold`), 10bccfa; `scale_pick,window_margin,window_ring,write_queue`, a3a9590; `power_restart,window_full`, eabca51; runs/r13.rst, runs/r15.rst, runs/r18.rst | met on the RTL |
 | mended RTL: bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | bench 15 of 15 items at every level; coverage slice 99.6% of lines, extractor 100/100, top 99.2% of lines; mutants slice 26 and 18, extractor 28 and 19, top 26 and 16 | CI on clean clones of d66de60, 85b14ad, 116b7de and 64adeba, the same figures (runs/r15.rst, runs/r17.rst) | met |
 | mended RTL: starting utilization | 54% and 55%, within 0.5 points | slice 54.13%, extractor 54.99% | run r15's floorplans, c78d1ee | met |
 | first mends (RTL of 10bccfa): extractor sign-off | SIGNOFF PASS under `--release` | PASS, 28 checks, against the record of a whole `--record` run on the same layout. Setup +0.04 ps (SS), hold +9.99 ps (FF), clock slew at TT 51.0 ps, port skew 26.8 ps, power 7.44 mW | run r14: r13's layout with the slew stage's clock mends, `signoff --release` started at 787de7b (runs/r14.rst) | met on that RTL, which the mends of rows R29 and R30 have changed since |
-| current RTL: extractor sign-off | SIGNOFF PASS under `--release` | PASS, 29 checks, against the record of a whole `--record` run on the same layout (runs/signoff.csv). Setup +29.44 ps (SS), hold +8.59 ps (FF), clock slew at TT 38.1 ps, port skew 33.2 ps, drop 0.32%, power 7.32 mW | run r17, c78d1ee with the flow of 116b7de, from an empty build (runs/r17.rst) | met on run r17's layout; the ECO change of 859563c lays the partition out again from its ECO at the next make |
-| current RTL: slice sign-off | SIGNOFF PASS under `--release` | not made. Run r15's slice failed port skew (136.0 ps at SS, under a clone of the read gate) and hold at SS (-4.8 ps). Run r17 routed it again with the clone mended: +13.1 ps at global route, and +40.5 ps at SS and +6.4 ps of hold at FF after the ECO's setup and hold rounds; its shift round, slew stage and final stage were still running | run r17, c78d1ee with the flow of 116b7de (runs/r17.rst) | open: in `signoff/pending` |
+| RTL of c78d1ee: extractor sign-off | SIGNOFF PASS under `--release` | PASS, 29 checks, against the record of a whole `--record` run on the same layout (runs/signoff.csv). Setup +29.44 ps (SS), hold +8.59 ps (FF), clock slew at TT 38.1 ps, port skew 33.2 ps, drop 0.32%, power 7.32 mW | run r17, c78d1ee with the flow of 116b7de, from an empty build (runs/r17.rst) | met on that RTL, which 74237be has changed since |
+| current RTL: partition sign-off | SIGNOFF PASS under `--release` | not made. Run r18 lays both partitions out from synthesis (runs/r18.rst). On the RTL of c78d1ee, run r15's slice failed port skew (136.0 ps at SS, under a clone of the read gate) and hold at SS (-4.8 ps), and run r17 routed it again with the clone mended (+40.5 ps at SS and +6.4 ps of hold at FF after the ECO's setup and hold rounds) but did not sign it off | runs r17 and r18 | open: in `signoff/pending` |
 | current RTL: top, flat timing, own checks, hand-off | SIGNOFF PASS under `--release`, every own check | not made. Run r17 routed the top against the partitions' routed views: +3.7 ps at global route (SS), overflow 0. On the first mends' RTL (10bccfa) the top missed setup by 9.8 ps at SS in run r13 | runs r13 and r17 | open: its ECO waits for the slice's final views; in `signoff/pending` |
 
 The rows above the release 1.1 rows are release 1.0's, and no `signoff`
@@ -145,22 +149,18 @@ those layouts. The hand-off views (`make handoff`) come from that build.
 Open:
 
 * The mended RTL. Its faults and their cases are in the design review (rows
-  R20 to R30), runs/r13.rst and runs/r15.rst, and every case passes in the
-  testbench. Its layouts are not signed off: run r15's extractor passed
-  under `--release`, its slice failed port skew and hold at SS through a
-  clock gate clone, and run r16 lays both partitions out again from the
-  clock tree. runs/signoff.csv holds the extractor's figures from run r15,
-  the slice's from run r14 (the first mends' RTL) and the top's from run
-  r12, and the last two must be written again from the new layouts before
-  a `--release` run of those levels can pass. Runs r13 and r14 were made
-  in a working build brought forward commit by commit (runs/r14.rst says
-  which files were put right by hand there), and runs r15 and r16 in a
-  clone from an empty build.
-* Design review row R31: when a block's first spectrum is cut, the channels
-  that it does not reach restart their accumulators only at the next
-  block, so their pick adds the previous block's power, and after power-up
-  it rests on file contents that were never written. The specification
-  states the restart at ``s mod 32 = 0``, and no mend has been made.
+  R20 to R42), runs/r13.rst, runs/r15.rst and runs/r18.rst, and every case
+  passes in the testbench. Its layouts are not signed off: run r18 lays
+  every level out from the synthesis of the RTL with the mends of rows R31
+  and R35 (runs/r18.rst). runs/signoff.csv holds run r17's extractor
+  figures (RTL of c78d1ee), run r14's slice figures (RTL of 10bccfa) and
+  run r12's top figures, and each must be written again from the new
+  layouts by a `--record` run before a `--release` run of that level can
+  pass.
+* Design review row R42: a trigger that waits in the extractor's queue
+  while 255 capture requests are made sees its epoch come round again, and
+  its beats are then read from the new capture. Clearing the epoch of
+  queued triggers at a request is not made.
 * The top's eight scan chains of 250 hold 2,000 registers, and the top has
   1,998 at run r13's synthesis (10bccfa), so a third added top register needs a
   ninth chain and two more scan ports.

@@ -9,9 +9,13 @@ module return_wrap (
     input  wire         rst_n,
     input  wire [511:0] rt_data,
     input  wire [63:0]  rt_scale,
+    input  wire [7:0]   count_low,
+    input  wire [1:0]   epoch_low,
     input  wire         flight_valid,
     input  wire         flight_zero,
     input  wire         flight_user,
+    input  wire         flight_near_edge,
+    input  wire [1:0]   flight_count_low,
     input  wire         flight_last,
     input  wire [1:0]   flight_slice,
     input  wire [1:0]   flight_depth,
@@ -22,6 +26,7 @@ module return_wrap (
     output wire [1:0]   record_depth,
     output wire         record_zero,
     output wire         record_user,
+    output wire         record_stale,
     output wire         record_last,
     output wire         busy
 );

@@ -41,7 +41,11 @@ every level again from an empty build: its extractor's row is its whole
 ``signoff`` run (``--record``), its slice's the flow's own figures after
 the ECO's setup round (SS) and hold round (FF), since the rest of its ECO
 was still running, and its top's the flow's own
-figures at global route, since the top's ECO waits for the slice. Areas are in um2, macros and
+figures at global route, since the top's ECO waits for the slice. Run r18
+laid the RTL with the mends of rows R31 and R35 out the same way: its
+extractor's row is its whole ``signoff`` run, its slice's the flow's own
+figures after every ECO round (setup at SS, hold at FF in shift mode), and
+its top's the flow's own figures at global route. Areas are in um2, macros and
 partitions excluded. The commit is that of the
 RTL, then of the flow where they differ.
 
@@ -88,6 +92,9 @@ r16 tbc_extract c78d1ee/85b14ad global route  +32.8    0        +6.4      0     
 r17 tbc_slice   c78d1ee/116b7de ECO, running  +40.5    0        +6.4      0        --  --
 r17 tbc_extract c78d1ee/116b7de GDS and ECO   +29.4    0        +8.6      0        0   4,042
 r17 tbc_top     c78d1ee/116b7de global route  +3.7     0        +22.2     0        --  --
+r18 tbc_slice   32ae448/859563c ECO           +9.6     0        +7.4      0        --  --
+r18 tbc_extract 74237be/859563c GDS and ECO   +25.7    0        +7.1      0        0   4,063
+r18 tbc_top     74237be/859563c global route  -172.1   -33,495  +14.2     0        --  --
 === =========== =============== ============= ======== ======== ========= ======== === =====
 
 Records:
@@ -130,6 +137,9 @@ Records:
 * ``r17.rst``: every level again from an empty build, the top laid out
   beside the partitions' ECO against their routed views (pictures in
   ``r17/``).
+* ``r18.rst``: the power sum's restart and the window of full spectra,
+  their cases and review, every level laid out again, the extractor signed
+  off (picture in ``r18/``).
 * ``bench.rst``: the testbench and mutant runs of ``signoff``.
 
 The picture ``tbc_top_final.png`` is the top of run r7,

@@ -6,19 +6,19 @@ tbc_extract,bench_idle_start_ns,22378
 tbc_extract,bench_ingest_rate,1
 tbc_extract,bench_lane_rate,1
 tbc_extract,bench_round_trip_cycles,9
-tbc_extract,cell_area_um2,4041.91
+tbc_extract,cell_area_um2,4062.51
 tbc_extract,core_area_um2,7181.1
 tbc_extract,die_area_um2,7599.14
-tbc_extract,excepted_endpoints,9878
+tbc_extract,excepted_endpoints,9980
 tbc_extract,exceptions,3
-tbc_extract,hold_slack_ns,0.008594
+tbc_extract,hold_slack_ns,0.007089
 tbc_extract,multicycles,19
 tbc_extract,period_ns,1
-tbc_extract,power_mw,7.31941
-tbc_extract,setup_slack_ns,0.029438
-tbc_extract,synth_cells,25034
-tbc_extract,timed_endpoints,25543
-tbc_extract,wire_length_um,177768
+tbc_extract,power_mw,7.64515
+tbc_extract,setup_slack_ns,0.025681
+tbc_extract,synth_cells,25195
+tbc_extract,timed_endpoints,25798
+tbc_extract,wire_length_um,178937
 tbc_slice,bench_full_end_ns,19075
 tbc_slice,bench_full_start_ns,10883
 tbc_slice,bench_idle_end_ns,26474

@@ -54,10 +54,13 @@ and hold at SS, through a copy of a clock gate that the tree builder made
 and hung far from its registers. With that mended, run r17 laid every
 level out again from an empty build (runs/r17.rst), and its extractor gave
 SIGNOFF PASS under `--release` on the RTL of c78d1ee. The mends of rows R31
-and R35 (32ae448, 74237be) changed both partitions again, and run r18 lays
-every level out from their synthesis (runs/r18.rst), so **the current
-RTL's layouts are not signed off yet**. Release 1.1 (power recovery)
-waits for it.
+and R35 (32ae448, 74237be) changed both partitions again, and run r18 laid
+every level out from their synthesis (runs/r18.rst). Its extractor gave
+SIGNOFF PASS under `--release`, its slice's ECO met every round but its
+final layout and sign-off were not made when this was written, and its top
+missed setup by 172 ps at global route on its one reset distribution
+register, so **the current RTL's layouts are not signed off yet**. Release
+1.1 (power recovery) waits for it.
 
 The table below gives release 1.0's figures (894349a), then release 1.1's
 power candidate (run r12, laid out from the RTL before the mends), then the
@@ -118,12 +121,13 @@ those figures are estimates.
 | release 1.1: power breakdown by level and class | release 1.0's final layouts, with the top | not made; on run r12's final layouts: top 6.20, extractor 12.57, each slice about 9.97, long wires 0.28 of 58.66 mW | make power-breakdown on run r12, e075e89 | open: release 1.0's rebuild (run r9, da596b0) routed the top and ended its ECO, but had not made its final layout when this was written; in `signoff/pending` |
 | release 1.1 | SIGNOFF PASS at every level under `--release` from a fresh clone, record rewritten | not made; runs/signoff.csv holds run r12's figures (`signoff --record`, e075e89) | -- | open: deferred until the mended RTL is signed off; in `signoff/pending` |
 | mended RTL: faults found at the ports | each case fails before its mend and passes after | the cases of design review rows R20 to R27 fail on c21be5b and pass; R28 (shift hand-off SDCs) shown on the slice's routed database of c21be5b; R29 and R30 (`scale_pick`, `window_margin`) fail on 7f60c18 and pass; R31 and R35 (`power_restart`, `window_full`) fail on bcd90a8 and pass | bench (`review,short_spectra,request_edges,cut_capture,length_hold`), 10bccfa; `scale_pick,window_margin,window_ring,write_queue`, a3a9590; `power_restart,window_full`, eabca51; runs/r13.rst, runs/r15.rst, runs/r18.rst | met on the RTL |
-| mended RTL: bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | bench 15 of 15 items at every level; coverage slice 99.6% of lines, extractor 100/100, top 99.2% of lines; mutants slice 26 and 18, extractor 28 and 19, top 26 and 16 | CI on clean clones of d66de60, 85b14ad, 116b7de and 64adeba, the same figures (runs/r15.rst, runs/r17.rst) | met |
-| mended RTL: starting utilization | 54% and 55%, within 0.5 points | slice 54.13%, extractor 54.99% | run r15's floorplans, c78d1ee | met |
+| mended RTL: bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | bench 15 of 15 items at every level; coverage slice 99.6/99.6%, extractor 100/100%, top 99.3/99.1% (lines/branches); mutants slice 27 and 18, extractor 27 and 19, top 26 and 16 | CI on a clean clone of d6050a5 (runs/r18.rst) | met |
+| mended RTL: starting utilization | 54% and 55%, within 0.5 points | slice 54.23%, extractor 55.45% | run r18's floorplans, 32ae448 and 74237be | met |
 | first mends (RTL of 10bccfa): extractor sign-off | SIGNOFF PASS under `--release` | PASS, 28 checks, against the record of a whole `--record` run on the same layout. Setup +0.04 ps (SS), hold +9.99 ps (FF), clock slew at TT 51.0 ps, port skew 26.8 ps, power 7.44 mW | run r14: r13's layout with the slew stage's clock mends, `signoff --release` started at 787de7b (runs/r14.rst) | met on that RTL, which the mends of rows R29 and R30 have changed since |
 | RTL of c78d1ee: extractor sign-off | SIGNOFF PASS under `--release` | PASS, 29 checks, against the record of a whole `--record` run on the same layout (runs/signoff.csv). Setup +29.44 ps (SS), hold +8.59 ps (FF), clock slew at TT 38.1 ps, port skew 33.2 ps, drop 0.32%, power 7.32 mW | run r17, c78d1ee with the flow of 116b7de, from an empty build (runs/r17.rst) | met on that RTL, which 74237be has changed since |
-| current RTL: partition sign-off | SIGNOFF PASS under `--release` | not made. Run r18 lays both partitions out from synthesis (runs/r18.rst). On the RTL of c78d1ee, run r15's slice failed port skew (136.0 ps at SS, under a clone of the read gate) and hold at SS (-4.8 ps), and run r17 routed it again with the clone mended (+40.5 ps at SS and +6.4 ps of hold at FF after the ECO's setup and hold rounds) but did not sign it off | runs r17 and r18 | open: in `signoff/pending` |
-| current RTL: top, flat timing, own checks, hand-off | SIGNOFF PASS under `--release`, every own check | not made. Run r17 routed the top against the partitions' routed views: +3.7 ps at global route (SS), overflow 0. On the first mends' RTL (10bccfa) the top missed setup by 9.8 ps at SS in run r13 | runs r13 and r17 | open: its ECO waits for the slice's final views; in `signoff/pending` |
+| current RTL: extractor sign-off | SIGNOFF PASS under `--release` | PASS, 29 checks, against the record of a whole `--record` run on the same layout (runs/signoff.csv). Setup +25.68 ps (SS), hold +7.09 ps (FF), clock slew at TT 43.7 ps, port skew 15.5 ps, drop 0.34%, power 7.65 mW | run r18, 74237be with the flow of 859563c (runs/r18.rst) | met |
+| current RTL: slice sign-off | SIGNOFF PASS under `--release` | not made. Run r18's ECO met every round: +9.6 ps at SS, +7.4 ps of hold at FF in shift mode; its slew stage was running when this was written. On the RTL of c78d1ee, run r15's slice failed port skew (136.0 ps at SS, under a clone of the read gate) and hold at SS (-4.8 ps) | runs r15 and r18 | open: in `signoff/pending` |
+| current RTL: top, flat timing, own checks, hand-off | SIGNOFF PASS under `--release`, every own check | not made. Run r18 routed the top against the partitions' routed views: -172.1 ps at global route (SS), every reported path from the one reset distribution register that synthesis leaves, overflow 0 (run r17, on the RTL of c78d1ee: +3.7 ps) | runs r17 and r18 | open: its ECO waits for the slice's final views; in `signoff/pending` |
 
 The rows above the release 1.1 rows are release 1.0's, and no `signoff`
 check failed on its layouts. The release 1.1 rows give where the power job
@@ -152,11 +156,11 @@ Open:
   R20 to R42), runs/r13.rst, runs/r15.rst and runs/r18.rst, and every case
   passes in the testbench. Its layouts are not signed off: run r18 lays
   every level out from the synthesis of the RTL with the mends of rows R31
-  and R35 (runs/r18.rst). runs/signoff.csv holds run r17's extractor
-  figures (RTL of c78d1ee), run r14's slice figures (RTL of 10bccfa) and
-  run r12's top figures, and each must be written again from the new
-  layouts by a `--record` run before a `--release` run of that level can
-  pass.
+  and R35 (runs/r18.rst), and only its extractor is signed off.
+  runs/signoff.csv holds run r18's extractor figures, run r14's slice
+  figures (RTL of 10bccfa) and run r12's top figures, and the last two must
+  be written again from the new layouts by a `--record` run before a
+  `--release` run of those levels can pass.
 * Design review row R42: a trigger that waits in the extractor's queue
   while 255 capture requests are made sees its epoch come round again, and
   its beats are then read from the new capture. Clearing the epoch of

@@ -1727,6 +1727,22 @@ module tbc_tb;
         fail($sformatf("%s: spectrum %0d read, expected %0d", what, kept_beat[b].spectrum, first + b / 4));
   endtask
 
+  // A capture that stops its streams in mid-spectrum once DONE reaches count
+  task automatic capture_paused_at(input int count, input string what);
+    start_capture(8);
+    wait_done(count);
+    ingest_stop_at(next_at_channel(100));
+    settle_done();
+    if (done_now() != count) fail($sformatf("bench: %s count not at %0d", what, count));
+    reg_check(ADDR_DONE);
+  endtask
+
+  task automatic stop_keeping();
+    keep_beats = 0;
+    kept_beat.delete();
+    kept_data.delete();
+  endtask
+
   // The streams pause in mid-spectrum with full spectra, so the writer is
   // in spectrum D, and rules 4 and 5 keep every spectrum from D + 2 - N
   // and from block ((D + 2) >> 5) - 7 on.
@@ -1741,12 +1757,7 @@ module tbc_tb;
     write_entry(0, 0, 251, 0, 37);
     end_page(0, 1);
     ingest_run();
-    start_capture(8);
-    wait_done(39);
-    ingest_stop_at(next_at_channel(100));
-    settle_done();
-    if (done_now() != 39) fail("bench: ring edge count not at 39");
-    reg_check(ADDR_DONE);
+    capture_paused_at(39, "ring edge");
 
     seen = missing_seen;
     seen_beats = beats_seen;
@@ -1761,9 +1772,7 @@ module tbc_tb;
     wait_drain();
     if (missing_seen != seen + 4 * 7) fail("ring edge: spectrum 39 missing after the streams moved");
     check_kept_spectra("ring edge", 10, 39);
-    keep_beats = 0;
-    kept_beat.delete();
-    kept_data.delete();
+    stop_keeping();
     check_counters();
     stop_capture();
 
@@ -1773,12 +1782,7 @@ module tbc_tb;
     set_depths(code);
     write_entry(1, 0, 4, 0, 261);
     end_page(1, 1);
-    start_capture(8);
-    wait_done(317);
-    ingest_stop_at(next_at_channel(100));
-    settle_done();
-    if (done_now() != 317) fail("bench: block edge count not at 317");
-    reg_check(ADDR_DONE);
+    capture_paused_at(317, "block edge");
 
     seen = missing_seen;
     keep_beats = 1;
@@ -1786,9 +1790,7 @@ module tbc_tb;
     wait_drain();
     if (missing_seen != seen + 4 * 8) fail("block edge: expected spectra 56 to 63 missing");
     check_kept_spectra("block edge", 64, 316);
-    keep_beats = 0;
-    kept_beat.delete();
-    kept_data.delete();
+    stop_keeping();
 
     ingest_run();
     check_counters();

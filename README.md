@@ -297,7 +297,13 @@ Open:
   extractor's hold round each stopped twice and ended clean in their third
   session. The branch for a route that ends with violations has not run
   yet. Every session routes the whole level again, so a stop costs about
-  half an hour.
+  half an hour. In run r18 the slice's setup and hold rounds each stopped
+  once, on scan pins whose neighbours no edit had touched, so the cause
+  is not an edit beside the pin, and it is not known (runs/r18.rst).
+* The top's reset distribution. Synthesis merges the twelve reset copies
+  that the RTL gives the top's units and the partitions into one register,
+  which in run r18 was placed above the extractor and missed setup by
+  172.1 ps at global route. Keeping the copies needs a ninth scan chain.
 * `signoff` ran DRC on a draw of windows (358 of the top's 1,786, 66 of
   the slice's 330, 36 of the extractor's 90); the other windows were not
   checked.

@@ -80,7 +80,9 @@ again and fails on its bad case. The extractor's mutant draw left a
 survivor in the second look (``epoch_before`` bit 0 stuck at 0), since its
 runs had no short spectra; they now take ``window_margin`` and
 ``window_ring`` (d6050a5). A clean clone of d6050a5 passed all 12 parts in
-1,788 s, at nice 15 beside both partitions' layout.
+1,788 s, at nice 15 beside both partitions' layout, and one of 04da3ff (the
+bench's window_full folded into two tasks) in 1,222 s, with the same
+figures.
 
 ====================== ============== ============== ==============
 draw                   slice          extractor      top

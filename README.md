@@ -126,8 +126,8 @@ those figures are estimates.
 | first mends (RTL of 10bccfa): extractor sign-off | SIGNOFF PASS under `--release` | PASS, 28 checks, against the record of a whole `--record` run on the same layout. Setup +0.04 ps (SS), hold +9.99 ps (FF), clock slew at TT 51.0 ps, port skew 26.8 ps, power 7.44 mW | run r14: r13's layout with the slew stage's clock mends, `signoff --release` started at 787de7b (runs/r14.rst) | met on that RTL, which the mends of rows R29 and R30 have changed since |
 | RTL of c78d1ee: extractor sign-off | SIGNOFF PASS under `--release` | PASS, 29 checks, against the record of a whole `--record` run on the same layout (runs/signoff.csv). Setup +29.44 ps (SS), hold +8.59 ps (FF), clock slew at TT 38.1 ps, port skew 33.2 ps, drop 0.32%, power 7.32 mW | run r17, c78d1ee with the flow of 116b7de, from an empty build (runs/r17.rst) | met on that RTL, which 74237be has changed since |
 | current RTL: extractor sign-off | SIGNOFF PASS under `--release` | PASS, 29 checks, against the record of a whole `--record` run on the same layout (runs/signoff.csv). Setup +25.68 ps (SS), hold +7.09 ps (FF), clock slew at TT 43.7 ps, port skew 15.5 ps, drop 0.34%, power 7.65 mW | run r18, 74237be with the flow of 859563c (runs/r18.rst) | met |
-| current RTL: slice sign-off | SIGNOFF PASS under `--release` | not made. Run r18's ECO met every round: +9.6 ps at SS, +7.4 ps of hold at FF in shift mode; its slew stage was running when this was written. On the RTL of c78d1ee, run r15's slice failed port skew (136.0 ps at SS, under a clone of the read gate) and hold at SS (-4.8 ps) | runs r15 and r18 | open: in `signoff/pending` |
-| current RTL: top, flat timing, own checks, hand-off | SIGNOFF PASS under `--release`, every own check | not made. Run r18 routed the top against the partitions' routed views: -172.1 ps at global route (SS), every reported path from the one reset distribution register that synthesis leaves, overflow 0 (run r17, on the RTL of c78d1ee: +3.7 ps) | runs r17 and r18 | open: its ECO waits for the slice's final views; in `signoff/pending` |
+| current RTL: slice sign-off | SIGNOFF PASS under `--release` | not made. Run r18's ECO met every round: +9.6 ps at SS, +7.4 ps of hold at FF in shift mode; its slew stage was running when this was written. On the RTL of c78d1ee, run r15's slice failed port skew (136.0 ps at SS, under a clone of the read gate) and hold at SS (-4.8 ps) | run r18, 32ae448 with the flow of 859563c; run r15, c78d1ee with the flow of 7f5fa5f | open: final layout and sign-off not made; in `signoff/pending` |
+| current RTL: top, flat timing, own checks, hand-off | SIGNOFF PASS under `--release`, every own check | not made. Run r18 routed the top against the partitions' routed views: -172.1 ps at global route (SS), every reported path from the one reset distribution register that synthesis leaves, overflow 0 (run r17, on the RTL of c78d1ee: +3.7 ps) | run r18, 74237be with the flow of 859563c; run r17, c78d1ee with the flow of 116b7de | open: setup missed by 172.1 ps at global route, and the ECO waits for the slice's final views; in `signoff/pending` |
 
 The rows above the release 1.1 rows are release 1.0's, and no `signoff`
 check failed on its layouts. The release 1.1 rows give where the power job

@@ -1737,6 +1737,14 @@ module tbc_tb;
     reg_check(ADDR_DONE);
   endtask
 
+  // Missing beats since seen, four slices a spectrum, and the spectra read
+  task automatic check_edge(input string what, input longint seen, input int missing,
+                            input int first, input int last);
+    if (missing_seen != seen + 4 * missing)
+      fail($sformatf("%s: %0d beats missing, expected %0d spectra", what, missing_seen - seen, missing));
+    check_kept_spectra(what, first, last);
+  endtask
+
   task automatic stop_keeping();
     keep_beats = 0;
     kept_beat.delete();
@@ -1765,13 +1773,11 @@ module tbc_tb;
     send_trigger(3, 0);
     while (beats_seen < seen_beats + 4 * 36) @(negedge clk);
     expect_output_stalled(600);
-    if (missing_seen != seen + 4 * 7) fail("ring edge: expected spectra 3 to 9 missing");
-    check_kept_spectra("ring edge", 10, 38);
+    check_edge("ring edge", seen, 7, 10, 38);
 
     ingest_run();
     wait_drain();
-    if (missing_seen != seen + 4 * 7) fail("ring edge: spectrum 39 missing after the streams moved");
-    check_kept_spectra("ring edge", 10, 39);
+    check_edge("ring edge, streams moving", seen, 7, 10, 39);
     stop_keeping();
     check_counters();
     stop_capture();
@@ -1788,8 +1794,7 @@ module tbc_tb;
     keep_beats = 1;
     send_trigger(56, 1);
     wait_drain();
-    if (missing_seen != seen + 4 * 8) fail("block edge: expected spectra 56 to 63 missing");
-    check_kept_spectra("block edge", 64, 316);
+    check_edge("block edge", seen, 8, 64, 316);
     stop_keeping();
 
     ingest_run();

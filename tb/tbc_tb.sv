@@ -2562,10 +2562,14 @@ module tbc_tb;
 
   // Every read beat since keep_beats was set must give the same I and Q on
   // every input.
-  task automatic check_kept_samples(input string what, input int beats, input int want_i,
-                                    input int want_q);
+  // A trigger on page from count, whose beats must all read (want_i, want_q)
+  task automatic read_samples(input string what, input int count, input int page, input int beats,
+                              input int want_i, input int want_q);
     int out_i;
     int out_q;
+    keep_beats = 1;
+    send_trigger(count, page);
+    wait_drain();
     if (kept_beat.size() != beats)
       fail($sformatf("%s: %0d beats read, expected %0d", what, kept_beat.size(), beats));
     foreach (kept_beat[b])
@@ -2618,10 +2622,7 @@ module tbc_tb;
     cut_spectrum(32, 40);
     wait_done(66);
     check_model_scale("input A", 36, 47, 5);
-    keep_beats = 1;
-    send_trigger(64, 0);
-    wait_drain();
-    check_kept_samples("input A", 12 * 2 * 4, 362, -362);
+    read_samples("input A", 64, 0, 12 * 2 * 4, 362, -362);
 
     // The last spectrum of this capture is full scale on channels 36 to 47,
     // so a sum of the next capture that does not restart picks scale 0 or 1.
@@ -2649,10 +2650,7 @@ module tbc_tb;
     if (m.current().first_input[0] - 1 != k) fail("bench: input B capture did not start at the cut spectrum");
     wait_done(34);
     check_model_scale("input B", 36, 47, 2);
-    keep_beats = 1;
-    send_trigger(32, 0);
-    wait_drain();
-    check_kept_samples("input B", 12 * 2 * 4, 3072, -1024);
+    read_samples("input B", 32, 0, 12 * 2 * 4, 3072, -1024);
 
     // The same capture, at initial scale 15, runs 40 spectra of (30, -20)
     // on channels 200 to 203, whose words then hold scale 2.
@@ -2668,10 +2666,7 @@ module tbc_tb;
     for (int s = 0; s < 32; s++) cut_spectrum(s, 100);
     wait_done(34);
     check_model_scale("input C", 200, 203, 15);
-    keep_beats = 1;
-    send_trigger(32, 1);
-    wait_drain();
-    check_kept_samples("input C", 4 * 2 * 4, 11, 124);
+    read_samples("input C", 32, 1, 4 * 2 * 4, 11, 124);
 
     stop_capture();
     clear_checked();

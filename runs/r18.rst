@@ -82,7 +82,8 @@ runs had no short spectra; they now take ``window_margin`` and
 ``window_ring`` (d6050a5). A clean clone of d6050a5 passed all 12 parts in
 1,788 s, at nice 15 beside both partitions' layout, and one of 04da3ff (the
 bench's window_full folded into two tasks) in 1,222 s, with the same
-figures.
+figures. After the two tests' last repeated lines were folded too, a clean
+clone of ac31506 passed all 12 parts in 1,180 s with the same figures.
 
 ====================== ============== ============== ==============
 draw                   slice          extractor      top

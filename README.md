@@ -121,7 +121,7 @@ those figures are estimates.
 | release 1.1: power breakdown by level and class | release 1.0's final layouts, with the top | not made; on run r12's final layouts: top 6.20, extractor 12.57, each slice about 9.97, long wires 0.28 of 58.66 mW | make power-breakdown on run r12, e075e89 | open: release 1.0's rebuild (run r9, da596b0) routed the top and ended its ECO, but had not made its final layout when this was written; in `signoff/pending` |
 | release 1.1 | SIGNOFF PASS at every level under `--release` from a fresh clone, record rewritten | not made; runs/signoff.csv holds run r12's figures (`signoff --record`, e075e89) | -- | open: deferred until the mended RTL is signed off; in `signoff/pending` |
 | mended RTL: faults found at the ports | each case fails before its mend and passes after | the cases of design review rows R20 to R27 fail on c21be5b and pass; R28 (shift hand-off SDCs) shown on the slice's routed database of c21be5b; R29 and R30 (`scale_pick`, `window_margin`) fail on 7f60c18 and pass; R31 and R35 (`power_restart`, `window_full`) fail on bcd90a8 and pass | bench (`review,short_spectra,request_edges,cut_capture,length_hold`), 10bccfa; `scale_pick,window_margin,window_ring,write_queue`, a3a9590; `power_restart,window_full`, eabca51; runs/r13.rst, runs/r15.rst, runs/r18.rst | met on the RTL |
-| mended RTL: bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | bench 15 of 15 items at every level; coverage slice 99.6/99.6%, extractor 100/100%, top 99.3/99.1% (lines/branches); mutants slice 27 and 18, extractor 27 and 19, top 26 and 16 | CI on clean clones of d6050a5 and 04da3ff, the same figures (runs/r18.rst) | met |
+| mended RTL: bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | bench 15 of 15 items at every level; coverage slice 99.6/99.6%, extractor 100/100%, top 99.3/99.1% (lines/branches); mutants slice 27 and 18, extractor 27 and 19, top 26 and 16 | CI on clean clones of d6050a5, 04da3ff and ac31506, the same figures (runs/r18.rst) | met |
 | mended RTL: starting utilization | 54% and 55%, within 0.5 points | slice 54.23%, extractor 55.45% | run r18's floorplans, 32ae448 and 74237be | met |
 | first mends (RTL of 10bccfa): extractor sign-off | SIGNOFF PASS under `--release` | PASS, 28 checks, against the record of a whole `--record` run on the same layout. Setup +0.04 ps (SS), hold +9.99 ps (FF), clock slew at TT 51.0 ps, port skew 26.8 ps, power 7.44 mW | run r14: r13's layout with the slew stage's clock mends, `signoff --release` started at 787de7b (runs/r14.rst) | met on that RTL, which the mends of rows R29 and R30 have changed since |
 | RTL of c78d1ee: extractor sign-off | SIGNOFF PASS under `--release` | PASS, 29 checks, against the record of a whole `--record` run on the same layout (runs/signoff.csv). Setup +29.44 ps (SS), hold +8.59 ps (FF), clock slew at TT 38.1 ps, port skew 33.2 ps, drop 0.32%, power 7.32 mW | run r17, c78d1ee with the flow of 116b7de, from an empty build (runs/r17.rst) | met on that RTL, which 74237be has changed since |

@@ -74,7 +74,7 @@
       "+test=registers",
       "+test=resets +seed=1",
       "+test=resets +seed=2 +verilator+rand+reset+2",
-      "+test=review,short_spectra,request_edges,cut_capture,length_hold,window_full,window_margin,window_ring"
+      "+test=review,short_spectra,request_edges,cut_capture,length_hold,window_full,window_margin,window_ring,epoch_round"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_extract"

@@ -72,7 +72,7 @@
       "+test=registers",
       "+test=resets +seed=1",
       "+test=resets +seed=2 +verilator+rand+reset+2",
-      "+test=review,short_spectra,request_edges,cut_capture,length_hold,scale_pick,window_margin,window_ring,write_queue,window_full,power_restart"
+      "+test=review,short_spectra,request_edges,cut_capture,length_hold,scale_pick,window_margin,window_ring,write_queue,window_full,power_restart,epoch_round"
     ],
     "timescale": "1ns/1ps"
   },

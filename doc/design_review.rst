@@ -19,7 +19,7 @@ Row R35 was found by a case run at the ports against the window of R30's
 fix, and rows R36 to R42 came out of a review of the mends of R31 and R35,
 again given only the requirements and the revised specification. The
 specification and the interface specification carry every fix, and the fix
-column says where. Row R42 has no fix yet.
+column says where.
 
 The table was made by reading the plan, and the last column names the
 testbench or flow run that shows each case. Every testbench run named here
@@ -505,7 +505,8 @@ read from the router's congestion map in run r4.
        has come round to E again, so the trigger's beats are read from the
        new capture as valid data.
      - low
-     - None yet. Clearing the epoch of queued triggers at a capture
-       request, as the top does for those at its skid buffer, is a change
-       of its own and stands open in the README.
-     - none yet
+     - The extractor sets the epoch of every trigger and beat that it
+       holds ahead of the read to 0 in the cycle after each change of the
+       epoch at its port, so rule 1 finds it missing however often the
+       epoch comes round (specification, section The window check).
+     - ``test=epoch_round``

@@ -251,14 +251,20 @@ The window check
 A trigger belongs to the capture that is running, or that ran last, when it
 is accepted at the ``trig_`` handshake. Captures are numbered by an 8-bit
 epoch that counts capture requests since the core reset, from 1 to 255 and
-then 1 again. Epoch 0 means that no capture was requested.
+then 1 again. Epoch 0 means that no capture was requested. A trigger keeps
+the epoch that it was accepted in only until the next capture request: the
+extractor sets the epoch of every trigger that it holds to 0 in the cycle
+after each change of the epoch at its port, so an epoch that comes round
+never makes an earlier capture's trigger current again.
 For each beat of spectrum ``s`` of slice ``n`` the extractor takes the slice's
 count ``D = st_done`` and wrap bit as they stand at its port in cycle -5, with
 cycle 0 the cycle after the beat leaves the head of the check (for a read,
 the cycle of ``rqN_valid``, section Pipeline and latencies), and decides in
 this order:
 
-1. Missing if the trigger's epoch is 0 or differs from the current epoch.
+1. Missing if the trigger's epoch is 0 or differs from the current epoch,
+   which is the case for every trigger accepted before the last capture
+   request.
 2. Not complete if ``s - D`` (modulo 2^32, as a signed number) is 0 or more.
    The beat then waits while the capture is still running, and is missing
    once it has stopped.

@@ -2811,6 +2811,39 @@ module tbc_tb;
     table_write_cuts();
   endtask
 
+  // Triggers held in the block while 255 capture requests bring the epoch
+  // round to their own (design review R42). Every beat of theirs not issued
+  // before the first request goes out missing, also once the 255th request's
+  // capture holds their spectra.
+  task automatic test_epoch_round();
+    watchdog_cycles = 200000;
+    write_entry(0, 0, 92, 0, 30);
+    end_page(0, 1);
+    ingest_run();
+    wait_cycles(300);
+    start_capture(15);
+    wait_done(40);
+    stop_capture();
+    ready_mode = 2;
+    for (int i = 0; i < 6; i++) send_trigger(4, 0);
+    while (trigger_queue.size() > 0 || trig_tvalid) @(negedge clk);
+    ingest_stop_at(next_at_channel(20));
+    for (int r = 0; r < 254; r++) begin
+      set_ctrl(1, 15);
+      wait_cycles(10 + random_below(41));
+      set_ctrl(0, 15);
+      wait_capture_end();
+    end
+    reg_check(ADDR_EPOCH);
+    if (m.epoch != 255) fail("bench: the requests did not bring the epoch to 255");
+    start_capture(7);
+    if (m.epoch != 1) fail("bench: the 255th request did not bring the epoch to 1");
+    wait_done(40);
+    ready_mode = 0;
+    wait_drain();
+    stop_capture();
+  endtask
+
   // Cut spectra
 
   // beat index that a stream reaches the given number of beats after index
@@ -3138,6 +3171,7 @@ module tbc_tb;
         "cut_capture": test_cut_capture();
         "short_spectra": test_short_spectra();
         "request_edges": test_request_edges();
+        "epoch_round": test_epoch_round();
         "length_hold": test_length_hold();
         "scale_pick": test_scale_pick();
         "window_margin": test_window_margin();

@@ -129,6 +129,7 @@ module tbc_extract #(
     wire fifo_released;
     wire beat_valid;
     wire table_enable;
+    wire epoch_changed;
 
     // Port register of the table request. It opens the control gate, so it
     // runs on the free clock: a gate sits near the root of the tree and can't
@@ -145,7 +146,8 @@ module tbc_extract #(
 
     tbc_clock_gate u_gate_control (
         .clk         (clk),
-        .enable      (!reset_n | queue_accepted | table_request | walker_busy | address_busy | window_busy),
+        .enable      (!reset_n | queue_accepted | table_request | walker_busy | address_busy | window_busy
+                      | epoch_changed),
         .test_enable (test_enable),
         .gated_clk   (control_clk)
     );
@@ -185,6 +187,7 @@ module tbc_extract #(
         .trg_ready  (trg_ready),
         .trg_data   (trg_data),
         .trg_epoch  (trg_epoch),
+        .epoch_changed (epoch_changed),
         .accepted   (queue_accepted),
         .head_valid (queue_valid),
         .head_count (head_count),
@@ -281,6 +284,7 @@ module tbc_extract #(
         .entry_prefix      (entry_prefix),
         .trigger_count     (head_count),
         .trigger_epoch     (head_epoch),
+        .epoch_changed     (epoch_changed),
         .items_taken       (items_taken),
         .advance           (advance),
         .beat_valid        (sequence_valid),
@@ -315,6 +319,7 @@ module tbc_extract #(
         .st_wrapped       ({st3_wrapped, st2_wrapped, st1_wrapped, st0_wrapped}),
         .cfg_ring_spectra (cfg_ring_spectra),
         .cfg_epoch        (cfg_epoch),
+        .epoch_changed    (epoch_changed),
         .cfg_running      (cfg_running),
         .advance          (advance),
         .beat_valid       (sequence_valid),
@@ -415,6 +420,7 @@ module tbc_extract #(
         .rt_scale      ({rt3_scale, rt2_scale, rt1_scale, rt0_scale}),
         .count_low     ({st3_done[1:0], st2_done[1:0], st1_done[1:0], st0_done[1:0]}),
         .epoch_low     (cfg_epoch[1:0]),
+        .epoch_changed (epoch_changed),
         .flight_valid  (flight_valid),
         .flight_zero   (flight_zero),
         .flight_user   (flight_user),

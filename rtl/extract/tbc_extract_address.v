@@ -9,7 +9,9 @@
 // spectrum. The last beat of a trigger is known from the entry's own end flag
 // (entry 63) or from the end token queued behind it. The next spectrum count
 // is incremented ahead in two registered halves, since it is needed only
-// after all four slices of the current spectrum.
+// after all four slices of the current spectrum. Every epoch held here is
+// set to 0 (never valid) in the cycle after a change of the epoch, since
+// all of them belong to triggers accepted before it.
 module tbc_extract_address #(
     parameter SPACING = 1
 ) (
@@ -28,6 +30,7 @@ module tbc_extract_address #(
     input  wire [12:0] entry_prefix,
     input  wire [31:0] trigger_count,
     input  wire [7:0]  trigger_epoch,
+    input  wire        epoch_changed,
     output wire [1:0]  items_taken,
 
     // beats to the window check
@@ -80,7 +83,7 @@ module tbc_extract_address #(
         add_depth <= entry_depth;
         add_length <= entry_length;
         add_prefix <= entry_prefix;
-        add_epoch <= trigger_epoch;
+        add_epoch <= epoch_changed ? 8'd0 : trigger_epoch;
     end
 
     // Partial products over five, five and four bits of B, each cut to the
@@ -116,7 +119,7 @@ module tbc_extract_address #(
         product_depth <= add_depth;
         product_length <= add_length;
         product_prefix <= add_prefix;
-        product_epoch <= add_epoch;
+        product_epoch <= epoch_changed ? 8'd0 : add_epoch;
         product_low <= add_spectrum[17:0] * {13'd0, spectrum_bits[4:0]};
         product_middle <= add_spectrum[12:0] * {8'd0, spectrum_bits[9:5]};
         product_high <= add_spectrum[7:0] * {4'd0, spectrum_bits[13:10]};
@@ -195,9 +198,15 @@ module tbc_extract_address #(
         end
     end
 
+    integer slot;
+
     always @(posedge clk) begin
-        if (product_valid)
-            slots[write_ptr] <= finished;
+        for (slot = 0; slot < 4; slot = slot + 1) begin
+            if (product_valid && write_ptr == slot[1:0])
+                slots[slot] <= epoch_changed ? {finished[ITEM_WIDTH-1:8], 8'd0} : finished;
+            else if (epoch_changed)
+                slots[slot][7:0] <= 8'd0;
+        end
     end
 
     // The window check selects its slice count one cycle ahead with the next
@@ -253,6 +262,8 @@ module tbc_extract_address #(
                 end
             end
         end
+        if (epoch_changed)
+            current_epoch <= 8'd0;
     end
 
     always @(posedge clk) begin

@@ -16,6 +16,7 @@ module tbc_extract_return (
 
     input  wire [7:0]   count_low,
     input  wire [1:0]   epoch_low,
+    output wire         epoch_changed,
 
     // beat description at cycle 4
     input  wire         flight_valid,
@@ -79,6 +80,9 @@ module tbc_extract_return (
     reg [1:0] epoch_before;
     reg [3:0] restart_age;
 
+    // Each capture request moves the epoch up by one (255 to 1 included),
+    // which always changes its low two bits, so restart is high in the
+    // cycle after the one in which the epoch at the port takes a new value.
     wire restart = epoch_sample != epoch_before;
 
     always @(posedge free_clk) begin
@@ -164,5 +168,6 @@ module tbc_extract_return (
     end
 
     assign busy = beat_valid | record_valid;
+    assign epoch_changed = restart;
 
 endmodule

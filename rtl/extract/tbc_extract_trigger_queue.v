@@ -1,6 +1,12 @@
 // Trigger port register and two-entry trigger queue, each trigger kept with
 // the epoch that the top gave it at acceptance
 //
+// A capture request makes every trigger accepted before it stale, however
+// many requests follow, so a queued trigger's epoch is set to 0 (never
+// valid) in the cycle after each change of the epoch. The trigger in the
+// port register was accepted in the cycle of the change or later, and its
+// epoch from the top already tells.
+//
 // The port register and the ready run on the free clock so that they follow
 // the port in every cycle. The ready counts the beat in the port register
 // as a queue entry, so at most two triggers are held at any time and the
@@ -14,6 +20,7 @@ module tbc_extract_trigger_queue (
     output reg         trg_ready,
     input  wire [33:0] trg_data,
     input  wire [7:0]  trg_epoch,
+    input  wire        epoch_changed,
     output reg         accepted,
 
     output wire        head_valid,
@@ -59,13 +66,19 @@ module tbc_extract_trigger_queue (
     end
 
     // slots, data only
+    wire [7:0] slot1_epoch = epoch_changed ? 8'd0 : slot1[41:34];
+
     always @(posedge queue_clk) begin
         if (head_pop && fill == 2'd2)
-            slot0 <= slot1;
+            slot0 <= {slot1_epoch, slot1[33:0]};
         else if (accepted && (fill == 2'd0 || head_pop))
             slot0 <= port_beat;
+        else if (epoch_changed)
+            slot0[41:34] <= 8'd0;
         if (accepted && fill == 2'd1 && !head_pop)
             slot1 <= port_beat;
+        else if (epoch_changed)
+            slot1[41:34] <= 8'd0;
     end
 
     assign head_valid = (fill != 2'd0);

@@ -9,7 +9,9 @@
 // cycle, so a decision is never more than three cycles old. Depth-0 beats
 // are never held. A beat that rules 4 and 5 would refuse from D + 8 but not
 // from D + 2 leaves the head marked as near the edge, with the low bits of
-// its D, for the return stage's second look at the count.
+// its D, for the return stage's second look at the count. The epochs of
+// both stages are set to 0 (never valid) in the cycle after a change of the
+// epoch, so a held beat stays missing however often the epoch comes round.
 module tbc_extract_window (
     input  wire         clk,
     input  wire         rst_n,
@@ -18,6 +20,7 @@ module tbc_extract_window (
     input  wire [3:0]   st_wrapped,
     input  wire [12:0]  cfg_ring_spectra,
     input  wire [7:0]   cfg_epoch,
+    input  wire         epoch_changed,
     input  wire         cfg_running,
 
     // beats from the address unit
@@ -192,6 +195,8 @@ module tbc_extract_window (
             check_wrapped <= wrapped_late[check_slice];
             check_epoch_bad <= (check_epoch == 8'd0) | (check_epoch != epoch);
         end
+        if (epoch_changed)
+            check_epoch <= 8'd0;
     end
 
     wire [1:0] check_decision = decide(check_difference,
@@ -280,6 +285,8 @@ module tbc_extract_window (
             head_near_edge <= again_near_edge;
             head_count_low <= again_difference[1:0] + head_spectrum[1:0];
         end
+        if (epoch_changed)
+            head_epoch <= 8'd0;
     end
 
     assign head_wait = head_valid & head_waits & running_late[2];

@@ -32,6 +32,7 @@ module return_wrap (
 );
 
     wire issue_clk;
+    wire epoch_changed;
 
     tbc_clock_gate u_gate_issue (
         .clk         (clk),

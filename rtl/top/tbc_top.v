@@ -81,27 +81,33 @@ module tbc_top (
         .sync_out (axi_reset_n)
     );
 
-    // Distribution registers of the core reset, a common one and then a copy
-    // for each unit or partition, placed by its unit. They carry the reset
-    // itself, so they take none.
-    reg       control_reset_n;
-    reg [3:0] ingest_reset_n;
-    reg [3:0] slice_reset_n;
-    reg       trigger_reset_n;
-    reg       output_reset_n;
-    reg       extract_reset_n;
+    // Distribution registers of the core reset: a common one and then one
+    // for each group of loads that lie together, the slices' rst_n pins on
+    // their east edges, the stream ports' skid buffers in the west strip, and
+    // the top's own units with the extractor in the east column. Synthesis
+    // would merge the three into one register that reaches across the die,
+    // so each is kept. They carry the reset itself, so they take none.
+    reg slice_reset_n;
+    reg ingest_reset_n;
+    reg unit_reset_n;
 
     always @(posedge clk) begin
         core_reset_n <= core_reset_sync_n;
     end
 
+    (* keep *)
     always @(posedge clk) begin
-        control_reset_n <= core_reset_n;
-        ingest_reset_n <= {4{core_reset_n}};
-        slice_reset_n <= {4{core_reset_n}};
-        trigger_reset_n <= core_reset_n;
-        output_reset_n <= core_reset_n;
-        extract_reset_n <= core_reset_n;
+        slice_reset_n <= core_reset_n;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        ingest_reset_n <= core_reset_n;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        unit_reset_n <= core_reset_n;
     end
 
     // AXI4-Lite clock
@@ -180,7 +186,7 @@ module tbc_top (
         .capture        (capture),
         .initial_scale  (initial_scale),
         .table_low      (table_low),
-        .core_reset_n   (control_reset_n),
+        .core_reset_n   (unit_reset_n),
         .core_request   (core_request),
         .core_ack       (core_ack),
         .core_error     (core_error),
@@ -234,7 +240,7 @@ module tbc_top (
 
     tbc_core_registers u_core_registers (
         .clk           (clk),
-        .rst_n         (control_reset_n),
+        .rst_n         (unit_reset_n),
         .test_enable   (test_enable),
         .sample_enable (edge_enable),
         .core_request  (core_request),
@@ -282,7 +288,7 @@ module tbc_top (
 
     tbc_skid_buffer #(.WIDTH(65)) u_ingest0 (
         .clk         (clk),
-        .rst_n       (ingest_reset_n[0]),
+        .rst_n       (ingest_reset_n),
         .test_enable (test_enable),
         .in_valid    (ch0_tvalid),
         .in_ready    (ch0_tready),
@@ -294,7 +300,7 @@ module tbc_top (
 
     tbc_skid_buffer #(.WIDTH(65)) u_ingest1 (
         .clk         (clk),
-        .rst_n       (ingest_reset_n[1]),
+        .rst_n       (ingest_reset_n),
         .test_enable (test_enable),
         .in_valid    (ch1_tvalid),
         .in_ready    (ch1_tready),
@@ -306,7 +312,7 @@ module tbc_top (
 
     tbc_skid_buffer #(.WIDTH(65)) u_ingest2 (
         .clk         (clk),
-        .rst_n       (ingest_reset_n[2]),
+        .rst_n       (ingest_reset_n),
         .test_enable (test_enable),
         .in_valid    (ch2_tvalid),
         .in_ready    (ch2_tready),
@@ -318,7 +324,7 @@ module tbc_top (
 
     tbc_skid_buffer #(.WIDTH(65)) u_ingest3 (
         .clk         (clk),
-        .rst_n       (ingest_reset_n[3]),
+        .rst_n       (ingest_reset_n),
         .test_enable (test_enable),
         .in_valid    (ch3_tvalid),
         .in_ready    (ch3_tready),
@@ -338,7 +344,7 @@ module tbc_top (
 
     tbc_capture_control u_capture_control (
         .clk           (clk),
-        .rst_n         (control_reset_n),
+        .rst_n         (unit_reset_n),
         .capture       (capture),
         .initial_scale (initial_scale),
         .stream_beat   ({ingest3_valid & ingest3_ready, ingest2_valid & ingest2_ready,
@@ -357,7 +363,7 @@ module tbc_top (
 
     tbc_spectrum_length u_spectrum_length (
         .clk           (clk),
-        .rst_n         (control_reset_n),
+        .rst_n         (unit_reset_n),
         .test_enable   (test_enable),
         .run           (length_run),
         .depth_table   (depth_table),
@@ -398,7 +404,7 @@ module tbc_top (
 
     tbc_slice u_slice0 (
         .clk             (clk),
-        .rst_n           (slice_reset_n[0]),
+        .rst_n           (slice_reset_n),
         .test_mode       (test_mode),
         .scan_en         (scan_en),
         .scan_in         (scan_in[15:0]),
@@ -430,7 +436,7 @@ module tbc_top (
 
     tbc_slice u_slice1 (
         .clk             (clk),
-        .rst_n           (slice_reset_n[1]),
+        .rst_n           (slice_reset_n),
         .test_mode       (test_mode),
         .scan_en         (scan_en),
         .scan_in         (scan_in[31:16]),
@@ -462,7 +468,7 @@ module tbc_top (
 
     tbc_slice u_slice2 (
         .clk             (clk),
-        .rst_n           (slice_reset_n[2]),
+        .rst_n           (slice_reset_n),
         .test_mode       (test_mode),
         .scan_en         (scan_en),
         .scan_in         (scan_in[47:32]),
@@ -494,7 +500,7 @@ module tbc_top (
 
     tbc_slice u_slice3 (
         .clk             (clk),
-        .rst_n           (slice_reset_n[3]),
+        .rst_n           (slice_reset_n),
         .test_mode       (test_mode),
         .scan_en         (scan_en),
         .scan_in         (scan_in[63:48]),
@@ -537,7 +543,7 @@ module tbc_top (
 
     tbc_skid_buffer #(.WIDTH(34)) u_trigger (
         .clk         (clk),
-        .rst_n       (trigger_reset_n),
+        .rst_n       (unit_reset_n),
         .test_enable (test_enable),
         .in_valid    (trig_tvalid),
         .in_ready    (trig_tready),
@@ -557,7 +563,7 @@ module tbc_top (
     reg trigger_pass_q;
 
     always @(posedge clk) begin
-        if (!trigger_reset_n) begin
+        if (!unit_reset_n) begin
             length_run_d1 <= 1'b0;
             length_run_d2 <= 1'b0;
             trigger_pass_q <= 1'b0;
@@ -583,7 +589,7 @@ module tbc_top (
     assign trigger_stale = arm || triggers_stale != 2'd0;
 
     always @(posedge clk) begin
-        if (!trigger_reset_n)
+        if (!unit_reset_n)
             triggers_stale <= 2'd0;
         else if (arm)
             triggers_stale <= triggers_held[1:0] - {1'b0, trigger_leaves};
@@ -593,7 +599,7 @@ module tbc_top (
 
     tbc_skid_buffer #(.WIDTH(130), .RESET_WIDTH(2), .READY_LATENCY(1), .MARK_BIT(128)) u_output (
         .clk         (clk),
-        .rst_n       (output_reset_n),
+        .rst_n       (unit_reset_n),
         .test_enable (test_enable),
         .in_valid    (result_valid),
         .in_ready    (result_ready),
@@ -625,7 +631,7 @@ module tbc_top (
     // extractor
     tbc_extract u_extract (
         .clk               (clk),
-        .rst_n             (extract_reset_n),
+        .rst_n             (unit_reset_n),
         .test_mode         (test_mode),
         .scan_en           (scan_en),
         .scan_in           (scan_in[83:64]),

@@ -181,9 +181,9 @@ older than the window go out as missing. At B = 8,192 the window covers 29
 complete spectra (7.4 us) behind the count. At any B it covers at most 222 to
 253 complete spectra, depending on the position within a block, because the
 scale memories hold eight blocks of 32 spectra. The six oldest spectra of
-the window are read only while the count stands still around the read, which
-with full spectra is true except in the few cycles around a completion. With
-spectra cut short, expect them to go out as missing.
+the window go out as missing only when two spectra complete within a few
+cycles of the read, which only spectra of about eight beats or fewer can do;
+full spectra always get the whole window.
 
 Scan
 ----

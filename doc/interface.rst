@@ -147,9 +147,10 @@ table write against the table walk                   the walker reads each entry
 depth write while the capture is busy                SLVERR, no effect
 depth write while no capture is busy                 takes effect at once in the top and all slices
 trigger on a spectrum that is not complete yet       the trigger waits there while the capture runs
-read near the window's edge against a completion     missing when the slice's count changes in cycles -7 to 3
-                                                     of the read and no capture request came (specification,
-                                                     The window check)
+read near the window's edge against a completion     missing when the slice's count at cycle 3 of the read is
+                                                     two or more above its count at cycle -5, except within
+                                                     15 cycles after a capture request (specification, The
+                                                     window check)
 capture stop during a trigger                        beats of spectra completed before the stop are read.
                                                      The rest go out as missing once every slice has stopped.
                                                      A depth-0 entry is sent without a read or the window

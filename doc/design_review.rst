@@ -17,9 +17,11 @@ R31 to R34 came out of a review of those two mends of the same kind, by a
 reviewer who was given only the requirements and the revised specification.
 Row R35 was found by a case run at the ports against the window of R30's
 fix, and rows R36 to R42 came out of a review of the mends of R31 and R35,
-again given only the requirements and the revised specification. The
-specification and the interface specification carry every fix, and the fix
-column says where.
+again given only the requirements and the revised specification. Row R43
+was found by reading the design for other tags that are compared after
+they can come round, as R42's epoch was, and has no fix. The specification
+and the interface specification carry every fix, and the fix column says
+where.
 
 The table was made by reading the plan, and the last column names the
 testbench or flow run that shows each case. Every testbench run named here
@@ -510,3 +512,16 @@ read from the router's congestion map in run r4.
        epoch at its port, so rule 1 finds it missing however often the
        epoch comes round (specification, section The window check).
      - ``test=epoch_round``
+   * - R43
+     - A beat held at the head of the window check, with ``out_tready``
+       low, or a trigger queued behind it, while its slice completes 2^32
+       more spectra. Rules 2 to 5 compare ``s`` and ``D`` modulo 2^32, so
+       the beat passes from missing to waiting and then to read, and is
+       read from a spectrum 2^32 later. Counts step at most once in three
+       cycles, so this needs the output stalled for at least 12.9 s of a
+       running capture.
+     - low
+     - None. The extractor keeps no age of a held beat beyond its
+       difference to the count, and the specification's rules give this
+       outcome as written. It stands open in the README.
+     - none

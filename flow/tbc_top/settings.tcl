@@ -42,7 +42,14 @@ set register_gate_master ICGx3_ASAP7_75t_R
 # mean late arrival against their own early one, run r13's top missed setup
 # there by 9.8 ps at SS after its ECO. They end 25 ps after the others,
 # which keeps them within the 50 ps that the ports allow.
-set group_delays {u_output.u_gate.u_icg 25.0}
+# The line estimates missed two groups on run r19's final layout (SS): the
+# free registers behind the extractor's fourth band (the core registers'
+# table and read words) arrived 54 ps before the mean of the top's port
+# registers, over the 50 ps that the ports allow, and 25 ps before every
+# other group; the stream 3 skid buffer's gate arrived 25 to 32 ps after
+# those of streams 0 to 2, which left its input paths 3.1 ps short of hold
+# at FF in flat timing. Their targets move by the measured error.
+set group_delays {u_output.u_gate.u_icg 25.0 clock_free_u_extract_3 45.0 u_ingest3.u_gate.u_icg -25.0}
 set free_fanout 40
 # A band of free registers ends at a gap of more than 20 um, and the lines
 # find their paths on a 2 um grid, a sixth of a channel's width.

@@ -45,7 +45,10 @@ figures at global route, since the top's ECO waits for the slice. Run r18
 laid the RTL with the mends of rows R31 and R35 out the same way: its
 extractor's row is its whole ``signoff`` run, its slice's the flow's own
 figures after every ECO round (setup at SS, hold at FF in shift mode), and
-its top's the flow's own figures at global route. Areas are in um2, macros and
+its top's the flow's own figures at global route. Run r19 laid the RTL
+with the mend of row R42 and the top's three reset registers out from an
+empty build: every row is its whole ``signoff --record`` run, the top's
+with ``clocks`` failed (runs/r19.rst). Areas are in um2, macros and
 partitions excluded. The commit is that of the
 RTL, then of the flow where they differ.
 
@@ -95,6 +98,9 @@ r17 tbc_top     c78d1ee/116b7de global route  +3.7     0        +22.2     0     
 r18 tbc_slice   32ae448/859563c ECO           +9.6     0        +7.4      0        --  --
 r18 tbc_extract 74237be/859563c GDS and ECO   +25.7    0        +7.1      0        0   4,063
 r18 tbc_top     74237be/859563c global route  -172.1   -33,495  +14.2     0        --  --
+r19 tbc_slice   620611d/859563c GDS and ECO   +19.6    0        +5.2      0        0   3,192
+r19 tbc_extract 620611d/859563c GDS and ECO   +19.9    0        +10.0     0        0   4,030
+r19 tbc_top     620611d/859563c GDS and ECO   +4.0     0        +1.2      0        0   1,978
 === =========== =============== ============= ======== ======== ========= ======== === =====
 
 Records:
@@ -140,6 +146,10 @@ Records:
 * ``r18.rst``: the power sum's restart and the window of full spectra,
   their cases and review, every level laid out again, the extractor signed
   off (picture in ``r18/``).
+* ``r19.rst``: held triggers across 255 requests and the top's reset
+  distribution, their case and mend, every level laid out from an empty
+  build, both partitions signed off, the top's clock misses and run r20
+  (pictures in ``r19/``).
 * ``bench.rst``: the testbench and mutant runs of ``signoff``.
 
 The picture ``tbc_top_final.png`` is the top of run r7,

@@ -70,7 +70,7 @@ estimates. Release 1.0's figures are in runs/release.rst.
 | port-register skew | 50 ps | slice 46.5 ps, extractor 14.0 ps; top 53.7 ps (clk, SS; 36 of 1,817 port registers over) and 8.0 ps (clk_axi) | r19, `signoff` | missed at the top |
 | clock slew at TT | 60 ps | slice 45.7 ps, extractor 33.6 ps, top 35.7 ps | r19, `signoff` | met |
 | slew, capacitance, fanout | Liberty limits | met on every level | r19, `signoff` | met |
-| DRC, LVS, routing | clean | pass on every level (DRC on the windows that `signoff` draws: 358 of 1,786 at the top; LVS traces metal and vias to the cells' pins, since the kit has no LVS deck) | r19, `signoff` | met on the windows checked; the other windows not checked (open) |
+| DRC, LVS, routing | clean | pass on every level (DRC on the windows that `signoff` draws: 358 of 1,786 at the top, 66 of 330 on the slice, 36 of 90 on the extractor; LVS traces metal and vias to the cells' pins, since the kit has no LVS deck) | r19, `signoff` | met on the windows checked; the other windows not checked (open) |
 | static IR drop | 3% per rail in all, 2% top | slice 0.53%, extractor 0.37%, top 0.73% (VDD), 0.86% (VSS) | r19, `signoff` | met |
 | flat timing, func | setup and hold met | setup +9.8 ps (SS), hold +27.5 ps (SS), -3.1 ps (FF, 13 endpoints of the stream 3 skid buffer) | make check-flat, r19 | missed at FF |
 | flat timing, shift | setup and hold met | hold +27.5 ps (SS), -4.0 ps (FF, 15 endpoints, same registers) | make check-flat, r19 | missed at FF |
@@ -105,7 +105,7 @@ Open:
   same early band). Both come from the top tree's line estimates, which
   put those two groups 54 ps early and about 28 ps late. 6617692 moves
   their targets by the measured error, and run r20 lays the top out again
-  with it on run r19's partitions (runs/r19.rst). 
+  with it on run r19's partitions (runs/r19.rst).
 * No release of the current RTL: a `make signoff` from a fresh clone has
   not been run on it. Run r19 started from an empty build, but stage by
   stage in the working checkout, and a clone's run beside it was stopped
@@ -125,8 +125,9 @@ Open:
   each level draws, is the whole workload's average, below a partition's
   full-load figure (run r9). The drops in the table were judged at that
   power.
-* `signoff` runs DRC on a draw of windows (358 of the top's 1,786 windows); the other windows
-  are not checked.
+* `signoff` runs DRC on a draw of windows (358 of the top's 1,786, 66 of
+  the slice's 330, 36 of the extractor's 90); the other windows are not
+  checked.
 * Release 1.1 (power recovery) waits for a release of the current RTL
   (runs/r12.rst holds its candidate on the RTL before the mends).
 

@@ -48,7 +48,9 @@ figures after every ECO round (setup at SS, hold at FF in shift mode), and
 its top's the flow's own figures at global route. Run r19 laid the RTL
 with the mend of row R42 and the top's three reset registers out from an
 empty build: every row is its whole ``signoff --record`` run, the top's
-with ``clocks`` failed (runs/r19.rst). Areas are in um2, macros and
+with ``clocks`` failed (runs/r19.rst). Run r20 laid r19's top out again with
+two clock groups' targets moved and gives the flow's own figures after its
+ECO (setup at SS, hold at FF in func mode), where it was stopped. Areas are in um2, macros and
 partitions excluded. The commit is that of the
 RTL, then of the flow where they differ.
 
@@ -101,6 +103,7 @@ r18 tbc_top     74237be/859563c global route  -172.1   -33,495  +14.2     0     
 r19 tbc_slice   620611d/859563c GDS and ECO   +19.6    0        +5.2      0        0   3,192
 r19 tbc_extract 620611d/859563c GDS and ECO   +19.9    0        +10.0     0        0   4,030
 r19 tbc_top     620611d/859563c GDS and ECO   +4.0     0        +1.2      0        0   1,978
+r20 tbc_top     620611d/6617692 ECO           -15.6    -18.8    +1.3      0        --  --
 === =========== =============== ============= ======== ======== ========= ======== === =====
 
 Records:

@@ -179,6 +179,38 @@ Run r20
 
 A clone of 6617692 with a copy of run r19's build (its partitions as they
 are) reran the top from its floorplan, since the settings file is an
-input of every stage; the floorplan and placement repeat run r19's. At
-global route it had -19.2 ps of setup (run r19: -22.7 ps). It had not
-ended when this record was written.
+input of every stage; the floorplan and placement repeat run r19's. The
+two groups' moves took the top's timing before its ECO from -22.8 to
++14.1 ps (SS), with 52 pins over the slew limit:
+
+=============== ======================= =========== ========== ==============================
+level           stage                   setup (ps)  hold (ps)  note
+=============== ======================= =========== ========== ==============================
+tbc_top         tree, SS                +10.8       -40.6      before hold repair
+tbc_top         global route, SS        -19.2       +25.6      overflow 0
+tbc_top         ECO, before, SS         +14.1       +2.8       0 endpoints failing
+tbc_top         ECO, after setup, SS    +12.2       --         145 nets routed again
+tbc_top         ECO, after hold, FF     --          +1.3       34 endpoints repaired
+tbc_top         ECO, shift, FF          --          -22.1      before: 36 endpoints
+tbc_top         ECO, all rounds, SS     -15.6       +15.5      4 setup endpoints failing
+=============== ======================= =========== ========== ==============================
+
+The ECO's last timing at SS fails four paths from ``out_tready`` into the
+output skid buffer, the worst by 15.6 ps::
+
+    out_tready (in)                          923.4
+    hold3912/Y (BUFx2_ASAP7_75t_SL)   18.5   942.0
+    input2389/Y (BUFx2_ASAP7_75t_SL)  27.3   969.3
+    hold3913/Y (BUFx2_ASAP7_75t_R)    50.4  1019.7
+    ...
+    u_output.skid_data[0][61]$_DFFE_PP_/D   1382.3 against 1366.8 required
+
+The hold and shift rounds each see FF alone, and each register with less
+than 150 ps of setup slack at SS after the setup round gets extra setup
+uncertainty so that hold repair adds at most what SS affords. Both rounds
+read the same slacks of the setup round, so the shift round spends again
+what the hold round (34 endpoints in func mode) has already spent on the
+same paths; in run r19 the shift round had two endpoints and did not
+reach them. The run was stopped in its slew stage, since that stage does
+not repair setup. The flow's fix is for the shift round to read setup
+slacks at SS taken after the hold round; it has not been made or run.

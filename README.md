@@ -38,11 +38,13 @@ were made from these layouts and passed `make check-handoff-sdc` in both
 modes.
 
 **The current RTL is not signed off at every level, and no release is made
-of it.** Run r20 lays the top out again on run r19's partitions with the
-targets of the two clock groups behind those misses moved (6617692), and
-had not ended when this was written. The last layout signed off at every
-level is release 1.0's (894349a), which lacks every mend of rows R20 to
-R42.
+of it.** Run r20 laid the top out again on run r19's partitions with the
+targets of the two clock groups behind those misses moved (6617692): its
+setup before the ECO rose from -22.8 to +14.1 ps, but the ECO's shift-mode
+hold round then spent the setup slack that its func-mode round had
+already spent, and ended at -15.6 ps (SS), so the run was stopped
+(runs/r19.rst). The last layout signed off at every level is release
+1.0's (894349a), which lacks every mend of rows R20 to R42.
 
 Release 1.1 (power recovery) is deferred until the current RTL is
 released. Its candidate, run r12, was laid out from the RTL before the
@@ -59,7 +61,7 @@ estimates. Release 1.0's figures are in runs/release.rst.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| sign-off of every level | SIGNOFF PASS under `--release` | tbc_slice PASS, 29 checks; tbc_extract PASS, 29 checks; tbc_top not signed off: its `--record` run failed `clocks` (below) | r19, 73dbde5 | open: the top (run r20) |
+| sign-off of every level | SIGNOFF PASS under `--release` | tbc_slice PASS, 29 checks; tbc_extract PASS, 29 checks; tbc_top not signed off: its `--record` run failed `clocks` (below) | r19, 73dbde5 | open: the top (run r20 stopped after its ECO, runs/r19.rst) |
 | release record | fresh-clone `make signoff`, `--release` on every level | not made for the current RTL | -- | open |
 | mended faults (design review R20 to R42) | each case fails before its mend and passes after | every case passes; R42's `epoch_round` fails on 617e719 and passes on f74bf4c; the others as in runs/r13.rst, r15.rst and r18.rst | bench, f74bf4c; runs/r19.rst | met on the RTL |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | bench 15 of 15 items at every level; coverage slice 99.6/99.6%, extractor 100/100%, top 99.3/99.2%; mutants slice 27 and 18, extractor 27 and 19, top 26 and 16 | CI on a clean clone of 68493cb | met |
@@ -104,8 +106,13 @@ Open:
   func, -4.0 ps shift) and skew at SS (102.0 ps against 100 ps, from the
   same early band). Both come from the top tree's line estimates, which
   put those two groups 54 ps early and about 28 ps late. 6617692 moves
-  their targets by the measured error, and run r20 lays the top out again
-  with it on run r19's partitions (runs/r19.rst).
+  their targets by the measured error. Run r20 laid the top out again
+  with it and was stopped after its ECO at -15.6 ps of setup (SS, four
+  paths from `out_tready`): the ECO's hold round (func, FF) and its shift
+  round (FF) both take their setup allowance from the setup round's
+  slacks, so the second spends again what the first spent on the same
+  paths. Having the shift round read slacks taken after the hold round is
+  not made (runs/r19.rst).
 * No release of the current RTL: a `make signoff` from a fresh clone has
   not been run on it. Run r19 started from an empty build, but stage by
   stage in the working checkout, and a clone's run beside it was stopped

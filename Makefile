@@ -387,7 +387,9 @@ check-top: build/tbc_top/4_place.odb
 	$(call CHECK,tbc_top)
 
 # The check must reject a settings file with a wrong value
-BAD_SETTINGS = ! SETTINGS=tests/cases/slice_settings_wrong_layer.tcl PLACED=build/tbc_slice/3_3_global.odb \
+BAD_SETTINGS = sed -f tests/cases/slice_settings_wrong_layer.sed flow/tbc_slice/settings.tcl > build/tbc_slice/settings_wrong_layer.tcl \
+	&& grep -q "^set max_routing_layer M7$$" build/tbc_slice/settings_wrong_layer.tcl \
+	&& ! SETTINGS=build/tbc_slice/settings_wrong_layer.tcl PLACED=build/tbc_slice/3_3_global.odb \
 	    $(call CHECK,tbc_slice,check_bad_settings) > build/tbc_slice/logs/check_bad_settings.txt \
 	&& grep "FAIL  top routing layer setting M7, target M6" build/tbc_slice/logs/check_bad_settings.txt
 
@@ -472,7 +474,9 @@ check-bad-inputs: build/tbc_slice/2_floorplan.odb build/tbc_slice/4_place.odb bu
 	$(call must_fail,slvt,LEVEL=tbc_slice DATABASE=tests/cases/slvt_share_over.def $(OPENROAD) flow/checks/slvt_share.tcl,^FAIL  tbc_slice: SLVT)
 	$(call must_fail,utilization,LEVEL=tbc_slice NETLIST=tests/cases/utilization_slice_without_logic.v $(OPENROAD) flow/checks/utilization.tcl,^FAIL  tbc_slice starting utilization)
 	$(call must_fail,channels,DATABASE=tests/cases/channels_wide_and_abutted.def PARTITION_LEFS="$(PLACED_LEFS)" $(OPENROAD) flow/checks/channels.tcl,^FAIL )
-	$(call must_fail,reset_x,BUILD_DIR=$(CHECKS)/reset_x_bad tb/reset_x/run.sh --replace tests/cases/tbc_clock_divider_no_reset.v,FAIL axi_phase is x)
+	sed -f tests/cases/tbc_clock_divider_no_reset.sed rtl/top/tbc_clock_divider.v > $(CHECKS)/tbc_clock_divider.v
+	@if cmp -s rtl/top/tbc_clock_divider.v $(CHECKS)/tbc_clock_divider.v; then echo "FAIL  reset_x: the bad-input edit changed nothing"; exit 1; fi
+	$(call must_fail,reset_x,BUILD_DIR=$(CHECKS)/reset_x_bad tb/reset_x/run.sh --replace $(CHECKS)/tbc_clock_divider.v,FAIL axi_phase is x)
 	$(call must_fail,ir_split,$(PYTHON) flow/checks/ir_split.py tests/cases/ir_report_top_over.json tests/cases/ir_report_slice.json tests/cases/ir_report_extract.json,^FAIL )
 	$(call must_fail,scan_input,LEVEL=tbc_slice NETLIST=build/checks/%.place.v EDIT=tests/cases/scan_open_scan_input.sed $(OPENROAD) tb/scan/scan_shift.tcl,FAIL  chain [0-9]* is broken after)
 	$(call must_fail,scan_enable,LEVEL=tbc_slice NETLIST=build/checks/%.place.v EDIT=tests/cases/scan_open_scan_enable.sed $(OPENROAD) tb/scan/scan_shift.tcl,FAIL  chain [0-9]* cycle [0-9]* bit [0-9]*: expected)

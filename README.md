@@ -53,40 +53,40 @@ mends (runs/r12.rst).
 ## Targets and measured results
 
 Figures of the current RTL, from run r19's layouts (RTL of 620611d, flow of
-859563c, `signoff` and the own checks at 73dbde5 unless the row says
-otherwise). Timing is with extracted parasitics and 5% OCV, at SS (0.63 V,
+859563c; each row names the commit at which `signoff` or the own check
+ran). Timing is with extracted parasitics and 5% OCV, at SS (0.63 V,
 100 C) for setup and FF for hold. Memory timing and power rest on
 typical-only views and an assumed 1.5 mW per macro, so those figures are
 estimates. Release 1.0's figures are in runs/release.rst.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| sign-off of every level | SIGNOFF PASS under `--release` | tbc_slice PASS, 29 checks; tbc_extract PASS, 29 checks; tbc_top not signed off: its `--record` run failed `clocks` (below) | r19, 73dbde5 | open: the top (run r20 stopped after its ECO, runs/r19.rst) |
-| release record | fresh-clone `make signoff`, `--release` on every level | not made for the current RTL | -- | open |
+| sign-off of every level | SIGNOFF PASS under `--release` | tbc_slice PASS, 29 checks; tbc_extract PASS, 29 checks; tbc_top not signed off: its `--record` run failed `clocks` (below) | r19: partitions' `signoff --release` at 68493cb, the top's `--record` at 73dbde5; r20 at 6617692 | open: the top (run r20 stopped after its ECO, runs/r19.rst) |
+| release record | fresh-clone `make signoff`, `--release` on every level | not made for the current RTL; release 1.0's is at 894349a | -- | open |
 | mended faults (design review R20 to R42) | each case fails before its mend and passes after | every case passes; R42's `epoch_round` fails on 617e719 and passes on f74bf4c; the others as in runs/r13.rst, r15.rst and r18.rst | bench, f74bf4c; runs/r19.rst | met on the RTL |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | bench 15 of 15 items at every level; coverage slice 99.6/99.6%, extractor 100/100%, top 99.3/99.2%; mutants slice 27 and 18, extractor 27 and 19, top 26 and 16 | CI on a clean clone of 68493cb | met |
-| ingest rate, lane rate, read round trip | 1 beat/cycle, 1 sample/lane/cycle, at most 11 cycles | 1.0, 1.0, 9 cycles | `signoff` bench on every level, r19, 73dbde5 | met |
-| slice setup, SS / hold, FF | slack at least 0 | +19.6 ps / +5.2 ps (shift) | r19, `signoff --release` | met |
-| extractor setup, SS / hold, FF | slack at least 0 | +19.9 ps / +10.0 ps | r19, `signoff --release` | met |
-| top setup, SS / hold, FF (partitions by their views) | slack at least 0 | +4.0 ps / +1.5 ps (func), +1.2 ps (shift) | r19, `signoff --record` | met |
-| port-register skew | 50 ps | slice 46.5 ps, extractor 14.0 ps; top 53.7 ps (clk, SS; 36 of 1,817 port registers over) and 8.0 ps (clk_axi) | r19, `signoff` | missed at the top |
-| clock slew at TT | 60 ps | slice 45.7 ps, extractor 33.6 ps, top 35.7 ps | r19, `signoff` | met |
-| slew, capacitance, fanout | Liberty limits | met on every level | r19, `signoff` | met |
-| DRC, LVS, routing | clean | pass on every level (DRC on the windows that `signoff` draws: 358 of 1,786 at the top, 66 of 330 on the slice, 36 of 90 on the extractor; LVS traces metal and vias to the cells' pins, since the kit has no LVS deck) | r19, `signoff` | met on the windows checked; the other windows not checked (open) |
-| static IR drop | 3% per rail in all, 2% top | slice 0.53%, extractor 0.37%, top 0.73% (VDD), 0.86% (VSS) | r19, `signoff` | met |
-| flat timing, func | setup and hold met | setup +9.8 ps (SS), hold +27.5 ps (SS), -3.1 ps (FF, 13 endpoints of the stream 3 skid buffer) | make check-flat, r19 | missed at FF |
-| flat timing, shift | setup and hold met | hold +27.5 ps (SS), -4.0 ps (FF, 15 endpoints, same registers) | make check-flat, r19 | missed at FF |
-| insertion delay, skew (clk) | 600 ps, 100 ps | 492.4 ps, skew 102.0 ps at SS; 305.9 ps, 60.8 ps at FF | make check-flat, r19 | skew missed at SS |
-| insertion delay, skew (clk_axi) | 710 ps, 100 ps | 432.6 ps, 15.5 ps at SS; 275.3 ps, 13.3 ps at FF | make check-flat, r19 | met |
-| IR split (top plus a partition, worst rail) | 3% | 1.35% (VSS, top with the slice; VDD 1.26%) | make check-ir-split, r19 | met |
-| slice, extractor starting utilization | 54%, 55%, within 0.5 points | 54.23%, 54.84% | make check-utilization, r19 | met |
-| outlines fixed at RTL freeze | 29,776, 7,599.14 and 175,015.75 um2 | equal, fixed in the settings | `signoff` size and goals checks, r19 | met |
-| SLVT share per level | at most 32% | slice 5.7%, extractor 2.8%, top 9.1% | make check-slvt, r19 | met |
-| channels between partitions | at most 12 um | 11.90 to 11.94 um | make check-channels, r19 | met |
-| scan chains | at most 250 flops, shift passes | at most 250 (the top's 2,000 registers fill its eight chains); shift of all 92 chains passes, and of the partitions' 16 and 20 | make check-scan, r19 | met |
-| idle standard-cell power | at most 15% of full load | 11.0% (7.04 of 63.76 mW, typical, final SPEF) | make check-idle-power, r19 | met (estimate) |
+| ingest rate, lane rate, read round trip | 1 beat/cycle, 1 sample/lane/cycle, at most 11 cycles | 1.0, 1.0, 9 cycles | `signoff` bench on every level, r19: partitions at 68493cb, top at 73dbde5 | met |
+| slice setup, SS / hold, FF | slack at least 0 | +19.6 ps / +5.2 ps (shift) | r19, `signoff --release` at 68493cb | met |
+| extractor setup, SS / hold, FF | slack at least 0 | +19.9 ps / +10.0 ps | r19, `signoff --release` at 68493cb | met |
+| top setup, SS / hold, FF (partitions by their views) | slack at least 0 | +4.0 ps / +1.5 ps (func), +1.2 ps (shift) | r19, `signoff --record` at 73dbde5 | met on a layout not signed off |
+| port-register skew | 50 ps | slice 46.5 ps, extractor 14.0 ps; top 53.7 ps (clk, SS; 36 of 1,817 port registers over) and 8.0 ps (clk_axi) | r19: partitions `--release` at 68493cb, top `--record` at 73dbde5 | missed at the top (open, `signoff/pending`) |
+| clock slew at TT | 60 ps | slice 45.7 ps, extractor 33.6 ps, top 35.7 ps | r19: partitions `--release` at 68493cb, top `--record` at 73dbde5 | met |
+| slew, capacitance, fanout | Liberty limits | met on every level | r19: partitions `--release` at 68493cb, top `--record` at 73dbde5 | met |
+| DRC, LVS, routing | clean | pass on every level (DRC on the windows that `signoff` draws: 358 of 1,786 at the top, 66 of 330 on the slice, 36 of 90 on the extractor; LVS traces metal and vias to the cells' pins, since the kit has no LVS deck) | r19: partitions `--release` at 68493cb, top `--record` at 73dbde5 | met on the windows checked; the other windows not checked (open) |
+| static IR drop | 3% per rail in all, 2% top | slice 0.53%, extractor 0.37%, top 0.73% (VDD), 0.86% (VSS) | r19: partitions `--release` at 68493cb, top `--record` at 73dbde5 | met |
+| flat timing, func | setup and hold met | setup +9.8 ps (SS), hold +27.5 ps (SS), -3.1 ps (FF, 13 endpoints of the stream 3 skid buffer) | make check-flat, r19, 73dbde5 | missed at FF (open, `signoff/pending`) |
+| flat timing, shift | setup and hold met | hold +27.5 ps (SS), -4.0 ps (FF, 15 endpoints, same registers) | make check-flat, r19, 73dbde5 | missed at FF (open, `signoff/pending`) |
+| insertion delay, skew (clk) | 600 ps, 100 ps | 492.4 ps, skew 102.0 ps at SS; 305.9 ps, 60.8 ps at FF | make check-flat, r19, 73dbde5 | skew missed at SS (open, `signoff/pending`) |
+| insertion delay, skew (clk_axi) | 710 ps, 100 ps | 432.6 ps, 15.5 ps at SS; 275.3 ps, 13.3 ps at FF | make check-flat, r19, 73dbde5 | met |
+| IR split (top plus a partition, worst rail) | 3% | 1.35% (VSS, top with the slice; VDD 1.26%) | `flow/checks/ir_split.py` on the top's `--record` report and the partitions' `--release` reports, r19, 73dbde5 | met |
+| slice, extractor starting utilization | 54%, 55%, within 0.5 points | 54.23%, 54.84% | make check-utilization, r19, 73dbde5 | met |
+| outlines fixed at RTL freeze | 29,776, 7,599.14 and 175,015.75 um2 | equal, fixed in the settings | `signoff` size and goals checks, r19: 68493cb and 73dbde5 | met |
+| SLVT share per level | at most 32% | slice 5.7%, extractor 2.8%, top 9.1% | make check-slvt, r19, 73dbde5 | met |
+| channels between partitions | at most 12 um | 11.90 to 11.94 um | make check-channels, r19, 73dbde5 | met |
+| scan chains | at most 250 flops, shift passes | at most 250 (the top's 2,000 registers fill its eight chains); shift of all 92 chains passes, and of the partitions' 16 and 20 | make check-scan, r19, 73dbde5 | met |
+| idle standard-cell power | at most 15% of full load | 11.0% (7.04 of 63.76 mW, typical, final SPEF) | make check-idle-power, r19, 73dbde5 | met (estimate) |
 | four-state reset | no unknown control output | 19 outputs known for 500 cycles | make check-reset-x, 73dbde5 | met |
-| hand-off views and SDCs | stand alone, and time each level as the project's SDC | `make handoff` from the final layouts; 18 cases of 3 levels, 2 modes and 3 corners agree within 0.001 ps, every register and memory with its clock edge; a changed budget and the kit's own Liberty in shift mode each fail | make handoff (check-handoff-sdc), r19 | met on r19's layouts |
+| hand-off views and SDCs | stand alone, and time each level as the project's SDC | `make handoff` from the final layouts; 18 cases of 3 levels, 2 modes and 3 corners agree within 0.001 ps, every register and memory with its clock edge; a changed budget and the kit's own Liberty in shift mode each fail | make handoff (check-handoff-sdc), r19, 73dbde5 | met on r19's layouts, whose top is not signed off |
 | cells, whole design | about 116,000 | 112,453 at synthesis (four slices of 18,907, the extractor's 24,723, the top's 12,102), LANES = 4 | r19, 620611d | LANES at its largest |
 
 ## Closed and open

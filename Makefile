@@ -138,7 +138,8 @@ build/%/5_2_global_repaired.odb: build/%/route.stamp
 	LEVEL=$* $(REPAIR_CORNERS) ROUTE_STOP=global $(ROUTED) $(OPENROAD) -log build/$*/logs/global_route.log flow/scripts/route.tcl
 
 # ECO on the routed database: setup at SS, then hold at FF in func and in
-# shift, one corner and mode a session. The routed input is extracted in a
+# shift, one corner and mode a session, with a session at SS between the
+# two hold rounds that records the setup slack left for the second. The routed input is extracted in a
 # session of its own, and the last session times the result at SS again. A
 # round that the router stops on a pin without access point (DRT-1231), or
 # that ends with routing violations, lists those nets and runs again in a
@@ -158,6 +159,7 @@ build/%/5_4_eco.odb: build/%/eco.stamp
 	LEVEL=$* ECO_STEP=extract $(call ECO,extract)
 	$(call ECO_ROUND,setup,SS)
 	$(call ECO_ROUND,hold,FF)
+	LEVEL=$* ECO_STEP=slack CORNER=SS $(call ECO,slack)
 	$(call ECO_ROUND,shift,FF)
 	LEVEL=$* ECO_STEP=check CORNER=SS $(call ECO,check)
 

@@ -1,10 +1,13 @@
 # ECO on the routed database: setup at SS, hold at FF in each mode, changed
 # nets routed again
 
-# One session a step: extract, setup (SS), hold (FF), shift (FF), check (SS)
+# One session a step: extract, setup (SS), hold (FF), slack (SS), shift
+# (FF), check (SS)
 # The shift round repairs hold in scan shift mode, whose ports keep no
 # budget but the tester's: at the top, the AXI4-Lite inputs missed hold at
-# FF by 14 ps in shift after the functional hold round had met.
+# FF by 14 ps in shift after the functional hold round had met. The slack
+# step times the hold round's result at SS, so that the shift round's
+# setup allowance is what the hold round's buffers left.
 set step $::env(ECO_STEP)
 set mode [expr {$step eq "shift" ? "shift" : "func"}]
 # A check session can time another round's result, in either mode
@@ -14,7 +17,7 @@ if {$step eq "check" && [info exists ::env(MODE)]} {
 
 source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
 
-set input [dict get {extract 5_3_route setup 5_3_route hold 5_4_1_setup shift 5_4_2_hold check 5_4_eco} $step]
+set input [dict get {extract 5_3_route setup 5_3_route hold 5_4_1_setup slack 5_4_2_hold shift 5_4_2_hold check 5_4_eco} $step]
 if {$step eq "check" && [info exists ::env(ECO_INPUT)]} {
     set input $::env(ECO_INPUT)
 }
@@ -77,10 +80,34 @@ proc record {when note} {
     close $summary
 }
 
-set input_report [dict get {setup route_drc.rpt hold eco_drc_setup.rpt shift eco_drc_hold.rpt check eco_drc_shift.rpt} $step]
+# Setup slack at SS for the hold rounds
+# Only endpoints at a register or memory clock pin are kept. Uncertainty at
+# a clock gate's pin would reach every register behind the gate.
+proc write_slack_record {name} {
+    set file [open $name w]
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 150] {
+        set clock_pin [get_property $path endpoint_clock_pin]
+        if {[$path is_output_delay] || $clock_pin eq "" || ![get_property $clock_pin is_register_clock]} {
+            continue
+        }
+        puts $file [list [get_full_name [get_property $path endpoint]] [list [get_full_name $clock_pin] [get_property $path slack]]]
+    }
+    close $file
+}
+# Each hold round reads the record of the round before it: the shift round
+# the slack step's, written after the functional hold round's buffers, so
+# that delay the first round added on a path is not allowed again.
+set slack_records [dict create hold $build/5_4_1_setup_slack.txt shift $build/5_4_2_hold_slack.txt]
+
+set input_report [dict get {setup route_drc.rpt hold eco_drc_setup.rpt slack eco_drc_hold.rpt shift eco_drc_hold.rpt check eco_drc_shift.rpt} $step]
 set input_violations "[routing_violations $reports/$input_report] routing violations"
 if {$step eq "check"} {
     record after "$input_violations, all rounds"
+    exit
+}
+if {$step eq "slack"} {
+    record after "$input_violations, functional hold round"
+    write_slack_record [dict get $slack_records shift]
     exit
 }
 record before $input_violations
@@ -120,7 +147,6 @@ proc setup_slacks {pins} {
 # Setup repair keeps every buffer, so that no hold buffer of the earlier
 # stages goes. Both margins are those of the clock tree stage.
 global_route -start_incremental
-set slack_record $build/5_4_1_setup_slack.txt
 set setup_margin 10
 # Slew and capacitance first in each round, at its own corner, since
 # routed wires run longer than the estimates that the earlier repairs saw.
@@ -183,11 +209,11 @@ if {$step eq "setup"} {
 } else {
     # Setup margin at SS
     # This session sees FF only. Each register that had less than 150 ps of
-    # setup slack at SS after the setup round gets extra setup uncertainty
+    # setup slack at SS after the round before gets extra setup uncertainty
     # at its clock pin, so that hold repair adds at most the delay that SS
     # affords. A hold buffer took 35 to 41 ps at SS and 15 to 19 ps at FF,
     # so FF delay counts two and a half times.
-    set file [open $slack_record]
+    set file [open [dict get $slack_records $step]]
     set slow [read $file]
     close $file
     set clock_pins {}
@@ -366,17 +392,6 @@ if {[dict size $changed] + [dict size $blocked] > 0} {
 source $project/flow/scripts/eco_write.tcl
 record after $routing_note
 
-# Setup slack for the hold round
-# Only endpoints at a register or memory clock pin are kept. Uncertainty at
-# a clock gate's pin would reach every register behind the gate.
 if {$step eq "setup"} {
-    set file [open $slack_record w]
-    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 150] {
-        set clock_pin [get_property $path endpoint_clock_pin]
-        if {[$path is_output_delay] || $clock_pin eq "" || ![get_property $clock_pin is_register_clock]} {
-            continue
-        }
-        puts $file [list [get_full_name [get_property $path endpoint]] [list [get_full_name $clock_pin] [get_property $path slack]]]
-    }
-    close $file
+    write_slack_record [dict get $slack_records hold]
 }

@@ -40,11 +40,19 @@ modes.
 **The current RTL is not signed off at every level, and no release is made
 of it.** Run r20 laid the top out again on run r19's partitions with the
 targets of the two clock groups behind those misses moved (6617692): its
-setup before the ECO rose from -22.8 to +14.1 ps, but the ECO's shift-mode
-hold round then spent the setup slack that its func-mode round had
-already spent, and ended at -15.6 ps (SS), so the run was stopped
-(runs/r19.rst). The last layout signed off at every level is release
-1.0's (894349a), which lacks every mend of rows R20 to R42.
+setup before the ECO rose from -22.8 to +14.1 ps, but its ECO ended at
+-15.6 ps (SS) and the run was stopped (runs/r19.rst). A `make signoff`
+from a clean checkout of 6c41849, with the same flow, failed the top's
+setup at SS by 11.9 ps (19 endpoints, from `out_tready` into the output
+skid buffer). The cause is in the ECO: its shift-mode hold round took the
+setup allowance that its func-mode hold round had already spent on the
+same paths. d65d97e makes the shift round read SS slacks timed after the
+func round. Run r21 lays every level out with it from an empty build
+(runs/r21.rst): the extractor gave SIGNOFF PASS under the release bars;
+the slice and the top were still running at this commit, so the top's
+setup with the mended flow is not measured. The last layout signed off at
+every level is release 1.0's (894349a), which lacks every mend of rows
+R20 to R42.
 
 Release 1.1 (power recovery) is deferred until the current RTL is
 released. Its candidate, run r12, was laid out from the RTL before the
@@ -61,14 +69,14 @@ estimates. Release 1.0's figures are in runs/release.rst.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| sign-off of every level | SIGNOFF PASS under `--release` | tbc_slice PASS, 29 checks; tbc_extract PASS, 29 checks; tbc_top not signed off: its `--record` run failed `clocks` (below) | r19: partitions' `signoff --release` at 68493cb, the top's `--record` at 73dbde5; r20 at 6617692 | open: the top (run r20 stopped after its ECO, runs/r19.rst) |
+| sign-off of every level | SIGNOFF PASS under `--release` | tbc_slice PASS, 29 checks; tbc_extract PASS, 29 checks (r19 and r21); tbc_top not signed off: its `--record` run failed `clocks` (below), and with the flow of 6c41849 `make signoff` failed its setup | r19: partitions' `signoff --release` at 68493cb, the top's `--record` at 73dbde5; r21: the extractor's `--release` at d65d97e | open: the top (runs/r19.rst, runs/r21.rst) |
 | release record | fresh-clone `make signoff`, `--release` on every level | not made for the current RTL; release 1.0's is at 894349a | -- | open |
 | mended faults (design review R20 to R42) | each case fails before its mend and passes after | every case passes; R42's `epoch_round` fails on 617e719 and passes on f74bf4c; the others as in runs/r13.rst, r15.rst and r18.rst | bench, f74bf4c; runs/r19.rst | met on the RTL |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | bench 15 of 15 items at every level; coverage slice 99.6/99.6%, extractor 100/100%, top 99.3/99.2%; mutants slice 27 and 18, extractor 27 and 19, top 26 and 16 | CI on a clean clone of 68493cb | met |
 | ingest rate, lane rate, read round trip | 1 beat/cycle, 1 sample/lane/cycle, at most 11 cycles | 1.0, 1.0, 9 cycles | `signoff` bench on every level, r19: partitions at 68493cb, top at 73dbde5 | met |
 | slice setup, SS / hold, FF | slack at least 0 | +19.6 ps / +5.2 ps (shift) | r19, `signoff --release` at 68493cb | met |
 | extractor setup, SS / hold, FF | slack at least 0 | +19.9 ps / +10.0 ps | r19, `signoff --release` at 68493cb | met |
-| top setup, SS / hold, FF (partitions by their views) | slack at least 0 | +4.0 ps / +1.5 ps (func), +1.2 ps (shift) | r19, `signoff --record` at 73dbde5 | met on a layout not signed off |
+| top setup, SS / hold, FF (partitions by their views) | slack at least 0 | +4.0 ps / +1.5 ps (func), +1.2 ps (shift) on run r19's top; setup -11.9 ps (19 of 7,391 endpoints, from `out_tready`) in a clean-checkout `make signoff` of 6c41849, whose top has the moved clock groups | r19, `signoff --record` at 73dbde5; `make signoff` at 6c41849 | missed with the flow of 6c41849 (open, `signoff/pending`); the mended flow (d65d97e, run r21) not measured at the top |
 | port-register skew | 50 ps | slice 46.5 ps, extractor 14.0 ps; top 53.7 ps (clk, SS; 36 of 1,817 port registers over) and 8.0 ps (clk_axi) | r19: partitions `--release` at 68493cb, top `--record` at 73dbde5 | missed at the top (open, `signoff/pending`) |
 | clock slew at TT | 60 ps | slice 45.7 ps, extractor 33.6 ps, top 35.7 ps | r19: partitions `--release` at 68493cb, top `--record` at 73dbde5 | met |
 | slew, capacitance, fanout | Liberty limits | met on every level | r19: partitions `--release` at 68493cb, top `--record` at 73dbde5 | met |
@@ -106,13 +114,14 @@ Open:
   func, -4.0 ps shift) and skew at SS (102.0 ps against 100 ps, from the
   same early band). Both come from the top tree's line estimates, which
   put those two groups 54 ps early and about 28 ps late. 6617692 moves
-  their targets by the measured error. Run r20 laid the top out again
-  with it and was stopped after its ECO at -15.6 ps of setup (SS, four
-  paths from `out_tready`): the ECO's hold round (func, FF) and its shift
-  round (FF) both take their setup allowance from the setup round's
-  slacks, so the second spends again what the first spent on the same
-  paths. Having the shift round read slacks taken after the hold round is
-  not made (runs/r19.rst).
+  their targets by the measured error. With it, the top's ECO missed
+  setup at SS (-15.6 ps in run r20, -11.9 ps in a clean-checkout `make
+  signoff` of 6c41849, paths from `out_tready` into the output skid
+  buffer), since its shift-mode hold round spent again the setup
+  allowance that its func-mode round had spent. d65d97e mends the ECO;
+  run r21 lays every level out with it, and its top was not finished at
+  this commit (runs/r21.rst), so whether the clock moves and the mend
+  meet `clocks`, setup and flat timing together is not known.
 * No release of the current RTL: a `make signoff` from a fresh clone has
   not been run on it. Run r19 started from an empty build, but stage by
   stage in the working checkout, and a clone's run beside it was stopped

@@ -51,9 +51,9 @@ empty build: every row is its whole ``signoff --record`` run, the top's
 with ``clocks`` failed (runs/r19.rst). Run r20 laid r19's top out again with
 two clock groups' targets moved and gives the flow's own figures after its
 ECO (setup at SS, hold at FF in func mode), where it was stopped. Run
-r21 laid every level out from an empty build with the ECO's shift round
-on the slacks that its hold round left: its extractor's row is its whole
-``signoff --release`` run, the others' as ``r21.rst`` says. Areas are in um2, macros and
+r21 laid the partitions out from an empty build with the ECO's shift
+round on the slacks that its hold round left: their rows are their whole
+``signoff --release`` runs; its top did not reach its ECO. Areas are in um2, macros and
 partitions excluded. The commit is that of the
 RTL, then of the flow where they differ.
 
@@ -107,6 +107,7 @@ r19 tbc_slice   620611d/859563c GDS and ECO   +19.6    0        +5.2      0     
 r19 tbc_extract 620611d/859563c GDS and ECO   +19.9    0        +10.0     0        0   4,030
 r19 tbc_top     620611d/859563c GDS and ECO   +4.0     0        +1.2      0        0   1,978
 r20 tbc_top     620611d/6617692 ECO           -15.6    -18.8    +1.3      0        --  --
+r21 tbc_slice   620611d/d65d97e GDS and ECO   +19.6    0        +5.2      0        0   3,192
 r21 tbc_extract 620611d/d65d97e GDS and ECO   +19.9    0        +10.0     0        0   4,030
 === =========== =============== ============= ======== ======== ========= ======== === =====
 

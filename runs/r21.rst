@@ -57,12 +57,23 @@ tbc_slice       ECO, after hold, FF     --          +8.6       281 nets routed a
 tbc_slice       ECO, slack step, SS     +9.6        +17.5      after the func hold round
 tbc_slice       ECO, shift, FF          --          +7.4       6 nets routed again
 tbc_slice       slew stage, SS          +19.0       +6.5       22 nets routed again
+tbc_slice       slew stage, hold, FF    --          +5.2       354 nets routed again
+tbc_slice       final                   +19.6 (SS)  +5.2 (FF)  as run r19
 tbc_top         global route, SS        -19.2       +25.6      as run r20
 =============== ======================= =========== ========== ==============================
 
 The slice's setup round stopped once more on the pin without access point
 of runs r18 and r19 (``u_depth_table.depth_codes[286]`` SE, DRT-1231), and
-so did its hold round; each next session ended clean.
+so did its hold round and the slew stage's hold session
+(``u_depth_table.depth_codes[221]`` SI); each next session ended clean.
+Both partitions' final figures equal run r19's: the slack step left their
+shift rounds the allowance they needed (the extractor's shift round added
+one hold buffer, the slice's routed six nets again).
+
+The top's ECO, which waits for the slice's final views, was not started in
+run r21, so the top's setup with the mended flow is not measured:
+its layout from the ECO on, its ``signoff`` runs and the own checks on it
+are still to be made.
 
 Sign-off
 --------
@@ -72,3 +83,11 @@ record of run r19, whose figures it repeats (+19.9 ps SS, +10.0 ps FF,
 7.56 mW, 0.37% drop)::
 
     SIGNOFF PASS tbc_extract: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The slice's ``--release`` run at 9b8b57a gave SIGNOFF PASS against the
+same record (+19.6 ps SS, +5.2 ps FF, 35.79 mW, 0.53% drop)::
+
+    SIGNOFF PASS tbc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (``.ci/run``) on a clean clone of 9b8b57a with an empty home passed all
+12 parts in 1,023 s, beside the slice's slew stage.

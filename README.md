@@ -47,10 +47,11 @@ setup at SS by 11.9 ps (19 endpoints, from `out_tready` into the output
 skid buffer). The cause is in the ECO: its shift-mode hold round took the
 setup allowance that its func-mode hold round had already spent on the
 same paths. d65d97e makes the shift round read SS slacks timed after the
-func round. Run r21 lays every level out with it from an empty build
-(runs/r21.rst): the extractor gave SIGNOFF PASS under the release bars;
-the slice and the top were still running at this commit, so the top's
-setup with the mended flow is not measured. The last layout signed off at
+func round. Run r21 laid every level out with it from an empty build
+(runs/r21.rst): both partitions' final figures equal run r19's, and the
+partitions gave SIGNOFF PASS under the release bars (29 checks each). Run
+r21 did not reach the top's ECO, so the top's setup with the mended flow
+is not measured. The last layout signed off at
 every level is release 1.0's (894349a), which lacks every mend of rows
 R20 to R42.
 
@@ -69,7 +70,7 @@ estimates. Release 1.0's figures are in runs/release.rst.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| sign-off of every level | SIGNOFF PASS under `--release` | tbc_slice PASS, 29 checks; tbc_extract PASS, 29 checks (r19 and r21); tbc_top not signed off: its `--record` run failed `clocks` (below), and with the flow of 6c41849 `make signoff` failed its setup | r19: partitions' `signoff --release` at 68493cb, the top's `--record` at 73dbde5; r21: the extractor's `--release` at d65d97e | open: the top (runs/r19.rst, runs/r21.rst) |
+| sign-off of every level | SIGNOFF PASS under `--release` | tbc_slice PASS, 29 checks; tbc_extract PASS, 29 checks (r19 and r21); tbc_top not signed off: its `--record` run failed `clocks` (below), and with the flow of 6c41849 `make signoff` failed its setup | r19: partitions' `signoff --release` at 68493cb, the top's `--record` at 73dbde5; r21: the extractor's `--release` at d65d97e, the slice's at 9b8b57a | open: the top (runs/r19.rst, runs/r21.rst) |
 | release record | fresh-clone `make signoff`, `--release` on every level | not made for the current RTL; release 1.0's is at 894349a | -- | open |
 | mended faults (design review R20 to R42) | each case fails before its mend and passes after | every case passes; R42's `epoch_round` fails on 617e719 and passes on f74bf4c; the others as in runs/r13.rst, r15.rst and r18.rst | bench, f74bf4c; runs/r19.rst | met on the RTL |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | bench 15 of 15 items at every level; coverage slice 99.6/99.6%, extractor 100/100%, top 99.3/99.2%; mutants slice 27 and 18, extractor 27 and 19, top 26 and 16 | CI on a clean clone of 68493cb | met |
@@ -119,8 +120,8 @@ Open:
   signoff` of 6c41849, paths from `out_tready` into the output skid
   buffer), since its shift-mode hold round spent again the setup
   allowance that its func-mode round had spent. d65d97e mends the ECO;
-  run r21 lays every level out with it, and its top was not finished at
-  this commit (runs/r21.rst), so whether the clock moves and the mend
+  run r21 laid both partitions out with it and did not reach the top's
+  ECO (runs/r21.rst), so whether the clock moves and the mend
   meet `clocks`, setup and flat timing together is not known.
 * No release of the current RTL: a `make signoff` from a fresh clone has
   not been run on it. Run r19 started from an empty build, but stage by

@@ -63,7 +63,9 @@ mends (runs/r12.rst).
 
 Figures of the current RTL, from run r19's layouts (RTL of 620611d, flow of
 859563c; each row names the commit at which `signoff` or the own check
-ran). Timing is with extracted parasitics and 5% OCV, at SS (0.63 V,
+ran). Run r21 (flow of d65d97e) laid the partitions out again with equal
+figures and did not reach the top's ECO, so the top's rows are still run
+r19's. Timing is with extracted parasitics and 5% OCV, at SS (0.63 V,
 100 C) for setup and FF for hold. Memory timing and power rest on
 typical-only views and an assumed 1.5 mW per macro, so those figures are
 estimates. Release 1.0's figures are in runs/release.rst.
@@ -75,8 +77,8 @@ estimates. Release 1.0's figures are in runs/release.rst.
 | mended faults (design review R20 to R42) | each case fails before its mend and passes after | every case passes; R42's `epoch_round` fails on 617e719 and passes on f74bf4c; the others as in runs/r13.rst, r15.rst and r18.rst | bench, f74bf4c; runs/r19.rst | met on the RTL |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | bench 15 of 15 items at every level; coverage slice 99.6/99.6%, extractor 100/100%, top 99.3/99.2%; mutants slice 27 and 18, extractor 27 and 19, top 26 and 16 | CI on a clean clone of 68493cb | met |
 | ingest rate, lane rate, read round trip | 1 beat/cycle, 1 sample/lane/cycle, at most 11 cycles | 1.0, 1.0, 9 cycles | `signoff` bench on every level, r19: partitions at 68493cb, top at 73dbde5 | met |
-| slice setup, SS / hold, FF | slack at least 0 | +19.6 ps / +5.2 ps (shift) | r19, `signoff --release` at 68493cb | met |
-| extractor setup, SS / hold, FF | slack at least 0 | +19.9 ps / +10.0 ps | r19, `signoff --release` at 68493cb | met |
+| slice setup, SS / hold, FF | slack at least 0 | +19.6 ps / +5.2 ps (shift) | r19, `signoff --release` at 68493cb; r21 (flow of d65d97e), `signoff --release` at 9b8b57a, the same figures | met |
+| extractor setup, SS / hold, FF | slack at least 0 | +19.9 ps / +10.0 ps | r19, `signoff --release` at 68493cb; r21 (flow of d65d97e), `signoff --release` at d65d97e, the same figures | met |
 | top setup, SS / hold, FF (partitions by their views) | slack at least 0 | +4.0 ps / +1.5 ps (func), +1.2 ps (shift) on run r19's top; setup -11.9 ps (19 of 7,391 endpoints, from `out_tready`) in a clean-checkout `make signoff` of 6c41849, whose top has the moved clock groups | r19, `signoff --record` at 73dbde5; `make signoff` at 6c41849 | missed with the flow of 6c41849 (open, `signoff/pending`); the mended flow (d65d97e, run r21) not measured at the top |
 | port-register skew | 50 ps | slice 46.5 ps, extractor 14.0 ps; top 53.7 ps (clk, SS; 36 of 1,817 port registers over) and 8.0 ps (clk_axi) | r19: partitions `--release` at 68493cb, top `--record` at 73dbde5 | missed at the top (open, `signoff/pending`) |
 | clock slew at TT | 60 ps | slice 45.7 ps, extractor 33.6 ps, top 35.7 ps | r19: partitions `--release` at 68493cb, top `--record` at 73dbde5 | met |

@@ -159,9 +159,12 @@ Records:
   build, both partitions signed off, the top's clock misses and run r20
   (pictures in ``r19/``).
 * ``r21.rst``: the ECO's shift round on the setup slack that its hold
-  round left, and every level laid out with it from an empty build.
+  round left, every level laid out with it from an empty build, both
+  partitions signed off, the top's misses and their causes, and a trial
+  of a mend of the ECO's hold rounds on the top.
 * ``bench.rst``: the testbench and mutant runs of ``signoff``.
 
 The picture ``tbc_top_final.png`` is the top of run r7,
 ``tbc_top_placed.png`` the top of run r2, ``release/tbc_top_final.png``
-the top of release 1.0, and ``r12/tbc_top_final.png`` the top of run r12.
+the top of release 1.0, ``r12/tbc_top_final.png`` the top of run r12,
+and ``r21/tbc_top_final.png`` the top of run r21.

@@ -46,17 +46,17 @@ tbc_top,bench_idle_start_ns,22378
 tbc_top,bench_ingest_rate,1
 tbc_top,bench_lane_rate,1
 tbc_top,bench_round_trip_cycles,9
-tbc_top,cell_area_um2,1977.94
+tbc_top,cell_area_um2,1975.39
 tbc_top,core_area_um2,173205
 tbc_top,die_area_um2,175016
 tbc_top,excepted_endpoints,4213
 tbc_top,exceptions,10
-tbc_top,hold_slack_ns,0.001155
+tbc_top,hold_slack_ns,7.6e-05
 tbc_top,max_delays_ns,1
 tbc_top,multicycles,19
 tbc_top,period_ns,1
-tbc_top,power_mw,157.157
-tbc_top,setup_slack_ns,0.003987
+tbc_top,power_mw,157.103
+tbc_top,setup_slack_ns,-0.014682
 tbc_top,synth_cells,12097
 tbc_top,timed_endpoints,13309
-tbc_top,wire_length_um,258682
+tbc_top,wire_length_um,259084

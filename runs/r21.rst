@@ -150,7 +150,8 @@ same record (+19.6 ps SS, +5.2 ps FF, 35.79 mW, 0.53% drop)::
     SIGNOFF PASS tbc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 CI (``.ci/run``) on a clean clone of 9b8b57a with an empty home passed all
-12 parts in 1,023 s, beside the slice's slew stage.
+12 parts in 1,023 s, beside the slice's slew stage, and on a clean clone
+of 9796dcf in 978 s.
 
 The top's ``--record`` run at eab7dfa (the partitions' ``--release`` runs
 beside it for the check ``levels``) took 6,178 s, most of it in DRC, and
@@ -181,6 +182,8 @@ check-slvt                      pass: 5.7%, 2.8%, 9.1%
 check-utilization               pass: 54.23%, 54.84%
 check-channels                  pass: 11.90 to 11.94 um
 check-idle-power                pass: 7.017 of 63.710 mW, 11.0%
+check-bad-inputs-layout         pass: each bad input fails as it should
+check-return-gate               pass
 check-ir-split                  pass: 1.35% (VSS, top with the slice), 1.26% (VDD)
 make handoff, check-handoff-sdc pass: 18 cases agree within 0.1 ps
 =============================== ============================================================
@@ -190,3 +193,11 @@ misses: the extractor's fourth free band is no longer early (port skew
 was 53.7 ps with 36 registers over, and now only the register that the
 slew stage buffered is over), flat clock skew at SS fell from 102.0 to
 98.1 ps, and the stream 3 skid buffer's flat hold misses at FF are gone.
+
+With the rows of ``signoff/pending`` that name these two items, a run of
+``slack`` and ``clocks`` on the same layout at 9796dcf (``signoff run
+--only slack,clocks``) reads both as open and every other item as
+passed::
+
+    OPEN  slack        29 of 30 items passed, 440 s
+    OPEN  clocks       12 of 13 items passed, 620 s

@@ -139,12 +139,14 @@ build/%/5_2_global_repaired.odb: build/%/route.stamp
 
 # ECO on the routed database: setup at SS, then hold at FF in func and in
 # shift, one corner and mode a session, with a session at SS between the
-# two hold rounds that records the setup slack left for the second. The routed input is extracted in a
+# two hold rounds that records the setup slack left for the second; each
+# hold round's slew and hold repairs keep within that allowance. The
+# routed input is extracted in a
 # session of its own, and the last session times the result at SS again. A
 # round that the router stops on a pin without access point (DRT-1231), or
 # that ends with routing violations, lists those nets and runs again in a
 # new session, up to six times, with their wires taken out too.
-build/%/eco.stamp: build/%/5_3_route.odb flow/scripts/eco.tcl flow/scripts/eco_write.tcl flow/scripts/eco_place.tcl flow/scripts/session.tcl flow/scripts/net_names.tcl $(LOAD_SCRIPTS) \
+build/%/eco.stamp: build/%/5_3_route.odb flow/scripts/eco.tcl flow/scripts/setup_allowance.tcl flow/scripts/eco_write.tcl flow/scripts/eco_place.tcl flow/scripts/session.tcl flow/scripts/net_names.tcl $(LOAD_SCRIPTS) \
                    flow/constraints/%.func.sdc flow/constraints/%.shift.sdc $$(VIEWS_$$*) FORCE
 	$(stamp)
 
@@ -168,10 +170,11 @@ build/%/5_4_eco.odb: build/%/eco.stamp
 # are repaired and their nets routed again, in up to three rounds that each
 # read the last one's extracted routes (a stop or violations list nets for
 # the next session, as in the ECO). Sessions at FF and then at SS repair
-# hold on the result. With nothing to repair, the ECO's database and SPEF pass
+# hold on the result, the one at FF within the setup allowance at SS that
+# the slew session records at its end. With nothing to repair, the ECO's database and SPEF pass
 # through unchanged, copied with the ECO's dates, so the database is
 # touched to stand after its stamp.
-build/%/slew.stamp: build/%/5_4_eco.odb flow/scripts/eco_slew.tcl flow/scripts/clock_cells.tcl flow/scripts/eco_write.tcl flow/scripts/eco_place.tcl flow/scripts/session.tcl flow/scripts/net_names.tcl \
+build/%/slew.stamp: build/%/5_4_eco.odb flow/scripts/eco_slew.tcl flow/scripts/setup_allowance.tcl flow/scripts/clock_cells.tcl flow/scripts/eco_write.tcl flow/scripts/eco_place.tcl flow/scripts/session.tcl flow/scripts/net_names.tcl \
                     $(LOAD_SCRIPTS) flow/constraints/%.func.sdc FORCE
 	$(stamp)
 

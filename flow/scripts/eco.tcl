@@ -80,20 +80,8 @@ proc record {when note} {
     close $summary
 }
 
-# Setup slack at SS for the hold rounds
-# Only endpoints at a register or memory clock pin are kept. Uncertainty at
-# a clock gate's pin would reach every register behind the gate.
-proc write_slack_record {name} {
-    set file [open $name w]
-    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 150] {
-        set clock_pin [get_property $path endpoint_clock_pin]
-        if {[$path is_output_delay] || $clock_pin eq "" || ![get_property $clock_pin is_register_clock]} {
-            continue
-        }
-        puts $file [list [get_full_name [get_property $path endpoint]] [list [get_full_name $clock_pin] [get_property $path slack]]]
-    }
-    close $file
-}
+# Setup slack at SS for the hold rounds, and the allowance that they read
+source $project/flow/scripts/setup_allowance.tcl
 # Each hold round reads the record of the round before it: the shift round
 # the slack step's, written after the functional hold round's buffers, so
 # that delay the first round added on a path is not allowed again.
@@ -135,19 +123,19 @@ foreach net [$block getNets] {
     dict set connections [$net getName] [net_pins $net]
 }
 
-proc setup_slacks {pins} {
-    set slacks {}
-    foreach path [find_timing_paths -path_delay max -to $pins -group_path_count [llength $pins] -endpoint_path_count 1] {
-        dict set slacks [get_full_name [get_property $path endpoint]] [list [get_full_name [get_property $path endpoint_clock_pin]] [get_property $path slack]]
-    }
-    return $slacks
-}
-
 # Repair
 # Setup repair keeps every buffer, so that no hold buffer of the earlier
 # stages goes. Both margins are those of the clock tree stage.
 global_route -start_incremental
 set setup_margin 10
+# A hold round sees FF alone: its setup allowance at SS applies to the slew
+# repair as well as to hold repair (run r21's top: a split buffer of the
+# functional hold round, on 24 loads of a net at 308 ps at FF and 280 ps at
+# SS, took the output skid buffer's paths from +26.2 to -13.1 ps at SS).
+set allowance_pins {}
+if {$step ne "setup"} {
+    set allowance_pins [apply_setup_allowance [dict get $slack_records $step]]
+}
 # Slew and capacitance first in each round, at its own corner, since
 # routed wires run longer than the estimates that the earlier repairs saw.
 # The margin covers the router's later edits, which also reach nets that
@@ -163,8 +151,15 @@ repair_design -slew_margin $slew_margin
 # split_fanout loads to a buffer at their centre, cut along the longer side
 # of their spread. One buffer for all 59 such loads of a top net took
 # 138 ps, on the path that then missed setup at sign-off.
+# In a hold round, a load stays on its driver where a path through it ends
+# at a register in the record, whose setup slack at FF within the allowance
+# is then at most (150 - 10) / 2.5 ps. A split buffer's delay at SS is no
+# fixed multiple of its delay at FF, since it moves the net's wire behind
+# it: on run r21's top one took the output skid buffer's paths from
+# +47.0 ps to -4.9 ps at SS, where its load pin had 25.9 ps at FF.
 set split_buffer BUFx6f_ASAP7_75t_R
 set split_fanout 16
+set split_allowance [expr {($allowance_bound - $allowance_margin) / 2.5}]
 foreach net [get_nets *] {
     sta::redirect_string_begin
     report_check_types -max_slew -net $net
@@ -176,6 +171,10 @@ foreach net [get_nets *] {
     set loads {}
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
         if {[get_property $pin slew_max] > (1 - $slew_margin / 100.0) * $limit && ![sta::is_clock $pin]} {
+            if {$step ne "setup" && [get_property $pin slack_max] < $split_allowance} {
+                puts "ECO: [get_full_name $pin] stays on [get_full_name $net], with [format %.1f [get_property $pin slack_max]] ps of setup allowance at FF"
+                continue
+            }
             lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
             lappend loads [list $pin $pin_x $pin_y]
         }
@@ -207,38 +206,8 @@ foreach net [get_nets *] {
 if {$step eq "setup"} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 } else {
-    # Setup margin at SS
-    # This session sees FF only. Each register that had less than 150 ps of
-    # setup slack at SS after the round before gets extra setup uncertainty
-    # at its clock pin, so that hold repair adds at most the delay that SS
-    # affords. A hold buffer took 35 to 41 ps at SS and 15 to 19 ps at FF,
-    # so FF delay counts two and a half times.
-    set file [open [dict get $slack_records $step]]
-    set slow [read $file]
-    close $file
-    set clock_pins {}
-    if {[dict size $slow] > 0} {
-        set endpoints [get_pins [dict keys $slow]]
-        set clock_pins [get_pins [lsort -unique [lmap {pin value} $slow {lindex $value 0}]]]
-        set fast [setup_slacks $endpoints]
-        set_clock_uncertainty -setup 0 $clock_pins
-        set uncertainty {}
-        dict for {pin value} [setup_slacks $endpoints] {
-            lassign $value clock_pin slack_without
-            set allowed [expr {([lindex [dict get $slow $pin] 1] - $setup_margin) / 2.5}]
-            set needed [expr {$slack_without - min($allowed, [lindex [dict get $fast $pin] 1])}]
-            if {![dict exists $uncertainty $clock_pin] || $needed > [dict get $uncertainty $clock_pin]} {
-                dict set uncertainty $clock_pin $needed
-            }
-        }
-        dict for {clock_pin value} $uncertainty {
-            set_clock_uncertainty -setup $value [get_pins $clock_pin]
-        }
-    }
     repair_timing -hold -hold_margin 10
-    if {[llength $clock_pins] > 0} {
-        unset_clock_uncertainty -setup $clock_pins
-    }
+    release_setup_allowance $allowance_pins
 }
 
 # Placement of the changed cells

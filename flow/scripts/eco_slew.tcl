@@ -290,6 +290,15 @@ if {!$hold_session} {
 }
 set clock_changes [expr {[dict size $moves] + [llength $reconnections] + [llength $splits] + [dict size $branches]}]
 
+# Setup allowance of the hold session at FF
+# The session at FF sees FF alone, so its hold repair keeps to the setup
+# allowance at SS, as the ECO's hold rounds do. The slew session writes
+# the record of SS slacks at its end, on the database that the FF session
+# reads: the ECO's records came before its shift round's buffers and
+# this stage's changes.
+source $project/flow/scripts/setup_allowance.tcl
+set setup_record $build/5_5_slew_setup_slack.txt
+
 proc hold_violators {} {
     return [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
 }
@@ -306,6 +315,7 @@ if {!$hold_session} {
     record before "on the ECO's routes"
 }
 if {!$hold_session && $before == 0 && $clock_changes == 0} {
+    write_slack_record $setup_record
     file copy -force $build/5_4_eco.odb $build/$output.odb
     file copy -force $build/5_4_eco.spef $build/$output.spef
     file copy -force $reports/eco_drc_shift.rpt $reports/eco_drc_$step.rpt
@@ -398,7 +408,12 @@ for {set round 1} {$round <= ($hold_session ? 1 : 3) && ($hold_session || [over_
     # rounds therefore step up the driver of each net with a pin over.
     global_route -start_incremental
     if {$hold_session} {
+        set allowance_pins {}
+        if {$corner eq "FF"} {
+            set allowance_pins [apply_setup_allowance $setup_record]
+        }
         repair_timing -hold -hold_margin 10
+        release_setup_allowance $allowance_pins
     } elseif {$round == 1} {
         repair_design -slew_margin 10
         # The clock's changes, after the repair so that it sees none of them.
@@ -570,4 +585,6 @@ for {set round 1} {$round <= ($hold_session ? 1 : 3) && ($hold_session || [over_
     source $project/flow/scripts/eco_write.tcl
     record after_$round "round $round: [dict size $reroute] nets routed again[expr {$hold_session ? ", [hold_violators] hold endpoints failing" : ""}]"
 }
-
+if {!$hold_session} {
+    write_slack_record $setup_record
+}

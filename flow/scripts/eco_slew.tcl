@@ -71,7 +71,13 @@ proc record {when note} {
 # its own. Where there is none, it gets a buffer halfway along the wire,
 # shared with such registers of its leaf within 10 um (run r13's
 # extractor: table_request hung 70 um from its leaf's 12 other registers,
-# with no other free leaf within 40 um).
+# with no other free leaf within 40 um). That buffer goes in only over
+# 65 ps at SS, since it makes the register late against the registers at
+# ports, and a port reaches nearly every register (scan_en every scan
+# flop's SE): run r21's top gave u_capture_control.capture_level one at
+# 56.7 ps, and it then ended 55.7 ps after their mean at SS (the limit is
+# 50 ps). The clock slew bar of 60 ps at TT stands near 70 ps at SS (run
+# r21's top: 43.8 ps at SS for 36.3 ps at TT at the slowest clock pins).
 proc pin_of {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -174,6 +180,7 @@ proc clock_leaf_plan {} {
     }
     set reconnections {}
     set splits {}
+    set kept {}
     foreach entry $slow_pins {
         lassign $entry iterm own place slew
         set here [centre $iterm]
@@ -192,11 +199,13 @@ proc clock_leaf_plan {} {
         }
         if {$nearest ne "" && $nearest_distance < 0.5 * [distance $here $place]} {
             lappend reconnections [list $iterm $own $nearest $slew [distance $here $place] $nearest_distance]
+        } elseif {$slew <= 65.0} {
+            lappend kept [list $iterm $own $slew [distance $here $place]]
         } else {
             lappend splits [list $iterm $own $place $slew [distance $here $place]]
         }
     }
-    return [list $moves $reconnections $splits]
+    return [list $moves $reconnections $splits $kept]
 }
 
 # Registers at ports must arrive within 50 ps of the mean. The tree's short
@@ -260,9 +269,10 @@ proc late_branches {} {
 set moves {}
 set reconnections {}
 set splits {}
+set kept {}
 set branches {}
 if {!$hold_session} {
-    lassign [clock_leaf_plan] moves reconnections splits
+    lassign [clock_leaf_plan] moves reconnections splits kept
     set branches [late_branches]
     set file [open $reports/eco_clock_$step.txt w]
     dict for {name move} $moves {
@@ -279,6 +289,11 @@ if {!$hold_session} {
     foreach entry $splits {
         lassign $entry iterm own place slew far
         puts $file [format "register %s gets a buffer halfway along %.1f um of leaf %s (%.1f ps at SS)" \
+            [[$iterm getInst] getName] [ord::dbu_to_microns [expr {round($far)}]] [$own getName] $slew]
+    }
+    foreach entry $kept {
+        lassign $entry iterm own slew far
+        puts $file [format "register %s stays %.1f um along leaf %s, with no buffer under 65 ps (%.1f ps at SS)" \
             [[$iterm getInst] getName] [ord::dbu_to_microns [expr {round($far)}]] [$own getName] $slew]
     }
     dict for {chain cut} $branches {

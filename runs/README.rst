@@ -162,6 +162,9 @@ Records:
   round left, every level laid out with it from an empty build, both
   partitions signed off, the top's misses and their causes, and a trial
   of a mend of the ECO's hold rounds on the top.
+* ``r22.rst``: the ECO's hold rounds within the setup allowance and the
+  slew stage's clock buffers mended, a trial of the top on run r21's
+  partitions, and the partitions laid out again.
 * ``bench.rst``: the testbench and mutant runs of ``signoff``.
 
 The picture ``tbc_top_final.png`` is the top of run r7,

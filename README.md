@@ -30,24 +30,26 @@ it: the last layout signed off at every level is release 1.0's (894349a),
 whose RTL has none of these mends, several of which give wrong data with
 `out_tuser` clear.
 
-Run r21 laid every level of it out with the flow of d65d97e, from an empty
-build (runs/r21.rst). Both partitions give SIGNOFF PASS under the release
+Run r21 laid it out with the flow of d65d97e, from an empty build
+(runs/r21.rst). Both partitions give SIGNOFF PASS under the release
 bars (29 checks each). The top's `--record` run passes every check but two
 items, and the own checks but one:
 
 * `slack`, setup at SS in func mode: -14.7 ps on 3 of 7,391 endpoints, from
-  `out_tready` into the output skid buffer. The ECO's functional hold
-  round sees FF alone, and its slew repair put 12 of a net's loads behind a
-  buffer with no regard to the setup slack at SS that its hold repair keeps
-  to.
+  `out_tready` into the output skid buffer.
 * `clocks`, port skew at SS: 55.7 ps against 50 ps, one port register of
-  1,817 (`u_capture_control.capture_level`), which the slew stage gave a
-  clock buffer of its own.
+  1,817 (`u_capture_control.capture_level`).
 * check-flat: setup at SS -11.4 ps (the same path) and hold at FF -0.3 ps
   on one scan path between two core registers.
 
-Neither cause is mended in the flow; each failing item stands in
-`signoff/pending` with its figure and cause.
+The flow of 8c87362 mends the causes of all three in every level's ECO and
+slew stage (`signoff/pending` names them), so every level is being laid
+out again with it (run r22, runs/r22.rst). A trial of its top on run r21's
+partitions met setup at SS (+15.8 ps) and hold at FF (func +8.5 ps,
+shift +8.3 ps) in the flow's own timing, and flat timing in both modes
+(setup +16.1 ps, hold +3.8 ps, clk skew 95.9 ps). No level laid out with
+this flow has been judged by `signoff` yet except the extractor, whose
+layout comes out as run r21's.
 
 Release 1.1 (power recovery) is deferred until the current RTL is
 released. Its candidate, run r12, was laid out from the RTL before the
@@ -101,24 +103,15 @@ layouts.
 
 Open:
 
-* The top of the current RTL, on run r21's layout (`signoff/pending`):
-  * Setup at SS misses by 14.7 ps from `out_tready` into the output skid
-    buffer (flat: 11.4 ps). The ECO's hold rounds see FF alone. Their
-    hold repair keeps within a setup allowance at SS, but their slew
-    repair, which runs first, does not: the functional round put loads
-    of an 88-load net (308 ps at FF, 280 ps at SS) behind split buffers on
-    those paths.
-  * Port skew at SS is 55.7 ps against 50 ps, on one port register that
-    the slew stage gave a clock buffer of its own (56.7 ps of clock slew
-    at SS, over the stage's 55 ps trigger, while the bar is 60 ps at TT).
-  * Flat hold at FF misses by 0.3 ps on one scan path between two core
-    registers, which the top's own timing meets by 0.08 ps.
-  * The ECO's allowance sets setup uncertainty on register clock pins,
-    and uncertainty set on a pin replaces the clock's there for hold as
-    well, so those registers get hold repair without the clock's 10 ps of
-    hold uncertainty.
+* The top of the current RTL is not signed off: run r21's top fails two
+  items and flat timing (`signoff/pending`). Their causes are mended in
+  the flow of 8c87362, whose slice and top layouts (run r22) are not
+  finished or judged by `signoff`.
 * No release of the current RTL: a `make signoff` from a fresh clone has
-  not been run on it.
+  not been run on it. From an empty build it takes longer than eight
+  hours on this machine: run r21 took ten hours from synthesis to the
+  top's GDS, over four and a half of them in the slice's ECO (two rounds
+  of which ran twice after a DRT-1231 stop), before any `signoff` run.
 * Design review row R43: a beat or trigger held while its slice completes
   2^32 more spectra (at least 12.9 s of stalled output during a running
   capture) is read from a spectrum 2^32 later, since rules 2 to 5 compare
@@ -127,8 +120,8 @@ Open:
   another top register needs a ninth chain and two more scan ports.
 * The ECO's restarts. A round whose router stops on a pin without access
   point (DRT-1231) runs again in a new session, up to six times. In runs
-  r18, r19 and r21 the slice's rounds stopped on the same scan pins,
-  which no edit had touched, and each next session ended clean. The cause
+  r18, r19, r21 and r22 the slice's rounds stopped on scan pins (SE or
+  SI) that no edit had touched, and each next session ended clean. The cause
   is not known.
 * `signoff`'s partition power, and so the current that its IR analysis of
   each level draws, is the whole workload's average, below a partition's

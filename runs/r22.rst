@@ -102,7 +102,9 @@ route-top`` started at 09:50 in run r21's build, beside the trial.
   step (final +19.9 ps at SS, +10.0 ps at FF), and the slew stage's result
   is the same database as run r21's: the final stage's content stamp was
   unchanged, so its final layout is run r21's. ``signoff --release`` on it
-  at 8c87362: see below.
+  at 960f7ce (``build/signoff/tbc_extract``, 4 jobs): SIGNOFF PASS, 29
+  checks passed, with run r21's figures (setup +19.9 ps at SS, hold
+  +10.0 ps at FF; the check ``record`` passed 22 of 22 items).
 * tbc_slice: its setup round repeats run r21's, with the same stop on a
   pin without access point (DRT-1231, ``u_depth_table.depth_codes[286]``
   SE) and a clean second session. The functional hold round's first session
@@ -117,3 +119,4 @@ route-top`` started at 09:50 in run r21's build, beside the trial.
   not ended when the session stopped.
 
 Neither the slice nor the top of this flow has a ``signoff`` run yet.
+

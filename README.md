@@ -47,9 +47,10 @@ slew stage (`signoff/pending` names them), so every level is being laid
 out again with it (run r22, runs/r22.rst). A trial of its top on run r21's
 partitions met setup at SS (+15.8 ps) and hold at FF (func +8.5 ps,
 shift +8.3 ps) in the flow's own timing, and flat timing in both modes
-(setup +16.1 ps, hold +3.8 ps, clk skew 95.9 ps). No level laid out with
-this flow has been judged by `signoff` yet except the extractor, whose
-layout comes out as run r21's.
+(setup +16.1 ps, hold +3.8 ps, clk skew 95.9 ps). The extractor's layout
+of this flow is run r21's, and gives SIGNOFF PASS under the release bars
+at 960f7ce; the slice and the top of this flow have no `signoff` run
+yet.
 
 Release 1.1 (power recovery) is deferred until the current RTL is
 released. Its candidate, run r12, was laid out from the RTL before the
@@ -66,7 +67,7 @@ figures are estimates. Release 1.0's figures are in runs/release.rst.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| sign-off of every level | SIGNOFF PASS under `--release` | tbc_slice PASS, 29 checks; tbc_extract PASS, 29 checks; tbc_top not signed off: its `--record` run passed every check but two items of `slack` and `clocks` (below) | r21: the slice's `--release` at 9b8b57a, the extractor's at d65d97e, the top's `--record` at eab7dfa | open: the top |
+| sign-off of every level | SIGNOFF PASS under `--release` | tbc_slice PASS, 29 checks; tbc_extract PASS, 29 checks; tbc_top not signed off: its `--record` run passed every check but two items of `slack` and `clocks` (below) | r21: the slice's `--release` at 9b8b57a, the extractor's at d65d97e (and at 960f7ce, on the same layout from the flow of 8c87362, run r22), the top's `--record` at eab7dfa | open: the top |
 | release record | fresh-clone `make signoff`, `--release` on every level | not made for the current RTL; release 1.0's is at 894349a | -- | open |
 | mended faults (design review R20 to R42) | each case fails before its mend and passes after | every case passes; R42's `epoch_round` fails on 617e719 and passes on f74bf4c; the others as in runs/r13.rst, r15.rst and r18.rst | bench, f74bf4c; runs/r19.rst | met on the RTL |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | bench 15 of 15 items at every level; coverage slice 99.6/99.6%, extractor 100/100%, top 99.3/99.2%; mutants slice 27 and 18, extractor 27 and 19, top 26 and 16 | CI on a clean clone of 68493cb | met |

@@ -115,8 +115,11 @@ route-top`` started at 09:50 in run r21's build, beside the trial.
   SS session moved two leaf buffers and two registers and gave five
   clock pins a halfway buffer (all at 70 ps or more at SS); it left three
   clock pins between 57.0 and 61.7 ps without one, and read +20.9 ps at
-  SS. The rest of the slice's layout (hold at FF, final, abstracts) had
-  not ended when the session stopped.
+  SS. The slew stage's hold session at FF repaired 2 endpoints (187 nets
+  routed again, +9.8 ps at FF). The final stage reads +19.9 ps at SS and
+  +9.8 ps at FF, 0 setup and 0 hold endpoints failing (run r21: +19.6 ps
+  and +5.2 ps); GDS and abstracts were written at 15:35. Make ended with
+  status 0.
 
 Neither the slice nor the top of this flow has a ``signoff`` run yet.
 

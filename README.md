@@ -49,8 +49,9 @@ partitions met setup at SS (+15.8 ps) and hold at FF (func +8.5 ps,
 shift +8.3 ps) in the flow's own timing, and flat timing in both modes
 (setup +16.1 ps, hold +3.8 ps, clk skew 95.9 ps). The extractor's layout
 of this flow is run r21's, and gives SIGNOFF PASS under the release bars
-at 960f7ce; the slice and the top of this flow have no `signoff` run
-yet.
+at 960f7ce; the slice of this flow is laid out (+19.9 ps at SS, +9.8 ps at FF in the
+flow's own final timing), and neither it nor a top on it has a `signoff`
+run yet.
 
 Release 1.1 (power recovery) is deferred until the current RTL is
 released. Its candidate, run r12, was laid out from the RTL before the
@@ -106,8 +107,8 @@ Open:
 
 * The top of the current RTL is not signed off: run r21's top fails two
   items and flat timing (`signoff/pending`). Their causes are mended in
-  the flow of 8c87362, whose slice and top layouts (run r22) are not
-  finished or judged by `signoff`.
+  the flow of 8c87362, whose slice layout (run r22) is not yet judged by
+  `signoff` and whose top is not yet laid out on it.
 * No release of the current RTL: a `make signoff` from a fresh clone has
   not been run on it. From an empty build it takes longer than eight
   hours on this machine: run r21 took ten hours from synthesis to the
